@@ -89,7 +89,8 @@ package hwc_pkg;
     CERR_ATTACHED  = 4'h4,
     CERR_DETACHED  = 4'h5,
     CERR_DICT_BUSY = 4'h6,
-    CERR_REFS_FULL = 4'h7
+    CERR_REFS_FULL = 4'h7,
+    CERR_OPENED    = 4'h8
   } cmd_err_e;
 
   // Context table access, one request a cycle per port

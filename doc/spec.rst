@@ -1,0 +1,529 @@
+==========================================================
+hwc: history window spill and fill controller
+==========================================================
+
+1. Design
+=========
+
+The history window controller (``hwc``) serves one compression engine of
+4,096 streams, called flows. It keeps the newest lines of the history window
+of up to ``NUM_SLOTS`` hot flows in a 32 KB tail cache, serves eight match
+lanes from that cache at one 16-byte line per lane per cycle, writes every
+appended line through to DRAM and reads older history back from DRAM over a
+256-bit AXI4 master. The kit is ASAP7 and the core clock runs at 1.2 GHz.
+
+Two revisions are built from one RTL tree. The base revision is the default.
+The final drop, built with the define ``HWC_DICT_SHARING``, adds shared
+dictionary slots, in which every flow attached to one preloaded dictionary
+reads a single hot slot. Both revisions have the same ports, macros, outline,
+pin placement and power grid. The sizing parameter ``NUM_SLOTS`` (define
+``HWC_NUM_SLOTS``) may be set from 16 to 32. Section 16 records the value
+chosen after the first synthesis.
+
+The ports and registers are specified in the companion document *hwc
+interface*, which also states the outcome of every case in which two requests
+meet on one address or resource. This document gives the behaviour behind the
+ports, the organization of the units and the derivation of the main sizes.
+
+2. Clocks, resets and modes
+===========================
+
+The block has two clocks and two resets, listed in the following table.
+
+===========  =============================  =========================================
+Port         Kind                           Logic
+===========  =============================  =========================================
+``clk``      core clock, 1.2 GHz (833 ps)   everything except the AHB-Lite front end
+``hclk``     fabric clock, 400 MHz, async   AHB-Lite front end, its half of the crossing
+``rst_n``    core reset, active low         asserted asynchronously, released by a
+                                            two-stage synchronizer on ``clk``
+``hresetn``  fabric reset, active low       asserted asynchronously, released by a
+                                            two-stage synchronizer on ``hclk``
+===========  =============================  =========================================
+
+Flip-flops outside the reset synchronizers use a synchronous reset, because no
+ASAP7 scan flip-flop has an asynchronous reset. Every ready and valid output of
+a domain is ANDed with that domain's synchronized reset after its flip-flop,
+so no handshake completes on the edge at which a reset is first seen.
+
+2.1 Core reset alone
+--------------------
+
+While ``rst_n`` is asserted, ``lane_rd_ready``, ``lane_ap_ready``,
+``lane_rsp_valid``, ``cmd_ready`` and every AXI4 valid and ready output are
+low, and the register front end answers every access with an ERROR response.
+The AXI4 slave must be reset with ``rst_n``, because the block abandons its
+outstanding bursts. When ``rst_n`` is released, a clearing walk of 256 cycles
+writes zero to every row of the context and dedupe tables, which closes every
+flow and empties the dedupe table. The lane and command ports hold ready low
+during the walk, and STATUS.CLEARING reads 1. The first request accepted after
+the walk sees closed flows, so a read returns an error and an append is
+dropped.
+
+2.2 Fabric reset alone
+----------------------
+
+While ``hresetn`` is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is
+OKAY and ``ahb_irq`` is low. The core keeps running on the control values it
+holds. A register access in flight when ``hresetn`` asserts is completed or
+abandoned by the core side without effect on later accesses. An access in
+the first cycle after ``hresetn`` is released is served normally.
+
+2.3 Register crossing
+---------------------
+
+A register access crosses from ``hclk`` to ``clk`` by a four-phase request and
+acknowledge. The request and its data are held stable until the acknowledge is
+seen, and the acknowledge carries the response. The core side accepts a new
+request only after it has seen the request low once since its own reset. A
+request that is already high when the core side leaves reset is answered at
+once with an error and no effect, so the front end never waits on a request
+that the core has forgotten. The front end, while the synchronized core
+reset is asserted, ends a waiting access with an ERROR response and drops its
+request.
+
+2.4 Modes
+---------
+
+The functional mode ``func`` runs ``clk`` at 833 ps and ``hclk`` at 2.5 ns.
+The scan shift mode ``shift`` runs both clocks at 10 ns with ``scan_en`` high.
+Clock gates take ``scan_en`` as their test enable. Scan chains never mix
+clocks, and no chain ends on a synchronizer's first stage.
+
+3. Windows, lines and offsets
+=============================
+
+A flow's history is a sequence of 16-byte lines, numbered by a 19-bit line
+number that counts modulo 2^19. Line *n* is the *n*-th line appended since the
+flow's window began. Its DRAM copy lies at byte address
+``{base, n, 4'b0000}``, where ``base`` is the flow's 17-bit window base, so
+every flow owns an 8 MB aligned ring in DRAM.
+
+The window end ``end`` is the number of the next line to be appended. A line
+*m* is classified by its distance back from the end, ``d = (end - 1 - m) mod
+2^19``.
+
+* ``d`` below 2^18 (4 MB) is retained history and can be read.
+* ``d`` of 2^18 or more is an error, which covers both lines that were never
+  appended and lines older than the retained history.
+
+The retained history is half the DRAM ring, so an offset just past the end
+can never be taken for old history, across any number of wraps.
+
+A lane offset has 24 bits. Bit 23 selects the space: 0 is the flow's own
+history, with line number ``offset[22:4]``, and 1 is the dictionary that the
+flow is attached to, with dictionary line ``offset[15:4]`` and
+``offset[22:16]`` zero. Bits ``offset[3:0]`` are ignored, and the response is
+the whole line. A dictionary of length *L* lines has lines 0 to *L* - 1, and
+any other dictionary line is an error.
+
+4. Units
+========
+
+The following table lists the units. Memories, clock gates and synchronizers
+sit behind wrappers (``hwc_sram_256x128``, ``hwc_sram_64x256``,
+``hwc_sram_256x64``, ``hwc_clock_gate``, ``hwc_sync``, ``hwc_reset_sync``).
+
+===================  ====================  ===================================================
+Unit                 Module                Function
+===================  ====================  ===================================================
+Lane port, eight     ``hwc_lane``          request, append and response registers at the pins,
+                                           hold and replay control, in-order responses
+Slot directory       ``hwc_slot_dir``      slot entries, the lane by slot compare array, hit
+                                           vectors, line state, eligibility
+Eviction order       ``hwc_evict_order``   least-recently-used order, victim choice and update
+                                           in one cycle
+Crossbar             ``hwc_xbar``          bank arbitration, addresses and write data to the
+                                           banks, read data to the lanes
+Tail bank, eight     ``hwc_tail_bank``     bank-side registers, write queue and aged write
+                                           priority around one 256x128 macro
+Miss handler         ``hwc_miss``          slow reads, append misses, allocation, write-back,
+                                           fill and refetch requests
+Context table        ``hwc_ctx_table``     4,096 contexts of 64 bits in eight 256x128 macros
+Command unit         ``hwc_cmd``           one command a cycle into both tables and the
+                                           directory
+Dedupe table         ``hwc_dedupe``        1,024 entries in four 256x64 macros, reference counts
+Spill and fill       ``hwc_spill_fill``    AXI4 master, spill staging, read staging, read barrier
+Staging buffer       ``hwc_stage_fifo``    first-in first-out buffer over two 64x256 macros
+Register front end   ``hwc_ahb_regs``      AHB-Lite slave on ``hclk``
+Register crossing    ``hwc_csr_cdc``       four-phase crossing of register accesses
+Register file        ``hwc_csr_file``      control, status, counters, error capture, table window
+===================  ====================  ===================================================
+
+4.1 Unit interfaces
+-------------------
+
+The units meet at the interfaces in the following table. The types are in
+``hwc_pkg``. Every interface is a valid and ready pair unless it is marked as
+a pulse.
+
+=========================  ===================  =====================  =====================================
+Interface                  From                 To                     Content
+=========================  ===================  =====================  =====================================
+Context access             miss handler,        context table          ``ctx_req_t``: flow, write mask and
+                           command unit,                                data; the response returns the old
+                           register file                               word, in request order per port
+Dedupe access              miss handler,        dedupe table           ``dd_req_t`` and ``dd_rsp_t``
+                           command unit,
+                           register file
+Directory notice           command unit         slot directory         ``dir_cmd_t``: close, attach, detach,
+                                                                       dictionary free
+DRAM read                  miss handler         spill and fill         ``rd_req_t``: kind, address, beats,
+                                                                       tag
+DRAM read data             spill and fill       miss handler, lanes    ``rd_beat_t``, in request order
+Spill                      append commit        spill and fill         ``spill_t``: line address and data;
+                                                                       ready is part of append acceptance
+Clearing                   context table,       lanes, command unit    level: walk in progress
+                           dedupe table
+Events                     all                  register file          ``hwc_events_t``, pulses
+Control                    register file        all                    levels: enable, write age limit
+=========================  ===================  =====================  =====================================
+
+5. Read pipeline
+================
+
+A read that hits returns its data six cycles after it is accepted, absent a
+bank conflict. In the following table E0 is the clock edge at which
+``lane_rd_valid`` and ``lane_rd_ready`` are both high, and each stage is a
+register loaded at the edge named.
+
+=====  =====  ==================================================================
+Stage  Edge   Work in the cycle before
+=====  =====  ==================================================================
+L0     E0     request into the lane's input register
+L1     E1     flow, range and line-state compare against every slot, hit vector
+L2     E2     slot encode, dictionary compare (final drop), bank from line bits
+              [2:0], row, bank arbitration; non-hits leave for the slow path
+L3     E3     address carried to the bank-side register beside the macro
+L4     E4     macro read, data valid about 0.24 ns after E4 with derate
+L5     E5     data carried back and selected into the lane's response register
+=====  =====  ==================================================================
+
+The response register drives ``lane_rsp_valid``, ``lane_rsp_data`` and
+``lane_rsp_error`` from E5, and the lane samples them at E6.
+
+5.1 Hit condition
+-----------------
+
+Every slot row compares its own state against the eight lane requests in one
+stage. For lane request (flow *f*, line *m*) and a valid flow slot *s* owned
+by *f*, with ``d = (end_s - 1 - m) mod 2^19``:
+
+* hit when ``d < avail_s`` and line *m* is not an append still being written;
+* otherwise slow, through the miss handler.
+
+``avail_s`` is the number of readable lines at the top of the slot: the whole
+tail once its fill is done, and only the lines appended since allocation while
+the fill is in flight. A line is an append still being written when ``d < 8``
+and the slot's pending bit for bank ``m[2:0]`` is set. A read with ``d`` of
+2^18 or more against a matching slot returns an error without the slow path.
+A read that matches no slot goes to the slow path as a miss.
+
+The compare result of a request that waits in L1 is computed again in every
+cycle from the slot state of that cycle, so a waiting hit can turn into a slow
+read when an append or fill moves the range.
+
+5.2 Banks and rows
+------------------
+
+Line *m* of a slot lies in bank ``m mod 8``. Each slot owns ``SLOT_ROWS =
+floor(256 / NUM_SLOTS)`` rows of every bank, from row ``s * SLOT_ROWS``, and a
+slot's tail holds ``TAIL_LINES = 8 * SLOT_ROWS`` lines (64 lines, 1 KB, at 32
+slots). Lines in the same group of eight (``m >> 3``) share a row index. The
+row within the slot counts from the head row, the row of the group that holds
+line ``end - 1``: group ``g`` is at ``head_row - (head_group - g)``, wrapped
+into 0 to ``SLOT_ROWS - 1``. No division by a number other than a power of
+two is needed.
+
+The tail range of a slot is the groups ``head_group - SLOT_ROWS + 1`` to
+``head_group``. When an append opens a new group, the oldest group leaves the
+range at the append's acceptance, before the append asks for its bank.
+
+5.3 Bank arbitration
+--------------------
+
+Each bank takes one access a cycle, a read or a write. Reads in L1 that hit
+ask for their bank, and each bank grants one lane by rotating priority. A lane
+that loses holds L1 and L0, drops ``lane_rd_ready`` and asks again in the next
+cycle. The write queue of a bank is granted when no read asks for the bank, or
+when its oldest write has waited ``CTRL.WRITE_AGE`` cycles, in which case the
+read loses that cycle. A write to a row is never granted in a cycle in which a
+lane's L1 holds a hit on that bank and row, so a read that matched a line
+reads it before it is replaced.
+
+5.4 Slow reads
+--------------
+
+A read that does not hit leaves L2 for the miss handler and takes the lane's
+single slow entry. The lane then holds L2 and the requests behind it until the
+slow response has been delivered, so responses on one lane always return in
+request order. Reads already in L3 and L4 are delivered first. The miss
+handler reads the flow's context and classifies the read again.
+
+* A flow that is not open, a line with ``d`` of 2^18 or more against the
+  context's end, a dictionary read of a flow that is not attached, and a
+  dictionary line at or past the dictionary's length return an error.
+* Any other read is a refetch: one AXI4 read of the 32-byte beat that holds
+  the line, whose half the response returns.
+* A read of a flow that has no slot also asks for an allocation (section 7).
+
+A refetch that ends in an AXI4 error response returns ``lane_rsp_error``.
+
+6. Appends and spills
+=====================
+
+An append is accepted into the lane's append register. In the next cycle the
+directory compares its flow against every slot. One append in the whole block
+commits in a cycle, chosen by rotating priority over the lanes, and it commits
+when its flow has a valid slot, the slot has no pending write in the line's
+bank, the bank's write queue has room and the spill buffer has room. The
+commit advances the slot's end by one, sets the pending bit, moves the tail
+range if a new group opens, pushes the line into the bank's write queue and
+pushes a spill of the line to its DRAM address. The pending bit clears when
+the bank write is done, and the line is readable from then on.
+
+An append whose flow has no slot asks the miss handler for an allocation and
+waits. If the flow is not open, the miss handler tells the lane to drop the
+append, and the drop is counted as an error event. ``lane_ap_ready`` is high
+when the lane's append register is empty or its append commits in that
+cycle.
+
+Every spill is one AXI4 write burst of one 32-byte beat, with the strobes of
+the line's half. All writes use ID 0, so write responses return in order.
+Sustained appends are therefore bounded at one line a cycle for the block, half
+the bandwidth of the write channel.
+
+7. Slot directory
+=================
+
+7.1 Slot entry
+--------------
+
+Each slot entry holds the fields in the following table.
+
+==============  =====  ============================================================
+Field           Bits   Meaning
+==============  =====  ============================================================
+valid           1      the slot has an owner
+is_dict         1      final drop: the owner is a dictionary
+owner           12     flow number, or dictionary reference (dedupe index)
+base            24     DRAM address bits [39:16] of the owner's line 0
+end             19     window end (dictionary: its length)
+avail           7      readable lines at the top of the tail
+fill_busy       1      a fill is in flight
+gen             2      allocation number, carried by fill data
+pending         8      an accepted append not yet written, by bank
+head_row        4      row of the head group within the slot
+closing         1      release once eligible
+dict_ref        10     final drop: the owner flow's dictionary reference
+attached        1      final drop: the owner flow is attached
+pinned          1      final drop: dictionary slot with references
+==============  =====  ============================================================
+
+7.2 Allocation
+--------------
+
+The miss handler allocates at most one slot a cycle. In the cycle of
+allocation it compares the owner against every valid slot and against the
+allocation of the previous cycle, so misses of one owner that arrive in any
+cycles take one slot (rule 3). The victim is the least recently used eligible
+slot, or any invalid slot first, and the eviction order marks it newest in the
+same cycle, so two misses in consecutive cycles never take the same victim
+(rule 4). When no slot is eligible the miss waits.
+
+A slot is eligible when it is invalid, or when no fill is in flight for it, no
+read that matched it is in L1 to L4, no accepted append waits to write into it
+and it is not pinned. A victim that holds a flow has its end written back to
+its context, with the context's slot field cleared.
+
+The new owner's context supplies its base and end. The fill covers the groups
+of the tail range that hold lines below ``end``, at most ``TAIL_LINES`` lines,
+as one AXI4 read burst of four beats per group of eight lines. A flow with no
+lines needs no fill. The slot's context records the slot number.
+
+Each hit marks its slot newest in the eviction order, and so does each
+allocation.
+
+7.3 Fill
+--------
+
+Fill data returns as beats of two lines, tagged with the slot and its
+allocation number. A line is written into its bank only while it is still in
+the slot's tail range, so a fill never overwrites a line appended during the
+fill. When the last beat is written the slot's ``avail`` becomes the whole
+tail. A fill that ends with an AXI4 error response marks the slot closing, so
+later reads miss and are refetched.
+
+7.4 Release
+-----------
+
+``CLOSE`` marks the flow's slot closing. A closing slot no longer matches
+requests and becomes invalid when it is eligible. In the final drop a
+dictionary slot whose reference count reaches zero, or whose dedupe entry is
+dropped or reloaded, is released the same way, and the command that caused
+it waits until the slot is invalid.
+
+8. DRAM access
+==============
+
+Reads and writes share one AXI4 master with 256-bit data, 40-bit addresses and
+INCR bursts of 32-byte beats. Reads use ID 0 and complete in order.
+
+Appended lines are staged in a buffer of 128 entries over two 64x256 macros,
+one spill per entry with its address. Read data is staged in a second buffer
+of 128 beats over the other two macros. A read burst is issued only when the
+read buffer has room for all its beats, so ``axi_rready`` stays high.
+
+Every DRAM read, fill or refetch, waits until every spill accepted before it
+has received its write response (rule 2). The spill and fill engine counts
+spills accepted and write responses received, and each read request carries
+the count of its arrival. This orders a read behind every spill of the same
+line, whatever order the AXI4 slave gives to its two channels.
+
+9. Commands and tables
+======================
+
+9.1 Context table
+-----------------
+
+The context table holds 4,096 contexts of 64 bits in eight 256x128 macros.
+Flow *f* lies in macro ``f[2:0]``, row ``f[11:4]``, half ``f[3]``. The
+context word is laid out in the following table.
+
+=========  =======  ==============================================
+Field      Bits     Meaning
+=========  =======  ==============================================
+open       63       the flow is open
+attached   62       the flow is attached to a dictionary
+dict_ref   61:52    dedupe index of that dictionary
+svalid     51       the flow holds a slot
+slot       50:46    that slot
+end        45:27    window end
+base       26:10    window base, DRAM address bits [39:23]
+=========  =======  ==============================================
+
+Each access is a read-modify-write: the macro is read at one edge, and the
+new word is written at the next. An access to a macro that is written in the
+same cycle waits one cycle, so a stream aimed at one macro runs at one access
+per two cycles and a stream spread over the macros at one a cycle.
+
+9.2 Dedupe table
+----------------
+
+The dedupe table holds 1,024 entries of 64 bits in four 256x64 macros. A
+dictionary hash of 24 bits selects entry ``hash[9:0]``, in macro
+``hash[1:0]``, row ``hash[9:2]``, and ``hash[23:10]`` is its tag. The entry
+is laid out in the following table.
+
+=========  =======  ==============================================
+Field      Bits     Meaning
+=========  =======  ==============================================
+valid      63       the entry holds a dictionary
+tag        62:49    hash bits [23:10]
+base       48:25    DRAM address bits [39:16] of the dictionary
+length     24:12    length in lines, 1 to 4,096
+refs       11:0     flows attached
+=========  =======  ==============================================
+
+9.3 Commands
+------------
+
+The command port takes one 64-bit command a cycle. ``cmd_data[63:60]`` is the
+opcode. A command that breaks its rule has no effect, counts as an error and
+is captured by the register file.
+
+===========  ======  ====================================================  ===================================
+Command      Code    Fields                                                Effect
+===========  ======  ====================================================  ===================================
+NOP          0       none                                                  none
+OPEN         1       flow [59:48], base [47:31], end [30:12]               open a closed flow, detached,
+                                                                           without a slot
+CLOSE        2       flow [59:48]                                          close an open flow, detach it,
+                                                                           release its slot
+DICT_LOAD    3       hash [59:36], base [35:12], length - 1 [11:0]         fill an entry that is invalid or
+                                                                           has no references
+ATTACH       4       flow [59:48], hash [47:24]                            attach an open, detached flow to
+                                                                           a loaded dictionary
+DETACH       5       flow [59:48]                                          detach an attached flow
+DICT_DROP    6       hash [59:36]                                          empty an entry with no references
+===========  ======  ====================================================  ===================================
+
+A command reads and writes at most one context macro and one dedupe macro.
+Commands sustain one a cycle when consecutive commands use different context
+macros and different dedupe macros. A stream aimed at one macro runs at one
+command per two cycles.
+
+10. Dictionary sharing
+======================
+
+In the final drop a dictionary can own a slot. The slot holds the last
+``TAIL_LINES`` lines of the dictionary, its end is the dictionary's length,
+and it is pinned while it holds the dictionary. At most ``NUM_SLOTS - 8``
+slots hold dictionaries (rule 6), and a further dictionary is read by
+refetch, as in the base.
+
+Each flow slot holds its owner's dictionary reference, loaded at allocation
+and updated by ATTACH and DETACH. In L1 every slot also checks the dictionary
+line of a dictionary read against its range. In L2 the flow hit selects the
+flow slot's reference, and the dictionary compare against the slots follows,
+so a hit in a dictionary slot adds no stage. A dictionary read of a flow that
+has no slot, or whose dictionary has no slot, is a slow read, and the miss
+handler then allocates the dictionary's slot if the cap allows.
+
+11. Ordering rules
+==================
+
+These rules are the block's protocol. The message model and the pipeline
+model check them (section 12).
+
+1. A lane never reads a line whose fill or refetch is still in flight.
+2. Every DRAM read waits until every spill accepted before it has its write
+   response.
+3. Misses to one owner allocate one slot, in whatever cycles they arrive.
+4. Two misses in consecutive cycles never take the same victim.
+5. A slot is eligible as victim only when no fill is in flight for it, no read
+   that matched it is in L1 to L4, no accepted append waits to write into it,
+   and it is not pinned. When no slot is eligible the miss waits. Fill data
+   carries its allocation, and data for another allocation is dropped.
+6. In the final drop, at most ``NUM_SLOTS - 8`` slots hold dictionaries.
+7. A fill or refetch that ends in an AXI4 error response ends the in-flight
+   state, and a refetch returns ``lane_rsp_error``.
+8. Closing a flow releases its slot once its accepted appends are written and
+   spilled and its reads in the pipeline complete.
+9. An append takes the oldest group out of the tail range at its acceptance,
+   and its write waits while a read that matched that row waits in L1.
+10. A fill line is written only while it is in the tail range, so a fill never
+    replaces an append.
+11. A dictionary slot is released before its dedupe entry can be reused.
+
+12. Protocol models
+===================
+
+Two Murphi models check the rules. ``make model`` runs them.
+
+13. Register file
+=================
+
+The registers are listed in *hwc interface*, section 5. The table window
+reads and writes one context or dedupe entry through the tables' own ports,
+at the lowest priority.
+
+14. Memories
+============
+
+The block has 24 macros, listed in the following table. All have a typical
+view only, so they are derated by 10%, and every figure that rests on them is
+an estimate.
+
+==============  ===================  =====  ===============  ===========================================
+Use             Macro                Count  Size (um)        Organization
+==============  ===================  =====  ===============  ===========================================
+Tail cache      ``fakeram_256x128``  8      16.72 x 84.0     line *m* of a slot in bank ``m mod 8``
+Context table   ``fakeram_256x128``  8      16.72 x 84.0     two contexts a row, macro ``flow[2:0]``
+Staging         ``fakeram7_64x256``  4      33.25 x 46.8     spills in two, read beats in two
+Dedupe table    ``fakeram_256x64``   4      16.72 x 42.0     one entry a row, macro ``hash[1:0]``
+==============  ===================  =====  ===============  ===========================================
+
+The platform's model of the 64x256 macro is an empty stub, and its 256x128
+model ORs writes, so each wrapper carries the project's own behavioural
+model, selected by the define ``HWC_SRAM_MODEL``.
