@@ -160,12 +160,12 @@ a pulse.
 =========================  ===================  =====================  =====================================
 Interface                  From                 To                     Content
 =========================  ===================  =====================  =====================================
-Context access             miss handler,        context table          ``ctx_req_t``: flow, write mask and
-                           command unit,                                data; the response returns the old
-                           register file                               word, in request order per port
-Dedupe access              miss handler,        dedupe table           ``dd_req_t`` and ``dd_rsp_t``
-                           command unit,
-                           register file
+Context access             miss handler,        context table          flow; the old word in the cycle
+                           command unit,                                after the grant, with the write
+                           register file                               enable and new word in that cycle
+Dedupe access              miss handler,        dedupe table           index; the old entry in the cycle
+                           command unit,                                after the grant, with the write
+                           register file                               enable and new entry in that cycle
 Directory notice           command unit         slot directory         ``dir_cmd_t``: close, attach, detach,
                                                                        dictionary free
 DRAM read                  miss handler         spill and fill         ``rd_req_t``: kind, address, beats,
@@ -402,10 +402,14 @@ end        45:27    window end
 base       26:10    window base, DRAM address bits [39:23]
 =========  =======  ==============================================
 
-Each access is a read-modify-write: the macro is read at one edge, and the
-new word is written at the next. An access to a macro that is written in the
-same cycle waits one cycle, so a stream aimed at one macro runs at one access
-per two cycles and a stream spread over the macros at one a cycle.
+Each access is a read-modify-write: the macro is read at the edge that ends
+the grant cycle, and the requester may write the new word at the next edge.
+The requester computes the new word from the old one in that cycle, so no
+update is ever in flight outside the macro and no bypass is needed. A macro
+granted in one cycle is not granted in the next, so a stream aimed at one
+macro runs at one access per two cycles and a stream spread over the macros
+at one a cycle. The clearing walk takes every macro, then the miss handler,
+the command unit and the register file are served in that order of priority.
 
 9.2 Dedupe table
 ----------------
@@ -525,5 +529,6 @@ Dedupe table    ``fakeram_256x64``   4      16.72 x 42.0     one entry a row, ma
 ==============  ===================  =====  ===============  ===========================================
 
 The platform's model of the 64x256 macro is an empty stub, and its 256x128
-model ORs writes, so each wrapper carries the project's own behavioural
-model, selected by the define ``HWC_SRAM_MODEL``.
+model ORs writes, so the project has its own behavioural model of each macro,
+used in simulation in place of the platform's. A model reads the old word on
+a write, and its output holds until the next enabled edge.

@@ -93,36 +93,6 @@ package hwc_pkg;
     CERR_OPENED    = 4'h8
   } cmd_err_e;
 
-  // Context table access, one request a cycle per port
-  typedef struct packed {
-    logic [FLOW_W-1:0] flow;
-    logic [CTX_W-1:0]  wmask;
-    logic [CTX_W-1:0]  wdata;
-  } ctx_req_t;
-
-  // Dedupe table access
-  typedef enum logic [2:0] {
-    DD_READ     = 3'd0,
-    DD_ATTACH   = 3'd1,
-    DD_DETACH   = 3'd2,
-    DD_LOAD     = 3'd3,
-    DD_DROP     = 3'd4,
-    DD_WRITE    = 3'd5
-  } dd_op_e;
-
-  typedef struct packed {
-    dd_op_e                op;
-    logic [HASH_W-1:0]     hash;
-    logic [DICT_REF_W-1:0] index;
-    logic [DEDUPE_W-1:0]   wdata;
-  } dd_req_t;
-
-  typedef struct packed {
-    logic                  ok;
-    logic [DICT_REF_W-1:0] index;
-    logic [DEDUPE_W-1:0]   entry;
-  } dd_rsp_t;
-
   // Directory notices from the command unit
   typedef enum logic [1:0] {
     DIR_CLOSE     = 2'd0,
@@ -179,7 +149,7 @@ package hwc_pkg;
   // Event pulses for the counters
   typedef struct packed {
     logic [3:0] hits;
-    logic [3:0] refetches;
+    logic       refetch;
     logic       miss;
     logic       evict;
     logic       fill;
@@ -188,6 +158,12 @@ package hwc_pkg;
     logic       cmd;
     logic       cmd_error;
   } hwc_events_t;
+
+  // Table ports
+  localparam int TBL_PORTS     = 3;
+  localparam int TBL_MISS      = 0;
+  localparam int TBL_CMD       = 1;
+  localparam int TBL_CSR       = 2;
 
   // Context window address of a line
   function automatic logic [AXI_ADDR_W-1:0] line_addr(input logic [CTX_BASE_W-1:0] base,
