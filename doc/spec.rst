@@ -454,7 +454,10 @@ DICT_DROP    6       hash [59:36]                                          empty
 
 A command reads and writes at most one context macro and one dedupe macro.
 Commands sustain one a cycle when consecutive commands use different context
-macros and different dedupe macros. A stream aimed at one macro runs at one
+macros and different dedupe macros. A command that uses the same context or
+dedupe entry as the command before it takes that command's new word in place
+of a macro read, so a stream of flows attaching to one dictionary also runs at
+one a cycle. A stream aimed at different entries of one macro runs at one
 command per two cycles.
 
 10. Dictionary sharing
