@@ -1,0 +1,61 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of hwc
+# ============================================================================
+
+SHELL  := /bin/bash
+LEVELS := hwc hwc_dict
+LEVEL  ?= hwc
+BUILD  := build/$(LEVEL)
+
+DEFINES_hwc      :=
+DEFINES_hwc_dict := HWC_DICT_SHARING
+DEFINES          := $(DEFINES_$(LEVEL))
+
+.PHONY: help ci test designs check-designs lock bench bench-all model \
+        signoff-function early signoff clean-signoff
+
+help:
+	@echo "make ci                 what CI runs on every landing"
+	@echo "make bench LEVEL=L      the testbench on RTL in the simulator (L = hwc or hwc_dict)"
+	@echo "make model              the protocol models"
+	@echo "make synth|floorplan|place|cts|route|final LEVEL=L"
+	@echo "make signoff            every level from a clean checkout to GDS, then sign-off"
+
+# ----------------------------------------------------------------------------
+# Design descriptions
+# ----------------------------------------------------------------------------
+
+designs:
+	python3 designs/make_designs.py
+
+check-designs:
+	python3 designs/make_designs.py --check
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+lock:
+	signoff lock
+
+bench:
+	tb/run_bench.sh build/bench/$(LEVEL) designs/$(LEVEL).json
+
+bench-all:
+	for level in $(LEVELS); do $(MAKE) bench LEVEL=$$level || exit 1; done
+
+model:
+	$(MAKE) -C model
+
+signoff-function:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants \
+	  --out build/signoff/function_$(LEVEL)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: check-designs lock
+	for level in $(LEVELS); do $(MAKE) signoff-function LEVEL=$$level || exit 1; done
+
+test: ci

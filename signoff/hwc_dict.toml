@@ -1,0 +1,45 @@
+# ============================================================================
+# hwc_dict.toml : sign-off configuration of the final drop
+# ============================================================================
+
+include = "signoff/hwc_dict.limits.toml"
+design = "designs/hwc_dict.json"
+
+[files]
+synth = "build/hwc_dict/1_synth.v"
+def   = "build/hwc_dict/6_final.def"
+gds   = "build/hwc_dict/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/hwc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hwc_shift.sdc"]
+
+# Macros and their simulation models
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Power
+[power]
+mode     = "func"
+workload = "test=workload"
