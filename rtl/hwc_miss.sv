@@ -1,0 +1,471 @@
+// ============================================================================
+// hwc_miss.sv : slow reads, append misses, allocation and refetch
+// ============================================================================
+
+module hwc_miss
+  import hwc_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // Slow entries of the lanes
+  input  logic [NUM_LANES-1:0]              sl_valid,
+  input  logic [NUM_LANES-1:0][FLOW_W-1:0]  sl_flow,
+  input  logic [NUM_LANES-1:0][LINE_W-1:0]  sl_line,
+  input  logic [NUM_LANES-1:0]              sl_dict,
+  input  logic [NUM_LANES-1:0]              sl_dict_ok,
+  input  logic [NUM_LANES-1:0]              drained,
+  output logic [NUM_LANES-1:0]              sr_valid,
+  output logic [NUM_LANES-1:0]              sr_error,
+  output logic [DATA_W-1:0]                 sr_data,
+
+  // Append without a slot
+  input  logic                              am_valid,
+  input  logic [FLOW_W-1:0]                 am_flow,
+  output logic                              am_drop,
+
+  // Directory lookups
+  output logic [FLOW_W-1:0]                 ms_flow,
+  output logic [DICT_REF_W-1:0]             ms_dref,
+  input  logic                              ms_has_slot,
+  input  logic [LINE_W-1:0]                 ms_end,
+  input  logic                              ms_has_dict,
+  input  logic                              ms_dict_room,
+  input  logic                              vic_found,
+  input  logic [SLOT_W-1:0]                 vic_slot,
+  input  logic                              vic_valid,
+  input  logic                              vic_holds_flow,
+  input  logic [FLOW_W-1:0]                 vic_owner,
+  input  logic [LINE_W-1:0]                 vic_end,
+  input  logic [1:0]                        vic_gen,
+  output logic                              vic_take,
+  input  logic [NUM_SLOTS-1:0]              wb_request,
+  output logic [SLOT_W-1:0]                 peek_slot,
+  input  logic [FLOW_W-1:0]                 peek_owner,
+  input  logic [LINE_W-1:0]                 peek_end,
+
+  // Allocation and release
+  output logic                              al_valid,
+  output logic [SLOT_W-1:0]                 al_slot,
+  output logic                              al_dict,
+  output logic [FLOW_W-1:0]                 al_owner,
+  output logic [DD_BASE_W-1:0]              al_base,
+  output logic [LINE_W-1:0]                 al_end,
+  output logic [DICT_REF_W-1:0]             al_dref,
+  output logic                              al_attached,
+  output logic [1:0]                        al_gen,
+  output logic                              rel_valid,
+  output logic [SLOT_W-1:0]                 rel_slot,
+  output logic                              busy,
+  output logic [FLOW_W-1:0]                 busy_flow,
+  output logic                              dict_busy,
+
+  // Context table port
+  output logic                              ctx_req_valid,
+  output logic [FLOW_W-1:0]                 ctx_req_flow,
+  input  logic                              ctx_req_grant,
+  input  logic [CTX_W-1:0]                  ctx_rd_data,
+  output logic                              ctx_wr_en,
+  output logic [CTX_W-1:0]                  ctx_wr_data,
+
+  // Dedupe table port
+  output logic                              dd_req_valid,
+  output logic [DICT_REF_W-1:0]             dd_req_index,
+  input  logic                              dd_req_grant,
+  input  logic [DEDUPE_W-1:0]               dd_rd_data,
+  output logic                              dd_wr_en,
+  output logic [DEDUPE_W-1:0]               dd_wr_data,
+
+  // DRAM reads
+  output logic                              rd_valid,
+  input  logic                              rd_ready,
+  output rd_req_t                           rd_req,
+  input  logic                              rf_valid,
+  input  rd_beat_t                          rf_beat,
+  output logic                              rf_ready,
+
+  output logic                              ev_miss,
+  output logic                              ev_refetch,
+  output logic                              ev_evict
+);
+
+`ifdef HWC_DICT_SHARING
+  localparam bit DICT_SHARING = 1'b1;
+`else
+  localparam bit DICT_SHARING = 1'b0;
+`endif
+
+  localparam int GROUP_W = LINE_W - 3;
+  localparam int FCNT_W  = $clog2(SLOT_ROWS + 1);
+  localparam int SOURCES = NUM_LANES + 1;
+
+  typedef enum logic [3:0] {
+    ST_IDLE,
+    ST_CTX,
+    ST_CTX_DATA,
+    ST_DD,
+    ST_DD_DATA,
+    ST_ERROR,
+    ST_REFETCH,
+    ST_FILL,
+    ST_WB,
+    ST_WB_DATA
+  } state_e;
+
+  // Groups of the tail below a window end
+  function automatic logic [FCNT_W-1:0] fill_groups(input logic [LINE_W-1:0] line_end);
+    logic [GROUP_W-1:0] head;
+    head = GROUP_W'((line_end - 1'b1) >> 3);
+    if (head >= GROUP_W'(SLOT_ROWS - 1)) return FCNT_W'(SLOT_ROWS);
+    return FCNT_W'(head) + 1'b1;
+  endfunction
+
+  function automatic logic [GROUP_W-1:0] first_group(input logic [LINE_W-1:0] line_end);
+    logic [GROUP_W-1:0] head;
+    head = GROUP_W'((line_end - 1'b1) >> 3);
+    return head - GROUP_W'(fill_groups(line_end)) + 1'b1;
+  endfunction
+
+  state_e state_q;
+
+  // Item
+  logic                     is_append_q;
+  logic [LANE_W-1:0]        lane_q;
+  logic [FLOW_W-1:0]        flow_q;
+  logic [LINE_W-1:0]        line_q;
+  logic                     dict_q;
+  logic [DICT_REF_W-1:0]    dref_q;
+
+  // Work left after the classification
+  logic [AXI_ADDR_W-1:0]    rf_addr_q;
+  logic [7:0]               rf_tag_q;
+  logic                     fill_q;
+  logic [DD_BASE_W-1:0]     fill_base_q;
+  logic [GROUP_W-1:0]       fill_group_q;
+  logic [FCNT_W-1:0]        fill_count_q;
+  logic [SLOT_W-1:0]        fill_slot_q;
+  logic [1:0]               fill_gen_q;
+  logic                     wb_q;
+  logic                     wb_release_q;
+  logic [FLOW_W-1:0]        wb_flow_q;
+  logic [SLOT_W-1:0]        wb_slot_q;
+  logic [LINE_W-1:0]        wb_end_q;
+
+  logic [NUM_LANES-1:0]     served_q;
+  logic [SOURCES-1:0]       first_q;
+  logic [2:0]               backoff_q;
+
+  // ==========================================================================
+  // Choice of the next item
+  // ==========================================================================
+
+  logic [SOURCES-1:0]       sources;
+  logic [SOURCES-1:0]       upper;
+  logic [SOURCES-1:0]       pick;
+  logic [NUM_SLOTS-1:0]     wb_pick;
+  logic [LANE_W-1:0]        pick_lane;
+
+  assign sources = {am_valid && backoff_q == '0, sl_valid & ~served_q};
+  assign upper   = sources & first_q;
+  assign pick    = |upper ? (upper & (~upper + 1'b1)) : (sources & (~sources + 1'b1));
+  assign wb_pick = wb_request & (~wb_request + 1'b1);
+
+  always_comb begin
+    pick_lane = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (pick[l]) pick_lane |= LANE_W'(l);
+    end
+    peek_slot = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (wb_pick[s]) peek_slot |= SLOT_W'(s);
+    end
+  end
+
+  // ==========================================================================
+  // Classification
+  // ==========================================================================
+
+  logic                     ctx_open;
+  logic                     ctx_attached;
+  logic [DICT_REF_W-1:0]    ctx_dref;
+  logic [LINE_W-1:0]        ctx_end;
+  logic [CTX_BASE_W-1:0]    ctx_base;
+  logic [LINE_W-1:0]        own_end;
+  logic [LINE_W-1:0]        own_dist;
+  logic                     read_error;
+
+  assign ctx_open     = ctx_rd_data[CTX_OPEN];
+  assign ctx_attached = ctx_rd_data[CTX_ATTACHED];
+  assign ctx_dref     = ctx_rd_data[CTX_DREF_LSB +: DICT_REF_W];
+  assign ctx_end      = ctx_rd_data[CTX_END_LSB +: LINE_W];
+  assign ctx_base     = ctx_rd_data[CTX_BASE_LSB +: CTX_BASE_W];
+
+  // A flow with a slot keeps its current end in the slot, not in its context
+  assign own_end    = ms_has_slot ? ms_end : ctx_end;
+  assign own_dist   = own_end + ~line_q;
+  assign read_error = !ctx_open || (dict_q ? !ctx_attached : own_dist[LINE_W-1]);
+
+  logic                     dd_valid;
+  logic [DD_BASE_W-1:0]     dd_base;
+  logic [DD_LEN_W-1:0]      dd_length;
+  logic [DD_REFS_W-1:0]     dd_refs;
+  logic                     dict_error;
+
+  assign dd_valid   = dd_rd_data[DD_VALID];
+  assign dd_base    = dd_rd_data[DD_BASE_LSB +: DD_BASE_W];
+  assign dd_length  = dd_rd_data[DD_LEN_LSB +: DD_LEN_W];
+  assign dd_refs    = dd_rd_data[DD_REFS_LSB +: DD_REFS_W];
+  assign dict_error = !dd_valid || DD_LEN_W'(line_q[DICT_LINE_W-1:0]) >= dd_length;
+
+  // Allocation decisions
+  logic                     take_flow;
+  logic                     take_dict;
+
+  assign take_flow = state_q == ST_CTX_DATA && ctx_open && !ms_has_slot && vic_found
+                     && (is_append_q || (!dict_q && !read_error));
+  assign take_dict = DICT_SHARING && state_q == ST_DD_DATA && !dict_error && !ms_has_dict
+                     && dd_refs != '0 && ms_dict_room && vic_found;
+  assign vic_take  = take_flow || take_dict;
+
+  logic [LINE_W-1:0]        take_end;
+  logic [DD_BASE_W-1:0]     take_base;
+
+  assign take_end  = take_dict ? LINE_W'(dd_length) : ctx_end;
+  assign take_base = take_dict ? dd_base : {ctx_base, 7'b0};
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  logic [LINE_W-1:0]        rf_line;
+
+  assign rf_line = dict_q ? LINE_W'(line_q[DICT_LINE_W-1:0]) : line_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q      <= ST_IDLE;
+      served_q     <= '0;
+      first_q      <= '1;
+      backoff_q    <= '0;
+      fill_q       <= 1'b0;
+      wb_q         <= 1'b0;
+      wb_release_q <= 1'b0;
+      al_valid     <= 1'b0;
+    end else begin
+      al_valid  <= vic_take;
+      served_q  <= served_q & ~sr_valid;
+      if (backoff_q != '0) backoff_q <= backoff_q - 1'b1;
+
+      case (state_q)
+        ST_IDLE: begin
+          if (|wb_request) begin
+            flow_q       <= peek_owner;
+            wb_q         <= 1'b1;
+            wb_release_q <= 1'b1;
+            wb_flow_q    <= peek_owner;
+            wb_slot_q    <= peek_slot;
+            wb_end_q     <= peek_end;
+            state_q      <= ST_WB;
+          end else if (|pick) begin
+            first_q     <= ~((pick << 1) - 1'b1);
+            is_append_q <= pick[NUM_LANES];
+            lane_q      <= pick_lane;
+            if (pick[NUM_LANES]) begin
+              flow_q  <= am_flow;
+              dict_q  <= 1'b0;
+              state_q <= ST_CTX;
+            end else begin
+              served_q[pick_lane] <= 1'b1;
+              flow_q  <= sl_flow[pick_lane];
+              line_q  <= sl_line[pick_lane];
+              dict_q  <= sl_dict[pick_lane];
+              state_q <= (sl_dict[pick_lane] && !sl_dict_ok[pick_lane]) ? ST_ERROR : ST_CTX;
+            end
+          end
+        end
+
+        ST_CTX: begin
+          if (ctx_req_grant) state_q <= ST_CTX_DATA;
+        end
+
+        ST_CTX_DATA: begin
+          rf_addr_q <= line_addr(ctx_base, line_q) & ~AXI_ADDR_W'(5'h1f);
+          rf_tag_q  <= {1'b1, 3'b000, lane_q, line_q[0]};
+          dref_q    <= ctx_dref;
+          if (is_append_q) begin
+            if (take_flow) state_q <= (ctx_end != '0) ? ST_FILL : (vic_holds_flow ? ST_WB : ST_IDLE);
+            else           state_q <= ST_IDLE;
+            if (ctx_open && !ms_has_slot && !take_flow) backoff_q <= '1;
+          end else if (read_error) begin
+            state_q <= ST_ERROR;
+          end else if (dict_q) begin
+            state_q <= ST_DD;
+          end else begin
+            state_q <= ST_REFETCH;
+          end
+        end
+
+        ST_DD: begin
+          if (dd_req_grant) state_q <= ST_DD_DATA;
+        end
+
+        ST_DD_DATA: begin
+          rf_addr_q <= {dd_base, line_q[DICT_LINE_W-1:1], 5'b0};
+          rf_tag_q  <= {1'b1, 3'b000, lane_q, line_q[0]};
+          state_q   <= dict_error ? ST_ERROR : ST_REFETCH;
+        end
+
+        ST_ERROR: begin
+          if (drained[lane_q]) state_q <= ST_IDLE;
+        end
+
+        ST_REFETCH: begin
+          if (rd_ready) state_q <= fill_q ? ST_FILL : (wb_q ? ST_WB : ST_IDLE);
+        end
+
+        ST_FILL: begin
+          if (rd_ready) begin
+            fill_group_q <= fill_group_q + 1'b1;
+            fill_count_q <= fill_count_q - 1'b1;
+            if (fill_count_q == FCNT_W'(1)) begin
+              fill_q  <= 1'b0;
+              state_q <= wb_q ? ST_WB : ST_IDLE;
+            end
+          end
+        end
+
+        ST_WB: begin
+          if (ctx_req_grant) state_q <= ST_WB_DATA;
+        end
+
+        ST_WB_DATA: begin
+          wb_q         <= 1'b0;
+          wb_release_q <= 1'b0;
+          state_q      <= ST_IDLE;
+        end
+
+        default: state_q <= ST_IDLE;
+      endcase
+
+      // New slot: its fill and the write-back of the flow it replaces
+      if (vic_take) begin
+        fill_q       <= take_end != '0;
+        fill_base_q  <= take_base;
+        fill_group_q <= first_group(take_end);
+        fill_count_q <= fill_groups(take_end);
+        fill_slot_q  <= vic_slot;
+        fill_gen_q   <= vic_gen;
+        wb_q         <= vic_holds_flow;
+        wb_release_q <= 1'b0;
+        wb_flow_q    <= vic_owner;
+        wb_slot_q    <= vic_slot;
+        wb_end_q     <= vic_end;
+      end
+    end
+  end
+
+  // Allocation register, applied by the directory in the next cycle
+  always_ff @(posedge clk) begin
+    if (vic_take) begin
+      al_slot     <= vic_slot;
+      al_dict     <= take_dict;
+      al_owner    <= take_dict ? FLOW_W'(dref_q) : flow_q;
+      al_base     <= take_base;
+      al_end      <= take_end;
+      al_dref     <= ctx_dref;
+      al_attached <= ctx_attached;
+      al_gen      <= vic_gen;
+    end
+  end
+
+  assign rel_valid = state_q == ST_WB_DATA && wb_release_q;
+  assign rel_slot  = wb_slot_q;
+  assign busy      = state_q != ST_IDLE;
+  assign busy_flow = flow_q;
+  assign dict_busy = state_q == ST_DD || state_q == ST_DD_DATA;
+  assign ms_flow   = flow_q;
+  assign ms_dref   = dref_q;
+  assign am_drop   = state_q == ST_CTX_DATA && is_append_q && !ctx_open
+                     && am_valid && am_flow == flow_q;
+
+  // ==========================================================================
+  // Table ports
+  // ==========================================================================
+
+  logic [CTX_W-1:0] ctx_slot_word;
+  logic [CTX_W-1:0] ctx_wb_word;
+  logic             wb_match;
+
+  always_comb begin
+    ctx_slot_word = ctx_rd_data;
+    ctx_slot_word[CTX_SVALID] = 1'b1;
+    ctx_slot_word[CTX_SLOT_LSB +: 5] = 5'(vic_slot);
+    ctx_wb_word = ctx_rd_data;
+    ctx_wb_word[CTX_SVALID] = 1'b0;
+    ctx_wb_word[CTX_END_LSB +: LINE_W] = wb_end_q;
+  end
+
+  // The end goes back only to the context that still names this slot
+  assign wb_match = ctx_open && ctx_rd_data[CTX_SVALID]
+                    && ctx_rd_data[CTX_SLOT_LSB +: 5] == 5'(wb_slot_q);
+
+  assign ctx_req_valid = state_q == ST_CTX || state_q == ST_WB;
+  assign ctx_req_flow  = (state_q == ST_WB) ? wb_flow_q : flow_q;
+  assign ctx_wr_en     = take_flow || (state_q == ST_WB_DATA && wb_match);
+  assign ctx_wr_data   = (state_q == ST_WB_DATA) ? ctx_wb_word : ctx_slot_word;
+
+  assign dd_req_valid  = state_q == ST_DD;
+  assign dd_req_index  = dref_q;
+  assign dd_wr_en      = 1'b0;
+  assign dd_wr_data    = '0;
+
+  // ==========================================================================
+  // DRAM reads
+  // ==========================================================================
+
+  assign rd_valid = state_q == ST_REFETCH || state_q == ST_FILL;
+
+  always_comb begin
+    if (state_q == ST_FILL) begin
+      rd_req.kind     = RD_FILL;
+      rd_req.addr     = {fill_base_q, 16'h0000} | AXI_ADDR_W'({fill_group_q, 7'b0});
+      rd_req.beats_m1 = 5'd3;
+      rd_req.tag      = {1'b0, fill_gen_q, 5'(fill_slot_q)};
+    end else begin
+      rd_req.kind     = RD_REFETCH;
+      rd_req.addr     = rf_addr_q;
+      rd_req.beats_m1 = 5'd0;
+      rd_req.tag      = rf_tag_q;
+    end
+  end
+
+  // ==========================================================================
+  // Responses
+  // ==========================================================================
+
+  logic [LANE_W-1:0] rf_lane;
+
+  assign rf_lane  = rf_beat.tag[3:1];
+  assign rf_ready = drained[rf_lane];
+  assign sr_data  = rf_beat.tag[0] ? rf_beat.data[2*DATA_W-1:DATA_W] : rf_beat.data[DATA_W-1:0];
+
+  always_comb begin
+    sr_valid = '0;
+    sr_error = '0;
+    if (rf_valid && rf_ready) begin
+      sr_valid[rf_lane] = 1'b1;
+      sr_error[rf_lane] = rf_beat.error;
+    end
+    if (state_q == ST_ERROR && drained[lane_q]) begin
+      sr_valid[lane_q] = 1'b1;
+      sr_error[lane_q] = 1'b1;
+    end
+  end
+
+  assign ev_refetch = rf_valid && rf_ready;
+  assign ev_evict   = vic_take && vic_valid;
+  assign ev_miss    = (state_q == ST_CTX_DATA && !ms_has_slot
+                       && (is_append_q ? (take_flow || !ctx_open) : (ctx_open && !dict_q)))
+                      || (state_q == ST_DD_DATA && !dict_error && !ms_has_dict);
+
+endmodule

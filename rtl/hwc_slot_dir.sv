@@ -1,0 +1,758 @@
+// ============================================================================
+// hwc_slot_dir.sv : slot entries, compare array and line state
+// ============================================================================
+
+module hwc_slot_dir
+  import hwc_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // Read compare
+  input  logic [NUM_LANES-1:0]                  cmp_valid,
+  input  logic [NUM_LANES-1:0][FLOW_W-1:0]      cmp_flow,
+  input  logic [NUM_LANES-1:0][LINE_W-1:0]      cmp_line,
+  input  logic [NUM_LANES-1:0]                  cmp_dict,
+  input  logic [NUM_LANES-1:0]                  cmp_dict_ok,
+  input  logic [NUM_LANES-1:0]                  l1_take,
+  input  logic [NUM_LANES-1:0]                  l1_keep,
+
+  // L2 stage
+  input  logic [NUM_LANES-1:0][LINE_W-1:0]      l1_line,
+  input  logic [NUM_LANES-1:0]                  l1_dict,
+  output logic [NUM_LANES-1:0][NUM_SLOTS-1:0]   l1_hit,
+  output logic [NUM_LANES-1:0]                  l1_err,
+  output logic [NUM_LANES-1:0]                  l2_hit,
+  output logic [NUM_LANES-1:0][ROW_W-1:0]       l2_row,
+  input  logic [NUM_LANES-1:0]                  l2_grant,
+
+  // Append order queue
+  input  logic                                  ap_valid,
+  input  logic [FLOW_W-1:0]                     ap_flow,
+  input  logic                                  ap_next_valid,
+  input  logic [FLOW_W-1:0]                     ap_next_flow,
+  input  logic                                  ap_drop,
+  output logic                                  ap_pop,
+  output logic                                  ap_miss,
+  output logic                                  ev_drop,
+  input  logic                                  spill_ready,
+  output logic                                  spill_valid,
+  output logic [AXI_ADDR_W-1:0]                 spill_addr,
+  output logic [NUM_BANKS-1:0]                  wq_ap_push,
+  output logic [ROW_W-1:0]                      wq_ap_row,
+  output logic [SLOT_W-1:0]                     wq_ap_slot,
+  output logic [4:0]                            wq_ap_group,
+
+  // Fill beats
+  input  logic                                  fill_valid,
+  input  rd_beat_t                              fill_beat,
+  output logic                                  fill_ready,
+  output logic [NUM_BANKS-1:0]                  wq_fl_push,
+  output logic [ROW_W-1:0]                      wq_fl_row,
+  output logic [SLOT_W-1:0]                     wq_fl_slot,
+
+  // Write queues
+  input  logic [NUM_BANKS-1:0]                  wq_room_ap,
+  input  logic [NUM_BANKS-1:0]                  wq_room_fl,
+  input  logic [NUM_BANKS-1:0]                  wq_pop,
+  input  logic [NUM_BANKS-1:0]                  wq_pop_fill,
+  input  logic [NUM_BANKS-1:0][SLOT_W-1:0]      wq_pop_slot,
+  output logic                                  probe_valid,
+  output logic [SLOT_W-1:0]                     probe_slot,
+  input  logic [NUM_BANKS-1:0]                  probe_hit,
+
+  // Eviction order
+  output logic [NUM_SLOTS-1:0]                  slot_free,
+  output logic [NUM_SLOTS-1:0]                  slot_eligible,
+  output logic [NUM_SLOTS-1:0]                  slot_touch,
+  input  logic [NUM_SLOTS-1:0]                  victim,
+
+  // Miss handler
+  input  logic [FLOW_W-1:0]                     ms_flow,
+  input  logic [DICT_REF_W-1:0]                 ms_dref,
+  output logic                                  ms_has_slot,
+  output logic [LINE_W-1:0]                     ms_end,
+  output logic                                  ms_has_dict,
+  output logic                                  ms_dict_room,
+  output logic [SLOT_W-1:0]                     vic_slot,
+  output logic                                  vic_valid,
+  output logic                                  vic_holds_flow,
+  output logic [FLOW_W-1:0]                     vic_owner,
+  output logic [LINE_W-1:0]                     vic_end,
+  output logic [1:0]                            vic_gen,
+  output logic [NUM_SLOTS-1:0]                  wb_request,
+  input  logic [SLOT_W-1:0]                     peek_slot,
+  output logic [FLOW_W-1:0]                     peek_owner,
+  output logic [LINE_W-1:0]                     peek_end,
+  input  logic                                  al_valid,
+  input  logic [SLOT_W-1:0]                     al_slot,
+  input  logic                                  al_dict,
+  input  logic [FLOW_W-1:0]                     al_owner,
+  input  logic [DD_BASE_W-1:0]                  al_base,
+  input  logic [LINE_W-1:0]                     al_end,
+  input  logic [DICT_REF_W-1:0]                 al_dref,
+  input  logic                                  al_attached,
+  input  logic [1:0]                            al_gen,
+  input  logic                                  rel_valid,
+  input  logic [SLOT_W-1:0]                     rel_slot,
+  input  logic                                  ms_busy,
+  input  logic [FLOW_W-1:0]                     ms_busy_flow,
+  input  logic                                  ms_dict_busy,
+  input  logic [DICT_REF_W-1:0]                 ms_busy_dref,
+
+  // Directory notices
+  input  logic                                  dir_valid,
+  output logic                                  dir_ready,
+  input  dir_cmd_t                              dir_cmd,
+
+  output logic                                  ev_fill
+);
+
+`ifdef HWC_DICT_SHARING
+  localparam bit DICT_SHARING = 1'b1;
+`else
+  localparam bit DICT_SHARING = 1'b0;
+`endif
+
+  localparam int  RIN_W     = $clog2(SLOT_ROWS);
+  localparam int  AVAIL_W   = $clog2(TAIL_LINES + 1);
+  localparam int  FCNT_W    = $clog2(SLOT_ROWS + 1);
+  localparam bit  ROWS_POW2 = (SLOT_ROWS & (SLOT_ROWS - 1)) == 0;
+  localparam int  GROUP_W   = LINE_W - 3;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic [SLOT_W-1:0] encode(input logic [NUM_SLOTS-1:0] onehot);
+    logic [SLOT_W-1:0] index;
+    index = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (onehot[s]) index |= SLOT_W'(s);
+    end
+    return index;
+  endfunction
+
+  function automatic logic [RIN_W-1:0] row_step(input logic [RIN_W-1:0] row);
+    return (row == RIN_W'(SLOT_ROWS - 1)) ? '0 : row + 1'b1;
+  endfunction
+
+  // Row of the group distance groups below the head, wrapped inside the slot
+  function automatic logic [RIN_W-1:0] row_back(input logic [RIN_W-1:0] row,
+                                                input logic [4:0]       distance);
+    logic [5:0] diff;
+    diff = {1'b0, 5'(row)} - {1'b0, distance};
+    if (diff[5]) diff = diff + 6'(SLOT_ROWS);
+    return diff[RIN_W-1:0];
+  endfunction
+
+  // Readable lines once a fill is done: the tail range, or the whole flow if shorter
+  function automatic logic [AVAIL_W-1:0] full_avail(input logic [LINE_W-1:0] line_end);
+    logic [2:0]         last_low;
+    logic [AVAIL_W-1:0] in_range;
+    last_low = line_end[2:0] - 3'd1;
+    in_range = AVAIL_W'(TAIL_LINES - 7) + AVAIL_W'(last_low);
+    if (line_end < LINE_W'(in_range)) return line_end[AVAIL_W-1:0];
+    return in_range;
+  endfunction
+
+  // ==========================================================================
+  // Slot state
+  // ==========================================================================
+
+  logic [NUM_SLOTS-1:0]  s_valid;
+  logic [NUM_SLOTS-1:0]  s_dict;
+  logic [NUM_SLOTS-1:0]  s_fill;
+  logic [NUM_SLOTS-1:0]  s_closing;
+  logic [NUM_SLOTS-1:0]  s_wb;
+  logic [NUM_SLOTS-1:0]  s_att;
+  logic [FLOW_W-1:0]     s_owner  [NUM_SLOTS];
+  logic [DD_BASE_W-1:0]  s_base   [NUM_SLOTS];
+  logic [LINE_W-1:0]     s_end    [NUM_SLOTS];
+  logic [AVAIL_W-1:0]    s_avail  [NUM_SLOTS];
+  logic [1:0]            s_gen    [NUM_SLOTS];
+  logic [NUM_BANKS-1:0]  s_pend   [NUM_SLOTS];
+  logic [RIN_W-1:0]      s_hrow   [NUM_SLOTS];
+  logic [3:0]            s_hlow   [NUM_SLOTS];
+  logic [DICT_REF_W-1:0] s_dref   [NUM_SLOTS];
+  logic [FCNT_W-1:0]     s_frem   [NUM_SLOTS];
+  logic [FCNT_W-1:0]     s_fopen  [NUM_SLOTS];
+  logic [1:0]            s_fbeat  [NUM_SLOTS];
+  logic [2:0]            s_fend   [NUM_SLOTS];
+  logic [ROW_W-1:0]      s_arow   [NUM_SLOTS];
+
+  logic [NUM_SLOTS-1:0]  alloc_now;
+  logic [NUM_SLOTS-1:0]  flow_use;
+  logic [NUM_SLOTS-1:0]  dict_use;
+
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_use
+    assign alloc_now[s] = al_valid && al_slot == SLOT_W'(s);
+    assign flow_use[s]  = s_valid[s] && !s_dict[s] && !s_closing[s] && !alloc_now[s];
+    assign dict_use[s]  = DICT_SHARING && s_valid[s] && s_dict[s] && !s_closing[s] && !alloc_now[s];
+  end
+
+  // ==========================================================================
+  // Compare array, one row per slot
+  // ==========================================================================
+
+  logic [NUM_LANES-1:0][NUM_SLOTS-1:0] c_hit;
+  logic [NUM_LANES-1:0][NUM_SLOTS-1:0] c_err;
+  logic [NUM_LANES-1:0][NUM_SLOTS-1:0] c_range;
+
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_cmp
+    for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+      logic [LINE_W-1:0] distance;
+      logic              own;
+      logic              near;
+      logic              pending;
+      logic              in_avail;
+
+      assign distance     = s_end[s] + ~cmp_line[l];
+      assign own      = cmp_valid[l] && flow_use[s] && s_owner[s] == cmp_flow[l];
+      assign near     = distance[LINE_W-1:3] == '0;
+      assign pending  = near && s_pend[s][cmp_line[l][2:0]];
+      assign in_avail = distance[LINE_W-1:AVAIL_W] == '0 && distance[AVAIL_W-1:0] < s_avail[s];
+
+      assign c_hit[l][s]   = own && (cmp_dict[l] ? DICT_SHARING : (in_avail && !pending));
+      assign c_err[l][s]   = own && !cmp_dict[l] && (distance[LINE_W-1] || pending);
+      assign c_range[l][s] = cmp_valid[l] && cmp_dict[l] && cmp_dict_ok[l] && dict_use[s] && in_avail;
+    end
+  end
+
+  // L1 result registers
+  logic [NUM_LANES-1:0][NUM_SLOTS-1:0] l1_hit_q;
+  logic [NUM_LANES-1:0][NUM_SLOTS-1:0] l1_range_q;
+  logic [NUM_LANES-1:0]                l1_err_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l1_hit_q   <= '0;
+      l1_range_q <= '0;
+      l1_err_q   <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (l1_take[l]) begin
+          l1_hit_q[l]   <= c_hit[l];
+          l1_range_q[l] <= DICT_SHARING ? c_range[l] : '0;
+          l1_err_q[l]   <= |c_err[l];
+        end else if (l1_keep[l]) begin
+          // A held hit on a slot that is being reallocated turns into a slow read
+          l1_hit_q[l]   <= l1_hit_q[l] & ~alloc_now;
+          l1_range_q[l] <= l1_range_q[l] & ~alloc_now;
+        end else begin
+          l1_hit_q[l]   <= '0;
+          l1_range_q[l] <= '0;
+          l1_err_q[l]   <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign l1_hit = l1_hit_q;
+  assign l1_err = l1_err_q;
+
+  // ==========================================================================
+  // L2: slot encode, dictionary compare, row
+  // ==========================================================================
+
+  logic [NUM_LANES-1:0][NUM_SLOTS-1:0] l2_sel;
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      logic [DICT_REF_W-1:0] dref;
+      logic                  attached;
+      logic [NUM_SLOTS-1:0]  dict_hit;
+      logic [SLOT_W-1:0]     index;
+      logic [RIN_W-1:0]      hrow;
+      logic [3:0]            hlow;
+      logic [ROW_W-1:0]      row0;
+      logic [RIN_W-1:0]      rin;
+
+      // Dictionary slot of the flow's reference
+      dref     = '0;
+      attached = 1'b0;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (l1_hit_q[l][s]) begin
+          dref     |= s_dref[s];
+          attached |= s_att[s];
+        end
+      end
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        dict_hit[s] = DICT_SHARING && l1_range_q[l][s] && attached
+                      && s_owner[s][DICT_REF_W-1:0] == dref;
+      end
+
+      l2_sel[l] = l1_dict[l] ? dict_hit : l1_hit_q[l];
+      l2_hit[l] = |l2_sel[l];
+
+      // Bank row
+      index = encode(l2_sel[l]);
+      hrow  = '0;
+      hlow  = '0;
+      row0  = '0;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (l2_sel[l][s]) begin
+          hrow |= s_hrow[s];
+          hlow |= s_hlow[s];
+          row0 |= ROW_W'(s * SLOT_ROWS);
+        end
+      end
+      if (ROWS_POW2) begin
+        rin       = l1_line[l][3 +: RIN_W];
+        l2_row[l] = ROW_W'({index, rin});
+      end else begin
+        rin       = row_back(hrow, {1'b0, hlow - l1_line[l][6:3]});
+        l2_row[l] = row0 + ROW_W'(rin);
+      end
+    end
+  end
+
+  // Reads in flight by stage
+  logic [NUM_SLOTS-1:0] busy_l2;
+  logic [NUM_SLOTS-1:0] busy_l3;
+  logic [NUM_SLOTS-1:0] busy_l4;
+  logic [NUM_SLOTS-1:0] granted;
+
+  always_comb begin
+    granted = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (l2_grant[l]) granted |= l2_sel[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_l2 <= '0;
+      busy_l3 <= '0;
+      busy_l4 <= '0;
+    end else begin
+      busy_l2 <= granted;
+      busy_l3 <= busy_l2;
+      busy_l4 <= busy_l3;
+    end
+  end
+
+  assign slot_touch = busy_l2;
+
+  // ==========================================================================
+  // Appends
+  // ==========================================================================
+
+  logic [NUM_SLOTS-1:0] head_match_q;
+  logic                 head_match_valid_q;
+  logic                 head_has_slot;
+  logic                 compare_next;
+  logic                 a_cmp_valid;
+  logic [FLOW_W-1:0]    a_cmp_flow;
+  logic [NUM_SLOTS-1:0] a_match;
+  logic [NUM_SLOTS-1:0] can_commit;
+  logic                 commit;
+  logic                 drop;
+
+  assign head_has_slot = |(head_match_q & flow_use);
+
+  // While the head has its slot, the compare works ahead on the next append
+  assign compare_next = ap_valid && head_match_valid_q && head_has_slot;
+  assign a_cmp_valid  = compare_next ? ap_next_valid : ap_valid;
+  assign a_cmp_flow   = compare_next ? ap_next_flow : ap_flow;
+
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_acmp
+    logic [2:0] bank;
+    assign bank          = s_end[s][2:0];
+    assign a_match[s]    = a_cmp_valid && flow_use[s] && s_owner[s] == a_cmp_flow;
+    assign can_commit[s] = flow_use[s] && !s_pend[s][bank] && wq_room_ap[bank];
+  end
+
+  assign commit  = ap_valid && head_match_valid_q && |(head_match_q & can_commit) && spill_ready;
+  assign ap_miss = ap_valid && head_match_valid_q && !head_has_slot;
+  assign drop    = ap_drop && ap_miss;
+  assign ap_pop  = commit || drop;
+  assign ev_drop = drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_match_q       <= '0;
+      head_match_valid_q <= 1'b0;
+    end else if (ap_pop) begin
+      head_match_q       <= compare_next ? a_match : '0;
+      head_match_valid_q <= compare_next && ap_next_valid;
+    end else if (compare_next) begin
+      head_match_q       <= head_match_q & ~alloc_now;
+    end else begin
+      head_match_q       <= a_match;
+      head_match_valid_q <= ap_valid;
+    end
+  end
+
+  // Commit outputs
+  logic [DD_BASE_W-1:0] head_base;
+  logic [LINE_W-1:0]    head_end;
+  logic [ROW_W-1:0]     head_row;
+
+  always_comb begin
+    head_base = '0;
+    head_end  = '0;
+    head_row  = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (head_match_q[s]) begin
+        head_base |= s_base[s];
+        head_end  |= s_end[s];
+        head_row  |= s_arow[s];
+      end
+    end
+  end
+
+  assign spill_valid = commit;
+  assign spill_addr  = {head_base, 16'h0000} | AXI_ADDR_W'({head_end, 4'h0});
+  assign wq_ap_push  = commit ? NUM_BANKS'(1) << head_end[2:0] : '0;
+  assign wq_ap_row   = head_row;
+  assign wq_ap_slot  = encode(head_match_q);
+  assign wq_ap_group = head_end[7:3] - 5'(SLOT_ROWS);
+
+  // ==========================================================================
+  // Fill beats
+  // ==========================================================================
+
+  logic [SLOT_W-1:0]  f_slot;
+  logic               f_live;
+  logic [FCNT_W:0]    f_dist;
+  logic               f_in_range;
+  logic               f_last_group;
+  logic               f_last;
+  logic [2:0]         f_bank;
+  logic [1:0]         f_write;
+  logic               f_take;
+  logic               fin_valid_q;
+  logic [SLOT_W-1:0]  fin_slot_q;
+  logic               fin_done;
+
+  assign f_slot       = fill_beat.tag[SLOT_W-1:0];
+  assign f_live       = fill_valid && s_valid[f_slot] && s_fill[f_slot]
+                        && s_gen[f_slot] == fill_beat.tag[6:5];
+  assign f_dist       = {1'b0, s_fopen[f_slot]} + {1'b0, s_frem[f_slot]} - 1'b1;
+  assign f_in_range   = f_dist < (FCNT_W+1)'(SLOT_ROWS);
+  assign f_last_group = s_frem[f_slot] == FCNT_W'(1);
+  assign f_last       = fill_beat.last && f_last_group;
+  assign f_bank       = {s_fbeat[f_slot], 1'b0};
+
+  // Lines at or past the allocation end were never in DRAM's copy
+  for (genvar h = 0; h < 2; h++) begin : g_fhalf
+    logic skip;
+    assign skip = f_last_group && s_fend[f_slot] != 3'd0 && (f_bank | 3'(h)) >= s_fend[f_slot];
+    assign f_write[h] = f_in_range && !s_closing[f_slot] && !fill_beat.error && !skip;
+  end
+
+  assign fill_ready = !f_live
+                      || (wq_room_fl[f_bank] && wq_room_fl[f_bank | 3'd1] && !(f_last && fin_valid_q));
+  assign f_take     = f_live && fill_ready;
+
+  always_comb begin
+    wq_fl_push = '0;
+    wq_fl_push[f_bank]        = f_take && f_write[0];
+    wq_fl_push[f_bank | 3'd1] = f_take && f_write[1];
+  end
+
+  assign wq_fl_row  = ROW_W'(f_slot * SLOT_ROWS) + ROW_W'(row_back(s_hrow[f_slot], 5'(f_dist)));
+  assign wq_fl_slot = f_slot;
+
+  // The fill ends once its last lines have left every write queue
+  assign probe_valid = fin_valid_q;
+  assign probe_slot  = fin_slot_q;
+  assign fin_done    = fin_valid_q && !(|probe_hit);
+  assign ev_fill     = fin_done && !s_closing[fin_slot_q];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fin_valid_q <= 1'b0;
+      fin_slot_q  <= '0;
+    end else if (f_take && f_last) begin
+      fin_valid_q <= 1'b1;
+      fin_slot_q  <= f_slot;
+    end else if (fin_done) begin
+      fin_valid_q <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Directory notices
+  // ==========================================================================
+
+  logic [NUM_SLOTS-1:0] dir_flow_hit;
+  logic [NUM_SLOTS-1:0] dir_dict_hit;
+  logic                 dir_flow_held;
+  logic                 dir_dict_held;
+  logic                 dir_take;
+
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_dir
+    assign dir_flow_hit[s] = s_valid[s] && !s_dict[s] && s_owner[s] == dir_cmd.flow;
+    assign dir_dict_hit[s] = DICT_SHARING && s_valid[s] && s_dict[s]
+                             && s_owner[s][DICT_REF_W-1:0] == dir_cmd.dict_ref;
+  end
+
+  // A notice waits while the miss handler works on the same owner
+  assign dir_flow_held = (ms_busy && ms_busy_flow == dir_cmd.flow) || al_valid;
+  assign dir_dict_held = |dir_dict_hit
+                         || (ms_dict_busy && ms_busy_dref == dir_cmd.dict_ref)
+                         || (al_valid && al_dict && al_owner[DICT_REF_W-1:0] == dir_cmd.dict_ref);
+
+  always_comb begin
+    if (dir_cmd.op == DIR_DICT_FREE) dir_ready = !(DICT_SHARING && dir_dict_held);
+    else                             dir_ready = !dir_flow_held;
+  end
+
+  assign dir_take = dir_valid && dir_ready;
+
+  // ==========================================================================
+  // Eligibility and release
+  // ==========================================================================
+
+  logic [NUM_SLOTS-1:0] l1_busy;
+  logic [NUM_SLOTS-1:0] eligible;
+
+  always_comb begin
+    l1_busy = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      l1_busy |= l1_hit_q[l] | l1_range_q[l];
+    end
+  end
+
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_elig
+    assign eligible[s] = s_valid[s] && !s_fill[s] && s_pend[s] == '0 && !l1_busy[s]
+                         && !busy_l2[s] && !busy_l3[s] && !busy_l4[s]
+                         && !(ap_valid && head_match_valid_q && head_match_q[s])
+                         && !(s_dict[s] && !s_closing[s]) && !alloc_now[s];
+    assign slot_free[s]  = !s_valid[s] && !alloc_now[s];
+    assign wb_request[s] = eligible[s] && s_closing[s] && s_wb[s];
+  end
+
+  assign slot_eligible = eligible;
+
+  // ==========================================================================
+  // Slot entries
+  // ==========================================================================
+
+  logic [LINE_W-1:0]  al_last;
+  logic [GROUP_W-1:0] al_group;
+  logic [FCNT_W-1:0]  al_nfill;
+  logic [NUM_BANKS-1:0][NUM_SLOTS-1:0] pop_clear;
+
+  assign al_last  = al_end - 1'b1;
+  assign al_group = al_last[LINE_W-1:3];
+  assign al_nfill = (al_group >= GROUP_W'(SLOT_ROWS - 1)) ? FCNT_W'(SLOT_ROWS)
+                                                          : FCNT_W'(al_group) + 1'b1;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_popclr
+    for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_slot
+      assign pop_clear[b][s] = wq_pop[b] && !wq_pop_fill[b] && wq_pop_slot[b] == SLOT_W'(s);
+    end
+  end
+
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_slot
+    localparam logic [ROW_W-1:0] ROW0 = ROW_W'(s * SLOT_ROWS);
+
+    logic                  valid_q;
+    logic                  dict_q;
+    logic                  fill_q;
+    logic                  closing_q;
+    logic                  wb_q;
+    logic                  att_q;
+    logic [FLOW_W-1:0]     owner_q;
+    logic [DD_BASE_W-1:0]  base_q;
+    logic [LINE_W-1:0]     end_q;
+    logic [AVAIL_W-1:0]    avail_q;
+    logic [1:0]            gen_q;
+    logic [NUM_BANKS-1:0]  pend_q;
+    logic [RIN_W-1:0]      hrow_q;
+    logic [3:0]            hlow_q;
+    logic [DICT_REF_W-1:0] dref_q;
+    logic [FCNT_W-1:0]     frem_q;
+    logic [FCNT_W-1:0]     fopen_q;
+    logic [1:0]            fbeat_q;
+    logic [2:0]            fend_q;
+
+    logic                  commit_here;
+    logic                  new_group;
+    logic [LINE_W-1:0]     end_next;
+    logic                  beat_here;
+    logic                  fin_here;
+    logic                  release_here;
+    logic [NUM_BANKS-1:0]  clear;
+
+    assign commit_here  = commit && head_match_q[s];
+    assign new_group    = end_q[2:0] == 3'd0;
+    assign end_next     = commit_here ? end_q + 1'b1 : end_q;
+    assign beat_here    = f_take && f_slot == SLOT_W'(s);
+    assign fin_here     = fin_done && fin_slot_q == SLOT_W'(s);
+    assign release_here = (valid_q && closing_q && !wb_q && eligible[s])
+                          || (rel_valid && rel_slot == SLOT_W'(s));
+
+    always_comb begin
+      for (int b = 0; b < NUM_BANKS; b++) clear[b] = pop_clear[b][s];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q   <= 1'b0;
+        dict_q    <= 1'b0;
+        fill_q    <= 1'b0;
+        closing_q <= 1'b0;
+        wb_q      <= 1'b0;
+        att_q     <= 1'b0;
+        pend_q    <= '0;
+        gen_q     <= '0;
+        avail_q   <= '0;
+      end else if (alloc_now[s]) begin
+        valid_q   <= 1'b1;
+        dict_q    <= al_dict;
+        owner_q   <= al_owner;
+        base_q    <= al_base;
+        end_q     <= al_end;
+        avail_q   <= '0;
+        fill_q    <= al_end != '0;
+        gen_q     <= al_gen;
+        pend_q    <= '0;
+        closing_q <= 1'b0;
+        wb_q      <= 1'b0;
+        att_q     <= al_attached;
+        dref_q    <= al_dref;
+        hrow_q    <= ROWS_POW2 ? al_group[RIN_W-1:0] : '0;
+        hlow_q    <= al_group[3:0];
+        frem_q    <= al_nfill;
+        fopen_q   <= '0;
+        fbeat_q   <= '0;
+        fend_q    <= al_end[2:0];
+      end else begin
+        // Append commit
+        if (commit_here) begin
+          end_q <= end_next;
+          if (new_group) begin
+            hrow_q  <= row_step(hrow_q);
+            hlow_q  <= hlow_q + 1'b1;
+            avail_q <= (avail_q >= AVAIL_W'(TAIL_LINES - 7)) ? AVAIL_W'(TAIL_LINES - 7)
+                                                            : avail_q + 1'b1;
+            if (fopen_q != FCNT_W'(SLOT_ROWS)) fopen_q <= fopen_q + 1'b1;
+          end else begin
+            avail_q <= avail_q + 1'b1;
+          end
+        end
+        pend_q <= (pend_q | (commit_here ? NUM_BANKS'(1) << end_q[2:0] : '0)) & ~clear;
+
+        // Fill progress
+        if (beat_here) begin
+          fbeat_q <= fbeat_q + 1'b1;
+          if (fill_beat.last) frem_q <= frem_q - 1'b1;
+          if (fill_beat.error) begin
+            closing_q <= 1'b1;
+            wb_q      <= !dict_q;
+          end
+        end
+        if (fin_here) begin
+          fill_q  <= 1'b0;
+          avail_q <= full_avail(end_next);
+        end
+
+        // Notices
+        if (dir_take && dir_flow_hit[s]) begin
+          if (dir_cmd.op == DIR_CLOSE) begin
+            closing_q <= 1'b1;
+            wb_q      <= 1'b0;
+          end else if (DICT_SHARING && dir_cmd.op == DIR_ATTACH) begin
+            att_q  <= 1'b1;
+            dref_q <= dir_cmd.dict_ref;
+          end else if (DICT_SHARING && dir_cmd.op == DIR_DETACH) begin
+            att_q  <= 1'b0;
+          end
+        end
+        if (dir_valid && dir_cmd.op == DIR_DICT_FREE && dir_dict_hit[s]) begin
+          closing_q <= 1'b1;
+        end
+
+        if (release_here) valid_q <= 1'b0;
+      end
+    end
+
+    assign s_valid[s]   = valid_q;
+    assign s_dict[s]    = dict_q;
+    assign s_fill[s]    = fill_q;
+    assign s_closing[s] = closing_q;
+    assign s_wb[s]      = wb_q;
+    assign s_att[s]     = att_q;
+    assign s_owner[s]   = owner_q;
+    assign s_base[s]    = base_q;
+    assign s_end[s]     = end_q;
+    assign s_avail[s]   = avail_q;
+    assign s_gen[s]     = gen_q;
+    assign s_pend[s]    = pend_q;
+    assign s_hrow[s]    = hrow_q;
+    assign s_hlow[s]    = hlow_q;
+    assign s_dref[s]    = dref_q;
+    assign s_frem[s]    = frem_q;
+    assign s_fopen[s]   = fopen_q;
+    assign s_fbeat[s]   = fbeat_q;
+    assign s_fend[s]    = fend_q;
+    assign s_arow[s]    = ROW0 + ROW_W'(new_group ? row_step(hrow_q) : hrow_q);
+  end
+
+  // ==========================================================================
+  // Miss handler lookups
+  // ==========================================================================
+
+  logic [NUM_SLOTS-1:0] ms_match;
+  logic [NUM_SLOTS-1:0] ms_dict_match;
+  logic [SLOT_W:0]      dict_count;
+  logic [SLOT_W:0]      dict_count_q;
+
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_ms
+    assign ms_match[s]      = s_valid[s] && !s_dict[s] && s_owner[s] == ms_flow
+                              && (!s_closing[s] || s_wb[s]);
+    assign ms_dict_match[s] = DICT_SHARING && s_valid[s] && s_dict[s]
+                              && s_owner[s][DICT_REF_W-1:0] == ms_dref;
+  end
+
+  always_comb begin
+    ms_end = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (ms_match[s]) ms_end |= s_end[s];
+    end
+    if (al_valid && !al_dict && al_owner == ms_flow) ms_end = al_end;
+  end
+
+  assign ms_has_slot = |ms_match || (al_valid && !al_dict && al_owner == ms_flow);
+  assign ms_has_dict = |ms_dict_match
+                       || (al_valid && al_dict && al_owner[DICT_REF_W-1:0] == ms_dref);
+
+  always_comb begin
+    dict_count = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) dict_count += (SLOT_W+1)'(s_valid[s] && s_dict[s]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) dict_count_q <= '0;
+    else        dict_count_q <= dict_count;
+  end
+
+  assign ms_dict_room = DICT_SHARING && dict_count_q < (SLOT_W+1)'(MAX_DICT_SLOTS);
+
+  // Victim fields
+  always_comb begin
+    vic_valid      = 1'b0;
+    vic_holds_flow = 1'b0;
+    vic_owner      = '0;
+    vic_end        = '0;
+    vic_gen        = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (victim[s]) begin
+        vic_valid      |= s_valid[s];
+        vic_holds_flow |= s_valid[s] && !s_dict[s] && (!s_closing[s] || s_wb[s]);
+        vic_owner      |= s_owner[s];
+        vic_end        |= s_end[s];
+        vic_gen        |= s_gen[s] + 1'b1;
+      end
+    end
+  end
+
+  assign vic_slot   = encode(victim);
+  assign peek_owner = s_owner[peek_slot];
+  assign peek_end   = s_end[peek_slot];
+
+endmodule
