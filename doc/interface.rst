@@ -195,6 +195,11 @@ Offset   Name               Access  Reset     Fields
 =======  =================  ======  ========  =============================================
 
 RC counters count up and wrap at 2^32, and a write of any value clears them.
+A read does not clear them, and an event in the cycle of the clearing write
+is kept. Dropped appends count in CMD_ERRORS but are not captured in
+ERR_CODE. TBL_CTRL with both bits set exchanges the entry and TBL_DATA in one
+access, and with neither bit set the write completes at once. A new event
+wins over a write that clears IRQ_STATUS in the same cycle.
 A write to TBL_CTRL completes when the table access is done. With
 CTRL.ENABLE low, ``lane_rd_ready``, ``lane_ap_ready`` and ``cmd_ready`` stay
 low, and work already accepted completes. ``ahb_irq`` is high while
@@ -230,6 +235,11 @@ Dictionary reference count reaching zero               the dictionary's slot is 
 Register access while ``rst_n`` is asserted            ERROR response, no effect
 Register access in flight when ``rst_n`` asserts       ERROR response, no effect on later accesses
 Register access in flight when ``hresetn`` asserts     abandoned; the core may complete a write
-Access in the first cycle after either reset ends      served normally, after the clearing walk for
-                                                       the lane and command ports
+Register access right after ``rst_n`` ends             ERROR until the front end has seen the core
+                                                       leave reset, about six ``clk`` and four
+                                                       ``hclk`` cycles; served normally after that
+Register access at the second ``hclk`` edge after      served normally
+``hresetn`` rises
+Lane or command request in the first cycle after       held by ready low until the clearing walk
+``rst_n`` ends                                         ends; then served against closed flows
 =====================================================  ==============================================

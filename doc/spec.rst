@@ -65,22 +65,32 @@ dropped.
 
 While ``hresetn`` is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is
 OKAY and ``ahb_irq`` is low. The core keeps running on the control values it
-holds. A register access in flight when ``hresetn`` asserts is completed or
-abandoned by the core side without effect on later accesses. An access in
-the first cycle after ``hresetn`` is released is served normally.
+holds. A register access in flight when ``hresetn`` asserts is abandoned by
+the front end, and the core side completes it without an answer, so a write
+may take effect. The front end leaves reset at the second rising edge of
+``hclk`` after ``hresetn`` rises, through its synchronizer, and a transfer
+whose address phase starts at that edge or later is served normally. A master
+that starts a transfer earlier is itself still in reset by the AMBA rules,
+because HRESETn is synchronous to HCLK.
 
 2.3 Register crossing
 ---------------------
 
 A register access crosses from ``hclk`` to ``clk`` by a four-phase request and
-acknowledge. The request and its data are held stable until the acknowledge is
-seen, and the acknowledge carries the response. The core side accepts a new
-request only after it has seen the request low once since its own reset. A
-request that is already high when the core side leaves reset is answered at
-once with an error and no effect, so the front end never waits on a request
-that the core has forgotten. The front end, while the synchronized core
-reset is asserted, ends a waiting access with an ERROR response and drops its
-request.
+acknowledge. Every crossing signal, request and response data included, passes
+a two-stage synchronizer, and data is read one cycle after its handshake line,
+so the crossing holds for any ratio of the two clocks.
+
+After its own reset the core side accepts no request until the front end has
+seen the core's reset and answered its waiting access. The core holds a block
+flag from its reset until the synchronized request has been seen low, and the
+front end sees that flag through a synchronizer as its ``core in reset``
+indication. While the indication is high, every access is answered with an
+ERROR response without crossing, and a waiting access ends with ERROR. The
+front end waits three ``hclk`` cycles after the indication falls before it
+raises a request. A request that is high when the core side leaves reset is
+answered at once with an error and no effect. The indication stays high for
+about six ``clk`` and four ``hclk`` cycles after ``rst_n`` is released.
 
 2.4 Modes
 ---------
