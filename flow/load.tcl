@@ -1,0 +1,35 @@
+# ==============================================================================
+# load.tcl : libraries and views for every layout stage
+# ==============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $::env(NUM_CORES)
+
+# ------------------------------------------------------------------------------
+# LEF
+# ------------------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+read_lef $::env(TECH_LEF)
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
+  read_lef $platform/lef/$macro.lef
+}
+
+# ------------------------------------------------------------------------------
+# Liberty, slow corner
+# ------------------------------------------------------------------------------
+
+set lib_dir $platform/lib/NLDM
+foreach vt {R L SL} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
+  read_liberty $lib_dir/$macro.lib
+}

@@ -1,0 +1,56 @@
+# ==============================================================================
+# place.tcl : global placement, scan stitching and legal placement
+# ==============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFL* DHL* DLL* DFFHQx4*}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ------------------------------------------------------------------------------
+# Port buffers and first placement
+# ------------------------------------------------------------------------------
+
+buffer_ports
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+
+# ------------------------------------------------------------------------------
+# Electrical repair and legal placement
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+if {[info exists ::env(POST_DETAIL_PLACE_TCL)]} {
+  source $::env(POST_DETAIL_PLACE_TCL)
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports $::env(RESULTS_DIR)
+report_worst_slack -max                            > $reports/3_place_timing.rpt
+report_tns                                        >> $reports/3_place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -format end >> $reports/3_place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/3_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+report_design_area > $reports/3_place_area.rpt
+
+write_db  $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def

@@ -1,0 +1,113 @@
+# ==============================================================================
+# settings.tcl : layout settings of hwc, by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Platform
+# ------------------------------------------------------------------------------
+
+if {![info exists ::env(PLATFORM_DIR)]} {
+  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+}
+set ::env(TECH_LEF)      $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+set ::env(PLACE_SITE)    asap7sc7p5t
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(MAKE_TRACKS)   $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set ::env(SET_RC_TCL)    $::env(PLATFORM_DIR)/setRC.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan: outline
+# ------------------------------------------------------------------------------
+
+# Core is 1.6 times as tall as it is wide, in whole sites and rows. The margin
+# of 2.16 um keeps the core origin on the row and M4 track grids.
+set ::env(CORE_AREA)     {2.16 2.16 207.36 330.48}
+set ::env(DIE_AREA)      {0 0 209.52 332.64}
+
+# ------------------------------------------------------------------------------
+# Floorplan: macros
+# ------------------------------------------------------------------------------
+
+# Roles: macro master and an instance name pattern. Within a role the macros are
+# taken in the order of the numbers in their names.
+set macro_roles {
+  context fakeram_256x128  {*ctx*}
+  tail    fakeram_256x128  {*}
+  dedupe  fakeram_256x64   {*}
+  spill   fakeram7_64x256  {*spill_stage*}
+  read    fakeram7_64x256  {*}
+}
+
+# Columns from west to east, each filled from the south: orientation, the space
+# left before it (a channel name or 0 for back to back) and its roles in order.
+# R0 has the pins on the west edge, MY on the east edge.
+set macro_columns {
+  {R0 lane    {tail tail tail}}
+  {MY 0       {tail tail tail}}
+  {R0 tail    {tail tail context}}
+  {MY 0       {context context context}}
+  {R0 context {context context context}}
+  {MY 0       {context dedupe dedupe dedupe dedupe}}
+  {R0 staging {spill spill read read}}
+}
+
+# Channel widths in um. The lane band takes the rest of the core width, and the
+# last column stands on the east edge of the core.
+set channel_width {
+  tail    16.30
+  context 16.30
+  staging 16.30
+}
+
+set ::env(MACRO_ROWS_HALO_X)  1.08
+set ::env(MACRO_ROWS_HALO_Y)  1.08
+set min_row_length            14.0
+
+# ------------------------------------------------------------------------------
+# Floorplan: taps and power grid
+# ------------------------------------------------------------------------------
+
+set ::env(TAPCELL_DISTANCE)   25
+set tap_reach                 30.0
+
+set pdn_mesh_width            1.6
+set pdn_mesh_pitch            21.6
+
+# ------------------------------------------------------------------------------
+# Floorplan: pins
+# ------------------------------------------------------------------------------
+
+set ::env(IO_PLACER_H)        {M4 M6}
+set ::env(IO_PLACER_V)        {M5 M7}
+set clock_pin_span            16.0
+
+# AXI4 channels on the east edge from south to north
+set axi_channels              {aw w b ar r}
+
+# ------------------------------------------------------------------------------
+# Floorplan: scan
+# ------------------------------------------------------------------------------
+
+# Only the reset synchronizers may keep plain flops, which have an asynchronous
+# reset and so no scan twin. A chain never ends on a synchronizer's first stage.
+set reset_sync_flops          {*_reset.*}
+set sync_first_stage          {*.meta*}
+set scan_chains               16
+set scan_chain_clock          {15 hclk}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set ::env(MIN_ROUTING_LAYER)  M2
+set ::env(MAX_ROUTING_LAYER)  M7
+set ::env(PLACE_DENSITY)      0.70
+set ::env(CORE_UTILIZATION_TARGET) {hwc 61 hwc_dict 66}
+
+# Soft blockages at channel mouths, as max density in percent (0 for none)
+set mouth_blockage {
+  tail    0
+  context 0
+  staging 0
+}
+set mouth_depth               10.0
