@@ -1,0 +1,134 @@
+# ==============================================================================
+# flow.mk : make rules for synthesis, floorplan and placement
+# ==============================================================================
+
+# The including Makefile sets LEVEL, DEFINES and BUILD. Every stage runs again
+# when the content of its inputs changes, whatever their dates say: a stamp
+# holds the hashes and is rewritten only when they differ.
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+NUM_SLOTS    ?= 32
+
+SYNTH_TOOL   := gatesyn
+PNR_TOOL     := laypnr
+
+FLOW_DIR     := flow
+SDC_FUNC     := constraints/hwc_func.sdc
+SDC_SHIFT    := constraints/hwc_shift.sdc
+RTL_FILES    := rtl/hwc_pkg.sv $(filter-out rtl/hwc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_DEFINES = $(DEFINES) HWC_NUM_SLOTS=$(NUM_SLOTS)
+
+STAMPS       := $(BUILD)/stamps
+LOGS         := $(BUILD)/logs
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl
+LAYOUT_INPUTS    = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl
+FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(LAYOUT_INPUTS) $(FLOW_DIR)/floorplan.tcl \
+                   $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl
+PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(LAYOUT_INPUTS) $(FLOW_DIR)/place.tcl \
+                   $(FLOW_DIR)/scan_stitch.tcl tools/hooks/place_report.tcl
+
+# Environment of the layout scripts, in the flow's own variable names
+LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(FLOW_THREADS) \
+             DESIGN_NAME=hwc LEVEL=$(LEVEL) RESULTS_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC)
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# $(1) files, $(2) settings, $(3) command that prints the tool's version
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; $(3); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-fault route-probe pictures flow-stamp-force
+flow-stamp-force:
+
+$(STAMPS)/synth: flow-stamp-force
+	$(call write_stamp,$(SYNTH_INPUTS),level=$(LEVEL) defines=$(SYNTH_DEFINES) threads=$(FLOW_THREADS),$(SYNTH_TOOL) --version)
+
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v flow-stamp-force
+	$(call write_stamp,$(FLOORPLAN_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+
+$(STAMPS)/place: $(BUILD)/2_floorplan.odb flow-stamp-force
+	$(call write_stamp,$(PLACE_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	HWC_RTL_FILES="$(RTL_FILES)" HWC_DEFINES="$(SYNTH_DEFINES)" HWC_SDC=$(SDC_FUNC) \
+	HWC_NETLIST=$@ HWC_REPORTS=$(BUILD)/reports HWC_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
+	  || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -h "FLOW-040" $(LOGS)/1_synth.log || true
+	@cat $(BUILD)/reports/synth_vt.txt
+
+# ------------------------------------------------------------------------------
+# Floorplan: outline, macros, taps, pins, power grid and scan swap
+# ------------------------------------------------------------------------------
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(STAMPS)/floorplan
+	@mkdir -p $(LOGS)
+	$(LAYOUT_ENV) NETLIST=$(BUILD)/1_synth.v \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
+	  || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+	@grep -h "^macros:\|^scan:\|utilization" $(LOGS)/2_floorplan.log
+
+# ------------------------------------------------------------------------------
+# Placement with scan stitching
+# ------------------------------------------------------------------------------
+
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/scan_chains.txt &: $(STAMPS)/place
+	@mkdir -p $(LOGS)
+	$(LAYOUT_ENV) POST_DETAIL_PLACE_TCL=tools/hooks/place_report.tcl \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/place.tcl > $(LOGS)/3_place.log 2>&1 \
+	  || { tail -20 $(LOGS)/3_place.log; exit 1; }
+	@head -2 $(BUILD)/3_place_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Checks and pictures
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def
+	$(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep "PASS\|FAIL\|check_floorplan"; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(LAYOUT_ENV) CHECK_STAGE=place CHECK_DEF=$(BUILD)/3_place.def \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_place.log | grep "PASS\|FAIL\|check_floorplan"; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# The check must fail on the layout with the fault of the test case.
+check-floorplan-fault: $(BUILD)/3_place.def
+	$(LAYOUT_ENV) CHECK_STAGE=place CHECK_DEF=$(BUILD)/3_place.def \
+	  CHECK_FAULT=tests/cases/check_floorplan/fault.tcl \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_fault.log | grep "PASS\|FAIL\|check_floorplan"; \
+	  test $${PIPESTATUS[0]} -ne 0
+
+route-probe: $(BUILD)/3_place.odb
+	$(LAYOUT_ENV) $(PNR_TOOL) -exit $(FLOW_DIR)/route_probe.tcl > $(LOGS)/3_route_probe.log 2>&1 \
+	  || { tail -20 $(LOGS)/3_route_probe.log; exit 1; }
+	@cat $(BUILD)/3_route_probe.rpt
+
+# Pictures come from the open OpenROAD, which reads the DEF.
+pictures: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def
+	for stage in 2_floorplan 3_place; do \
+	  FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) PICTURE_DEF=$(BUILD)/$$stage.def PICTURE=$(BUILD)/$$stage.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(LOGS)/$$stage.picture.log 2>&1 \
+	  || exit 1; \
+	done
