@@ -1,0 +1,2405 @@
+// ============================================================================
+// hwc_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+module hwc_tb;
+
+  import hwc_pkg::*;
+  import hwc_model::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [7:0] REG_ID           = 8'h00;
+  localparam logic [7:0] REG_CTRL         = 8'h04;
+  localparam logic [7:0] REG_STATUS       = 8'h08;
+  localparam logic [7:0] REG_IRQ_STATUS   = 8'h0C;
+  localparam logic [7:0] REG_HITS         = 8'h10;
+  localparam logic [7:0] REG_MISSES       = 8'h14;
+  localparam logic [7:0] REG_REFETCHES    = 8'h18;
+  localparam logic [7:0] REG_EVICTIONS    = 8'h1C;
+  localparam logic [7:0] REG_FILLS        = 8'h20;
+  localparam logic [7:0] REG_SPILLS       = 8'h24;
+  localparam logic [7:0] REG_COMMANDS     = 8'h28;
+  localparam logic [7:0] REG_CMD_ERRORS   = 8'h2C;
+  localparam logic [7:0] REG_AXI_ERRORS   = 8'h30;
+  localparam logic [7:0] REG_ERR_CODE     = 8'h34;
+  localparam logic [7:0] REG_ERR_CMD_LO   = 8'h38;
+  localparam logic [7:0] REG_ERR_CMD_HI   = 8'h3C;
+  localparam logic [7:0] REG_AXI_ADDR_LO  = 8'h40;
+  localparam logic [7:0] REG_AXI_ADDR_HI  = 8'h44;
+  localparam logic [7:0] REG_TBL_INDEX    = 8'h50;
+  localparam logic [7:0] REG_TBL_DATA_LO  = 8'h54;
+  localparam logic [7:0] REG_TBL_DATA_HI  = 8'h58;
+  localparam logic [7:0] REG_TBL_CTRL     = 8'h5C;
+
+  localparam logic [31:0] CTRL_RESET      = 32'h0000_0801;
+  localparam logic [31:0] CTRL_MASK       = 32'h0003_0F01;
+  localparam logic [31:0] TBL_INDEX_MASK  = 32'h0001_0FFF;
+
+`ifdef HWC_DICT_SHARING
+  localparam bit SHARING = 1;
+`else
+  localparam bit SHARING = 0;
+`endif
+
+  localparam int unsigned TAIL = TAIL_LINES;
+  localparam int unsigned GUARD_CYCLES = 64;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  real  period_ns;
+
+  initial begin
+    clk       = 0;
+    period_ns = 0.8333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever
+      #(period_ns * 0.5 * 1ns) clk = ~clk;
+  end
+
+  // The fabric clock starts at an odd offset so that its edges walk across the core's.
+  initial begin
+    hclk = 0;
+    #(0.377ns);
+    forever
+      #(1.25ns) hclk = ~hclk;
+  end
+
+  // ==========================================================================
+  // Design and bus models
+  // ==========================================================================
+
+  logic [NUM_LANES-1:0]          lane_rd_valid;
+  logic [NUM_LANES-1:0]          lane_rd_ready;
+  logic [NUM_LANES*FLOW_W-1:0]   lane_rd_flow;
+  logic [NUM_LANES*OFFSET_W-1:0] lane_rd_offset;
+  logic [NUM_LANES-1:0]          lane_rsp_valid;
+  logic [NUM_LANES*DATA_W-1:0]   lane_rsp_data;
+  logic [NUM_LANES-1:0]          lane_rsp_error;
+  logic [NUM_LANES-1:0]          lane_ap_valid;
+  logic [NUM_LANES-1:0]          lane_ap_ready;
+  logic [NUM_LANES*FLOW_W-1:0]   lane_ap_flow;
+  logic [NUM_LANES*DATA_W-1:0]   lane_ap_data;
+  logic                          cmd_valid;
+  logic                          cmd_ready;
+  logic [CMD_W-1:0]              cmd_data;
+
+  logic                          axi_awvalid;
+  logic                          axi_awready;
+  logic [AXI_ID_W-1:0]           axi_awid;
+  logic [AXI_ADDR_W-1:0]         axi_awaddr;
+  logic [7:0]                    axi_awlen;
+  logic [2:0]                    axi_awsize;
+  logic [1:0]                    axi_awburst;
+  logic                          axi_wvalid;
+  logic                          axi_wready;
+  logic [AXI_DATA_W-1:0]         axi_wdata;
+  logic [AXI_STRB_W-1:0]         axi_wstrb;
+  logic                          axi_wlast;
+  logic                          axi_bvalid;
+  logic                          axi_bready;
+  logic [AXI_ID_W-1:0]           axi_bid;
+  logic [1:0]                    axi_bresp;
+  logic                          axi_arvalid;
+  logic                          axi_arready;
+  logic [AXI_ID_W-1:0]           axi_arid;
+  logic [AXI_ADDR_W-1:0]         axi_araddr;
+  logic [7:0]                    axi_arlen;
+  logic [2:0]                    axi_arsize;
+  logic [1:0]                    axi_arburst;
+  logic                          axi_rvalid;
+  logic                          axi_rready;
+  logic [AXI_ID_W-1:0]           axi_rid;
+  logic [AXI_DATA_W-1:0]         axi_rdata;
+  logic [1:0]                    axi_rresp;
+  logic                          axi_rlast;
+
+  logic                          ahb_hsel;
+  logic [CSR_ADDR_W-1:0]         ahb_haddr;
+  logic [1:0]                    ahb_htrans;
+  logic                          ahb_hwrite;
+  logic [2:0]                    ahb_hsize;
+  logic [CSR_DATA_W-1:0]         ahb_hwdata;
+  logic                          ahb_hready;
+  logic                          ahb_hreadyout;
+  logic [CSR_DATA_W-1:0]         ahb_hrdata;
+  logic                          ahb_hresp;
+  logic                          ahb_irq;
+
+  logic                          scan_en;
+  logic [15:0]                   scan_in;
+  logic [15:0]                   scan_out;
+
+  assign scan_en    = 1'b0;
+  assign scan_in    = 16'h0000;
+  assign ahb_hready = ahb_hreadyout;
+
+  hwc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .lane_rd_valid  (lane_rd_valid),
+    .lane_rd_ready  (lane_rd_ready),
+    .lane_rd_flow   (lane_rd_flow),
+    .lane_rd_offset (lane_rd_offset),
+    .lane_rsp_valid (lane_rsp_valid),
+    .lane_rsp_data  (lane_rsp_data),
+    .lane_rsp_error (lane_rsp_error),
+    .lane_ap_valid  (lane_ap_valid),
+    .lane_ap_ready  (lane_ap_ready),
+    .lane_ap_flow   (lane_ap_flow),
+    .lane_ap_data   (lane_ap_data),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awid       (axi_awid),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wlast      (axi_wlast),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bid        (axi_bid),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_arid       (axi_arid),
+    .axi_araddr     (axi_araddr),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rid        (axi_rid),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_irq        (ahb_irq),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  hwc_axi_mem mem (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  hwc_ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  // ==========================================================================
+  // Stimulus queues and traffic settings
+  // ==========================================================================
+
+  typedef struct {
+    int          flow;
+    logic [23:0] offset;
+    int          gap;
+    bit          measured;
+  } read_request_t;
+
+  typedef struct {
+    int    flow;
+    line_t data;
+    int    gap;
+    bit    measured;
+  } append_request_t;
+
+  typedef struct {
+    logic [63:0] data;
+    bit          measured;
+  } command_request_t;
+
+  read_request_t    read_queue[NUM_LANES][$];
+  append_request_t  append_queue[NUM_LANES][$];
+  command_request_t command_queue[$];
+  hwc_read          outstanding[NUM_LANES][$];
+
+  read_request_t    read_presented[NUM_LANES];
+  append_request_t  append_presented[NUM_LANES];
+  command_request_t command_presented;
+  int               read_gap[NUM_LANES];
+  int               append_gap[NUM_LANES];
+  longint           read_wait[NUM_LANES];
+  longint           append_wait[NUM_LANES];
+  longint           command_wait;
+
+  hwc_random        rng;
+  longint           cycle;
+  longint           release_cycle;
+  bit               in_reset;
+  bit               enable_low;
+  int               last_command_codes;
+  longint           cycle_limit;
+
+  // Random traffic
+  bit               traffic_on;
+  int unsigned      read_percent;
+  int unsigned      append_percent;
+  int unsigned      command_percent;
+  int unsigned      dict_percent;
+  int unsigned      drop_percent;
+  int               pool[$];
+  int               dead_pool[$];
+  logic [23:0]      hash_pool[$];
+  int unsigned      next_flow_base;
+  int unsigned      next_dict_base;
+
+  // Figures
+  longint           reads_measured;
+  longint           reads_first;
+  longint           reads_last;
+  int               hit_latency_max;
+  longint           appends_measured;
+  longint           appends_first;
+  longint           appends_last;
+  longint           commands_measured;
+  longint           commands_first;
+  longint           commands_last;
+
+  // AXI error expectations
+  int unsigned      axi_errors_base;
+  int unsigned      irq_axi_base;
+  int unsigned      spills_base;
+
+  string            test_name;
+  int unsigned      seed;
+
+  // ==========================================================================
+  // Lane, command and reset monitor and drivers
+  // ==========================================================================
+
+  function automatic void start_measure();
+    reads_measured    = 0;
+    reads_first       = -1;
+    reads_last        = 0;
+    hit_latency_max   = 0;
+    appends_measured  = 0;
+    appends_first     = -1;
+    appends_last      = 0;
+    commands_measured = 0;
+    commands_first    = -1;
+    commands_last     = 0;
+  endfunction
+
+  function automatic real rate(longint count, longint first, longint last);
+    if (count == 0 || first < 0)
+      return 0.0;
+    return real'(count) / real'(last - first + 1);
+  endfunction
+
+  function automatic void on_core_reset();
+    foreach (outstanding[lane])
+      outstanding[lane].delete();
+    model.reset_core();
+    foreach (read_presented[lane])
+      if (lane_rd_valid[lane])
+        model.flows[read_presented[lane].flow].lane_refs++;
+    foreach (append_presented[lane])
+      if (lane_ap_valid[lane])
+        model.flows[append_presented[lane].flow].lane_refs++;
+    axi_errors_base = 0;
+    irq_axi_base    = 0;
+    spills_base     = 0;
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (lane_rd_ready != 0 || lane_ap_ready != 0 || lane_rsp_valid != 0 || cmd_ready)
+      bench_fail($sformatf("lane or command handshake signal high in reset: rd_ready %b ap_ready %b rsp_valid %b cmd_ready %b",
+                           lane_rd_ready, lane_ap_ready, lane_rsp_valid, cmd_ready));
+    if (axi_awvalid || axi_wvalid || axi_arvalid || axi_bready || axi_rready)
+      bench_fail($sformatf("AXI valid or ready high in reset: aw %b w %b ar %b b %b r %b",
+                           axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready));
+  endfunction
+
+  function automatic void take_response(int lane);
+    hwc_read item;
+    string   message;
+    longint  latency;
+    if (outstanding[lane].size() == 0) begin
+      bench_fail($sformatf("lane %0d response with no read outstanding", lane));
+      return;
+    end
+    item = outstanding[lane].pop_front();
+    message = model.check_read(item, lane_rsp_error[lane], lane_rsp_data[lane*DATA_W +: DATA_W], cycle);
+    if (message != "")
+      bench_fail(message);
+    model.flows[item.flow].lane_refs--;
+    latency = cycle - item.accept_cycle;
+    if (item.measured && latency > hit_latency_max)
+      hit_latency_max = int'(latency);
+  endfunction
+
+  always @(posedge clk) begin
+    int accepted_appends;
+    cycle     = cycle + 1;
+    now_cycle = cycle;
+
+    if (cycle_limit > 0 && cycle > cycle_limit) begin
+      bench_fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      $fatal(1, "watchdog");
+    end
+
+    if (!rst_n) begin
+      if (!in_reset)
+        on_core_reset();
+      in_reset = 1;
+      if (checks_on)
+        check_reset_outputs();
+    end else begin
+      if (in_reset)
+        release_cycle = cycle;
+      in_reset = 0;
+
+      if (checks_on) begin
+        if (cycle - release_cycle < 256 && (lane_rd_ready != 0 || lane_ap_ready != 0 || cmd_ready))
+          bench_fail("lane or command port ready during the clearing walk");
+        if (enable_low && (lane_rd_ready != 0 || lane_ap_ready != 0 || cmd_ready))
+          bench_fail("lane or command port ready with CTRL.ENABLE low");
+      end
+
+      // Responses
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (lane_rsp_valid[lane])
+          take_response(lane);
+
+      // Commands
+      if (cmd_valid && cmd_ready) begin
+        last_command_codes = int'(model.apply_command(command_presented.data));
+        if (command_presented.data[63:60] inside {CMD_OPEN, CMD_CLOSE, CMD_ATTACH, CMD_DETACH})
+          model.flows[command_presented.data[59:48]].busy_until = cycle + GUARD_CYCLES;
+        if (command_presented.measured) begin
+          commands_measured++;
+          if (commands_first < 0)
+            commands_first = cycle;
+          commands_last = cycle;
+        end
+      end
+
+      // Appends
+      accepted_appends = 0;
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (lane_ap_valid[lane] && lane_ap_ready[lane]) begin
+          accepted_appends++;
+          model.append(append_presented[lane].flow, append_presented[lane].data, cycle);
+          model.flows[append_presented[lane].flow].lane_refs--;
+          model.flows[append_presented[lane].flow].last_lane_cycle = cycle;
+          if (append_presented[lane].measured) begin
+            appends_measured++;
+            if (appends_first < 0)
+              appends_first = cycle;
+            appends_last = cycle;
+          end
+        end
+      if (accepted_appends > 1)
+        bench_fail($sformatf("%0d appends accepted in one cycle", accepted_appends));
+
+      // Reads
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (lane_rd_valid[lane] && lane_rd_ready[lane]) begin
+          hwc_read item;
+          item = model.accept_read(lane, read_presented[lane].flow, read_presented[lane].offset, cycle);
+          item.measured = read_presented[lane].measured;
+          outstanding[lane].push_back(item);
+          model.flows[read_presented[lane].flow].last_lane_cycle = cycle;
+          if (item.measured) begin
+            reads_measured++;
+            if (reads_first < 0)
+              reads_first = cycle;
+            reads_last = cycle;
+          end
+        end
+    end
+
+    drive_lanes();
+    drive_command();
+    check_stalls();
+  end
+
+  // Rotate garbage onto idle request fields, so that the design must qualify them by valid.
+  function automatic void drive_lanes();
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      bit read_free;
+      bit append_free;
+      read_free   = !lane_rd_valid[lane] || (lane_rd_ready[lane] && rst_n);
+      append_free = !lane_ap_valid[lane] || (lane_ap_ready[lane] && rst_n);
+
+      if (read_free) begin
+        read_request_t request;
+        bit            have;
+        have = 0;
+        if (lane_rd_valid[lane])
+          read_gap[lane] = read_presented[lane].gap;
+        if (read_gap[lane] > 0) begin
+          read_gap[lane]--;
+        end else if (read_queue[lane].size() != 0) begin
+          request = read_queue[lane].pop_front();
+          have = 1;
+        end else if (traffic_on && rng.chance(read_percent)) begin
+          have = random_read(request);
+        end
+        if (have) begin
+          read_presented[lane] = request;
+          model.flows[request.flow].lane_refs++;
+          lane_rd_valid[lane] <= 1;
+          lane_rd_flow[lane*FLOW_W +: FLOW_W]       <= request.flow[FLOW_W-1:0];
+          lane_rd_offset[lane*OFFSET_W +: OFFSET_W] <= request.offset;
+          read_wait[lane] = cycle;
+        end else begin
+          lane_rd_valid[lane] <= 0;
+          lane_rd_flow[lane*FLOW_W +: FLOW_W]       <= FLOW_W'(rng.next());
+          lane_rd_offset[lane*OFFSET_W +: OFFSET_W] <= OFFSET_W'(rng.next());
+        end
+      end
+
+      if (append_free) begin
+        append_request_t request;
+        bit              have;
+        have = 0;
+        if (lane_ap_valid[lane])
+          append_gap[lane] = append_presented[lane].gap;
+        if (append_gap[lane] > 0) begin
+          append_gap[lane]--;
+        end else if (append_queue[lane].size() != 0) begin
+          request = append_queue[lane].pop_front();
+          have = 1;
+        end else if (traffic_on && rng.chance(append_percent)) begin
+          have = random_append(request);
+        end
+        if (have) begin
+          append_presented[lane] = request;
+          model.flows[request.flow].lane_refs++;
+          lane_ap_valid[lane] <= 1;
+          lane_ap_flow[lane*FLOW_W +: FLOW_W]   <= request.flow[FLOW_W-1:0];
+          lane_ap_data[lane*DATA_W +: DATA_W]   <= request.data;
+          append_wait[lane] = cycle;
+        end else begin
+          lane_ap_valid[lane] <= 0;
+          lane_ap_flow[lane*FLOW_W +: FLOW_W]   <= FLOW_W'(rng.next());
+          lane_ap_data[lane*DATA_W +: DATA_W]   <= rng.line();
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drive_command();
+    command_request_t request;
+    bit               have;
+    if (cmd_valid && !(cmd_ready && rst_n))
+      return;
+    have = 0;
+    if (command_queue.size() != 0) begin
+      request = command_queue.pop_front();
+      have = 1;
+    end else if (traffic_on && rng.chance(command_percent)) begin
+      have = random_command(request);
+    end
+    if (have) begin
+      command_presented = request;
+      if (request.data[63:60] inside {CMD_OPEN, CMD_CLOSE, CMD_ATTACH, CMD_DETACH})
+        model.flows[request.data[59:48]].busy_until = cycle + 1000000;
+      cmd_valid <= 1;
+      cmd_data  <= request.data;
+      command_wait = cycle;
+    end else begin
+      cmd_valid <= 0;
+      cmd_data  <= rng.next();
+    end
+  endfunction
+
+  // A request that waits far longer than any miss or write can take has hung.
+  function automatic void check_stalls();
+    if (!rst_n || enable_low)
+      return;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (lane_rd_valid[lane] && cycle - read_wait[lane] > 30000)
+        bench_fail($sformatf("lane %0d read of flow %0d not accepted for 30000 cycles", lane,
+                             read_presented[lane].flow));
+      if (lane_ap_valid[lane] && cycle - append_wait[lane] > 30000)
+        bench_fail($sformatf("lane %0d append to flow %0d not accepted for 30000 cycles", lane,
+                             append_presented[lane].flow));
+      if (outstanding[lane].size() != 0 && cycle - outstanding[lane][0].accept_cycle > 30000)
+        bench_fail($sformatf("lane %0d read of flow %0d accepted at %0d has no response", lane,
+                             outstanding[lane][0].flow, outstanding[lane][0].accept_cycle));
+    end
+    if (cmd_valid && cycle - command_wait > 30000)
+      bench_fail($sformatf("command %h not accepted for 30000 cycles", command_presented.data));
+  endfunction
+
+  // Interrupt and fabric reset rules
+  always @(posedge hclk)
+    if (checks_on && !hresetn && ahb_irq)
+      bench_fail("ahb_irq high while hresetn is low");
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  function automatic bit pick_flow(output int flow);
+    for (int tries = 0; tries < 8; tries++) begin
+      flow = pool[rng.below(pool.size())];
+      if (model.flows[flow].busy_until < cycle)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [23:0] own_offset(int unsigned line);
+    return {1'b0, line[LINE_W-1:0], 4'(rng.next())};
+  endfunction
+
+  function automatic logic [23:0] dict_offset(int unsigned line);
+    return {1'b1, 7'h00, line[11:0], 4'(rng.next())};
+  endfunction
+
+  function automatic logic [23:0] random_offset(int flow_number);
+    hwc_flow     flow;
+    int unsigned pick;
+    int unsigned distance;
+    int unsigned line;
+    int unsigned length;
+    flow = model.flows[flow_number];
+    pick = rng.below(100);
+    if (pick < dict_percent) begin
+      length = flow.attached ? model.dicts[flow.dict_index].length : 64;
+      line = rng.below(length + 3);
+      if (rng.chance(4))
+        return {1'b1, 7'(rng.range(1, 127)), line[11:0], 4'h0};
+      return dict_offset(line);
+    end
+    pick = rng.below(100);
+    if (pick < 55)
+      distance = rng.below(TAIL);
+    else if (pick < 70)
+      distance = rng.below(1024);
+    else if (pick < 77)
+      distance = rng.below(RETAIN);
+    else if (pick < 81)
+      distance = RETAIN - 2 + rng.below(4);
+    else if (pick < 91)
+      distance = LINE_MASK - rng.below(4);
+    else
+      distance = rng.below(16);
+    line = (flow.end_line - 1 - distance) & LINE_MASK;
+    return own_offset(line);
+  endfunction
+
+  function automatic bit random_read(output read_request_t request);
+    int flow;
+    if (!pick_flow(flow))
+      return 0;
+    request.flow     = flow;
+    request.offset   = random_offset(flow);
+    request.gap      = rng.chance(70) ? 0 : rng.below(4);
+    request.measured = 0;
+    return 1;
+  endfunction
+
+  function automatic bit random_append(output append_request_t request);
+    int flow;
+    if (!pick_flow(flow))
+      return 0;
+    if (!model.flows[flow].open) begin
+      if (dead_pool.size() == 0 || !rng.chance(drop_percent))
+        return 0;
+      flow = dead_pool[rng.below(dead_pool.size())];
+    end
+    request.flow     = flow;
+    request.data     = rng.line();
+    request.gap      = rng.chance(60) ? 0 : rng.below(6);
+    request.measured = 0;
+    return 1;
+  endfunction
+
+  function automatic bit flow_quiet(int flow_number);
+    hwc_flow flow;
+    flow = model.flows[flow_number];
+    return flow.lane_refs == 0 && flow.spills == 0 && flow.busy_until < cycle &&
+           flow.last_lane_cycle + GUARD_CYCLES < cycle;
+  endfunction
+
+  function automatic logic [23:0] random_hash();
+    if (hash_pool.size() == 0)
+      return 24'(rng.next());
+    return hash_pool[rng.below(hash_pool.size())];
+  endfunction
+
+  function automatic bit random_command(output command_request_t request);
+    int          flow_number;
+    hwc_flow     flow;
+    int unsigned pick;
+    logic [23:0] hash;
+    request.measured = 0;
+    pick = rng.below(100);
+
+    // Dictionary and odd commands
+    if (pick < 6) begin
+      request.data = cmd_dict_load(random_hash(), next_dict_base, rng.range(1, 300));
+      next_dict_base++;
+      return 1;
+    end
+    if (pick < 9) begin
+      request.data = cmd_dict_drop(random_hash());
+      return 1;
+    end
+    if (pick < 11) begin
+      request.data = {4'(rng.range(7, 15)), 60'(rng.next())};
+      return 1;
+    end
+    if (pick < 13) begin
+      request.data = {CMD_NOP, 60'(rng.next())};
+      return 1;
+    end
+
+    // Flow commands on a quiet flow
+    for (int tries = 0; tries < 4; tries++) begin
+      flow_number = pool[rng.below(pool.size())];
+      if (flow_quiet(flow_number))
+        break;
+      if (tries == 3)
+        return 0;
+    end
+    flow = model.flows[flow_number];
+    pick = rng.below(100);
+    hash = random_hash();
+    if (!flow.open) begin
+      if (pick < 8)
+        request.data = rng.chance(50) ? cmd_close(flow_number) : cmd_attach(flow_number, hash);
+      else if (pick < 40 && flow.base != 0)
+        request.data = cmd_open(flow_number, flow.base, (flow.end_line - rng.below(40)) & LINE_MASK);
+      else
+        request.data = cmd_open(flow_number, new_flow_base(), random_end());
+    end else if (!flow.attached) begin
+      if (pick < 30)
+        request.data = cmd_close(flow_number);
+      else if (pick < 80)
+        request.data = cmd_attach(flow_number, hash);
+      else if (pick < 90)
+        request.data = cmd_detach(flow_number);
+      else
+        request.data = cmd_open(flow_number, new_flow_base(), random_end());
+    end else begin
+      if (pick < 45)
+        request.data = cmd_detach(flow_number);
+      else if (pick < 80)
+        request.data = cmd_close(flow_number);
+      else
+        request.data = cmd_attach(flow_number, hash);
+    end
+    return 1;
+  endfunction
+
+  function automatic int unsigned random_end();
+    int unsigned pick;
+    pick = rng.below(100);
+    if (pick < 15)
+      return 0;
+    if (pick < 40)
+      return rng.range(1, 200);
+    if (pick < 85)
+      return rng.range(200, 20000);
+    return rng.below(LINE_MOD);
+  endfunction
+
+  // ==========================================================================
+  // Command encoding
+  // ==========================================================================
+
+  function automatic logic [63:0] cmd_open(int flow, int unsigned base, int unsigned end_line);
+    return {CMD_OPEN, 12'(flow), 17'(base), 19'(end_line), 12'h000};
+  endfunction
+
+  function automatic logic [63:0] cmd_close(int flow);
+    return {CMD_CLOSE, 12'(flow), 48'h0};
+  endfunction
+
+  function automatic logic [63:0] cmd_dict_load(logic [23:0] hash, int unsigned base, int unsigned length);
+    return {CMD_DICT_LOAD, hash, 24'(base), 12'(length - 1)};
+  endfunction
+
+  function automatic logic [63:0] cmd_attach(int flow, logic [23:0] hash);
+    return {CMD_ATTACH, 12'(flow), hash, 24'h0};
+  endfunction
+
+  function automatic logic [63:0] cmd_detach(int flow);
+    return {CMD_DETACH, 12'(flow), 48'h0};
+  endfunction
+
+  function automatic logic [63:0] cmd_dict_drop(logic [23:0] hash);
+    return {CMD_DICT_DROP, hash, 36'h0};
+  endfunction
+
+  // Flow windows sit below 2^39 and dictionaries above, so spills never touch a dictionary.
+  function automatic int unsigned new_flow_base();
+    next_flow_base++;
+    return next_flow_base;
+  endfunction
+
+  function automatic int unsigned new_dict_base();
+    next_dict_base++;
+    return next_dict_base;
+  endfunction
+
+  // ==========================================================================
+  // Sequence helpers
+  // ==========================================================================
+
+  task automatic clocks(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic command(logic [63:0] data, bit measured = 0);
+    command_request_t request;
+    request.data     = data;
+    request.measured = measured;
+    command_queue.push_back(request);
+  endtask
+
+  task automatic read(int lane, int flow, logic [23:0] offset, int gap = 0, bit measured = 0);
+    read_request_t request;
+    request.flow     = flow;
+    request.offset   = offset;
+    request.gap      = gap;
+    request.measured = measured;
+    read_queue[lane].push_back(request);
+  endtask
+
+  task automatic read_line(int lane, int flow, int unsigned line, int gap = 0);
+    read(lane, flow, own_offset(line & LINE_MASK), gap);
+  endtask
+
+  task automatic append(int lane, int flow, line_t data, int gap = 0, bit measured = 0);
+    append_request_t request;
+    request.flow     = flow;
+    request.data     = data;
+    request.gap      = gap;
+    request.measured = measured;
+    append_queue[lane].push_back(request);
+  endtask
+
+  function automatic bit lanes_idle();
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (read_queue[lane].size() != 0 || append_queue[lane].size() != 0 ||
+          outstanding[lane].size() != 0 || lane_rd_valid[lane] || lane_ap_valid[lane] ||
+          read_gap[lane] != 0 || append_gap[lane] != 0)
+        return 0;
+    return command_queue.size() == 0 && !cmd_valid;
+  endfunction
+
+  task automatic wait_commands();
+    while (command_queue.size() != 0 || cmd_valid)
+      @(posedge clk);
+    clocks(2);
+  endtask
+
+  task automatic wait_lanes();
+    while (!lanes_idle())
+      @(posedge clk);
+  endtask
+
+  // Quiet: no request queued or in flight, every append spilled and answered.
+  task automatic wait_quiet(int settle = 300);
+    traffic_on = 0;
+    forever begin
+      while (!(lanes_idle() && model.spills_pending == 0 && mem.idle()))
+        @(posedge clk);
+      clocks(settle);
+      if (lanes_idle() && model.spills_pending == 0 && mem.idle())
+        break;
+    end
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic reg_read(logic [7:0] addr, output logic [31:0] data);
+    bit error;
+    bit abandoned;
+    ahb.access(0, addr, '0, 3'd2, data, error, abandoned);
+    if (error || abandoned)
+      bench_fail($sformatf("register read %h: error %0d abandoned %0d", addr, error, abandoned));
+  endtask
+
+  task automatic reg_write(logic [7:0] addr, logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    bit abandoned;
+    ahb.access(1, addr, data, 3'd2, ignored, error, abandoned);
+    if (error || abandoned)
+      bench_fail($sformatf("register write %h: error %0d abandoned %0d", addr, error, abandoned));
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (expected & mask))
+      bench_fail($sformatf("register %h reads %h, expected %h under mask %h", addr, data, expected, mask));
+  endtask
+
+  task automatic reg_error(bit write, logic [7:0] addr, logic [2:0] size = 3'd2);
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    ahb.access(write, addr, 32'hFFFF_FFFF, size, data, error, abandoned);
+    if (!error)
+      bench_fail($sformatf("%s of register %h size %0d got OKAY, expected ERROR",
+                           write ? "write" : "read", addr, size));
+  endtask
+
+  task automatic table_read(bit dedupe, int index, output logic [63:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(REG_TBL_INDEX, {15'h0, dedupe, 4'h0, 12'(index)});
+    reg_write(REG_TBL_CTRL, 32'h1);
+    reg_read(REG_TBL_DATA_LO, low);
+    reg_read(REG_TBL_DATA_HI, high);
+    word = {high, low};
+  endtask
+
+  task automatic table_write(bit dedupe, int index, logic [63:0] word);
+    reg_write(REG_TBL_INDEX, {15'h0, dedupe, 4'h0, 12'(index)});
+    reg_write(REG_TBL_DATA_LO, word[31:0]);
+    reg_write(REG_TBL_DATA_HI, word[63:32]);
+    reg_write(REG_TBL_CTRL, 32'h2);
+    if (dedupe)
+      model.write_dedupe(index, word);
+    else
+      model.write_context(index, word);
+  endtask
+
+  task automatic check_context(int flow);
+    logic [63:0] word;
+    string       message;
+    table_read(0, flow, word);
+    message = model.check_context(flow, word);
+    if (message != "")
+      bench_fail(message);
+  endtask
+
+  task automatic check_dedupe(int index);
+    logic [63:0] word;
+    string       message;
+    table_read(1, index, word);
+    message = model.check_dedupe(index, word);
+    if (message != "")
+      bench_fail(message);
+  endtask
+
+  // Counters at a quiet point; reading clears them, and the model follows.
+  task automatic check_counters();
+    logic [31:0] hits;
+    logic [31:0] refetches;
+    logic [31:0] spills;
+    int unsigned axi_errors;
+    axi_errors = mem.read_errors + mem.write_errors;
+    reg_expect(REG_COMMANDS, model.commands);
+    reg_expect(REG_CMD_ERRORS, model.cmd_errors);
+    reg_expect(REG_AXI_ERRORS, axi_errors - axi_errors_base);
+    reg_read(REG_SPILLS, spills);
+    if (spills != mem.writes - spills_base)
+      bench_fail($sformatf("SPILLS %0d, AXI4 writes seen %0d", spills, mem.writes - spills_base));
+    reg_read(REG_HITS, hits);
+    reg_read(REG_REFETCHES, refetches);
+    if (hits + refetches < model.data_responses || hits + refetches > model.responses)
+      bench_fail($sformatf("HITS %0d + REFETCHES %0d outside %0d data and %0d total responses",
+                           hits, refetches, model.data_responses, model.responses));
+    axi_errors_base = axi_errors;
+    spills_base     = mem.writes;
+    model.clear_counters();
+  endtask
+
+  // Interrupt status and line at a quiet point.
+  task automatic check_irq();
+    logic [31:0] status;
+    logic [31:0] ctrl;
+    bit          axi_bit;
+    bit          expected;
+    axi_bit = mem.read_errors + mem.write_errors != irq_axi_base;
+    reg_read(REG_IRQ_STATUS, status);
+    reg_read(REG_CTRL, ctrl);
+    if (status[0] != axi_bit)
+      bench_fail($sformatf("IRQ_STATUS.AXI %0d, expected %0d", status[0], axi_bit));
+    if (!model.irq_cmd_uncertain && status[1] != model.irq_cmd)
+      bench_fail($sformatf("IRQ_STATUS.CMD %0d, expected %0d", status[1], model.irq_cmd));
+    if (status[31:2] != 0)
+      bench_fail($sformatf("IRQ_STATUS reserved bits %h", status));
+    expected = (status[0] && ctrl[16]) || (status[1] && ctrl[17]);
+    repeat (6)
+      @(posedge hclk);
+    if (ahb_irq != expected)
+      bench_fail($sformatf("ahb_irq %0d with IRQ_STATUS %h and CTRL %h", ahb_irq, status, ctrl));
+  endtask
+
+  task automatic clear_irq();
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    irq_axi_base            = mem.read_errors + mem.write_errors;
+    model.irq_cmd           = 0;
+    model.irq_cmd_uncertain = 0;
+  endtask
+
+  // Captured command error at a quiet point, then cleared.
+  task automatic check_err_code();
+    logic [31:0] code;
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(REG_ERR_CODE, code);
+    if (!model.err_uncertain) begin
+      if (code[31] != model.err_valid)
+        bench_fail($sformatf("ERR_CODE.VALID %0d, expected %0d", code[31], model.err_valid));
+      if (model.err_valid) begin
+        if (code[30:4] != 0 || !model.err_codes[code[3:0]])
+          bench_fail($sformatf("ERR_CODE %h, expected one of mask %b", code, model.err_codes));
+        reg_read(REG_ERR_CMD_LO, low);
+        reg_read(REG_ERR_CMD_HI, high);
+        if ({high, low} != model.err_cmd)
+          bench_fail($sformatf("ERR_CMD %h, expected %h", {high, low}, model.err_cmd));
+      end
+    end
+    reg_write(REG_ERR_CODE, 32'h0);
+    reg_expect(REG_ERR_CODE, 32'h0, 32'h8000_0000);
+    model.err_valid     = 0;
+    model.err_uncertain = 0;
+  endtask
+
+  task automatic check_tables();
+    foreach (pool[i])
+      check_context(pool[i]);
+    foreach (hash_pool[i])
+      check_dedupe(hash_pool[i][9:0]);
+  endtask
+
+  task automatic final_checks();
+    wait_quiet();
+    check_counters();
+    check_err_code();
+    check_irq();
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 0;
+    clocks(cycles);
+    #(period_ns * 0.4 * 1ns);
+    rst_n = 1;
+  endtask
+
+  // Both resets held well past 20 cycles of each clock, so that any start state is flushed.
+  task automatic power_on_reset();
+    rst_n   = 0;
+    hresetn = 0;
+    #(60ns);
+    checks_on = 1;
+    #(20ns);
+    hresetn = 1;
+    #(3.1ns);
+    rst_n = 1;
+    wait_walk();
+  endtask
+
+  task automatic wait_walk();
+    while (!(rst_n && cycle - release_cycle > 300))
+      @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Flow set-up
+  // ==========================================================================
+
+  task automatic open_pool(int count, int first);
+    pool.delete();
+    for (int i = 0; i < count; i++) begin
+      pool.push_back(first + i);
+      command(cmd_open(first + i, new_flow_base(), random_end()));
+    end
+    wait_commands();
+  endtask
+
+  task automatic load_hashes(int count);
+    logic [23:0] hash;
+    hash_pool.delete();
+    for (int i = 0; i < count; i++) begin
+      hash = {10'(rng.next()), 14'(i * 97 + 5)};
+      hash_pool.push_back(hash);
+      command(cmd_dict_load(hash, new_dict_base(), rng.range(8, 600)));
+    end
+    wait_commands();
+  endtask
+
+  task automatic attach_some(int percent);
+    foreach (pool[i])
+      if (rng.chance(percent))
+        command(cmd_attach(pool[i], hash_pool[rng.below(hash_pool.size())]));
+    wait_commands();
+  endtask
+
+  task automatic run_traffic(int cycles);
+    traffic_on = 1;
+    clocks(cycles);
+    traffic_on = 0;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Workload: hit reads, dictionary reads, commands, appends, mixed traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int          flows[NUM_LANES];
+    logic [23:0] hashes[4];
+    int unsigned end_line;
+    int unsigned line;
+    int          reads_per_lane;
+    int          command_flows;
+    logic [31:0] hits;
+    logic [31:0] value;
+    real         reads_rate;
+    real         commands_rate;
+    real         one_dict_rate;
+    real         appends_rate;
+    int          latency_max;
+
+    cycle_limit    = 200000;
+    end_line       = 4096;
+    reads_per_lane = 1500;
+    command_flows  = 256;
+
+    // Flows, one per lane, and four dictionaries on four dedupe macros
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      flows[lane] = 16 + lane;
+      command(cmd_open(flows[lane], new_flow_base(), end_line));
+    end
+    for (int i = 0; i < 4; i++) begin
+      hashes[i] = {14'(100 + i), 10'(64 + i)};
+      command(cmd_dict_load(hashes[i], new_dict_base(), i == 0 ? 1024 : 256));
+    end
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      command(cmd_attach(flows[lane], hashes[lane / 4]));
+    wait_commands();
+
+    // Warm every tail and the dictionary tails
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int k = 0; k < TAIL; k++)
+        read_line(lane, flows[lane], end_line - 1 - k);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int k = 0; k < 16; k++)
+        read(lane, flows[lane], dict_offset((lane < 4 ? 1024 : 256) - 1 - k * 4));
+    wait_quiet(100);
+    check_counters();
+
+    // Read-only phase: each lane walks its own tail with the banks staggered
+    start_measure();
+    for (int k = 0; k < reads_per_lane; k++)
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        line = end_line - TAIL + ((k / NUM_BANKS) % SLOT_ROWS) * NUM_BANKS + (lane + k) % NUM_BANKS;
+        read(lane, flows[lane], own_offset(line), 0, 1);
+      end
+    wait_lanes();
+    reads_rate  = rate(reads_measured, reads_first, reads_last);
+    latency_max = hit_latency_max;
+    reg_read(REG_HITS, hits);
+    if (hits != NUM_LANES * reads_per_lane)
+      bench_fail($sformatf("HITS %0d after %0d hit reads", hits, NUM_LANES * reads_per_lane));
+    reg_expect(REG_MISSES, 0);
+    reg_expect(REG_REFETCHES, 0);
+    reg_expect(REG_FILLS, 0);
+    reg_expect(REG_EVICTIONS, 0);
+    model.clear_counters();
+
+    // Dictionary reads
+    for (int k = 0; k < 200; k++)
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        read(lane, flows[lane], dict_offset((lane < 4 ? 1024 : 256) - 1 - (k * 7 + lane) % TAIL));
+    wait_lanes();
+
+    // Command phase spread over context and dedupe macros
+    start_measure();
+    for (int i = 0; i < command_flows; i++)
+      command(cmd_open(256 + i, new_flow_base(), i), 1);
+    for (int i = 0; i < command_flows; i++)
+      command(cmd_attach(256 + i, hashes[i % 4]), 1);
+    for (int i = 0; i < command_flows; i++)
+      command(cmd_detach(256 + i), 1);
+    wait_commands();
+    commands_rate = rate(commands_measured, commands_first, commands_last);
+
+    // Attach stream on one dictionary
+    start_measure();
+    for (int i = 0; i < command_flows; i++)
+      command(cmd_attach(256 + i, hashes[0]), 1);
+    wait_commands();
+    one_dict_rate = rate(commands_measured, commands_first, commands_last);
+    for (int i = 0; i < command_flows; i++)
+      command(cmd_close(256 + i));
+    wait_commands();
+    for (int i = 0; i < 4; i++)
+      check_dedupe(hashes[i][9:0]);
+
+    // Append phase, one flow per lane
+    start_measure();
+    for (int k = 0; k < 200; k++)
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        append(lane, flows[lane], rng.line(), 0, 1);
+    wait_lanes();
+    appends_rate = rate(appends_measured, appends_first, appends_last);
+    clocks(600);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int k = 0; k < TAIL; k++)
+        read_line(lane, flows[lane], model.flows[flows[lane]].end_line - 1 - k);
+    wait_lanes();
+
+    // Mixed traffic
+    pool.delete();
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      pool.push_back(flows[lane]);
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      pool.push_back(600 + i);
+      command(cmd_open(600 + i, new_flow_base(), random_end()));
+    end
+    for (int i = 0; i < 4; i++)
+      hash_pool.push_back(hashes[i]);
+    for (int i = 0; i < 16; i++)
+      dead_pool.push_back(4080 + i);
+    wait_commands();
+    read_percent    = 70;
+    append_percent  = 20;
+    command_percent = 4;
+    dict_percent    = 15;
+    run_traffic(3000);
+    final_checks();
+    check_tables();
+
+    $display("FIGURE reads_per_cycle %0.3f", reads_rate);
+    $display("FIGURE commands_per_cycle %0.3f", commands_rate);
+    $display("FIGURE hit_latency_max %0d", latency_max);
+    $display("FIGURE append_lines_per_cycle %0.3f", appends_rate);
+    $display("FIGURE commands_per_cycle_one_dict %0.3f", one_dict_rate);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random mixed traffic
+  // --------------------------------------------------------------------------
+
+  // Window reads of flows that are never opened, run beside the traffic.
+  task automatic window_reads(int count);
+    logic [63:0] word;
+    for (int i = 0; i < count; i++) begin
+      table_read(i % 2, dead_pool[i % dead_pool.size()], word);
+      if (word[63])
+        bench_fail($sformatf("never-used %s %0d reads %h", i % 2 ? "dedupe entry" : "context",
+                             dead_pool[i % dead_pool.size()], word));
+    end
+  endtask
+
+  task automatic test_random();
+    cycle_limit = 200000;
+    if (seed % 2 == 0) begin
+      model.mem_config.set_speed(2, 60, 2, 80);
+      model.mem_config.aw_waits_for_w  = 1;
+      model.mem_config.aw_ready_percent = 60;
+      model.mem_config.r_gap_percent    = 25;
+    end
+    for (int i = 0; i < 32; i++)
+      dead_pool.push_back(4000 + i);
+    load_hashes(6);
+    open_pool(NUM_SLOTS + NUM_SLOTS / 2, 40);
+    attach_some(40);
+
+    // Balanced traffic with table window reads beside it
+    read_percent    = 60;
+    append_percent  = 15;
+    command_percent = 8;
+    dict_percent    = 12;
+    drop_percent    = 20;
+    fork
+      run_traffic(6000);
+      window_reads(24);
+    join
+    final_checks();
+    check_tables();
+
+    // Append-heavy traffic with a short write age
+    reg_write(REG_CTRL, 32'h0000_0201);
+    read_percent    = 45;
+    append_percent  = 50;
+    command_percent = 4;
+    run_traffic(4000);
+    final_checks();
+    check_tables();
+
+    // Command-heavy traffic
+    reg_write(REG_CTRL, CTRL_RESET);
+    read_percent    = 70;
+    append_percent  = 10;
+    command_percent = 30;
+    dict_percent    = 25;
+    run_traffic(3000);
+    final_checks();
+    check_tables();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Miss storm: more flows than slots, slow DRAM
+  // --------------------------------------------------------------------------
+
+  task automatic test_miss_storm();
+    int flow;
+    int other;
+    cycle_limit = 300000;
+    model.error_window = 4096;
+    model.mem_config.set_speed(150, 300, 10, 40);
+    for (int i = 0; i < 16; i++)
+      dead_pool.push_back(4000 + i);
+    load_hashes(4);
+    pool.delete();
+    for (int i = 0; i < 3 * NUM_SLOTS; i++) begin
+      pool.push_back(100 + i);
+      command(cmd_open(100 + i, new_flow_base(), rng.range(TAIL, 30000)));
+    end
+    wait_commands();
+    attach_some(30);
+
+    // One lane, back to back, every read a cold flow
+    foreach (pool[i])
+      read_line(0, pool[i], model.flows[pool[i]].end_line - 1 - rng.below(TAIL));
+    wait_lanes();
+
+    // Several lanes missing on the same flows in the same and nearby cycles
+    for (int round = 0; round < 24; round++) begin
+      flow  = pool[rng.below(pool.size())];
+      other = pool[rng.below(pool.size())];
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        read_line(lane, lane < 4 ? flow : other,
+                  model.flows[lane < 4 ? flow : other].end_line - 1 - rng.below(TAIL),
+                  round % 3 == 0 ? lane : 0);
+    end
+    wait_lanes();
+
+    // Random traffic over every flow, appends included
+    read_percent    = 50;
+    append_percent  = 20;
+    command_percent = 2;
+    dict_percent    = 10;
+    drop_percent    = 10;
+    run_traffic(5000);
+    final_checks();
+    check_tables();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Appends meeting reads, fills and evictions
+  // --------------------------------------------------------------------------
+
+  task automatic warm_flow(int flow, int unsigned end_line);
+    command(cmd_open(flow, new_flow_base(), end_line));
+    wait_commands();
+    for (int k = 0; k < TAIL; k++)
+      read_line(k % NUM_LANES, flow, end_line - 1 - k);
+    wait_lanes();
+    clocks(50);
+  endtask
+
+  task automatic test_append_read();
+    int          oldest;
+    int          flow;
+    int unsigned end_line;
+    int unsigned bank;
+    cycle_limit = 200000;
+
+    // Oldest tail line read while appends open new groups in its rows
+    flow = 200;
+    end_line = 4096;
+    warm_flow(flow, end_line);
+    oldest = end_line - TAIL;
+    for (int k = 0; k < 48; k++) begin
+      read_line(0, flow, oldest);
+      for (int lane = 1; lane < NUM_LANES; lane++)
+        read_line(lane, flow, oldest + lane + 8 * (k % 3));
+    end
+    for (int k = 0; k < 24; k++)
+      append(k % NUM_LANES, flow, rng.line(), 1);
+    wait_lanes();
+    for (int k = 0; k < TAIL + 24; k++)
+      read_line(k % NUM_LANES, flow, oldest + k);
+    wait_lanes();
+
+    // Appends while the fill of the same flow is in flight
+    model.mem_config.set_speed(300, 400, 10, 30);
+    flow = 201;
+    end_line = 1003;
+    command(cmd_open(flow, new_flow_base(), end_line));
+    wait_commands();
+    read_line(0, flow, end_line - 1);
+    clocks(20);
+    for (int k = 0; k < 20; k++)
+      append(1 + k % 3, flow, rng.line());
+    for (int round = 0; round < 10; round++) begin
+      for (int k = 0; k < TAIL + 20; k++)
+        read_line(4 + k % 4, flow, end_line - TAIL + k, k == 0 ? 100 : 0);
+    end
+    wait_quiet(50);
+    model.mem_config.set_speed(8, 30, 6, 24);
+
+    // Appends waiting on a busy bank while other flows force evictions
+    reg_write(REG_CTRL, 32'h0000_0F01);
+    flow = 202;
+    end_line = 2048;
+    warm_flow(flow, end_line);
+    pool.delete();
+    for (int i = 0; i < 2 * NUM_SLOTS; i++) begin
+      pool.push_back(220 + i);
+      command(cmd_open(220 + i, new_flow_base(), rng.range(100, 5000)));
+    end
+    wait_commands();
+    bank = end_line % NUM_BANKS;
+    for (int k = 0; k < 300; k++)
+      for (int lane = 0; lane < 5; lane++)
+        read_line(lane, flow, end_line - 8 - NUM_BANKS * ((k + lane) % (SLOT_ROWS - 1)) + bank);
+    for (int k = 0; k < 8; k++)
+      append(0, flow, rng.line(), 20);
+    foreach (pool[i])
+      read_line(5 + i % 3, pool[i], model.flows[pool[i]].end_line - 1);
+    wait_lanes();
+    for (int k = 0; k < TAIL; k++)
+      read_line(k % NUM_LANES, flow, model.flows[flow].end_line - 1 - k);
+    wait_lanes();
+
+    // One lane hammering the bank of a pending write: the write must win within its age
+    flow = 203;
+    end_line = 4096;
+    warm_flow(flow, end_line);
+    model.error_window = 15 + 16 + 16;
+    for (int k = 0; k < 400; k++)
+      read_line(0, flow, end_line - 8 * (1 + k % (SLOT_ROWS - 1)));
+    append(2, flow, rng.line(), 0);
+    clocks(50);
+    append(3, flow, rng.line(), 0);
+    for (int k = 0; k < 100; k++)
+      read_line(1, flow, end_line + k % 2, 3);
+    wait_lanes();
+    model.error_window = 512;
+    reg_write(REG_CTRL, CTRL_RESET);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Spill order: reads must wait for the write responses of earlier spills
+  // --------------------------------------------------------------------------
+
+  task automatic test_spill_order();
+    int flow;
+    int lines;
+    cycle_limit = 200000;
+    model.mem_config.set_speed(4, 12, 800, 1500);
+    model.mem_config.aw_ready_percent = 100;
+    model.mem_config.w_ready_percent  = 100;
+    flow = 300;
+    command(cmd_open(flow, new_flow_base(), 0));
+    pool.delete();
+    for (int i = 0; i < NUM_SLOTS + 4; i++) begin
+      pool.push_back(310 + i);
+      command(cmd_open(310 + i, new_flow_base(), 64));
+    end
+    wait_commands();
+
+    lines = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 64; k++)
+        append(round, flow, rng.line());
+      lines += 64;
+      wait_lanes();
+
+      // Evict the flow, then read it back once the appends are older than the error window
+      foreach (pool[i])
+        read_line(1 + i % 7, pool[i], rng.below(64));
+      wait_lanes();
+      clocks(600);
+      for (int k = 0; k < lines; k++)
+        read_line(k % NUM_LANES, flow, k);
+      wait_lanes();
+    end
+
+    // Spill buffer back-pressure
+    for (int k = 0; k < 300; k++)
+      append(k % NUM_LANES, flow, rng.line());
+    wait_lanes();
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Window wrap at 2^19 lines
+  // --------------------------------------------------------------------------
+
+  task automatic test_wrap();
+    int          flow;
+    int          early;
+    int          empty;
+    int unsigned end_line;
+    cycle_limit = 200000;
+    flow  = 700;
+    early = 701;
+    empty = 702;
+
+    // Open near the end of the ring and append across it
+    end_line = LINE_MOD - 20;
+    command(cmd_open(flow, 17'h0_FFFF, end_line));
+    command(cmd_open(early, 17'h0_FFFE, 5));
+    command(cmd_open(empty, 17'h0_FFFD, 0));
+    wait_commands();
+    for (int k = 0; k < TAIL; k++)
+      read_line(k % NUM_LANES, flow, end_line - 1 - k);
+    wait_lanes();
+    for (int k = 0; k < 60; k++)
+      append(k % NUM_LANES, flow, rng.line());
+    wait_lanes();
+    clocks(600);
+    end_line = model.flows[flow].end_line;
+    for (int k = 0; k < TAIL + 40; k++)
+      read_line(k % NUM_LANES, flow, end_line - 1 - k);
+    for (int k = 0; k < 4; k++) begin
+      read_line(k, flow, end_line + k);
+      read_line(4 + k, flow, end_line - RETAIN - 1 + k);
+    end
+    wait_lanes();
+
+    // Window that began just after the wrap: its tail reaches back across it
+    for (int k = 0; k < TAIL + 8; k++)
+      read_line(k % NUM_LANES, early, 4 - k);
+    for (int k = 0; k < 4; k++)
+      read_line(k, early, 5 + k);
+    read_line(4, early, 5 - RETAIN);
+    read_line(5, early, 4 - RETAIN);
+    wait_lanes();
+
+    // Empty window
+    read_line(0, empty, 0);
+    read_line(1, empty, LINE_MASK);
+    wait_lanes();
+    for (int k = 0; k < 10; k++)
+      append(k % NUM_LANES, empty, rng.line());
+    wait_lanes();
+    clocks(600);
+    for (int k = 0; k < 12; k++)
+      read_line(k % NUM_LANES, empty, k);
+    wait_lanes();
+
+    // Evict and refill across the wrap
+    pool.delete();
+    for (int i = 0; i < NUM_SLOTS + 2; i++) begin
+      pool.push_back(720 + i);
+      command(cmd_open(720 + i, new_flow_base(), 300));
+    end
+    wait_commands();
+    foreach (pool[i])
+      read_line(i % NUM_LANES, pool[i], 299);
+    wait_lanes();
+    for (int k = 0; k < TAIL + 40; k++)
+      read_line(k % NUM_LANES, flow, end_line - 1 - k);
+    for (int k = 0; k < TAIL + 8; k++)
+      read_line(k % NUM_LANES, early, 4 - k);
+    wait_lanes();
+    pool.push_back(flow);
+    pool.push_back(early);
+    pool.push_back(empty);
+    final_checks();
+    check_tables();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Commands and their error codes
+  // --------------------------------------------------------------------------
+
+  task automatic expect_command(logic [63:0] data, int unsigned codes);
+    command(data);
+    wait_commands();
+    if (last_command_codes != codes)
+      bench_fail($sformatf("bench model gives codes %b for command %h, test expects %b",
+                           last_command_codes, data, codes));
+    check_err_code();
+  endtask
+
+  task automatic read_dictionary(int flow, int unsigned length);
+    for (int k = 0; k < 24; k++)
+      read(k % NUM_LANES, flow, dict_offset(k < 12 ? k * 5 : length - 1 - k));
+    read(0, flow, dict_offset(length));
+    read(1, flow, dict_offset(length + 1));
+    read(2, flow, {1'b1, 7'h01, 12'h000, 4'h0});
+    read(3, flow, {1'b1, 7'h40, 12'h001, 4'h0});
+    wait_lanes();
+  endtask
+
+  task automatic test_commands();
+    int          flows[8];
+    logic [23:0] hash_a;
+    logic [23:0] hash_b;
+    logic [23:0] hash_c;
+    logic [23:0] hash_alias;
+    int unsigned base_a;
+    int unsigned base_reopen;
+    logic [63:0] word;
+    logic [63:0] first_error;
+    cycle_limit = 200000;
+    for (int i = 0; i < 8; i++)
+      flows[i] = 500 + i;
+    hash_a     = {14'h0AAA, 10'h155};
+    hash_alias = {14'h1555, 10'h155};
+    hash_b     = {14'h0BBB, 10'h0B6};
+    hash_c     = {14'h0CCC, 10'h0CF};
+    base_a     = new_dict_base();
+
+    // Opcodes out of range
+    expect_command({4'd7, 60'h123_4567_89AB_CDEF}, ERR_OPCODE);
+    expect_command({4'd15, 60'h0}, ERR_OPCODE);
+    expect_command({CMD_NOP, 60'hFFF_FFFF_FFFF_FFFF}, 0);
+
+    // Closed flow
+    expect_command(cmd_close(flows[0]), ERR_CLOSED);
+    expect_command(cmd_detach(flows[0]), ERR_CLOSED);
+    expect_command(cmd_dict_load(hash_a, base_a, 200), 0);
+    expect_command(cmd_attach(flows[0], hash_a), ERR_CLOSED);
+    check_context(flows[0]);
+    check_dedupe(hash_a[9:0]);
+
+    // Open, open again
+    expect_command(cmd_open(flows[1], new_flow_base(), 300), 0);
+    expect_command(cmd_open(flows[1], new_flow_base(), 5), ERR_OPENED);
+    check_context(flows[1]);
+
+    // Missing dictionary, alias of another tag in the same entry
+    expect_command(cmd_attach(flows[1], hash_b), ERR_NO_DICT);
+    expect_command(cmd_dict_drop(hash_b), ERR_NO_DICT);
+    expect_command(cmd_attach(flows[1], hash_alias), ERR_NO_DICT);
+    expect_command(cmd_dict_drop(hash_alias), ERR_NO_DICT);
+
+    // Attach and detach rules
+    expect_command(cmd_detach(flows[1]), ERR_DETACHED);
+    expect_command(cmd_attach(flows[1], hash_a), 0);
+    expect_command(cmd_attach(flows[1], hash_a), ERR_ATTACHED);
+    check_context(flows[1]);
+    check_dedupe(hash_a[9:0]);
+
+    // Entry in use, or holding another tag
+    expect_command(cmd_dict_load(hash_a, new_dict_base(), 50), ERR_DICT_BUSY);
+    expect_command(cmd_dict_drop(hash_a), ERR_DICT_BUSY);
+    expect_command(cmd_dict_load(hash_alias, new_dict_base(), 50), ERR_DICT_BUSY);
+    check_dedupe(hash_a[9:0]);
+
+    // Reference count full, set through the table window
+    expect_command(cmd_dict_load(hash_c, new_dict_base(), 4096), 0);
+    expect_command(cmd_open(flows[2], new_flow_base(), 10), 0);
+    word = model.dict_word(hash_c[9:0]);
+    word[11:0] = 12'hFFF;
+    table_write(1, hash_c[9:0], word);
+    check_dedupe(hash_c[9:0]);
+    expect_command(cmd_attach(flows[2], hash_c), ERR_REFS_FULL);
+    word[11:0] = 12'h000;
+    table_write(1, hash_c[9:0], word);
+    expect_command(cmd_attach(flows[2], hash_c), 0);
+    check_dedupe(hash_c[9:0]);
+    read_dictionary(flows[2], 4096);
+
+    // Only the first error is captured until ERR_CODE is written
+    command(cmd_close(flows[7]));
+    command(cmd_open(flows[1], 0, 0));
+    first_error = cmd_close(flows[7]);
+    wait_commands();
+    if (model.err_cmd != first_error)
+      bench_fail("bench model captured the wrong command");
+    check_err_code();
+
+    // Back-to-back commands on one context macro and one dedupe macro
+    command(cmd_open(flows[3], new_flow_base(), 77));
+    command(cmd_attach(flows[3], hash_a));
+    command(cmd_detach(flows[3]));
+    command(cmd_attach(flows[3], hash_c));
+    command(cmd_close(flows[3]));
+    command(cmd_open(flows[3], new_flow_base(), 99));
+    command(cmd_attach(flows[3], hash_a));
+    command(cmd_dict_load(hash_b, new_dict_base(), 64));
+    command(cmd_dict_drop(hash_b));
+    command(cmd_dict_load(hash_b, new_dict_base(), 32));
+    command(cmd_attach(flows[4], hash_b));
+    wait_commands();
+    check_err_code();
+    for (int i = 0; i < 8; i++)
+      check_context(flows[i]);
+    check_dedupe(hash_a[9:0]);
+    check_dedupe(hash_b[9:0]);
+    check_dedupe(hash_c[9:0]);
+    read_dictionary(flows[1], 200);
+    read_dictionary(flows[3], 200);
+
+    // Close and reopen, then read the spilled lines back
+    base_reopen = new_flow_base();
+    expect_command(cmd_open(flows[5], base_reopen, 100), 0);
+    for (int k = 0; k < 40; k++)
+      append(k % NUM_LANES, flows[5], rng.line());
+    wait_quiet(600);
+    for (int k = 0; k < TAIL; k++)
+      read_line(k % NUM_LANES, flows[5], 139 - k);
+    wait_lanes();
+    expect_command(cmd_close(flows[5]), 0);
+    clocks(GUARD_CYCLES);
+    read_line(0, flows[5], 120);
+    read(1, flows[5], dict_offset(0));
+    append(2, flows[5], rng.line());
+    wait_quiet();
+    check_context(flows[5]);
+    expect_command(cmd_open(flows[5], base_reopen, 140), 0);
+    clocks(GUARD_CYCLES);
+    for (int k = 0; k < 140; k++)
+      read_line(k % NUM_LANES, flows[5], 139 - k);
+    wait_lanes();
+    expect_command(cmd_close(flows[5]), 0);
+    expect_command(cmd_open(flows[5], base_reopen, 120), 0);
+    clocks(GUARD_CYCLES);
+    for (int k = 0; k < 30; k++)
+      read_line(k % NUM_LANES, flows[5], 130 - k);
+    wait_lanes();
+
+    // Reload a dictionary entry once its references are gone
+    read_dictionary(flows[1], 200);
+    read_dictionary(flows[3], 200);
+    expect_command(cmd_close(flows[3]), 0);
+    expect_command(cmd_detach(flows[1]), 0);
+    check_dedupe(hash_a[9:0]);
+    expect_command(cmd_dict_load(hash_alias, new_dict_base(), 80), ERR_DICT_BUSY);
+    expect_command(cmd_dict_load(hash_a, new_dict_base(), 150), 0);
+    expect_command(cmd_open(flows[6], new_flow_base(), 10), 0);
+    expect_command(cmd_attach(flows[6], hash_a), 0);
+    clocks(GUARD_CYCLES);
+    read_dictionary(flows[6], 150);
+    expect_command(cmd_detach(flows[6]), 0);
+    expect_command(cmd_dict_drop(hash_a), 0);
+    expect_command(cmd_attach(flows[6], hash_a), ERR_NO_DICT);
+    expect_command(cmd_dict_load(hash_alias, new_dict_base(), 1), 0);
+    expect_command(cmd_attach(flows[6], hash_alias), 0);
+    clocks(GUARD_CYCLES);
+    read_dictionary(flows[6], 1);
+    check_dedupe(hash_a[9:0]);
+
+    // Reads of detached and closed flows
+    read_dictionary(flows[1], 200);
+    read_line(0, flows[0], 0);
+    read(1, flows[0], dict_offset(0));
+    wait_lanes();
+
+    pool.delete();
+    for (int i = 0; i < 8; i++)
+      pool.push_back(flows[i]);
+    final_checks();
+    check_tables();
+    check_dedupe(hash_c[9:0]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI4 error responses
+  // --------------------------------------------------------------------------
+
+  task automatic test_axi_error();
+    int          write_flow;
+    int          read_flow;
+    int          dict_flow;
+    int unsigned write_base;
+    int unsigned read_base;
+    int unsigned bad_dict;
+    logic [23:0] hash;
+    logic [31:0] low;
+    logic [31:0] high;
+    cycle_limit = 200000;
+    write_flow = 800;
+    read_flow  = 801;
+    dict_flow  = 802;
+    write_base = new_flow_base();
+    read_base  = new_flow_base();
+    bad_dict   = new_dict_base();
+    hash       = {14'h0123, 10'h2A1};
+    model.mem_config.bad_write_flow[write_base] = 1;
+    model.mem_config.bad_read_flow[read_base]   = 1;
+    model.mem_config.bad_read_dict[bad_dict]    = 1;
+
+    // A failed spill is the first error
+    command(cmd_open(write_flow, write_base, 40));
+    command(cmd_open(read_flow, read_base, 500));
+    command(cmd_open(dict_flow, new_flow_base(), 20));
+    command(cmd_dict_load(hash, bad_dict, 100));
+    command(cmd_attach(dict_flow, hash));
+    wait_commands();
+    append(0, write_flow, rng.line());
+    wait_quiet(100);
+    reg_read(REG_AXI_ADDR_LO, low);
+    reg_read(REG_AXI_ADDR_HI, high);
+    if (!mem.first_error_seen || !mem.first_error_write ||
+        low != mem.first_error_addr[31:0] || high != {1'b1, 23'h0, mem.first_error_addr[39:32]})
+      bench_fail($sformatf("AXI_ERR_ADDR %h_%h after a failed write at %h", high, low,
+                           mem.first_error_addr));
+    reg_write(REG_CTRL, CTRL_RESET | 32'h0001_0000);
+    check_irq();
+    clear_irq();
+    check_irq();
+    check_counters();
+
+    // Failed fills and refetches
+    for (int k = 0; k < 3 * TAIL; k++)
+      read_line(k % NUM_LANES, read_flow, 499 - k % (TAIL + 40), k % 5);
+    wait_lanes();
+    for (int k = 0; k < 20; k++)
+      append(k % 4, read_flow, rng.line());
+    for (int k = 0; k < 20; k++)
+      read_line(4 + k % 4, read_flow, 500 + k, 2);
+    wait_lanes();
+    clocks(600);
+    for (int k = 0; k < TAIL; k++)
+      read_line(k % NUM_LANES, read_flow, 519 - k);
+    wait_lanes();
+
+    // Failed dictionary reads, and good writes to the failing write window
+    read_dictionary(dict_flow, 100);
+    for (int k = 0; k < 16; k++)
+      append(k % NUM_LANES, write_flow, rng.line());
+    wait_lanes();
+    for (int k = 0; k < 60; k++)
+      read_line(k % NUM_LANES, write_flow, 56 - k);
+    wait_lanes();
+    final_checks();
+    clear_irq();
+
+    // Mixed traffic with the failing windows in the pool
+    load_hashes(3);
+    open_pool(NUM_SLOTS, 820);
+    pool.push_back(write_flow);
+    pool.push_back(read_flow);
+    pool.push_back(dict_flow);
+    read_percent    = 60;
+    append_percent  = 15;
+    command_percent = 0;
+    run_traffic(3000);
+    final_checks();
+
+    // The first error stays captured
+    reg_expect(REG_AXI_ADDR_LO, mem.first_error_addr[31:0]);
+    reg_expect(REG_AXI_ADDR_HI, {1'b1, 23'h0, mem.first_error_addr[39:32]});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic check_cleared(int flow);
+    logic [63:0] word;
+    table_read(0, flow, word);
+    if (word != 0)
+      bench_fail($sformatf("context %0d reads %h after the clearing walk", flow, word));
+  endtask
+
+  task automatic test_reset_core();
+    int          id;
+    int          old_pool[$];
+    logic [31:0] data;
+    bit          error;
+    bit          abandoned;
+    int          probe_flow;
+    int          probe_append;
+    int          probe_open;
+    cycle_limit = 200000;
+    for (int i = 0; i < 16; i++)
+      dead_pool.push_back(4000 + i);
+    load_hashes(4);
+    open_pool(NUM_SLOTS + 8, 900);
+    attach_some(40);
+
+    // Traffic, then a core reset with a register write in flight
+    read_percent    = 70;
+    append_percent  = 25;
+    command_percent = 5;
+    traffic_on = 1;
+    clocks(2500);
+    id = ahb.submit(1, REG_TBL_INDEX, 32'h0000_0123, 3'd2, 1);
+    while (!ahb.data_busy)
+      @(posedge hclk);
+    traffic_on = 0;
+    #(0.4ns);
+    rst_n = 0;
+    begin
+      ahb_result_t result;
+      ahb.wait_result(id, result);
+      if (!result.error)
+        bench_fail("register write in flight at core reset got OKAY");
+    end
+
+    // Accesses while the core is in reset
+    reg_error(0, REG_CTRL);
+    reg_error(1, REG_TBL_DATA_LO);
+    clocks(30);
+
+    // Requests waiting at release: a read, an append, a command, and a register read
+    old_pool     = pool;
+    probe_flow   = pool[0];
+    probe_append = pool[1];
+    probe_open   = pool[2];
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      read_queue[lane].delete();
+      append_queue[lane].delete();
+    end
+    command_queue.delete();
+    clocks(2);
+    read_line(0, probe_flow, 0);
+    append(1, probe_append, rng.line());
+    command(cmd_open(probe_open, new_flow_base(), 50));
+    @(posedge clk);
+    #(period_ns * 0.4 * 1ns);
+    rst_n = 1;
+    ahb.access(0, REG_STATUS, '0, 3'd2, data, error, abandoned);
+    if (error || abandoned || data != 32'h1)
+      bench_fail($sformatf("STATUS read just after core reset: %h error %0d abandoned %0d",
+                           data, error, abandoned));
+    wait_quiet();
+    check_counters();
+    check_err_code();
+    reg_expect(REG_TBL_INDEX, 0);
+    reg_expect(REG_CTRL, CTRL_RESET);
+    reg_expect(REG_STATUS, 0);
+    foreach (old_pool[i])
+      if (old_pool[i] != probe_open)
+        check_cleared(old_pool[i]);
+    foreach (hash_pool[i])
+      check_dedupe(hash_pool[i][9:0]);
+    pool = old_pool;
+    check_tables();
+
+    // Reopen and run again, then reset with slow writes and reads in flight
+    load_hashes(4);
+    open_pool(NUM_SLOTS + 8, 1000);
+    attach_some(40);
+    model.mem_config.set_speed(50, 200, 200, 400);
+    traffic_on = 1;
+    clocks(2500);
+    traffic_on = 0;
+    core_reset(25);
+    wait_walk();
+    model.mem_config.set_speed(8, 30, 6, 24);
+    foreach (pool[i])
+      check_cleared(pool[i]);
+    open_pool(NUM_SLOTS + 8, 1100);
+    load_hashes(4);
+    attach_some(40);
+    run_traffic(2500);
+    final_checks();
+    check_tables();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fabric reset during register accesses
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_fabric();
+    int          id;
+    logic [31:0] data;
+    logic [31:0] written;
+    logic [31:0] previous;
+    bit          error;
+    bit          abandoned;
+    cycle_limit = 200000;
+    for (int i = 0; i < 16; i++)
+      dead_pool.push_back(4000 + i);
+    load_hashes(4);
+    open_pool(NUM_SLOTS, 1200);
+    attach_some(40);
+    read_percent    = 60;
+    append_percent  = 15;
+    command_percent = 3;
+    traffic_on = 1;
+
+    // Interrupt raised before the reset must fall during it and return after
+    command({4'd9, 60'h0});
+    reg_write(REG_CTRL, CTRL_RESET | 32'h0002_0000);
+    repeat (20)
+      @(posedge hclk);
+    if (!ahb_irq)
+      bench_fail("ahb_irq low after a command error with IRQ_CMD_EN set");
+
+    previous = 0;
+    reg_write(REG_TBL_DATA_LO, previous);
+    for (int round = 0; round < 6; round++) begin
+      written = 32'hC0DE_0000 + round;
+      id = ahb.submit(1, REG_TBL_DATA_LO, written, 3'd2, 1);
+      while (!ahb.data_busy)
+        @(posedge hclk);
+      repeat (round)
+        @(posedge hclk);
+      @(negedge hclk);
+      hresetn = 0;
+      begin
+        ahb_result_t result;
+        ahb.wait_result(id, result);
+        if (result.error)
+          bench_fail("register write interrupted by the fabric reset got ERROR");
+      end
+      repeat (3 + round)
+        @(posedge hclk);
+      #(0.9ns);
+      hresetn = 1;
+
+      // Access in the first cycle after the release
+      ahb.access(0, REG_TBL_DATA_LO, '0, 3'd2, data, error, abandoned);
+      if (error || abandoned || (data != written && data != previous))
+        bench_fail($sformatf("TBL_DATA_LO after fabric reset: %h error %0d, expected %h or %h",
+                             data, error, written, previous));
+      reg_write(REG_TBL_DATA_LO, 32'h5A5A_0000 + round);
+      reg_expect(REG_TBL_DATA_LO, 32'h5A5A_0000 + round);
+      previous = 32'h5A5A_0000 + round;
+      repeat (10)
+        @(posedge hclk);
+      if (!ahb_irq)
+        bench_fail("ahb_irq did not return after the fabric reset");
+    end
+
+    // Reset while idle and during a read
+    id = ahb.submit(0, REG_ID, '0, 3'd2, 1);
+    @(negedge hclk);
+    hresetn = 0;
+    repeat (4)
+      @(posedge hclk);
+    #(0.3ns);
+    hresetn = 1;
+    begin
+      ahb_result_t result;
+      ahb.wait_result(id, result);
+      if (result.error)
+        bench_fail("register read interrupted by the fabric reset got ERROR");
+    end
+    reg_expect(REG_ID, {16'h4857, 8'(NUM_SLOTS), 7'h0, SHARING});
+    clocks(3000);
+    traffic_on = 0;
+    final_checks();
+    check_tables();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] ignored;
+    bit          error;
+    bit          abandoned;
+    int          ids[5];
+    ahb_result_t results[5];
+    int          flow;
+    int          window_flow;
+    int          attached_flow;
+    logic [23:0] hash;
+    int unsigned base;
+    int unsigned dict_base;
+    logic [63:0] word;
+    int unsigned bad_base;
+    cycle_limit = 200000;
+
+    // Reset values
+    reg_expect(REG_ID, {16'h4857, 8'(NUM_SLOTS), 7'h0, SHARING});
+    reg_expect(REG_CTRL, CTRL_RESET);
+    reg_expect(REG_STATUS, 0);
+    reg_expect(REG_IRQ_STATUS, 0);
+    for (logic [7:0] addr = REG_HITS; addr <= REG_TBL_CTRL; addr += 4)
+      if (!(addr inside {8'h48, 8'h4C}))
+        reg_expect(addr, 0);
+    if (ahb_irq)
+      bench_fail("ahb_irq high after reset");
+
+    // Writable fields
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, CTRL_MASK);
+    reg_write(REG_CTRL, 32'h0000_0A01);
+    reg_expect(REG_CTRL, 32'h0000_0A01);
+    reg_write(REG_CTRL, CTRL_RESET);
+    reg_write(REG_TBL_INDEX, 32'hFFFF_FFFF);
+    reg_expect(REG_TBL_INDEX, TBL_INDEX_MASK);
+    reg_write(REG_TBL_DATA_LO, 32'hA5A5_1234);
+    reg_write(REG_TBL_DATA_HI, 32'h5A5A_8765);
+    reg_expect(REG_TBL_DATA_LO, 32'hA5A5_1234);
+    reg_expect(REG_TBL_DATA_HI, 32'h5A5A_8765);
+    reg_write(REG_TBL_INDEX, 32'h0);
+    reg_write(REG_TBL_CTRL, 32'h0);
+    reg_expect(REG_TBL_CTRL, 0);
+
+    // Read-only registers ignore writes, whatever the response
+    foreach (ids[i])
+      ids[i] = 0;
+    ahb.access(1, REG_ID, 32'h0, 3'd2, ignored, error, abandoned);
+    ahb.access(1, REG_STATUS, 32'hFFFF_FFFF, 3'd2, ignored, error, abandoned);
+    ahb.access(1, REG_ERR_CMD_LO, 32'hFFFF_FFFF, 3'd2, ignored, error, abandoned);
+    ahb.access(1, REG_AXI_ADDR_HI, 32'hFFFF_FFFF, 3'd2, ignored, error, abandoned);
+    reg_expect(REG_ID, {16'h4857, 8'(NUM_SLOTS), 7'h0, SHARING});
+    reg_expect(REG_STATUS, 0);
+    reg_expect(REG_ERR_CMD_LO, 0);
+    reg_expect(REG_AXI_ADDR_HI, 0);
+
+    // Unmapped addresses and sizes other than a word
+    reg_error(0, 8'h48);
+    reg_error(1, 8'h4C);
+    reg_error(0, 8'h60);
+    reg_error(1, 8'h80);
+    reg_error(0, 8'hFC);
+    reg_error(0, REG_ID, 3'd1);
+    reg_error(1, REG_CTRL, 3'd0);
+    reg_error(1, REG_CTRL, 3'd3);
+    reg_error(0, REG_STATUS, 3'd0);
+    reg_expect(REG_CTRL, CTRL_RESET);
+
+    // Unselected and idle transfers have no effect
+    ids[0] = ahb.submit(1, REG_CTRL, 32'h0, 3'd2, 0);
+    ahb.wait_result(ids[0], results[0]);
+    ahb.set_idle_select(1);
+    reg_expect(REG_CTRL, CTRL_RESET);
+    repeat (8)
+      @(posedge hclk);
+    ahb.set_idle_select(0);
+
+    // Pipelined transfers
+    ids[0] = ahb.submit(1, REG_TBL_DATA_LO, 32'h1111_2222, 3'd2, 1);
+    ids[1] = ahb.submit(0, REG_TBL_DATA_LO, 32'h0, 3'd2, 1);
+    ids[2] = ahb.submit(1, REG_TBL_DATA_HI, 32'h3333_4444, 3'd2, 1);
+    ids[3] = ahb.submit(0, 8'h90, 32'h0, 3'd2, 1);
+    ids[4] = ahb.submit(0, REG_TBL_DATA_HI, 32'h0, 3'd2, 1);
+    foreach (ids[i])
+      ahb.wait_result(ids[i], results[i]);
+    if (results[0].error || results[2].error || !results[3].error || results[1].error || results[4].error)
+      bench_fail("pipelined transfers got wrong responses");
+    if (results[1].rdata != 32'h1111_2222 || results[4].rdata != 32'h3333_4444)
+      bench_fail($sformatf("pipelined reads %h %h", results[1].rdata, results[4].rdata));
+
+    // Counters clear on read and on write
+    flow = 1300;
+    base = new_flow_base();
+    command(cmd_open(flow, base, 500));
+    command({CMD_NOP, 60'h0});
+    command({4'd12, 60'h0});
+    wait_commands();
+    reg_expect(REG_COMMANDS, 3);
+    reg_expect(REG_COMMANDS, 0);
+    reg_expect(REG_CMD_ERRORS, 1);
+    reg_expect(REG_CMD_ERRORS, 0);
+    command({CMD_NOP, 60'h0});
+    command({4'd13, 60'h0});
+    wait_commands();
+    reg_write(REG_COMMANDS, 32'h55);
+    reg_write(REG_CMD_ERRORS, 32'hAA);
+    reg_expect(REG_COMMANDS, 0);
+    reg_expect(REG_CMD_ERRORS, 0);
+    model.clear_counters();
+
+    // Misses, fills, evictions, hits and refetches from one pass over more flows than slots
+    pool.delete();
+    for (int i = 0; i < NUM_SLOTS + 4; i++) begin
+      pool.push_back(1310 + i);
+      command(cmd_open(1310 + i, new_flow_base(), 200));
+    end
+    wait_commands();
+    foreach (pool[i])
+      read_line(i % NUM_LANES, pool[i], 199);
+    wait_lanes();
+    foreach (pool[i])
+      read_line(i % NUM_LANES, pool[i], 150);
+    wait_lanes();
+    for (int k = 0; k < 8; k++)
+      append(k, flow, rng.line());
+    read_line(0, flow, 0);
+    wait_quiet();
+    reg_read(REG_MISSES, data);
+    if (data < NUM_SLOTS + 4)
+      bench_fail($sformatf("MISSES %0d after %0d cold flows", data, NUM_SLOTS + 4));
+    reg_read(REG_FILLS, data);
+    if (data < NUM_SLOTS)
+      bench_fail($sformatf("FILLS %0d after %0d cold flows", data, NUM_SLOTS + 4));
+    reg_read(REG_EVICTIONS, data);
+    if (data < 4)
+      bench_fail($sformatf("EVICTIONS %0d after %0d flows on %0d slots", data, NUM_SLOTS + 5, NUM_SLOTS));
+    reg_expect(REG_SPILLS, 8);
+    spills_base = mem.writes;
+    reg_read(REG_HITS, data);
+    reg_read(REG_REFETCHES, ignored);
+    if (data + ignored != 2 * (NUM_SLOTS + 4) + 1)
+      bench_fail($sformatf("HITS %0d + REFETCHES %0d after %0d reads with data", data, ignored,
+                           2 * (NUM_SLOTS + 4) + 1));
+    reg_expect(REG_COMMANDS, model.commands);
+    reg_expect(REG_CMD_ERRORS, model.cmd_errors);
+    model.clear_counters();
+    for (logic [7:0] addr = REG_HITS; addr <= REG_AXI_ERRORS; addr += 4)
+      reg_expect(addr, 0);
+    foreach (pool[i])
+      read_line(i % NUM_LANES, pool[i], 100 + i);
+    wait_quiet();
+    for (logic [7:0] addr = REG_HITS; addr <= REG_AXI_ERRORS; addr += 4)
+      reg_write(addr, 32'hFFFF_FFFF);
+    for (logic [7:0] addr = REG_HITS; addr <= REG_AXI_ERRORS; addr += 4)
+      reg_expect(addr, 0);
+    model.clear_counters();
+    spills_base = mem.writes;
+
+    // Error capture and the command interrupt
+    command(cmd_close(1999));
+    wait_commands();
+    reg_expect(REG_IRQ_STATUS, 32'h2);
+    repeat (8)
+      @(posedge hclk);
+    if (ahb_irq)
+      bench_fail("ahb_irq high with the interrupt enables low");
+    reg_write(REG_CTRL, CTRL_RESET | 32'h0002_0000);
+    repeat (6)
+      @(posedge hclk);
+    if (!ahb_irq)
+      bench_fail("ahb_irq low with IRQ_STATUS.CMD and IRQ_CMD_EN set");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h2);
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    repeat (6)
+      @(posedge hclk);
+    if (ahb_irq)
+      bench_fail("ahb_irq high after IRQ_STATUS.CMD was cleared");
+    model.irq_cmd = 0;
+    check_err_code();
+
+    // AXI interrupt from a failed spill
+    bad_base = new_flow_base();
+    model.mem_config.bad_write_flow[bad_base] = 1;
+    command(cmd_open(1998, bad_base, 0));
+    wait_commands();
+    append(3, 1998, rng.line());
+    wait_quiet(100);
+    reg_write(REG_CTRL, CTRL_RESET | 32'h0001_0000);
+    check_irq();
+    reg_expect(REG_AXI_ADDR_LO, mem.first_error_addr[31:0]);
+    reg_expect(REG_AXI_ADDR_HI, {1'b1, 23'h0, mem.first_error_addr[39:32]});
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    reg_expect(REG_IRQ_STATUS, 32'h1);
+    clear_irq();
+    check_irq();
+    reg_write(REG_CTRL, CTRL_RESET);
+
+    // Enable low holds every port, and work already accepted completes
+    for (int k = 0; k < 4; k++)
+      command(cmd_open(1350 - k, new_flow_base(), 300));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    model.mem_config.set_speed(200, 250, 6, 24);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      read_line(lane, 1350 - lane % 4, 299 - lane);
+    while (outstanding[0].size() == 0)
+      @(posedge clk);
+    reg_write(REG_CTRL, 32'h0000_0800);
+    clocks(4);
+    enable_low = 1;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      read_line(lane, 1350, 200 + lane);
+      append(lane, 1349, rng.line());
+    end
+    command(cmd_close(1347));
+    clocks(1500);
+    foreach (outstanding[lane])
+      if (outstanding[lane].size() != 0)
+        bench_fail($sformatf("lane %0d read accepted before ENABLE fell has no response", lane));
+    enable_low = 0;
+    reg_write(REG_CTRL, CTRL_RESET);
+    wait_quiet();
+    model.mem_config.set_speed(8, 30, 6, 24);
+
+    // Table window: a flow opened and attached by writing its context
+    window_flow   = 1400;
+    attached_flow = 1401;
+    hash      = {14'h0777, 10'h3C1};
+    dict_base = new_dict_base();
+    word = {1'b1, 1'b0, 10'h0, 1'b0, 5'h0, 19'd700, 17'(new_flow_base()), 10'h0};
+    table_write(0, window_flow, word);
+    check_context(window_flow);
+    for (int k = 0; k < 32; k++)
+      read_line(k % NUM_LANES, window_flow, 699 - k * 3);
+    read_line(0, window_flow, 700);
+    wait_lanes();
+    word = {1'b1, hash[23:10], 24'(dict_base), 13'd90, 12'd0};
+    table_write(1, hash[9:0], word);
+    check_dedupe(hash[9:0]);
+    command(cmd_open(attached_flow, new_flow_base(), 40));
+    command(cmd_attach(attached_flow, hash));
+    wait_commands();
+    check_dedupe(hash[9:0]);
+    clocks(GUARD_CYCLES);
+    read_dictionary(attached_flow, 90);
+    word = {1'b1, 1'b1, hash[9:0], 1'b0, 5'h0, 19'd20, 17'(new_flow_base()), 10'h0};
+    table_write(0, 1402, word);
+    check_context(1402);
+    read_dictionary(1402, 90);
+    for (int k = 0; k < 8; k++)
+      append(k, window_flow, rng.line());
+    wait_quiet(600);
+    for (int k = 0; k < 16; k++)
+      read_line(k % NUM_LANES, window_flow, 707 - k);
+    wait_lanes();
+    pool.delete();
+    pool.push_back(window_flow);
+    pool.push_back(attached_flow);
+    pool.push_back(flow);
+    final_checks();
+    check_tables();
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  initial begin
+    rst_n            = 0;
+    hresetn          = 0;
+    checks_on        = 0;
+    fail_count       = 0;
+    now_cycle        = 0;
+    cycle            = 0;
+    release_cycle    = 0;
+    in_reset         = 1;
+    enable_low       = 0;
+    traffic_on       = 0;
+    read_percent     = 60;
+    append_percent   = 10;
+    command_percent  = 5;
+    dict_percent     = 10;
+    drop_percent     = 10;
+    next_flow_base   = 16'h0100;
+    next_dict_base   = 24'h80_0000;
+    cycle_limit      = 400000;
+    axi_errors_base  = 0;
+    irq_axi_base     = 0;
+    spills_base      = 0;
+    last_command_codes = 0;
+    lane_rd_valid    = '0;
+    lane_rd_flow     = '0;
+    lane_rd_offset   = '0;
+    lane_ap_valid    = '0;
+    lane_ap_flow     = '0;
+    lane_ap_data     = '0;
+    cmd_valid        = 0;
+    cmd_data         = '0;
+    command_wait     = 0;
+    command_presented = '{default: 0};
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      read_gap[lane]   = 0;
+      append_gap[lane] = 0;
+      read_wait[lane]  = 0;
+      append_wait[lane] = 0;
+      read_presented[lane]   = '{default: 0};
+      append_presented[lane] = '{default: 0};
+    end
+    start_measure();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng   = new(seed);
+    dram  = new();
+    model = new();
+    mem.reseed(64'(seed) * 7 + 3);
+
+    power_on_reset();
+
+    case (test_name)
+      "workload":     test_workload();
+      "random":       test_random();
+      "miss_storm":   test_miss_storm();
+      "append_read":  test_append_read();
+      "spill_order":  test_spill_order();
+      "commands":     test_commands();
+      "axi_error":    test_axi_error();
+      "reset_core":   test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "registers":    test_registers();
+      "wrap":         test_wrap();
+      default:        bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (fail_count != 0) begin
+      $display("BENCH FAIL %0d mismatches", fail_count);
+      $fatal(1, "bench failed");
+    end
+    $display("run %s ends at cycle %0d", test_name, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
