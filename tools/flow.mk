@@ -52,7 +52,7 @@ endef
 flow-stamp-force:
 
 $(STAMPS)/synth: flow-stamp-force
-	$(call write_stamp,$(SYNTH_INPUTS),level=$(LEVEL) defines=$(SYNTH_DEFINES) threads=$(FLOW_THREADS),$(SYNTH_TOOL) --version)
+	$(call write_stamp,$(SYNTH_INPUTS),level=$(LEVEL) defines=$(SYNTH_DEFINES),$(SYNTH_TOOL) --version)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v flow-stamp-force
 	$(call write_stamp,$(FLOORPLAN_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
