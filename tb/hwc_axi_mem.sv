@@ -93,9 +93,7 @@ module hwc_axi_mem
   int unsigned refetches;
   int unsigned read_errors;
   int unsigned write_errors;
-  bit          first_error_seen;
-  logic [AXI_ADDR_W-1:0] first_error_addr;
-  bit          first_error_write;
+  logic [AXI_ADDR_W:0] error_log[$];
 
   // Previous cycle of the master outputs
   logic                  aw_stall;
@@ -115,9 +113,6 @@ module hwc_axi_mem
     refetches        = 0;
     read_errors      = 0;
     write_errors     = 0;
-    first_error_seen = 0;
-    first_error_addr = '0;
-    first_error_write = 0;
     aw_stall         = 0;
     w_stall          = 0;
     ar_stall         = 0;
@@ -159,11 +154,7 @@ module hwc_axi_mem
   endfunction
 
   function automatic void note_error(logic [AXI_ADDR_W-1:0] addr, bit write);
-    if (!first_error_seen) begin
-      first_error_seen  = 1;
-      first_error_addr  = addr;
-      first_error_write = write;
-    end
+    error_log.push_back({write, addr});
   endfunction
 
   function automatic void check_burst(string channel, logic [AXI_ID_W-1:0] id,
@@ -205,7 +196,7 @@ module hwc_axi_mem
       b_queue.delete();
       r_queue.delete();
       clear_statistics();
-      first_error_seen = 0;
+      error_log.delete();
       r_beat       <= 0;
       reset_cycles <= 0;
       awready      <= 0;

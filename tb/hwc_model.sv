@@ -254,7 +254,6 @@ package hwc_model;
     bit            err_valid;
     int unsigned   err_codes;
     logic [63:0]   err_cmd;
-    bit            err_uncertain;
     bit            irq_cmd;
     bit            irq_cmd_uncertain;
 
@@ -296,7 +295,6 @@ package hwc_model;
       err_valid         = 0;
       err_codes         = 0;
       err_cmd           = 0;
-      err_uncertain     = 0;
       irq_cmd           = 0;
       irq_cmd_uncertain = 0;
     endfunction
@@ -454,8 +452,6 @@ package hwc_model;
       if (!flow.open) begin
         appends_dropped++;
         cmd_errors++;
-        if (!err_valid)
-          err_uncertain = 1;
         if (!irq_cmd)
           irq_cmd_uncertain = 1;
         return;
@@ -580,6 +576,8 @@ package hwc_model;
           if (distance >= RETAIN) begin
             error_ok = 1;
           end else begin
+            // Appends after the read may push the line out of the retained history.
+            error_ok = ((flow.end_line - 1 - item.line) & LINE_MASK) >= RETAIN;
             data_ok  = 1;
             expected = expected_dram(addr);
             data_any = unknown.exists(line_key(addr));

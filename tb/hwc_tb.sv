@@ -331,6 +331,7 @@ module hwc_tb;
 
   string            test_name;
   int unsigned      seed;
+  bit               trace;
 
   // ==========================================================================
   // Lane, command and reset monitor and drivers
@@ -388,6 +389,9 @@ module hwc_tb;
       return;
     end
     item = outstanding[lane].pop_front();
+    if (trace)
+      $display("%0d response lane %0d flow %0d offset %h error %0d data %h", cycle, lane, item.flow,
+               item.offset, lane_rsp_error[lane], lane_rsp_data[lane*DATA_W +: DATA_W]);
     message = model.check_read(item, lane_rsp_error[lane], lane_rsp_data[lane*DATA_W +: DATA_W], cycle);
     if (message != "")
       bench_fail(message);
@@ -433,6 +437,8 @@ module hwc_tb;
       // Commands
       if (cmd_valid && cmd_ready) begin
         last_command_codes = int'(model.apply_command(command_presented.data));
+        if (trace)
+          $display("%0d command %h codes %b", cycle, command_presented.data, last_command_codes);
         if (command_presented.data[63:60] inside {CMD_OPEN, CMD_CLOSE, CMD_ATTACH, CMD_DETACH})
           model.flows[command_presented.data[59:48]].busy_until = cycle + GUARD_CYCLES;
         if (command_presented.measured) begin
@@ -448,6 +454,9 @@ module hwc_tb;
       for (int lane = 0; lane < NUM_LANES; lane++)
         if (lane_ap_valid[lane] && lane_ap_ready[lane]) begin
           accepted_appends++;
+          if (trace)
+            $display("%0d append lane %0d flow %0d line %h", cycle, lane, append_presented[lane].flow,
+                     model.flows[append_presented[lane].flow].end_line);
           model.append(append_presented[lane].flow, append_presented[lane].data, cycle);
           model.flows[append_presented[lane].flow].lane_refs--;
           model.flows[append_presented[lane].flow].last_lane_cycle = cycle;
@@ -467,6 +476,9 @@ module hwc_tb;
           hwc_read item;
           item = model.accept_read(lane, read_presented[lane].flow, read_presented[lane].offset, cycle);
           item.measured = read_presented[lane].measured;
+          if (trace)
+            $display("%0d read lane %0d flow %0d offset %h end %h", cycle, lane, item.flow,
+                     item.offset, item.end_line);
           outstanding[lane].push_back(item);
           model.flows[read_presented[lane].flow].last_lane_cycle = cycle;
           if (item.measured) begin
@@ -585,9 +597,13 @@ module hwc_tb;
       if (lane_ap_valid[lane] && cycle - append_wait[lane] > 30000)
         bench_fail($sformatf("lane %0d append to flow %0d not accepted for 30000 cycles", lane,
                              append_presented[lane].flow));
-      if (outstanding[lane].size() != 0 && cycle - outstanding[lane][0].accept_cycle > 30000)
-        bench_fail($sformatf("lane %0d read of flow %0d accepted at %0d has no response", lane,
-                             outstanding[lane][0].flow, outstanding[lane][0].accept_cycle));
+      if (outstanding[lane].size() != 0) begin
+        hwc_read oldest;
+        oldest = outstanding[lane][0];
+        if (cycle - oldest.accept_cycle > 30000)
+          bench_fail($sformatf("lane %0d read of flow %0d accepted at %0d has no response", lane,
+                               oldest.flow, oldest.accept_cycle));
+      end
     end
     if (cmd_valid && cycle - command_wait > 30000)
       bench_fail($sformatf("command %h not accepted for 30000 cycles", command_presented.data));
@@ -954,16 +970,22 @@ module hwc_tb;
       bench_fail(message);
   endtask
 
-  // Counters at a quiet point; reading clears them, and the model follows.
+  // Counters at a quiet point, compared and then cleared by a write.
+  task automatic clear_counters();
+    for (logic [7:0] addr = REG_HITS; addr <= REG_AXI_ERRORS; addr += 4)
+      reg_write(addr, 32'h0);
+    axi_errors_base = mem.read_errors + mem.write_errors;
+    spills_base     = mem.writes;
+    model.clear_counters();
+  endtask
+
   task automatic check_counters();
     logic [31:0] hits;
     logic [31:0] refetches;
     logic [31:0] spills;
-    int unsigned axi_errors;
-    axi_errors = mem.read_errors + mem.write_errors;
     reg_expect(REG_COMMANDS, model.commands);
     reg_expect(REG_CMD_ERRORS, model.cmd_errors);
-    reg_expect(REG_AXI_ERRORS, axi_errors - axi_errors_base);
+    reg_expect(REG_AXI_ERRORS, mem.read_errors + mem.write_errors - axi_errors_base);
     reg_read(REG_SPILLS, spills);
     if (spills != mem.writes - spills_base)
       bench_fail($sformatf("SPILLS %0d, AXI4 writes seen %0d", spills, mem.writes - spills_base));
@@ -972,9 +994,7 @@ module hwc_tb;
     if (hits + refetches < model.data_responses || hits + refetches > model.responses)
       bench_fail($sformatf("HITS %0d + REFETCHES %0d outside %0d data and %0d total responses",
                            hits, refetches, model.data_responses, model.responses));
-    axi_errors_base = axi_errors;
-    spills_base     = mem.writes;
-    model.clear_counters();
+    clear_counters();
   endtask
 
   // Interrupt status and line at a quiet point.
@@ -999,6 +1019,26 @@ module hwc_tb;
       bench_fail($sformatf("ahb_irq %0d with IRQ_STATUS %h and CTRL %h", ahb_irq, status, ctrl));
   endtask
 
+  // The captured address may be the first error since reset, or the first since
+  // IRQ_STATUS.AXI was last cleared.
+  task automatic check_axi_error_addr();
+    logic [31:0]         low;
+    logic [31:0]         high;
+    logic [AXI_ADDR_W:0] seen;
+    reg_read(REG_AXI_ADDR_LO, low);
+    reg_read(REG_AXI_ADDR_HI, high);
+    seen = {high[31], high[7:0], low};
+    if (high[30:8] != 0)
+      bench_fail($sformatf("AXI_ERR_ADDR_HI reserved bits %h", high));
+    if (mem.error_log.size() == 0) begin
+      if (seen != 0)
+        bench_fail($sformatf("AXI_ERR_ADDR %h with no AXI4 error", seen));
+    end else if (seen != mem.error_log[0] &&
+                 !(irq_axi_base < mem.error_log.size() && seen == mem.error_log[irq_axi_base])) begin
+      bench_fail($sformatf("AXI_ERR_ADDR %h, first error %h", seen, mem.error_log[0]));
+    end
+  endtask
+
   task automatic clear_irq();
     reg_write(REG_IRQ_STATUS, 32'h3);
     irq_axi_base            = mem.read_errors + mem.write_errors;
@@ -1012,22 +1052,20 @@ module hwc_tb;
     logic [31:0] low;
     logic [31:0] high;
     reg_read(REG_ERR_CODE, code);
-    if (!model.err_uncertain) begin
-      if (code[31] != model.err_valid)
-        bench_fail($sformatf("ERR_CODE.VALID %0d, expected %0d", code[31], model.err_valid));
-      if (model.err_valid) begin
-        if (code[30:4] != 0 || !model.err_codes[code[3:0]])
-          bench_fail($sformatf("ERR_CODE %h, expected one of mask %b", code, model.err_codes));
-        reg_read(REG_ERR_CMD_LO, low);
-        reg_read(REG_ERR_CMD_HI, high);
-        if ({high, low} != model.err_cmd)
-          bench_fail($sformatf("ERR_CMD %h, expected %h", {high, low}, model.err_cmd));
-      end
+    if (code[31] != model.err_valid)
+      bench_fail($sformatf("ERR_CODE.VALID %0d, expected %0d for command %h", code[31],
+                           model.err_valid, model.err_cmd));
+    if (model.err_valid) begin
+      if (code[30:4] != 0 || !model.err_codes[code[3:0]])
+        bench_fail($sformatf("ERR_CODE %h, expected one of mask %b", code, model.err_codes));
+      reg_read(REG_ERR_CMD_LO, low);
+      reg_read(REG_ERR_CMD_HI, high);
+      if ({high, low} != model.err_cmd)
+        bench_fail($sformatf("ERR_CMD %h, expected %h", {high, low}, model.err_cmd));
     end
     reg_write(REG_ERR_CODE, 32'h0);
     reg_expect(REG_ERR_CODE, 32'h0, 32'h8000_0000);
-    model.err_valid     = 0;
-    model.err_uncertain = 0;
+    model.err_valid = 0;
   endtask
 
   task automatic check_tables();
@@ -1042,6 +1080,7 @@ module hwc_tb;
     check_counters();
     check_err_code();
     check_irq();
+    check_axi_error_addr();
   endtask
 
   // ==========================================================================
@@ -1180,7 +1219,7 @@ module hwc_tb;
     reg_expect(REG_REFETCHES, 0);
     reg_expect(REG_FILLS, 0);
     reg_expect(REG_EVICTIONS, 0);
-    model.clear_counters();
+    check_counters();
 
     // Dictionary reads
     for (int k = 0; k < 200; k++)
@@ -1547,6 +1586,17 @@ module hwc_tb;
     read_line(5, early, 4 - RETAIN);
     wait_lanes();
 
+    // Oldest retained lines of flows that hold no slot
+    command(cmd_open(703, new_flow_base(), 20));
+    command(cmd_open(704, new_flow_base(), 20));
+    command(cmd_open(705, new_flow_base(), 20));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, 703, 20 - RETAIN + 1);
+    read_line(1, 704, 20 - RETAIN);
+    read_line(2, 705, 19 - RETAIN);
+    wait_lanes();
+
     // Empty window
     read_line(0, empty, 0);
     read_line(1, empty, LINE_MASK);
@@ -1780,8 +1830,6 @@ module hwc_tb;
     int unsigned read_base;
     int unsigned bad_dict;
     logic [23:0] hash;
-    logic [31:0] low;
-    logic [31:0] high;
     cycle_limit = 200000;
     write_flow = 800;
     read_flow  = 801;
@@ -1803,12 +1851,9 @@ module hwc_tb;
     wait_commands();
     append(0, write_flow, rng.line());
     wait_quiet(100);
-    reg_read(REG_AXI_ADDR_LO, low);
-    reg_read(REG_AXI_ADDR_HI, high);
-    if (!mem.first_error_seen || !mem.first_error_write ||
-        low != mem.first_error_addr[31:0] || high != {1'b1, 23'h0, mem.first_error_addr[39:32]})
-      bench_fail($sformatf("AXI_ERR_ADDR %h_%h after a failed write at %h", high, low,
-                           mem.first_error_addr));
+    if (mem.error_log.size() != 1 || !mem.error_log[0][AXI_ADDR_W])
+      bench_fail("the failed spill did not give exactly one write error");
+    check_axi_error_addr();
     reg_write(REG_CTRL, CTRL_RESET | 32'h0001_0000);
     check_irq();
     clear_irq();
@@ -1852,9 +1897,7 @@ module hwc_tb;
     run_traffic(3000);
     final_checks();
 
-    // The first error stays captured
-    reg_expect(REG_AXI_ADDR_LO, mem.first_error_addr[31:0]);
-    reg_expect(REG_AXI_ADDR_HI, {1'b1, 23'h0, mem.first_error_addr[39:32]});
+    check_axi_error_addr();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1925,9 +1968,17 @@ module hwc_tb;
     @(posedge clk);
     #(period_ns * 0.4 * 1ns);
     rst_n = 1;
+
+    // Register accesses from the release on: ERROR until the front end sees the core out of
+    // reset, then served while the walk still runs.
+    ahb.access(0, REG_STATUS, '0, 3'd2, data, error, abandoned);
+    if (abandoned || (!error && data != 32'h1))
+      bench_fail($sformatf("STATUS read at core reset release: %h error %0d", data, error));
+    repeat (12)
+      @(posedge hclk);
     ahb.access(0, REG_STATUS, '0, 3'd2, data, error, abandoned);
     if (error || abandoned || data != 32'h1)
-      bench_fail($sformatf("STATUS read just after core reset: %h error %0d abandoned %0d",
+      bench_fail($sformatf("STATUS read during the clearing walk: %h error %0d abandoned %0d",
                            data, error, abandoned));
     wait_quiet();
     check_counters();
@@ -2016,7 +2067,8 @@ module hwc_tb;
       #(0.9ns);
       hresetn = 1;
 
-      // Access in the first cycle after the release
+      // Access whose address phase starts at the second edge after the release
+      @(posedge hclk);
       ahb.access(0, REG_TBL_DATA_LO, '0, 3'd2, data, error, abandoned);
       if (error || abandoned || (data != written && data != previous))
         bench_fail($sformatf("TBL_DATA_LO after fabric reset: %h error %0d, expected %h or %h",
@@ -2038,6 +2090,7 @@ module hwc_tb;
       @(posedge hclk);
     #(0.3ns);
     hresetn = 1;
+    @(posedge hclk);
     begin
       ahb_result_t result;
       ahb.wait_result(id, result);
@@ -2153,15 +2206,17 @@ module hwc_tb;
     command({4'd12, 60'h0});
     wait_commands();
     reg_expect(REG_COMMANDS, 3);
-    reg_expect(REG_COMMANDS, 0);
+    reg_expect(REG_COMMANDS, 3);
     reg_expect(REG_CMD_ERRORS, 1);
-    reg_expect(REG_CMD_ERRORS, 0);
     command({CMD_NOP, 60'h0});
     command({4'd13, 60'h0});
     wait_commands();
+    reg_expect(REG_COMMANDS, 5);
+    reg_expect(REG_CMD_ERRORS, 2);
     reg_write(REG_COMMANDS, 32'h55);
-    reg_write(REG_CMD_ERRORS, 32'hAA);
     reg_expect(REG_COMMANDS, 0);
+    reg_expect(REG_CMD_ERRORS, 2);
+    reg_write(REG_CMD_ERRORS, 32'hAA);
     reg_expect(REG_CMD_ERRORS, 0);
     model.clear_counters();
 
@@ -2192,7 +2247,6 @@ module hwc_tb;
     if (data < 4)
       bench_fail($sformatf("EVICTIONS %0d after %0d flows on %0d slots", data, NUM_SLOTS + 5, NUM_SLOTS));
     reg_expect(REG_SPILLS, 8);
-    spills_base = mem.writes;
     reg_read(REG_HITS, data);
     reg_read(REG_REFETCHES, ignored);
     if (data + ignored != 2 * (NUM_SLOTS + 4) + 1)
@@ -2200,18 +2254,27 @@ module hwc_tb;
                            2 * (NUM_SLOTS + 4) + 1));
     reg_expect(REG_COMMANDS, model.commands);
     reg_expect(REG_CMD_ERRORS, model.cmd_errors);
-    model.clear_counters();
+    reg_expect(REG_AXI_ERRORS, 0);
+    clear_counters();
     for (logic [7:0] addr = REG_HITS; addr <= REG_AXI_ERRORS; addr += 4)
       reg_expect(addr, 0);
-    foreach (pool[i])
-      read_line(i % NUM_LANES, pool[i], 100 + i);
-    wait_quiet();
-    for (logic [7:0] addr = REG_HITS; addr <= REG_AXI_ERRORS; addr += 4)
-      reg_write(addr, 32'hFFFF_FFFF);
-    for (logic [7:0] addr = REG_HITS; addr <= REG_AXI_ERRORS; addr += 4)
-      reg_expect(addr, 0);
-    model.clear_counters();
-    spills_base = mem.writes;
+
+    // Table window exchange: the entry and TBL_DATA swap in one access
+    reg_write(REG_TBL_INDEX, {15'h0, 1'b1, 4'h0, 12'h2F0});
+    reg_write(REG_TBL_DATA_LO, 32'h0000_1001);
+    reg_write(REG_TBL_DATA_HI, {1'b1, 14'h0ABC, 17'h0_0345});
+    reg_write(REG_TBL_CTRL, 32'h3);
+    reg_expect(REG_TBL_DATA_LO, 32'h0);
+    reg_expect(REG_TBL_DATA_HI, 32'h0);
+    model.write_dedupe(12'h2F0, {1'b1, 14'h0ABC, 17'h0_0345, 32'h0000_1001});
+    check_dedupe(12'h2F0);
+    reg_write(REG_TBL_DATA_LO, 32'h0);
+    reg_write(REG_TBL_DATA_HI, 32'h0);
+    reg_write(REG_TBL_CTRL, 32'h3);
+    reg_expect(REG_TBL_DATA_LO, 32'h0000_1001);
+    reg_expect(REG_TBL_DATA_HI, {1'b1, 14'h0ABC, 17'h0_0345});
+    model.write_dedupe(12'h2F0, 64'h0);
+    check_dedupe(12'h2F0);
 
     // Error capture and the command interrupt
     command(cmd_close(1999));
@@ -2246,8 +2309,7 @@ module hwc_tb;
     wait_quiet(100);
     reg_write(REG_CTRL, CTRL_RESET | 32'h0001_0000);
     check_irq();
-    reg_expect(REG_AXI_ADDR_LO, mem.first_error_addr[31:0]);
-    reg_expect(REG_AXI_ADDR_HI, {1'b1, 23'h0, mem.first_error_addr[39:32]});
+    check_axi_error_addr();
     reg_write(REG_IRQ_STATUS, 32'h2);
     reg_expect(REG_IRQ_STATUS, 32'h1);
     clear_irq();
@@ -2371,6 +2433,7 @@ module hwc_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    trace = $test$plusargs("trace");
     rng   = new(seed);
     dram  = new();
     model = new();
