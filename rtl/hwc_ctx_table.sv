@@ -104,6 +104,7 @@ module hwc_ctx_table
       logic [ROW_W-1:0] read_row;
       logic             write_half;
       logic [CTX_W-1:0] write_word;
+      logic [CTX_W-1:0] other_half;
 
       writing    = 1'b0;
       reading    = 1'b0;
@@ -134,16 +135,18 @@ module hwc_ctx_table
       macro_we[m] = clearing || writing;
 
       if (clearing) begin
-        macro_addr[m]  = walk_row;
-        macro_wdata[m] = '0;
+        macro_addr[m] = walk_row;
       end else if (writing) begin
-        macro_addr[m]  = write_row;
-        macro_wdata[m] = write_half ? {write_word, macro_rdata[m][CTX_W-1:0]}
-                                    : {macro_rdata[m][WORD_W-1:CTX_W], write_word};
+        macro_addr[m] = write_row;
       end else begin
-        macro_addr[m]  = read_row;
-        macro_wdata[m] = '0;
+        macro_addr[m] = read_row;
       end
+
+      // No port holds a grant during the walk, so the port word is zero then
+      // and only the half read back needs clearing.
+      other_half     = clearing ? '0 : (write_half ? macro_rdata[m][CTX_W-1:0]
+                                                   : macro_rdata[m][WORD_W-1:CTX_W]);
+      macro_wdata[m] = write_half ? {write_word, other_half} : {other_half, write_word};
     end
   end
 

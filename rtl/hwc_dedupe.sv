@@ -127,15 +127,16 @@ module hwc_dedupe
       macro_we[m] = clearing || writing;
 
       if (clearing) begin
-        macro_addr[m]  = walk_row;
-        macro_wdata[m] = '0;
+        macro_addr[m] = walk_row;
       end else if (writing) begin
-        macro_addr[m]  = write_row;
-        macro_wdata[m] = write_word;
+        macro_addr[m] = write_row;
       end else begin
-        macro_addr[m]  = read_row;
-        macro_wdata[m] = '0;
+        macro_addr[m] = read_row;
       end
+
+      // No port holds a grant during the walk, so the port word is zero then
+      // and needs no select of its own on the way to the macro.
+      macro_wdata[m] = write_word;
     end
   end
 
