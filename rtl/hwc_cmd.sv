@@ -246,9 +246,16 @@ module hwc_cmd
   logic                  ctx_attached;
   logic [DICT_REF_W-1:0] ctx_dref;
   logic                  tag_match;
+  logic                  refs_zero;
+  logic                  refs_full;
   logic [DD_REFS_W-1:0]  dd_refs;
   cmd_err_e              error;
-  logic                  accept;
+  logic                  open_ok;
+  logic                  close_ok;
+  logic                  attach_ok;
+  logic                  detach_ok;
+  logic                  load_ok;
+  logic                  drop_ok;
   logic [CTX_W-1:0]      ctx_new;
   logic                  ctx_whole;
   logic [DEDUPE_W-1:0]   dd_new;
@@ -259,8 +266,21 @@ module hwc_cmd
   assign ctx_open     = ctx_old[CTX_OPEN];
   assign ctx_attached = ctx_old[CTX_ATTACHED];
   assign ctx_dref     = ctx_old[CTX_DREF_LSB +: DICT_REF_W];
-  assign tag_match    = dd_old[DD_VALID] && dd_old[DD_TAG_LSB +: DD_TAG_W] == dict_tag(s1_cmd);
   assign dd_refs      = dd_old[DD_REFS_LSB +: DD_REFS_W];
+
+  // The entry checks run on both candidate words ahead of the forwarding
+  // select, which takes a level off the path from the dedupe macro back to it.
+  function automatic logic entry_match(input logic [DEDUPE_W-1:0] entry,
+                                       input logic [DD_TAG_W-1:0] tag);
+    return entry[DD_VALID] && entry[DD_TAG_LSB +: DD_TAG_W] == tag;
+  endfunction
+
+  assign tag_match = s1_dd_forward ? entry_match(last_dd, dict_tag(s1_cmd))
+                                   : entry_match(dd_rd_data, dict_tag(s1_cmd));
+  assign refs_zero = s1_dd_forward ? last_dd[DD_REFS_LSB +: DD_REFS_W] == '0
+                                   : dd_rd_data[DD_REFS_LSB +: DD_REFS_W] == '0;
+  assign refs_full = s1_dd_forward ? last_dd[DD_REFS_LSB +: DD_REFS_W] == '1
+                                   : dd_rd_data[DD_REFS_LSB +: DD_REFS_W] == '1;
 
   always_comb begin
     error = CERR_NONE;
@@ -276,43 +296,47 @@ module hwc_cmd
       error = CERR_ATTACHED;
     end else if ((s1_kind.attach_op || s1_kind.drop_op) && !tag_match) begin
       error = CERR_NO_DICT;
-    end else if (s1_kind.attach_op && dd_refs == '1) begin
+    end else if (s1_kind.attach_op && refs_full) begin
       error = CERR_REFS_FULL;
-    end else if ((s1_kind.load_op || s1_kind.drop_op) && dd_refs != '0) begin
+    end else if ((s1_kind.load_op || s1_kind.drop_op) && !refs_zero) begin
       error = CERR_DICT_BUSY;
     end
   end
 
-  assign accept = error == CERR_NONE;
+  // Acceptance by command, so that each field waits only on its own checks
+  assign open_ok   = s1_kind.open_op && !ctx_open;
+  assign close_ok  = s1_kind.close_op && ctx_open;
+  assign attach_ok = s1_kind.attach_op && ctx_open && !ctx_attached && tag_match && !refs_full;
+  assign detach_ok = s1_kind.detach_op && ctx_open && ctx_attached;
+  assign load_ok   = s1_kind.load_op && refs_zero;
+  assign drop_ok   = s1_kind.drop_op && tag_match && refs_zero;
 
   // New context word
   always_comb begin
     ctx_new = ctx_old;
-    if (accept) begin
-      if (s1_kind.open_op) begin
-        ctx_new                               = '0;
-        ctx_new[CTX_OPEN]                     = 1'b1;
-        ctx_new[CTX_END_LSB +: LINE_W]        = s1_cmd[30:12];
-        ctx_new[CTX_BASE_LSB +: CTX_BASE_W]   = s1_cmd[47:31];
-      end
-      if (s1_kind.close_op) begin
-        ctx_new[CTX_OPEN]     = 1'b0;
-        ctx_new[CTX_ATTACHED] = 1'b0;
-      end
-      if (s1_kind.attach_op) begin
-        ctx_new[CTX_ATTACHED]                 = 1'b1;
-        ctx_new[CTX_DREF_LSB +: DICT_REF_W]   = s1_index;
-      end
-      if (s1_kind.detach_op) begin
-        ctx_new[CTX_ATTACHED] = 1'b0;
-      end
+    if (open_ok) begin
+      ctx_new                             = '0;
+      ctx_new[CTX_OPEN]                   = 1'b1;
+      ctx_new[CTX_END_LSB +: LINE_W]      = s1_cmd[30:12];
+      ctx_new[CTX_BASE_LSB +: CTX_BASE_W] = s1_cmd[47:31];
+    end
+    if (close_ok) begin
+      ctx_new[CTX_OPEN]     = 1'b0;
+      ctx_new[CTX_ATTACHED] = 1'b0;
+    end
+    if (attach_ok) begin
+      ctx_new[CTX_ATTACHED]               = 1'b1;
+      ctx_new[CTX_DREF_LSB +: DICT_REF_W] = s1_index;
+    end
+    if (detach_ok) begin
+      ctx_new[CTX_ATTACHED] = 1'b0;
     end
   end
 
   // Commands own the open, attached and reference fields, and OPEN owns the
   // whole word. A write keeps the rest as read at its grant, so a slot or end
   // written by the miss handler meanwhile is not lost.
-  assign ctx_whole = (accept && s1_kind.open_op)
+  assign ctx_whole = open_ok
                   || (s1_ctx_forward && last_ctx_dirty && last_ctx_whole);
 
   function automatic logic [CTX_W-1:0] ctx_merge(input logic [CTX_W-1:0] current,
@@ -324,24 +348,22 @@ module hwc_cmd
   // New dedupe entry
   always_comb begin
     dd_new = dd_old;
-    if (accept) begin
-      if (s1_kind.attach_op) begin
-        dd_new[DD_REFS_LSB +: DD_REFS_W] = dd_refs + 1'b1;
-      end
-      if (s1_kind.load_op) begin
-        dd_new                              = '0;
-        dd_new[DD_VALID]                    = 1'b1;
-        dd_new[DD_TAG_LSB +: DD_TAG_W]      = s1_cmd[59:46];
-        dd_new[DD_BASE_LSB +: DD_BASE_W]    = s1_cmd[35:12];
-        dd_new[DD_LEN_LSB +: DD_LEN_W]      = {1'b0, s1_cmd[11:0]} + 1'b1;
-      end
-      if (s1_kind.drop_op) begin
-        dd_new = '0;
-      end
+    if (attach_ok) begin
+      dd_new[DD_REFS_LSB +: DD_REFS_W] = dd_refs + 1'b1;
+    end
+    if (load_ok) begin
+      dd_new                           = '0;
+      dd_new[DD_VALID]                 = 1'b1;
+      dd_new[DD_TAG_LSB +: DD_TAG_W]   = s1_cmd[59:46];
+      dd_new[DD_BASE_LSB +: DD_BASE_W] = s1_cmd[35:12];
+      dd_new[DD_LEN_LSB +: DD_LEN_W]   = {1'b0, s1_cmd[11:0]} + 1'b1;
+    end
+    if (drop_ok) begin
+      dd_new = '0;
     end
   end
 
-  assign load_free = accept && ((s1_kind.load_op && dd_old[DD_VALID]) || s1_kind.drop_op);
+  assign load_free = (load_ok && dd_old[DD_VALID]) || drop_ok;
 
   // Dedupe reference of CLOSE and DETACH, from the context or held for a retry
   logic [DICT_REF_W-1:0] deref_index;
@@ -349,7 +371,7 @@ module hwc_cmd
   logic                  deref_active;
 
   assign deref_index  = s1_first ? ctx_dref : s1_deref_held;
-  assign deref_needed = s1_first ? (accept && ctx_attached) : 1'b1;
+  assign deref_needed = s1_first ? ((close_ok || detach_ok) && ctx_attached) : 1'b1;
   assign deref_active = s1_deref_op && deref_needed;
 
   // ==========================================================================
@@ -609,8 +631,7 @@ module hwc_cmd
       s2_valid        <= 1'b1;
       s2_cmd          <= s1_cmd;
       s2_error        <= s1_first ? error : CERR_NONE;
-      s2_notice_valid <= s1_first ? (accept && (s1_kind.attach_op || uses_deref(s1_kind) || load_free))
-                                  : 1'b1;
+      s2_notice_valid <= s1_first ? (attach_ok || close_ok || detach_ok || load_free) : 1'b1;
       s2_notice.op       <= s1_kind.attach_op ? DIR_ATTACH
                           : s1_kind.close_op  ? DIR_CLOSE
                           : s1_kind.detach_op ? DIR_DETACH
