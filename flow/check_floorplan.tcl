@@ -100,14 +100,8 @@ foreach self $boxes {
     lappend bad_orient "[$inst getName] $orient"
   }
   set face [expr {$orient eq "MY" ? "east" : "west"}]
-  if {[gap $boxes $self $face] < $min_row_length} {
+  if {[gap $boxes $self $face] < $min_channel_width} {
     lappend bad_face [$inst getName]
-  }
-  foreach side {west east} halo [list $halo_x $halo_x] {
-    set space [gap $boxes $self $side]
-    if {$space > 0.001 && $space < $min_row_length + $halo_x} {
-      lappend bad_gap "[$inst getName] $side [format %.2f $space]"
-    }
   }
   foreach side {south north} {
     set space [gap $boxes $self $side]
@@ -121,7 +115,7 @@ verdict orientation [expr {![llength $bad_orient]}] \
 verdict pin_channels [expr {![llength $bad_face]}] \
   "pin edges face channels[expr {[llength $bad_face] ? ", not: [lrange $bad_face 0 3]" : ""}]"
 verdict macro_spacing [expr {![llength $bad_gap]}] \
-  "macros abut or leave room for rows[expr {[llength $bad_gap] ? ", not: [lrange $bad_gap 0 3]" : ""}]"
+  "macros abut or leave room for rows above and below[expr {[llength $bad_gap] ? ", not: [lrange $bad_gap 0 3]" : ""}]"
 
 # ------------------------------------------------------------------------------
 # Keep-outs, rows and taps

@@ -26,9 +26,12 @@ source $::env(MAKE_TRACKS)
 
 source $::env(FLOW_DIR)/macros.tcl
 
+# Row pieces under the least length get no tap, so they are dropped and the
+# narrow channels carry wires only.
 tapcell -distance $::env(TAPCELL_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width $min_row_length
 
 source $::env(FLOW_DIR)/pins.tcl
 

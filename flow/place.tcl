@@ -16,14 +16,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # ------------------------------------------------------------------------------
 
 buffer_ports
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+set placement_aims {-timing_driven}
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend placement_aims -routability_driven
+}
+global_placement {*}$placement_aims -density $::env(PLACE_DENSITY)
 
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -incremental {*}$placement_aims -density $::env(PLACE_DENSITY)
 
 # ------------------------------------------------------------------------------
 # Electrical repair and legal placement

@@ -19,10 +19,12 @@ set ::env(SET_RC_TCL)    $::env(PLATFORM_DIR)/setRC.tcl
 # Floorplan: outline
 # ------------------------------------------------------------------------------
 
-# Core is 1.6 times as tall as it is wide, in whole sites and rows. The margin
-# of 2.16 um keeps the core origin on the row and M4 track grids.
-set ::env(CORE_AREA)     {2.16 2.16 207.36 330.48}
-set ::env(DIE_AREA)      {0 0 209.52 332.64}
+# Core is 1.6 times as tall as it is wide, in whole sites and rows. The width
+# is the least that gives every strip beside the macro columns rows of 14 um,
+# wider than the 66% utilization of the final drop asks for. The margin of
+# 2.16 um keeps the core origin on the row and M4 track grids.
+set ::env(CORE_AREA)     {2.16 2.16 200.556 319.68}
+set ::env(DIE_AREA)      {0 0 202.716 321.84}
 
 # ------------------------------------------------------------------------------
 # Floorplan: macros
@@ -52,16 +54,20 @@ set macro_columns {
 }
 
 # Channel widths in um. The lane band takes the rest of the core width, and the
-# last column stands on the east edge of the core.
+# last column stands on the east edge of the core. A channel of 16.5 um keeps
+# rows of 14 um after both halos and the snap of its edges to the sites.
 set channel_width {
-  tail    16.30
-  context 16.30
-  staging 16.30
+  tail    16.50
+  context 16.50
+  staging 16.50
 }
 
+# A channel narrower than the least row length plus both halos has no rows
+# and carries wires only.
 set ::env(MACRO_ROWS_HALO_X)  1.08
 set ::env(MACRO_ROWS_HALO_Y)  1.08
 set min_row_length            14.0
+set min_channel_width         4.0
 
 # ------------------------------------------------------------------------------
 # Floorplan: taps and power grid
@@ -99,10 +105,16 @@ set scan_chain_clock          {15 hclk}
 # Placement
 # ------------------------------------------------------------------------------
 
-set ::env(MIN_ROUTING_LAYER)  M2
-set ::env(MAX_ROUTING_LAYER)  M7
-set ::env(PLACE_DENSITY)      0.70
-set ::env(CORE_UTILIZATION_TARGET) {hwc 61 hwc_dict 66}
+set ::env(MIN_ROUTING_LAYER)       M2
+set ::env(MAX_ROUTING_LAYER)       M7
+
+# The lane band crowds at a density of 0.7 without the routability aim, so
+# placement spreads the cells for routes as well as for timing.
+set ::env(PLACE_DENSITY)           0.60
+set ::env(GPL_ROUTABILITY_DRIVEN)  1
+
+# Starting utilization of each level in percent, at the widened outline
+set ::env(CORE_UTILIZATION_TARGET) {hwc 44 hwc_dict 46}
 
 # Soft blockages at channel mouths, as max density in percent (0 for none)
 set mouth_blockage {
