@@ -8,7 +8,7 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
-NUM_SLOTS    ?= 32
+NUM_SLOTS    ?= 16
 
 SYNTH_TOOL   := gatesyn
 PNR_TOOL     := laypnr
@@ -121,7 +121,8 @@ check-floorplan-fault: $(BUILD)/3_place.def
 	  test $${PIPESTATUS[0]} -ne 0
 
 route-probe: $(BUILD)/3_place.odb
-	$(LAYOUT_ENV) $(PNR_TOOL) -exit $(FLOW_DIR)/route_probe.tcl > $(LOGS)/3_route_probe.log 2>&1 \
+	$(LAYOUT_ENV) POST_GLOBAL_ROUTE_TCL=tools/hooks/route_probe.tcl \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/route_probe.tcl > $(LOGS)/3_route_probe.log 2>&1 \
 	  || { tail -20 $(LOGS)/3_route_probe.log; exit 1; }
 	@cat $(BUILD)/3_route_probe.rpt
 
