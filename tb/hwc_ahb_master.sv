@@ -150,6 +150,9 @@ module hwc_ahb_master
           result.error     = hresp;
           result.abandoned = 0;
           results[data_request.id] = result;
+          if (trace_on)
+            $display("%0d ahb %s %h data %h error %0d", now_cycle, data_request.write ? "write" : "read",
+                     data_request.addr, data_request.write ? data_request.wdata : hrdata, hresp);
         end
 
         // Address phase moves to data phase

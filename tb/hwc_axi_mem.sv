@@ -256,6 +256,8 @@ module hwc_axi_mem
         aw_item = aw_queue.pop_front();
         w_item  = w_queue.pop_front();
         writes++;
+        if (trace_on)
+          $display("%0d axi write %h strobes %h", now_cycle, aw_item.addr, w_item.strobes);
         if (model != null) begin
           message = model.spill_seen(aw_item.addr, w_item.strobes, w_item.data);
           if (message != "")
@@ -314,6 +316,9 @@ module hwc_axi_mem
         r_item.due = cycle + latency(model.mem_config.read_latency_min,
                                      model.mem_config.read_latency_max);
         r_queue.push_back(r_item);
+        if (trace_on)
+          $display("%0d axi read %h beats %0d error %0d due %0d", now_cycle, araddr, r_item.beats,
+                   r_item.error, r_item.due);
       end
 
       // Read data, in order. An error is reported on the last beat only, with

@@ -31,6 +31,7 @@ package hwc_model;
 
   longint now_cycle;
   bit     checks_on;
+  bit     trace_on;
   int     fail_count;
 
   function automatic void bench_fail(string message);

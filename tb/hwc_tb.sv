@@ -2434,6 +2434,7 @@ module hwc_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
+    trace_on = trace;
     rng   = new(seed);
     dram  = new();
     model = new();
