@@ -8,7 +8,7 @@ read_db $::env(RESULTS_DIR)/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFL* DHL* DLL* DFFHQx4*}
+set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ------------------------------------------------------------------------------

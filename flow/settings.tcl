@@ -105,6 +105,10 @@ set scan_chain_clock          {15 hclk}
 # Placement
 # ------------------------------------------------------------------------------
 
+# Repairs after synthesis take no SLVT cell, which would otherwise make up a
+# third of the cells once placed, against a limit of a quarter.
+set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFL* DHL* DLL* DFFHQx4* *_ASAP7_75t_SL}
+
 set ::env(MIN_ROUTING_LAYER)       M2
 set ::env(MAX_ROUTING_LAYER)       M7
 
