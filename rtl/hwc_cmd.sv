@@ -300,6 +300,8 @@ module hwc_cmd
       error = CERR_REFS_FULL;
     end else if ((s1_kind.load_op || s1_kind.drop_op) && !refs_zero) begin
       error = CERR_DICT_BUSY;
+    end else if (s1_kind.load_op && dd_old[DD_VALID] && !tag_match) begin
+      error = CERR_DICT_BUSY;
     end
   end
 
@@ -308,7 +310,7 @@ module hwc_cmd
   assign close_ok  = s1_kind.close_op && ctx_open;
   assign attach_ok = s1_kind.attach_op && ctx_open && !ctx_attached && tag_match && !refs_full;
   assign detach_ok = s1_kind.detach_op && ctx_open && ctx_attached;
-  assign load_ok   = s1_kind.load_op && refs_zero;
+  assign load_ok   = s1_kind.load_op && refs_zero && (!dd_old[DD_VALID] || tag_match);
   assign drop_ok   = s1_kind.drop_op && tag_match && refs_zero;
 
   // New context word
