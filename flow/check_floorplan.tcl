@@ -332,7 +332,7 @@ proc clock_root {iterm} {
 }
 
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINVDC|HB\d)} [[$inst getMaster] getName]]
 }
 
 # Port behind an input pin through buffers and inverters, with the inversions
@@ -347,7 +347,7 @@ proc source_port {iterm} {
     foreach other [$net getITerms] {
       if {[$other isOutputSignal] && [is_repeater [$other getInst]]} {
         set next [[[$other getInst] findITerm A] getNet]
-        incr inversions [string match INV* [[[$other getInst] getMaster] getName]]
+        incr inversions [string match *INV* [[[$other getInst] getMaster] getName]]
       }
     }
     set net $next
