@@ -2045,6 +2045,18 @@ module hwc_tb;
     if (!ahb_irq)
       bench_fail("ahb_irq low after a command error with IRQ_CMD_EN set");
 
+    // Reset with no access in flight, then an access at the second edge
+    reg_write(REG_TBL_DATA_LO, 32'h0BAD_CAFE);
+    @(negedge hclk);
+    hresetn = 0;
+    repeat (5)
+      @(posedge hclk);
+    #(0.7ns);
+    hresetn = 1;
+    @(posedge hclk);
+    reg_expect(REG_ID, {16'h4857, 8'(NUM_SLOTS), 7'h0, SHARING});
+    reg_expect(REG_TBL_DATA_LO, 32'h0BAD_CAFE);
+
     previous = 0;
     reg_write(REG_TBL_DATA_LO, previous);
     for (int round = 0; round < 6; round++) begin
