@@ -141,6 +141,11 @@ module hwc_axi_mem
            r_queue.size() == 0 && !awvalid && !wvalid && !arvalid;
   endfunction
 
+  function automatic string state();
+    return $sformatf("memory holds %0d write addresses, %0d write beats, %0d responses, %0d read bursts",
+                     aw_queue.size(), w_queue.size(), b_queue.size(), r_queue.size());
+  endfunction
+
   function automatic void clear_statistics();
     writes       = 0;
     fills        = 0;
@@ -350,8 +355,10 @@ module hwc_axi_mem
       end
 
       // Ready choices for the next cycle
-      awready <= random.chance(model.mem_config.aw_ready_percent) &&
-                 (!model.mem_config.aw_waits_for_w || wvalid) && aw_queue.size() < 64;
+      // A slave may wait for write data before it takes the address, but it must take
+      // the address of data it already holds.
+      awready <= random.chance(model.mem_config.aw_ready_percent) && aw_queue.size() < 64 &&
+                 (!model.mem_config.aw_waits_for_w || wvalid || w_queue.size() != 0);
       wready  <= random.chance(model.mem_config.w_ready_percent) && w_queue.size() < 64;
       arready <= random.chance(model.mem_config.ar_ready_percent) && r_queue.size() < 64;
     end

@@ -601,8 +601,8 @@ module hwc_tb;
         hwc_read oldest;
         oldest = outstanding[lane][0];
         if (cycle - oldest.accept_cycle > 30000)
-          bench_fail($sformatf("lane %0d read of flow %0d accepted at %0d has no response", lane,
-                               oldest.flow, oldest.accept_cycle));
+          bench_fail($sformatf("lane %0d read of flow %0d offset %h accepted at %0d has no response (%s)",
+                               lane, oldest.flow, oldest.offset, oldest.accept_cycle, mem.state()));
       end
     end
     if (cmd_valid && cycle - command_wait > 30000)
@@ -1178,6 +1178,12 @@ module hwc_tb;
     end_line       = 4096;
     reads_per_lane = 1500;
     command_flows  = 256;
+
+    // Memory at full rate, so that the figures measure the block
+    model.mem_config.aw_ready_percent = 100;
+    model.mem_config.w_ready_percent  = 100;
+    model.mem_config.ar_ready_percent = 100;
+    model.mem_config.r_gap_percent    = 0;
 
     // Flows, one per lane, and four dictionaries on four dedupe macros
     for (int lane = 0; lane < NUM_LANES; lane++) begin
