@@ -3,7 +3,7 @@
 // ============================================================================
 
 `ifndef HWC_NUM_SLOTS
-`define HWC_NUM_SLOTS 32
+`define HWC_NUM_SLOTS 16
 `endif
 
 package hwc_pkg;
