@@ -324,6 +324,10 @@ module hwc_tb;
   longint           commands_first;
   longint           commands_last;
 
+  // Counters or interrupt status cleared in mid-traffic, known only as bounds
+  bit               counters_loose;
+  bit               irq_loose;
+
   // AXI error expectations
   int unsigned      axi_errors_base;
   int unsigned      irq_axi_base;
@@ -983,6 +987,10 @@ module hwc_tb;
     logic [31:0] hits;
     logic [31:0] refetches;
     logic [31:0] spills;
+    if (counters_loose) begin
+      check_counters_bound();
+      return;
+    end
     reg_expect(REG_COMMANDS, model.commands);
     reg_expect(REG_CMD_ERRORS, model.cmd_errors);
     reg_expect(REG_AXI_ERRORS, mem.read_errors + mem.write_errors - axi_errors_base);
@@ -997,6 +1005,39 @@ module hwc_tb;
     clear_counters();
   endtask
 
+  task automatic check_bound(logic [7:0] addr, int unsigned limit);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data > limit)
+      bench_fail($sformatf("register %h reads %0d after a clear in mid-traffic, above %0d", addr, data,
+                           limit));
+  endtask
+
+  task automatic check_counters_bound();
+    logic [31:0] hits;
+    logic [31:0] refetches;
+    check_bound(REG_COMMANDS, model.commands);
+    check_bound(REG_CMD_ERRORS, model.cmd_errors);
+    check_bound(REG_AXI_ERRORS, mem.read_errors + mem.write_errors - axi_errors_base);
+    check_bound(REG_SPILLS, mem.writes - spills_base);
+    reg_read(REG_HITS, hits);
+    reg_read(REG_REFETCHES, refetches);
+    if (hits + refetches > model.responses)
+      bench_fail($sformatf("HITS %0d + REFETCHES %0d above %0d responses", hits, refetches,
+                           model.responses));
+    counters_loose = 0;
+    clear_counters();
+  endtask
+
+  // Clears in mid-traffic: an event in the cycle of the clearing write must be kept.
+  task automatic clear_in_traffic();
+    for (logic [7:0] addr = REG_HITS; addr <= REG_AXI_ERRORS; addr += 4)
+      reg_write(addr, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    counters_loose = 1;
+    irq_loose      = 1;
+  endtask
+
   // Interrupt status and line at a quiet point.
   task automatic check_irq();
     logic [31:0] status;
@@ -1006,6 +1047,10 @@ module hwc_tb;
     axi_bit = mem.read_errors + mem.write_errors != irq_axi_base;
     reg_read(REG_IRQ_STATUS, status);
     reg_read(REG_CTRL, ctrl);
+    if (irq_loose) begin
+      axi_bit = status[0];
+      model.irq_cmd_uncertain = 1;
+    end
     if (status[0] != axi_bit)
       bench_fail($sformatf("IRQ_STATUS.AXI %0d, expected %0d", status[0], axi_bit));
     if (!model.irq_cmd_uncertain && status[1] != model.irq_cmd)
@@ -1017,6 +1062,10 @@ module hwc_tb;
       @(posedge hclk);
     if (ahb_irq != expected)
       bench_fail($sformatf("ahb_irq %0d with IRQ_STATUS %h and CTRL %h", ahb_irq, status, ctrl));
+    if (irq_loose) begin
+      irq_loose = 0;
+      clear_irq();
+    end
   endtask
 
   // The captured address may be the first error since reset, or the first since
@@ -1335,6 +1384,10 @@ module hwc_tb;
     fork
       run_traffic(6000);
       window_reads(24);
+      begin
+        clocks(3000);
+        clear_in_traffic();
+      end
     join
     final_checks();
     check_tables();
@@ -1394,6 +1447,21 @@ module hwc_tb;
                   model.flows[lane < 4 ? flow : other].end_line - 1 - rng.below(TAIL),
                   round % 3 == 0 ? lane : 0);
     end
+    wait_lanes();
+
+    // More dictionaries in use than the shared dictionary slots may hold
+    for (int i = 0; i < MAX_DICT_SLOTS + 4; i++) begin
+      logic [23:0] hash;
+      hash = {14'(3000 + i), 10'(600 + i)};
+      command(cmd_dict_load(hash, new_dict_base(), rng.range(TAIL, 2 * TAIL)));
+      command(cmd_open(1500 + i, new_flow_base(), 100));
+      command(cmd_attach(1500 + i, hash));
+    end
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    for (int round = 0; round < 3; round++)
+      for (int i = 0; i < MAX_DICT_SLOTS + 4; i++)
+        read(i % NUM_LANES, 1500 + i, dict_offset(model.dicts[(600 + i) % 1024].length - 1 - rng.below(TAIL)));
     wait_lanes();
 
     // Random traffic over every flow, appends included
@@ -1537,6 +1605,26 @@ module hwc_tb;
       clocks(600);
       for (int k = 0; k < lines; k++)
         read_line(k % NUM_LANES, flow, k);
+      wait_lanes();
+    end
+
+    // Close while spills wait for their responses, reopen over the same window
+    begin
+      int unsigned base;
+      base = model.flows[flow].base;
+      for (int k = 0; k < 16; k++)
+        append(k % NUM_LANES, flow, rng.line());
+      while (model.flows[flow].spills != 0 || !lanes_idle())
+        @(posedge clk);
+      clocks(GUARD_CYCLES);
+      command(cmd_close(flow));
+      wait_commands();
+      clocks(GUARD_CYCLES);
+      command(cmd_open(flow, base, model.flows[flow].end_line));
+      wait_commands();
+      clocks(600);
+      for (int k = 0; k < 32; k++)
+        read_line(k % NUM_LANES, flow, model.flows[flow].end_line - 1 - k);
       wait_lanes();
     end
 
@@ -2000,6 +2088,28 @@ module hwc_tb;
     pool = old_pool;
     check_tables();
 
+    // Short core reset while a register write crosses: the request is still high when the
+    // core leaves reset, so it must be answered with an error and have no effect.
+    begin
+      ahb_result_t result;
+      id = ahb.submit(1, REG_TBL_INDEX, 32'h0000_0456, 3'd2, 1);
+      while (!ahb.data_busy)
+        @(posedge hclk);
+      @(posedge clk);
+      #(0.2ns);
+      rst_n = 0;
+      clocks(3);
+      #(0.3ns);
+      rst_n = 1;
+      ahb.wait_result(id, result);
+      if (!result.error)
+        bench_fail("register write across a short core reset got OKAY");
+      wait_walk();
+      repeat (12)
+        @(posedge hclk);
+      reg_expect(REG_TBL_INDEX, 0);
+    end
+
     // Reopen and run again, then reset with slow writes and reads in flight
     load_hashes(4);
     open_pool(NUM_SLOTS + 8, 1000);
@@ -2293,6 +2403,17 @@ module hwc_tb;
     reg_expect(REG_TBL_DATA_HI, {1'b1, 14'h0ABC, 17'h0_0345});
     model.write_dedupe(12'h2F0, 64'h0);
     check_dedupe(12'h2F0);
+    reg_write(REG_TBL_INDEX, 32'h0000_0ABC);
+    reg_write(REG_TBL_DATA_LO, {17'h0_0321, 15'h0});
+    reg_write(REG_TBL_DATA_HI, {1'b1, 31'h0000_0001});
+    reg_write(REG_TBL_CTRL, 32'h3);
+    reg_expect(REG_TBL_DATA_LO, 32'h0);
+    reg_expect(REG_TBL_DATA_HI, 32'h0);
+    model.write_context(12'hABC, {1'b1, 31'h0000_0001, 17'h0_0321, 15'h0});
+    check_context(12'hABC);
+    read_line(0, 12'hABC, 7);
+    read_line(1, 12'hABC, 8);
+    wait_lanes();
 
     // Error capture and the command interrupt
     command(cmd_close(1999));
@@ -2426,6 +2547,8 @@ module hwc_tb;
     axi_errors_base  = 0;
     irq_axi_base     = 0;
     spills_base      = 0;
+    counters_loose   = 0;
+    irq_loose        = 0;
     last_command_codes = 0;
     lane_rd_valid    = '0;
     lane_rd_flow     = '0;
