@@ -19,12 +19,13 @@ set ::env(SET_RC_TCL)    $::env(PLATFORM_DIR)/setRC.tcl
 # Floorplan: outline
 # ------------------------------------------------------------------------------
 
-# Core is 1.6 times as tall as it is wide, in whole sites and rows. The width
-# is the least that gives every strip beside the macro columns rows of 14 um,
-# wider than the 66% utilization of the final drop asks for. The margin of
-# 2.16 um keeps the core origin on the row and M4 track grids.
-set ::env(CORE_AREA)     {2.16 2.16 200.556 319.68}
-set ::env(DIE_AREA)      {0 0 202.716 321.84}
+# Core is 1.6 times as tall as it is wide, in whole sites and rows. It is
+# wider than the 66% utilization of the final drop asks for: every strip
+# beside the macro columns needs rows of 14 um, and the lane band 4.32 um more
+# than that to route. The margin of 2.16 um keeps the core origin on the row
+# and M4 track grids.
+set ::env(CORE_AREA)     {2.16 2.16 204.876 326.43}
+set ::env(DIE_AREA)      {0 0 207.036 328.59}
 
 # ------------------------------------------------------------------------------
 # Floorplan: macros
@@ -118,7 +119,7 @@ set ::env(PLACE_DENSITY)           0.60
 set ::env(GPL_ROUTABILITY_DRIVEN)  1
 
 # Starting utilization of each level in percent, at the widened outline
-set ::env(CORE_UTILIZATION_TARGET) {hwc 44 hwc_dict 46}
+set ::env(CORE_UTILIZATION_TARGET) {hwc 41 hwc_dict 42}
 
 # Soft blockages at channel mouths, as max density in percent (0 for none)
 set mouth_blockage {
