@@ -42,6 +42,7 @@ module hwc_ahb_master
   request_t data_request;
   bit       error_first;
   bit       idle_select;
+  int       wait_states;
 
   initial begin
     next_id      = 0;
@@ -49,6 +50,7 @@ module hwc_ahb_master
     data_busy    = 0;
     error_first  = 0;
     idle_select  = 0;
+    wait_states  = 0;
     hsel         = 0;
     haddr        = '0;
     htrans       = TRANS_IDLE;
@@ -128,6 +130,7 @@ module hwc_ahb_master
       address_busy <= 0;
       data_busy    <= 0;
       error_first  <= 0;
+      wait_states  <= 0;
       hsel         <= 0;
       htrans       <= TRANS_IDLE;
     end else begin
@@ -142,6 +145,9 @@ module hwc_ahb_master
                                hreadyout, hresp));
       end
       error_first <= hresp && !hreadyout;
+      wait_states <= hreadyout ? 0 : wait_states + 1;
+      if (wait_states == 2000)
+        bench_fail($sformatf("AHB transfer to %h held by hreadyout for 2000 cycles", data_request.addr));
 
       if (hreadyout) begin
         // Data phase ends

@@ -887,10 +887,16 @@ module hwc_tb;
 
   // Quiet: no request queued or in flight, every append spilled and answered.
   task automatic wait_quiet(int settle = 300);
+    longint start;
     traffic_on = 0;
+    start = cycle;
     forever begin
-      while (!(lanes_idle() && model.spills_pending == 0 && mem.idle()))
+      while (!(lanes_idle() && model.spills_pending == 0 && mem.idle())) begin
         @(posedge clk);
+        if (cycle - start == 40000)
+          bench_fail($sformatf("no quiet point after 40000 cycles: lanes idle %0d, %0d appends not spilled, %s",
+                               lanes_idle(), model.spills_pending, mem.state()));
+      end
       clocks(settle);
       if (lanes_idle() && model.spills_pending == 0 && mem.idle())
         break;
@@ -1223,7 +1229,7 @@ module hwc_tb;
     real         appends_rate;
     int          latency_max;
 
-    cycle_limit    = 200000;
+    cycle_limit = 80000;
     end_line       = 4096;
     reads_per_lane = 1500;
     command_flows  = 256;
@@ -1362,7 +1368,7 @@ module hwc_tb;
   endtask
 
   task automatic test_random();
-    cycle_limit = 200000;
+    cycle_limit = 90000;
     if (seed % 2 == 0) begin
       model.mem_config.set_speed(2, 60, 2, 80);
       model.mem_config.aw_waits_for_w  = 1;
@@ -1419,7 +1425,7 @@ module hwc_tb;
   task automatic test_miss_storm();
     int flow;
     int other;
-    cycle_limit = 300000;
+    cycle_limit = 150000;
     model.error_window = 4096;
     model.mem_config.set_speed(150, 300, 10, 40);
     for (int i = 0; i < 16; i++)
@@ -1493,7 +1499,7 @@ module hwc_tb;
     int          flow;
     int unsigned end_line;
     int unsigned bank;
-    cycle_limit = 200000;
+    cycle_limit = 90000;
 
     // Oldest tail line read while appends open new groups in its rows
     flow = 200;
@@ -1578,7 +1584,7 @@ module hwc_tb;
   task automatic test_spill_order();
     int flow;
     int lines;
-    cycle_limit = 200000;
+    cycle_limit = 90000;
     model.mem_config.set_speed(4, 12, 800, 1500);
     model.mem_config.aw_ready_percent = 100;
     model.mem_config.w_ready_percent  = 100;
@@ -1644,7 +1650,7 @@ module hwc_tb;
     int          early;
     int          empty;
     int unsigned end_line;
-    cycle_limit = 200000;
+    cycle_limit = 40000;
     flow  = 700;
     early = 701;
     empty = 702;
@@ -1758,7 +1764,7 @@ module hwc_tb;
     int unsigned base_reopen;
     logic [63:0] word;
     logic [63:0] first_error;
-    cycle_limit = 200000;
+    cycle_limit = 50000;
     for (int i = 0; i < 8; i++)
       flows[i] = 500 + i;
     hash_a     = {14'h0AAA, 10'h155};
@@ -1924,7 +1930,7 @@ module hwc_tb;
     int unsigned read_base;
     int unsigned bad_dict;
     logic [23:0] hash;
-    cycle_limit = 200000;
+    cycle_limit = 50000;
     write_flow = 800;
     read_flow  = 801;
     dict_flow  = 802;
@@ -2014,7 +2020,7 @@ module hwc_tb;
     int          probe_flow;
     int          probe_append;
     int          probe_open;
-    cycle_limit = 200000;
+    cycle_limit = 60000;
     for (int i = 0; i < 16; i++)
       dead_pool.push_back(4000 + i);
     load_hashes(4);
@@ -2142,7 +2148,7 @@ module hwc_tb;
     logic [31:0] previous;
     bit          error;
     bit          abandoned;
-    cycle_limit = 200000;
+    cycle_limit = 40000;
     for (int i = 0; i < 16; i++)
       dead_pool.push_back(4000 + i);
     load_hashes(4);
@@ -2251,7 +2257,7 @@ module hwc_tb;
     int unsigned dict_base;
     logic [63:0] word;
     int unsigned bad_base;
-    cycle_limit = 200000;
+    cycle_limit = 50000;
 
     // Reset values
     reg_expect(REG_ID, {16'h4857, 8'(NUM_SLOTS), 7'h0, SHARING});
