@@ -1,0 +1,33 @@
+==========================================================
+hwc runs
+==========================================================
+
+1. Runs
+=======
+
+Every run that decided something is listed in the following table. Times are
+at the slow corner after detailed placement, with ideal clocks. Hold is not
+judged before the clock tree, and no run reached detailed routing, so the
+router's forecast of violations stands in place of a DRC count. Area is the
+standard-cell area with taps after placement.
+
+======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
+Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  Overflow  Foreseen   Area (um2)
+======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
+01      both      none                synthesis    -167      n/a         n/a   n/a       n/a        n/a
+02 A    hwc_dict  182.36 x 291.87     global rte   -3,971    -7,704      n/a   7,375     no count   16,111
+02 B    hwc_dict  182.36 x 291.87     global rte   -922      -4,456      n/a   556       611,594    16,040
+02 C    hwc_dict  182.36 x 291.87     global rte   -481      -2,074      n/a   2,461     685,140    16,116
+02 D    hwc_dict  198.40 x 317.52     global rte   -404      -1,141      n/a   9         42,544     16,489
+02 D    hwc       198.40 x 317.52     global rte   -473      -3,233      n/a   12        105,859    16,169
+02 G    hwc       198.40 x 317.52     global rte   -445      -2,148      n/a   32        139,276    n/a
+02 H    hwc       207.04 x 331.29     global rte   -456      -3,389      n/a   0         4,867      n/a
+02 I    hwc       202.72 x 324.27     global rte   -458      -3,690      n/a   0         6,851      16,193
+03      hwc_dict  198.40 x 317.52     global rte   -358      -1,270      n/a   12        12,640     16,519
+03      hwc_dict  198.40 x 317.52     global rte   -496      -2,790      n/a   5         11,252     16,762
+03      hwc       202.72 x 324.27     global rte   -458      -3,690      n/a   0         6,851      16,193
+03      hwc_dict  202.72 x 324.27     global rte   -437      -3,111      n/a   0         6,026      16,828
+======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
+
+The WNS of record 01 is synthesis's own estimate of the layout. The last two
+rows are the current layouts of both levels.
