@@ -11,6 +11,10 @@ DEFINES_hwc      :=
 DEFINES_hwc_dict := HWC_DICT_SHARING
 DEFINES          := $(DEFINES_$(LEVEL))
 
+.DEFAULT_GOAL := help
+
+include tools/flow.mk
+
 .PHONY: help ci test designs check-designs lock bench bench-all model \
         signoff-function early signoff clean-signoff
 

@@ -2,7 +2,28 @@
   "top": "hwc",
   "files": [
     "rtl/hwc_pkg.sv",
-    "rtl/hwc.sv"
+    "rtl/hwc.sv",
+    "rtl/hwc_ahb_regs.sv",
+    "rtl/hwc_append.sv",
+    "rtl/hwc_clock_gate.sv",
+    "rtl/hwc_cmd.sv",
+    "rtl/hwc_csr_cdc.sv",
+    "rtl/hwc_csr_file.sv",
+    "rtl/hwc_ctx_table.sv",
+    "rtl/hwc_dedupe.sv",
+    "rtl/hwc_evict_order.sv",
+    "rtl/hwc_lane.sv",
+    "rtl/hwc_miss.sv",
+    "rtl/hwc_reset_sync.sv",
+    "rtl/hwc_slot_dir.sv",
+    "rtl/hwc_spill_fill.sv",
+    "rtl/hwc_sram_256x128.sv",
+    "rtl/hwc_sram_256x64.sv",
+    "rtl/hwc_sram_64x256.sv",
+    "rtl/hwc_stage_fifo.sv",
+    "rtl/hwc_sync.sv",
+    "rtl/hwc_tail_bank.sv",
+    "rtl/hwc_xbar.sv"
   ],
   "inc": [],
   "defines": {

@@ -39,6 +39,10 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Routing
+[routing]
+top_supply_layer = "M9"
+
 # Power
 [power]
 mode     = "func"
