@@ -1261,6 +1261,11 @@ module hwc_tb;
       for (int k = 0; k < 16; k++)
         read(lane, flows[lane], dict_offset((lane < 4 ? 1024 : 256) - 1 - k * 4));
     wait_quiet(100);
+    reg_expect(REG_FILLS, NUM_LANES + (SHARING ? 2 : 0));
+    reg_expect(REG_EVICTIONS, 0);
+    reg_read(REG_MISSES, value);
+    if (value < NUM_LANES)
+      bench_fail($sformatf("MISSES %0d after %0d cold flows", value, NUM_LANES));
     check_counters();
 
     // Read-only phase: each lane walks its own tail with the banks staggered

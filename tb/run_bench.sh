@@ -61,7 +61,8 @@ for run in "${runs[@]}"; do
   status=$?
   ms=$(( ($(date +%s%N) - start) / 1000000 ))
   total_ms=$((total_ms + ms))
-  last=$(tail -n 1 "$log")
+  # The simulator's closing report lines begin with "- " and are not the bench's.
+  last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && \
      ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
     result=PASS
