@@ -249,7 +249,6 @@ package hwc_model;
     // Register expectations since the last read of each counter
     int unsigned   commands;
     int unsigned   cmd_errors;
-    int unsigned   appends_dropped;
     int unsigned   responses;
     int unsigned   data_responses;
     bit            err_valid;
@@ -303,7 +302,6 @@ package hwc_model;
     function void clear_counters();
       commands        = 0;
       cmd_errors      = 0;
-      appends_dropped = 0;
       responses       = 0;
       data_responses  = 0;
     endfunction
@@ -451,7 +449,6 @@ package hwc_model;
       hwc_spill spill;
       flow = flows[flow_number];
       if (!flow.open) begin
-        appends_dropped++;
         cmd_errors++;
         if (!irq_cmd)
           irq_cmd_uncertain = 1;
