@@ -180,6 +180,9 @@ module hwc_cmd
   logic                  s1_dd_granted;
   logic                  s1_dd_forward;
   logic [DICT_REF_W-1:0] s1_deref_held;
+  logic                  s1_need_held;
+  cmd_err_e              s1_error_held;
+  logic                  s1_notice_held;
   kind_t                 s1_kind;
   logic [FLOW_W-1:0]     s1_flow;
   logic [DICT_REF_W-1:0] s1_index;
@@ -209,6 +212,29 @@ module hwc_cmd
 
   assign s2_deref = s2_valid && s2_deref_needed;
 
+  // Dereference that missed its grant in the decision stage. The command
+  // moves on and the reference count is taken from here, so that no hold
+  // reaches back to the request stage in the cycle of the grant.
+  logic                  retry_valid;
+  logic [DICT_REF_W-1:0] retry_index;
+  logic [FLOW_W-1:0]     retry_flow;
+  logic                  retry_decide;
+  logic [DICT_REF_W-1:0] retry_decide_index;
+  logic [FLOW_W-1:0]     retry_decide_flow;
+  logic                  retry_decide_granted;
+  logic                  retry_decide_forward;
+
+  // Reference count decision, from the report stage or from the retry
+  logic                  deref_decide;
+  logic [DICT_REF_W-1:0] deref_decide_index;
+  logic                  deref_decide_granted;
+  logic                  deref_decide_forward;
+
+  assign deref_decide         = s2_deref || retry_decide;
+  assign deref_decide_index   = retry_decide ? retry_decide_index : s2_deref_index;
+  assign deref_decide_granted = retry_decide ? retry_decide_granted : s2_dd_granted;
+  assign deref_decide_forward = retry_decide ? retry_decide_forward : s2_dd_forward;
+
   // The request stage asks only when nothing registered holds it. After a
   // grant it could not use it waits a cycle, because that grant blocks its
   // macro for the next cycle, and an ATTACH would otherwise take the context
@@ -219,6 +245,7 @@ module hwc_cmd
   logic dict_barrier;
 
   assign s0_asks = !backoff
+                && !retry_valid
                 && !(s1_valid && !s1_first)
                 && notice_room
                 && !(s0_kind.attach_op && (dict_barrier || (s2_valid && s2_load_free)));
@@ -373,8 +400,15 @@ module hwc_cmd
   logic                  deref_active;
 
   assign deref_index  = s1_first ? ctx_dref : s1_deref_held;
-  assign deref_needed = s1_first ? ((close_ok || detach_ok) && ctx_attached) : 1'b1;
-  assign deref_active = s1_deref_op && deref_needed;
+  assign deref_needed = s1_first ? ((close_ok || detach_ok) && ctx_attached) : s1_need_held;
+  assign deref_active = s1_deref_op && deref_needed && !retry_valid;
+
+  // Results of the first cycle, kept while a dereference waits for the retry
+  cmd_err_e s1_error;
+  logic     s1_notice;
+
+  assign s1_error  = s1_first ? error : s1_error_held;
+  assign s1_notice = s1_first ? (attach_ok || close_ok || detach_ok || load_free) : s1_notice_held;
 
   // ==========================================================================
   // Context port
@@ -439,6 +473,9 @@ module hwc_cmd
   logic                  s0_dd_ready;
   logic                  deref_forward;
   logic                  deref_granted;
+  logic                  deref_done;
+  logic                  retry_granted;
+  logic                  retry_forward;
   logic                  s1_hold;
   logic [DEDUPE_W-1:0]   dd_deref_old;
   logic [DD_REFS_W-1:0]  deref_refs;
@@ -447,9 +484,9 @@ module hwc_cmd
 
   // One dedupe decision a cycle: a CLOSE or DETACH in the decision stage owns
   // the port, and the dedupe commands behind it wait a cycle.
-  assign dd_decide         = s1_dd_user || s2_deref;
-  assign dd_decide_granted = s1_dd_user ? s1_dd_granted : s2_dd_granted;
-  assign dd_decide_index   = s1_dd_user ? s1_index : s2_deref_index;
+  assign dd_decide         = s1_dd_user || deref_decide;
+  assign dd_decide_granted = s1_dd_user ? s1_dd_granted : deref_decide_granted;
+  assign dd_decide_index   = s1_dd_user ? s1_index : deref_decide_index;
   assign dd_pending        = (dd_decide && !dd_decide_granted)
                           || (last_dd_dirty && !dd_flush && !(dd_decide && dd_decide_granted));
   assign dd_pending_index  = dd_decide ? dd_decide_index : last_dd_index;
@@ -461,30 +498,38 @@ module hwc_cmd
                       && (!dd_pending || dd_pending_index == s0_index);
   assign s0_dd_ready   = !s0_dd_user || (!s1_deref_op && (s0_dd_forward || s0_dd_granted));
 
-  assign deref_forward = (s2_deref && s2_deref_index == deref_index)
+  assign deref_forward = (deref_decide && deref_decide_index == deref_index)
                       || (last_dd_dirty && last_dd_index == deref_index);
   assign deref_granted = dd_req_grant && deref_active
                       && (!dd_pending || dd_pending_index == deref_index);
-  assign s1_hold       = deref_active && !deref_forward && !deref_granted;
+  assign deref_done    = deref_forward || deref_granted;
+  assign retry_forward = (dd_decide && dd_decide_index == retry_index)
+                      || (last_dd_dirty && last_dd_index == retry_index);
+  assign retry_granted = dd_req_grant && retry_valid
+                      && (!dd_pending || dd_pending_index == retry_index);
 
-  assign dd_req_valid = dd_pending || deref_active || s0_dd_request;
+  // A CLOSE or DETACH waits in the decision stage only behind a retry
+  assign s1_hold = s1_deref_op && retry_valid;
+
+  assign dd_req_valid = dd_pending || retry_valid || deref_active || s0_dd_request;
   assign dd_req_index = dd_pending  ? dd_pending_index
+                      : retry_valid ? retry_index
                       : s1_deref_op ? deref_index
                       :               s0_index;
 
   // Reference count of CLOSE and DETACH, one cycle after the context
-  assign dd_deref_old = s2_dd_forward ? last_dd : dd_rd_data;
+  assign dd_deref_old = deref_decide_forward ? last_dd : dd_rd_data;
   assign deref_refs   = dd_deref_old[DD_REFS_LSB +: DD_REFS_W];
-  assign deref_free   = s2_deref && deref_refs == DD_REFS_W'(1);
+  assign deref_free   = deref_decide && deref_refs == DD_REFS_W'(1);
 
   always_comb begin
     dd_deref_new                              = dd_deref_old;
     dd_deref_new[DD_REFS_LSB +: DD_REFS_W]    = deref_refs - DD_REFS_W'(deref_refs != '0);
   end
 
-  assign dd_wr_en   = (s1_dd_user && s1_dd_granted) || (s2_deref && s2_dd_granted) || dd_flush;
+  assign dd_wr_en   = (s1_dd_user && s1_dd_granted) || (deref_decide && deref_decide_granted) || dd_flush;
   assign dd_wr_data = dd_flush ? last_dd
-                    : s2_deref ? dd_deref_new
+                    : deref_decide ? dd_deref_new
                     :            dd_new;
 
   always_ff @(posedge clk) begin
@@ -498,14 +543,15 @@ module hwc_cmd
         last_dd_dirty <= !s1_dd_granted;
         last_dd_index <= s1_index;
         last_dd       <= dd_new;
-      end else if (s2_deref) begin
-        last_dd_dirty <= !s2_dd_granted;
-        last_dd_index <= s2_deref_index;
+      end else if (deref_decide) begin
+        last_dd_dirty <= !deref_decide_granted;
+        last_dd_index <= deref_decide_index;
         last_dd       <= dd_deref_new;
       end else if (dd_flush) begin
         last_dd_dirty <= 1'b0;
       end
-      dd_flush <= dd_req_grant && dd_pending && !deref_granted && !(s0_advance && s0_dd_granted);
+      dd_flush <= dd_req_grant && dd_pending && !deref_granted && !retry_granted
+                  && !(s0_advance && s0_dd_granted);
     end
   end
 
@@ -530,9 +576,9 @@ module hwc_cmd
   assign notice_pop  = dir_valid && dir_ready;
 
   always_comb begin
-    free_notice          = s2_notice;
     free_notice.op       = DIR_DICT_FREE;
-    free_notice.dict_ref = s2_deref_index;
+    free_notice.flow     = retry_decide ? retry_decide_flow : s2_notice.flow;
+    free_notice.dict_ref = deref_decide_index;
   end
 
   always_ff @(posedge clk) begin
@@ -548,7 +594,9 @@ module hwc_cmd
       if (push_first) begin
         notice_queue[notice_tail] <= s2_notice;
       end
-      if (deref_free) begin
+      // The room check keeps this slot free, so it is written on every count
+      // decision and only the tail waits on the count itself.
+      if (deref_decide) begin
         notice_queue[notice_tail + NOTICE_W'(push_first)] <= free_notice;
       end
       notice_tail <= notice_tail + NOTICE_W'(push_first) + NOTICE_W'(deref_free);
@@ -579,7 +627,7 @@ module hwc_cmd
   assign attach_blocked = s0_kind.attach_op
                        && (dict_barrier || (s2_valid && s2_load_free) || (s1_valid && s1_first && load_free));
   assign s0_advance     = s0_valid && s0_ctx_ready && s0_dd_ready && !(s1_valid && s1_hold)
-                       && notice_room && !attach_blocked;
+                       && !retry_valid && notice_room && !attach_blocked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -600,6 +648,9 @@ module hwc_cmd
       s1_dd_granted  <= 1'b0;
       s1_dd_forward  <= 1'b0;
       s1_deref_held  <= '0;
+      s1_need_held   <= 1'b0;
+      s1_error_held  <= CERR_NONE;
+      s1_notice_held <= 1'b0;
     end else if (s0_advance) begin
       s1_valid       <= 1'b1;
       s1_first       <= 1'b1;
@@ -609,8 +660,11 @@ module hwc_cmd
       s1_dd_granted  <= s0_dd_granted;
       s1_dd_forward  <= s0_dd_forward;
     end else if (s1_valid && s1_hold) begin
-      s1_first      <= 1'b0;
-      s1_deref_held <= deref_index;
+      s1_first       <= 1'b0;
+      s1_deref_held  <= deref_index;
+      s1_need_held   <= deref_needed;
+      s1_error_held  <= s1_error;
+      s1_notice_held <= s1_notice;
     end else begin
       s1_valid <= 1'b0;
     end
@@ -632,15 +686,15 @@ module hwc_cmd
     end else if (s1_valid && !s1_hold) begin
       s2_valid        <= 1'b1;
       s2_cmd          <= s1_cmd;
-      s2_error        <= s1_first ? error : CERR_NONE;
-      s2_notice_valid <= s1_first ? (attach_ok || close_ok || detach_ok || load_free) : 1'b1;
+      s2_error        <= s1_error;
+      s2_notice_valid <= s1_notice;
       s2_notice.op       <= s1_kind.attach_op ? DIR_ATTACH
                           : s1_kind.close_op  ? DIR_CLOSE
                           : s1_kind.detach_op ? DIR_DETACH
                           :                     DIR_DICT_FREE;
       s2_notice.flow     <= s1_flow;
       s2_notice.dict_ref <= s1_deref_op ? deref_index : s1_index;
-      s2_deref_needed <= deref_active;
+      s2_deref_needed <= deref_active && deref_done;
       s2_deref_index  <= deref_index;
       s2_dd_granted   <= deref_granted;
       s2_dd_forward   <= deref_forward;
@@ -650,6 +704,35 @@ module hwc_cmd
       s2_notice_valid <= 1'b0;
       s2_deref_needed <= 1'b0;
       s2_load_free    <= 1'b0;
+    end
+  end
+
+  // Retry of a dereference and its decision a cycle after the grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_valid          <= 1'b0;
+      retry_index          <= '0;
+      retry_flow           <= '0;
+      retry_decide         <= 1'b0;
+      retry_decide_index   <= '0;
+      retry_decide_flow    <= '0;
+      retry_decide_granted <= 1'b0;
+      retry_decide_forward <= 1'b0;
+    end else begin
+      retry_decide <= retry_valid && (retry_granted || retry_forward);
+      if (retry_valid) begin
+        if (retry_granted || retry_forward) begin
+          retry_valid          <= 1'b0;
+          retry_decide_index   <= retry_index;
+          retry_decide_flow    <= retry_flow;
+          retry_decide_granted <= retry_granted;
+          retry_decide_forward <= retry_forward;
+        end
+      end else if (s1_valid && deref_active && !deref_done) begin
+        retry_valid <= 1'b1;
+        retry_index <= deref_index;
+        retry_flow  <= s1_flow;
+      end
     end
   end
 
