@@ -16,6 +16,44 @@ proc port_names {pattern} {
   return $names
 }
 
+# Pins go to fixed places computed from their names alone, never from the
+# netlist, so that both revisions get the same pins. Each stretch of an edge
+# holds its pins in bus and bit order, spread evenly and alternating between
+# the edge's two layers; the router's own placer is not used.
+
+# Bus name and bit of a port, for sorting
+proc pin_key {name} {
+  if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+    return [format "%s %06d" $bus $bit]
+  }
+  return [format "%s %06d" $name 0]
+}
+
+proc by_bus_and_bit {a b} {
+  return [string compare [pin_key $a] [pin_key $b]]
+}
+
+# Spread pins along one stretch of an edge
+proc place_stretch {names edge lower upper layers} {
+  set names [lsort -command by_bus_and_bit $names]
+  set count [llength $names]
+  set step [expr {($upper - $lower) / double($count)}]
+  lassign $::env(DIE_AREA) die_lx die_ly die_ux die_uy
+  set index 0
+  foreach name $names {
+    set along [expr {$lower + ($index + 0.5) * $step}]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    switch $edge {
+      left   { set location [list $die_lx $along] }
+      right  { set location [list $die_ux $along] }
+      top    { set location [list $along $die_uy] }
+      bottom { set location [list $along $die_ly] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Match lanes, west edge, lane 0 at the south end
 # ------------------------------------------------------------------------------
@@ -39,8 +77,7 @@ set span [expr {($core_uy - $core_ly) / $lanes}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set lower [expr {$core_ly + $lane * $span}]
   set upper [expr {$lower + $span}]
-  set_io_pin_constraint -pin_names [dict get $lane_pins $lane] \
-    -region [format "left:%.3f-%.3f" $lower $upper]
+  place_stretch [dict get $lane_pins $lane] left $lower $upper $::env(IO_PLACER_H)
 }
 
 # ------------------------------------------------------------------------------
@@ -51,12 +88,9 @@ set middle [expr {($core_lx + $core_ux) / 2.0}]
 set clock_lx [expr {$middle - $clock_pin_span / 2.0}]
 set clock_ux [expr {$middle + $clock_pin_span / 2.0}]
 
-set_io_pin_constraint -pin_names [port_names cmd_*] \
-  -region [format "top:%.3f-%.3f" $core_lx $clock_lx]
-set_io_pin_constraint -pin_names {clk rst_n hclk hresetn} \
-  -region [format "top:%.3f-%.3f" $clock_lx $clock_ux]
-set_io_pin_constraint -pin_names [port_names ahb_*] \
-  -region [format "top:%.3f-%.3f" $clock_ux $core_ux]
+place_stretch [port_names cmd_*] top $core_lx $clock_lx $::env(IO_PLACER_V)
+place_stretch {clk rst_n hclk hresetn} top $clock_lx $clock_ux $::env(IO_PLACER_V)
+place_stretch [port_names ahb_*] top $clock_ux $core_ux $::env(IO_PLACER_V)
 
 # ------------------------------------------------------------------------------
 # AXI4 master, east edge, one stretch a channel
@@ -71,8 +105,7 @@ foreach channel $axi_channels {
 set lower $core_ly
 foreach channel $axi_channels {
   set upper [expr {$lower + ($core_uy - $core_ly) * $count($channel) / double($total)}]
-  set_io_pin_constraint -pin_names [port_names axi_${channel}*] \
-    -region [format "right:%.3f-%.3f" $lower $upper]
+  place_stretch [port_names axi_${channel}*] right $lower $upper $::env(IO_PLACER_H)
   set lower $upper
 }
 
@@ -80,13 +113,12 @@ foreach channel $axi_channels {
 # Scan, south edge
 # ------------------------------------------------------------------------------
 
-set_io_pin_constraint -pin_names [port_names scan_*] -region bottom:*
+place_stretch [port_names scan_*] bottom $core_lx $core_ux $::env(IO_PLACER_V)
 
 # ------------------------------------------------------------------------------
-# Placement
+# Placement status
 # ------------------------------------------------------------------------------
 
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     $bpin setPlacementStatus FIRM

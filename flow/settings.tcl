@@ -119,7 +119,7 @@ set ::env(PLACE_DENSITY)           0.60
 set ::env(GPL_ROUTABILITY_DRIVEN)  1
 
 # Starting utilization of each level in percent, at the widened outline
-set ::env(CORE_UTILIZATION_TARGET) {hwc 41 hwc_dict 42}
+set ::env(CORE_UTILIZATION_TARGET) {hwc 61 hwc_dict 66}
 
 # Soft blockages at channel mouths, as max density in percent (0 for none)
 set mouth_blockage {
