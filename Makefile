@@ -63,3 +63,17 @@ ci: check-designs lock
 	for level in $(LEVELS); do $(MAKE) signoff-function LEVEL=$$level || exit 1; done
 
 test: ci
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+COMPARE_STAGE ?= 3_place
+
+compare-revisions:
+	python3 checks/compare_revisions.py build/hwc/$(COMPARE_STAGE).def build/hwc_dict/$(COMPARE_STAGE).def
+
+# The comparison must fail on a pin moved by one track.
+compare-revisions-fault:
+	python3 checks/compare_revisions.py tests/cases/compare_revisions/base.def tests/cases/compare_revisions/base.def
+	! python3 checks/compare_revisions.py tests/cases/compare_revisions/base.def tests/cases/compare_revisions/moved_pin.def
