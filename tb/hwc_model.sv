@@ -222,6 +222,7 @@ package hwc_model;
     int unsigned dict_base;
     int unsigned dict_length;
     bit          measured;
+    int          timing;
   endclass
 
   class hwc_spill;

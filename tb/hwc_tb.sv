@@ -46,6 +46,12 @@ module hwc_tb;
 
   localparam int unsigned TAIL = TAIL_LINES;
   localparam int unsigned GUARD_CYCLES = 64;
+  localparam int unsigned HIT_LATENCY = 6;
+
+  // Timing checks on directed reads
+  localparam int TIMING_NONE  = 0;
+  localparam int TIMING_EXACT = 1;
+  localparam int TIMING_FAIR  = 2;
 
   // ==========================================================================
   // Clocks and resets
@@ -263,6 +269,7 @@ module hwc_tb;
     logic [23:0] offset;
     int          gap;
     bit          measured;
+    int          timing;
   } read_request_t;
 
   typedef struct {
@@ -290,6 +297,7 @@ module hwc_tb;
   longint           read_wait[NUM_LANES];
   longint           append_wait[NUM_LANES];
   longint           command_wait;
+  longint           timing_last[NUM_LANES];
 
   hwc_random        rng;
   longint           cycle;
@@ -403,6 +411,9 @@ module hwc_tb;
     latency = cycle - item.accept_cycle;
     if (item.measured && latency > hit_latency_max)
       hit_latency_max = int'(latency);
+    if (item.timing == TIMING_EXACT && latency != HIT_LATENCY)
+      bench_fail($sformatf("lane %0d hit on a free bank answered after %0d cycles, expected %0d",
+                           lane, latency, HIT_LATENCY));
   endfunction
 
   always @(posedge clk) begin
@@ -480,6 +491,8 @@ module hwc_tb;
           hwc_read item;
           item = model.accept_read(lane, read_presented[lane].flow, read_presented[lane].offset, cycle);
           item.measured = read_presented[lane].measured;
+          item.timing   = read_presented[lane].timing;
+          check_accept_timing(lane, item.timing);
           if (trace)
             $display("%0d read lane %0d flow %0d offset %h end %h", cycle, lane, item.flow,
                      item.offset, item.end_line);
@@ -498,6 +511,23 @@ module hwc_tb;
     drive_command();
     check_stalls();
   end
+
+  // Back-to-back hits on free banks are accepted every cycle, and lanes that meet on one
+  // bank take turns. A turn is allowed one cycle beyond the number of lanes, because the
+  // rotation may start from any lane when a request arrives.
+  function automatic void check_accept_timing(int lane, int timing);
+    if (timing == TIMING_NONE)
+      return;
+    if (timing_last[lane] >= 0) begin
+      if (timing == TIMING_EXACT && cycle - timing_last[lane] != 1)
+        bench_fail($sformatf("lane %0d hit on a free bank accepted %0d cycles after the previous one",
+                             lane, cycle - timing_last[lane]));
+      if (timing == TIMING_FAIR && cycle - timing_last[lane] > NUM_LANES + 1)
+        bench_fail($sformatf("lane %0d waited %0d cycles for a shared bank", lane,
+                             cycle - timing_last[lane]));
+    end
+    timing_last[lane] = cycle;
+  endfunction
 
   // Rotate garbage onto idle request fields, so that the design must qualify them by valid.
   function automatic void drive_lanes();
@@ -679,6 +709,7 @@ module hwc_tb;
     request.offset   = random_offset(flow);
     request.gap      = rng.chance(70) ? 0 : rng.below(4);
     request.measured = 0;
+    request.timing   = TIMING_NONE;
     return 1;
   endfunction
 
@@ -843,12 +874,14 @@ module hwc_tb;
     command_queue.push_back(request);
   endtask
 
-  task automatic read(int lane, int flow, logic [23:0] offset, int gap = 0, bit measured = 0);
+  task automatic read(int lane, int flow, logic [23:0] offset, int gap = 0, bit measured = 0,
+                      int timing = TIMING_NONE);
     read_request_t request;
     request.flow     = flow;
     request.offset   = offset;
     request.gap      = gap;
     request.measured = measured;
+    request.timing   = timing;
     read_queue[lane].push_back(request);
   endtask
 
@@ -1387,6 +1420,8 @@ module hwc_tb;
     attach_some(40);
 
     // Balanced traffic with table window reads beside it
+    if (seed % 2 == 1)
+      reg_write(REG_CTRL, 32'h0000_0F01);
     read_percent    = 60;
     append_percent  = 15;
     command_percent = 8;
@@ -1504,7 +1539,43 @@ module hwc_tb;
     int          flow;
     int unsigned end_line;
     int unsigned bank;
+    int unsigned line;
     cycle_limit = 90000;
+
+    // Every slot warm, then each lane hits every slot on a bank of its own
+    pool.delete();
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      pool.push_back(100 + i);
+      command(cmd_open(100 + i, new_flow_base(), 2048));
+    end
+    wait_commands();
+    foreach (pool[i])
+      for (int k = 0; k < TAIL; k++)
+        read_line(k % NUM_LANES, pool[i], 2047 - k);
+    wait_quiet(100);
+    reg_expect(REG_EVICTIONS, 0);
+    check_counters();
+    foreach (timing_last[lane])
+      timing_last[lane] = -1;
+    for (int j = 0; j < 2 * NUM_SLOTS; j++)
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        line = 2048 - TAIL + NUM_BANKS * ((j / NUM_BANKS + lane) % SLOT_ROWS) + (lane + j) % NUM_BANKS;
+        read(lane, pool[(lane + j) % NUM_SLOTS], own_offset(line), 0, 0, TIMING_EXACT);
+      end
+    wait_lanes();
+    reg_expect(REG_HITS, NUM_LANES * 2 * NUM_SLOTS);
+    reg_expect(REG_MISSES, 0);
+    reg_expect(REG_REFETCHES, 0);
+    check_counters();
+
+    // Every lane on one bank: rotating priority serves each lane once in a turn
+    foreach (timing_last[lane])
+      timing_last[lane] = -1;
+    for (int k = 0; k < 48; k++)
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        read(lane, pool[k % 2], own_offset(2048 - TAIL + NUM_BANKS * ((k + lane) % SLOT_ROWS) + 3),
+             0, 0, TIMING_FAIR);
+    wait_lanes();
 
     // Oldest tail line read while appends open new groups in its rows
     flow = 200;
@@ -1578,6 +1649,28 @@ module hwc_tb;
       read_line(1, flow, end_line + k % 2, 3);
     wait_lanes();
     model.error_window = 512;
+
+    // Appends queued behind fill writes in a busy bank must not read before their own write
+    model.mem_config.set_speed(150, 150, 6, 24);
+    flow = 210;
+    warm_flow(flow, 4096);
+    for (int round = 0; round < 6; round++) begin
+      int cold;
+      cold = 211 + round;
+      command(cmd_open(cold, new_flow_base(), 1000));
+      wait_commands();
+      clocks(GUARD_CYCLES);
+      read_line(0, cold, 999);
+      for (int k = 0; k < 300; k++)
+        for (int lane = 1; lane < 6; lane++)
+          read_line(lane, flow, 4096 - NUM_BANKS * (1 + (k + lane) % (SLOT_ROWS - 1)));
+      for (int k = 0; k < 400; k++)
+        read_line(7, cold, 1000);
+      clocks(140 + 10 * round);
+      append(6, cold, rng.line());
+      wait_lanes();
+    end
+    model.mem_config.set_speed(8, 30, 6, 24);
     reg_write(REG_CTRL, CTRL_RESET);
     final_checks();
   endtask
@@ -1769,7 +1862,8 @@ module hwc_tb;
     int unsigned base_reopen;
     logic [63:0] word;
     logic [63:0] first_error;
-    cycle_limit = 50000;
+    logic [23:0] held[4];
+    cycle_limit = 60000;
     for (int i = 0; i < 8; i++)
       flows[i] = 500 + i;
     hash_a     = {14'h0AAA, 10'h155};
@@ -1828,6 +1922,83 @@ module hwc_tb;
     expect_command(cmd_attach(flows[2], hash_c), 0);
     check_dedupe(hash_c[9:0]);
     read_dictionary(flows[2], 4096);
+
+    // Rejected commands leave the entries of every dedupe macro as they were
+    for (int m = 0; m < 4; m++) begin
+      held[m] = {14'(200 + m), 8'(40 + m), 2'(m)};
+      command(cmd_dict_load(held[m], new_dict_base(), 64 + m));
+      command(cmd_open(520 + m, new_flow_base(), 30));
+      command(cmd_attach(520 + m, held[m]));
+      command(cmd_open(540 + m, new_flow_base(), 30));
+    end
+    wait_commands();
+    for (int m = 0; m < 4; m++) begin
+      expect_command(cmd_dict_load(held[m], new_dict_base(), 9), ERR_DICT_BUSY);
+      expect_command(cmd_dict_drop(held[m]), ERR_DICT_BUSY);
+      expect_command(cmd_dict_load({~held[m][23:10], held[m][9:0]}, new_dict_base(), 9), ERR_DICT_BUSY);
+      expect_command(cmd_attach(520 + m, held[m]), ERR_ATTACHED);
+      expect_command(cmd_attach(530 + m, held[m]), ERR_CLOSED);
+      expect_command(cmd_attach(520 + m, {~held[m][23:10], held[m][9:0]}), ERR_ATTACHED | ERR_NO_DICT);
+      check_dedupe(held[m][9:0]);
+      word = model.dict_word(held[m][9:0]);
+      word[11:0] = 12'hFFF;
+      table_write(1, held[m][9:0], word);
+      expect_command(cmd_attach(540 + m, held[m]), ERR_REFS_FULL);
+      word[11:0] = 12'h001;
+      table_write(1, held[m][9:0], word);
+      check_dedupe(held[m][9:0]);
+      check_context(540 + m);
+    end
+
+    // Back-to-back commands on one entry carry the whole context word to the next
+    for (int i = 0; i < 8; i++) begin
+      int unsigned base;
+      base = 17'h0_4000 + (i % 2 ? 17'h0_2AAA : 17'h0_1555) + i;
+      command(cmd_open(560 + i, base, 500));
+      command(cmd_attach(560 + i, held[i % 4]));
+      command(cmd_detach(560 + i));
+      command(cmd_attach(560 + i, held[(i + 1) % 4]));
+    end
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    for (int i = 0; i < 8; i++) begin
+      check_context(560 + i);
+      for (int k = 0; k < 8; k++)
+        read_line(k, 560 + i, 499 - 37 * k);
+      read(i, 560 + i, dict_offset(i));
+    end
+    wait_lanes();
+
+    // Dictionary lines that fall inside the flow's own tail must not hit it
+    command(cmd_open(570, new_flow_base(), 64));
+    command(cmd_attach(570, hash_c));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    for (int k = 0; k < 64; k++)
+      read_line(k % NUM_LANES, 570, 63 - k);
+    wait_lanes();
+    for (int k = 0; k < 64; k++) begin
+      read(k % NUM_LANES, 570, dict_offset(k));
+      read((k + 3) % NUM_LANES, 570, own_offset(k));
+    end
+    wait_lanes();
+
+    // Dereferences while slow dictionary reads keep the dedupe table busy
+    for (int j = 0; j < 64; j++)
+      command(cmd_open(600 + j, new_flow_base(), 10));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    for (int k = 0; k < 60; k++)
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        read(lane, 520 + (k + lane) % 4, dict_offset(70 + k));
+    for (int j = 0; j < 64; j++)
+      command(cmd_attach(600 + j, held[j % 4]));
+    for (int j = 0; j < 64; j++)
+      command(j % 3 == 0 ? cmd_close(600 + j) : cmd_detach(600 + j));
+    wait_commands();
+    wait_lanes();
+    for (int m = 0; m < 4; m++)
+      check_dedupe(held[m][9:0]);
 
     // Only the first error is captured until ERR_CODE is written
     command(cmd_close(flows[7]));
@@ -2009,6 +2180,21 @@ module hwc_tb;
   // Core reset in mid-traffic
   // --------------------------------------------------------------------------
 
+  // The memory stops taking requests for a while, so that AXI4 valids are high when the
+  // reset asserts.
+  task automatic hold_axi();
+    model.mem_config.aw_ready_percent = 0;
+    model.mem_config.w_ready_percent  = 0;
+    model.mem_config.ar_ready_percent = 0;
+    clocks(40);
+  endtask
+
+  task automatic release_axi();
+    model.mem_config.aw_ready_percent = 80;
+    model.mem_config.w_ready_percent  = 80;
+    model.mem_config.ar_ready_percent = 80;
+  endtask
+
   task automatic check_cleared(int flow);
     logic [63:0] word;
     table_read(0, flow, word);
@@ -2038,6 +2224,7 @@ module hwc_tb;
     command_percent = 5;
     traffic_on = 1;
     clocks(2500);
+    hold_axi();
     id = ahb.submit(1, REG_TBL_INDEX, 32'h0000_0123, 3'd2, 1);
     while (!ahb.data_busy)
       @(posedge hclk);
@@ -2050,6 +2237,8 @@ module hwc_tb;
       if (!result.error)
         bench_fail("register write in flight at core reset got OKAY");
     end
+
+    release_axi();
 
     // Accesses while the core is in reset
     reg_error(0, REG_CTRL);
@@ -2129,7 +2318,9 @@ module hwc_tb;
     traffic_on = 1;
     clocks(2500);
     traffic_on = 0;
+    hold_axi();
     core_reset(25);
+    release_axi();
     wait_walk();
     model.mem_config.set_speed(8, 30, 6, 24);
     foreach (pool[i])
@@ -2576,6 +2767,7 @@ module hwc_tb;
       append_gap[lane] = 0;
       read_wait[lane]  = 0;
       append_wait[lane] = 0;
+      timing_last[lane] = -1;
       read_presented[lane]   = '{default: 0};
       append_presented[lane] = '{default: 0};
     end
