@@ -482,8 +482,8 @@ module hwc_cmd
   logic [DEDUPE_W-1:0]   dd_deref_new;
   logic                  deref_free;
 
-  // One dedupe decision a cycle: a CLOSE or DETACH in the decision stage owns
-  // the port, and the dedupe commands behind it wait a cycle.
+  // Only one dedupe decision is made a cycle. A CLOSE or DETACH in the
+  // decision stage owns the port, and the dedupe commands behind it wait.
   assign dd_decide         = s1_dd_user || deref_decide;
   assign dd_decide_granted = s1_dd_user ? s1_dd_granted : deref_decide_granted;
   assign dd_decide_index   = s1_dd_user ? s1_index : deref_decide_index;
@@ -523,14 +523,14 @@ module hwc_cmd
   assign deref_free   = deref_decide && deref_refs == DD_REFS_W'(1);
 
   always_comb begin
-    dd_deref_new                              = dd_deref_old;
-    dd_deref_new[DD_REFS_LSB +: DD_REFS_W]    = deref_refs - DD_REFS_W'(deref_refs != '0);
+    dd_deref_new                           = dd_deref_old;
+    dd_deref_new[DD_REFS_LSB +: DD_REFS_W] = deref_refs - DD_REFS_W'(deref_refs != '0);
   end
 
   assign dd_wr_en   = (s1_dd_user && s1_dd_granted) || (deref_decide && deref_decide_granted) || dd_flush;
-  assign dd_wr_data = dd_flush ? last_dd
+  assign dd_wr_data = dd_flush     ? last_dd
                     : deref_decide ? dd_deref_new
-                    :            dd_new;
+                    :                dd_new;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -637,7 +637,7 @@ module hwc_cmd
     end
   end
 
-  // Decision stage, with a retry state for a held dedupe reference
+  // Decision stage, holding a CLOSE or DETACH behind a retry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid       <= 1'b0;
@@ -684,21 +684,21 @@ module hwc_cmd
       s2_dd_forward   <= 1'b0;
       s2_load_free    <= 1'b0;
     end else if (s1_valid && !s1_hold) begin
-      s2_valid        <= 1'b1;
-      s2_cmd          <= s1_cmd;
-      s2_error        <= s1_error;
-      s2_notice_valid <= s1_notice;
+      s2_valid           <= 1'b1;
+      s2_cmd             <= s1_cmd;
+      s2_error           <= s1_error;
+      s2_notice_valid    <= s1_notice;
       s2_notice.op       <= s1_kind.attach_op ? DIR_ATTACH
                           : s1_kind.close_op  ? DIR_CLOSE
                           : s1_kind.detach_op ? DIR_DETACH
                           :                     DIR_DICT_FREE;
       s2_notice.flow     <= s1_flow;
       s2_notice.dict_ref <= s1_deref_op ? deref_index : s1_index;
-      s2_deref_needed <= deref_active && deref_done;
-      s2_deref_index  <= deref_index;
-      s2_dd_granted   <= deref_granted;
-      s2_dd_forward   <= deref_forward;
-      s2_load_free    <= s1_first && load_free;
+      s2_deref_needed    <= deref_active && deref_done;
+      s2_deref_index     <= deref_index;
+      s2_dd_granted      <= deref_granted;
+      s2_dd_forward      <= deref_forward;
+      s2_load_free       <= s1_first && load_free;
     end else begin
       s2_valid        <= 1'b0;
       s2_notice_valid <= 1'b0;
