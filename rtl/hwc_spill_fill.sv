@@ -397,8 +397,9 @@ module hwc_spill_fill
   // Events
   // ==========================================================================
 
-  // A write and a read error in one cycle are reported in turn. The second
-  // waits in a hold register, and a third in that cycle is not counted.
+  // A write and a read error in one cycle are reported in turn, the second
+  // from a hold register. An error is lost only when both channels fail in
+  // a cycle in which the hold register is still full.
   logic                  b_error;
   logic                  held_valid;
   logic [AXI_ADDR_W-1:0] held_addr;
