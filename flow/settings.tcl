@@ -128,3 +128,62 @@ set mouth_blockage {
   staging 0
 }
 set mouth_depth               10.0
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Both clocks enter at the north middle. The tree is priced on M5 and may route
+# on M4 to M7.
+set cts_wire_layer            M5
+set cts_routing_layers        M4-M7
+set cts_max_skew              30
+
+# Macros hang on the register tree at a net whose clock arrives this much (ps)
+# before the register mean, so that the 50 ps hold of their inputs needs few
+# buffers. The net is searched within the reach (um) of the clock pin.
+set macro_clock_pin           clk
+set macro_clock_offset        30
+set macro_clock_reach         60.0
+set macro_clock_buffer        BUFx4_ASAP7_75t_L
+set macro_buffer_delay        20
+set macro_clock_tolerance     5
+set macro_clock_passes        3
+
+set cts_setup_margin          0
+set cts_hold_margin           0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_setup_margin        0
+set route_hold_margin         0
+set antenna_ratio_margin      10
+set route_seed                0
+
+# Every row gap is filled, with decaps where they fit. The filler must match
+# the threshold implant of its neighbours, so each flavour has its own set.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------------
+
+# Sheet resistance of the mesh layers in ohm/um, from the extraction rules
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+set final_picture_width       480
+set final_picture_options {
+  {Nets/Power}                     false
+  {Nets/Ground}                    false
+  {Nets/Signal}                    false
+  {Nets/Reset}                     false
+  {Nets/Scan}                      false
+  {Instances/Physical/Fill cell}   false
+}

@@ -1,0 +1,218 @@
+# ==============================================================================
+# cts.tcl : clock trees, macro clock hook-up, setup and hold repair
+# ==============================================================================
+
+source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/clocks.tcl
+source $::env(FLOW_DIR)/reports.tcl
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $cts_routing_layers
+
+# The platform prices clock wires at 51 ohm/um, while the trunks run on M5 at
+# 19, so the tree is built against M5 to avoid oversized insertion delay.
+set_wire_rc -clock -layer $cts_wire_layer
+
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+
+# ------------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ------------------------------------------------------------------------------
+
+# The tree builder would put the 24 macros on a tree of their own, far ahead of
+# the registers. Their clock pins are cut loose here and hung on the register
+# tree once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm $macro_clock_pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "cts: [$inst getName] has no clock net"
+  }
+  lappend macro_clocks [list $inst [$net getName]]
+  $iterm disconnect
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Macro clock pins onto the register tree
+# ------------------------------------------------------------------------------
+
+# Nets of the tree that carry the clock upright, with the arrival and place of
+# their driver, through buffers and inverters only. Branches behind clock gates
+# are left out, so a macro never hangs on a gated clock.
+proc tree_taps {port} {
+  set block [ord::get_db_block]
+  set taps {}
+  set nets [list [list [[$block findBTerm $port] getNet] 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+      set output ""
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set output $other
+        }
+      }
+      if {$output eq ""} continue
+      set flip [expr {$inverted ^ [regexp {INV} [[$inst getMaster] getName]]}]
+      lappend nets [list [$output getNet] $flip]
+      if {$flip} continue
+      set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+      set latency [pin_latency $pin $port slow]
+      if {$latency eq ""} continue
+      lassign [$inst getLocation] x y
+      lappend taps [list [$output getNet] $latency $x $y]
+    }
+  }
+  return $taps
+}
+
+# Tap nearest in latency to an aim, within reach of a point, a micron of
+# distance counting as a fifth of a picosecond
+proc pick_tap {taps x y aim} {
+  global dbu macro_clock_reach
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net latency tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
+    if {$distance > $macro_clock_reach} continue
+    set cost [expr {abs($latency - $aim) + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set target [expr {[mean [dict values [register_latencies clk slow]]] - $macro_clock_offset}]
+set taps [tree_taps clk]
+puts [format "cts: %d upright tree nets, macro target %.1f ps" [llength $taps] $target]
+
+# Each macro gets a buffer of its own beside its clock pin, so that the pin's
+# load and wire stay off the register leaves. The buffer first takes the tap
+# whose latency lies one buffer delay (estimated) ahead of the target.
+set macro_buffers {}
+foreach entry $macro_clocks {
+  lassign $entry inst old_net
+  if {$old_net ne "clk"} {
+    error "cts: [$inst getName] is clocked by $old_net, not by clk"
+  }
+  set iterm [$inst findITerm $macro_clock_pin]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set tap [pick_tap $taps $pin_x $pin_y [expr {$target - $macro_buffer_delay}]]
+  if {$tap eq ""} {
+    error "cts: no tree net within $macro_clock_reach um of [$inst getName]"
+  }
+  $iterm connect [lindex $tap 0]
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer \
+    -load_pins [get_pins [$inst getName]/$macro_clock_pin] \
+    -location [list [expr {$pin_x / $dbu + 2.0 * $side}] [expr {$pin_y / $dbu - 1.0}]] \
+    -buffer_name macro_clock_buffer -net_name macro_clock_net]
+  lappend macro_buffers [list $inst $buffer $pin_x $pin_y [lindex $tap 1]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Corrections: a buffer whose macro misses the target moves to the tap that the
+# measured delay from tap to macro pin calls for.
+for {set pass 1} {$pass <= $macro_clock_passes} {incr pass} {
+  set moved 0
+  set worst 0.0
+  set updated {}
+  foreach entry $macro_buffers {
+    lassign $entry inst buffer pin_x pin_y tap_latency
+    set latency [pin_latency [get_pins [$inst getName]/$macro_clock_pin] clk slow]
+    set worst [expr {max($worst, abs($latency - $target))}]
+    set tap ""
+    if {abs($latency - $target) > $macro_clock_tolerance} {
+      set tap [pick_tap $taps $pin_x $pin_y [expr {$target - ($latency - $tap_latency)}]]
+    }
+    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    if {$tap ne "" && [lindex $tap 0] ne [$input getNet]} {
+      $input disconnect
+      $input connect [lindex $tap 0]
+      set tap_latency [lindex $tap 1]
+      incr moved
+    }
+    lappend updated [list $inst $buffer $pin_x $pin_y $tap_latency]
+  }
+  set macro_buffers $updated
+  puts [format "cts: pass %d, worst macro %.1f ps off the target, %d buffers moved" $pass $worst $moved]
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+
+foreach entry $macro_buffers {
+  set_dont_touch [lindex $entry 1]
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Constraints against the built tree
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Setup and hold repair at both corners
+# ------------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $cts_setup_margin
+detailed_placement
+
+repair_timing -hold -hold_margin $cts_hold_margin
+
+set hold_buffers [hold_buffer_counts]
+puts "cts: hold buffers $hold_buffers"
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+if {[info exists ::env(POST_CTS_TCL)]} {
+  source $::env(POST_CTS_TCL)
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set reports $::env(RESULTS_DIR)
+write_clock_report $reports/4_cts_clock.rpt
+
+write_timing_report $reports/4_cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap} > $reports/4_cts_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
+report_design_area > $reports/4_cts_area.rpt
+write_cell_report $reports/4_cts_cells.rpt
+
+write_db  $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def

@@ -1,0 +1,49 @@
+# ==============================================================================
+# final.tcl : final database, netlist, parasitics and reports
+# ==============================================================================
+
+source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/clocks.tcl
+source $::env(FLOW_DIR)/reports.tcl
+
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+
+# The platform leaves M8 and M9 without resistance, which stops any analysis
+# of the grid, so they take the extraction rules' values.
+foreach {layer resistance} $upper_layer_resistance {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+
+set results $::env(RESULTS_DIR)
+
+# ------------------------------------------------------------------------------
+# Parasitics and timing
+# ------------------------------------------------------------------------------
+
+# Shorts left by the router would stop extraction. They are counted at the
+# route stage and by sign-off.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+write_spef $results/6_final.spef
+
+write_timing_report $results/6_final_timing.rpt
+write_clock_report  $results/6_final_clock.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/6_final_electrical.rpt
+report_design_area > $results/6_final_area.rpt
+write_cell_report $results/6_final_cells.rpt
+
+# ------------------------------------------------------------------------------
+# Database, layout and netlist
+# ------------------------------------------------------------------------------
+
+write_db  $results/6_final.odb
+write_def $results/6_final.def
+
+# Taps, fillers and decaps have no function and stay out of the netlist.
+set physical {}
+foreach master [get_lib_cells {*/TAPCELL* */FILLER* */DECAP*}] {
+  lappend physical [get_name $master]
+}
+write_verilog -remove_cells [lsort -unique $physical] $results/6_final.v
