@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk : make rules for synthesis, floorplan and placement
+# flow.mk : make rules for synthesis, layout, GDS and pictures
 # ==============================================================================
 
 # The including Makefile sets LEVEL, DEFINES and BUILD. Every stage runs again
@@ -33,6 +33,16 @@ FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(LAYOUT_INPUTS) $(FLOW_DIR)/floorplan.tcl
 PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(LAYOUT_INPUTS) $(FLOW_DIR)/place.tcl \
                    $(FLOW_DIR)/scan_stitch.tcl tools/hooks/place_report.tcl
 
+# From the clock tree on, every stage times both corners.
+CORNER_INPUTS    = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/reports.tcl \
+                   $(SDC_FUNC) /opt/signoff/sdc.tcl
+CTS_INPUTS       = $(BUILD)/3_place.odb $(CORNER_INPUTS) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl \
+                   tools/hooks/cts_report.tcl
+ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(CORNER_INPUTS) $(FLOW_DIR)/route.tcl tools/hooks/route_finish.tcl
+FINAL_INPUTS     = $(BUILD)/5_route.odb $(CORNER_INPUTS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/clocks.tcl \
+                   $(FLOW_DIR)/pin_order.py
+GDS_INPUTS       = $(BUILD)/6_final.def $(FLOW_DIR)/merge_gds.py
+
 # Environment of the layout scripts, in the flow's own variable names
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(FLOW_THREADS) \
              DESIGN_NAME=hwc LEVEL=$(LEVEL) RESULTS_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC)
@@ -48,7 +58,8 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-fault route-probe pictures flow-stamp-force
+.PHONY: synth floorplan place cts route final gds check-floorplan check-floorplan-fault route-probe \
+        pictures final-picture flow-stamp-force
 flow-stamp-force:
 
 $(STAMPS)/synth: flow-stamp-force
@@ -59,6 +70,18 @@ $(STAMPS)/floorplan: $(BUILD)/1_synth.v flow-stamp-force
 
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb flow-stamp-force
 	$(call write_stamp,$(PLACE_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+
+$(STAMPS)/cts: $(BUILD)/3_place.odb flow-stamp-force
+	$(call write_stamp,$(CTS_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+
+$(STAMPS)/route: $(BUILD)/4_cts.odb flow-stamp-force
+	$(call write_stamp,$(ROUTE_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+
+$(STAMPS)/final: $(BUILD)/5_route.odb flow-stamp-force
+	$(call write_stamp,$(FINAL_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+
+$(STAMPS)/gds: $(BUILD)/6_final.def flow-stamp-force
+	$(call write_stamp,$(GDS_INPUTS),level=$(LEVEL),klayout -v)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -102,6 +125,59 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/scan_chains.txt &: $(STAMPS)/
 	@head -2 $(BUILD)/3_place_timing.rpt
 
 # ------------------------------------------------------------------------------
+# Clock trees with the macros on the register tree, setup and hold repair
+# ------------------------------------------------------------------------------
+
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(STAMPS)/cts
+	@mkdir -p $(LOGS)
+	$(LAYOUT_ENV) POST_CTS_TCL=tools/hooks/cts_report.tcl \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/cts.tcl > $(LOGS)/4_cts.log 2>&1 \
+	  || { tail -20 $(LOGS)/4_cts.log; exit 1; }
+	@grep -h "^cts:" $(LOGS)/4_cts.log
+	@head -4 $(BUILD)/4_cts_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Global route, antennas, detailed route and fill
+# ------------------------------------------------------------------------------
+
+# The stage stops before detailed routing when the global route overflows.
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(STAMPS)/route
+	@mkdir -p $(LOGS)
+	$(LAYOUT_ENV) POST_DETAIL_ROUTE_TCL=tools/hooks/route_finish.tcl \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/route.tcl > $(LOGS)/5_route.log 2>&1 \
+	  || { grep -h "^route:" $(LOGS)/5_route.log; tail -20 $(LOGS)/5_route.log; exit 1; }
+	@grep -h "^route:" $(LOGS)/5_route.log
+	@head -4 $(BUILD)/5_route_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Final database, netlist, parasitics and pin order
+# ------------------------------------------------------------------------------
+
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_pins.txt &: $(STAMPS)/final
+	@mkdir -p $(LOGS)
+	$(LAYOUT_ENV) $(PNR_TOOL) -exit $(FLOW_DIR)/final.tcl > $(LOGS)/6_final.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_final.log; exit 1; }
+	python3 $(FLOW_DIR)/pin_order.py $(BUILD)/6_final.def $(BUILD)/6_final_pins.txt
+	@head -4 $(BUILD)/6_final_timing.rpt
+
+# The cells' layouts are merged by KLayout. The platform has no layout of the
+# macros, which stay empty cells.
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds
+	@mkdir -p $(LOGS)
+	klayout -zz -r $(FLOW_DIR)/merge_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd top=hwc > $(LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LOGS)/6_gds.log
+
+# ------------------------------------------------------------------------------
 # Checks and pictures
 # ------------------------------------------------------------------------------
 
@@ -133,3 +209,13 @@ pictures: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(LOGS)/$$stage.picture.log 2>&1 \
 	  || exit 1; \
 	done
+
+# A picture of the routed layout small enough for the README, under 200 KB.
+final-picture: $(BUILD)/6_final.png
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.def $(FLOW_DIR)/final_picture.tcl $(FLOW_DIR)/settings.tcl
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) PICTURE_DEF=$< PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/final_picture.tcl > $(LOGS)/6_final.picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_final.picture.log; exit 1; }
+	@size=$$(stat -c %s $@); echo "$(notdir $@): $$size bytes"; \
+	  test $$size -lt 204800 || { echo "$(notdir $@) is over 200 KB"; rm -f $@; exit 1; }
