@@ -320,6 +320,8 @@ module hwc_axi_mem
         end
         r_item.due = cycle + latency(model.mem_config.read_latency_min,
                                      model.mem_config.read_latency_max);
+        if (r_item.beats > 1)
+          r_item.due += model.mem_config.fill_delay;
         r_queue.push_back(r_item);
         if (trace_on)
           $display("%0d axi read %h beats %0d error %0d due %0d", now_cycle, araddr, r_item.beats,

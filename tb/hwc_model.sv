@@ -150,6 +150,7 @@ package hwc_model;
     int unsigned w_ready_percent   = 80;
     int unsigned ar_ready_percent  = 80;
     int unsigned r_gap_percent     = 10;
+    int unsigned fill_delay        = 0;
     bit          aw_waits_for_w    = 0;
 
     // Error regions: flow window bases (address [39:23]) and dictionary bases

@@ -1462,10 +1462,37 @@ module hwc_tb;
   // Miss storm: more flows than slots, slow DRAM
   // --------------------------------------------------------------------------
 
+  // Victims in least-recently-used order: with every slot taken in turn, each new flow must
+  // take the slot of the flow used longest ago, so every slot is a victim once.
+  task automatic check_victim_order();
+    logic [63:0] word;
+    int          first;
+    first = 3000;
+    for (int i = 0; i < 2 * NUM_SLOTS; i++)
+      command(cmd_open(first + i, new_flow_base(), 16));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    for (int i = 0; i < 2 * NUM_SLOTS; i++) begin
+      read_line(i % NUM_LANES, first + i, 15);
+      wait_quiet(20);
+      if (i >= NUM_SLOTS) begin
+        table_read(0, first + i - NUM_SLOTS, word);
+        if (word[CTX_SVALID])
+          bench_fail($sformatf("flow %0d, used longest ago, kept its slot when flow %0d missed",
+                               first + i - NUM_SLOTS, first + i));
+        table_read(0, first + i - NUM_SLOTS + 1, word);
+        if (!word[CTX_SVALID])
+          bench_fail($sformatf("flow %0d lost its slot out of turn when flow %0d missed",
+                               first + i - NUM_SLOTS + 1, first + i));
+      end
+    end
+  endtask
+
   task automatic test_miss_storm();
     int flow;
     int other;
     cycle_limit = 150000;
+    check_victim_order();
     model.error_window = 4096;
     model.mem_config.set_speed(150, 300, 10, 40);
     for (int i = 0; i < 16; i++)
@@ -1569,13 +1596,42 @@ module hwc_tb;
     check_counters();
 
     // Every lane on one bank: rotating priority serves each lane once in a turn
-    foreach (timing_last[lane])
-      timing_last[lane] = -1;
-    for (int k = 0; k < 48; k++)
-      for (int lane = 0; lane < NUM_LANES; lane++)
-        read(lane, pool[k % 2], own_offset(2048 - TAIL + NUM_BANKS * ((k + lane) % SLOT_ROWS) + 3),
-             0, 0, TIMING_FAIR);
-    wait_lanes();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      foreach (timing_last[lane])
+        timing_last[lane] = -1;
+      for (int k = 0; k < 24; k++)
+        for (int lane = 0; lane < NUM_LANES; lane++)
+          read(lane, pool[(k + b) % 2],
+               own_offset(2048 - TAIL + NUM_BANKS * ((k + lane) % SLOT_ROWS) + b), 0, 0, TIMING_FAIR);
+      wait_lanes();
+    end
+
+    // Fills and evictions while one bank at a time is kept busy by hits
+    reg_write(REG_CTRL, 32'h0000_0F01);
+    model.mem_config.fill_delay = 40;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int k = 0; k < 120; k++)
+        for (int lane = 0; lane < 4; lane++)
+          read(lane, pool[b % 2], own_offset(2048 - TAIL + NUM_BANKS * ((k + lane) % SLOT_ROWS) + b));
+      for (int i = 0; i < NUM_SLOTS / 2; i++) begin
+        int cold;
+        cold = 300 + b * NUM_SLOTS + i;
+        command(cmd_open(cold, new_flow_base(), rng.range(200, 3000)));
+      end
+      wait_commands();
+      clocks(GUARD_CYCLES);
+      for (int i = 0; i < NUM_SLOTS / 2; i++) begin
+        int cold;
+        cold = 300 + b * NUM_SLOTS + i;
+        for (int k = 0; k < 6; k++)
+          read_line(4 + (i + k) % 4, cold,
+                    model.flows[cold].end_line - 1 - 8 * k - (model.flows[cold].end_line - 1 - b) % 8);
+      end
+      wait_lanes();
+    end
+    model.mem_config.fill_delay = 0;
+    reg_write(REG_CTRL, CTRL_RESET);
+    wait_quiet(50);
 
     // Oldest tail line read while appends open new groups in its rows
     flow = 200;
@@ -1650,11 +1706,13 @@ module hwc_tb;
     wait_lanes();
     model.error_window = 512;
 
-    // Appends queued behind fill writes in a busy bank must not read before their own write
-    model.mem_config.set_speed(150, 150, 6, 24);
+    // Appends queued behind fill writes in a busy bank must not read before their own write.
+    // Refetches are fast and fills slow, so the appended line is sampled every few cycles.
+    model.mem_config.set_speed(4, 8, 6, 24);
+    model.mem_config.fill_delay = 150;
     flow = 210;
     warm_flow(flow, 4096);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 8; round++) begin
       int cold;
       cold = 211 + round;
       command(cmd_open(cold, new_flow_base(), 1000));
@@ -1662,14 +1720,17 @@ module hwc_tb;
       clocks(GUARD_CYCLES);
       read_line(0, cold, 999);
       for (int k = 0; k < 300; k++)
-        for (int lane = 1; lane < 6; lane++)
+        for (int lane = 1; lane < 5; lane++)
           read_line(lane, flow, 4096 - NUM_BANKS * (1 + (k + lane) % (SLOT_ROWS - 1)));
-      for (int k = 0; k < 400; k++)
+      for (int k = 0; k < 150; k++) begin
+        read_line(6, cold, 1000);
         read_line(7, cold, 1000);
-      clocks(140 + 10 * round);
-      append(6, cold, rng.line());
+      end
+      clocks(150 + 12 * round);
+      append(5, cold, rng.line());
       wait_lanes();
     end
+    model.mem_config.fill_delay = 0;
     model.mem_config.set_speed(8, 30, 6, 24);
     reg_write(REG_CTRL, CTRL_RESET);
     final_checks();
@@ -1949,6 +2010,42 @@ module hwc_tb;
       check_dedupe(held[m][9:0]);
       check_context(540 + m);
     end
+
+    // A command that only reads a dedupe macro, right after one that wrote another entry of it
+    for (int m = 0; m < 4; m++) begin
+      logic [23:0] empty;
+      empty = {14'(210 + m), 8'(50 + m), 2'(m)};
+      command(cmd_detach(520 + m));
+      command(cmd_attach(550 + m, empty));
+      command(cmd_attach(520 + m, held[m]));
+      command(cmd_dict_drop(empty));
+      command(cmd_close(540 + m));
+      command(cmd_dict_drop(empty));
+      wait_commands();
+      check_err_code();
+      check_dedupe(held[m][9:0]);
+      check_dedupe(empty[9:0]);
+    end
+
+    // A rejected command right after a write of the same context must keep the written word
+    for (int i = 0; i < 8; i++) begin
+      int unsigned base;
+      base = i % 2 ? 17'h0_4000 + i : 17'h0_3FFF - i;
+      command(cmd_open(580 + i, base, 300 + i));
+      command(cmd_open(580 + i, 17'h0_1FFFF, 0));
+      command(cmd_detach(580 + i));
+      command(cmd_attach(580 + i, held[i % 4]));
+      command(cmd_attach(580 + i, held[i % 4]));
+    end
+    wait_commands();
+    check_err_code();
+    clocks(GUARD_CYCLES);
+    for (int i = 0; i < 8; i++) begin
+      check_context(580 + i);
+      for (int k = 0; k < 8; k++)
+        read_line(k, 580 + i, 299 + i - 29 * k);
+    end
+    wait_lanes();
 
     // Back-to-back commands on one entry carry the whole context word to the next
     for (int i = 0; i < 8; i++) begin
