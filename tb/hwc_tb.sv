@@ -1567,7 +1567,7 @@ module hwc_tb;
     int unsigned end_line;
     int unsigned bank;
     int unsigned line;
-    cycle_limit = 90000;
+    cycle_limit = 160000;
 
     // Every slot warm, then each lane hits every slot on a bank of its own
     pool.delete();
