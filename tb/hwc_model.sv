@@ -191,6 +191,7 @@ package hwc_model;
     int unsigned end_line;
     int unsigned epoch;
     bit          touched;
+    bit          written;
     line_t       appended[int unsigned];
     longint      appended_cycle[int unsigned];
 
@@ -202,6 +203,7 @@ package hwc_model;
   endclass
 
   class hwc_dict;
+    bit          written;
     bit          valid;
     int unsigned tag;
     int unsigned base;
@@ -276,6 +278,7 @@ package hwc_model;
         flows[i].base      = 0;
         flows[i].end_line  = 0;
         flows[i].touched   = 0;
+        flows[i].written   = 0;
         flows[i].epoch++;
         flows[i].appended.delete();
         flows[i].appended_cycle.delete();
@@ -283,6 +286,7 @@ package hwc_model;
         flows[i].spills    = 0;
       end
       foreach (dicts[i]) begin
+        dicts[i].written = 0;
         dicts[i].valid  = 0;
         dicts[i].tag    = 0;
         dicts[i].base   = 0;
@@ -395,6 +399,14 @@ package hwc_model;
         return mask;
       end
       flow = flows[cmd[59:48]];
+      if (cmd[63:60] inside {CMD_OPEN, CMD_CLOSE, CMD_ATTACH, CMD_DETACH})
+        flow.written = 1;
+      if (cmd[63:60] inside {CMD_DICT_LOAD, CMD_DICT_DROP})
+        dicts[cmd[45:36]].written = 1;
+      if (cmd[63:60] == CMD_ATTACH)
+        dicts[cmd[33:24]].written = 1;
+      if (cmd[63:60] inside {CMD_CLOSE, CMD_DETACH} && flow.attached)
+        dicts[flow.dict_index].written = 1;
       case (cmd[63:60])
         CMD_OPEN: begin
           flow.open     = 1;
@@ -624,6 +636,8 @@ package hwc_model;
     function string check_context(int flow_number, logic [63:0] word);
       hwc_flow flow;
       flow = flows[flow_number];
+      if (!flow.written && word != 0)
+        return $sformatf("context %0d reads %h, never written since reset", flow_number, word);
       if (word[CTX_OPEN] != flow.open)
         return $sformatf("context %0d open %0d, expected %0d", flow_number, word[CTX_OPEN], flow.open);
       if (word[CTX_ATTACHED] != flow.attached)
@@ -654,6 +668,8 @@ package hwc_model;
     endfunction
 
     function string check_dedupe(int index, logic [63:0] word);
+      if (!dicts[index].written && word != 0)
+        return $sformatf("dedupe %0d reads %h, never written since reset", index, word);
       if (!dicts[index].valid) begin
         if (word[DD_VALID])
           return $sformatf("dedupe %0d valid, expected empty", index);
@@ -667,6 +683,7 @@ package hwc_model;
     function void write_context(int flow_number, logic [63:0] word);
       hwc_flow flow;
       flow = flows[flow_number];
+      flow.written    = 1;
       flow.open       = word[CTX_OPEN];
       flow.attached   = word[CTX_ATTACHED];
       flow.dict_index = word[61:52];
@@ -681,6 +698,7 @@ package hwc_model;
     function void write_dedupe(int index, logic [63:0] word);
       hwc_dict dict;
       dict = dicts[index];
+      dict.written = 1;
       dict.valid  = word[DD_VALID];
       dict.tag    = word[62:49];
       dict.base   = word[48:25];

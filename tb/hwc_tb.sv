@@ -1719,15 +1719,14 @@ module hwc_tb;
       wait_commands();
       clocks(GUARD_CYCLES);
       read_line(0, cold, 999);
-      for (int k = 0; k < 300; k++)
+      for (int k = 0; k < 400; k++)
         for (int lane = 1; lane < 5; lane++)
           read_line(lane, flow, 4096 - NUM_BANKS * (1 + (k + lane) % (SLOT_ROWS - 1)));
-      for (int k = 0; k < 150; k++) begin
-        read_line(6, cold, 1000);
-        read_line(7, cold, 1000);
-      end
-      clocks(150 + 12 * round);
-      append(5, cold, rng.line());
+      clocks(180 + 15 * round);
+      append(0, cold, rng.line());
+      for (int k = 0; k < 40; k++)
+        for (int lane = 5; lane < 8; lane++)
+          read_line(lane, cold, 1000);
       wait_lanes();
     end
     model.mem_config.fill_delay = 0;
