@@ -545,3 +545,89 @@ The platform's model of the 64x256 macro is an empty stub, and its 256x128
 model ORs writes, so the project has its own behavioural model of each macro,
 used in simulation in place of the platform's. A model reads the old word on
 a write, and its output holds until the next enabled edge.
+
+15. Floorplan
+=============
+
+15.1 Outline
+------------
+
+The outline is a rectangle whose west side is 1.6 times its north side, the
+same for both revisions. Utilization is the standard-cell area of the netlist
+at the start of global placement (synthesized cells with their scan flops, and
+taps) over the core area outside the macros. The final drop at 16 slots takes
+14,326 um2 of such cells, and the macros take 31,505 um2. At the target of 66%
+the cells need 21,720 um2 of free core, so the core would be 53,225 um2, or
+182.4 x 291.9 um.
+
+The width is the binding budget. The 16 tall macros and the four dedupe
+macros stand in six columns of 16.72 um, and the staging macros in one column
+of 33.25 um, 133.6 um in all. That leaves 48.8 um for the lane band and the
+three shared pin channels. A row of cells needs at least 14 um beside a macro
+to get taps, which takes 15.3 um for the lane band and 16.5 um for a channel
+with its halos, so at most two of the four strips can hold rows at 182.4 um.
+Three arrangements at that outline were placed and routed globally (runs/02):
+rows in the lane band alone, in the lane band and the tail channel, and in the
+lane band and the staging channel. Each packed its rows to 90%, and the router
+foresaw that none would route.
+
+The outline was therefore widened in the least step that routes, to a core of
+202.7 x 324.3 um (die 207.0 x 328.6 um), with rows in the lane band (19.65 um)
+and in every channel (16.5 um). The final drop then starts at 42.3% and the
+base at 41.1%, against targets of 66% and 61%. Both targets are listed as
+missed.
+
+15.2 Columns and channels
+-------------------------
+
+The floorplan follows the data flow from west to east, as the following table
+lists. Macros are placed by script in R0 or MY only, with their pins facing
+the lane band or a shared channel, and stand flush with the south edge of the
+core.
+
+==========  ================================  =============  ==================
+Strip       Content                           Width (um)     Pins face
+==========  ================================  =============  ==================
+lane band   lane registers, slot directory    19.65          west pins
+column 1    tail banks 0 to 2 (R0)            16.72          lane band
+channel 1   bank-side registers, write queues 16.5
+column 2    tail banks 3 to 5 (MY)            16.72          channel 1
+column 3    tail banks 6, 7, context 0 (R0)   16.72          channel 2
+channel 2   context pipeline                  16.5
+column 4    context macros (MY)               16.72          channel 2
+column 5    context macros, dedupe (R0)       16.72          channel 3
+channel 3   dedupe and staging registers      16.5
+column 6    dedupe macros (MY)                16.72          channel 3
+column 7    staging macros (R0)               33.25          east strip
+==========  ================================  =============  ==================
+
+The strip above the columns holds the command unit, the register slave, the
+miss handler and the context pipeline. Read and write data cross the columns
+over the macros on M5 to M7.
+
+15.3 Power grid and clocks
+--------------------------
+
+The power grid has followpin rails on M1 and M2, M5 and M6 straps over the
+whole core, the macros joined from their M4 pins to the M5 straps, and a mesh
+on M8 and M9 that carries the supply pins. Signal routing stays on M1 to M7.
+Both clocks enter at the north middle. Each macro's clock pin hangs on the
+register tree at a point about 30 ps ahead of the registers' mean arrival, so
+the hold of about 50 ps at the macro inputs needs few buffers.
+
+16. Sizes
+=========
+
+The first synthesis counted the cells in the following table (runs/01). The
+count falls with ``NUM_SLOTS``, and 16 slots comes nearest the plan's 80,000
+cells for the base and 86,000 for the final drop, so ``NUM_SLOTS`` is 16. At
+16 slots each tail holds 16 rows of every bank, 128 lines or 2 KB, and the
+read bandwidth is unchanged.
+
+========  =======  ========
+Slots     hwc      hwc_dict
+========  =======  ========
+32        113,117  121,932
+24        104,768  108,205
+16        89,667   91,679
+========  =======  ========
