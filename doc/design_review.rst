@@ -36,7 +36,7 @@ R6     ``hresetn`` during an access leaves a toggle        serious   four-phase 
        at once with stale data
 R7     A synchronous-reset ready flop stays high on the    serious   ready and valid outputs ANDed with the synchronized   bench assertion in the reset    open
        first edge of reset and a handshake completes                 reset after their flop                                runs
-R8     Six tall macro columns and the staging column take  serious   width budget with shared 3.5 um pin channels and      first floorplan run, runs/      open
+R8     Six tall macro columns and the staging column take  serious   width budget with shared 3.5 um pin channels and      first floorplan run             open
        133.6 um; with 8 um channels the block is 190 um              logic in the strips; macro placement and global
        wide and 46% utilized                                         route at the 66% outline first; three-attempt rule
 R9     One lane re-reading bank 3 keeps another lane's     serious   aged write priority (``CTRL.WRITE_AGE``); the window  ``test=append_read``;           open

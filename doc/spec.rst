@@ -566,7 +566,7 @@ of 33.25 um, 133.6 um in all. That leaves 48.8 um for the lane band and the
 three shared pin channels. A row of cells needs at least 14 um beside a macro
 to get taps, which takes 15.3 um for the lane band and 16.5 um for a channel
 with its halos, so at most two of the four strips can hold rows at 182.4 um.
-Three arrangements at that outline were placed and routed globally (runs/02):
+Three arrangements at that outline were placed and routed globally (the first floorplan run):
 rows in the lane band alone, in the lane band and the tail channel, and in the
 lane band and the staging channel. Each packed its rows to 90%, and the router
 foresaw that none would route.
@@ -585,21 +585,21 @@ lists. Macros are placed by script in R0 or MY only, with their pins facing
 the lane band or a shared channel, and stand flush with the south edge of the
 core.
 
-==========  ================================  =============  ==================
-Strip       Content                           Width (um)     Pins face
-==========  ================================  =============  ==================
-lane band   lane registers, slot directory    19.65          west pins
-column 1    tail banks 0 to 2 (R0)            16.72          lane band
-channel 1   bank-side registers, write queues 16.5
-column 2    tail banks 3 to 5 (MY)            16.72          channel 1
-column 3    tail banks 6, 7, context 0 (R0)   16.72          channel 2
-channel 2   context pipeline                  16.5
-column 4    context macros (MY)               16.72          channel 2
-column 5    context macros, dedupe (R0)       16.72          channel 3
-channel 3   dedupe and staging registers      16.5
-column 6    dedupe macros (MY)                16.72          channel 3
-column 7    staging macros (R0)               33.25          east strip
-==========  ================================  =============  ==================
+==========  ========================================  ==========  ==============
+Strip       Content                                   Width (um)  Pins face
+==========  ========================================  ==========  ==============
+lane band   lane registers, slot directory            19.65
+column 1    tail banks 0 to 2 (R0)                    16.72       lane band
+column 2    tail banks 3 to 5 (MY), back to back      16.72       tail channel
+tail        bank-side registers, write queues         16.5
+column 3    tail banks 6 and 7, context 0 (R0)        16.72       tail channel
+column 4    context 1 to 3 (MY)                       16.72       context channel
+context     context pipeline                          16.5
+column 5    context 4 to 6 (R0)                       16.72       context channel
+column 6    context 7, dedupe 0 to 3 (MY)             16.72       staging channel
+staging     dedupe and staging registers              16.5
+column 7    spill and read staging (R0)               33.25       staging channel
+==========  ========================================  ==========  ==============
 
 The strip above the columns holds the command unit, the register slave, the
 miss handler and the context pipeline. Read and write data cross the columns
@@ -618,7 +618,7 @@ the hold of about 50 ps at the macro inputs needs few buffers.
 16. Sizes
 =========
 
-The first synthesis counted the cells in the following table (runs/01). The
+The first synthesis counted the cells in the following table (the first synthesis run). The
 count falls with ``NUM_SLOTS``, and 16 slots comes nearest the plan's 80,000
 cells for the base and 86,000 for the final drop, so ``NUM_SLOTS`` is 16. At
 16 slots each tail holds 16 rows of every bank, 128 lines or 2 KB, and the
