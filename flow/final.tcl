@@ -25,7 +25,7 @@ set results $::env(RESULTS_DIR)
 
 # Shorts left by the router would stop extraction. They are counted at the
 # route stage and by sign-off.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults -for_timing
 write_spef $results/6_final.spef
 
 write_timing_report $results/6_final_timing.rpt
@@ -43,7 +43,11 @@ write_def $results/6_final.def
 
 # Taps, fillers and decaps have no function and stay out of the netlist.
 set physical {}
-foreach master [get_lib_cells {*/TAPCELL* */FILLER* */DECAP*}] {
-  lappend physical [get_name $master]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
 }
-write_verilog -remove_cells [lsort -unique $physical] $results/6_final.v
+write_verilog -remove_cells $physical $results/6_final.v

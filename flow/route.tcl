@@ -68,6 +68,29 @@ detailed_route -output_drc $results/5_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed $route_seed -verbose 1
 
+# ------------------------------------------------------------------------------
+# Hold on routed wires
+# ------------------------------------------------------------------------------
+
+# Hold read from the global routes shifts by a few ps once the wires are
+# extracted. Ends that miss are repaired once, and only their nets are routed
+# again.
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "route: worst hold %.2f ps on routed wires" $hold_slack]
+if {$hold_slack < 0} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $route_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $results/5_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -or_seed $route_seed -verbose 1
+  extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
+  puts [format "route: worst hold %.2f ps after the repair" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
 if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
   source $::env(POST_DETAIL_ROUTE_TCL)
 }
@@ -93,7 +116,7 @@ write_def $results/5_route.def
 
 # Shorts that the router leaves would stop extraction, so they are let through
 # here. The count above is what judges the route.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 write_timing_report $results/5_route_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/5_route_electrical.rpt
 report_design_area > $results/5_route_area.rpt
