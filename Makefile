@@ -59,8 +59,22 @@ signoff-function:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: check-designs lock
-	for level in $(LEVELS); do $(MAKE) signoff-function LEVEL=$$level || exit 1; done
+# The layout of one level through detailed routing, then its checks. Both
+# levels run side by side at four threads each.
+ci-flow-%:
+	$(MAKE) route LEVEL=$* FLOW_THREADS=4
+	$(MAKE) check-floorplan check-floorplan-fault LEVEL=$* FLOW_THREADS=4
+	signoff run signoff/$*.toml --early build/$*/3_place.def --out build/signoff/early_$*
+	$(MAKE) flow-gate LEVEL=$* FLOW_THREADS=4
+	$(MAKE) equiv LEVEL=$* FLOW_THREADS=4
+
+ci-function-%:
+	$(MAKE) signoff-function LEVEL=$*
+
+ci: check-designs lock compare-revisions-fault
+	$(MAKE) ci-function-hwc ci-function-hwc_dict
+	$(MAKE) -j2 ci-flow-hwc ci-flow-hwc_dict
+	$(MAKE) compare-revisions COMPARE_STAGE=5_route
 
 test: ci
 
@@ -77,3 +91,22 @@ compare-revisions:
 compare-revisions-fault:
 	python3 checks/compare_revisions.py tests/cases/compare_revisions/base.def tests/cases/compare_revisions/base.def
 	! python3 checks/compare_revisions.py tests/cases/compare_revisions/base.def tests/cases/compare_revisions/moved_pin.def
+
+# SLVT share of the last netlist and the floorplan check's utilization
+SLVT_NETLIST = $(firstword $(wildcard $(CHECK_FROM)/6_final.v $(CHECK_FROM)/5_route.def $(CHECK_FROM)/4_cts.def))
+
+slvt:
+	python3 checks/slvt_share.py $(or $(SLVT_NETLIST),$(CHECK_FROM)/6_final.v) \
+	  --utilization-log $(CHECK_FROM)/logs/check_floorplan.log
+
+# The check must fail on a netlist with a third of its cells SLVT.
+slvt-fault:
+	! python3 checks/slvt_share.py tests/cases/slvt/netlist.v --utilization-log tests/cases/slvt/check_floorplan.log
+
+# Insertion delay and skew by clock, port registers and hold buffers
+clock-report:
+	python3 checks/clock_report.py $(CHECK_FROM)
+
+# The report must be refused when a macro row and the hold buffer line are missing.
+clock-report-fault:
+	! python3 checks/clock_report.py tests/cases/clock_report
