@@ -470,6 +470,36 @@ of a macro read, so a stream of flows attaching to one dictionary also runs at
 one a cycle. A stream aimed at different entries of one macro runs at one
 command per two cycles.
 
+9.4 Command pipeline
+--------------------
+
+The command unit has three stages: request, decision and report. The decision
+stage reads both tables in the cycle after their grant and writes both in
+that cycle. A command owns the context's open, attached and dict_ref fields
+and writes the rest of the word back as it read it at its own grant, so a
+slot or end that the miss handler writes in between survives. OPEN writes the
+whole word. The dedupe entry belongs to commands alone, and the miss handler
+only reads it.
+
+A command that follows another on the same context or dedupe entry takes the
+previous command's word in place of a macro read, and the unit writes that
+word back later. A command on another flow right behind such a pair can wait
+one cycle for that write. CLOSE and DETACH read the dictionary reference from
+the context one cycle before the dedupe entry, so a dedupe command right
+behind them waits one cycle. Every accepted command, rejected or not, counts
+in COMMANDS. Directory notices keep command order, and an ATTACH waits until
+the directory has taken any dictionary free that a DICT_LOAD or DICT_DROP
+sent before it (rule 11).
+
+9.5 AXI4 master limits
+----------------------
+
+At most 32 writes and 16 read bursts are outstanding. A spill accepted in the
+same cycle as a read counts as before it. W may lead AW, beats are counted
+from the request's length, and ``axi_rlast``, ``axi_rid`` and ``axi_bid`` are
+not read. A write error and a read error in the same cycle are reported in
+turn.
+
 10. Dictionary sharing
 ======================
 
