@@ -219,3 +219,117 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.def $(FLOW_DIR)/final_picture.tcl $(FLOW_
 	  || { tail -20 $(LOGS)/6_final.picture.log; exit 1; }
 	@size=$$(stat -c %s $@); echo "$(notdir $@): $$size bytes"; \
 	  test $$size -lt 204800 || { echo "$(notdir $@) is over 200 KB"; rm -f $@; exit 1; }
+
+# ==============================================================================
+# Project checks: equivalence, flow gate, scan shift and reset simulation
+# ==============================================================================
+
+SIM_TOOL       := poppy
+CHECK_FROM     ?= $(BUILD)
+CHECK_OUT      ?= build/checks/$(LEVEL)
+CHECK_THREADS  ?= 4
+EQUIV_THREADS  ?= 3
+EQUIV_BUDGET_S ?= 600
+
+# The last netlist is the final one. Without it, one is written from the
+# database of CHECK_STAGE (5_route by default, 4_cts for a look ahead).
+CHECK_STAGE   ?= $(if $(wildcard $(CHECK_FROM)/6_final.v),6_final,5_route)
+CHECK_NETLIST  = $(if $(filter 6_final,$(CHECK_STAGE)),$(CHECK_FROM)/6_final.v,$(CHECK_OUT)/$(CHECK_STAGE).v)
+GATE_STAGE     = $(notdir $(basename $(firstword $(wildcard $(CHECK_FROM)/6_final.odb $(CHECK_FROM)/5_route.odb))))
+
+.PHONY: equiv equiv-fault flow-gate flow-gate-fault scan-sim scan-sim-fault xcheck xcheck-fault
+
+# The checks never name a stage's output as a prerequisite, so that they
+# judge the layout as it stands and never start the flow in its folder.
+define check_netlist
+	@mkdir -p $(CHECK_OUT)
+	@if [ "$(CHECK_STAGE)" = 6_final ]; then \
+	  test -f $(CHECK_NETLIST) || { echo "$@: no $(CHECK_NETLIST)"; exit 1; }; \
+	else \
+	  test -f $(CHECK_FROM)/$(CHECK_STAGE).odb || { echo "$@: no $(CHECK_STAGE) netlist or database in $(CHECK_FROM)"; exit 1; }; \
+	  NETLIST_DB=$(CHECK_FROM)/$(CHECK_STAGE).odb NETLIST_OUT=$(CHECK_NETLIST) \
+	    $(PNR_TOOL) -exit checks/write_netlist.tcl > $(CHECK_OUT)/$(CHECK_STAGE)_netlist.log 2>&1 \
+	    || { tail -20 $(CHECK_OUT)/$(CHECK_STAGE)_netlist.log; rm -f $(CHECK_NETLIST); exit 1; }; \
+	fi
+endef
+
+# ------------------------------------------------------------------------------
+# Equivalence of the last netlist and the RTL
+# ------------------------------------------------------------------------------
+
+equiv:
+	$(check_netlist)
+	EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(EQUIV_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  tools/eqcheck/equiv.sh $(LEVEL) $(CHECK_NETLIST) $(CHECK_OUT)/equiv "$(SYNTH_DEFINES)"
+
+# A register input tied low must be found unequal (exit 1), not left open.
+equiv-fault:
+	$(check_netlist)
+	EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(EQUIV_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  EQUIV_FAULT=tests/cases/equiv/fault.txt \
+	  tools/eqcheck/equiv.sh $(LEVEL) $(CHECK_NETLIST) $(CHECK_OUT)/equiv_fault "$(SYNTH_DEFINES)"; \
+	  test $$? -eq 1
+
+# ------------------------------------------------------------------------------
+# Flow gate on the routed database
+# ------------------------------------------------------------------------------
+
+flow-gate:
+	@test -n "$(GATE_STAGE)" || { echo "flow gate: no routed database in $(CHECK_FROM)"; exit 1; }
+	@mkdir -p $(CHECK_OUT)
+	$(LAYOUT_ENV) NUM_CORES=$(CHECK_THREADS) GATE_DB=$(CHECK_FROM)/$(GATE_STAGE).odb \
+	  $(PNR_TOOL) -exit checks/flow_gate.tcl > $(CHECK_OUT)/flow_gate.log 2>&1 \
+	  || { tail -20 $(CHECK_OUT)/flow_gate.log; exit 1; }
+	python3 checks/flow_gate.py $(CHECK_OUT)/flow_gate.log $(CHECK_FROM)/$(GATE_STAGE)_timing.rpt --level $(LEVEL)
+
+flow-gate-fault:
+	@test -n "$(GATE_STAGE)" || { echo "flow gate: no routed database in $(CHECK_FROM)"; exit 1; }
+	@mkdir -p $(CHECK_OUT)
+	$(LAYOUT_ENV) NUM_CORES=$(CHECK_THREADS) GATE_DB=$(CHECK_FROM)/$(GATE_STAGE).odb \
+	  GATE_FAULT=tests/cases/flow_gate/fault.tcl \
+	  $(PNR_TOOL) -exit checks/flow_gate.tcl > $(CHECK_OUT)/flow_gate_fault.log 2>&1 \
+	  || { tail -20 $(CHECK_OUT)/flow_gate_fault.log; exit 1; }
+	python3 checks/flow_gate.py $(CHECK_OUT)/flow_gate_fault.log $(CHECK_FROM)/$(GATE_STAGE)_timing.rpt \
+	  --level $(LEVEL) --expect-fail sdc,macro,supply,unrouted,drc
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain of the last netlist
+# ------------------------------------------------------------------------------
+
+SCAN_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_MACROS := $(wildcard tb/models/fakeram*.sv)
+
+# The kit's models run without their specify blocks, which only hold zero
+# delays and timing checks. A run passes when all 16 chains report PASS.
+SCAN_SIM = $(SIM_TOOL) sim -nospecify -f files.f --top scan_tb --seed 1 --threads 1 --build-threads $(CHECK_THREADS)
+
+scan-sim:
+	$(check_netlist)
+	python3 checks/scan_sim.py $(CHECK_FROM)/scan_chains.txt $(CHECK_NETLIST) $(CHECK_OUT)/scan \
+	  --models $(SCAN_MODELS) --macros $(SCAN_MACROS)
+	cd $(CHECK_OUT)/scan && { $(SCAN_SIM) > sim.log 2>&1; status=$$?; grep "scan: chain" sim.log; \
+	  test $$status -eq 0 && test $$(grep -c "scan: chain.*PASS" sim.log) -eq 16; }
+
+scan-sim-fault:
+	$(check_netlist)
+	python3 checks/scan_sim.py $(CHECK_FROM)/scan_chains.txt $(CHECK_NETLIST) $(CHECK_OUT)/scan_fault \
+	  --models $(SCAN_MODELS) --macros $(SCAN_MACROS) --fault tests/cases/scan_sim/fault.txt > /dev/null
+	cd $(CHECK_OUT)/scan_fault && { $(SCAN_SIM) > sim.log 2>&1; status=$$?; grep "scan: chain" sim.log | grep -v PASS; \
+	  test $$status -ne 0 && grep -q "scan: chain.*FAIL" sim.log; }
+
+# ------------------------------------------------------------------------------
+# Unknown control outputs after reset, RTL in four states
+# ------------------------------------------------------------------------------
+
+XCHECK_SIM = $(SIM_TOOL) sim --timescale 1ns/1ps -f files.f --top xcheck_tb --seed 1 --threads 1 --build-threads $(CHECK_THREADS)
+
+xcheck:
+	python3 checks/xcheck.py designs/$(LEVEL).json $(CHECK_OUT)/xcheck
+	cd $(CHECK_OUT)/xcheck && { $(XCHECK_SIM) > sim.log 2>&1; status=$$?; grep "xcheck:" sim.log | head -20; \
+	  test $$status -eq 0 && grep -q "xcheck: PASS" sim.log; }
+
+# The fabric reset is never asserted, so the register slave starts unknown.
+xcheck-fault:
+	python3 checks/xcheck.py designs/$(LEVEL).json $(CHECK_OUT)/xcheck_fault --fault tests/cases/xcheck/fault.txt
+	cd $(CHECK_OUT)/xcheck_fault && { $(XCHECK_SIM) > sim.log 2>&1; status=$$?; grep "xcheck:" sim.log | tail -3; \
+	  test $$status -ne 0 && grep -q "xcheck: FAIL" sim.log; }
