@@ -1724,9 +1724,9 @@ module hwc_tb;
           read_line(lane, flow, 4096 - NUM_BANKS * (1 + (k + lane) % (SLOT_ROWS - 1)));
       clocks(180 + 15 * round);
       append(0, cold, rng.line());
-      for (int k = 0; k < 40; k++)
+      for (int k = 0; k < 60; k++)
         for (int lane = 5; lane < 8; lane++)
-          read_line(lane, cold, 1000);
+          read_line(lane, cold, 1000, 6 + lane);
       wait_lanes();
     end
     model.mem_config.fill_delay = 0;
