@@ -59,8 +59,22 @@ signoff-function:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: check-designs lock
-	for level in $(LEVELS); do $(MAKE) signoff-function LEVEL=$$level || exit 1; done
+# The layout of one level through detailed routing, then its checks. Both
+# levels run side by side at four threads each.
+ci-flow-%:
+	$(MAKE) route LEVEL=$* FLOW_THREADS=4
+	$(MAKE) check-floorplan check-floorplan-fault LEVEL=$* FLOW_THREADS=4
+	signoff run signoff/$*.toml --early build/$*/3_place.def --out build/signoff/early_$*
+	$(MAKE) flow-gate LEVEL=$* FLOW_THREADS=4
+	$(MAKE) equiv LEVEL=$* FLOW_THREADS=4
+
+ci-function-%:
+	$(MAKE) signoff-function LEVEL=$*
+
+ci: check-designs lock compare-revisions-fault
+	$(MAKE) ci-function-hwc ci-function-hwc_dict
+	$(MAKE) -j2 ci-flow-hwc ci-flow-hwc_dict
+	$(MAKE) compare-revisions COMPARE_STAGE=5_route
 
 test: ci
 
