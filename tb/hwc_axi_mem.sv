@@ -87,6 +87,12 @@ module hwc_axi_mem
   longint      cycle;
   int          reset_cycles;
 
+  // Master limits: 32 writes and 16 read bursts outstanding
+  int          aw_taken;
+  int          b_given;
+  int          ar_taken;
+  int          r_done;
+
   // Statistics read by the bench
   int unsigned writes;
   int unsigned fills;
@@ -107,6 +113,10 @@ module hwc_axi_mem
     random           = new(64'h5EED_A11);
     cycle            = 0;
     reset_cycles     = 0;
+    aw_taken         = 0;
+    b_given          = 0;
+    ar_taken         = 0;
+    r_done           = 0;
     r_beat           = 0;
     writes           = 0;
     fills            = 0;
@@ -202,6 +212,10 @@ module hwc_axi_mem
       r_queue.delete();
       clear_statistics();
       error_log.delete();
+      aw_taken = 0;
+      b_given  = 0;
+      ar_taken = 0;
+      r_done   = 0;
       r_beat       <= 0;
       reset_cycles <= 0;
       awready      <= 0;
@@ -236,6 +250,20 @@ module hwc_axi_mem
       w_held   <= {wdata, wstrb, wlast};
       ar_stall <= arvalid && !arready;
       ar_held  <= {arid, araddr, arlen, arsize, arburst};
+
+      // Outstanding limits. Writes count from their address, because data may lead it.
+      if (checks_on && aw_taken - b_given > 32)
+        bench_fail($sformatf("%0d write addresses outstanding, limit 32", aw_taken - b_given));
+      if (checks_on && ar_taken - r_done > 16)
+        bench_fail($sformatf("%0d read bursts outstanding, limit 16", ar_taken - r_done));
+      if (awvalid && awready)
+        aw_taken++;
+      if (bvalid && bready)
+        b_given++;
+      if (arvalid && arready)
+        ar_taken++;
+      if (rvalid && rready && rlast)
+        r_done++;
 
       // Write address
       if (awvalid && awready) begin
