@@ -333,3 +333,25 @@ xcheck-fault:
 	python3 checks/xcheck.py designs/$(LEVEL).json $(CHECK_OUT)/xcheck_fault --fault tests/cases/xcheck/fault.txt
 	cd $(CHECK_OUT)/xcheck_fault && { $(XCHECK_SIM) > sim.log 2>&1; status=$$?; grep "xcheck:" sim.log | tail -3; \
 	  test $$status -ne 0 && grep -q "xcheck: FAIL" sim.log; }
+
+# ------------------------------------------------------------------------------
+# Pin file shared by both levels
+# ------------------------------------------------------------------------------
+
+# The base's floorplan is run once with the optimizing pin placer, and the
+# places it writes become flow/pin_placement.tcl, which both levels source.
+PIN_BUILD := build/pin_placement
+
+pin-placement: $(BUILD)/1_synth.v
+	@mkdir -p $(PIN_BUILD)
+	$(LAYOUT_ENV) RESULTS_DIR=$(PIN_BUILD) NETLIST=$(BUILD)/1_synth.v PIN_PLACEMENT_WRITE=$(PIN_BUILD)/pins.tcl \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/floorplan.tcl > $(PIN_BUILD)/floorplan.log 2>&1 \
+	  || { tail -20 $(PIN_BUILD)/floorplan.log; exit 1; }
+	{ echo "# =============================================================================="; \
+	  echo "# pin_placement.tcl : pin places of both levels, generated"; \
+	  echo "# =============================================================================="; \
+	  echo ""; \
+	  echo "# Written by make pin-placement (flow/pins_generate.tcl) from the base revision."; \
+	  echo "# Edit the generator, not this file."; \
+	  echo ""; \
+	  grep -v "^#" $(PIN_BUILD)/pins.tcl; } > $(FLOW_DIR)/pin_placement.tcl
