@@ -16,6 +16,9 @@ lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 repo=$(pwd)
 
 test -s "$netlist" || { echo "equiv: no netlist $netlist"; exit 1; }
+netlist=$(realpath "$netlist")
+[ -z "${EQUIV_FAULT:-}" ] || export EQUIV_FAULT=$(realpath "$EQUIV_FAULT")
+[ -z "${EQUIV_STAGES:-}" ] || EQUIV_STAGES=$(realpath "$EQUIV_STAGES")
 
 # eqcheck refuses paths through links and inputs in its own folder, so the
 # inputs go one folder below a real working folder.
@@ -49,9 +52,11 @@ done
 # Reference from the RTL, scan outputs removed
 # ------------------------------------------------------------------------------
 
-rtl=("$repo/rtl/hwc_pkg.sv")
-for file in "$repo"/rtl/*.sv; do
-  [ "$file" = "$repo/rtl/hwc_pkg.sv" ] || rtl+=("$file")
+# EQUIV_RTL may name a copy of rtl/ that a netlist was built from.
+rtl_dir=$(realpath "${EQUIV_RTL:-$repo/rtl}")
+rtl=("$rtl_dir/hwc_pkg.sv")
+for file in "$rtl_dir"/*.sv; do
+  [ "$file" = "$rtl_dir/hwc_pkg.sv" ] || rtl+=("$file")
 done
 define_args=()
 for word in $defines; do
