@@ -69,7 +69,8 @@ holds. A register access in flight when ``hresetn`` asserts is abandoned by
 the front end, and the core side completes it without an answer, so a write
 may take effect. The front end leaves reset at the second rising edge of
 ``hclk`` after ``hresetn`` rises, through its synchronizer, and a transfer
-whose address phase starts at that edge or later is served normally. A master
+whose address phase starts at that edge or later (its address sampled at the
+third edge or later) is served normally. A master
 that starts a transfer earlier is itself still in reset by the AMBA rules,
 because HRESETn is synchronous to HCLK.
 
