@@ -9,47 +9,199 @@ Every port name begins with the prefix of its interface. Lane signals are
 vectors indexed by lane, with lane *n* at bits ``[n*W +: W]`` of a field of
 width *W*. The following table lists the ports.
 
-=======================  =====  ======  =======  ==================================================
-Port                     Dir    Width   Clock    Function
-=======================  =====  ======  =======  ==================================================
-``clk``                  in     1                core clock
-``rst_n``                in     1                core reset, active low, asynchronous assertion
-``hclk``                 in     1                fabric clock
-``hresetn``              in     1                fabric reset, active low, asynchronous assertion
-``lane_rd_valid``        in     8       clk      read request valid
-``lane_rd_ready``        out    8       clk      read request ready
-``lane_rd_flow``         in     8x12    clk      flow number
-``lane_rd_offset``       in     8x24    clk      byte offset; bit 23 selects the dictionary
-``lane_rsp_valid``       out    8       clk      response valid, one cycle, no backpressure
-``lane_rsp_data``        out    8x128   clk      the line
-``lane_rsp_error``       out    8       clk      the read has no data
-``lane_ap_valid``        in     8       clk      append valid
-``lane_ap_ready``        out    8       clk      append ready
-``lane_ap_flow``         in     8x12    clk      flow number
-``lane_ap_data``         in     8x128   clk      the line
-``cmd_valid``            in     1       clk      command valid
-``cmd_ready``            out    1       clk      command ready
-``cmd_data``             in     64      clk      command
-``axi_aw*``              out/in         clk      write address: id, addr, len, size, burst
-``axi_w*``               out/in         clk      write data: data, strb, last
-``axi_b*``               in/out         clk      write response: id, resp
-``axi_ar*``              out/in         clk      read address: id, addr, len, size, burst
-``axi_r*``               in/out         clk      read data: id, data, resp, last
-``ahb_hsel``             in     1       hclk     slave select
-``ahb_haddr``            in     8       hclk     byte address
-``ahb_htrans``           in     2       hclk     transfer type
-``ahb_hwrite``           in     1       hclk     write
-``ahb_hsize``            in     3       hclk     transfer size, word only
-``ahb_hwdata``           in     32      hclk     write data
-``ahb_hready``           in     1       hclk     previous transfer done
-``ahb_hreadyout``        out    1       hclk     this slave's transfer done
-``ahb_hrdata``           out    32      hclk     read data
-``ahb_hresp``            out    1       hclk     ERROR response
-``ahb_irq``              out    1       hclk     interrupt, level
-``scan_en``              in     1       both     scan shift enable, clock gate test enable
-``scan_in``              in     16               scan chain inputs
-``scan_out``             out    16               scan chain outputs
-=======================  =====  ======  =======  ==================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - 
+     - core reset, active low, asynchronous assertion
+   * - ``hclk``
+     - in
+     - 1
+     - 
+     - fabric clock
+   * - ``hresetn``
+     - in
+     - 1
+     - 
+     - fabric reset, active low, asynchronous assertion
+   * - ``lane_rd_valid``
+     - in
+     - 8
+     - clk
+     - read request valid
+   * - ``lane_rd_ready``
+     - out
+     - 8
+     - clk
+     - read request ready
+   * - ``lane_rd_flow``
+     - in
+     - 8x12
+     - clk
+     - flow number
+   * - ``lane_rd_offset``
+     - in
+     - 8x24
+     - clk
+     - byte offset; bit 23 selects the dictionary
+   * - ``lane_rsp_valid``
+     - out
+     - 8
+     - clk
+     - response valid, one cycle, no backpressure
+   * - ``lane_rsp_data``
+     - out
+     - 8x128
+     - clk
+     - the line
+   * - ``lane_rsp_error``
+     - out
+     - 8
+     - clk
+     - the read has no data
+   * - ``lane_ap_valid``
+     - in
+     - 8
+     - clk
+     - append valid
+   * - ``lane_ap_ready``
+     - out
+     - 8
+     - clk
+     - append ready
+   * - ``lane_ap_flow``
+     - in
+     - 8x12
+     - clk
+     - flow number
+   * - ``lane_ap_data``
+     - in
+     - 8x128
+     - clk
+     - the line
+   * - ``cmd_valid``
+     - in
+     - 1
+     - clk
+     - command valid
+   * - ``cmd_ready``
+     - out
+     - 1
+     - clk
+     - command ready
+   * - ``cmd_data``
+     - in
+     - 64
+     - clk
+     - command
+   * - ``axi_aw*``
+     - out/in
+     - 
+     - clk
+     - write address: id, addr, len, size, burst
+   * - ``axi_w*``
+     - out/in
+     - 
+     - clk
+     - write data: data, strb, last
+   * - ``axi_b*``
+     - in/out
+     - 
+     - clk
+     - write response: id, resp
+   * - ``axi_ar*``
+     - out/in
+     - 
+     - clk
+     - read address: id, addr, len, size, burst
+   * - ``axi_r*``
+     - in/out
+     - 
+     - clk
+     - read data: id, data, resp, last
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - hclk
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 8
+     - hclk
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - hclk
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - hclk
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - hclk
+     - transfer size, word only
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - hclk
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - hclk
+     - previous transfer done
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - hclk
+     - this slave's transfer done
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - hclk
+     - read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - hclk
+     - ERROR response
+   * - ``ahb_irq``
+     - out
+     - 1
+     - hclk
+     - interrupt, level
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, clock gate test enable
+   * - ``scan_in``
+     - in
+     - 16
+     - 
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - 
+     - scan chain outputs
 
 2. Match lanes
 ==============

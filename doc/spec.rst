@@ -172,10 +172,10 @@ a pulse.
 Interface                  From                 To                     Content
 =========================  ===================  =====================  =====================================
 Context access             miss handler,        context table          flow; the old word in the cycle
-                           command unit,                                after the grant, with the write
+                           command unit,                               after the grant, with the write
                            register file                               enable and new word in that cycle
 Dedupe access              miss handler,        dedupe table           index; the old entry in the cycle
-                           command unit,                                after the grant, with the write
+                           command unit,                               after the grant, with the write
                            register file                               enable and new entry in that cycle
 Directory notice           command unit         slot directory         ``dir_cmd_t``: close, attach, detach,
                                                                        dictionary free
