@@ -231,11 +231,13 @@ CHECK_THREADS  ?= 4
 EQUIV_THREADS  ?= 3
 EQUIV_BUDGET_S ?= 600
 
-# The last netlist is the final one. Without it, one is written from the
-# database of CHECK_STAGE (5_route by default, 4_cts for a look ahead).
-CHECK_STAGE   ?= $(if $(wildcard $(CHECK_FROM)/6_final.v),6_final,5_route)
+# The last netlist is the final one. Without it, or where the routed
+# database is newer, one is written from the database of CHECK_STAGE
+# (5_route by default, 4_cts for a look ahead).
+newer_than_route = $(shell test -f $(1) -a ! $(CHECK_FROM)/5_route.odb -nt $(1) && echo yes)
+CHECK_STAGE   ?= $(if $(call newer_than_route,$(CHECK_FROM)/6_final.v),6_final,5_route)
 CHECK_NETLIST  = $(if $(filter 6_final,$(CHECK_STAGE)),$(CHECK_FROM)/6_final.v,$(CHECK_OUT)/$(CHECK_STAGE).v)
-GATE_STAGE     = $(notdir $(basename $(firstword $(wildcard $(CHECK_FROM)/6_final.odb $(CHECK_FROM)/5_route.odb))))
+GATE_STAGE     = $(if $(call newer_than_route,$(CHECK_FROM)/6_final.odb),6_final,$(if $(wildcard $(CHECK_FROM)/5_route.odb),5_route))
 
 .PHONY: equiv equiv-fault flow-gate flow-gate-fault scan-sim scan-sim-fault xcheck xcheck-fault
 
