@@ -70,16 +70,22 @@ module hwc_append
     end
   end
 
-  assign upper      = ap_valid & first_q;
-  assign pick       = |upper ? (upper & (~upper + 1'b1)) : (ap_valid & (~ap_valid + 1'b1));
-  assign count_next = count + 2'(push) - 2'(pop);
+  // Room is judged as if the lane holding ready pushes, which keeps the
+  // append valids out of the count. A lane that drops its valid costs one
+  // cycle of ready.
+  logic [1:0] count_offered;
+
+  assign upper         = ap_valid & first_q;
+  assign pick          = |upper ? (upper & (~upper + 1'b1)) : (ap_valid & (~ap_valid + 1'b1));
+  assign count_next    = count + 2'(push) - 2'(pop);
+  assign count_offered = count + 2'(|ready_q) - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= '0;
       first_q <= '1;
     end else begin
-      ready_q <= (enable && !clearing && count_next < 2'(DEPTH)) ? pick : '0;
+      ready_q <= (enable && !clearing && count_offered < 2'(DEPTH)) ? pick : '0;
       if (push) first_q <= ~((taken << 1) - 1'b1);
     end
   end
@@ -102,12 +108,14 @@ module hwc_append
     end
   end
 
+  // The free entry at the write pointer takes the selected lane every cycle,
+  // pushed or not, so the append valids stay out of its enable
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic              load;
     logic              gclk;
     logic [DATA_W-1:0] data_q;
 
-    assign load = push && wr_ptr == 2'(i);
+    assign load = count != 2'(DEPTH) && wr_ptr == 2'(i);
 
     always_ff @(posedge clk) begin
       if (load) e_flow[i] <= push_flow;
@@ -127,9 +135,28 @@ module hwc_append
     assign e_data[i] = data_q;
   end
 
+  // Head line registers
+  // The head line drives every bank's write queue and the spill path across
+  // the die, so it leaves from registers. Both possible heads of the next
+  // cycle are loaded, the one for no pop and the one for a pop, and a flop of
+  // the pop picks between them, which keeps the late pop out of 128 enables.
+  logic [DATA_W-1:0] head_stay_q;
+  logic [DATA_W-1:0] head_move_q;
+  logic              popped_q;
+
+  always_ff @(posedge clk) begin
+    head_stay_q <= (count == 2'd0) ? push_data : e_data[rd_ptr];
+    head_move_q <= (count == 2'd1) ? push_data : e_data[step(rd_ptr)];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) popped_q <= 1'b0;
+    else        popped_q <= pop;
+  end
+
   assign head_valid = count != 2'd0;
   assign head_flow  = e_flow[rd_ptr];
-  assign head_data  = e_data[rd_ptr];
+  assign head_data  = popped_q ? head_move_q : head_stay_q;
   assign next_valid = count >= 2'd2;
   assign next_flow  = e_flow[step(rd_ptr)];
 

@@ -22,8 +22,10 @@ module hwc_lane
   output logic [LINE_W-1:0]   cmp_line,
   output logic                cmp_dict,
   output logic                cmp_dict_ok,
-  output logic                l1_take,
-  output logic                l1_keep,
+  output logic                l1_advance,
+  output logic                l1_take_moving,
+  output logic                l1_take_waiting,
+  output logic                l1_keep_waiting,
 
   // L1 request and L2 stage
   output logic [LINE_W-1:0]   l1_line,
@@ -136,8 +138,14 @@ module hwc_lane
   assign advance  = l1_valid_q && !slow_q && (l1_err || slow || rd_grant);
 
   assign pop     = !recompare && count != 2'd0 && (advance || !l1_valid_q);
-  assign l1_take = pop || (l1_valid_q && !advance && recompare);
-  assign l1_keep = l1_valid_q && !advance && !recompare;
+
+  // L1 result controls
+  // The compare result is loaded under advance as the last select, because
+  // advance waits for the bank grant. The other terms come from flops.
+  assign l1_advance      = advance;
+  assign l1_take_moving  = !recompare && count != 2'd0;
+  assign l1_take_waiting = l1_valid_q ? recompare : count != 2'd0;
+  assign l1_keep_waiting = l1_valid_q && !recompare;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,24 +237,55 @@ module hwc_lane
   logic              rsp_error_q;
   logic              rsp_hit_q;
   logic [DATA_W-1:0] rsp_data_q;
+  logic              sr_valid_q;
+  logic              sr_error_q;
+
+  // A slow response is answered one cycle after sr_valid, when its line
+  // arrives from the shared register. The lane is drained, so no hit meets it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sr_valid_q <= 1'b0;
+      sr_error_q <= 1'b0;
+    end else begin
+      sr_valid_q <= sr_valid;
+      sr_error_q <= sr_error;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid_q <= 1'b0;
       rsp_error_q <= 1'b0;
       rsp_hit_q   <= 1'b0;
-      rsp_data_q  <= '0;
     end else begin
-      rsp_valid_q <= l4_valid_q || sr_valid;
+      rsp_valid_q <= l4_valid_q || sr_valid_q;
       rsp_hit_q   <= l4_valid_q && !l4_err_q;
       if (l4_valid_q) begin
         rsp_error_q <= l4_err_q;
-        rsp_data_q  <= l4_err_q ? '0 : bank_data;
-      end else if (sr_valid) begin
-        rsp_error_q <= sr_error;
-        rsp_data_q  <= sr_error ? '0 : sr_data;
+      end else if (sr_valid_q) begin
+        rsp_error_q <= sr_error_q;
       end
     end
+  end
+
+  // The line register is loaded every cycle, with zero unless a line arrives,
+  // and has no reset. Its two selects are flops of their own, so neither the
+  // valids nor the errors reach the 128 data inputs through a mux chain.
+  logic take_bank_q;
+  logic take_slow_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_bank_q <= 1'b0;
+      take_slow_q <= 1'b0;
+    end else begin
+      take_bank_q <= l3_valid_q && !l3_err_q;
+      take_slow_q <= sr_valid && !sr_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_data_q <= (bank_data & {DATA_W{take_bank_q}}) | (sr_data & {DATA_W{take_slow_q}});
   end
 
   assign rsp_valid = rsp_valid_q;

@@ -14,8 +14,10 @@ module hwc_slot_dir
   input  logic [NUM_LANES-1:0][LINE_W-1:0]      cmp_line,
   input  logic [NUM_LANES-1:0]                  cmp_dict,
   input  logic [NUM_LANES-1:0]                  cmp_dict_ok,
-  input  logic [NUM_LANES-1:0]                  l1_take,
-  input  logic [NUM_LANES-1:0]                  l1_keep,
+  input  logic [NUM_LANES-1:0]                  l1_advance,
+  input  logic [NUM_LANES-1:0]                  l1_take_moving,
+  input  logic [NUM_LANES-1:0]                  l1_take_waiting,
+  input  logic [NUM_LANES-1:0]                  l1_keep_waiting,
 
   // L2 stage
   input  logic [NUM_LANES-1:0][LINE_W-1:0]      l1_line,
@@ -46,10 +48,12 @@ module hwc_slot_dir
   // Fill beats
   input  logic                                  fill_valid,
   input  rd_beat_t                              fill_beat,
+  input  logic [NUM_SLOTS-1:0]                  fill_slot,
   output logic                                  fill_ready,
   output logic [NUM_BANKS-1:0]                  wq_fl_push,
   output logic [ROW_W-1:0]                      wq_fl_row,
   output logic [SLOT_W-1:0]                     wq_fl_slot,
+  output logic                                  wq_fl_kill,
 
   // Write queues
   input  logic [NUM_BANKS-1:0]                  wq_room_ap,
@@ -231,11 +235,15 @@ module hwc_slot_dir
       l1_err_q   <= '0;
     end else begin
       for (int l = 0; l < NUM_LANES; l++) begin
-        if (l1_take[l]) begin
+        if (l1_advance[l]) begin
+          l1_hit_q[l]   <= l1_take_moving[l] ? c_hit[l] : '0;
+          l1_range_q[l] <= (DICT_SHARING && l1_take_moving[l]) ? c_range[l] : '0;
+          l1_err_q[l]   <= l1_take_moving[l] && |c_err[l];
+        end else if (l1_take_waiting[l]) begin
           l1_hit_q[l]   <= c_hit[l];
           l1_range_q[l] <= DICT_SHARING ? c_range[l] : '0;
           l1_err_q[l]   <= |c_err[l];
-        end else if (l1_keep[l]) begin
+        end else if (l1_keep_waiting[l]) begin
           // A held hit on a slot that is being reallocated turns into a slow read
           l1_hit_q[l]   <= l1_hit_q[l] & ~alloc_now;
           l1_range_q[l] <= l1_range_q[l] & ~alloc_now;
@@ -426,20 +434,55 @@ module hwc_slot_dir
   logic [SLOT_W-1:0]  fin_slot_q;
   logic               fin_done;
 
+  // Slot fields of the beat, selected by the one-hot slot from the return path
+  logic               f_valid;
+  logic               f_fill;
+  logic               f_closing;
+  logic [1:0]         f_gen;
+  logic [FCNT_W-1:0]  f_fopen;
+  logic [FCNT_W-1:0]  f_frem;
+  logic [1:0]         f_fbeat;
+  logic [2:0]         f_fend;
+  logic [RIN_W-1:0]   f_hrow;
+
+  always_comb begin
+    f_valid   = 1'b0;
+    f_fill    = 1'b0;
+    f_closing = 1'b0;
+    f_gen     = '0;
+    f_fopen   = '0;
+    f_frem    = '0;
+    f_fbeat   = '0;
+    f_fend    = '0;
+    f_hrow    = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (fill_slot[s]) begin
+        f_valid   |= s_valid[s];
+        f_fill    |= s_fill[s];
+        f_closing |= s_closing[s];
+        f_gen     |= s_gen[s];
+        f_fopen   |= s_fopen[s];
+        f_frem    |= s_frem[s];
+        f_fbeat   |= s_fbeat[s];
+        f_fend    |= s_fend[s];
+        f_hrow    |= s_hrow[s];
+      end
+    end
+  end
+
   assign f_slot       = fill_beat.tag[SLOT_W-1:0];
-  assign f_live       = fill_valid && s_valid[f_slot] && s_fill[f_slot]
-                        && s_gen[f_slot] == fill_beat.tag[6:5];
-  assign f_dist       = {1'b0, s_fopen[f_slot]} + {1'b0, s_frem[f_slot]} - 1'b1;
+  assign f_live       = fill_valid && f_valid && f_fill && f_gen == fill_beat.tag[6:5];
+  assign f_dist       = {1'b0, f_fopen} + {1'b0, f_frem} - 1'b1;
   assign f_in_range   = f_dist < (FCNT_W+1)'(SLOT_ROWS);
-  assign f_last_group = s_frem[f_slot] == FCNT_W'(1);
+  assign f_last_group = f_frem == FCNT_W'(1);
   assign f_last       = fill_beat.last && f_last_group;
-  assign f_bank       = {s_fbeat[f_slot], 1'b0};
+  assign f_bank       = {f_fbeat, 1'b0};
 
   // Lines at or past the allocation end were never in DRAM's copy
   for (genvar h = 0; h < 2; h++) begin : g_fhalf
     logic skip;
-    assign skip = f_last_group && s_fend[f_slot] != 3'd0 && (f_bank | 3'(h)) >= s_fend[f_slot];
-    assign f_write[h] = f_in_range && !s_closing[f_slot] && !fill_beat.error && !skip;
+    assign skip = f_last_group && f_fend != 3'd0 && (f_bank | 3'(h)) >= f_fend;
+    assign f_write[h] = f_in_range && !f_closing && !fill_beat.error && !skip;
   end
 
   assign fill_ready = !f_live
@@ -452,8 +495,28 @@ module hwc_slot_dir
     wq_fl_push[f_bank | 3'd1] = f_take && f_write[1];
   end
 
-  assign wq_fl_row  = ROW_W'(f_slot * SLOT_ROWS) + ROW_W'(row_back(s_hrow[f_slot], 5'(f_dist)));
+  assign wq_fl_row  = ROW_W'(f_slot * SLOT_ROWS) + ROW_W'(row_back(f_hrow, 5'(f_dist)));
   assign wq_fl_slot = f_slot;
+
+  // Fill lines enter the write queues a cycle late. A line of the oldest
+  // group in range shares its row with the group that an append of the same
+  // cycle opens, so its push is dropped there, as the append's line must win.
+  logic [NUM_SLOTS-1:0] opens_group;
+  logic                 f_overrun;
+  logic                 kill_q;
+
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_open
+    assign opens_group[s] = head_match_q[s] && s_end[s][2:0] == 3'd0;
+  end
+
+  assign f_overrun = f_dist == (FCNT_W+1)'(SLOT_ROWS - 1) && commit && |(opens_group & fill_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) kill_q <= 1'b0;
+    else        kill_q <= f_overrun;
+  end
+
+  assign wq_fl_kill = kill_q;
 
   // The fill ends once its last lines have left every write queue
   assign probe_valid = fin_valid_q;
@@ -581,7 +644,7 @@ module hwc_slot_dir
     assign commit_here  = commit && head_match_q[s];
     assign new_group    = end_q[2:0] == 3'd0;
     assign end_next     = commit_here ? end_q + 1'b1 : end_q;
-    assign beat_here    = f_take && f_slot == SLOT_W'(s);
+    assign beat_here    = f_take && fill_slot[s];
     assign fin_here     = fin_done && fin_slot_q == SLOT_W'(s);
     assign release_here = (valid_q && closing_q && !wb_q && eligible[s])
                           || (rel_valid && rel_slot == SLOT_W'(s));

@@ -20,6 +20,7 @@ module hwc_spill_fill
   output logic                  beat_valid,
   input  logic                  beat_ready,
   output rd_beat_t              beat,
+  output logic [NUM_SLOTS-1:0]  beat_slot,
 
   // AXI4 master, write address
   output logic                  axi_awvalid,
@@ -101,16 +102,47 @@ module hwc_spill_fill
   // Spills
   // ==========================================================================
 
-  logic               head_valid;
-  logic               head_pop;
-  logic [SPILL_W-1:0] head_data;
+  // Spills are accepted against a credit count held beside the append commit
+  // and travel two register stages to the staging buffer. A credit returns two
+  // cycles after its entry leaves the buffer, so the buffer never overflows and
+  // its own ready is not used.
+  logic                  push_valid_q [2];
+  logic [SPILL_W-1:0]    push_data_q  [2];
+  logic [STAGE_W:0]      spill_credits;
+  logic [1:0]            credit_return_q;
+  logic                  head_valid;
+  logic                  head_pop;
+  logic [SPILL_W-1:0]    head_data;
+  logic                  spill_in_ready;
+
+  assign spill_ready = spill_credits != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_credits   <= (STAGE_W+1)'(STAGE);
+      credit_return_q <= '0;
+      push_valid_q[0] <= 1'b0;
+      push_valid_q[1] <= 1'b0;
+    end else begin
+      spill_credits   <= spill_credits - (STAGE_W+1)'(spill_valid) + (STAGE_W+1)'(credit_return_q[1]);
+      credit_return_q <= {credit_return_q[0], head_pop};
+      push_valid_q[0] <= spill_valid;
+      push_valid_q[1] <= push_valid_q[0];
+    end
+  end
+
+  // The first stage loads every cycle, so the commit reaches only its valid
+  always_ff @(posedge clk) begin
+    push_data_q[0] <= {spill.addr[AXI_ADDR_W-1:4], spill.data};
+    if (push_valid_q[0]) push_data_q[1] <= push_data_q[0];
+  end
 
   hwc_stage_fifo #(.WIDTH(SPILL_W)) u_spill_stage (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (spill_valid),
-    .in_ready  (spill_ready),
-    .in_data   ({spill.addr[AXI_ADDR_W-1:4], spill.data}),
+    .in_valid  (push_valid_q[1]),
+    .in_ready  (spill_in_ready),
+    .in_data   (push_data_q[1]),
     .out_valid (head_valid),
     .out_ready (head_pop),
     .out_data  (head_data)
@@ -124,37 +156,84 @@ module hwc_spill_fill
   assign head_upper = head_data[DATA_W];
   assign head_line  = head_data[DATA_W-1:0];
 
-  // Address and data of one spill, each sent once
-  logic                 aw_sent;
-  logic                 w_sent;
-  logic [WRITE_PTR_W:0] writes_open;
-  logic                 aw_done;
-  logic                 w_done;
-  logic                 b_done;
+  // Write channels leave from registers, each with a skid entry so that
+  // awready and wready stop at a flop. A write is counted as open from the
+  // cycle its spill leaves the staging buffer.
+  logic                   aw_valid_q;
+  logic [BEAT_ADDR_W-1:0] aw_beat_q;
+  logic                   aw_skid_valid;
+  logic [BEAT_ADDR_W-1:0] aw_skid_beat;
+  logic                   w_valid_q;
+  logic [DATA_W:0]        w_data_q;
+  logic                   w_skid_valid;
+  logic [DATA_W:0]        w_skid_data;
+  logic                   aw_move;
+  logic                   w_move;
+  logic [WRITE_PTR_W:0]   writes_open;
+  logic                   b_done;
+  logic                   b_valid_q;
+  logic [1:0]             b_resp_q;
 
-  assign axi_awvalid = head_valid && !aw_sent && (writes_open != (WRITE_PTR_W+1)'(WRITES));
-  assign axi_awaddr  = {head_beat, 5'b0};
-  assign axi_wvalid  = head_valid && !w_sent;
-  assign axi_wdata   = {head_line, head_line};
-  assign axi_wstrb   = head_upper ? {{(AXI_STRB_W/2){1'b1}}, {(AXI_STRB_W/2){1'b0}}}
-                                  : {{(AXI_STRB_W/2){1'b0}}, {(AXI_STRB_W/2){1'b1}}};
+  // Write responses are taken into a register before they are counted
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid_q <= 1'b0;
+      b_resp_q  <= RESP_OKAY;
+    end else begin
+      b_valid_q <= axi_bvalid;
+      b_resp_q  <= axi_bresp;
+    end
+  end
 
-  assign aw_done  = axi_awvalid && axi_awready;
-  assign w_done   = axi_wvalid && axi_wready;
-  assign b_done   = axi_bvalid;
-  assign head_pop = head_valid && (aw_sent || aw_done) && (w_sent || w_done);
+  assign head_pop = head_valid && !aw_skid_valid && !w_skid_valid
+                    && writes_open != (WRITE_PTR_W+1)'(WRITES);
+  assign aw_move  = !aw_valid_q || axi_awready;
+  assign w_move   = !w_valid_q || axi_wready;
+  assign b_done   = b_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aw_sent     <= 1'b0;
-      w_sent      <= 1'b0;
-      writes_open <= '0;
+      aw_valid_q    <= 1'b0;
+      aw_skid_valid <= 1'b0;
+      w_valid_q     <= 1'b0;
+      w_skid_valid  <= 1'b0;
+      writes_open   <= '0;
     end else begin
-      aw_sent     <= !head_pop && (aw_sent || aw_done);
-      w_sent      <= !head_pop && (w_sent || w_done);
-      writes_open <= writes_open + (WRITE_PTR_W+1)'(aw_done) - (WRITE_PTR_W+1)'(b_done);
+      if (aw_move) begin
+        aw_valid_q    <= aw_skid_valid || head_pop;
+        aw_skid_valid <= 1'b0;
+      end else if (head_pop) begin
+        aw_skid_valid <= 1'b1;
+      end
+      if (w_move) begin
+        w_valid_q    <= w_skid_valid || head_pop;
+        w_skid_valid <= 1'b0;
+      end else if (head_pop) begin
+        w_skid_valid <= 1'b1;
+      end
+      writes_open <= writes_open + (WRITE_PTR_W+1)'(head_pop) - (WRITE_PTR_W+1)'(b_done);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (aw_move) begin
+      aw_beat_q <= aw_skid_valid ? aw_skid_beat : head_beat;
+    end else if (head_pop) begin
+      aw_skid_beat <= head_beat;
+    end
+    if (w_move) begin
+      w_data_q <= w_skid_valid ? w_skid_data : {head_upper, head_line};
+    end else if (head_pop) begin
+      w_skid_data <= {head_upper, head_line};
+    end
+  end
+
+  assign axi_awvalid = aw_valid_q;
+  assign axi_awaddr  = {aw_beat_q, 5'b0};
+  assign axi_wvalid  = w_valid_q;
+  assign axi_wdata   = {w_data_q[DATA_W-1:0], w_data_q[DATA_W-1:0]};
+  assign axi_wstrb   = w_data_q[DATA_W] ? {{(AXI_STRB_W/2){1'b1}}, {(AXI_STRB_W/2){1'b0}}}
+                                        : {{(AXI_STRB_W/2){1'b0}}, {(AXI_STRB_W/2){1'b1}}};
 
   // Addresses of writes waiting for their response, in issue order
   logic [WRITES-1:0][BEAT_ADDR_W-1:0] write_addr;
@@ -167,7 +246,7 @@ module hwc_spill_fill
       write_head <= '0;
       write_tail <= '0;
     end else begin
-      if (aw_done) begin
+      if (head_pop) begin
         write_addr[write_tail] <= head_beat;
         write_tail             <= write_tail + 1'b1;
       end
@@ -182,13 +261,17 @@ module hwc_spill_fill
   // ==========================================================================
 
   // Spills accepted and not yet answered. Each queued read counts down the
-  // responses it still waits for, so no count can wrap while it waits.
+  // responses it still waits for, so no count can wrap while it waits. A read
+  // enters the queue one cycle after its handshake, so that a spill accepted
+  // in the same cycle is already in the first push stage and is counted.
   logic              spill_done;
   logic [OPEN_W-1:0] spills_open;
   logic [OPEN_W-1:0] spills_open_next;
+  logic [OPEN_W-1:0] spills_before;
 
-  assign spill_done       = spill_valid && spill_ready;
+  assign spill_done       = push_valid_q[1];
   assign spills_open_next = spills_open + OPEN_W'(spill_done) - OPEN_W'(b_done);
+  assign spills_before    = spills_open_next + OPEN_W'(push_valid_q[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,6 +288,8 @@ module hwc_spill_fill
   logic [QUEUE-1:0]             queue_valid;
   rd_req_t [QUEUE-1:0]          queue_req;
   logic [QUEUE-1:0][OPEN_W-1:0] queue_wait;
+  logic                         entry_valid_q;
+  rd_req_t                      entry_req_q;
   logic                         read_push;
   logic                         read_issue;
   logic [STAGE_W:0]             credits;
@@ -213,15 +298,30 @@ module hwc_spill_fill
   logic                         track_room;
   logic                         ar_free;
 
-  assign rd_ready   = !queue_valid[QUEUE-1];
-  assign read_push  = rd_valid && rd_ready;
+  assign rd_ready   = !entry_valid_q || !queue_valid[QUEUE-1];
+  assign read_push  = entry_valid_q && !queue_valid[QUEUE-1];
   assign track_room = (track_tail - track_out) != (READ_PTR_W+1)'(READS);
-  assign ar_free    = !axi_arvalid || axi_arready;
+  // A burst is issued only into an empty address register, which keeps
+  // arready off the issue decision at the cost of one idle cycle per burst.
+  assign ar_free    = !axi_arvalid;
   assign read_issue = queue_valid[0]
                    && queue_wait[0] == '0
                    && credits > (STAGE_W+1)'(queue_req[0].beats_m1)
                    && track_room
                    && ar_free;
+
+  // Entry register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid_q <= 1'b0;
+    end else if (rd_ready) begin
+      entry_valid_q <= rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_ready && rd_valid) entry_req_q <= rd_req;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -254,8 +354,8 @@ module hwc_spill_fill
       for (int i = 0; i < QUEUE; i++) begin
         if (read_push && !placed && !valid_next[i]) begin
           valid_next[i] = 1'b1;
-          req_next[i]   = rd_req;
-          wait_next[i]  = spills_open_next;
+          req_next[i]   = entry_req_q;
+          wait_next[i]  = spills_before;
           placed        = 1'b1;
         end
       end
@@ -316,8 +416,27 @@ module hwc_spill_fill
   logic [STAGE_W-1:0] error_tail;
   logic [STAGE_W-1:0] error_head;
 
-  assign r_done  = axi_rvalid;
-  assign r_error = r_done && axi_rresp != RESP_OKAY;
+  logic                  r_valid_q;
+  logic [1:0]            r_resp_q;
+  logic [AXI_DATA_W-1:0] r_data_q;
+
+  // Read data is taken into a register before the read buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid_q <= 1'b0;
+      r_resp_q  <= RESP_OKAY;
+    end else begin
+      r_valid_q <= axi_rvalid;
+      r_resp_q  <= axi_rresp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_rvalid) r_data_q <= axi_rdata;
+  end
+
+  assign r_done  = r_valid_q;
+  assign r_error = r_done && r_resp_q != RESP_OKAY;
 
   // The credit check keeps the read buffer from filling, so its ready is
   // never needed.
@@ -331,7 +450,7 @@ module hwc_spill_fill
     .rst_n     (rst_n),
     .in_valid  (r_done),
     .in_ready  (stage_in_ready),
-    .in_data   (axi_rdata),
+    .in_data   (r_data_q),
     .out_valid (stage_valid),
     .out_ready (stage_pop),
     .out_data  (stage_data)
@@ -355,16 +474,15 @@ module hwc_spill_fill
     end
   end
 
-  // Beats out in request order
+  // Beats leave in request order
   logic [4:0] out_beat;
+  rd_beat_t   stage_beat;
 
-  assign beat_valid = stage_valid;
-  assign stage_pop  = beat_valid && beat_ready;
-  assign beat.kind  = rd_kind_e'(track_kind[track_out[READ_PTR_W-1:0]]);
-  assign beat.tag   = track_tag[track_out[READ_PTR_W-1:0]];
-  assign beat.data  = stage_data;
-  assign beat.last  = out_beat == track_beats_m1[track_out[READ_PTR_W-1:0]];
-  assign beat.error = beat_error[error_head];
+  assign stage_beat.kind  = rd_kind_e'(track_kind[track_out[READ_PTR_W-1:0]]);
+  assign stage_beat.tag   = track_tag[track_out[READ_PTR_W-1:0]];
+  assign stage_beat.data  = stage_data;
+  assign stage_beat.last  = out_beat == track_beats_m1[track_out[READ_PTR_W-1:0]];
+  assign stage_beat.error = beat_error[error_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -373,7 +491,7 @@ module hwc_spill_fill
       error_head <= '0;
     end else if (stage_pop) begin
       error_head <= error_head + 1'b1;
-      if (beat.last) begin
+      if (stage_beat.last) begin
         out_beat  <= '0;
         track_out <= track_out + 1'b1;
       end else begin
@@ -381,6 +499,75 @@ module hwc_spill_fill
       end
     end
   end
+
+  // ==========================================================================
+  // Beat return
+  // ==========================================================================
+
+  // Two register slices carry each beat toward the lanes and the tail banks,
+  // and the first decodes the fill tag into a slot. Each slice has a skid
+  // entry, so every ready in the chain comes from a flop.
+  localparam int SLICES = 2;
+
+  logic [SLICES:0]                slice_valid;
+  logic [SLICES:0]                slice_ready;
+  rd_beat_t [SLICES:0]            slice_beat;
+  logic [SLICES:0][NUM_SLOTS-1:0] slice_slot;
+
+  always_comb begin
+    slice_slot[0] = '0;
+    slice_slot[0][stage_beat.tag[SLOT_W-1:0]] = 1'b1;
+  end
+
+  assign slice_valid[0] = stage_valid;
+  assign slice_beat[0]  = stage_beat;
+  assign stage_pop      = stage_valid && slice_ready[0];
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice
+    logic                 main_valid;
+    rd_beat_t             main_beat;
+    logic [NUM_SLOTS-1:0] main_slot;
+    logic                 skid_valid;
+    rd_beat_t             skid_beat;
+    logic [NUM_SLOTS-1:0] skid_slot;
+    logic                 move;
+    logic                 take;
+
+    assign move = !main_valid || slice_ready[k+1];
+    assign take = slice_valid[k] && !skid_valid;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        main_valid <= 1'b0;
+        skid_valid <= 1'b0;
+      end else if (move) begin
+        main_valid <= skid_valid || slice_valid[k];
+        skid_valid <= 1'b0;
+      end else if (take) begin
+        skid_valid <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (move) begin
+        main_beat <= skid_valid ? skid_beat : slice_beat[k];
+        main_slot <= skid_valid ? skid_slot : slice_slot[k];
+      end else if (take) begin
+        skid_beat <= slice_beat[k];
+        skid_slot <= slice_slot[k];
+      end
+    end
+
+    assign slice_ready[k]   = !skid_valid;
+    assign slice_valid[k+1] = main_valid;
+    assign slice_beat[k+1]  = main_beat;
+    assign slice_slot[k+1]  = main_slot;
+  end
+
+  assign beat_valid          = slice_valid[SLICES];
+  assign beat                = slice_beat[SLICES];
+  assign beat_slot           = slice_slot[SLICES];
+  assign slice_ready[SLICES] = beat_ready;
 
   // Beat credits, taken at issue and returned as beats leave
   always_ff @(posedge clk) begin
@@ -407,7 +594,7 @@ module hwc_spill_fill
   logic [AXI_ADDR_W-1:0] b_addr;
   logic [AXI_ADDR_W-1:0] r_addr;
 
-  assign b_error = b_done && axi_bresp != RESP_OKAY;
+  assign b_error = b_done && b_resp_q != RESP_OKAY;
   assign b_addr  = {write_addr[write_head], 5'b0};
   assign r_addr  = {track_addr[track_read[READ_PTR_W-1:0]], 5'b0};
 

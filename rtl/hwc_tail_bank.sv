@@ -22,6 +22,7 @@ module hwc_tail_bank
   input  logic [ROW_W-1:0]  fl_row,
   input  logic [SLOT_W-1:0] fl_slot,
   input  logic [DATA_W-1:0] fl_data,
+  input  logic              fl_kill,
   output logic              room_ap,
   output logic              room_fl,
 
@@ -58,6 +59,7 @@ module hwc_tail_bank
 
   logic [DEPTH-1:0]              e_valid;
   logic [DEPTH-1:0]              e_fill;
+  logic [DEPTH-1:0]              e_dead;
   logic [ROW_W-1:0]              e_row   [DEPTH];
   logic [SLOT_W-1:0]             e_slot  [DEPTH];
   logic [4:0]                    e_group [DEPTH];
@@ -71,6 +73,32 @@ module hwc_tail_bank
   logic [PTR_W-1:0]              head_ptr;
   logic [PTR_W-1:0]              ap_ptr;
 
+  // Fill entry register
+  // A fill push enters the queue one cycle after its decision, from
+  // registers beside the bank, so the decision does not reach the 128 line
+  // flops of every entry. fl_kill marks it dead when an append in the
+  // decision cycle took the same row. A dead entry is granted and popped like
+  // any other but never reaches the macro, so the append's line stays.
+  logic              fl_push_q;
+  logic [ROW_W-1:0]  fl_row_q;
+  logic [SLOT_W-1:0] fl_slot_q;
+  logic [DATA_W-1:0] fl_data_q;
+  logic              fl_enter;
+  logic [PTR_W:0]    pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) fl_push_q <= 1'b0;
+    else        fl_push_q <= fl_push;
+  end
+
+  always_ff @(posedge clk) begin
+    fl_row_q  <= fl_row;
+    fl_slot_q <= fl_slot;
+    fl_data_q <= fl_data;
+  end
+
+  assign fl_enter = fl_push_q;
+
   // The write granted last cycle is still in the queue until it moves into L3
   assign head_ptr   = rd_ptr + PTR_W'(grant_q);
   assign head_valid = count > (PTR_W+1)'(grant_q);
@@ -79,9 +107,11 @@ module hwc_tail_bank
   assign head_slot  = e_slot[head_ptr];
   assign head_group = e_group[head_ptr];
 
-  assign room_fl = count <= (PTR_W+1)'(DEPTH - 1);
-  assign room_ap = count <= (PTR_W+1)'(DEPTH - 2);
-  assign ap_ptr  = wr_ptr + PTR_W'(fl_push);
+  // Each room keeps one entry for the other kind decided in the same cycle
+  assign pending = count + (PTR_W+1)'(fl_push_q);
+  assign room_fl = pending <= (PTR_W+1)'(DEPTH - 2);
+  assign room_ap = pending <= (PTR_W+1)'(DEPTH - 2);
+  assign ap_ptr  = wr_ptr + PTR_W'(fl_enter);
 
   assign pop      = grant_q;
   assign pop_fill = e_fill[rd_ptr];
@@ -97,10 +127,10 @@ module hwc_tail_bank
     end else begin
       grant_q <= wr_grant;
       rd_ptr  <= rd_ptr + PTR_W'(grant_q);
-      wr_ptr  <= wr_ptr + PTR_W'(fl_push) + PTR_W'(ap_push);
-      count   <= count + (PTR_W+1)'(fl_push) + (PTR_W+1)'(ap_push) - (PTR_W+1)'(grant_q);
-      if (grant_q) e_valid[rd_ptr] <= 1'b0;
-      if (fl_push) e_valid[wr_ptr] <= 1'b1;
+      wr_ptr  <= wr_ptr + PTR_W'(fl_enter) + PTR_W'(ap_push);
+      count   <= count + (PTR_W+1)'(fl_enter) + (PTR_W+1)'(ap_push) - (PTR_W+1)'(grant_q);
+      if (grant_q)  e_valid[rd_ptr] <= 1'b0;
+      if (fl_enter) e_valid[wr_ptr] <= 1'b1;
       if (ap_push) e_valid[ap_ptr] <= 1'b1;
     end
   end
@@ -112,17 +142,19 @@ module hwc_tail_bank
     logic              gclk;
     logic [DATA_W-1:0] data_q;
 
-    assign load_fl = fl_push && wr_ptr == PTR_W'(i);
+    assign load_fl = fl_enter && wr_ptr == PTR_W'(i);
     assign load_ap = ap_push && ap_ptr == PTR_W'(i);
 
     always_ff @(posedge clk) begin
       if (load_fl) begin
         e_fill[i]  <= 1'b1;
-        e_row[i]   <= fl_row;
-        e_slot[i]  <= fl_slot;
+        e_dead[i]  <= fl_kill;
+        e_row[i]   <= fl_row_q;
+        e_slot[i]  <= fl_slot_q;
         e_group[i] <= '0;
       end else if (load_ap) begin
         e_fill[i]  <= 1'b0;
+        e_dead[i]  <= 1'b0;
         e_row[i]   <= ap_row;
         e_slot[i]  <= ap_slot;
         e_group[i] <= ap_group;
@@ -143,7 +175,7 @@ module hwc_tail_bank
     );
 
     always_ff @(posedge gclk) begin
-      data_q <= load_fl ? fl_data : ap_data;
+      data_q <= load_fl ? fl_data_q : ap_data;
     end
 
     assign e_data[i] = data_q;
@@ -151,7 +183,7 @@ module hwc_tail_bank
 
   // Fill probe
   always_comb begin
-    probe_hit = 1'b0;
+    probe_hit = probe_valid && fl_push_q && fl_slot_q == probe_slot;
     for (int i = 0; i < DEPTH; i++) begin
       if (e_valid[i] && e_fill[i] && e_slot[i] == probe_slot) probe_hit = probe_valid;
     end
@@ -171,8 +203,8 @@ module hwc_tail_bank
       l3_ce <= 1'b0;
       l3_we <= 1'b0;
     end else begin
-      l3_ce <= rd_en || grant_q;
-      l3_we <= grant_q;
+      l3_ce <= rd_en || (grant_q && !e_dead[rd_ptr]);
+      l3_we <= grant_q && !e_dead[rd_ptr];
     end
   end
 
