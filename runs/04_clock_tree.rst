@@ -78,7 +78,7 @@ WNS, setup                       -316.7 ps     -295.7 ps
 TNS, setup                       -1,811 ns     -1,839 ns
 Worst hold                       +1.2 ps       +1.3 ps
 SLVT share                       1.5%          1.5%
-Stage time, 4 threads            2.5 min      2.5 min
+Stage time, 4 threads            2.5 min       2.5 min
 ===============================  ============  ============
 
 The worst setup path of both levels runs from ``scan_en`` to the ``hclk``
