@@ -391,6 +391,25 @@ spills accepted and write responses received, and each read request carries
 the count of its arrival. This orders a read behind every spill of the same
 line, whatever order the AXI4 slave gives to its two channels.
 
+8.1 Register stages on the return paths
+---------------------------------------
+
+The spill and fill unit sits at the east edge and the lanes and tail banks
+at the west, so the paths between them carry register stages. Read beats
+cross two register slices, and fill and refetch beats reach the core two
+cycles after they leave the read staging buffer. Slow responses reach the
+lanes one cycle later through a shared line register. A spill reaches the
+spill staging buffer two cycles after it is accepted, so the append commit
+takes its ready from a credit count next to it: 128 entries, less the spills
+accepted, plus the entries that left the buffer. A read request enters the
+read queue one cycle after its handshake, and the read barrier also counts
+the spills still on their way to the buffer. Fill lines enter the bank write
+queues one cycle after the decision to write them, and an append that opens
+the row of such a line in that cycle marks the line dead, so it never writes
+the macro. The AXI4 address and write data channels leave from registers, and
+B and R are registered on entry, so W can lead or lag AW by a cycle and at
+most one read burst is issued every two cycles.
+
 9. Commands and tables
 ======================
 
@@ -491,25 +510,6 @@ behind them waits one cycle. Every accepted command, rejected or not, counts
 in COMMANDS. Directory notices keep command order, and an ATTACH waits until
 the directory has taken any dictionary free that a DICT_LOAD or DICT_DROP
 sent before it (rule 11).
-
-8.1 Register stages on the return paths
----------------------------------------
-
-The spill and fill unit sits at the east edge and the lanes and tail banks
-at the west, so the paths between them carry register stages. Read beats
-cross two register slices, and fill and refetch beats reach the core two
-cycles after they leave the read staging buffer. Slow responses reach the
-lanes one cycle later through a shared line register. A spill reaches the
-spill staging buffer two cycles after it is accepted, so the append commit
-takes its ready from a credit count next to it: 128 entries, less the spills
-accepted, plus the entries that left the buffer. A read request enters the
-read queue one cycle after its handshake, and the read barrier also counts
-the spills still on their way to the buffer. Fill lines enter the bank write
-queues one cycle after the decision to write them, and an append that opens
-the row of such a line in that cycle marks the line dead, so it never writes
-the macro. The AXI4 address and write data channels leave from registers, and
-B and R are registered on entry, so W can lead or lag AW by a cycle and at
-most one read burst is issued every two cycles.
 
 9.5 AXI4 master limits
 ----------------------
