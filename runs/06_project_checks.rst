@@ -29,7 +29,7 @@ Every fault case was rejected, as the following table lists.
 ================  ================================================  ==========
 Fault target      Result                                            Time
 ================  ================================================  ==========
-equiv-fault       bank 0 write enable tied low, unequal             540 s
+equiv-fault       bank 0 write enable tied low, unequal             587 s
 flow-gate-fault   sdc, macro, supply, unrouted and drc all FAIL     21 s
 scan-sim-fault    chain 5 FAIL, 38 of 64 bits right                 4 s
 xcheck-fault      ``ahb_hreadyout`` unknown at every checked cycle  0.7 s
