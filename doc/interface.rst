@@ -240,8 +240,10 @@ from DRAM holds later responses on its lane, and its lane's
 ``lane_rd_ready`` may stay low until it returns.
 
 An appended line becomes readable once its bank write is done. The bank write
-of an accepted append is done within ``CTRL.WRITE_AGE`` + 16 cycles when the
-AXI4 slave accepts writes.
+of an accepted append whose flow holds a slot is done within
+``CTRL.WRITE_AGE`` + 16 cycles when the AXI4 slave accepts writes. An append
+whose flow has no slot, and the appends queued behind it, wait for the
+allocation first.
 
 2.2 Appends
 -----------

@@ -535,7 +535,10 @@ line of a dictionary read against its range. In L2 the flow hit selects the
 flow slot's reference, and the dictionary compare against the slots follows,
 so a hit in a dictionary slot adds no stage. A dictionary read of a flow that
 has no slot, or whose dictionary has no slot, is a slow read, and the miss
-handler then allocates the dictionary's slot if the cap allows.
+handler then allocates the dictionary's slot if the cap allows. A dictionary
+read does not allocate a slot for its flow, so a flow that only reads its
+dictionary and never its own history keeps reading the dictionary by
+refetch.
 
 11. Ordering rules
 ==================
