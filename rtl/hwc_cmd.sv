@@ -43,7 +43,7 @@ module hwc_cmd
   output logic [CMD_W-1:0]      err_cmd
 );
 
-  localparam int NOTICES   = 8;
+  localparam int NOTICES   = 16;
   localparam int NOTICE_W  = $clog2(NOTICES);
   localparam int SHARED_W  = CTX_W - CTX_DREF_LSB;
 
@@ -158,6 +158,12 @@ module hwc_cmd
   // Pipeline registers
   // ==========================================================================
 
+  // A table access is decided two cycles after it is issued, when the old
+  // word comes back from the table's data register. A command issues its
+  // accesses in the request stage, waits in the access stage and decides in
+  // the decision stage. A CLOSE or DETACH issues its dedupe access in the
+  // decision stage and decides it two cycles later.
+
   // Request stage
   kind_t                 s0_kind;
   logic [FLOW_W-1:0]     s0_flow;
@@ -171,14 +177,37 @@ module hwc_cmd
   assign s0_ctx_user = s0_valid && uses_ctx(s0_kind);
   assign s0_dd_user  = s0_valid && uses_dd(s0_kind);
 
+  // Access stage
+  logic                  sa_valid;
+  logic [CMD_W-1:0]      sa_cmd;
+  logic                  sa_ctx_granted;
+  logic                  sa_ctx_last;
+  logic                  sa_ctx_dirty;
+  logic                  sa_dd_granted;
+  logic                  sa_dd_last;
+  logic                  sa_dd_dirty;
+  kind_t                 sa_kind;
+  logic [FLOW_W-1:0]     sa_flow;
+  logic [DICT_REF_W-1:0] sa_index;
+  logic                  sa_ctx_user;
+  logic                  sa_dd_user;
+
+  assign sa_kind     = decode(sa_cmd);
+  assign sa_flow     = sa_cmd[59:48];
+  assign sa_index    = dict_index(sa_cmd);
+  assign sa_ctx_user = sa_valid && uses_ctx(sa_kind);
+  assign sa_dd_user  = sa_valid && uses_dd(sa_kind);
+
   // Decision stage
   logic                  s1_valid;
   logic                  s1_first;
   logic [CMD_W-1:0]      s1_cmd;
   logic                  s1_ctx_granted;
-  logic                  s1_ctx_forward;
+  logic                  s1_ctx_last;
+  logic                  s1_ctx_dirty;
   logic                  s1_dd_granted;
-  logic                  s1_dd_forward;
+  logic                  s1_dd_last;
+  logic                  s1_dd_dirty;
   logic [DICT_REF_W-1:0] s1_deref_held;
   logic                  s1_need_held;
   cmd_err_e              s1_error_held;
@@ -206,34 +235,52 @@ module hwc_cmd
   logic                  s2_deref_needed;
   logic [DICT_REF_W-1:0] s2_deref_index;
   logic                  s2_dd_granted;
-  logic                  s2_dd_forward;
+  logic                  s2_dd_last;
+  logic                  s2_dd_dirty;
   logic                  s2_load_free;
   logic                  s2_deref;
 
   assign s2_deref = s2_valid && s2_deref_needed;
 
-  // Dereference that missed its grant in the decision stage. The command
+  // Dereference decided a cycle after the report
+  logic                  late_valid;
+  logic [DICT_REF_W-1:0] late_index;
+  logic [FLOW_W-1:0]     late_flow;
+  logic                  late_granted;
+  logic                  late_last;
+  logic                  late_dirty;
+
+  // Dereference that missed its issue in the decision stage. The command
   // moves on and the reference count is taken from here, so that no hold
   // reaches back to the request stage in the cycle of the grant.
   logic                  retry_valid;
   logic [DICT_REF_W-1:0] retry_index;
   logic [FLOW_W-1:0]     retry_flow;
+  logic                  retry_wait;
+  logic [DICT_REF_W-1:0] retry_wait_index;
+  logic [FLOW_W-1:0]     retry_wait_flow;
+  logic                  retry_wait_granted;
+  logic                  retry_wait_last;
+  logic                  retry_wait_dirty;
   logic                  retry_decide;
   logic [DICT_REF_W-1:0] retry_decide_index;
   logic [FLOW_W-1:0]     retry_decide_flow;
   logic                  retry_decide_granted;
-  logic                  retry_decide_forward;
+  logic                  retry_decide_last;
+  logic                  retry_decide_dirty;
 
-  // Reference count decision, from the report stage or from the retry
+  // Reference count decision, from the late stage or from the retry
   logic                  deref_decide;
   logic [DICT_REF_W-1:0] deref_decide_index;
   logic                  deref_decide_granted;
-  logic                  deref_decide_forward;
+  logic                  deref_decide_last;
+  logic                  deref_decide_dirty;
 
-  assign deref_decide         = s2_deref || retry_decide;
-  assign deref_decide_index   = retry_decide ? retry_decide_index : s2_deref_index;
-  assign deref_decide_granted = retry_decide ? retry_decide_granted : s2_dd_granted;
-  assign deref_decide_forward = retry_decide ? retry_decide_forward : s2_dd_forward;
+  assign deref_decide         = late_valid || retry_decide;
+  assign deref_decide_index   = retry_decide ? retry_decide_index   : late_index;
+  assign deref_decide_granted = retry_decide ? retry_decide_granted : late_granted;
+  assign deref_decide_last    = retry_decide ? retry_decide_last    : late_last;
+  assign deref_decide_dirty   = retry_decide ? retry_decide_dirty   : late_dirty;
 
   // The request stage asks only when nothing registered holds it. After a
   // grant it could not use it waits a cycle, because that grant blocks its
@@ -243,25 +290,90 @@ module hwc_cmd
   logic backoff;
   logic notice_room;
   logic dict_barrier;
+  logic load_ahead;
 
-  assign s0_asks = !backoff
-                && !retry_valid
-                && !(s1_valid && !s1_first)
-                && notice_room
-                && !(s0_kind.attach_op && (dict_barrier || (s2_valid && s2_load_free)));
+  assign load_ahead = (sa_valid && (sa_kind.load_op || sa_kind.drop_op))
+                   || (s2_valid && s2_load_free);
+  assign s0_asks    = !backoff
+                   && !retry_valid
+                   && !(s1_valid && !s1_first)
+                   && notice_room
+                   && !(s0_kind.attach_op && (dict_barrier || load_ahead));
 
-  // Newest words written by the unit. A word is dirty when a command took it
-  // by forwarding, without a grant of its own, and it still has to be
-  // written to its macro.
-  logic                  last_ctx_dirty;
+  // ==========================================================================
+  // Words in flight
+  // ==========================================================================
+
+  // The last word is the one decided in the previous cycle. A word decided
+  // without a grant of its own is dirty until a flush writes it, and at most
+  // one entry of each table is dirty or on its way to be.
   logic                  last_ctx_whole;
-  logic [FLOW_W-1:0]     last_ctx_flow;
   logic [CTX_W-1:0]      last_ctx;
+  logic                  dirty_ctx_valid;
+  logic                  dirty_ctx_whole;
+  logic [FLOW_W-1:0]     dirty_ctx_flow;
+  logic [CTX_W-1:0]      dirty_ctx;
+  logic                  ctx_flush_request;
+  logic                  ctx_flush_wait;
   logic                  ctx_flush;
-  logic                  last_dd_dirty;
-  logic [DICT_REF_W-1:0] last_dd_index;
   logic [DEDUPE_W-1:0]   last_dd;
+  logic                  dirty_dd_valid;
+  logic [DICT_REF_W-1:0] dirty_dd_index;
+  logic [DEDUPE_W-1:0]   dirty_dd;
+  logic                  dd_flush_request;
+  logic                  dd_flush_wait;
   logic                  dd_flush;
+
+  // Context accesses: issued last cycle, deciding now, and any entry still
+  // waiting for its write
+  logic                  ctx_next;
+  logic                  ctx_pending;
+  logic [FLOW_W-1:0]     ctx_pending_flow;
+
+  assign ctx_next         = sa_ctx_user;
+  assign ctx_pending      = dirty_ctx_valid
+                         || (sa_ctx_user && !sa_ctx_granted)
+                         || (s1_ctx_user && !s1_ctx_granted);
+  assign ctx_pending_flow = (sa_ctx_user && !sa_ctx_granted) ? sa_flow
+                          : (s1_ctx_user && !s1_ctx_granted) ? s1_flow
+                          :                                    dirty_ctx_flow;
+
+  // Dedupe accesses, the same three views
+  logic                  dd_next;
+  logic [DICT_REF_W-1:0] dd_next_index;
+  logic                  dd_next_granted;
+  logic                  dd_now;
+  logic [DICT_REF_W-1:0] dd_now_index;
+  logic                  dd_now_granted;
+  logic                  dd_pending;
+  logic [DICT_REF_W-1:0] dd_pending_index;
+
+  always_comb begin
+    dd_next         = 1'b0;
+    dd_next_index   = sa_index;
+    dd_next_granted = sa_dd_granted;
+    if (sa_dd_user) begin
+      dd_next = 1'b1;
+    end else if (s2_deref) begin
+      dd_next         = 1'b1;
+      dd_next_index   = s2_deref_index;
+      dd_next_granted = s2_dd_granted;
+    end else if (retry_wait) begin
+      dd_next         = 1'b1;
+      dd_next_index   = retry_wait_index;
+      dd_next_granted = retry_wait_granted;
+    end
+  end
+
+  assign dd_now           = s1_dd_user || deref_decide;
+  assign dd_now_index     = s1_dd_user ? s1_index : deref_decide_index;
+  assign dd_now_granted   = s1_dd_user ? s1_dd_granted : deref_decide_granted;
+  assign dd_pending       = dirty_dd_valid
+                         || (dd_next && !dd_next_granted)
+                         || (dd_now && !dd_now_granted);
+  assign dd_pending_index = (dd_next && !dd_next_granted) ? dd_next_index
+                          : (dd_now && !dd_now_granted)   ? dd_now_index
+                          :                                 dirty_dd_index;
 
   // ==========================================================================
   // Decision
@@ -288,26 +400,15 @@ module hwc_cmd
   logic [DEDUPE_W-1:0]   dd_new;
   logic                  load_free;
 
-  assign ctx_old      = s1_ctx_forward ? last_ctx : ctx_rd_data;
-  assign dd_old       = s1_dd_forward ? last_dd : dd_rd_data;
+  assign ctx_old      = s1_ctx_last ? last_ctx : s1_ctx_dirty ? dirty_ctx : ctx_rd_data;
+  assign dd_old       = s1_dd_last ? last_dd : s1_dd_dirty ? dirty_dd : dd_rd_data;
   assign ctx_open     = ctx_old[CTX_OPEN];
   assign ctx_attached = ctx_old[CTX_ATTACHED];
   assign ctx_dref     = ctx_old[CTX_DREF_LSB +: DICT_REF_W];
   assign dd_refs      = dd_old[DD_REFS_LSB +: DD_REFS_W];
-
-  // The entry checks run on both candidate words ahead of the forwarding
-  // select, which takes a level off the path from the dedupe macro back to it.
-  function automatic logic entry_match(input logic [DEDUPE_W-1:0] entry,
-                                       input logic [DD_TAG_W-1:0] tag);
-    return entry[DD_VALID] && entry[DD_TAG_LSB +: DD_TAG_W] == tag;
-  endfunction
-
-  assign tag_match = s1_dd_forward ? entry_match(last_dd, dict_tag(s1_cmd))
-                                   : entry_match(dd_rd_data, dict_tag(s1_cmd));
-  assign refs_zero = s1_dd_forward ? last_dd[DD_REFS_LSB +: DD_REFS_W] == '0
-                                   : dd_rd_data[DD_REFS_LSB +: DD_REFS_W] == '0;
-  assign refs_full = s1_dd_forward ? last_dd[DD_REFS_LSB +: DD_REFS_W] == '1
-                                   : dd_rd_data[DD_REFS_LSB +: DD_REFS_W] == '1;
+  assign tag_match    = dd_old[DD_VALID] && dd_old[DD_TAG_LSB +: DD_TAG_W] == dict_tag(s1_cmd);
+  assign refs_zero    = dd_refs == '0;
+  assign refs_full    = dd_refs == '1;
 
   always_comb begin
     error = CERR_NONE;
@@ -364,9 +465,11 @@ module hwc_cmd
 
   // Commands own the open, attached and reference fields, and OPEN owns the
   // whole word. A write keeps the rest as read at its grant, so a slot or end
-  // written by the miss handler meanwhile is not lost.
+  // written by the miss handler meanwhile is not lost. A word taken from one
+  // that is not yet in the table stays whole if that one was.
   assign ctx_whole = open_ok
-                  || (s1_ctx_forward && last_ctx_dirty && last_ctx_whole);
+                  || (s1_ctx_last && last_ctx_whole)
+                  || (s1_ctx_dirty && dirty_ctx_whole);
 
   function automatic logic [CTX_W-1:0] ctx_merge(input logic [CTX_W-1:0] current,
                                                  input logic [CTX_W-1:0] update,
@@ -414,47 +517,58 @@ module hwc_cmd
   // Context port
   // ==========================================================================
 
-  logic              ctx_pending;
-  logic [FLOW_W-1:0] ctx_pending_flow;
-  logic              s0_ctx_request;
-  logic              s0_ctx_forward;
-  logic              s0_ctx_granted;
-  logic              s0_ctx_ready;
+  // An access to a flow whose newest word is not yet readable in the table
+  // takes that word instead and goes without a grant. It may do so only
+  // while no other flow waits for a flush.
+  logic s0_ctx_same_next;
+  logic s0_ctx_must_take;
+  logic s0_ctx_can_take;
+  logic s0_ctx_request;
+  logic s0_ctx_granted;
+  logic s0_ctx_ready;
 
-  // A dirty word asks for its macro before any other flow
-  assign ctx_pending      = (s1_ctx_user && !s1_ctx_granted)
-                         || (last_ctx_dirty && !ctx_flush && !(s1_ctx_user && s1_ctx_granted));
-  assign ctx_pending_flow = s1_ctx_user ? s1_flow : last_ctx_flow;
-  assign s0_ctx_request   = s0_ctx_user && s0_asks;
-  assign s0_ctx_forward   = (s1_ctx_user && s1_flow == s0_flow)
-                         || (last_ctx_dirty && last_ctx_flow == s0_flow);
-  assign s0_ctx_granted   = ctx_req_grant && s0_ctx_request
+  assign s0_ctx_same_next = ctx_next && sa_flow == s0_flow;
+  assign s0_ctx_must_take = s0_ctx_same_next || (ctx_pending && ctx_pending_flow == s0_flow);
+  assign s0_ctx_can_take  = (s0_ctx_same_next
+                             || (dirty_ctx_valid && dirty_ctx_flow == s0_flow
+                                 && !(s1_ctx_user && !s1_ctx_granted && s1_flow == s0_flow)))
                          && (!ctx_pending || ctx_pending_flow == s0_flow);
-  assign s0_ctx_ready     = !s0_ctx_user || s0_ctx_forward || s0_ctx_granted;
+  assign ctx_flush_request = dirty_ctx_valid && !ctx_flush_wait && !ctx_flush;
+  assign s0_ctx_request    = s0_ctx_user && s0_asks && !s0_ctx_must_take && !ctx_flush_request;
+  assign s0_ctx_granted    = ctx_req_grant && s0_ctx_request;
+  assign s0_ctx_ready      = !s0_ctx_user || (s0_ctx_must_take ? s0_ctx_can_take : s0_ctx_granted);
 
-  assign ctx_req_valid = ctx_pending || s0_ctx_request;
-  assign ctx_req_flow  = ctx_pending ? ctx_pending_flow : s0_flow;
+  assign ctx_req_valid = ctx_flush_request || s0_ctx_request;
+  assign ctx_req_flow  = ctx_flush_request ? dirty_ctx_flow : s0_flow;
   assign ctx_wr_en     = (s1_ctx_user && s1_ctx_granted) || ctx_flush;
-  assign ctx_wr_data   = ctx_flush ? ctx_merge(ctx_rd_data, last_ctx, last_ctx_whole)
+  assign ctx_wr_data   = ctx_flush ? ctx_merge(ctx_rd_data, dirty_ctx, dirty_ctx_whole)
                                    : ctx_merge(ctx_rd_data, ctx_new, ctx_whole);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_ctx_dirty <= 1'b0;
-      last_ctx_whole <= 1'b0;
-      last_ctx_flow  <= '0;
-      last_ctx       <= '0;
-      ctx_flush      <= 1'b0;
+      last_ctx_whole  <= 1'b0;
+      last_ctx        <= '0;
+      dirty_ctx_valid <= 1'b0;
+      dirty_ctx_whole <= 1'b0;
+      dirty_ctx_flow  <= '0;
+      dirty_ctx       <= '0;
+      ctx_flush_wait  <= 1'b0;
+      ctx_flush       <= 1'b0;
     end else begin
       if (s1_ctx_user) begin
-        last_ctx_dirty <= !s1_ctx_granted;
-        last_ctx_whole <= ctx_whole;
-        last_ctx_flow  <= s1_flow;
+        last_ctx_whole <= ctx_whole && !s1_ctx_granted;
         last_ctx       <= ctx_new;
-      end else if (ctx_flush) begin
-        last_ctx_dirty <= 1'b0;
       end
-      ctx_flush <= ctx_req_grant && ctx_pending && !(s0_advance && s0_ctx_granted);
+      if (s1_ctx_user && !s1_ctx_granted) begin
+        dirty_ctx_valid <= 1'b1;
+        dirty_ctx_whole <= ctx_whole;
+        dirty_ctx_flow  <= s1_flow;
+        dirty_ctx       <= ctx_new;
+      end else if (ctx_flush) begin
+        dirty_ctx_valid <= 1'b0;
+      end
+      ctx_flush_wait <= ctx_req_grant && ctx_flush_request;
+      ctx_flush      <= ctx_flush_wait;
     end
   end
 
@@ -462,63 +576,101 @@ module hwc_cmd
   // Dedupe port
   // ==========================================================================
 
-  logic                  dd_decide;
-  logic                  dd_decide_granted;
-  logic [DICT_REF_W-1:0] dd_decide_index;
-  logic                  dd_pending;
-  logic [DICT_REF_W-1:0] dd_pending_index;
+  // The same rule for each of the three dedupe requesters: the request stage,
+  // the dereference of the decision stage and the retry.
+  function automatic logic dd_must_take(input logic [DICT_REF_W-1:0] index,
+                                        input logic                  next,
+                                        input logic [DICT_REF_W-1:0] next_index,
+                                        input logic                  pending,
+                                        input logic [DICT_REF_W-1:0] pending_index);
+    return (next && next_index == index) || (pending && pending_index == index);
+  endfunction
+
+  function automatic logic dd_can_take(input logic [DICT_REF_W-1:0] index,
+                                       input logic                  next,
+                                       input logic [DICT_REF_W-1:0] next_index,
+                                       input logic                  now_dirty,
+                                       input logic [DICT_REF_W-1:0] now_index,
+                                       input logic                  dirty,
+                                       input logic [DICT_REF_W-1:0] dirty_index,
+                                       input logic                  pending,
+                                       input logic [DICT_REF_W-1:0] pending_index);
+    return ((next && next_index == index)
+            || (dirty && dirty_index == index && !(now_dirty && now_index == index)))
+        && (!pending || pending_index == index);
+  endfunction
+
+  logic                  dd_now_dirty;
+  logic                  s0_dd_same_next;
+  logic                  s0_dd_must_take;
+  logic                  s0_dd_can_take;
   logic                  s0_dd_request;
-  logic                  s0_dd_forward;
   logic                  s0_dd_granted;
   logic                  s0_dd_ready;
-  logic                  deref_forward;
+  logic                  deref_same_next;
+  logic                  deref_must_take;
+  logic                  deref_can_take;
+  logic                  deref_request;
   logic                  deref_granted;
   logic                  deref_done;
+  logic                  retry_same_next;
+  logic                  retry_must_take;
+  logic                  retry_can_take;
+  logic                  retry_request;
   logic                  retry_granted;
-  logic                  retry_forward;
+  logic                  retry_done;
   logic                  s1_hold;
   logic [DEDUPE_W-1:0]   dd_deref_old;
   logic [DD_REFS_W-1:0]  deref_refs;
   logic [DEDUPE_W-1:0]   dd_deref_new;
   logic                  deref_free;
 
-  // Only one dedupe decision is made a cycle. A CLOSE or DETACH in the
-  // decision stage owns the port, and the dedupe commands behind it wait.
-  assign dd_decide         = s1_dd_user || deref_decide;
-  assign dd_decide_granted = s1_dd_user ? s1_dd_granted : deref_decide_granted;
-  assign dd_decide_index   = s1_dd_user ? s1_index : deref_decide_index;
-  assign dd_pending        = (dd_decide && !dd_decide_granted)
-                          || (last_dd_dirty && !dd_flush && !(dd_decide && dd_decide_granted));
-  assign dd_pending_index  = dd_decide ? dd_decide_index : last_dd_index;
+  assign dd_now_dirty = dd_now && !dd_now_granted;
 
-  assign s0_dd_request = s0_dd_user && s0_asks && !s1_deref_op;
-  assign s0_dd_forward = (dd_decide && dd_decide_index == s0_index)
-                      || (last_dd_dirty && last_dd_index == s0_index);
-  assign s0_dd_granted = dd_req_grant && s0_dd_request
-                      && (!dd_pending || dd_pending_index == s0_index);
-  assign s0_dd_ready   = !s0_dd_user || (!s1_deref_op && (s0_dd_forward || s0_dd_granted));
+  assign s0_dd_same_next = dd_next && dd_next_index == s0_index;
+  assign s0_dd_must_take = dd_must_take(s0_index, dd_next, dd_next_index, dd_pending, dd_pending_index);
+  assign s0_dd_can_take  = dd_can_take(s0_index, dd_next, dd_next_index, dd_now_dirty, dd_now_index,
+                                       dirty_dd_valid, dirty_dd_index, dd_pending, dd_pending_index);
+  assign deref_same_next = dd_next && dd_next_index == deref_index;
+  assign deref_must_take = dd_must_take(deref_index, dd_next, dd_next_index, dd_pending, dd_pending_index);
+  assign deref_can_take  = dd_can_take(deref_index, dd_next, dd_next_index, dd_now_dirty, dd_now_index,
+                                       dirty_dd_valid, dirty_dd_index, dd_pending, dd_pending_index);
+  assign retry_same_next = dd_next && dd_next_index == retry_index;
+  assign retry_must_take = dd_must_take(retry_index, dd_next, dd_next_index, dd_pending, dd_pending_index);
+  assign retry_can_take  = dd_can_take(retry_index, dd_next, dd_next_index, dd_now_dirty, dd_now_index,
+                                       dirty_dd_valid, dirty_dd_index, dd_pending, dd_pending_index);
 
-  assign deref_forward = (deref_decide && deref_decide_index == deref_index)
-                      || (last_dd_dirty && last_dd_index == deref_index);
-  assign deref_granted = dd_req_grant && deref_active
-                      && (!dd_pending || dd_pending_index == deref_index);
-  assign deref_done    = deref_forward || deref_granted;
-  assign retry_forward = (dd_decide && dd_decide_index == retry_index)
-                      || (last_dd_dirty && last_dd_index == retry_index);
-  assign retry_granted = dd_req_grant && retry_valid
-                      && (!dd_pending || dd_pending_index == retry_index);
+  // Requests in priority order: flush, retry, dereference, request stage.
+  // Only one dedupe access is issued a cycle. A CLOSE or DETACH issues its
+  // access from the decision stage, so the dedupe commands behind it wait
+  // while it is in the access or decision stage, to keep command order.
+  logic deref_ahead;
+
+  assign deref_ahead = s1_deref_op || (sa_valid && uses_deref(sa_kind));
+
+  assign dd_flush_request = dirty_dd_valid && !dd_flush_wait && !dd_flush;
+  assign retry_request    = retry_valid && !retry_must_take && !dd_flush_request;
+  assign deref_request    = deref_active && !deref_must_take && !dd_flush_request;
+  assign s0_dd_request    = s0_dd_user && s0_asks && !deref_ahead && !s0_dd_must_take && !dd_flush_request;
+
+  assign retry_granted = dd_req_grant && retry_request;
+  assign deref_granted = dd_req_grant && deref_request;
+  assign s0_dd_granted = dd_req_grant && s0_dd_request;
+  assign retry_done    = retry_valid && (retry_must_take ? retry_can_take : retry_granted);
+  assign deref_done    = deref_must_take ? deref_can_take : deref_granted;
+  assign s0_dd_ready   = !s0_dd_user || (!deref_ahead && (s0_dd_must_take ? s0_dd_can_take : s0_dd_granted));
 
   // A CLOSE or DETACH waits in the decision stage only behind a retry
   assign s1_hold = s1_deref_op && retry_valid;
 
-  assign dd_req_valid = dd_pending || retry_valid || deref_active || s0_dd_request;
-  assign dd_req_index = dd_pending  ? dd_pending_index
-                      : retry_valid ? retry_index
-                      : s1_deref_op ? deref_index
-                      :               s0_index;
+  assign dd_req_valid = dd_flush_request || retry_request || deref_request || s0_dd_request;
+  assign dd_req_index = dd_flush_request ? dirty_dd_index
+                      : retry_valid      ? retry_index
+                      : s1_deref_op      ? deref_index
+                      :                    s0_index;
 
-  // Reference count of CLOSE and DETACH, one cycle after the context
-  assign dd_deref_old = deref_decide_forward ? last_dd : dd_rd_data;
+  // Reference count of CLOSE and DETACH, two cycles after its access
+  assign dd_deref_old = deref_decide_last ? last_dd : deref_decide_dirty ? dirty_dd : dd_rd_data;
   assign deref_refs   = dd_deref_old[DD_REFS_LSB +: DD_REFS_W];
   assign deref_free   = deref_decide && deref_refs == DD_REFS_W'(1);
 
@@ -527,31 +679,32 @@ module hwc_cmd
     dd_deref_new[DD_REFS_LSB +: DD_REFS_W] = deref_refs - DD_REFS_W'(deref_refs != '0);
   end
 
-  assign dd_wr_en   = (s1_dd_user && s1_dd_granted) || (deref_decide && deref_decide_granted) || dd_flush;
-  assign dd_wr_data = dd_flush     ? last_dd
+  assign dd_wr_en   = (dd_now && dd_now_granted) || dd_flush;
+  assign dd_wr_data = dd_flush     ? dirty_dd
                     : deref_decide ? dd_deref_new
                     :                dd_new;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_dd_dirty <= 1'b0;
-      last_dd_index <= '0;
-      last_dd       <= '0;
-      dd_flush      <= 1'b0;
+      last_dd        <= '0;
+      dirty_dd_valid <= 1'b0;
+      dirty_dd_index <= '0;
+      dirty_dd       <= '0;
+      dd_flush_wait  <= 1'b0;
+      dd_flush       <= 1'b0;
     end else begin
-      if (s1_dd_user) begin
-        last_dd_dirty <= !s1_dd_granted;
-        last_dd_index <= s1_index;
-        last_dd       <= dd_new;
-      end else if (deref_decide) begin
-        last_dd_dirty <= !deref_decide_granted;
-        last_dd_index <= deref_decide_index;
-        last_dd       <= dd_deref_new;
-      end else if (dd_flush) begin
-        last_dd_dirty <= 1'b0;
+      if (dd_now) begin
+        last_dd <= s1_dd_user ? dd_new : dd_deref_new;
       end
-      dd_flush <= dd_req_grant && dd_pending && !deref_granted && !retry_granted
-                  && !(s0_advance && s0_dd_granted);
+      if (dd_now_dirty) begin
+        dirty_dd_valid <= 1'b1;
+        dirty_dd_index <= dd_now_index;
+        dirty_dd       <= s1_dd_user ? dd_new : dd_deref_new;
+      end else if (dd_flush) begin
+        dirty_dd_valid <= 1'b0;
+      end
+      dd_flush_wait <= dd_req_grant && dd_flush_request;
+      dd_flush      <= dd_flush_wait;
     end
   end
 
@@ -567,9 +720,9 @@ module hwc_cmd
   logic                   notice_pop;
   dir_cmd_t               free_notice;
 
-  // The room check covers two notices for each command in the last two
-  // stages and for the one entering, so a stalled directory never drops one.
-  assign notice_room = notice_count <= (NOTICE_W+1)'(2);
+  // The room check covers two notices for each command past the request
+  // stage and for the one entering, so a stalled directory never drops one.
+  assign notice_room = notice_count <= (NOTICE_W+1)'(NOTICES - 10);
   assign push_first  = s2_valid && s2_notice_valid;
   assign dir_valid   = notice_count != '0;
   assign dir_cmd     = notice_queue[notice_head];
@@ -577,7 +730,7 @@ module hwc_cmd
 
   always_comb begin
     free_notice.op       = DIR_DICT_FREE;
-    free_notice.flow     = retry_decide ? retry_decide_flow : s2_notice.flow;
+    free_notice.flow     = retry_decide ? retry_decide_flow : late_flow;
     free_notice.dict_ref = deref_decide_index;
   end
 
@@ -622,18 +775,48 @@ module hwc_cmd
   // Stage control
   // ==========================================================================
 
+  // The request stage also waits while a dereference misses its issue, so
+  // that the access stage always moves on and its words arrive in the
+  // decision stage.
   logic attach_blocked;
+  logic deref_missed;
 
+  assign deref_missed   = s1_valid && deref_active && !deref_done;
   assign attach_blocked = s0_kind.attach_op
-                       && (dict_barrier || (s2_valid && s2_load_free) || (s1_valid && s1_first && load_free));
+                       && (dict_barrier || load_ahead || (s1_valid && s1_first && load_free));
   assign s0_advance     = s0_valid && s0_ctx_ready && s0_dd_ready && !(s1_valid && s1_hold)
-                       && !retry_valid && notice_room && !attach_blocked;
+                       && !retry_valid && !deref_missed && notice_room && !attach_blocked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       backoff <= 1'b0;
     end else begin
       backoff <= !s0_advance && (s0_ctx_granted || s0_dd_granted);
+    end
+  end
+
+  // Access stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sa_valid       <= 1'b0;
+      sa_cmd         <= '0;
+      sa_ctx_granted <= 1'b0;
+      sa_ctx_last    <= 1'b0;
+      sa_ctx_dirty   <= 1'b0;
+      sa_dd_granted  <= 1'b0;
+      sa_dd_last     <= 1'b0;
+      sa_dd_dirty    <= 1'b0;
+    end else begin
+      sa_valid <= s0_advance;
+      if (s0_advance) begin
+        sa_cmd         <= s0_cmd;
+        sa_ctx_granted <= s0_ctx_granted;
+        sa_ctx_last    <= s0_ctx_same_next;
+        sa_ctx_dirty   <= s0_ctx_must_take && !s0_ctx_same_next;
+        sa_dd_granted  <= s0_dd_granted;
+        sa_dd_last     <= s0_dd_same_next;
+        sa_dd_dirty    <= s0_dd_must_take && !s0_dd_same_next;
+      end
     end
   end
 
@@ -644,21 +827,25 @@ module hwc_cmd
       s1_first       <= 1'b0;
       s1_cmd         <= '0;
       s1_ctx_granted <= 1'b0;
-      s1_ctx_forward <= 1'b0;
+      s1_ctx_last    <= 1'b0;
+      s1_ctx_dirty   <= 1'b0;
       s1_dd_granted  <= 1'b0;
-      s1_dd_forward  <= 1'b0;
+      s1_dd_last     <= 1'b0;
+      s1_dd_dirty    <= 1'b0;
       s1_deref_held  <= '0;
       s1_need_held   <= 1'b0;
       s1_error_held  <= CERR_NONE;
       s1_notice_held <= 1'b0;
-    end else if (s0_advance) begin
+    end else if (sa_valid) begin
       s1_valid       <= 1'b1;
       s1_first       <= 1'b1;
-      s1_cmd         <= s0_cmd;
-      s1_ctx_granted <= s0_ctx_granted;
-      s1_ctx_forward <= s0_ctx_forward;
-      s1_dd_granted  <= s0_dd_granted;
-      s1_dd_forward  <= s0_dd_forward;
+      s1_cmd         <= sa_cmd;
+      s1_ctx_granted <= sa_ctx_granted;
+      s1_ctx_last    <= sa_ctx_last;
+      s1_ctx_dirty   <= sa_ctx_dirty;
+      s1_dd_granted  <= sa_dd_granted;
+      s1_dd_last     <= sa_dd_last;
+      s1_dd_dirty    <= sa_dd_dirty;
     end else if (s1_valid && s1_hold) begin
       s1_first       <= 1'b0;
       s1_deref_held  <= deref_index;
@@ -681,7 +868,8 @@ module hwc_cmd
       s2_deref_needed <= 1'b0;
       s2_deref_index  <= '0;
       s2_dd_granted   <= 1'b0;
-      s2_dd_forward   <= 1'b0;
+      s2_dd_last      <= 1'b0;
+      s2_dd_dirty     <= 1'b0;
       s2_load_free    <= 1'b0;
     end else if (s1_valid && !s1_hold) begin
       s2_valid           <= 1'b1;
@@ -697,7 +885,8 @@ module hwc_cmd
       s2_deref_needed    <= deref_active && deref_done;
       s2_deref_index     <= deref_index;
       s2_dd_granted      <= deref_granted;
-      s2_dd_forward      <= deref_forward;
+      s2_dd_last         <= deref_same_next;
+      s2_dd_dirty        <= deref_must_take && !deref_same_next;
       s2_load_free       <= s1_first && load_free;
     end else begin
       s2_valid        <= 1'b0;
@@ -707,31 +896,67 @@ module hwc_cmd
     end
   end
 
-  // Retry of a dereference and its decision a cycle after the grant
+  // Late stage of a dereference
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_valid   <= 1'b0;
+      late_index   <= '0;
+      late_flow    <= '0;
+      late_granted <= 1'b0;
+      late_last    <= 1'b0;
+      late_dirty   <= 1'b0;
+    end else begin
+      late_valid <= s2_deref;
+      if (s2_deref) begin
+        late_index   <= s2_deref_index;
+        late_flow    <= s2_notice.flow;
+        late_granted <= s2_dd_granted;
+        late_last    <= s2_dd_last;
+        late_dirty   <= s2_dd_dirty;
+      end
+    end
+  end
+
+  // Retry of a dereference, its wait and its decision
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_valid          <= 1'b0;
       retry_index          <= '0;
       retry_flow           <= '0;
+      retry_wait           <= 1'b0;
+      retry_wait_index     <= '0;
+      retry_wait_flow      <= '0;
+      retry_wait_granted   <= 1'b0;
+      retry_wait_last      <= 1'b0;
+      retry_wait_dirty     <= 1'b0;
       retry_decide         <= 1'b0;
       retry_decide_index   <= '0;
       retry_decide_flow    <= '0;
       retry_decide_granted <= 1'b0;
-      retry_decide_forward <= 1'b0;
+      retry_decide_last    <= 1'b0;
+      retry_decide_dirty   <= 1'b0;
     end else begin
-      retry_decide <= retry_valid && (retry_granted || retry_forward);
-      if (retry_valid) begin
-        if (retry_granted || retry_forward) begin
-          retry_valid          <= 1'b0;
-          retry_decide_index   <= retry_index;
-          retry_decide_flow    <= retry_flow;
-          retry_decide_granted <= retry_granted;
-          retry_decide_forward <= retry_forward;
-        end
-      end else if (s1_valid && deref_active && !deref_done) begin
+      retry_wait <= retry_done;
+      if (retry_done) begin
+        retry_valid        <= 1'b0;
+        retry_wait_index   <= retry_index;
+        retry_wait_flow    <= retry_flow;
+        retry_wait_granted <= retry_granted;
+        retry_wait_last    <= retry_same_next;
+        retry_wait_dirty   <= retry_must_take && !retry_same_next;
+      end else if (!retry_valid && deref_missed) begin
         retry_valid <= 1'b1;
         retry_index <= deref_index;
         retry_flow  <= s1_flow;
+      end
+
+      retry_decide <= retry_wait;
+      if (retry_wait) begin
+        retry_decide_index   <= retry_wait_index;
+        retry_decide_flow    <= retry_wait_flow;
+        retry_decide_granted <= retry_wait_granted;
+        retry_decide_last    <= retry_wait_last;
+        retry_decide_dirty   <= retry_wait_dirty;
       end
     end
   end

@@ -237,6 +237,7 @@ module hwc_csr_file
   typedef enum logic [1:0] {
     TBL_IDLE,
     TBL_REQUEST,
+    TBL_WAIT,
     TBL_DATA
   } tbl_state_e;
 
@@ -297,8 +298,12 @@ module hwc_csr_file
 
         TBL_REQUEST: begin
           if (tbl_grant) begin
-            tbl_state <= TBL_DATA;
+            tbl_state <= TBL_WAIT;
           end
+        end
+
+        TBL_WAIT: begin
+          tbl_state <= TBL_DATA;
         end
 
         TBL_DATA: begin

@@ -39,20 +39,65 @@ module hwc_ctx_table
   end
 
   // --------------------------------------------------------------------------
+  // Request registers
+  // --------------------------------------------------------------------------
+
+  // The miss handler and the register file ask from registers beside the
+  // table, because their own request registers sit in the north strip. A held
+  // request drops in the cycle after its grant, while the requester leaves
+  // its request state.
+  logic [TBL_PORTS-1:0]             held_valid;
+  logic [TBL_PORTS-1:0][FLOW_W-1:0] held_flow;
+  logic [TBL_PORTS-1:0]             ask_valid;
+  logic [TBL_PORTS-1:0][FLOW_W-1:0] ask_flow;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      held_flow  <= '0;
+    end else begin
+      for (int p = 0; p < TBL_PORTS; p++) begin
+        held_valid[p] <= req_valid[p] && !(held_valid[p] && req_grant[p]);
+        held_flow[p]  <= req_flow[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < TBL_PORTS; p++) begin
+      if (p == TBL_CMD) begin
+        ask_valid[p] = req_valid[p];
+        ask_flow[p]  = req_flow[p];
+      end else begin
+        ask_valid[p] = held_valid[p];
+        ask_flow[p]  = held_flow[p];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Arbitration
   // --------------------------------------------------------------------------
 
-  logic [MACROS-1:0]                 write_slot;
+  // A macro is read at the edge after its grant and written three edges
+  // later, so a grant waits while the macro was granted in the last cycle or
+  // has a write due at the next edge. The miss handler gives its new word a
+  // cycle later than the others, because its word waits on the slot
+  // directory, so its grant holds the macro for two cycles.
+  logic [MACROS-1:0]                 recent;
+  logic [MACROS-1:0]                 miss_recent;
+  logic [MACROS-1:0]                 miss_older;
+  logic [MACROS-1:0]                 write_due;
   logic [TBL_PORTS-1:0][MACROS-1:0]  port_macro;
   logic [MACROS-1:0]                 taken;
 
   always_comb begin
     logic [MACROS-1:0] busy;
-    busy  = write_slot | {MACROS{clearing}};
+    busy  = recent | miss_older | write_due | {MACROS{clearing}};
     taken = '0;
     for (int p = 0; p < TBL_PORTS; p++) begin
-      port_macro[p] = MACROS'(1) << req_flow[p][MACRO_W-1:0];
-      req_grant[p]  = req_valid[p] && ((port_macro[p] & busy) == '0);
+      port_macro[p] = MACROS'(1) << ask_flow[p][MACRO_W-1:0];
+      req_grant[p]  = ask_valid[p] && ((port_macro[p] & busy) == '0);
       if (req_grant[p]) begin
         busy  = busy | port_macro[p];
         taken = taken | port_macro[p];
@@ -60,31 +105,107 @@ module hwc_ctx_table
     end
   end
 
-  // Grant state, held into the write cycle
-  logic [TBL_PORTS-1:0]              granted;
-  logic [TBL_PORTS-1:0][MACRO_W-1:0] granted_macro;
-  logic [TBL_PORTS-1:0][ROW_W-1:0]   granted_row;
-  logic [TBL_PORTS-1:0]              granted_half;
+  // --------------------------------------------------------------------------
+  // Access pipeline
+  // --------------------------------------------------------------------------
+
+  // Read stage, the cycle of the macro output
+  logic [TBL_PORTS-1:0]              read_valid;
+  logic [TBL_PORTS-1:0][MACRO_W-1:0] read_macro;
+  logic [TBL_PORTS-1:0][ROW_W-1:0]   read_row;
+  logic [TBL_PORTS-1:0]              read_half;
+
+  // Data stage, the cycle of the requester's new word
+  logic [TBL_PORTS-1:0]              data_valid;
+  logic [TBL_PORTS-1:0][MACRO_W-1:0] data_macro;
+  logic [TBL_PORTS-1:0][ROW_W-1:0]   data_row;
+  logic [TBL_PORTS-1:0]              data_half;
+  logic [TBL_PORTS-1:0][CTX_W-1:0]   data_word;
+  logic [TBL_PORTS-1:0][CTX_W-1:0]   data_other;
+  logic [TBL_PORTS-1:0]              data_late;
+
+  // Write stage, the row to the macro
+  logic [TBL_PORTS-1:0]              write_valid;
+  logic [TBL_PORTS-1:0][MACRO_W-1:0] write_macro;
+  logic [TBL_PORTS-1:0][ROW_W-1:0]   write_row;
+  logic [TBL_PORTS-1:0][WORD_W-1:0]  write_data;
+
+  logic [MACROS-1:0][WORD_W-1:0]     macro_rdata;
+
+  always_comb begin
+    write_due = '0;
+    for (int p = 0; p < TBL_PORTS; p++) begin
+      if (write_valid[p]) begin
+        write_due = write_due | (MACROS'(1) << write_macro[p]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot    <= '0;
-      granted       <= '0;
-      granted_macro <= '0;
-      granted_row   <= '0;
-      granted_half  <= '0;
+      recent      <= '0;
+      miss_recent <= '0;
+      miss_older  <= '0;
+      read_valid  <= '0;
+      read_macro  <= '0;
+      read_row    <= '0;
+      read_half   <= '0;
+      data_valid  <= '0;
+      data_macro  <= '0;
+      data_row    <= '0;
+      data_half   <= '0;
+      data_word   <= '0;
+      data_other  <= '0;
+      data_late   <= '0;
+      write_valid <= '0;
+      write_macro <= '0;
+      write_row   <= '0;
+      write_data  <= '0;
     end else begin
-      write_slot <= taken;
-      granted    <= req_grant;
+      recent      <= taken;
+      miss_recent <= req_grant[TBL_MISS] ? port_macro[TBL_MISS] : '0;
+      miss_older  <= miss_recent;
+      read_valid  <= req_grant;
       for (int p = 0; p < TBL_PORTS; p++) begin
+        logic [WORD_W-1:0] row_word;
+
         if (req_grant[p]) begin
-          granted_macro[p] <= req_flow[p][MACRO_W-1:0];
-          granted_row[p]   <= req_flow[p][FLOW_W-1:4];
-          granted_half[p]  <= req_flow[p][3];
+          read_macro[p] <= ask_flow[p][MACRO_W-1:0];
+          read_row[p]   <= ask_flow[p][FLOW_W-1:4];
+          read_half[p]  <= ask_flow[p][3];
+        end
+
+        // The write granted two cycles earlier on this macro reaches it only
+        // at the next edge, so its row is taken in place of the macro's.
+        row_word = macro_rdata[read_macro[p]];
+        for (int q = 0; q < TBL_PORTS; q++) begin
+          if (write_valid[q] && write_macro[q] == read_macro[p] && write_row[q] == read_row[p]) begin
+            row_word = write_data[q];
+          end
+        end
+
+        data_valid[p] <= read_valid[p];
+        if (read_valid[p]) begin
+          data_macro[p] <= read_macro[p];
+          data_row[p]   <= read_row[p];
+          data_half[p]  <= read_half[p];
+          data_word[p]  <= read_half[p] ? row_word[WORD_W-1:CTX_W] : row_word[CTX_W-1:0];
+          data_other[p] <= read_half[p] ? row_word[CTX_W-1:0] : row_word[WORD_W-1:CTX_W];
+        end
+
+        // The miss handler's word comes in the cycle after its data
+        data_late[p] <= data_valid[p] && p == TBL_MISS;
+        write_valid[p] <= (p == TBL_MISS ? data_late[p] : data_valid[p]) && wr_en[p];
+        if ((p == TBL_MISS ? data_late[p] : data_valid[p]) && wr_en[p]) begin
+          write_macro[p] <= data_macro[p];
+          write_row[p]   <= data_row[p];
+          write_data[p]  <= data_half[p] ? {wr_data[p], data_other[p]} : {data_other[p], wr_data[p]};
         end
       end
     end
   end
+
+  assign rd_data = data_word;
 
   // --------------------------------------------------------------------------
   // Macros
@@ -94,32 +215,27 @@ module hwc_ctx_table
   logic [MACROS-1:0]             macro_we;
   logic [MACROS-1:0][ROW_W-1:0]  macro_addr;
   logic [MACROS-1:0][WORD_W-1:0] macro_wdata;
-  logic [MACROS-1:0][WORD_W-1:0] macro_rdata;
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      logic             writing;
-      logic             reading;
-      logic [ROW_W-1:0] write_row;
-      logic [ROW_W-1:0] read_row;
-      logic             write_half;
-      logic [CTX_W-1:0] write_word;
-      logic [CTX_W-1:0] other_half;
+      logic              writing;
+      logic              reading;
+      logic [ROW_W-1:0]  row_written;
+      logic [ROW_W-1:0]  row_read;
+      logic [WORD_W-1:0] row_data;
 
-      writing    = 1'b0;
-      reading    = 1'b0;
-      write_row  = '0;
-      read_row   = '0;
-      write_half = 1'b0;
-      write_word = '0;
+      writing     = 1'b0;
+      reading     = 1'b0;
+      row_written = '0;
+      row_read    = '0;
+      row_data    = '0;
 
-      // Write slot owner, at most one port
+      // Write stage owner, at most one port
       for (int p = 0; p < TBL_PORTS; p++) begin
-        if (granted[p] && wr_en[p] && granted_macro[p] == MACRO_W'(m)) begin
-          writing    = 1'b1;
-          write_row  = write_row | granted_row[p];
-          write_half = write_half | granted_half[p];
-          write_word = write_word | wr_data[p];
+        if (write_valid[p] && write_macro[p] == MACRO_W'(m)) begin
+          writing     = 1'b1;
+          row_written = row_written | write_row[p];
+          row_data    = row_data | write_data[p];
         end
       end
 
@@ -127,7 +243,7 @@ module hwc_ctx_table
       for (int p = 0; p < TBL_PORTS; p++) begin
         if (req_grant[p] && port_macro[p][m]) begin
           reading  = 1'b1;
-          read_row = read_row | req_flow[p][FLOW_W-1:4];
+          row_read = row_read | ask_flow[p][FLOW_W-1:4];
         end
       end
 
@@ -137,16 +253,13 @@ module hwc_ctx_table
       if (clearing) begin
         macro_addr[m] = walk_row;
       end else if (writing) begin
-        macro_addr[m] = write_row;
+        macro_addr[m] = row_written;
       end else begin
-        macro_addr[m] = read_row;
+        macro_addr[m] = row_read;
       end
 
-      // No port holds a grant during the walk, so the port word is zero then
-      // and only the half read back needs clearing.
-      other_half     = clearing ? '0 : (write_half ? macro_rdata[m][CTX_W-1:0]
-                                                   : macro_rdata[m][WORD_W-1:CTX_W]);
-      macro_wdata[m] = write_half ? {write_word, other_half} : {other_half, write_word};
+      // No write is in flight during the walk, so the row is zero then
+      macro_wdata[m] = row_data;
     end
   end
 
@@ -159,18 +272,6 @@ module hwc_ctx_table
       .wdata (macro_wdata[m]),
       .rdata (macro_rdata[m])
     );
-  end
-
-  // --------------------------------------------------------------------------
-  // Read data
-  // --------------------------------------------------------------------------
-
-  always_comb begin
-    for (int p = 0; p < TBL_PORTS; p++) begin
-      logic [WORD_W-1:0] row_word;
-      row_word   = macro_rdata[granted_macro[p]];
-      rd_data[p] = granted_half[p] ? row_word[WORD_W-1:CTX_W] : row_word[CTX_W-1:0];
-    end
   end
 
 endmodule

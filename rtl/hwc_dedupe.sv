@@ -38,20 +38,57 @@ module hwc_dedupe
   end
 
   // --------------------------------------------------------------------------
+  // Request registers
+  // --------------------------------------------------------------------------
+
+  // The miss handler and the register file ask from registers beside the
+  // table. A held request drops in the cycle after its grant.
+  logic [TBL_PORTS-1:0]                 held_valid;
+  logic [TBL_PORTS-1:0][DICT_REF_W-1:0] held_index;
+  logic [TBL_PORTS-1:0]                 ask_valid;
+  logic [TBL_PORTS-1:0][DICT_REF_W-1:0] ask_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      held_index <= '0;
+    end else begin
+      for (int p = 0; p < TBL_PORTS; p++) begin
+        held_valid[p] <= req_valid[p] && !(held_valid[p] && req_grant[p]);
+        held_index[p] <= req_index[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < TBL_PORTS; p++) begin
+      if (p == TBL_CMD) begin
+        ask_valid[p] = req_valid[p];
+        ask_index[p] = req_index[p];
+      end else begin
+        ask_valid[p] = held_valid[p];
+        ask_index[p] = held_index[p];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Arbitration
   // --------------------------------------------------------------------------
 
-  logic [MACROS-1:0]                write_slot;
+  // Read at the edge after the grant, written three edges later
+  logic [MACROS-1:0]                recent;
+  logic [MACROS-1:0]                write_due;
   logic [TBL_PORTS-1:0][MACROS-1:0] port_macro;
   logic [MACROS-1:0]                taken;
 
   always_comb begin
     logic [MACROS-1:0] busy;
-    busy  = write_slot | {MACROS{clearing}};
+    busy  = recent | write_due | {MACROS{clearing}};
     taken = '0;
     for (int p = 0; p < TBL_PORTS; p++) begin
-      port_macro[p] = MACROS'(1) << req_index[p][MACRO_W-1:0];
-      req_grant[p]  = req_valid[p] && ((port_macro[p] & busy) == '0);
+      port_macro[p] = MACROS'(1) << ask_index[p][MACRO_W-1:0];
+      req_grant[p]  = ask_valid[p] && ((port_macro[p] & busy) == '0);
       if (req_grant[p]) begin
         busy  = busy | port_macro[p];
         taken = taken | port_macro[p];
@@ -59,28 +96,90 @@ module hwc_dedupe
     end
   end
 
-  // Grant state, held into the write cycle
-  logic [TBL_PORTS-1:0]              granted;
-  logic [TBL_PORTS-1:0][MACRO_W-1:0] granted_macro;
-  logic [TBL_PORTS-1:0][ROW_W-1:0]   granted_row;
+  // --------------------------------------------------------------------------
+  // Access pipeline
+  // --------------------------------------------------------------------------
+
+  // Read stage
+  logic [TBL_PORTS-1:0]               read_valid;
+  logic [TBL_PORTS-1:0][MACRO_W-1:0]  read_macro;
+  logic [TBL_PORTS-1:0][ROW_W-1:0]    read_row;
+
+  // Data stage
+  logic [TBL_PORTS-1:0]               data_valid;
+  logic [TBL_PORTS-1:0][MACRO_W-1:0]  data_macro;
+  logic [TBL_PORTS-1:0][ROW_W-1:0]    data_row;
+  logic [TBL_PORTS-1:0][DEDUPE_W-1:0] data_word;
+
+  // Write stage
+  logic [TBL_PORTS-1:0]               write_valid;
+  logic [TBL_PORTS-1:0][MACRO_W-1:0]  write_macro;
+  logic [TBL_PORTS-1:0][ROW_W-1:0]    write_row;
+  logic [TBL_PORTS-1:0][DEDUPE_W-1:0] write_data;
+
+  logic [MACROS-1:0][DEDUPE_W-1:0]    macro_rdata;
+
+  always_comb begin
+    write_due = '0;
+    for (int p = 0; p < TBL_PORTS; p++) begin
+      if (write_valid[p]) begin
+        write_due = write_due | (MACROS'(1) << write_macro[p]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot    <= '0;
-      granted       <= '0;
-      granted_macro <= '0;
-      granted_row   <= '0;
+      recent      <= '0;
+      read_valid  <= '0;
+      read_macro  <= '0;
+      read_row    <= '0;
+      data_valid  <= '0;
+      data_macro  <= '0;
+      data_row    <= '0;
+      data_word   <= '0;
+      write_valid <= '0;
+      write_macro <= '0;
+      write_row   <= '0;
+      write_data  <= '0;
     end else begin
-      write_slot <= taken;
-      granted    <= req_grant;
+      recent     <= taken;
+      read_valid <= req_grant;
       for (int p = 0; p < TBL_PORTS; p++) begin
+        logic [DEDUPE_W-1:0] entry;
+
         if (req_grant[p]) begin
-          granted_macro[p] <= req_index[p][MACRO_W-1:0];
-          granted_row[p]   <= req_index[p][DICT_REF_W-1:MACRO_W];
+          read_macro[p] <= ask_index[p][MACRO_W-1:0];
+          read_row[p]   <= ask_index[p][DICT_REF_W-1:MACRO_W];
+        end
+
+        // A write granted two cycles earlier reaches the macro at the next
+        // edge, so its entry is taken in place of the macro's.
+        entry = macro_rdata[read_macro[p]];
+        for (int q = 0; q < TBL_PORTS; q++) begin
+          if (write_valid[q] && write_macro[q] == read_macro[p] && write_row[q] == read_row[p]) begin
+            entry = write_data[q];
+          end
+        end
+
+        data_valid[p] <= read_valid[p];
+        if (read_valid[p]) begin
+          data_macro[p] <= read_macro[p];
+          data_row[p]   <= read_row[p];
+          data_word[p]  <= entry;
+        end
+
+        write_valid[p] <= data_valid[p] && wr_en[p];
+        if (data_valid[p] && wr_en[p]) begin
+          write_macro[p] <= data_macro[p];
+          write_row[p]   <= data_row[p];
+          write_data[p]  <= wr_data[p];
         end
       end
     end
   end
+
+  assign rd_data = data_word;
 
   // --------------------------------------------------------------------------
   // Macros
@@ -90,28 +189,27 @@ module hwc_dedupe
   logic [MACROS-1:0]               macro_we;
   logic [MACROS-1:0][ROW_W-1:0]    macro_addr;
   logic [MACROS-1:0][DEDUPE_W-1:0] macro_wdata;
-  logic [MACROS-1:0][DEDUPE_W-1:0] macro_rdata;
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
       logic                writing;
       logic                reading;
-      logic [ROW_W-1:0]    write_row;
-      logic [ROW_W-1:0]    read_row;
-      logic [DEDUPE_W-1:0] write_word;
+      logic [ROW_W-1:0]    row_written;
+      logic [ROW_W-1:0]    row_read;
+      logic [DEDUPE_W-1:0] entry_written;
 
-      writing    = 1'b0;
-      reading    = 1'b0;
-      write_row  = '0;
-      read_row   = '0;
-      write_word = '0;
+      writing       = 1'b0;
+      reading       = 1'b0;
+      row_written   = '0;
+      row_read      = '0;
+      entry_written = '0;
 
-      // Write slot owner, at most one port
+      // Write stage owner, at most one port
       for (int p = 0; p < TBL_PORTS; p++) begin
-        if (granted[p] && wr_en[p] && granted_macro[p] == MACRO_W'(m)) begin
-          writing    = 1'b1;
-          write_row  = write_row | granted_row[p];
-          write_word = write_word | wr_data[p];
+        if (write_valid[p] && write_macro[p] == MACRO_W'(m)) begin
+          writing       = 1'b1;
+          row_written   = row_written | write_row[p];
+          entry_written = entry_written | write_data[p];
         end
       end
 
@@ -119,7 +217,7 @@ module hwc_dedupe
       for (int p = 0; p < TBL_PORTS; p++) begin
         if (req_grant[p] && port_macro[p][m]) begin
           reading  = 1'b1;
-          read_row = read_row | req_index[p][DICT_REF_W-1:MACRO_W];
+          row_read = row_read | ask_index[p][DICT_REF_W-1:MACRO_W];
         end
       end
 
@@ -129,14 +227,13 @@ module hwc_dedupe
       if (clearing) begin
         macro_addr[m] = walk_row;
       end else if (writing) begin
-        macro_addr[m] = write_row;
+        macro_addr[m] = row_written;
       end else begin
-        macro_addr[m] = read_row;
+        macro_addr[m] = row_read;
       end
 
-      // No port holds a grant during the walk, so the port word is zero then
-      // and needs no select of its own on the way to the macro.
-      macro_wdata[m] = write_word;
+      // No write is in flight during the walk, so the entry is zero then
+      macro_wdata[m] = entry_written;
     end
   end
 
@@ -149,16 +246,6 @@ module hwc_dedupe
       .wdata (macro_wdata[m]),
       .rdata (macro_rdata[m])
     );
-  end
-
-  // --------------------------------------------------------------------------
-  // Read data
-  // --------------------------------------------------------------------------
-
-  always_comb begin
-    for (int p = 0; p < TBL_PORTS; p++) begin
-      rd_data[p] = macro_rdata[granted_macro[p]];
-    end
   end
 
 endmodule

@@ -102,13 +102,16 @@ module hwc_miss
   typedef enum logic [3:0] {
     ST_IDLE,
     ST_CTX,
+    ST_CTX_WAIT,
     ST_CTX_DATA,
     ST_DD,
+    ST_DD_WAIT,
     ST_DD_DATA,
     ST_ERROR,
     ST_REFETCH,
     ST_FILL,
     ST_WB,
+    ST_WB_WAIT,
     ST_WB_DATA
   } state_e;
 
@@ -285,7 +288,11 @@ module hwc_miss
         end
 
         ST_CTX: begin
-          if (ctx_req_grant) state_q <= ST_CTX_DATA;
+          if (ctx_req_grant) state_q <= ST_CTX_WAIT;
+        end
+
+        ST_CTX_WAIT: begin
+          state_q <= ST_CTX_DATA;
         end
 
         ST_CTX_DATA: begin
@@ -306,7 +313,11 @@ module hwc_miss
         end
 
         ST_DD: begin
-          if (dd_req_grant) state_q <= ST_DD_DATA;
+          if (dd_req_grant) state_q <= ST_DD_WAIT;
+        end
+
+        ST_DD_WAIT: begin
+          state_q <= ST_DD_DATA;
         end
 
         ST_DD_DATA: begin
@@ -335,7 +346,11 @@ module hwc_miss
         end
 
         ST_WB: begin
-          if (ctx_req_grant) state_q <= ST_WB_DATA;
+          if (ctx_req_grant) state_q <= ST_WB_WAIT;
+        end
+
+        ST_WB_WAIT: begin
+          state_q <= ST_WB_DATA;
         end
 
         ST_WB_DATA: begin
@@ -382,7 +397,7 @@ module hwc_miss
   assign rel_slot  = wb_slot_q;
   assign busy      = state_q != ST_IDLE;
   assign busy_flow = flow_q;
-  assign dict_busy = state_q == ST_DD || state_q == ST_DD_DATA;
+  assign dict_busy = state_q == ST_DD || state_q == ST_DD_WAIT || state_q == ST_DD_DATA;
   assign ms_flow   = flow_q;
   assign ms_dref   = dref_q;
   assign am_drop   = state_q == ST_CTX_DATA && is_append_q && !ctx_open
@@ -409,10 +424,25 @@ module hwc_miss
   assign wb_match = ctx_open && ctx_rd_data[CTX_SVALID]
                     && ctx_rd_data[CTX_SLOT_LSB +: 5] == 5'(wb_slot_q);
 
+  // The new word goes to the table a cycle after the old one came, from a
+  // register, because the slot and victim choice reach it late.
+  logic             ctx_write_q;
+  logic [CTX_W-1:0] ctx_word_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_write_q <= 1'b0;
+      ctx_word_q  <= '0;
+    end else begin
+      ctx_write_q <= take_flow || (state_q == ST_WB_DATA && wb_match);
+      ctx_word_q  <= (state_q == ST_WB_DATA) ? ctx_wb_word : ctx_slot_word;
+    end
+  end
+
   assign ctx_req_valid = state_q == ST_CTX || state_q == ST_WB;
   assign ctx_req_flow  = (state_q == ST_WB) ? wb_flow_q : flow_q;
-  assign ctx_wr_en     = take_flow || (state_q == ST_WB_DATA && wb_match);
-  assign ctx_wr_data   = (state_q == ST_WB_DATA) ? ctx_wb_word : ctx_slot_word;
+  assign ctx_wr_en     = ctx_write_q;
+  assign ctx_wr_data   = ctx_word_q;
 
   assign dd_req_valid  = state_q == ST_DD;
   assign dd_req_index  = dref_q;
