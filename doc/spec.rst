@@ -171,12 +171,12 @@ a pulse.
 =========================  ===================  =====================  =====================================
 Interface                  From                 To                     Content
 =========================  ===================  =====================  =====================================
-Context access             miss handler,        context table          flow; the old word in the cycle
+Context access             miss handler,        context table          flow; the old word two cycles
                            command unit,                               after the grant, with the write
-                           register file                               enable and new word in that cycle
-Dedupe access              miss handler,        dedupe table           index; the old entry in the cycle
+                           register file                               enable and new word then
+Dedupe access              miss handler,        dedupe table           index; the old entry two cycles
                            command unit,                               after the grant, with the write
-                           register file                               enable and new entry in that cycle
+                           register file                               enable and new entry then
 Directory notice           command unit         slot directory         ``dir_cmd_t``: close, attach, detach,
                                                                        dictionary free
 DRAM read                  miss handler         spill and fill         ``rd_req_t``: kind, address, beats,
@@ -432,14 +432,20 @@ end        45:27    window end
 base       26:10    window base, DRAM address bits [39:23]
 =========  =======  ==============================================
 
-Each access is a read-modify-write: the macro is read at the edge that ends
-the grant cycle, and the requester may write the new word at the next edge.
-The requester computes the new word from the old one in that cycle, so no
-update is ever in flight outside the macro and no bypass is needed. A macro
-granted in one cycle is not granted in the next, so a stream aimed at one
+Each access is a read-modify-write through registers beside the macros.
+With a grant in cycle *t*, the macro is read at the edge that ends *t*, the
+old word is registered beside the macro and reaches the requester in cycle
+*t* + 2, and the requester gives its new word in that cycle (the miss handler
+one cycle later, from its own register), which is registered beside the
+macro and written at the next edge. A read takes the word of any write that
+lands at its capture edge, so every read sees every earlier write. A macro is
+not granted in the cycle after a grant (two cycles after a grant to the miss
+handler), nor while a write is due at the next edge, so a stream aimed at one
 macro runs at one access per two cycles and a stream spread over the macros
-at one a cycle. The clearing walk takes every macro, then the miss handler,
-the command unit and the register file are served in that order of priority.
+at one a cycle. Requests of the miss handler and the register file are
+registered beside the tables and granted a cycle after they are raised at the
+earliest. The clearing walk takes every macro, then the miss handler, the
+command unit and the register file are served in that order of priority.
 
 9.2 Dedupe table
 ----------------
@@ -501,9 +507,12 @@ slot or end that the miss handler writes in between survives. OPEN writes the
 whole word. The dedupe entry belongs to commands alone, and the miss handler
 only reads it.
 
-A command that follows another on the same context or dedupe entry takes the
-previous command's word in place of a macro read, and the unit writes that
-word back later. A command on another flow right behind such a pair can wait
+A command that follows another on the same context or dedupe entry, while
+that entry's newer word is still in flight, takes that word in place of a
+macro read, and the unit writes the word back later. At most one entry of
+each table is held so. A dedupe command waits while a CLOSE or DETACH is in
+the two stages ahead of it, so that a reference count falls before a later
+DICT_LOAD reads it. A command on another flow right behind such a pair can wait
 one cycle for that write. CLOSE and DETACH read the dictionary reference from
 the context one cycle before the dedupe entry, so a dedupe command right
 behind them waits one cycle. Every accepted command, rejected or not, counts
