@@ -2467,7 +2467,8 @@ module hwc_tb;
       @(posedge hclk);
     #(0.7ns);
     hresetn = 1;
-    @(posedge hclk);
+    repeat (2)
+      @(posedge hclk);
     reg_expect(REG_ID, {16'h4857, 8'(NUM_SLOTS), 7'h0, SHARING});
     reg_expect(REG_TBL_DATA_LO, 32'h0BAD_CAFE);
 
@@ -2494,7 +2495,8 @@ module hwc_tb;
       hresetn = 1;
 
       // Access whose address phase starts at the second edge after the release
-      @(posedge hclk);
+      repeat (2)
+        @(posedge hclk);
       ahb.access(0, REG_TBL_DATA_LO, '0, 3'd2, data, error, abandoned);
       if (error || abandoned || (data != written && data != previous))
         bench_fail($sformatf("TBL_DATA_LO after fabric reset: %h error %0d, expected %h or %h",
@@ -2516,7 +2518,8 @@ module hwc_tb;
       @(posedge hclk);
     #(0.3ns);
     hresetn = 1;
-    @(posedge hclk);
+    repeat (2)
+      @(posedge hclk);
     begin
       ahb_result_t result;
       ahb.wait_result(id, result);
