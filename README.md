@@ -19,60 +19,79 @@ power grid.
 **Not signed off.** No whole run of the sign-off command has been made yet.
 Both levels route, but setup misses the 833 ps clock by about 300 ps, the
 starting utilization misses its target, and the items of the pending list
-(`signoff/pending`) stand open. The figures below come from the runs named
-in the table, on the RTL of commit 74933f4 unless the row says otherwise.
+(`signoff/pending`) stand open. Each figure below names the run that made it
+and the RTL commit of that run. The RTL has since gained register stages on
+the cross-die paths and the table read-modify-writes (commits 372835f and
+ccfe75b), which moved placed WNS to -371 ps (base) and -295 ps (final drop);
+those commits have not yet been routed outside CI.
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
 results of both revisions.
 
-| Target | Specification | hwc (base) | hwc_dict (final drop) | Source |
+| Target | Specification | hwc (base) | hwc_dict (final drop) | Run, RTL commit |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 833 ps, met | WNS -302 ps | WNS -284 ps | run 05, routed |
-| Hold at SS and FF, 8 ps uncertainty | met | +1.5 ps | +1.0 ps | run 05, routed |
-| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | bench, `test=workload` |
-| Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | bench, `test=workload` |
-| Hit latency | at most 6 cycles | 6 | 6 | bench, `test=workload` |
+| Core clock, setup at SS with OCV | 833 ps, met | WNS -298 ps | WNS -284 ps | routed: CI trial 5b029e3 (base), run 05 74933f4 (final drop) |
+| Hold at SS and FF, 8 ps uncertainty | met | +1.3 ps | +1.0 ps | same |
+| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | bench `test=workload`, 8d68d49 |
+| Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
+| Hit latency | at most 6 cycles | 6 | 6 | same |
+| Bench runs | all pass | 11 of 12 | 11 of 12 | same; `test=reset_core` fails |
 | Synthesized cells | about 80,000 and 86,000 | 89,667 | 91,679 | run 01, 16 slots |
-| SLVT share | at most 25% | 1.5% | 1.5% | run 04, clock tree |
+| SLVT share | at most 25% | 1.5% | 1.5% | run 06, final |
 | Starting utilization | 61% and 66% | 41.1% | 42.3% | run 03 |
 | Outline, side ratio 1.6 | one outline | 207.0 x 328.6 um die | same | run 02 |
-| Pins and die area equal in both revisions | equal | equal | equal | revision comparison |
+| Pins and die area equal in both revisions | equal | equal | equal | revision comparison, floorplan of 909d6ec |
 | Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | run 05 |
-| Router DRC markers | none | 23 | 23 | run 05 |
+| Router DRC markers | none | 25 | 23 | CI trial 5b029e3, run 05 |
+| Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | run 06, project checks |
+| No control output unknown after reset | none | none | none | same |
 | Static IR drop | at most 3% a rail | not run | not run | |
-| Mutants caught, all and control | 85% and 70% | 80% and 80% | not recorded | sign-off function run |
-| Line and branch coverage | 90% | passed | not recorded | sign-off function run |
+| Mutants caught, all and control | 85% and 70% | 80% and 80% | not run | sign-off function run on 268a81b |
+| Line and branch coverage | 90% | passed | not run | same |
 
 ## Open and closed
 
 Closed:
 
-- Specification, interface, integration notes and the review table.
+- Specification, interface, integration notes and the review table, with
+  the second review's six cases (all pass their bench checks).
 - RTL of both revisions at full size with all 24 macros, one module a file.
-- Self-checking testbench and reference model: twelve runs pass on both
-  levels; the throughput and latency goals are met.
+- Self-checking testbench and reference model, twelve runs; the throughput
+  and latency goals are met on both levels.
 - Synthesis, floorplan, power grid, scan insertion (16 chains), placement,
   clock trees, routing, final database, netlist, parasitics and GDS of both
-  levels, with the pins of both revisions taken from one pin file.
+  levels, with the pins of both revisions from one committed pin file.
 - Project checks: floorplan and scan targets, revision comparison, flow gate,
   equivalence, scan shift, four-state reset simulation, SLVT share and clock
   report, each with a fault case that it must fail on.
+- CI: lock, design, bench and mutants of both levels, and the flow of both
+  levels through detailed routing with the early sign-off, the floorplan
+  check, the flow gate and equivalence.
 
 Open:
 
-- Setup timing: about -300 ps after routing. Register stages on the long
-  cross-die paths and on the table read-modify-writes are being added.
+- Setup timing, about -300 ps after routing (run 05 and the CI trial), and
+  -295 to -371 ps at placement on the latest RTL. The worst paths left run
+  from the slot directory into the miss handler, through the lane read
+  crossbar into the response register, and from `scan_en`, whose input
+  budget counts from a register that the tree clocks at about 400 ps.
+- `test=reset_core` fails on both levels: a register write some 300 cycles
+  after a core reset is answered with ERROR. The mutant draws wait on it.
 - Starting utilization of 41% and 42% against 61% and 66%: the 66% outline
   did not route in three arrangements, and the outline was widened.
 - Router markers where two macros of one column abut; a gap of 0.288 um
-  cleared them in a trial.
-- Mutants at 80% against 85%.
-- No whole sign-off run, no IR drop analysis, no DRC or LVS by the
-  sign-off decks, no ECO stage and no hand-off views beyond GDS, DEF and
-  netlist.
-- The protocol models are not yet complete.
+  between stacked macros cleared them in a trial and is not yet in the
+  floorplan.
+- Constraint gaps: the reset inputs carry no input delay, and 42 input bits
+  that the design does not read (offset bits 3 to 0 of each lane, `axi_bid`,
+  `axi_rid`, `axi_rlast`, `ahb_htrans[0]`) show as unconstrained.
+- The locked size limit admits twice the specification's planned cells; the
+  plan's counts are held by the first synthesis run instead.
+- Not yet run: a whole sign-off run, IR drop, DRC and LVS by the sign-off
+  decks, an ECO stage, the hand-off views beyond GDS, DEF, netlist and SPEF,
+  and the pipeline protocol model.
 
 ## Using the repository
 
