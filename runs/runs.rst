@@ -27,7 +27,28 @@ Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  O
 03      hwc_dict  198.40 x 317.52     global rte   -496      -2,790      n/a   5         11,252     16,762
 03      hwc       202.72 x 324.27     global rte   -458      -3,690      n/a   0         6,851      16,193
 03      hwc_dict  202.72 x 324.27     global rte   -437      -3,111      n/a   0         6,026      16,828
+04      hwc       202.72 x 324.27     clock tree   -317      -1,811      +1.2  n/a       n/a        16,299
+04      hwc_dict  202.72 x 324.27     clock tree   -296      -1,839      +1.3  n/a       n/a        16,806
+05      hwc       202.72 x 324.27     routed       -302      -1,536      +1.5  0         23         16,784
+05      hwc_dict  202.72 x 324.27     routed       -284      -1,458      +1.0  0         23         17,350
+05 gap  hwc       202.72 x 324.27     routed       n/a       n/a         n/a   0         0          16,778
+05      hwc       202.72 x 324.27     global rte   -321      -1,778      +0.6  25        108,241    15,939
+05      hwc_dict  202.72 x 324.27     global rte   -297      -2,096      +0.5  16        n/a        16,812
+06      hwc       202.72 x 324.27     placement    -335      -3,491      n/a   0         9,257      16,084
+07      hwc       202.72 x 324.27     routed       -298      n/a         +1.3  0         25         n/a
 ======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
 
-The WNS of record 01 is synthesis's own estimate of the layout. The last two
-rows are the current layouts of both levels.
+The WNS of record 01 is synthesis's own estimate of the layout. From the
+clock tree on, WNS and TNS are taken at the slow corner with propagated
+clocks, hold is the worst over the slow and fast corners, and the rows of
+records 04 and 05 that reached routing give the router's count of violations
+left in place of the forecast. Area is then the cell area with taps, clock
+tree and hold buffers, without fillers. The routed rows of record 05 and the
+gap trial rest on the RTL of run 03. The two rows of record 05 at global
+route are the current RTL and pins, which overflow. Their timing is that of
+the clock tree stage, and the forecast that of the placement probe. The row
+of record 06 is the current RTL with the pins of run 03, which the router
+foresees to route. The timing of the gap trial was read before the
+extraction reached the timer and is left out. The row of record 07 is the
+first CI trial on a clean checkout of commit 5b029e3, with the committed pin
+file.
