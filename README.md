@@ -99,8 +99,12 @@ The test command, which CI runs on every landing, is:
 
     make test
 
-It checks the design descriptions and the lock, then runs the sign-off
-command's function checks (lock, design, bench and mutants) on both levels.
+It checks the design descriptions and the lock, runs the sign-off command's
+function checks (lock, design, bench and mutants) on both levels, and takes
+both levels through synthesis, floorplan, placement, clock tree and detailed
+routing, with the floorplan check, the early sign-off, the flow gate, the
+equivalence proof and the comparison of the two revisions' pins. A miss of
+the project's own checks passes only while `signoff/pending` lists it.
 Other targets:
 
 | Target | What it does |
