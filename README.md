@@ -126,11 +126,14 @@ step.
 
 ## Documents
 
+The following documents describe the design and its state.
+
 | Document | Content |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | the specification, with the floorplan and the clocking |
-| [doc/interface.rst](doc/interface.rst) | ports, registers and the outcome where requests meet |
-| [doc/integration.rst](doc/integration.rst) | integration notes |
-| [doc/design_review.rst](doc/design_review.rst) | review findings and their covers |
-| [runs/runs.rst](runs/runs.rst) | the table of runs and a record of each |
-| [model/README.rst](model/README.rst) | the protocol models |
+| [hwc: history window spill and fill controller](doc/spec.rst) | the specification, with the floorplan and the clocking |
+| [hwc interface](doc/interface.rst) | ports, registers and the outcome where requests meet |
+| [hwc integration notes](doc/integration.rst) | pins, clocks, resets and power for chip integration |
+| [hwc design review](doc/design_review.rst) | review findings and their covers |
+| [hwc runs](runs/runs.rst) | the table of runs, with a record of each |
+| [hwc project checks](checks/README.rst) | the project's own checks and their fault cases |
+| [Tools](tools/README.rst) | the tools, their versions and which runs each step |
