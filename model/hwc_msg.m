@@ -804,6 +804,7 @@ ruleset axi_error : boolean do
     if entry.kind = REFETCH then
       assert lanes[entry.lane].state = RD_DRAM "refetch data for a lane that is not waiting";
       if axi_error then
+        cover "a refetch ends with an AXI4 error" true;
         lanes[entry.lane].ok_error := true;
         respond_error(entry.lane);
       else
@@ -816,11 +817,19 @@ ruleset axi_error : boolean do
       s := entry.slot;
       assert slots[s].valid & slots[s].fill_busy "fill data for a slot without a fill";
       if axi_error then
+        cover "a fill ends with an AXI4 error" true;
         slots[s].closing := true;
         end_fill(s);
       else
         for k : bank_t do
           line := entry.line + k;
+          cover "a fill skips a line appended during the fill"
+            in_tail_range(slots[s].end_line, line)
+            & distance(slots[s].fill_end, line) >= RETAIN_LINES
+            & distance(slots[s].end_line, line) < RETAIN_LINES;
+          cover "a fill skips a line outside the tail range"
+            !in_tail_range(slots[s].end_line, line)
+            & distance(slots[s].fill_end, line) < RETAIN_LINES;
           if in_tail_range(slots[s].end_line, line)
              & distance(slots[s].fill_end, line) < RETAIN_LINES then
             data.flow := entry.flow;
@@ -904,3 +913,39 @@ invariant "context slot field agrees with the directory"
 -- lets the block drain.
 liveness "the block drains"
   drained();
+
+-- ----------------------------------------------------------------------------
+-- Cases that must be reached
+-- ----------------------------------------------------------------------------
+
+cover "a refetch waits for a spill"
+  dram_read.count > 0 & dram_read.entry[0].kind = REFETCH & dram_read.entry[0].ahead > 0;
+
+cover "a CLOSE waits for its slot"
+  close_wait;
+
+cover "a miss waits for an eligible victim"
+  exists f : flow_t do alloc_request[f] & !owns_valid(f) & context[f].open end
+  & !victim_exists();
+
+cover "a bank write waits for a hit on its row"
+  exists b : bank_t do exists l : lane_t do
+    write_queue[b].count > 0 & lanes[l].state = RD_HIT
+    & lanes[l].slot = write_queue[b].entry[0].slot & lanes[l].line % NUM_BANKS = b
+  end end;
+
+cover "a hit on the oldest tail line while its row is replaced"
+  exists l : lane_t do
+    lanes[l].state = RD_HIT
+    & exists b : bank_t do
+        write_queue[b].count > 0 & !write_queue[b].entry[0].fill
+        & write_queue[b].entry[0].slot = lanes[l].slot
+        & lanes[l].line % NUM_BANKS = b
+      end
+  end;
+
+cover "an append waits while its slot's flow is closing"
+  exists l : lane_t do
+    lanes[l].state = AP_WAIT
+    & exists s : slot_t do slots[s].valid & slots[s].closing & slots[s].owner = lanes[l].flow end
+  end;
