@@ -358,7 +358,7 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- The lane pins for the next edge: 0 for none, then a read, then an append.
--- Once the budgets are spent the cycle runs without this step, so that a
+-- Once the budget is spent the cycle runs without this step, so that a
 -- stuck block shows as a state that repeats itself.
 ruleset request : 0 .. READ_CODES + APPEND_CODES do
   rule "pins"
@@ -411,7 +411,6 @@ ruleset slow_done0 : boolean; slow_done1 : boolean; fill_pick : 0 .. NUM_SLOTS d
     entry       : write_t;
     e           : line_t;
     lane        : lane_t;
-    pushes      : array [bank_t] of queue_n;
     request     : 0 .. READ_CODES + APPEND_CODES;
   begin
     cur := hw;
@@ -615,9 +614,6 @@ ruleset slow_done0 : boolean; slow_done1 : boolean; fill_pick : 0 .. NUM_SLOTS d
     end;
 
     -- append commit, one a cycle by rotating priority
-    for bb : bank_t do
-      pushes[bb] := 0;
-    end;
     committed := false;
     for k : lane_t do
       lane := (cur.append_turn + k) % NUM_LANES;
@@ -646,7 +642,6 @@ ruleset slow_done0 : boolean; slow_done1 : boolean; fill_pick : 0 .. NUM_SLOTS d
         hw.slots[s].avail := cur.slots[s].avail + 1;
       end;
       queue_push(hw.queue[b], s, flow, line, false);
-      pushes[b] := 1;
       hw.lanes[commit_lane].append.valid := false;
       undefine hw.lanes[commit_lane].append.flow;
       hw.append_turn := other_lane(commit_lane);
