@@ -555,30 +555,57 @@ refetch.
 These rules are the block's protocol. The message model and the pipeline
 model check them (section 12).
 
-1. A lane never reads a line whose fill or refetch is still in flight.
+1. A lane never reads a line whose fill or refetch is still in flight, and a
+   hit needs the line's group to be inside the slot's tail range.
 2. Every DRAM read waits until every spill accepted before it has its write
    response.
 3. Misses to one owner allocate one slot, in whatever cycles they arrive.
-4. Two misses in consecutive cycles never take the same victim.
+4. Two misses in consecutive cycles never take the same victim: a victim is
+   reserved, neither invalid nor eligible, until its new entry is written.
 5. A slot is eligible as victim only when no fill is in flight for it, no read
-   that matched it is in L1 to L4, no accepted append waits to write into it,
+   that matched it is in L0 to L4, no pending bit is set and no lane's append
+   register holds a flow that the slot matches (a closing slot matches none),
    and it is not pinned. When no slot is eligible the miss waits. Fill data
    carries its allocation, and data for another allocation is dropped.
 6. In the final drop, at most ``NUM_SLOTS - 8`` slots hold dictionaries.
 7. A fill or refetch that ends in an AXI4 error response ends the in-flight
    state, and a refetch returns ``lane_rsp_error``.
 8. Closing a flow releases its slot once its accepted appends are written and
-   spilled and its reads in the pipeline complete.
+   spilled and its reads in the pipeline complete. CLOSE completes when the
+   flow's slot is invalid, and later commands wait for it.
 9. An append takes the oldest group out of the tail range at its acceptance,
    and its write waits while a read that matched that row waits in L1.
-10. A fill line is written only while it is in the tail range, so a fill never
-    replaces an append.
+10. A fill line is written only while it is in the tail range and below the
+    end that the fill was issued for, so a fill never replaces an append.
 11. A dictionary slot is released before its dedupe entry can be reused.
+12. While the context shows a slot, the miss handler classifies a slow read
+    against that slot's end, and a line still pending there returns an error.
 
 12. Protocol models
 ===================
 
-Two Murphi models check the rules. ``make model`` runs them.
+Two Murphi models check the rules, and ``make model`` runs them, each under
+five minutes. The message model has two slots, three flows, a reading and an
+appending lane, a tail of two lines and an AXI4 slave that answers reads
+ahead of writes and delays write responses (4.4 million states). The
+pipeline model steps the directory pipeline cycle by cycle with two lanes, two
+slots, three flows and two banks (11.9 million states). Both models check
+that an owner holds at most one slot, that a read returns the newest appended
+data of its line, that no DRAM read overtakes a spill of the same line, and
+that nothing deadlocks.
+
+The models found seven cases that the first form of the rules allowed. Each
+is now part of the rules above: a fill that overwrites an append written at
+the fill's own end (rule 10), a hit in a row that the fill never wrote (rule
+1), a slow read classified on a stale context end (rule 12), a CLOSE followed
+by OPEN that gets the old slot's end written back (rule 8), a closing slot
+held for ever by an append waiting in a lane (rule 5), a read compared in L0
+in the cycle its slot is taken (rule 5), and a second miss that takes a slot
+still invalid while the first miss's entry is being written (rule 4). The
+models leave out the final drop's dictionary slots, slots of more than one
+row, eight lanes and banks, the table timing, commands other than CLOSE and
+OPEN, the register file and the resets. Whether the RTL shows each of the
+seven cases is not yet tested by the bench.
 
 13. Register file
 =================
