@@ -90,8 +90,11 @@ Open:
 - The locked size limit admits twice the specification's planned cells; the
   plan's counts are held by the first synthesis run instead.
 - Not yet run: a whole sign-off run, IR drop, DRC and LVS by the sign-off
-  decks, an ECO stage, the hand-off views beyond GDS, DEF, netlist and SPEF,
-  and the pipeline protocol model.
+  decks, an ECO stage, and the hand-off views beyond GDS, DEF, netlist and
+  SPEF.
+- The two protocol models pass with the corrected rules, but the seven cases
+  they found are not yet bench tests, and the RTL has not been checked
+  against them.
 
 ## Using the repository
 
@@ -136,4 +139,5 @@ The following documents describe the design and its state.
 | [hwc design review](doc/design_review.rst) | review findings and their covers |
 | [hwc runs](runs/runs.rst) | the table of runs, with a record of each |
 | [hwc project checks](checks/README.rst) | the project's own checks and their fault cases |
+| [hwc protocol models](model/README.rst) | the two protocol models, their sizes and findings |
 | [Tools](tools/README.rst) | the tools, their versions and which runs each step |
