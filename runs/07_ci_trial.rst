@@ -31,7 +31,11 @@ flow gate                    setup gaps 44 (not yet listed), drc and slack open
 ===========================  ====================================================
 
 The routed base gave a WNS of -297.7 ps and a worst hold of +1.34 ps. The
-final drop gave the same bench result on 8d68d49.
+final drop gave the same bench result on 8d68d49. The flow was then run again
+on a clean checkout of f0c3e91, whose RTL has the register stages: the base
+routed with no global overflow at a WNS of -318.2 ps, a TNS of -515 ns
+(against -1,536 ns in run 05), a worst hold of +0.95 ps and 20 router markers,
+and its flow gate passed with the listed items open.
 
 3. Diagnosis and fixes
 ======================

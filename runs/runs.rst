@@ -36,6 +36,7 @@ Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  O
 05      hwc_dict  202.72 x 324.27     global rte   -297      -2,096      +0.5  16        n/a        16,812
 06      hwc       202.72 x 324.27     placement    -335      -3,491      n/a   0         9,257      16,084
 07      hwc       202.72 x 324.27     routed       -298      n/a         +1.3  0         25         n/a
+07      hwc       202.72 x 324.27     routed       -318      -515        +1.0  0         20         n/a
 ======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
 
 The WNS of record 01 is synthesis's own estimate of the layout. From the
@@ -51,4 +52,5 @@ of record 06 is the current RTL with the pins of run 03, which the router
 foresees to route. The timing of the gap trial was read before the
 extraction reached the timer and is left out. The row of record 07 is the
 first CI trial on a clean checkout of commit 5b029e3, with the committed pin
-file.
+file, and the second row the same flow on commit f0c3e91, whose RTL has the
+register stages of commits 372835f and ccfe75b.

@@ -22,8 +22,8 @@ starting utilization misses its target, and the items of the pending list
 (`signoff/pending`) stand open. Each figure below names the run that made it
 and the RTL commit of that run. The RTL has since gained register stages on
 the cross-die paths and the table read-modify-writes (commits 372835f and
-ccfe75b), which moved placed WNS to -371 ps (base) and -295 ps (final drop);
-those commits have not yet been routed outside CI.
+ccfe75b). The base on that RTL routed at -318 ps with a TNS of -515 ns, down
+from -1,536 ns.
 
 ## Targets and results
 
@@ -32,8 +32,8 @@ results of both revisions.
 
 | Target | Specification | hwc (base) | hwc_dict (final drop) | Run, RTL commit |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 833 ps, met | WNS -298 ps | WNS -284 ps | routed: CI trial 5b029e3 (base), run 05 74933f4 (final drop) |
-| Hold at SS and FF, 8 ps uncertainty | met | +1.3 ps | +1.0 ps | same |
+| Core clock, setup at SS with OCV | 833 ps, met | WNS -318 ps, TNS -515 ns | WNS -284 ps | routed: run 07, f0c3e91 (base); run 05, 74933f4 (final drop) |
+| Hold at SS and FF, 8 ps uncertainty | met | +0.95 ps | +1.0 ps | same |
 | Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | bench `test=workload`, 8d68d49 |
 | Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
 | Hit latency | at most 6 cycles | 6 | 6 | same |
@@ -44,7 +44,7 @@ results of both revisions.
 | Outline, side ratio 1.6 | one outline | 207.0 x 328.6 um die | same | run 02 |
 | Pins and die area equal in both revisions | equal | equal | equal | revision comparison, floorplan of 909d6ec |
 | Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | run 05 |
-| Router DRC markers | none | 25 | 23 | CI trial 5b029e3, run 05 |
+| Router DRC markers | none | 20 | 23 | run 07, run 05 |
 | Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | run 06, project checks |
 | No control output unknown after reset | none | none | none | same |
 | Static IR drop | at most 3% a rail | not run | not run | |
