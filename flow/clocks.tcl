@@ -115,8 +115,8 @@ proc write_clock_report {file} {
   set hold_buffers [hold_buffer_counts]
   set port_cells [port_register_pins {lane_ cmd_ axi_ ahb_}]
   set out [open $file w]
-  puts $out [format "%-5s %-5s %6s %8s %8s %8s %8s %6s %8s" \
-    clock scene pins mean_ps min_ps max_ps spread_ps ports port_off]
+  puts $out [format "%-5s %-5s %6s %8s %8s %8s %8s %8s %6s %8s" \
+    clock scene pins mean_ps min_ps max_ps spread_ps all_off ports port_off]
   set means {}
   foreach clock {clk hclk} {
     foreach scene {slow fast} {
@@ -132,9 +132,11 @@ proc write_clock_report {file} {
         incr ports
         set port_off [expr {max($port_off, abs($latency - $average))}]
       }
-      puts $out [format "%-5s %-5s %6d %8.1f %8.1f %8.1f %8.1f %6d %8.1f" $clock $scene \
-        [llength $values] $average [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $ports $port_off]
+      set low  [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts $out [format "%-5s %-5s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %6d %8.1f" $clock $scene \
+        [llength $values] $average $low $high [expr {$high - $low}] \
+        [expr {max($high - $average, $average - $low)}] $ports $port_off]
     }
   }
 
@@ -158,6 +160,7 @@ proc write_clock_report {file} {
     [dict get $hold_buffers macro] [dict get $hold_buffers scan] [dict get $hold_buffers data]]
   puts $out "mean: insertion delay, the mean latency of the registers (pins)"
   puts $out "ports: registers on paths of lane_, cmd_, axi_ and ahb_ ports; scan_en, which reaches all, is left out"
-  puts $out "port_off: worst distance of a port register from the mean; off: macro minus register mean"
+  puts $out "all_off, port_off: worst distance of any register and of a port register from the mean"
+  puts $out "off: macro latency minus register mean"
   close $out
 }

@@ -53,9 +53,23 @@ estimate_parasitics -placement
 # Macro clock pins onto the register tree
 # ------------------------------------------------------------------------------
 
+# A net whose loads are all buffers, inverters or clock gates of the tree
+proc trunk {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Nets of the tree that carry the clock upright, with the arrival and place of
 # their driver, through buffers and inverters only. Branches behind clock gates
-# are left out, so a macro never hangs on a gated clock.
+# are left out, so a macro never hangs on a gated clock. Nets that clock
+# registers are left out too, because the load of a macro branch would delay
+# them.
 proc tree_taps {port} {
   set block [ord::get_db_block]
   set taps {}
@@ -76,30 +90,32 @@ proc tree_taps {port} {
       if {$output eq ""} continue
       set flip [expr {$inverted ^ [regexp {INV} [[$inst getMaster] getName]]}]
       lappend nets [list [$output getNet] $flip]
-      if {$flip} continue
+      if {$flip || ![trunk [$output getNet]]} continue
       set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
       set latency [pin_latency $pin $port slow]
       if {$latency eq ""} continue
       lassign [$inst getLocation] x y
-      lappend taps [list [$output getNet] $latency $x $y]
+      lappend taps [list [[$output getNet] getName] $latency $x $y]
     }
   }
   return $taps
 }
 
-# Tap nearest in latency to an aim, within reach of a point, a micron of
-# distance counting as a fifth of a picosecond
-proc pick_tap {taps x y aim} {
-  global dbu macro_clock_reach
+# Free tap within reach of a pin whose latency, with a buffer delay and the
+# wire from the tap to the pin, comes nearest the target
+proc pick_tap {taps x y delay} {
+  global dbu macro_clock_reach macro_wire_delay target used_taps
   set best ""
   set best_cost 1e9
   foreach tap $taps {
     lassign $tap net latency tap_x tap_y
+    if {[dict exists $used_taps $net]} continue
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
     if {$distance > $macro_clock_reach} continue
-    set cost [expr {abs($latency - $aim) + 0.2 * $distance}]
+    set arrival [expr {$latency + $delay + $macro_wire_delay * $distance}]
+    set cost [expr {abs($arrival - $target) + 0.05 * $distance}]
     if {$cost < $best_cost} {
-      set best $tap
+      set best [concat $tap $distance]
       set best_cost $cost
     }
   }
@@ -110,10 +126,11 @@ set target [expr {[mean [dict values [register_latencies clk slow]]] - $macro_cl
 set taps [tree_taps clk]
 puts [format "cts: %d upright tree nets, macro target %.1f ps" [llength $taps] $target]
 
-# Each macro gets a buffer of its own beside its clock pin, so that the pin's
-# load and wire stay off the register leaves. The buffer first takes the tap
-# whose latency lies one buffer delay (estimated) ahead of the target.
+# Each macro gets a buffer of its own, placed at the driver of its tap, which
+# drives the wire to the macro. The tap net then takes one more input only,
+# and the registers below it keep their latency.
 set macro_buffers {}
+set used_taps {}
 foreach entry $macro_clocks {
   lassign $entry inst old_net
   if {$old_net ne "clk"} {
@@ -123,52 +140,58 @@ foreach entry $macro_clocks {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set tap [pick_tap $taps $pin_x $pin_y [expr {$target - $macro_buffer_delay}]]
+  set tap [pick_tap $taps $pin_x $pin_y $macro_buffer_delay]
   if {$tap eq ""} {
-    error "cts: no tree net within $macro_clock_reach um of [$inst getName]"
+    error "cts: no free tree net within $macro_clock_reach um of [$inst getName]"
   }
-  $iterm connect [lindex $tap 0]
-  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  lassign $tap net tap_latency tap_x tap_y distance
+  $iterm connect [$block findNet $net]
+  dict set used_taps $net 1
   set buffer [insert_buffer -buffer_cell $macro_clock_buffer \
     -load_pins [get_pins [$inst getName]/$macro_clock_pin] \
-    -location [list [expr {$pin_x / $dbu + 2.0 * $side}] [expr {$pin_y / $dbu - 1.0}]] \
+    -location [list [expr {$tap_x / $dbu}] [expr {$tap_y / $dbu}]] \
     -buffer_name macro_clock_buffer -net_name macro_clock_net]
-  lappend macro_buffers [list $inst $buffer $pin_x $pin_y [lindex $tap 1]]
+  lappend macro_buffers [list $inst [$block findInst [get_full_name $buffer]] $pin_x $pin_y $tap_latency $distance]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Corrections: a buffer whose macro misses the target moves to the tap that the
-# measured delay from tap to macro pin calls for.
+# Corrections: where a macro misses the target, the buffer delay is measured
+# and the buffer moves to the tap that this delay calls for.
 for {set pass 1} {$pass <= $macro_clock_passes} {incr pass} {
   set moved 0
   set worst 0.0
   set updated {}
   foreach entry $macro_buffers {
-    lassign $entry inst buffer pin_x pin_y tap_latency
+    lassign $entry inst buffer pin_x pin_y tap_latency distance
     set latency [pin_latency [get_pins [$inst getName]/$macro_clock_pin] clk slow]
     set worst [expr {max($worst, abs($latency - $target))}]
-    set tap ""
     if {abs($latency - $target) > $macro_clock_tolerance} {
-      set tap [pick_tap $taps $pin_x $pin_y [expr {$target - ($latency - $tap_latency)}]]
+      set delay [expr {$latency - $tap_latency - $macro_wire_delay * $distance}]
+      set input [$buffer findITerm A]
+      dict unset used_taps [[$input getNet] getName]
+      set tap [pick_tap $taps $pin_x $pin_y $delay]
+      if {$tap ne "" && [lindex $tap 0] ne [[$input getNet] getName]} {
+        lassign $tap net tap_latency tap_x tap_y distance
+        $input disconnect
+        $input connect [$block findNet $net]
+        $buffer setLocation $tap_x $tap_y
+        $buffer setPlacementStatus PLACED
+        incr moved
+      }
+      dict set used_taps [[$input getNet] getName] 1
     }
-    set input [[$block findInst [get_full_name $buffer]] findITerm A]
-    if {$tap ne "" && [lindex $tap 0] ne [$input getNet]} {
-      $input disconnect
-      $input connect [lindex $tap 0]
-      set tap_latency [lindex $tap 1]
-      incr moved
-    }
-    lappend updated [list $inst $buffer $pin_x $pin_y $tap_latency]
+    lappend updated [list $inst $buffer $pin_x $pin_y $tap_latency $distance]
   }
   set macro_buffers $updated
   puts [format "cts: pass %d, worst macro %.1f ps off the target, %d buffers moved" $pass $worst $moved]
   if {!$moved} break
+  detailed_placement
   estimate_parasitics -placement
 }
 
 foreach entry $macro_buffers {
-  set_dont_touch [lindex $entry 1]
+  set_dont_touch [get_cells [[lindex $entry 1] getName]]
 }
 estimate_parasitics -placement
 

@@ -141,12 +141,15 @@ set cts_max_skew              30
 
 # Macros hang on the register tree at a net whose clock arrives this much (ps)
 # before the register mean, so that the 50 ps hold of their inputs needs few
-# buffers. The net is searched within the reach (um) of the clock pin.
+# buffers. The net is searched within the reach (um) of the clock pin, and the
+# delay of the macro's own buffer is first estimated from its intrinsic delay
+# (ps) and its wire (ps/um).
 set macro_clock_pin           clk
 set macro_clock_offset        30
-set macro_clock_reach         60.0
+set macro_clock_reach         80.0
 set macro_clock_buffer        BUFx4_ASAP7_75t_L
-set macro_buffer_delay        20
+set macro_buffer_delay        15
+set macro_wire_delay          0.25
 set macro_clock_tolerance     5
 set macro_clock_passes        3
 
