@@ -37,6 +37,10 @@ Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  O
 06      hwc       202.72 x 324.27     placement    -335      -3,491      n/a   0         9,257      16,084
 07      hwc       202.72 x 324.27     routed       -298      n/a         +1.3  0         25         n/a
 07      hwc       202.72 x 324.27     routed       -318      -515        +1.0  0         20         n/a
+08      hwc       202.72 x 324.27     routed       -288      -1,181      +6.9  0         0          16,697
+08      hwc_dict  202.72 x 324.27     routed       -300      -1,359      +0.1  0         0          17,193
+09      hwc       202.72 x 324.27     routed       -302      -452        +1.3  0         21         19,638
+09      hwc_dict  202.72 x 324.27     global rte   -380      -1,399      +0.0  3         119,980    19,914
 ======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
 
 The WNS of record 01 is synthesis's own estimate of the layout. From the
@@ -54,3 +58,9 @@ extraction reached the timer and is left out. The row of record 07 is the
 first CI trial on a clean checkout of commit 5b029e3, with the committed pin
 file, and the second row the same flow on commit f0c3e91, whose RTL has the
 register stages of commits 372835f and ccfe75b.
+
+The rows of record 08 are the trial floorplan of record 06 with the macro
+hook-up of record 08. The rows of record 09 are RTL commit ccfe75b with the
+register stages and the committed pin file. The final drop there stopped at
+global route, and its timing is that of the clock tree stage and its forecast
+that of the placement probe.
