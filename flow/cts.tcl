@@ -126,9 +126,9 @@ set target [expr {[mean [dict values [register_latencies clk slow]]] - $macro_cl
 set taps [tree_taps clk]
 puts [format "cts: %d upright tree nets, macro target %.1f ps" [llength $taps] $target]
 
-# Each macro gets a buffer of its own, placed at the driver of its tap, which
-# drives the wire to the macro. The tap net then takes one more input only,
-# and the registers below it keep their latency.
+# Each macro gets a buffer of its own at the driver of its tap, and that
+# buffer drives the wire to the macro. The tap net then takes one more input
+# only, and the registers below it keep their latency.
 set macro_buffers {}
 set used_taps {}
 foreach entry $macro_clocks {
