@@ -78,7 +78,26 @@ to 78% after the tree. Its lane band, next to the pin face of the first macro
 column, asks for 141% of what the router can fill, so the overflow is one of
 placement density there, not of the route stage.
 
-4. Unchecked
+4. Layout sign-off
+==================
+
+The layout groups of sign-off ran on the routed base in 21 minutes.
+
+::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  grid         7 of 7 items passed, 77 s
+   PASS  macros       15 of 15 items passed, 112 s
+   FAIL  routing      4 of 7 items passed, 1236 s
+         fail rules/Metal_Spacing/M4: 17
+         fail rules/Short/M4: 4
+         fail shorts: 2 shorts: VSS to _024614_ on M4 at 71.812 86.220 um
+
+Every failure lies at a stacked-macro boundary. On the trial floorplan with
+the gap, routing passed on both levels (run 06, section 4).
+
+5. Unchecked
 ============
 
 The final drop has no routed layout, GDS or pin order on this RTL. One macro
