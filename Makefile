@@ -60,14 +60,14 @@ signoff-function:
 # ----------------------------------------------------------------------------
 
 # The layout of one level through detailed routing, then its checks. Both
-# levels run side by side at four threads each. A failed equivalence proof
+# levels run side by side at six threads each, the count at which both routed. A failed equivalence proof
 # stands only while signoff/pending lists it for the level.
 ci-flow-%:
-	$(MAKE) route LEVEL=$* FLOW_THREADS=4
-	$(MAKE) check-floorplan check-floorplan-fault LEVEL=$* FLOW_THREADS=4
+	$(MAKE) route LEVEL=$* FLOW_THREADS=6
+	$(MAKE) check-floorplan check-floorplan-fault LEVEL=$* FLOW_THREADS=6
 	signoff run signoff/$*.toml --early build/$*/3_place.def --out build/signoff/early_$*
-	$(MAKE) flow-gate LEVEL=$* FLOW_THREADS=4
-	$(MAKE) equiv LEVEL=$* FLOW_THREADS=4 || grep -q "^flow-equiv-$* " signoff/pending
+	$(MAKE) flow-gate LEVEL=$* FLOW_THREADS=6
+	$(MAKE) equiv LEVEL=$* FLOW_THREADS=6 || grep -q "^flow-equiv-$* " signoff/pending
 
 ci-function-%:
 	$(MAKE) signoff-function LEVEL=$*
