@@ -98,9 +98,13 @@ set_output_delay {*}$fabric -max 1100 $outputs
 # Scan ports
 # ------------------------------------------------------------------------------
 
+# Functional mode runs with scan off. scan_en is held low here and high in
+# shift mode, and the tester settles it for many shift periods before the
+# first capture or shift edge, so it is never timed at the core clock.
+set_case_analysis 0 [get_ports scan_en]
+
 # Chains 0 to 14 hold clk registers and chain 15 the hclk registers, so each
-# chain end is timed on its own clock. scan_en is timed on clk, and its paths
-# to hclk registers fall under the crossing bound below.
+# chain end is timed on its own clock.
 set core_in  {scan_en}
 set core_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
