@@ -92,7 +92,7 @@ synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	HWC_RTL_FILES="$(RTL_FILES)" HWC_DEFINES="$(SYNTH_DEFINES)" HWC_SDC=$(SDC_FUNC) \
-	HWC_NETLIST=$@ HWC_REPORTS=$(BUILD)/reports HWC_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	HWC_NETLIST=$@ HWC_HINTS=$(BUILD)/1_synth_hints HWC_REPORTS=$(BUILD)/reports HWC_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
 	  || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LOGS)/1_synth.log || true
@@ -230,6 +230,7 @@ CHECK_OUT      ?= build/checks/$(LEVEL)
 CHECK_THREADS  ?= 4
 EQUIV_THREADS  ?= 3
 EQUIV_BUDGET_S ?= 600
+EQUIV_HINTS    ?= $(CHECK_FROM)/1_synth_hints
 
 # The last netlist is the final one. Without it, or where the routed
 # database is newer, one is written from the database of CHECK_STAGE
@@ -261,14 +262,14 @@ endef
 
 equiv:
 	$(check_netlist)
-	EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(EQUIV_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	EQUIV_STAGES=$(EQUIV_HINTS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(EQUIV_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  tools/eqcheck/equiv.sh $(LEVEL) $(CHECK_NETLIST) $(CHECK_OUT)/equiv "$(SYNTH_DEFINES)"
 
 # A pin tied low must end as a difference (1) or no answer (2). Any other
 # exit means the job itself was refused.
 equiv-fault:
 	$(check_netlist)
-	EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(EQUIV_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	EQUIV_STAGES=$(EQUIV_HINTS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(EQUIV_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  EQUIV_FAULT=tests/cases/equiv/fault.txt \
 	  tools/eqcheck/equiv.sh $(LEVEL) $(CHECK_NETLIST) $(CHECK_OUT)/equiv_fault "$(SYNTH_DEFINES)"; \
 	  status=$$?; test $$status -eq 1 -o $$status -eq 2

@@ -10,6 +10,7 @@
 # HWC_DEFINES     NAME or NAME=VALUE words for the level
 # HWC_SDC         functional constraints
 # HWC_NETLIST     netlist to write
+# HWC_HINTS       folder for the inner stages, hints for equivalence
 # HWC_REPORTS     folder for the reports
 # HWC_THREADS     thread count
 set platform  $::env(FLOW_HOME)/platforms/asap7
@@ -74,7 +75,10 @@ read_sdc -read_dir /opt/signoff $::env(HWC_SDC)
 # Synthesis
 # ------------------------------------------------------------------------------
 
-synthesize -effort high
+# The inner stages leave the netlist as it is and guide the equivalence
+# proof of every later netlist of the level.
+file delete -force $::env(HWC_HINTS)
+synthesize -effort high -stages $::env(HWC_HINTS)
 
 # ------------------------------------------------------------------------------
 # Results

@@ -132,6 +132,9 @@ JOB
 if [ -d "${EQUIV_STAGES:-/nonexistent}" ]; then
   cp -r "$EQUIV_STAGES" in/stages
   echo "hints: ['in/stages']" >> job.yaml
+  echo "equiv: hints from $EQUIV_STAGES"
+else
+  echo "equiv: no synthesis hints, the search starts bare"
 fi
 
 start=$(date +%s)
