@@ -122,7 +122,7 @@ foreach self $boxes {
   }
   foreach side {south north} {
     set space [gap $boxes $self $side]
-    if {$space > 0.001 && $space < $min_row_length + $halo_y} {
+    if {$space > $macro_stack_gap + 0.001 && $space < $min_row_length + $halo_y} {
       lappend bad_gap "[$inst getName] $side [format %.2f $space]"
     }
   }

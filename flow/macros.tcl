@@ -74,8 +74,9 @@ foreach column $macro_columns width $column_widths {
     set x [expr {$x + [dict get $channel_width $space]}]
     dict set channels $space [list $channel_lx $x]
   }
-  set y $core_ly
+  set y [expr {$core_ly - $macro_stack_gap}]
   foreach role $roles {
+    set y [expr {$y + $macro_stack_gap}]
     set names [dict get $queue $role]
     if {![llength $names]} {
       error "macros: no $role macro left for the column at x = $x"

@@ -63,6 +63,11 @@ set channel_width {
   staging 16.50
 }
 
+# Macros of one column stand 0.288 um (six M4 pitches) apart. The pins on M4
+# reach the macro's top and bottom edges, and two stacked edge to edge break
+# the spacing between a wide and a narrow shape, which no route can mend.
+set macro_stack_gap 0.288
+
 # A channel narrower than the least row length plus both halos has no rows
 # and carries wires only.
 set ::env(MACRO_ROWS_HALO_X)  1.08
