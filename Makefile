@@ -16,7 +16,7 @@ DEFINES          := $(DEFINES_$(LEVEL))
 include tools/flow.mk
 
 .PHONY: help ci test designs check-designs lock bench bench-all model \
-        signoff-function early signoff clean-signoff
+        signoff-function signoff
 
 help:
 	@echo "make ci                 what CI runs on every landing"
@@ -59,15 +59,15 @@ signoff-function:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The layout of one level through detailed routing, then its checks. Both
-# levels run side by side at six threads each, the count at which both routed. A failed equivalence proof
-# stands only while signoff/pending lists it for the level.
+# The layout of one level through placement, then its checks. Both levels run
+# side by side at six threads each. Routing and the whole sign-off take about
+# an hour a level and run as release runs (make release-LEVEL). A failed
+# equivalence proof stands only while signoff/pending lists it for the level.
 ci-flow-%:
-	$(MAKE) route LEVEL=$* FLOW_THREADS=6
+	$(MAKE) place LEVEL=$* FLOW_THREADS=6
 	$(MAKE) check-floorplan check-floorplan-fault LEVEL=$* FLOW_THREADS=6
 	signoff run signoff/$*.toml --early build/$*/3_place.def --out build/signoff/early_$*
-	$(MAKE) flow-gate LEVEL=$* FLOW_THREADS=6
-	$(MAKE) equiv LEVEL=$* FLOW_THREADS=6 || grep -q "^flow-equiv-$* " signoff/pending
+	$(MAKE) equiv LEVEL=$* CHECK_STAGE=3_place FLOW_THREADS=6 || grep -q "^flow-equiv-$* " signoff/pending
 
 ci-function-%:
 	$(MAKE) signoff-function LEVEL=$*
@@ -75,9 +75,26 @@ ci-function-%:
 ci: check-designs lock compare-revisions-fault
 	$(MAKE) ci-function-hwc ci-function-hwc_dict
 	$(MAKE) -j2 ci-flow-hwc ci-flow-hwc_dict
-	$(MAKE) compare-revisions COMPARE_STAGE=5_route
+	$(MAKE) compare-revisions COMPARE_STAGE=3_place
 
 test: ci
+
+# ----------------------------------------------------------------------------
+# Release runs
+# ----------------------------------------------------------------------------
+
+# One level from RTL to GDS at eight threads, its flow checks, then the whole
+# sign-off. Run one level at a time: the sign-off takes most of the memory.
+release-%:
+	$(MAKE) gds final-picture LEVEL=$* FLOW_THREADS=8
+	$(MAKE) flow-gate LEVEL=$* FLOW_THREADS=8
+	$(MAKE) equiv LEVEL=$* FLOW_THREADS=8 || grep -q "^flow-equiv-$* " signoff/pending
+	signoff run signoff/$*.toml --out build/signoff/release_$*
+
+signoff:
+	$(MAKE) release-hwc
+	$(MAKE) release-hwc_dict
+	$(MAKE) compare-revisions COMPARE_STAGE=6_final
 
 # ----------------------------------------------------------------------------
 # Project checks
