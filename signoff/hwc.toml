@@ -42,10 +42,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Fixed and unused port bits
 [[allow]]
 what   = "constant_output"
-names  = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast", "axi_bready",
-          "axi_arid", "axi_arsize", "axi_arburst", "axi_rready",
+names  = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast",
+          "axi_arid", "axi_arsize", "axi_arburst",
           "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
-reason = "spills are single 32-byte INCR beats with ID 0, aligned to the beat, reads use ID 0 and 32-byte INCR beats, and responses are always accepted (hwc interface, AXI4 master)"
+reason = "spills are single 32-byte INCR beats with ID 0, aligned to the beat, and reads use ID 0 and 32-byte INCR beats (hwc interface, AXI4 master)"
 
 [[allow]]
 what   = "unread_input"
