@@ -346,6 +346,8 @@ module hwc_axi_mem
           if (model != null && model.mem_config.read_fails(beat_addr))
             r_item.error = 1;
         end
+        if (model != null && r_item.beats > 1 && model.mem_config.fill_fails(araddr))
+          r_item.error = 1;
         r_item.due = cycle + latency(model.mem_config.read_latency_min,
                                      model.mem_config.read_latency_max);
         if (r_item.beats > 1)

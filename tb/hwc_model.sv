@@ -158,6 +158,9 @@ package hwc_model;
     bit bad_write_flow[int unsigned];
     bit bad_read_dict[int unsigned];
 
+    // Fill bursts that fail, by start address; refetches of the same lines succeed
+    bit bad_fill[addr_t];
+
     function void set_speed(int unsigned read_min, int unsigned read_max,
                             int unsigned write_min, int unsigned write_max);
       read_latency_min  = read_min;
@@ -176,6 +179,10 @@ package hwc_model;
 
     function bit write_fails(addr_t addr);
       return bad_write_flow.exists(int'(addr[39:23]));
+    endfunction
+
+    function bit fill_fails(addr_t addr);
+      return bad_fill.exists(addr);
     endfunction
   endclass
 
@@ -482,6 +489,34 @@ package hwc_model;
       spill.data = data;
       spill_queue[line_key(addr)].push_back(spill);
       spills_pending++;
+    endfunction
+
+    // An append accepted before a command that closed its flow may be served after
+    // it and dropped. Its line is then taken back and counted as a drop.
+    function void withdraw_append(int flow_number, int unsigned line);
+      hwc_flow flow;
+      addr_t   addr;
+      flow = flows[flow_number];
+      addr = flow_line_addr(flow.base, line);
+      if (!spill_queue.exists(line_key(addr)))
+        return;
+      void'(spill_queue[line_key(addr)].pop_back());
+      if (spill_queue[line_key(addr)].size() == 0)
+        spill_queue.delete(line_key(addr));
+      shadow.delete(line_key(addr));
+      flow.appended.delete(line);
+      flow.appended_cycle.delete(line);
+      if (flow.open && flow.end_line == ((line + 1) & LINE_MASK))
+        flow.end_line = line;
+      flow.spills--;
+      spills_pending--;
+      cmd_errors++;
+      if (!irq_cmd)
+        irq_cmd_uncertain = 1;
+    endfunction
+
+    function bit spill_waiting(int flow_number, int unsigned line);
+      return spill_queue.exists(line_key(flow_line_addr(flows[flow_number].base, line)));
     endfunction
 
     // A spill seen on the write channel must be the oldest unwritten append of its line.

@@ -47,6 +47,7 @@ module hwc_tb;
   localparam int unsigned TAIL = TAIL_LINES;
   localparam int unsigned GUARD_CYCLES = 64;
   localparam int unsigned HIT_LATENCY = 6;
+  localparam int unsigned STAGE_LINES = 128;
 
   // Timing checks on directed reads
   localparam int TIMING_NONE  = 0;
@@ -1488,11 +1489,103 @@ module hwc_tb;
     end
   endtask
 
+  // Misses of different flows a few cycles apart while slots are invalid. The second miss
+  // must not take the invalid slot whose entry the first is still writing, so every flow
+  // ends up with a slot of its own.
+  task automatic check_free_slots();
+    logic [63:0] word;
+    int          first;
+    int          flow;
+    int          slot;
+    bit          taken[NUM_SLOTS];
+    first = 3100;
+    for (int i = 0; i < 32; i++)
+      command(cmd_open(first + i, new_flow_base(), i % 2 ? 0 : 40));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        flow = first + round * 4 + k;
+        if (model.flows[flow].end_line == 0)
+          append(k, flow, rng.line());
+        else
+          read_line(k, flow, 39 - k);
+        clocks(round % 4);
+      end
+      wait_lanes();
+      clocks(GUARD_CYCLES);
+      foreach (taken[s])
+        taken[s] = 0;
+      for (int k = 0; k < 4; k++) begin
+        flow = first + round * 4 + k;
+        table_read(0, flow, word);
+        slot = int'(word[CTX_SLOT_LSB +: SLOT_W]);
+        if (!word[CTX_SVALID])
+          bench_fail($sformatf("flow %0d holds no slot after its miss", flow));
+        else if (taken[slot])
+          bench_fail($sformatf("flow %0d took slot %0d, already taken in the same round", flow, slot));
+        else
+          taken[slot] = 1;
+      end
+      for (int k = 0; k < 4; k++) begin
+        flow = first + round * 4 + k;
+        read_line(k, flow, model.flows[flow].end_line - 1);
+        read_line(k + 4, flow, model.flows[flow].end_line - 2);
+      end
+      wait_lanes();
+
+      // Closed slots are released, so the next round meets invalid slots again
+      for (int k = 0; k < 4; k++)
+        command(cmd_close(first + round * 4 + k));
+      wait_quiet(50);
+    end
+  endtask
+
+  // A read compared in L0 in the cycle its slot is chosen as a victim. The cold flow's
+  // first line falls in the bank and row of the read line, written by its append or fill.
+  // The cold request leads by 2 to 10 cycles, so one of them meets the victim's cycle.
+  task automatic check_victim_race();
+    int first;
+    int cold;
+    for (int round = 4; round < 22; round++) begin
+      first = 3200 + round * (NUM_SLOTS + 1);
+      cold  = first + NUM_SLOTS;
+      for (int i = 0; i < NUM_SLOTS; i++)
+        command(cmd_open(first + i, new_flow_base(), 16));
+      command(cmd_open(cold, new_flow_base(), round % 2 ? 16 : 0));
+      wait_commands();
+      clocks(GUARD_CYCLES);
+
+      // Sixteen flows take every slot in turn, the first used longest ago
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        read_line(i % NUM_LANES, first + i, 15);
+        wait_lanes();
+      end
+      wait_quiet(20);
+
+      if (model.flows[cold].end_line == 0)
+        append(2, cold, rng.line());
+      else
+        read_line(2, cold, 15);
+      clocks(round / 2);
+      read_line(0, first, 0);
+      read_line(1, first, 8);
+      wait_lanes();
+      clocks(GUARD_CYCLES);
+      read_line(3, cold, model.flows[cold].end_line - 1);
+      read_line(4, first, 0);
+      wait_lanes();
+    end
+    wait_quiet(50);
+  endtask
+
   task automatic test_miss_storm();
     int flow;
     int other;
     cycle_limit = 150000;
+    check_free_slots();
     check_victim_order();
+    check_victim_race();
     model.error_window = 4096;
     model.mem_config.set_speed(150, 300, 10, 40);
     for (int i = 0; i < 16; i++)
@@ -1567,6 +1660,7 @@ module hwc_tb;
     int unsigned end_line;
     int unsigned bank;
     int unsigned line;
+    int unsigned fill_ends[6];
     cycle_limit = 160000;
 
     // Every slot warm, then each lane hits every slot on a bank of its own
@@ -1666,6 +1760,36 @@ module hwc_tb;
     end
     wait_quiet(50);
     model.mem_config.set_speed(8, 30, 6, 24);
+
+    // Appends at the fill's own end while the fill is in flight, then every line from the
+    // end back past the tail. A fill line must not replace an appended one, and a hit needs
+    // a row that the fill or an append wrote. The short windows leave most rows unfilled.
+    fill_ends = '{1003, 1016, 1009, 1015, 20, 5};
+    model.mem_config.fill_delay = 200;
+    model.error_window = 64;
+    for (int round = 0; round < 6; round++) begin
+      int appended;
+      flow     = 260 + round;
+      end_line = fill_ends[round];
+      appended = 3 + 8 * (round % 3);
+      command(cmd_open(flow, new_flow_base(), end_line));
+      wait_commands();
+      clocks(GUARD_CYCLES);
+      read_line(0, flow, end_line - 1);
+      clocks(40);
+      for (int k = 0; k < appended; k++)
+        append(1 + k % 2, flow, rng.line());
+      for (int k = 0; k < 24; k++)
+        read_line(3 + k % 5, flow, end_line + appended - 1 - 3 * k, 2);
+      wait_lanes();
+      clocks(400);
+      for (int k = 0; k < TAIL + 16; k++)
+        read_line(k % NUM_LANES, flow, end_line + appended - 1 - k);
+      wait_lanes();
+    end
+    model.mem_config.fill_delay = 0;
+    model.error_window = 512;
+    wait_quiet(50);
 
     // Appends waiting on a busy bank while other flows force evictions
     reg_write(REG_CTRL, 32'h0000_0F01);
@@ -1792,11 +1916,119 @@ module hwc_tb;
       wait_lanes();
     end
 
+    check_reopen_during_writeback();
+    check_close_with_waiting_append();
+
     // Spill buffer back-pressure
     for (int k = 0; k < 300; k++)
       append(k % NUM_LANES, flow, rng.line());
     wait_lanes();
     final_checks();
+  endtask
+
+  function automatic int appends_waiting();
+    int count;
+    count = 0;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      count += append_queue[lane].size() + int'(lane_ap_valid[lane]);
+    return count;
+  endfunction
+
+  // CLOSE and OPEN of a flow whose slot was just taken by another flow's miss. The old
+  // end's write-back waits behind that miss's fill, which waits for the write responses
+  // of earlier spills, so both commands complete before it. The reopened window must keep
+  // its own end.
+  task automatic check_reopen_during_writeback();
+    int          first;
+    int          victim;
+    int          cold;
+    int unsigned base;
+    first = 340;
+    for (int round = 0; round < 2; round++) begin
+      victim = first + round * (NUM_SLOTS + 1);
+      cold   = victim + NUM_SLOTS;
+      for (int i = 0; i <= NUM_SLOTS; i++)
+        command(cmd_open(victim + i, new_flow_base(), 200));
+      wait_commands();
+      clocks(GUARD_CYCLES);
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        read_line(i % NUM_LANES, victim + i, 199);
+        wait_lanes();
+      end
+      wait_quiet(20);
+
+      base = round == 0 ? model.flows[victim].base : new_flow_base();
+      append(0, victim + NUM_SLOTS - 1, rng.line());
+      append(1, victim + NUM_SLOTS - 1, rng.line());
+      wait_lanes();
+      read_line(2, cold, 199);
+      clocks(40);
+      command(cmd_close(victim));
+      command(cmd_open(victim, base, 150 + 40 * round));
+      wait_commands();
+      clocks(GUARD_CYCLES);
+      read_line(3, victim, 149);
+      read_line(4, victim, 160);
+      wait_quiet();
+      check_context(victim);
+      for (int k = 0; k < TAIL + 8; k++)
+        read_line(k % NUM_LANES, victim, 170 + 40 * round - k);
+      wait_lanes();
+    end
+  endtask
+
+  // A flow's appends wait for spill buffer room while CLOSE marks its slot closing. The
+  // waiting append must not hold the closing slot: once the appends are spilled or
+  // dropped, the slot is free, and the next miss takes it without an eviction.
+  task automatic check_close_with_waiting_append();
+    int          held;
+    int          cold;
+    int unsigned line;
+    int          waiting;
+    longint      start;
+    held = 380;
+    cold = 381;
+    command(cmd_open(held, new_flow_base(), 64));
+    command(cmd_open(cold, new_flow_base(), 64));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, held, 63);
+    wait_quiet(20);
+
+    model.mem_config.aw_ready_percent = 0;
+    model.mem_config.w_ready_percent  = 0;
+    for (int k = 0; k < STAGE_LINES + 12; k++)
+      append(k % 4, held, rng.line());
+    do begin
+      waiting = appends_waiting();
+      clocks(50);
+    end while (appends_waiting() != waiting);
+    command(cmd_close(held));
+    wait_commands();
+    clocks(100);
+    model.mem_config.aw_ready_percent = 100;
+    model.mem_config.w_ready_percent  = 100;
+
+    // Appends accepted before the CLOSE and served after it are dropped
+    start = cycle;
+    while (!(lanes_idle() && mem.idle()) && cycle - start < 20000)
+      @(posedge clk);
+    clocks(300);
+    line = model.flows[held].end_line;
+    for (int k = 0; k < 16; k++) begin
+      line = (line - 1) & LINE_MASK;
+      if (!model.spill_waiting(held, line))
+        break;
+      model.withdraw_append(held, line);
+    end
+    wait_quiet();
+
+    reg_write(REG_EVICTIONS, 32'h0);
+    reg_write(REG_MISSES, 32'h0);
+    read_line(1, cold, 63);
+    wait_quiet(20);
+    reg_expect(REG_MISSES, 1);
+    reg_expect(REG_EVICTIONS, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2198,6 +2430,10 @@ module hwc_tb;
     int          write_flow;
     int          read_flow;
     int          dict_flow;
+    int          stale_flow;
+    int unsigned stale_base;
+    int unsigned stale_end;
+    int unsigned read_errors;
     int unsigned write_base;
     int unsigned read_base;
     int unsigned bad_dict;
@@ -2254,6 +2490,47 @@ module hwc_tb;
     for (int k = 0; k < 60; k++)
       read_line(k % NUM_LANES, write_flow, 56 - k);
     wait_lanes();
+    final_checks();
+    clear_irq();
+
+    // Slow reads classified while the slot's end is ahead of the context's. The fill fails
+    // on its first burst, after appends have moved the slot's end, and the slot stays
+    // closing until the last burst is in. Reads in that time all take the slow path.
+    stale_flow = 803;
+    stale_base = new_flow_base();
+    stale_end  = 1000;
+    model.mem_config.bad_fill[flow_line_addr(stale_base, stale_end - TAIL)] = 1;
+    command(cmd_open(stale_flow, stale_base, stale_end));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    model.mem_config.fill_delay    = 100;
+    model.mem_config.r_gap_percent = 85;
+    model.error_window = 48;
+    read_errors = mem.read_errors;
+    read_line(0, stale_flow, stale_end - 1);
+    clocks(30);
+    for (int k = 0; k < 4; k++)
+      append(1, stale_flow, rng.line());
+    while (mem.read_errors == read_errors)
+      @(posedge clk);
+    for (int round = 0; round < 3; round++) begin
+      read_line(2, stale_flow, stale_end + 3, 8);
+      read_line(3, stale_flow, stale_end, 8);
+      read_line(4, stale_flow, stale_end + 3 - RETAIN, 8);
+      read_line(5, stale_flow, stale_end + 4 - RETAIN, 8);
+      read_line(6, stale_flow, stale_end - 1, 8);
+      read_line(7, stale_flow, stale_end - 60, 8);
+    end
+    wait_lanes();
+    wait_quiet(100);
+    model.mem_config.fill_delay    = 0;
+    model.mem_config.r_gap_percent = 10;
+    check_context(stale_flow);
+    for (int k = 0; k < 8; k++)
+      read_line(k, stale_flow, stale_end + 3 - k);
+    read_line(0, stale_flow, stale_end + 3 - RETAIN);
+    wait_lanes();
+    model.error_window = 512;
     final_checks();
     clear_irq();
 
