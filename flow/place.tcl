@@ -16,6 +16,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # ------------------------------------------------------------------------------
 
 buffer_ports
+
+# Repair would otherwise merge some port buffers into its own chains and
+# later remove them, leaving a port that meets logic directly.
+set_dont_touch [get_cells -quiet {input* output*}]
+
 set placement_aims {-timing_driven}
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend placement_aims -routability_driven
