@@ -165,8 +165,10 @@ set cts_hold_margin           0
 # Routing
 # ------------------------------------------------------------------------------
 
+# Sign-off's own extraction found four scan hops 2 to 6 ps short of hold at
+# FF after the flow had repaired them to 0 (run 10), hence the hold margin.
 set route_setup_margin        0
-set route_hold_margin         0
+set route_hold_margin         10
 set antenna_ratio_margin      10
 set route_seed                0
 
