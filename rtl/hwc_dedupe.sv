@@ -100,83 +100,155 @@ module hwc_dedupe
   // Access pipeline
   // --------------------------------------------------------------------------
 
+  // Selects are found a cycle ahead and registered one-hot, with a copy of
+  // the read selects for each group of 16 bits, as in the context table.
+  localparam int GROUPS  = 4;
+  localparam int GROUP_W = DEDUPE_W / GROUPS;
+
   // Read stage
-  logic [TBL_PORTS-1:0]               read_valid;
-  logic [TBL_PORTS-1:0][MACRO_W-1:0]  read_macro;
-  logic [TBL_PORTS-1:0][ROW_W-1:0]    read_row;
+  logic [TBL_PORTS-1:0]                             read_valid;
+  logic [TBL_PORTS-1:0][MACRO_W-1:0]                read_macro;
+  logic [TBL_PORTS-1:0][ROW_W-1:0]                  read_row;
+  logic [TBL_PORTS-1:0][GROUPS-1:0][MACROS-1:0]     read_pick;
+  logic [TBL_PORTS-1:0][GROUPS-1:0][TBL_PORTS-1:0]  read_forward;
 
   // Data stage
-  logic [TBL_PORTS-1:0]               data_valid;
-  logic [TBL_PORTS-1:0][MACRO_W-1:0]  data_macro;
-  logic [TBL_PORTS-1:0][ROW_W-1:0]    data_row;
-  logic [TBL_PORTS-1:0][DEDUPE_W-1:0] data_word;
+  logic [TBL_PORTS-1:0]                             data_valid;
+  logic [TBL_PORTS-1:0][MACRO_W-1:0]                data_macro;
+  logic [TBL_PORTS-1:0][ROW_W-1:0]                  data_row;
+  logic [TBL_PORTS-1:0][DEDUPE_W-1:0]               data_word;
 
   // Write stage
-  logic [TBL_PORTS-1:0]               write_valid;
-  logic [TBL_PORTS-1:0][MACRO_W-1:0]  write_macro;
-  logic [TBL_PORTS-1:0][ROW_W-1:0]    write_row;
-  logic [TBL_PORTS-1:0][DEDUPE_W-1:0] write_data;
+  logic [TBL_PORTS-1:0][DEDUPE_W-1:0]               write_data;
+  logic [TBL_PORTS-1:0][MACROS-1:0]                 write_sel;
+  logic [MACROS-1:0]                                write_on;
+  logic [MACROS-1:0][ROW_W-1:0]                     write_addr;
 
-  logic [MACROS-1:0][DEDUPE_W-1:0]    macro_rdata;
+  logic [MACROS-1:0][DEDUPE_W-1:0]                  macro_rdata;
+
+  assign write_due = write_on;
+
+  // Writes due at the next edge
+  logic [TBL_PORTS-1:0][MACROS-1:0]                 taking_macro;
 
   always_comb begin
-    write_due = '0;
     for (int p = 0; p < TBL_PORTS; p++) begin
-      if (write_valid[p]) begin
-        write_due = write_due | (MACROS'(1) << write_macro[p]);
+      taking_macro[p] = (data_valid[p] && wr_en[p]) ? (MACROS'(1) << data_macro[p]) : '0;
+    end
+  end
+
+  // A held request is compared with the data stage a cycle ahead, as in the
+  // context table
+  logic [TBL_PORTS-1:0][TBL_PORTS-1:0]              held_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_match <= '0;
+    end else begin
+      for (int p = 0; p < TBL_PORTS; p++) begin
+        for (int q = 0; q < TBL_PORTS; q++) begin
+          held_match[p][q] <= req_index[p][MACRO_W-1:0] == (read_valid[q] ? read_macro[q] : data_macro[q])
+                           && req_index[p][DICT_REF_W-1:MACRO_W] == (read_valid[q] ? read_row[q] : data_row[q]);
+        end
       end
+    end
+  end
+
+  // A read granted now takes the entry of a write taken now
+  logic [TBL_PORTS-1:0][TBL_PORTS-1:0]              next_forward;
+  logic [TBL_PORTS-1:0][MACROS-1:0]                 next_pick;
+
+  always_comb begin
+    for (int p = 0; p < TBL_PORTS; p++) begin
+      for (int q = 0; q < TBL_PORTS; q++) begin
+        if (p == TBL_CMD) begin
+          next_forward[p][q] = data_valid[q] && wr_en[q]
+                            && ask_index[p][MACRO_W-1:0] == data_macro[q]
+                            && ask_index[p][DICT_REF_W-1:MACRO_W] == data_row[q];
+        end else begin
+          next_forward[p][q] = data_valid[q] && wr_en[q] && held_match[p][q];
+        end
+      end
+      next_pick[p] = (next_forward[p] == '0) ? port_macro[p] : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      recent      <= '0;
-      read_valid  <= '0;
-      read_macro  <= '0;
-      read_row    <= '0;
-      data_valid  <= '0;
-      data_macro  <= '0;
-      data_row    <= '0;
-      data_word   <= '0;
-      write_valid <= '0;
-      write_macro <= '0;
-      write_row   <= '0;
-      write_data  <= '0;
+      recent       <= '0;
+      read_valid   <= '0;
+      read_macro   <= '0;
+      read_row     <= '0;
+      read_pick    <= '0;
+      read_forward <= '0;
+      data_valid   <= '0;
+      data_macro   <= '0;
+      data_row     <= '0;
+      write_sel    <= '0;
+      write_on     <= '0;
+      write_addr   <= '0;
     end else begin
       recent     <= taken;
       read_valid <= req_grant;
       for (int p = 0; p < TBL_PORTS; p++) begin
-        logic [DEDUPE_W-1:0] entry;
-
-        if (req_grant[p]) begin
-          read_macro[p] <= ask_index[p][MACRO_W-1:0];
-          read_row[p]   <= ask_index[p][DICT_REF_W-1:MACRO_W];
-        end
-
-        // A write granted two cycles earlier reaches the macro at the next
-        // edge, so its entry is taken in place of the macro's.
-        entry = macro_rdata[read_macro[p]];
-        for (int q = 0; q < TBL_PORTS; q++) begin
-          if (write_valid[q] && write_macro[q] == read_macro[p] && write_row[q] == read_row[p]) begin
-            entry = write_data[q];
-          end
+        read_macro[p] <= ask_index[p][MACRO_W-1:0];
+        read_row[p]   <= ask_index[p][DICT_REF_W-1:MACRO_W];
+        for (int g = 0; g < GROUPS; g++) begin
+          read_pick[p][g]    <= next_pick[p];
+          read_forward[p][g] <= next_forward[p];
         end
 
         data_valid[p] <= read_valid[p];
         if (read_valid[p]) begin
           data_macro[p] <= read_macro[p];
           data_row[p]   <= read_row[p];
-          data_word[p]  <= entry;
         end
 
-        write_valid[p] <= data_valid[p] && wr_en[p];
-        if (data_valid[p] && wr_en[p]) begin
-          write_macro[p] <= data_macro[p];
-          write_row[p]   <= data_row[p];
-          write_data[p]  <= wr_data[p];
+        write_sel[p] <= taking_macro[p];
+      end
+
+      // At most one port writes a macro, so the rows are ORed
+      for (int m = 0; m < MACROS; m++) begin
+        logic             macro_taken;
+        logic [ROW_W-1:0] row_taken;
+
+        macro_taken = 1'b0;
+        row_taken   = '0;
+        for (int p = 0; p < TBL_PORTS; p++) begin
+          if (taking_macro[p][m]) begin
+            macro_taken = 1'b1;
+            row_taken   = row_taken | data_row[p];
+          end
         end
+        write_on[m]   <= macro_taken;
+        write_addr[m] <= row_taken;
       end
     end
+  end
+
+  // Loaded in every cycle without reset, as in the context table
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < TBL_PORTS; p++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        logic [GROUP_W-1:0] entry;
+
+        entry = '0;
+        for (int m = 0; m < MACROS; m++) begin
+          if (read_pick[p][g][m]) begin
+            entry = entry | macro_rdata[m][g*GROUP_W +: GROUP_W];
+          end
+        end
+        for (int q = 0; q < TBL_PORTS; q++) begin
+          if (read_forward[p][g][q]) begin
+            entry = entry | write_data[q][g*GROUP_W +: GROUP_W];
+          end
+        end
+
+        data_word[p][g*GROUP_W +: GROUP_W] <= entry;
+      end
+    end
+
+    write_data <= wr_data;
   end
 
   assign rd_data = data_word;
@@ -190,50 +262,40 @@ module hwc_dedupe
   logic [MACROS-1:0][ROW_W-1:0]    macro_addr;
   logic [MACROS-1:0][DEDUPE_W-1:0] macro_wdata;
 
+  // Enabled for any request aimed at the macro, granted or not, as in the
+  // context table
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      logic                writing;
-      logic                reading;
-      logic [ROW_W-1:0]    row_written;
-      logic [ROW_W-1:0]    row_read;
-      logic [DEDUPE_W-1:0] entry_written;
+      logic             miss_here;
+      logic             command_here;
+      logic [ROW_W-1:0] row_other;
 
-      writing       = 1'b0;
-      reading       = 1'b0;
-      row_written   = '0;
-      row_read      = '0;
-      entry_written = '0;
-
-      // Write stage owner, at most one port
-      for (int p = 0; p < TBL_PORTS; p++) begin
-        if (write_valid[p] && write_macro[p] == MACRO_W'(m)) begin
-          writing       = 1'b1;
-          row_written   = row_written | write_row[p];
-          entry_written = entry_written | write_data[p];
-        end
-      end
-
-      // New grant, at most one port
-      for (int p = 0; p < TBL_PORTS; p++) begin
-        if (req_grant[p] && port_macro[p][m]) begin
-          reading  = 1'b1;
-          row_read = row_read | ask_index[p][DICT_REF_W-1:MACRO_W];
-        end
-      end
-
-      macro_ce[m] = clearing || writing || reading;
-      macro_we[m] = clearing || writing;
+      miss_here    = ask_valid[TBL_MISS] && port_macro[TBL_MISS][m];
+      command_here = !clearing && !write_on[m] && !miss_here && port_macro[TBL_CMD][m];
 
       if (clearing) begin
-        macro_addr[m] = walk_row;
-      end else if (writing) begin
-        macro_addr[m] = row_written;
+        row_other = walk_row;
+      end else if (write_on[m]) begin
+        row_other = write_addr[m];
+      end else if (miss_here) begin
+        row_other = ask_index[TBL_MISS][DICT_REF_W-1:MACRO_W];
       end else begin
-        macro_addr[m] = row_read;
+        row_other = ask_index[TBL_CSR][DICT_REF_W-1:MACRO_W];
       end
 
+      macro_ce[m]   = clearing || write_on[m] || miss_here
+                   || (ask_valid[TBL_CMD] && port_macro[TBL_CMD][m])
+                   || (ask_valid[TBL_CSR] && port_macro[TBL_CSR][m]);
+      macro_we[m]   = clearing || write_on[m];
+      macro_addr[m] = (ask_valid[TBL_CMD] && command_here) ? ask_index[TBL_CMD][DICT_REF_W-1:MACRO_W] : row_other;
+
       // No write is in flight during the walk, so the entry is zero then
-      macro_wdata[m] = entry_written;
+      macro_wdata[m] = '0;
+      for (int p = 0; p < TBL_PORTS; p++) begin
+        if (write_sel[p][m]) begin
+          macro_wdata[m] = macro_wdata[m] | write_data[p];
+        end
+      end
     end
   end
 
