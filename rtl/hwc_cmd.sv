@@ -177,7 +177,8 @@ module hwc_cmd
   assign s0_ctx_user = s0_valid && uses_ctx(s0_kind);
   assign s0_dd_user  = s0_valid && uses_dd(s0_kind);
 
-  // Access stage
+  // Access stage. The kind and the table users are decoded as a command
+  // enters, which keeps the decode off the request paths.
   logic                  sa_valid;
   logic [CMD_W-1:0]      sa_cmd;
   logic                  sa_ctx_granted;
@@ -186,17 +187,18 @@ module hwc_cmd
   logic                  sa_dd_granted;
   logic                  sa_dd_last;
   logic                  sa_dd_dirty;
+  logic                  sa_ctx_use;
+  logic                  sa_dd_use;
   kind_t                 sa_kind;
   logic [FLOW_W-1:0]     sa_flow;
   logic [DICT_REF_W-1:0] sa_index;
   logic                  sa_ctx_user;
   logic                  sa_dd_user;
 
-  assign sa_kind     = decode(sa_cmd);
   assign sa_flow     = sa_cmd[59:48];
   assign sa_index    = dict_index(sa_cmd);
-  assign sa_ctx_user = sa_valid && uses_ctx(sa_kind);
-  assign sa_dd_user  = sa_valid && uses_dd(sa_kind);
+  assign sa_ctx_user = sa_valid && sa_ctx_use;
+  assign sa_dd_user  = sa_valid && sa_dd_use;
 
   // Decision stage
   logic                  s1_valid;
@@ -208,6 +210,8 @@ module hwc_cmd
   logic                  s1_dd_granted;
   logic                  s1_dd_last;
   logic                  s1_dd_dirty;
+  logic                  s1_ctx_use;
+  logic                  s1_dd_use;
   logic [DICT_REF_W-1:0] s1_deref_held;
   logic                  s1_need_held;
   cmd_err_e              s1_error_held;
@@ -222,8 +226,8 @@ module hwc_cmd
   assign s1_kind     = decode(s1_cmd);
   assign s1_flow     = s1_cmd[59:48];
   assign s1_index    = dict_index(s1_cmd);
-  assign s1_ctx_user = s1_valid && s1_first && uses_ctx(s1_kind);
-  assign s1_dd_user  = s1_valid && s1_first && uses_dd(s1_kind);
+  assign s1_ctx_user = s1_valid && s1_first && s1_ctx_use;
+  assign s1_dd_user  = s1_valid && s1_first && s1_dd_use;
   assign s1_deref_op = s1_valid && uses_deref(s1_kind);
 
   // Report stage
@@ -328,15 +332,11 @@ module hwc_cmd
   // waiting for its write
   logic                  ctx_next;
   logic                  ctx_pending;
-  logic [FLOW_W-1:0]     ctx_pending_flow;
 
   assign ctx_next         = sa_ctx_user;
   assign ctx_pending      = dirty_ctx_valid
                          || (sa_ctx_user && !sa_ctx_granted)
                          || (s1_ctx_user && !s1_ctx_granted);
-  assign ctx_pending_flow = (sa_ctx_user && !sa_ctx_granted) ? sa_flow
-                          : (s1_ctx_user && !s1_ctx_granted) ? s1_flow
-                          :                                    dirty_ctx_flow;
 
   // Dedupe accesses, the same three views
   logic                  dd_next;
@@ -471,6 +471,27 @@ module hwc_cmd
                   || (s1_ctx_last && last_ctx_whole)
                   || (s1_ctx_dirty && dirty_ctx_whole);
 
+  // The decided word as ctx_merge(ctx_rd_data, ctx_new, ctx_whole) gives it,
+  // with the open check as the last select of the kept bits, because it
+  // waits on the table's word.
+  logic [CTX_W-1:0]        ctx_opened;
+  logic [CTX_DREF_LSB-1:0] ctx_kept;
+  logic [CTX_W-1:0]        ctx_decided;
+
+  always_comb begin
+    ctx_opened                             = '0;
+    ctx_opened[CTX_END_LSB +: LINE_W]      = s1_cmd[30:12];
+    ctx_opened[CTX_BASE_LSB +: CTX_BASE_W] = s1_cmd[47:31];
+    if (s1_ctx_last && last_ctx_whole) begin
+      ctx_kept = last_ctx[CTX_DREF_LSB-1:0];
+    end else if (s1_ctx_dirty && dirty_ctx_whole) begin
+      ctx_kept = dirty_ctx[CTX_DREF_LSB-1:0];
+    end else begin
+      ctx_kept = ctx_rd_data[CTX_DREF_LSB-1:0];
+    end
+    ctx_decided = {ctx_new[CTX_W-1:CTX_DREF_LSB], open_ok ? ctx_opened[CTX_DREF_LSB-1:0] : ctx_kept};
+  end
+
   function automatic logic [CTX_W-1:0] ctx_merge(input logic [CTX_W-1:0] current,
                                                  input logic [CTX_W-1:0] update,
                                                  input logic             whole);
@@ -527,12 +548,26 @@ module hwc_cmd
   logic s0_ctx_granted;
   logic s0_ctx_ready;
 
-  assign s0_ctx_same_next = ctx_next && sa_flow == s0_flow;
-  assign s0_ctx_must_take = s0_ctx_same_next || (ctx_pending && ctx_pending_flow == s0_flow);
+  // The flow is compared with each word in flight at once, and the pending
+  // one is picked after the compares, to keep the request path short.
+  logic s0_same_sa;
+  logic s0_same_s1;
+  logic s0_same_dirty;
+  logic s0_same_pending;
+
+  assign s0_same_sa      = sa_flow == s0_flow;
+  assign s0_same_s1      = s1_flow == s0_flow;
+  assign s0_same_dirty   = dirty_ctx_flow == s0_flow;
+  assign s0_same_pending = (sa_ctx_user && !sa_ctx_granted) ? s0_same_sa
+                         : (s1_ctx_user && !s1_ctx_granted) ? s0_same_s1
+                         :                                    dirty_ctx_valid && s0_same_dirty;
+
+  assign s0_ctx_same_next = ctx_next && s0_same_sa;
+  assign s0_ctx_must_take = s0_ctx_same_next || s0_same_pending;
   assign s0_ctx_can_take  = (s0_ctx_same_next
-                             || (dirty_ctx_valid && dirty_ctx_flow == s0_flow
-                                 && !(s1_ctx_user && !s1_ctx_granted && s1_flow == s0_flow)))
-                         && (!ctx_pending || ctx_pending_flow == s0_flow);
+                             || (dirty_ctx_valid && s0_same_dirty
+                                 && !(s1_ctx_user && !s1_ctx_granted && s0_same_s1)))
+                         && (!ctx_pending || s0_same_pending);
   assign ctx_flush_request = dirty_ctx_valid && !ctx_flush_wait && !ctx_flush;
   assign s0_ctx_request    = s0_ctx_user && s0_asks && !s0_ctx_must_take && !ctx_flush_request;
   assign s0_ctx_granted    = ctx_req_grant && s0_ctx_request;
@@ -541,8 +576,7 @@ module hwc_cmd
   assign ctx_req_valid = ctx_flush_request || s0_ctx_request;
   assign ctx_req_flow  = ctx_flush_request ? dirty_ctx_flow : s0_flow;
   assign ctx_wr_en     = (s1_ctx_user && s1_ctx_granted) || ctx_flush;
-  assign ctx_wr_data   = ctx_flush ? ctx_merge(ctx_rd_data, dirty_ctx, dirty_ctx_whole)
-                                   : ctx_merge(ctx_rd_data, ctx_new, ctx_whole);
+  assign ctx_wr_data   = ctx_flush ? ctx_merge(ctx_rd_data, dirty_ctx, dirty_ctx_whole) : ctx_decided;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -719,13 +753,16 @@ module hwc_cmd
   logic                   push_first;
   logic                   notice_pop;
   dir_cmd_t               free_notice;
+  dir_cmd_t               notice_first;
+  dir_cmd_t               notice_stay;
+  dir_cmd_t               notice_move;
 
   // The room check covers two notices for each command past the request
   // stage and for the one entering, so a stalled directory never drops one.
   assign notice_room = notice_count <= (NOTICE_W+1)'(NOTICES - 10);
   assign push_first  = s2_valid && s2_notice_valid;
   assign dir_valid   = notice_count != '0;
-  assign dir_cmd     = notice_queue[notice_head];
+  assign dir_cmd     = notice_first;
   assign notice_pop  = dir_valid && dir_ready;
 
   always_comb begin
@@ -734,15 +771,43 @@ module hwc_cmd
     free_notice.dict_ref = deref_decide_index;
   end
 
+  // The head entry is kept in its own register, so the directory's check of
+  // a notice starts from a flop. The entries at the head and behind it are
+  // found with this cycle's writes, and dir_ready picks one last.
+  always_comb begin
+    logic [NOTICE_W-1:0] behind;
+    logic [NOTICE_W-1:0] free_slot;
+
+    behind    = notice_head + 1'b1;
+    free_slot = notice_tail + NOTICE_W'(push_first);
+
+    if (push_first && notice_tail == notice_head) begin
+      notice_stay = s2_notice;
+    end else if (deref_decide && free_slot == notice_head) begin
+      notice_stay = free_notice;
+    end else begin
+      notice_stay = notice_queue[notice_head];
+    end
+
+    if (push_first && notice_tail == behind) begin
+      notice_move = s2_notice;
+    end else if (deref_decide && free_slot == behind) begin
+      notice_move = free_notice;
+    end else begin
+      notice_move = notice_queue[behind];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       notice_queue <= '0;
+      notice_first <= '0;
       notice_head  <= '0;
       notice_tail  <= '0;
       notice_count <= '0;
       dict_barrier <= 1'b0;
     end else begin
-      logic [NOTICE_W:0] count_next;
+      logic [NOTICE_W:0] count_kept;
 
       if (push_first) begin
         notice_queue[notice_tail] <= s2_notice;
@@ -753,19 +818,19 @@ module hwc_cmd
         notice_queue[notice_tail + NOTICE_W'(push_first)] <= free_notice;
       end
       notice_tail <= notice_tail + NOTICE_W'(push_first) + NOTICE_W'(deref_free);
+      notice_first <= notice_pop ? notice_move : notice_stay;
       if (notice_pop) begin
         notice_head <= notice_head + 1'b1;
       end
-      count_next   = notice_count + (NOTICE_W+1)'(push_first) + (NOTICE_W+1)'(deref_free)
-                   - (NOTICE_W+1)'(notice_pop);
-      notice_count <= count_next;
+      count_kept   = notice_count + (NOTICE_W+1)'(push_first) + (NOTICE_W+1)'(deref_free);
+      notice_count <= notice_pop ? count_kept - 1'b1 : count_kept;
 
       // An ATTACH waits until the directory has taken a dictionary free sent
       // by DICT_LOAD or DICT_DROP, so that no flow can reach the old
       // dictionary's slot through the reused entry.
       if (s2_valid && s2_load_free) begin
         dict_barrier <= 1'b1;
-      end else if (count_next == '0) begin
+      end else if (count_kept == (NOTICE_W+1)'(notice_pop)) begin
         dict_barrier <= 1'b0;
       end
     end
@@ -806,10 +871,16 @@ module hwc_cmd
       sa_dd_granted  <= 1'b0;
       sa_dd_last     <= 1'b0;
       sa_dd_dirty    <= 1'b0;
+      sa_ctx_use     <= 1'b0;
+      sa_dd_use      <= 1'b0;
+      sa_kind        <= '0;
     end else begin
       sa_valid <= s0_advance;
       if (s0_advance) begin
         sa_cmd         <= s0_cmd;
+        sa_kind        <= s0_kind;
+        sa_ctx_use     <= uses_ctx(s0_kind);
+        sa_dd_use      <= uses_dd(s0_kind);
         sa_ctx_granted <= s0_ctx_granted;
         sa_ctx_last    <= s0_ctx_same_next;
         sa_ctx_dirty   <= s0_ctx_must_take && !s0_ctx_same_next;
@@ -832,6 +903,8 @@ module hwc_cmd
       s1_dd_granted  <= 1'b0;
       s1_dd_last     <= 1'b0;
       s1_dd_dirty    <= 1'b0;
+      s1_ctx_use     <= 1'b0;
+      s1_dd_use      <= 1'b0;
       s1_deref_held  <= '0;
       s1_need_held   <= 1'b0;
       s1_error_held  <= CERR_NONE;
@@ -840,6 +913,8 @@ module hwc_cmd
       s1_valid       <= 1'b1;
       s1_first       <= 1'b1;
       s1_cmd         <= sa_cmd;
+      s1_ctx_use     <= sa_ctx_use;
+      s1_dd_use      <= sa_dd_use;
       s1_ctx_granted <= sa_ctx_granted;
       s1_ctx_last    <= sa_ctx_last;
       s1_ctx_dirty   <= sa_ctx_dirty;
