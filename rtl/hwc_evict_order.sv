@@ -29,6 +29,8 @@ module hwc_evict_order
 
   logic [NUM_SLOTS-1:0] oldest;
   logic [NUM_SLOTS-1:0] first_free;
+  logic [NUM_SLOTS-1:0] choice;
+  logic [NUM_SLOTS-1:0] victim_q;
 
   always_comb begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
@@ -40,8 +42,20 @@ module hwc_evict_order
   end
 
   assign first_free = free & (~free + 1'b1);
-  assign victim     = |free ? first_free : oldest;
-  assign found      = |free || |eligible;
+  assign choice     = |free ? first_free : oldest;
+
+  // The victim is chosen a cycle ahead and registered, so the order and the
+  // eligibility of the whole directory do not reach the miss handler's
+  // registers in one cycle. It is offered only while it is still free or
+  // eligible. Slots used in between are not eligible, so the choice is still
+  // the oldest of the slots it was chosen from.
+  always_ff @(posedge clk) begin
+    if (!rst_n) victim_q <= '0;
+    else        victim_q <= choice;
+  end
+
+  assign victim = victim_q;
+  assign found  = |(victim_q & (free | eligible));
 
   // ==========================================================================
   // Update
