@@ -123,6 +123,29 @@ module hwc_miss
     return FCNT_W'(head) + 1'b1;
   endfunction
 
+  // a < b as a tree of less and equal pairs, so that no carry chain forms
+  function automatic logic below(input logic [LINE_W-2:0] a, input logic [LINE_W-2:0] b);
+    logic [31:0] lt;
+    logic [31:0] eq;
+    lt = '0;
+    eq = '1;
+    lt[LINE_W-2:0] = ~a & b;
+    eq[LINE_W-2:0] = ~(a ^ b);
+    for (int n = 16; n >= 1; n = n / 2) begin
+      for (int i = 0; i < n; i++) begin
+        lt[i] = lt[2*i+1] || (eq[2*i+1] && lt[2*i]);
+        eq[i] = eq[2*i+1] && eq[2*i];
+      end
+    end
+    return lt[0];
+  endfunction
+
+  // The line lies 2^18 or more behind the end
+  function automatic logic too_old(input logic [LINE_W-1:0] line_end, input logic [LINE_W-1:0] line);
+    return !(line_end[LINE_W-1] ^ line[LINE_W-1]
+             ^ below(line[LINE_W-2:0], line_end[LINE_W-2:0]));
+  endfunction
+
   function automatic logic [GROUP_W-1:0] first_group(input logic [LINE_W-1:0] line_end);
     logic [GROUP_W-1:0] head;
     head = GROUP_W'((line_end - 1'b1) >> 3);
@@ -146,6 +169,8 @@ module hwc_miss
   logic [DD_BASE_W-1:0]     fill_base_q;
   logic [GROUP_W-1:0]       fill_group_q;
   logic [FCNT_W-1:0]        fill_count_q;
+  logic [LINE_W-1:0]        fill_end_q;
+  logic                     fill_init_q;
   logic [SLOT_W-1:0]        fill_slot_q;
   logic [1:0]               fill_gen_q;
   logic                     wb_q;
@@ -167,6 +192,10 @@ module hwc_miss
   logic [SOURCES-1:0]       pick;
   logic [NUM_SLOTS-1:0]     wb_pick;
   logic [LANE_W-1:0]        pick_lane;
+  logic [FLOW_W-1:0]        pick_flow;
+  logic [LINE_W-1:0]        pick_line;
+  logic                     pick_dict;
+  logic                     pick_bad;
 
   assign sources = {am_valid && backoff_q == '0, sl_valid & ~served_q};
   assign upper   = sources & first_q;
@@ -174,9 +203,20 @@ module hwc_miss
   assign wb_pick = wb_request & (~wb_request + 1'b1);
 
   always_comb begin
+    // The slow entry is selected by the one-hot pick, not by its number
     pick_lane = '0;
+    pick_flow = '0;
+    pick_line = '0;
+    pick_dict = 1'b0;
+    pick_bad  = 1'b0;
     for (int l = 0; l < NUM_LANES; l++) begin
-      if (pick[l]) pick_lane |= LANE_W'(l);
+      if (pick[l]) begin
+        pick_lane |= LANE_W'(l);
+        pick_flow |= sl_flow[l];
+        pick_line |= sl_line[l];
+        pick_dict |= sl_dict[l];
+        pick_bad  |= sl_dict[l] && !sl_dict_ok[l];
+      end
     end
     peek_slot = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
@@ -193,8 +233,7 @@ module hwc_miss
   logic [DICT_REF_W-1:0]    ctx_dref;
   logic [LINE_W-1:0]        ctx_end;
   logic [CTX_BASE_W-1:0]    ctx_base;
-  logic [LINE_W-1:0]        own_end;
-  logic [LINE_W-1:0]        own_dist;
+  logic                     own_old;
   logic                     read_error;
 
   assign ctx_open     = ctx_rd_data[CTX_OPEN];
@@ -203,10 +242,10 @@ module hwc_miss
   assign ctx_end      = ctx_rd_data[CTX_END_LSB +: LINE_W];
   assign ctx_base     = ctx_rd_data[CTX_BASE_LSB +: CTX_BASE_W];
 
-  // A flow with a slot keeps its current end in the slot, not in its context
-  assign own_end    = ms_has_slot ? ms_end : ctx_end;
-  assign own_dist   = own_end + ~line_q;
-  assign read_error = !ctx_open || (dict_q ? !ctx_attached : own_dist[LINE_W-1]);
+  // A flow with a slot keeps its current end in the slot, not in its context.
+  // Both ends are tested, and the slot lookup only selects.
+  assign own_old    = ms_has_slot ? too_old(ms_end, line_q) : too_old(ctx_end, line_q);
+  assign read_error = !ctx_open || (dict_q ? !ctx_attached : own_old);
 
   logic                     dd_valid;
   logic [DD_BASE_W-1:0]     dd_base;
@@ -254,10 +293,19 @@ module hwc_miss
       wb_q         <= 1'b0;
       wb_release_q <= 1'b0;
       al_valid     <= 1'b0;
+      fill_init_q  <= 1'b0;
     end else begin
       al_valid  <= vic_take;
       served_q  <= served_q & ~sr_valid;
       if (backoff_q != '0) backoff_q <= backoff_q - 1'b1;
+
+      // The fill's first group and count are formed in the cycle after the
+      // take, from the registered end, and its first request waits for them
+      fill_init_q <= vic_take;
+      if (fill_init_q) begin
+        fill_group_q <= first_group(fill_end_q);
+        fill_count_q <= fill_groups(fill_end_q);
+      end
 
       case (state_q)
         ST_IDLE: begin
@@ -278,11 +326,11 @@ module hwc_miss
               dict_q  <= 1'b0;
               state_q <= ST_CTX;
             end else begin
-              served_q[pick_lane] <= 1'b1;
-              flow_q  <= sl_flow[pick_lane];
-              line_q  <= sl_line[pick_lane];
-              dict_q  <= sl_dict[pick_lane];
-              state_q <= (sl_dict[pick_lane] && !sl_dict_ok[pick_lane]) ? ST_ERROR : ST_CTX;
+              served_q <= (served_q & ~sr_valid) | pick[NUM_LANES-1:0];
+              flow_q  <= pick_flow;
+              line_q  <= pick_line;
+              dict_q  <= pick_dict;
+              state_q <= pick_bad ? ST_ERROR : ST_CTX;
             end
           end
         end
@@ -300,8 +348,7 @@ module hwc_miss
           rf_tag_q  <= {1'b1, 3'b000, lane_q, line_q[0]};
           dref_q    <= ctx_dref;
           if (is_append_q) begin
-            if (take_flow) state_q <= (ctx_end != '0) ? ST_FILL : (vic_holds_flow ? ST_WB : ST_IDLE);
-            else           state_q <= ST_IDLE;
+            state_q <= ST_IDLE;
             if (ctx_open && !ms_has_slot && !take_flow) backoff_q <= '1;
           end else if (read_error) begin
             state_q <= ST_ERROR;
@@ -335,7 +382,7 @@ module hwc_miss
         end
 
         ST_FILL: begin
-          if (rd_ready) begin
+          if (rd_ready && !fill_init_q) begin
             fill_group_q <= fill_group_q + 1'b1;
             fill_count_q <= fill_count_q - 1'b1;
             if (fill_count_q == FCNT_W'(1)) begin
@@ -362,12 +409,15 @@ module hwc_miss
         default: state_q <= ST_IDLE;
       endcase
 
-      // New slot: its fill and the write-back of the flow it replaces
+      // New slot: its fill and the write-back of the flow it replaces. The
+      // take rests on the victim, which is known late, so it only selects.
+      if (take_flow && is_append_q) begin
+        state_q <= (ctx_end != '0) ? ST_FILL : (vic_holds_flow ? ST_WB : ST_IDLE);
+      end
       if (vic_take) begin
         fill_q       <= take_end != '0;
         fill_base_q  <= take_base;
-        fill_group_q <= first_group(take_end);
-        fill_count_q <= fill_groups(take_end);
+        fill_end_q   <= take_end;
         fill_slot_q  <= vic_slot;
         fill_gen_q   <= vic_gen;
         wb_q         <= vic_holds_flow;
@@ -453,7 +503,7 @@ module hwc_miss
   // DRAM reads
   // ==========================================================================
 
-  assign rd_valid = state_q == ST_REFETCH || state_q == ST_FILL;
+  assign rd_valid = state_q == ST_REFETCH || (state_q == ST_FILL && !fill_init_q);
 
   always_comb begin
     if (state_q == ST_FILL) begin
@@ -492,10 +542,29 @@ module hwc_miss
     end
   end
 
-  assign ev_refetch = rf_valid && rf_ready;
-  assign ev_evict   = vic_take && vic_valid;
-  assign ev_miss    = (state_q == ST_CTX_DATA && !ms_has_slot
+  // Miss, eviction and refetch events are counted a cycle late, from
+  // registers, because they rest on the victim, the context word and the
+  // lane state of the cycle.
+  logic ev_miss_q;
+  logic ev_evict_q;
+  logic ev_refetch_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_miss_q    <= 1'b0;
+      ev_evict_q   <= 1'b0;
+      ev_refetch_q <= 1'b0;
+    end else begin
+      ev_refetch_q <= rf_valid && rf_ready;
+      ev_evict_q   <= vic_take && vic_valid;
+      ev_miss_q    <= (state_q == ST_CTX_DATA && !ms_has_slot
                        && (is_append_q ? (take_flow || !ctx_open) : (ctx_open && !dict_q)))
                       || (state_q == ST_DD_DATA && !dict_error && !ms_has_dict);
+    end
+  end
+
+  assign ev_refetch = ev_refetch_q;
+  assign ev_evict   = ev_evict_q;
+  assign ev_miss    = ev_miss_q;
 
 endmodule
