@@ -123,6 +123,9 @@ module hwc_slot_dir
   localparam int  FCNT_W    = $clog2(SLOT_ROWS + 1);
   localparam bit  ROWS_POW2 = (SLOT_ROWS & (SLOT_ROWS - 1)) == 0;
   localparam int  GROUP_W   = LINE_W - 3;
+  localparam int  WIN_W     = $clog2(TAIL_LINES);
+  localparam int  HIGH_W    = LINE_W - WIN_W;
+  localparam int  WQ_DEPTH  = 4;
 
   // ==========================================================================
   // Helpers
@@ -135,6 +138,22 @@ module hwc_slot_dir
       if (onehot[s]) index |= SLOT_W'(s);
     end
     return index;
+  endfunction
+
+  // a < b as a tree of less and equal pairs, so that no carry chain forms.
+  // Narrower operands are zero-extended.
+  function automatic logic below(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] lt;
+    logic [15:0] eq;
+    lt = ~a & b;
+    eq = ~(a ^ b);
+    for (int n = 8; n >= 1; n = n / 2) begin
+      for (int i = 0; i < n; i++) begin
+        lt[i] = lt[2*i+1] || (eq[2*i+1] && lt[2*i]);
+        eq[i] = eq[2*i+1] && eq[2*i];
+      end
+    end
+    return lt[0];
   endfunction
 
   function automatic logic [RIN_W-1:0] row_step(input logic [RIN_W-1:0] row);
@@ -150,16 +169,6 @@ module hwc_slot_dir
     return diff[RIN_W-1:0];
   endfunction
 
-  // Readable lines once a fill is done: the tail range, or the whole flow if shorter
-  function automatic logic [AVAIL_W-1:0] full_avail(input logic [LINE_W-1:0] line_end);
-    logic [2:0]         last_low;
-    logic [AVAIL_W-1:0] in_range;
-    last_low = line_end[2:0] - 3'd1;
-    in_range = AVAIL_W'(TAIL_LINES - 7) + AVAIL_W'(last_low);
-    if (line_end < LINE_W'(in_range)) return line_end[AVAIL_W-1:0];
-    return in_range;
-  endfunction
-
   // ==========================================================================
   // Slot state
   // ==========================================================================
@@ -173,7 +182,6 @@ module hwc_slot_dir
   logic [FLOW_W-1:0]     s_owner  [NUM_SLOTS];
   logic [DD_BASE_W-1:0]  s_base   [NUM_SLOTS];
   logic [LINE_W-1:0]     s_end    [NUM_SLOTS];
-  logic [AVAIL_W-1:0]    s_avail  [NUM_SLOTS];
   logic [1:0]            s_gen    [NUM_SLOTS];
   logic [NUM_BANKS-1:0]  s_pend   [NUM_SLOTS];
   logic [RIN_W-1:0]      s_hrow   [NUM_SLOTS];
@@ -184,13 +192,23 @@ module hwc_slot_dir
   logic [1:0]            s_fbeat  [NUM_SLOTS];
   logic [2:0]            s_fend   [NUM_SLOTS];
   logic [ROW_W-1:0]      s_arow   [NUM_SLOTS];
+  logic [HIGH_W-1:0]     s_hless  [NUM_SLOTS];
+  logic [WIN_W:0]        s_first  [NUM_SLOTS];
 
   logic [NUM_SLOTS-1:0]  alloc_now;
+  logic [NUM_SLOTS-1:0]  alloc_slot_q;
   logic [NUM_SLOTS-1:0]  flow_use;
   logic [NUM_SLOTS-1:0]  dict_use;
 
+  // The slot being written is always last cycle's victim, and al_slot is its
+  // number. A one-hot copy of the victim is kept here, so the allocation
+  // needs no decode of the far al_slot.
+  always_ff @(posedge clk) begin
+    alloc_slot_q <= victim;
+  end
+
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_use
-    assign alloc_now[s] = al_valid && al_slot == SLOT_W'(s);
+    assign alloc_now[s] = al_valid && alloc_slot_q[s];
     assign flow_use[s]  = s_valid[s] && !s_dict[s] && !s_closing[s] && !alloc_now[s];
     assign dict_use[s]  = DICT_SHARING && s_valid[s] && s_dict[s] && !s_closing[s] && !alloc_now[s];
   end
@@ -201,56 +219,116 @@ module hwc_slot_dir
 
   logic [NUM_LANES-1:0][NUM_SLOTS-1:0] c_hit;
   logic [NUM_LANES-1:0][NUM_SLOTS-1:0] c_err;
+  logic [NUM_LANES-1:0][NUM_SLOTS-1:0] c_own;
   logic [NUM_LANES-1:0][NUM_SLOTS-1:0] c_range;
 
+  // The distance d = end - 1 - m is never formed. The line's low WIN_W bits
+  // are compared with those of end, which tells whether d borrows from the
+  // high bits, and d is below 2^WIN_W when the high bits equal those of end,
+  // or of end less 2^WIN_W lines (s_hless) after a borrow. Inside that window
+  // d < avail is m_low >= end_low - avail (s_first, signed), wrapped by the
+  // borrow, and d < 8 is the same test against end_low - 8. d >= 2^18 is the
+  // top bit of the high difference. Every test is a tree compare against
+  // slot values taken from flops.
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_cmp
+    logic [WIN_W:0] near_first;
+
+    assign near_first = {1'b0, s_end[s][WIN_W-1:0]} - (WIN_W+1)'(8);
+
     for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
-      logic [LINE_W-1:0] distance;
+      logic [WIN_W-1:0]  low;
+      logic [HIGH_W-1:0] high;
+      logic              newer;
+      logic              window;
+      logic              past_first;
+      logic              past_near;
+      logic              beyond;
       logic              own;
       logic              near;
       logic              pending;
       logic              in_avail;
 
-      assign distance     = s_end[s] + ~cmp_line[l];
-      assign own      = cmp_valid[l] && flow_use[s] && s_owner[s] == cmp_flow[l];
-      assign near     = distance[LINE_W-1:3] == '0;
-      assign pending  = near && s_pend[s][cmp_line[l][2:0]];
-      assign in_avail = distance[LINE_W-1:AVAIL_W] == '0 && distance[AVAIL_W-1:0] < s_avail[s];
+      assign low        = cmp_line[l][WIN_W-1:0];
+      assign high       = cmp_line[l][LINE_W-1:WIN_W];
+      assign newer      = below(16'(low), 16'(s_end[s][WIN_W-1:0]));
+      assign window     = newer ? s_end[s][LINE_W-1:WIN_W] == high : s_hless[s] == high;
+      assign past_first = !below(16'(low), 16'(s_first[s][WIN_W-1:0]));
+      assign past_near  = !below(16'(low), 16'(near_first[WIN_W-1:0]));
+      assign beyond     = newer ? s_end[s][LINE_W-1] ^ high[HIGH_W-1]
+                                  ^ below(16'(s_end[s][LINE_W-2:WIN_W]), 16'(high[HIGH_W-2:0]))
+                                : s_hless[s][HIGH_W-1] ^ high[HIGH_W-1]
+                                  ^ below(16'(s_hless[s][HIGH_W-2:0]), 16'(high[HIGH_W-2:0]));
+      assign own        = cmp_valid[l] && flow_use[s] && s_owner[s] == cmp_flow[l];
+      assign in_avail   = window && (newer ? s_first[s][WIN_W] || past_first
+                                           : s_first[s][WIN_W] && past_first);
+      assign near       = window && (newer ? near_first[WIN_W] || past_near
+                                           : near_first[WIN_W] && past_near);
+      assign pending    = near && s_pend[s][cmp_line[l][2:0]];
 
+      assign c_own[l][s]   = own;
       assign c_hit[l][s]   = own && (cmp_dict[l] ? DICT_SHARING : (in_avail && !pending));
-      assign c_err[l][s]   = own && !cmp_dict[l] && (distance[LINE_W-1] || pending);
+      assign c_err[l][s]   = own && !cmp_dict[l] && (beyond || pending);
       assign c_range[l][s] = cmp_valid[l] && cmp_dict[l] && cmp_dict_ok[l] && dict_use[s] && in_avail;
     end
   end
 
+  // Dictionary reference
+  // The flow's own slot gives its dictionary reference in this stage, from
+  // the flow match, which is early in the compare. L2 only compares it with
+  // the owners of the dictionary slots in range.
+  logic [NUM_LANES-1:0][DICT_REF_W-1:0] c_dref;
+  logic [NUM_LANES-1:0]                 c_att;
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      c_dref[l] = '0;
+      c_att[l]  = 1'b0;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (c_own[l][s]) begin
+          c_dref[l] |= s_dref[s];
+          c_att[l]  |= s_att[s];
+        end
+      end
+    end
+  end
+
   // L1 result registers
-  logic [NUM_LANES-1:0][NUM_SLOTS-1:0] l1_hit_q;
-  logic [NUM_LANES-1:0][NUM_SLOTS-1:0] l1_range_q;
-  logic [NUM_LANES-1:0]                l1_err_q;
+  logic [NUM_LANES-1:0][NUM_SLOTS-1:0]  l1_hit_q;
+  logic [NUM_LANES-1:0][NUM_SLOTS-1:0]  l1_range_q;
+  logic [NUM_LANES-1:0]                 l1_err_q;
+  logic [NUM_LANES-1:0][DICT_REF_W-1:0] l1_dref_q;
+  logic [NUM_LANES-1:0]                 l1_att_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l1_hit_q   <= '0;
       l1_range_q <= '0;
       l1_err_q   <= '0;
+      l1_att_q   <= '0;
     end else begin
       for (int l = 0; l < NUM_LANES; l++) begin
         if (l1_advance[l]) begin
           l1_hit_q[l]   <= l1_take_moving[l] ? c_hit[l] : '0;
           l1_range_q[l] <= (DICT_SHARING && l1_take_moving[l]) ? c_range[l] : '0;
+          l1_att_q[l]   <= DICT_SHARING && l1_take_moving[l] && c_att[l];
+          l1_dref_q[l]  <= DICT_SHARING ? c_dref[l] : '0;
           l1_err_q[l]   <= l1_take_moving[l] && |c_err[l];
         end else if (l1_take_waiting[l]) begin
           l1_hit_q[l]   <= c_hit[l];
           l1_range_q[l] <= DICT_SHARING ? c_range[l] : '0;
+          l1_att_q[l]   <= DICT_SHARING && c_att[l];
+          l1_dref_q[l]  <= DICT_SHARING ? c_dref[l] : '0;
           l1_err_q[l]   <= |c_err[l];
         end else if (l1_keep_waiting[l]) begin
           // A held hit on a slot that is being reallocated turns into a slow read
           l1_hit_q[l]   <= l1_hit_q[l] & ~alloc_now;
           l1_range_q[l] <= l1_range_q[l] & ~alloc_now;
+          l1_att_q[l]   <= l1_att_q[l] && |(l1_hit_q[l] & ~alloc_now);
         end else begin
           l1_hit_q[l]   <= '0;
           l1_range_q[l] <= '0;
           l1_err_q[l]   <= 1'b0;
+          l1_att_q[l]   <= 1'b0;
         end
       end
     end
@@ -260,15 +338,13 @@ module hwc_slot_dir
   assign l1_err = l1_err_q;
 
   // ==========================================================================
-  // L2: slot encode, dictionary compare, row
+  // L2: dictionary compare, slot encode and row
   // ==========================================================================
 
   logic [NUM_LANES-1:0][NUM_SLOTS-1:0] l2_sel;
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      logic [DICT_REF_W-1:0] dref;
-      logic                  attached;
       logic [NUM_SLOTS-1:0]  dict_hit;
       logic [SLOT_W-1:0]     index;
       logic [RIN_W-1:0]      hrow;
@@ -276,18 +352,9 @@ module hwc_slot_dir
       logic [ROW_W-1:0]      row0;
       logic [RIN_W-1:0]      rin;
 
-      // Dictionary slot of the flow's reference
-      dref     = '0;
-      attached = 1'b0;
       for (int s = 0; s < NUM_SLOTS; s++) begin
-        if (l1_hit_q[l][s]) begin
-          dref     |= s_dref[s];
-          attached |= s_att[s];
-        end
-      end
-      for (int s = 0; s < NUM_SLOTS; s++) begin
-        dict_hit[s] = DICT_SHARING && l1_range_q[l][s] && attached
-                      && s_owner[s][DICT_REF_W-1:0] == dref;
+        dict_hit[s] = DICT_SHARING && l1_range_q[l][s] && l1_att_q[l]
+                      && s_owner[s][DICT_REF_W-1:0] == l1_dref_q[l];
       end
 
       l2_sel[l] = l1_dict[l] ? dict_hit : l1_hit_q[l];
@@ -321,11 +388,12 @@ module hwc_slot_dir
   logic [NUM_SLOTS-1:0] busy_l4;
   logic [NUM_SLOTS-1:0] granted;
 
+  // A slot counts as read in L2 when any lane's L2 selects it, granted or
+  // not, which keeps the bank arbitration out of these flops. A hit that
+  // lost its bank is still in L1, so the slot was busy already.
   always_comb begin
     granted = '0;
-    for (int l = 0; l < NUM_LANES; l++) begin
-      if (l2_grant[l]) granted |= l2_sel[l];
-    end
+    for (int l = 0; l < NUM_LANES; l++) granted |= l2_sel[l];
   end
 
   always_ff @(posedge clk) begin
@@ -343,6 +411,45 @@ module hwc_slot_dir
   assign slot_touch = busy_l2;
 
   // ==========================================================================
+  // Write queue room
+  // ==========================================================================
+
+  // Each bank's queue is counted here as the bank counts it, its entries and
+  // a fill line on its way in, from the pushes made here and the bank's pops.
+  // Room is registered, so the append commit and the fill beat see it from a
+  // local flop and not through the bank's count across the tail channel.
+  // WQ_DEPTH must equal the tail bank's queue depth.
+  localparam int QUEUED_W = $clog2(WQ_DEPTH + 2);
+
+  logic [NUM_BANKS-1:0]                room_q;
+  logic [NUM_BANKS-1:0][QUEUED_W-1:0]  queued_q;
+
+  // The pushes are decided late in the cycle, so the room of each push
+  // count is formed from the flops first and the pushes only select.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_room
+    logic [QUEUED_W-1:0] kept;
+    logic [1:0]          pushes;
+    logic [2:0]          room_after;
+
+    assign kept       = queued_q[b] - QUEUED_W'(wq_pop[b]);
+    assign pushes     = 2'(wq_ap_push[b]) + 2'(wq_fl_push[b]);
+
+    for (genvar n = 0; n < 3; n++) begin : g_pushes
+      assign room_after[n] = kept + QUEUED_W'(n) <= QUEUED_W'(WQ_DEPTH - 2);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queued_q[b] <= '0;
+        room_q[b]   <= 1'b1;
+      end else begin
+        queued_q[b] <= kept + QUEUED_W'(pushes);
+        room_q[b]   <= room_after[pushes];
+      end
+    end
+  end
+
+  // ==========================================================================
   // Appends
   // ==========================================================================
 
@@ -350,32 +457,55 @@ module hwc_slot_dir
   logic                 head_match_valid_q;
   logic                 head_has_slot;
   logic                 compare_next;
-  logic                 a_cmp_valid;
-  logic [FLOW_W-1:0]    a_cmp_flow;
+  logic [NUM_SLOTS-1:0] head_again;
+  logic [NUM_SLOTS-1:0] next_match;
   logic [NUM_SLOTS-1:0] a_match;
   logic [NUM_SLOTS-1:0] can_commit;
+  logic [NUM_BANKS-1:0] head_bank;
+  logic                 head_room;
   logic                 commit;
   logic                 drop;
 
   assign head_has_slot = |(head_match_q & flow_use);
 
-  // While the head has its slot, the compare works ahead on the next append
+  // While the head has its slot, the compare works ahead on the next append.
+  // Both appends are compared, and the late choice only selects.
   assign compare_next = ap_valid && head_match_valid_q && head_has_slot;
-  assign a_cmp_valid  = compare_next ? ap_next_valid : ap_valid;
-  assign a_cmp_flow   = compare_next ? ap_next_flow : ap_flow;
+  assign a_match      = compare_next ? next_match : head_again;
 
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_acmp
     logic [2:0] bank;
     assign bank          = s_end[s][2:0];
-    assign a_match[s]    = a_cmp_valid && flow_use[s] && s_owner[s] == a_cmp_flow;
-    assign can_commit[s] = flow_use[s] && !s_pend[s][bank] && wq_room_ap[bank];
+    assign head_again[s] = ap_valid && flow_use[s] && s_owner[s] == ap_flow;
+    assign next_match[s] = ap_next_valid && flow_use[s] && s_owner[s] == ap_next_flow;
+    assign can_commit[s] = flow_use[s] && !s_pend[s][bank];
   end
 
-  assign commit  = ap_valid && head_match_valid_q && |(head_match_q & can_commit) && spill_ready;
+  // The head's bank comes from flops, so the room flops meet the commit in
+  // one select and not through every slot's bank.
+  always_comb begin
+    head_bank = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (head_match_q[s]) head_bank |= NUM_BANKS'(1) << s_end[s][2:0];
+    end
+  end
+
+  assign head_room = |(head_bank & room_q);
+  assign commit    = ap_valid && head_match_valid_q && |(head_match_q & can_commit) && head_room
+                     && spill_ready;
   assign ap_miss = ap_valid && head_match_valid_q && !head_has_slot;
   assign drop    = ap_drop && ap_miss;
   assign ap_pop  = commit || drop;
-  assign ev_drop = drop;
+
+  // The drop event is counted a cycle late, from a register
+  logic ev_drop_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) ev_drop_q <= 1'b0;
+    else        ev_drop_q <= drop;
+  end
+
+  assign ev_drop = ev_drop_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -485,8 +615,23 @@ module hwc_slot_dir
     assign f_write[h] = f_in_range && !f_closing && !fill_beat.error && !skip;
   end
 
-  assign fill_ready = !f_live
-                      || (wq_room_fl[f_bank] && wq_room_fl[f_bank | 3'd1] && !(f_last && fin_valid_q));
+  // Ready goes back to the spill and fill unit across the die, so it is
+  // formed per slot from flops and the beat's tag and last flag only pick.
+  logic [NUM_SLOTS-1:0] f_blocked;
+
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_fready
+    logic filling;
+    logic room;
+    logic last_group;
+
+    assign filling      = s_valid[s] && s_fill[s];
+    assign room         = room_q[{s_fbeat[s], 1'b0}] && room_q[{s_fbeat[s], 1'b1}];
+    assign last_group   = s_frem[s] == FCNT_W'(1) && fin_valid_q;
+    assign f_blocked[s] = filling && s_gen[s] == fill_beat.tag[6:5]
+                          && !(room && !(fill_beat.last && last_group));
+  end
+
+  assign fill_ready = !fill_valid || !(|(fill_slot & f_blocked));
   assign f_take     = f_live && fill_ready;
 
   always_comb begin
@@ -522,7 +667,16 @@ module hwc_slot_dir
   assign probe_valid = fin_valid_q;
   assign probe_slot  = fin_slot_q;
   assign fin_done    = fin_valid_q && !(|probe_hit);
-  assign ev_fill     = fin_done && !s_closing[fin_slot_q];
+
+  // The fill event is counted a cycle late, from a register
+  logic ev_fill_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) ev_fill_q <= 1'b0;
+    else        ev_fill_q <= fin_done && !s_closing[fin_slot_q];
+  end
+
+  assign ev_fill = ev_fill_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -575,7 +729,8 @@ module hwc_slot_dir
   always_comb begin
     l1_busy = '0;
     for (int l = 0; l < NUM_LANES; l++) begin
-      l1_busy |= l1_hit_q[l] | l1_range_q[l];
+      l1_busy |= l1_hit_q[l];
+      if (DICT_SHARING) l1_busy |= l1_range_q[l];
     end
   end
 
@@ -585,8 +740,20 @@ module hwc_slot_dir
                          && !(ap_valid && head_match_valid_q && head_match_q[s])
                          && !(s_dict[s] && !s_closing[s]) && !alloc_now[s];
     assign slot_free[s]  = !s_valid[s] && !alloc_now[s];
-    assign wb_request[s] = eligible[s] && s_closing[s] && s_wb[s];
   end
+
+  // A closing slot gains no new reads or appends, so once eligible it stays
+  // eligible until it is released or taken. Its write-back request is
+  // therefore registered, and only the slot's own flags and the allocation
+  // are applied in the cycle of use.
+  logic [NUM_SLOTS-1:0] wb_request_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) wb_request_q <= '0;
+    else        wb_request_q <= eligible & s_closing & s_wb;
+  end
+
+  assign wb_request = wb_request_q & s_valid & s_closing & s_wb & ~alloc_now;
 
   assign slot_eligible = eligible;
 
@@ -632,6 +799,19 @@ module hwc_slot_dir
     logic [FCNT_W-1:0]     fopen_q;
     logic [1:0]            fbeat_q;
     logic [2:0]            fend_q;
+    logic [HIGH_W-1:0]     hless_q;
+    logic [WIN_W:0]        first_q;
+    logic [WIN_W:0]        first_step;
+    logic [WIN_W:0]        first_done;
+    logic [WIN_W-1:0]      low_next;
+    logic [2:0]            bank_next;
+    logic                  saturate;
+    logic                  short_now;
+    logic                  short_next;
+    logic [AVAIL_W-1:0]    full_now;
+    logic [AVAIL_W-1:0]    full_next;
+    logic [WIN_W:0]        full_first_now;
+    logic [WIN_W:0]        full_first_next;
 
     logic                  commit_here;
     logic                  new_group;
@@ -640,8 +820,37 @@ module hwc_slot_dir
     logic                  fin_here;
     logic                  release_here;
     logic [NUM_BANKS-1:0]  clear;
+    logic [AVAIL_W-1:0]    avail_step;
+    logic [AVAIL_W-1:0]    avail_done;
 
     assign commit_here  = commit && head_match_q[s];
+
+    // Readable count and first readable line after a commit. An append that
+    // opens a group takes the oldest group out of the range. first_q moves
+    // only when the low bits of end wrap or the range is full.
+    assign low_next   = end_q[WIN_W-1:0] + 1'b1;
+    assign bank_next  = end_q[2:0] + 1'b1;
+    assign saturate   = new_group && avail_q >= AVAIL_W'(TAIL_LINES - 7);
+    assign avail_step = saturate ? AVAIL_W'(TAIL_LINES - 7) : avail_q + 1'b1;
+    assign first_step = saturate ? {1'b0, low_next} - (WIN_W+1)'(TAIL_LINES - 7)
+                      : (end_q[WIN_W-1:0] == '1) ? {1'b1, first_q[WIN_W-1:0]}
+                      : first_q;
+
+    // Once the fill is done the whole tail range is readable, or every line
+    // of a flow whose end lies below the tail's top group. Only the group
+    // number is compared, for the end with and without this cycle's commit.
+    assign short_now       = end_q[LINE_W-1:3] <= GROUP_W'(SLOT_ROWS - 2)
+                             || (end_q[LINE_W-1:3] == GROUP_W'(SLOT_ROWS - 1) && end_q[2:0] == 3'd0);
+    assign short_next      = end_q[LINE_W-1:3] <= GROUP_W'(SLOT_ROWS - 2) || end_q == '1;
+    assign full_now        = short_now ? end_q[AVAIL_W-1:0]
+                           : AVAIL_W'(TAIL_LINES - 8) + ((end_q[2:0] == 3'd0) ? AVAIL_W'(8) : AVAIL_W'(end_q[2:0]));
+    assign full_next       = short_next ? AVAIL_W'(end_q[AVAIL_W-1:0] + 1'b1)
+                           : AVAIL_W'(TAIL_LINES - 8) + ((bank_next == 3'd0) ? AVAIL_W'(8) : AVAIL_W'(bank_next));
+    assign full_first_now  = short_now ? '0 : {1'b0, end_q[WIN_W-1:0]} - (WIN_W+1)'(full_now);
+    assign full_first_next = short_next ? '0 : {1'b0, low_next} - (WIN_W+1)'(full_next);
+    assign avail_done      = commit_here ? full_next : full_now;
+    assign first_done      = commit_here ? full_first_next : full_first_now;
+
     assign new_group    = end_q[2:0] == 3'd0;
     assign end_next     = commit_here ? end_q + 1'b1 : end_q;
     assign beat_here    = f_take && fill_slot[s];
@@ -670,6 +879,8 @@ module hwc_slot_dir
         owner_q   <= al_owner;
         base_q    <= al_base;
         end_q     <= al_end;
+        hless_q   <= al_end[LINE_W-1:WIN_W] - 1'b1;
+        first_q   <= {1'b0, al_end[WIN_W-1:0]};
         avail_q   <= '0;
         fill_q    <= al_end != '0;
         gen_q     <= al_gen;
@@ -688,15 +899,14 @@ module hwc_slot_dir
         // Append commit
         if (commit_here) begin
           end_q <= end_next;
+          if (end_q[WIN_W-1:0] == '1) hless_q <= end_q[LINE_W-1:WIN_W];
           if (new_group) begin
             hrow_q  <= row_step(hrow_q);
             hlow_q  <= hlow_q + 1'b1;
-            avail_q <= (avail_q >= AVAIL_W'(TAIL_LINES - 7)) ? AVAIL_W'(TAIL_LINES - 7)
-                                                            : avail_q + 1'b1;
             if (fopen_q != FCNT_W'(SLOT_ROWS)) fopen_q <= fopen_q + 1'b1;
-          end else begin
-            avail_q <= avail_q + 1'b1;
           end
+          avail_q <= avail_step;
+          first_q <= first_step;
         end
         pend_q <= (pend_q | (commit_here ? NUM_BANKS'(1) << end_q[2:0] : '0)) & ~clear;
 
@@ -711,7 +921,8 @@ module hwc_slot_dir
         end
         if (fin_here) begin
           fill_q  <= 1'b0;
-          avail_q <= full_avail(end_next);
+          avail_q <= avail_done;
+          first_q <= first_done;
         end
 
         // Notices
@@ -743,7 +954,8 @@ module hwc_slot_dir
     assign s_owner[s]   = owner_q;
     assign s_base[s]    = base_q;
     assign s_end[s]     = end_q;
-    assign s_avail[s]   = avail_q;
+    assign s_hless[s]   = hless_q;
+    assign s_first[s]   = first_q;
     assign s_gen[s]     = gen_q;
     assign s_pend[s]    = pend_q;
     assign s_hrow[s]    = hrow_q;
