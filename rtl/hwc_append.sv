@@ -26,26 +26,30 @@ module hwc_append
   input  logic                               pop
 );
 
-  // Three entries keep one append a cycle flowing behind a registered ready
-  localparam int DEPTH = 3;
+  // Four entries keep one append a cycle flowing behind a registered ready
+  // and the input register
+  localparam int DEPTH = 4;
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int CNT_W = $clog2(DEPTH + 1);
 
   logic [NUM_LANES-1:0] ready_q;
+  logic [NUM_LANES-1:0] ap_ready_q;
+  logic [NUM_LANES-1:0] ready_next;
   logic [NUM_LANES-1:0] first_q;
-  logic [NUM_LANES-1:0] taken;
+  logic                 accept;
+  logic [FLOW_W-1:0]    offer_flow;
+  logic [DATA_W-1:0]    offer_data;
+
   logic                 push;
   logic [FLOW_W-1:0]    push_flow;
   logic [DATA_W-1:0]    push_data;
 
   logic [FLOW_W-1:0]    e_flow [DEPTH];
   logic [DATA_W-1:0]    e_data [DEPTH];
-  logic [1:0]           rd_ptr;
-  logic [1:0]           wr_ptr;
-  logic [1:0]           count;
-  logic [1:0]           count_next;
-
-  function automatic logic [1:0] step(input logic [1:0] ptr);
-    return (ptr == 2'(DEPTH - 1)) ? 2'd0 : ptr + 1'b1;
-  endfunction
+  logic [PTR_W-1:0]     rd_ptr;
+  logic [PTR_W-1:0]     wr_ptr;
+  logic [CNT_W-1:0]     count;
+  logic [CNT_W-1:0]     count_next;
 
   // ==========================================================================
   // Lane selection
@@ -53,48 +57,97 @@ module hwc_append
 
   // Ready goes to at most one lane a cycle, chosen among the lanes that were
   // asking, so no two appends are accepted in one cycle
-  logic [NUM_LANES-1:0] upper;
   logic [NUM_LANES-1:0] pick;
 
-  assign taken = ap_valid & ready_q;
-  assign push  = |taken;
+  assign accept = |(ap_valid & ready_q);
 
   always_comb begin
-    push_flow = '0;
-    push_data = '0;
+    offer_flow = '0;
+    offer_data = '0;
     for (int l = 0; l < NUM_LANES; l++) begin
       if (ready_q[l]) begin
-        push_flow |= ap_flow[l];
-        push_data |= ap_data[l];
+        offer_flow |= ap_flow[l];
+        offer_data |= ap_data[l];
       end
     end
+  end
+
+  // Rotating priority, lanes at or above first_q first. The order between
+  // any two lanes comes from first_q alone, so each lane's pick is one
+  // AND-OR of the valids.
+  for (genvar i = 0; i < NUM_LANES; i++) begin : g_pick
+    logic [NUM_LANES-1:0] ahead;
+
+    for (genvar j = 0; j < NUM_LANES; j++) begin : g_ahead
+      if (j < i) begin : g_lower
+        assign ahead[j] = first_q[j] || !first_q[i];
+      end else if (j > i) begin : g_upper
+        assign ahead[j] = first_q[j] && !first_q[i];
+      end else begin : g_self
+        assign ahead[j] = 1'b0;
+      end
+    end
+
+    assign pick[i] = ap_valid[i] && !(|(ap_valid & ahead));
   end
 
   // Room is judged as if the lane holding ready pushes, which keeps the
   // append valids out of the count. A lane that drops its valid costs one
   // cycle of ready.
-  logic [1:0] count_offered;
+  logic [CNT_W-1:0] count_offered;
 
-  assign upper         = ap_valid & first_q;
-  assign pick          = |upper ? (upper & (~upper + 1'b1)) : (ap_valid & (~ap_valid + 1'b1));
-  assign count_next    = count + 2'(push) - 2'(pop);
-  assign count_offered = count + 2'(|ready_q) - 2'(pop);
+  assign count_offered = count + CNT_W'(push) + CNT_W'(|ready_q) - CNT_W'(pop);
+
+  // Ready has two copies, one by the pins and one by the line select
+  assign ready_next = (enable && !clearing && count_offered < CNT_W'(DEPTH)) ? pick : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= '0;
-      first_q <= '1;
+      ready_q    <= '0;
+      ap_ready_q <= '0;
+      first_q    <= '1;
     end else begin
-      ready_q <= (enable && !clearing && count_offered < 2'(DEPTH)) ? pick : '0;
-      if (push) first_q <= ~((taken << 1) - 1'b1);
+      ready_q    <= ready_next;
+      ap_ready_q <= ready_next;
+      if (accept) first_q <= ~((ready_q << 1) - 1'b1);
     end
   end
 
-  assign ap_ready = ready_q;
+  assign ap_ready = ap_ready_q;
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  // An accepted append enters the queue one cycle later, from this register,
+  // so the lane valids reach no more than one flop
+  logic in_gclk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) push <= 1'b0;
+    else        push <= accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (|ready_q) push_flow <= offer_flow;
+  end
+
+  hwc_clock_gate u_in_gate (
+    .clk     (clk),
+    .en      (|ready_q),
+    .test_en (scan_en),
+    .gclk    (in_gclk)
+  );
+
+  always_ff @(posedge in_gclk) begin
+    push_data <= offer_data;
+  end
 
   // ==========================================================================
   // Queue
   // ==========================================================================
+
+  assign count_next = count + CNT_W'(push) - CNT_W'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,19 +156,19 @@ module hwc_append
       count  <= '0;
     end else begin
       count <= count_next;
-      if (pop)  rd_ptr <= step(rd_ptr);
-      if (push) wr_ptr <= step(wr_ptr);
+      if (pop)  rd_ptr <= rd_ptr + 1'b1;
+      if (push) wr_ptr <= wr_ptr + 1'b1;
     end
   end
 
-  // The free entry at the write pointer takes the selected lane every cycle,
-  // pushed or not, so the append valids stay out of its enable
+  // The free entry at the write pointer takes the input register every
+  // cycle, pushed or not, so the push stays out of its enable
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic              load;
     logic              gclk;
     logic [DATA_W-1:0] data_q;
 
-    assign load = count != 2'(DEPTH) && wr_ptr == 2'(i);
+    assign load = count != CNT_W'(DEPTH) && wr_ptr == PTR_W'(i);
 
     always_ff @(posedge clk) begin
       if (load) e_flow[i] <= push_flow;
@@ -145,8 +198,8 @@ module hwc_append
   logic              popped_q;
 
   always_ff @(posedge clk) begin
-    head_stay_q <= (count == 2'd0) ? push_data : e_data[rd_ptr];
-    head_move_q <= (count == 2'd1) ? push_data : e_data[step(rd_ptr)];
+    head_stay_q <= (count == CNT_W'(0)) ? push_data : e_data[rd_ptr];
+    head_move_q <= (count == CNT_W'(1)) ? push_data : e_data[rd_ptr + 1'b1];
   end
 
   always_ff @(posedge clk) begin
@@ -154,10 +207,10 @@ module hwc_append
     else        popped_q <= pop;
   end
 
-  assign head_valid = count != 2'd0;
+  assign head_valid = count != CNT_W'(0);
   assign head_flow  = e_flow[rd_ptr];
   assign head_data  = popped_q ? head_move_q : head_stay_q;
-  assign next_valid = count >= 2'd2;
-  assign next_flow  = e_flow[step(rd_ptr)];
+  assign next_valid = count >= CNT_W'(2);
+  assign next_flow  = e_flow[rd_ptr + 1'b1];
 
 endmodule
