@@ -1199,7 +1199,7 @@ module hwc_tb;
   endtask
 
   task automatic wait_walk();
-    while (!(rst_n && cycle - release_cycle > 300))
+    while (!(rst_n && !in_reset && cycle - release_cycle > 300))
       @(posedge clk);
   endtask
 
