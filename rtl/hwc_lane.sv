@@ -80,6 +80,8 @@ module hwc_lane
   logic       pop;
   logic [1:0] count_next;
   logic       ready_q;
+  logic       rd_ready_q;
+  logic       ready_next;
 
   assign incoming.flow    = rd_flow;
   assign incoming.dict    = rd_offset[23];
@@ -89,55 +91,97 @@ module hwc_lane
   assign push       = rd_valid && ready_q;
   assign count_next = count + 2'(push) - 2'(pop);
 
+  // Ready has two copies, one by the pin and one by the entries
+  assign ready_next = enable && !clearing && (count != 2'd2 || pop) && (count == 2'd0 || !push || pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count   <= '0;
-      ready_q <= 1'b0;
+      count      <= '0;
+      ready_q    <= 1'b0;
+      rd_ready_q <= 1'b0;
     end else begin
-      count   <= count_next;
-      ready_q <= enable && !clearing && count_next <= 2'd1;
+      count      <= count_next;
+      ready_q    <= ready_next;
+      rd_ready_q <= ready_next;
     end
   end
 
+  // Both entries load whenever they hold nothing, so that neither the input
+  // valid nor the late pop reaches the second entry's enable
   always_ff @(posedge clk) begin
     if (pop) begin
       q0 <= (count == 2'd2) ? q1 : incoming;
-    end else if (push && count == 2'd0) begin
+    end else if (count == 2'd0) begin
       q0 <= incoming;
     end
-    if (push && (count_next == 2'd2)) q1 <= incoming;
+    if (count != 2'd2) q1 <= incoming;
   end
 
-  assign rd_ready = ready_q;
+  assign rd_ready = rd_ready_q;
 
   // ==========================================================================
   // L1
   // ==========================================================================
 
   request_t l1_q;
+  request_t cmp_q;
+  request_t cmp_next;
+  request_t moving;
+  logic     cmp_valid_q;
   logic     l1_valid_q;
   logic     hold_q;
   logic     slow_q;
   logic     recompare;
   logic     slow;
   logic     advance;
+  logic     moves;
+  logic     stays;
+  logic     stays_wait;
+  logic     pop_go;
+  logic     pop_wait;
 
-  // A request held in L1 is compared again in place of the next one
-  assign recompare = l1_valid_q && hold_q;
-  assign cmp_valid = recompare || count != 2'd0;
-  assign cmp_flow  = recompare ? l1_q.flow : q0.flow;
-  assign cmp_line  = recompare ? l1_q.line : q0.line;
-  assign cmp_dict  = recompare ? l1_q.dict : q0.dict;
-  assign cmp_dict_ok = recompare ? l1_q.dict_ok : q0.dict_ok;
+  // A request held in L1 is compared again in place of the next one. hold_q
+  // is only set while L1 is valid.
+  assign recompare = hold_q;
+
+  // Compare register
+  // The request compared in the next cycle is chosen here and registered, so
+  // the compare array starts from flops. The bank grant is the last select.
+  assign moving   = (hold_q && count != 2'd0) ? q0 : ((count == 2'd2) ? q1 : incoming);
+  assign cmp_next = stays ? l1_q : moving;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) cmp_valid_q <= 1'b0;
+    else        cmp_valid_q <= stays || count_next != 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    cmp_q <= cmp_next;
+  end
+
+  assign cmp_valid   = cmp_valid_q;
+  assign cmp_flow    = cmp_q.flow;
+  assign cmp_line    = cmp_q.line;
+  assign cmp_dict    = cmp_q.dict;
+  assign cmp_dict_ok = cmp_q.dict_ok;
 
   assign rq_valid = l1_valid_q && !slow_q && l2_hit;
   assign rq_bank  = l1_q.line[BANK_W-1:0];
   assign rq_own   = !l1_q.dict;
   assign rq_group = l1_q.line[7:3];
   assign slow     = !l2_hit && !l1_err;
-  assign advance  = l1_valid_q && !slow_q && (l1_err || slow || rd_grant);
 
-  assign pop     = !recompare && count != 2'd0 && (advance || !l1_valid_q);
+  // Bank grant last
+  // A grant is only given to a valid hit in L1. The pop and the hold are
+  // formed for a grant and without one from the earlier terms, and the grant,
+  // which comes last out of the bank arbitration, only selects.
+  assign moves      = l1_valid_q && !slow_q && (l1_err || !l2_hit);
+  assign advance    = rd_grant || moves;
+  assign stays_wait = l1_valid_q && !moves;
+  assign pop_go     = !recompare && count != 2'd0;
+  assign pop_wait   = !recompare && count != 2'd0 && (moves || !l1_valid_q);
+  assign stays      = rd_grant ? 1'b0 : stays_wait;
+  assign pop        = rd_grant ? pop_go : pop_wait;
 
   // L1 result controls
   // The compare result is loaded under advance as the last select, because
@@ -152,8 +196,8 @@ module hwc_lane
       l1_valid_q <= 1'b0;
       hold_q     <= 1'b0;
     end else begin
-      l1_valid_q <= pop || (l1_valid_q && !advance);
-      hold_q     <= l1_valid_q && !advance;
+      l1_valid_q <= pop || stays;
+      hold_q     <= stays;
     end
   end
 
@@ -172,12 +216,12 @@ module hwc_lane
 
   always_ff @(posedge clk) begin
     if (!rst_n)                 slow_q <= 1'b0;
-    else if (advance && slow)   slow_q <= 1'b1;
+    else if (moves && slow)     slow_q <= 1'b1;
     else if (sr_valid)          slow_q <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (advance && slow) sl_q <= l1_q;
+    if (moves && slow) sl_q <= l1_q;
   end
 
   assign sl_valid   = slow_q;
@@ -201,7 +245,7 @@ module hwc_lane
   logic              l4_err_q;
   logic [BANK_W-1:0] l4_bank_q;
 
-  assign l2_grant = advance && rd_grant;
+  assign l2_grant = rd_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,7 +271,18 @@ module hwc_lane
 
   assign l2_row  = l2_row_q;
   assign l4_bank = l4_bank_q;
-  assign drained = !l2_valid_q && !l3_valid_q && !l4_valid_q;
+
+  // Drained flag, from a register
+  // It is read only while this lane waits for a slow response, and then no
+  // read can enter L2, so once set it stays set and a cycle of delay is safe.
+  logic drained_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) drained_q <= 1'b1;
+    else        drained_q <= !l2_valid_q && !l3_valid_q && !l4_valid_q;
+  end
+
+  assign drained = drained_q;
 
   // ==========================================================================
   // L5 response
@@ -270,22 +325,27 @@ module hwc_lane
 
   // The line register is loaded every cycle, with zero unless a line arrives,
   // and has no reset. Its two selects are flops of their own, so neither the
-  // valids nor the errors reach the 128 data inputs through a mux chain.
-  logic take_bank_q;
-  logic take_slow_q;
+  // valids nor the errors reach the 128 data inputs through a mux chain. Each
+  // 16-bit slice has its own copy of both selects, which the placer can put
+  // beside that slice's flops.
+  localparam int SLICES  = 8;
+  localparam int SLICE_W = DATA_W / SLICES;
 
+  logic [SLICES-1:0] take_bank_q;
+  logic [SLICES-1:0] take_slow_q;
+
+  // The selects have no reset. Their inputs are low in reset, so they clear
+  // at the first edge and the line register at the second.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      take_bank_q <= 1'b0;
-      take_slow_q <= 1'b0;
-    end else begin
-      take_bank_q <= l3_valid_q && !l3_err_q;
-      take_slow_q <= sr_valid && !sr_error;
-    end
+    take_bank_q <= {SLICES{l3_valid_q && !l3_err_q}};
+    take_slow_q <= {SLICES{sr_valid && !sr_error}};
   end
 
-  always_ff @(posedge clk) begin
-    rsp_data_q <= (bank_data & {DATA_W{take_bank_q}}) | (sr_data & {DATA_W{take_slow_q}});
+  for (genvar i = 0; i < SLICES; i++) begin : g_slice
+    always_ff @(posedge clk) begin
+      rsp_data_q[i*SLICE_W +: SLICE_W] <= (bank_data[i*SLICE_W +: SLICE_W] & {SLICE_W{take_bank_q[i]}})
+                                          | (sr_data[i*SLICE_W +: SLICE_W] & {SLICE_W{take_slow_q[i]}});
+    end
   end
 
   assign rsp_valid = rsp_valid_q;
