@@ -505,8 +505,16 @@ module hwc_spill_fill
   // ==========================================================================
 
   // Two register slices carry each beat toward the lanes and the tail banks,
-  // and the first decodes the fill tag into a slot. Each slice has a skid
-  // entry, so every ready in the chain comes from a flop.
+  // and the first decodes the fill tag into a slot. beat_ready comes from the
+  // directory across the die, so each slice holds two entries that stay
+  // where they are loaded and a read pointer picks the line offered. Only
+  // the pointers, the valid bits and the offered fields wait for a ready,
+  // never the line flops, and every ready in the chain comes from a flop.
+  // The fields of the entry offered are kept in registers of their own, so
+  // the directory's fill decision starts from flops. The valid bits are held
+  // twice, once by the reading side and once by the writing side, so that
+  // neither side's loads wait on a flop placed with the other. A slice
+  // behaves as a register with a skid entry.
   localparam int SLICES = 2;
 
   logic [SLICES:0]                slice_valid;
@@ -524,44 +532,102 @@ module hwc_spill_fill
   assign stage_pop      = stage_valid && slice_ready[0];
 
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
-    logic                 main_valid;
-    rd_beat_t             main_beat;
-    logic [NUM_SLOTS-1:0] main_slot;
-    logic                 skid_valid;
-    rd_beat_t             skid_beat;
-    logic [NUM_SLOTS-1:0] skid_slot;
-    logic                 move;
-    logic                 take;
+    logic [1:0]                valid;
+    logic [1:0]                held;
+    rd_beat_t [1:0]            entry_beat;
+    logic [1:0][NUM_SLOTS-1:0] entry_slot;
+    logic                      wr;
+    logic                      rd;
+    logic                      rd_held;
+    logic                      push;
+    logic                      pop;
+    logic                      rd_next;
+    logic [1:0]                valid_next;
+    logic [1:0]                held_next;
+    logic                      take_new;
+    logic                      offer_valid;
+    rd_kind_e                  offer_kind;
+    logic [7:0]                offer_tag;
+    logic                      offer_last;
+    logic                      offer_error;
+    logic [NUM_SLOTS-1:0]      offer_slot;
+    logic [AXI_DATA_W-1:0]     line;
 
-    assign move = !main_valid || slice_ready[k+1];
-    assign take = slice_valid[k] && !skid_valid;
+    assign push = slice_valid[k] && !held[wr];
+    assign pop  = offer_valid && slice_ready[k+1];
+
+    // Next offer: the other entry after a pop, or the beat coming in when it
+    // lands in the entry that will be offered
+    assign rd_next  = rd ^ pop;
+    assign take_new = push && wr == rd_next;
+
+    always_comb begin
+      valid_next = valid;
+      held_next  = held;
+      if (pop) begin
+        valid_next[rd]     = 1'b0;
+        held_next[rd_held] = 1'b0;
+      end
+      if (push) begin
+        valid_next[wr] = 1'b1;
+        held_next[wr]  = 1'b1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        main_valid <= 1'b0;
-        skid_valid <= 1'b0;
-      end else if (move) begin
-        main_valid <= skid_valid || slice_valid[k];
-        skid_valid <= 1'b0;
-      end else if (take) begin
-        skid_valid <= 1'b1;
+        valid       <= '0;
+        held        <= '0;
+        wr          <= 1'b0;
+        rd          <= 1'b0;
+        rd_held     <= 1'b0;
+        offer_valid <= 1'b0;
+      end else begin
+        valid       <= valid_next;
+        held        <= held_next;
+        wr          <= wr ^ push;
+        rd          <= rd_next;
+        rd_held     <= rd_held ^ pop;
+        offer_valid <= valid_next[rd_next];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (move) begin
-        main_beat <= skid_valid ? skid_beat : slice_beat[k];
-        main_slot <= skid_valid ? skid_slot : slice_slot[k];
-      end else if (take) begin
-        skid_beat <= slice_beat[k];
-        skid_slot <= slice_slot[k];
+      if (push) begin
+        entry_beat[wr] <= slice_beat[k];
+        entry_slot[wr] <= slice_slot[k];
       end
     end
 
-    assign slice_ready[k]   = !skid_valid;
-    assign slice_valid[k+1] = main_valid;
-    assign slice_beat[k+1]  = main_beat;
-    assign slice_slot[k+1]  = main_slot;
+    always_ff @(posedge clk) begin
+      if (take_new) begin
+        offer_kind  <= slice_beat[k].kind;
+        offer_tag   <= slice_beat[k].tag;
+        offer_last  <= slice_beat[k].last;
+        offer_error <= slice_beat[k].error;
+        offer_slot  <= slice_slot[k];
+      end else begin
+        offer_kind  <= entry_beat[rd_next].kind;
+        offer_tag   <= entry_beat[rd_next].tag;
+        offer_last  <= entry_beat[rd_next].last;
+        offer_error <= entry_beat[rd_next].error;
+        offer_slot  <= entry_slot[rd_next];
+      end
+    end
+
+    // The read pointer picks the line. It stays a single flop beside the
+    // reading side, because beat_ready arrives late from the directory and
+    // must reach only flops placed there.
+    assign line = entry_beat[rd].data;
+
+    assign slice_ready[k]   = !held[wr];
+    assign slice_valid[k+1] = offer_valid;
+    assign slice_beat[k+1]  = '{kind:  offer_kind,
+                                tag:   offer_tag,
+                                data:  line,
+                                last:  offer_last,
+                                error: offer_error};
+    assign slice_slot[k+1]  = offer_slot;
   end
 
   assign beat_valid          = slice_valid[SLICES];
