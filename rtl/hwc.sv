@@ -333,7 +333,6 @@ module hwc
   logic [NUM_LANES-1:0]                  rq_own;
   logic [NUM_LANES-1:0][4:0]             rq_group;
   logic [NUM_LANES-1:0]                  rd_grant;
-  logic [NUM_LANES-1:0][BANK_W-1:0]      l4_bank;
   logic [NUM_LANES-1:0][DATA_W-1:0]      lane_rdata;
 
   logic [NUM_LANES-1:0]                  sl_valid;
@@ -385,7 +384,7 @@ module hwc
       .rd_grant        (rd_grant[l]),
       .l2_grant        (l2_grant[l]),
       .l2_row          (l2_row[l]),
-      .l4_bank         (l4_bank[l]),
+      .l4_bank         (),
       .bank_data       (lane_rdata[l]),
       .sl_valid        (sl_valid[l]),
       .sl_flow         (sl_flow[l]),
@@ -740,7 +739,6 @@ module hwc
     .bank_rd    (bank_rd),
     .bank_row   (bank_row),
     .bank_rdata (bank_rdata),
-    .l4_bank    (l4_bank),
     .lane_rdata (lane_rdata)
   );
 

@@ -31,7 +31,6 @@ module hwc_xbar
 
   // Read data back to the lanes
   input  logic [NUM_BANKS-1:0][DATA_W-1:0]      bank_rdata,
-  input  logic [NUM_LANES-1:0][BANK_W-1:0]      l4_bank,
   output logic [NUM_LANES-1:0][DATA_W-1:0]      lane_rdata
 );
 
@@ -101,8 +100,36 @@ module hwc_xbar
   // Read data
   // ==========================================================================
 
+  // The grants of L2 are carried to L4 in registers of their own, so each
+  // lane's line is picked by a one-hot select that sits beside the data
+  // and not by the lane's bank number, which is far away in the lane band.
+  // Every quarter of the line has its own copy of the L4 grants, which keeps
+  // each select's load to 32 gates.
+  localparam int COPIES = 4;
+  localparam int PART_W = DATA_W / COPIES;
+
+  logic [NUM_BANKS-1:0][NUM_LANES-1:0]              grant_l3_q;
+  logic [COPIES-1:0][NUM_BANKS-1:0][NUM_LANES-1:0]  grant_l4_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_l3_q <= '0;
+      grant_l4_q <= '0;
+    end else begin
+      grant_l3_q <= grant_q;
+      grant_l4_q <= {COPIES{grant_l3_q}};
+    end
+  end
+
   always_comb begin
-    for (int l = 0; l < NUM_LANES; l++) lane_rdata[l] = bank_rdata[l4_bank[l]];
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_rdata[l] = '0;
+      for (int c = 0; c < COPIES; c++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          if (grant_l4_q[c][b][l]) lane_rdata[l][c*PART_W +: PART_W] |= bank_rdata[b][c*PART_W +: PART_W];
+        end
+      end
+    end
   end
 
 endmodule
