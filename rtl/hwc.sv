@@ -719,6 +719,30 @@ module hwc
   logic [NUM_BANKS-1:0]                  bank_rd;
   logic [NUM_BANKS-1:0][ROW_W-1:0]       bank_row;
   logic [NUM_BANKS-1:0][DATA_W-1:0]      bank_rdata;
+  logic [ROW_W-1:0]                      fill_row_q;
+  logic [SLOT_W-1:0]                     fill_slot_q;
+  logic [DATA_W-1:0]                     ap_line_q;
+  logic [AXI_DATA_W-1:0]                 fill_beat_q;
+  logic [AXI_DATA_W-1:0]                 fill_line_q;
+
+  // Fill push fields
+  // A fill push enters its bank's queue one cycle after the decision, and
+  // all banks take its row and slot from this one register.
+  always_ff @(posedge clk) begin
+    fill_row_q  <= wq_fl_row;
+    fill_slot_q <= wq_fl_slot;
+  end
+
+  // Write queue lines
+  // The banks write an entry's line one cycle after its push, from these
+  // registers: the append head of the previous cycle, and the beat of two
+  // cycles back, because a fill push enters its queue one cycle after the
+  // decision.
+  always_ff @(posedge clk) begin
+    ap_line_q   <= ap_head_data;
+    fill_beat_q <= beat.data;
+    fill_line_q <= fill_beat_q;
+  end
 
   hwc_xbar u_xbar (
     .clk        (clk),
@@ -752,11 +776,11 @@ module hwc
       .ap_row      (wq_ap_row),
       .ap_slot     (wq_ap_slot),
       .ap_group    (wq_ap_group),
-      .ap_data     (ap_head_data),
+      .ap_data     (ap_line_q),
       .fl_push     (wq_fl_push[b]),
-      .fl_row      (wq_fl_row),
-      .fl_slot     (wq_fl_slot),
-      .fl_data     (beat.data[(b % 2)*DATA_W +: DATA_W]),
+      .fl_row      (fill_row_q),
+      .fl_slot     (fill_slot_q),
+      .fl_data     (fill_line_q[(b % 2)*DATA_W +: DATA_W]),
       .fl_kill     (wq_fl_kill),
       .room_ap     (wq_room_ap[b]),
       .room_fl     (wq_room_fl[b]),
