@@ -110,6 +110,40 @@ module hwc
     .rst_n_out (rst_fabric_n)
   );
 
+  // The lane and AXI4 outputs are gated by synchronizers of rst_n of their
+  // own, placed by their pins, because the core synchronizer drives the whole
+  // core from the middle of the die. Lanes 0 to 3 and lanes 4 to 7 each
+  // have one, and so do the write address pins, which sit apart from the
+  // other AXI4 pins. All assert with rst_n at once, and the ready and valid
+  // flops behind the gates stay low until their units leave reset.
+  logic [1:0] rst_lane_pins_n;
+  logic       rst_aw_pins_n;
+  logic       rst_axi_pins_n;
+
+  hwc_reset_sync u_lane_low_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (rst_lane_pins_n[0])
+  );
+
+  hwc_reset_sync u_lane_high_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (rst_lane_pins_n[1])
+  );
+
+  hwc_reset_sync u_aw_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (rst_aw_pins_n)
+  );
+
+  hwc_reset_sync u_axi_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (rst_axi_pins_n)
+  );
+
   // ==========================================================================
   // Register path
   // ==========================================================================
@@ -308,6 +342,7 @@ module hwc
   // ==========================================================================
 
   logic [NUM_LANES-1:0]                  rd_ready_raw;
+  logic [NUM_LANES-1:0]                  lane_pins_n;
   logic [NUM_LANES-1:0]                  rsp_valid_raw;
   logic [NUM_LANES-1:0]                  rsp_hit;
 
@@ -354,6 +389,8 @@ module hwc
   end
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+    assign lane_pins_n[l] = rst_lane_pins_n[l / 4];
+
     hwc_lane u_lane (
       .clk             (clk),
       .rst_n           (rst_core_n),
@@ -402,8 +439,8 @@ module hwc
     );
   end
 
-  assign lane_rd_ready  = rd_ready_raw & {NUM_LANES{rst_core_n}};
-  assign lane_rsp_valid = rsp_valid_raw & {NUM_LANES{rst_core_n}};
+  assign lane_rd_ready  = rd_ready_raw & lane_pins_n;
+  assign lane_rsp_valid = rsp_valid_raw & lane_pins_n;
 
   // ==========================================================================
   // Appends
@@ -444,7 +481,7 @@ module hwc
     .pop        (ap_pop)
   );
 
-  assign lane_ap_ready = ap_ready_raw & {NUM_LANES{rst_core_n}};
+  assign lane_ap_ready = ap_ready_raw & lane_pins_n;
 
   // ==========================================================================
   // Slot directory and eviction order
@@ -860,11 +897,11 @@ module hwc
     .axi_err_write (axi_err_write)
   );
 
-  assign axi_awvalid = axi_awvalid_raw && rst_core_n;
-  assign axi_wvalid  = axi_wvalid_raw && rst_core_n;
-  assign axi_bready  = axi_bready_raw && rst_core_n;
-  assign axi_arvalid = axi_arvalid_raw && rst_core_n;
-  assign axi_rready  = axi_rready_raw && rst_core_n;
+  assign axi_awvalid = axi_awvalid_raw && rst_aw_pins_n;
+  assign axi_wvalid  = axi_wvalid_raw && rst_axi_pins_n;
+  assign axi_bready  = axi_bready_raw && rst_axi_pins_n;
+  assign axi_arvalid = axi_arvalid_raw && rst_axi_pins_n;
+  assign axi_rready  = axi_rready_raw && rst_axi_pins_n;
 
   // ==========================================================================
   // Events
