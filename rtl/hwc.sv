@@ -378,14 +378,17 @@ module hwc
   logic [NUM_LANES-1:0]                  sr_valid;
   logic [NUM_LANES-1:0]                  sr_error;
   logic [DATA_W-1:0]                     sr_data;
-  logic [DATA_W-1:0]                     sr_data_q;
+  logic [1:0][DATA_W-1:0]                sr_data_q;
   logic [NUM_LANES-1:0]                  drained;
 
   // Slow response line
   // The line of a slow response crosses to the lanes over one register,
   // shared by all lanes, and each lane delays its valid and error to match.
+  // The register loads every cycle, because a lane reads it only in the
+  // cycle after its sr_valid. It is held twice, once for lanes 0 to 3 and
+  // once for lanes 4 to 7, so that no copy reaches along the whole lane band.
   always_ff @(posedge clk) begin
-    if (|sr_valid) sr_data_q <= sr_data;
+    sr_data_q <= {2{sr_data}};
   end
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
@@ -430,7 +433,7 @@ module hwc
       .sl_dict_ok      (sl_dict_ok[l]),
       .sr_valid        (sr_valid[l]),
       .sr_error        (sr_error[l]),
-      .sr_data         (sr_data_q),
+      .sr_data         (sr_data_q[l / 4]),
       .drained         (drained[l]),
       .rsp_valid       (rsp_valid_raw[l]),
       .rsp_data        (lane_rsp_data[l*DATA_W +: DATA_W]),
