@@ -144,6 +144,40 @@ module hwc
     .rst_n_out (rst_axi_pins_n)
   );
 
+  // Unit resets
+  // Every unit but the register crossing and the register file takes the
+  // core reset through a register of its own, placed with the unit, so no
+  // path runs from the synchronizer to a far register in one cycle. These
+  // units enter and leave reset one cycle after the synchronizer. The port
+  // gates and the register path follow the synchronizer at once, so no
+  // handshake completes in that cycle and an access in flight when rst_n
+  // asserts is still refused.
+  logic                 rst_ctx_n;
+  logic                 rst_dd_n;
+  logic                 rst_cmd_n;
+  logic                 rst_append_n;
+  logic                 rst_dir_n;
+  logic                 rst_evict_n;
+  logic                 rst_miss_n;
+  logic                 rst_xbar_n;
+  logic                 rst_sf_n;
+  logic [NUM_LANES-1:0] rst_lanes_n;
+  logic [NUM_BANKS-1:0] rst_banks_n;
+
+  always_ff @(posedge clk) begin
+    rst_ctx_n    <= rst_core_n;
+    rst_dd_n     <= rst_core_n;
+    rst_cmd_n    <= rst_core_n;
+    rst_append_n <= rst_core_n;
+    rst_dir_n    <= rst_core_n;
+    rst_evict_n  <= rst_core_n;
+    rst_miss_n   <= rst_core_n;
+    rst_xbar_n   <= rst_core_n;
+    rst_sf_n     <= rst_core_n;
+    rst_lanes_n  <= {NUM_LANES{rst_core_n}};
+    rst_banks_n  <= {NUM_BANKS{rst_core_n}};
+  end
+
   // ==========================================================================
   // Register path
   // ==========================================================================
@@ -230,7 +264,7 @@ module hwc
 
   hwc_ctx_table u_ctx_table (
     .clk       (clk),
-    .rst_n     (rst_core_n),
+    .rst_n     (rst_ctx_n),
     .clearing  (ctx_clearing),
     .req_valid (ctx_req_valid),
     .req_flow  (ctx_req_flow),
@@ -242,7 +276,7 @@ module hwc
 
   hwc_dedupe u_dedupe (
     .clk       (clk),
-    .rst_n     (rst_core_n),
+    .rst_n     (rst_dd_n),
     .clearing  (dd_clearing),
     .req_valid (dd_req_valid),
     .req_index (dd_req_index),
@@ -275,7 +309,7 @@ module hwc
 
   hwc_cmd u_cmd (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_cmd_n),
     .enable        (enable),
     .clearing      (clearing),
     .cmd_valid     (cmd_valid),
@@ -396,7 +430,7 @@ module hwc
 
     hwc_lane u_lane (
       .clk             (clk),
-      .rst_n           (rst_core_n),
+      .rst_n           (rst_lanes_n[l]),
       .enable          (enable),
       .clearing        (clearing),
       .rd_valid        (lane_rd_valid[l]),
@@ -468,7 +502,7 @@ module hwc
 
   hwc_append u_append (
     .clk        (clk),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_append_n),
     .scan_en    (scan_en),
     .enable     (enable),
     .clearing   (clearing),
@@ -560,7 +594,7 @@ module hwc
 
   hwc_slot_dir u_slot_dir (
     .clk             (clk),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_dir_n),
     .cmp_valid       (cmp_valid),
     .cmp_flow        (cmp_flow),
     .cmp_line        (cmp_line),
@@ -651,7 +685,7 @@ module hwc
 
   hwc_evict_order u_evict_order (
     .clk      (clk),
-    .rst_n    (rst_core_n),
+    .rst_n    (rst_evict_n),
     .free     (slot_free),
     .eligible (slot_eligible),
     .touch    (slot_touch),
@@ -676,7 +710,7 @@ module hwc
 
   hwc_miss u_miss (
     .clk            (clk),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_miss_n),
     .sl_valid       (sl_valid),
     .sl_flow        (sl_flow),
     .sl_line        (sl_line),
@@ -786,7 +820,7 @@ module hwc
 
   hwc_xbar u_xbar (
     .clk        (clk),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_xbar_n),
     .rq_valid   (rq_valid),
     .rq_bank    (rq_bank),
     .rq_own     (rq_own),
@@ -809,7 +843,7 @@ module hwc
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     hwc_tail_bank u_bank (
       .clk         (clk),
-      .rst_n       (rst_core_n),
+      .rst_n       (rst_banks_n[b]),
       .scan_en     (scan_en),
       .write_age   (write_age),
       .ap_push     (wq_ap_push[b]),
@@ -854,7 +888,7 @@ module hwc
 
   hwc_spill_fill u_spill_fill (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_sf_n),
     .spill_valid   (spill_valid),
     .spill_ready   (spill_ready),
     .spill         (spill),
