@@ -131,10 +131,12 @@ module hwc_spill_fill
     end
   end
 
-  // The first stage loads every cycle, so the commit reaches only its valid
+  // Both stages load every cycle, because the buffer takes the second only
+  // with its valid. The commit reaches only the valids, and no valid drives
+  // the enables of a stage that spans the die.
   always_ff @(posedge clk) begin
     push_data_q[0] <= {spill.addr[AXI_ADDR_W-1:4], spill.data};
-    if (push_valid_q[0]) push_data_q[1] <= push_data_q[0];
+    push_data_q[1] <= push_data_q[0];
   end
 
   hwc_stage_fifo #(.WIDTH(SPILL_W)) u_spill_stage (
