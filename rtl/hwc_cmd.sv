@@ -178,7 +178,8 @@ module hwc_cmd
   assign s0_dd_user  = s0_valid && uses_dd(s0_kind);
 
   // Access stage. The kind and the table users are decoded as a command
-  // enters, which keeps the decode off the request paths.
+  // enters the access stage and move on with it, which keeps the decode off
+  // the request paths.
   logic                  sa_valid;
   logic [CMD_W-1:0]      sa_cmd;
   logic                  sa_ctx_granted;
@@ -223,7 +224,6 @@ module hwc_cmd
   logic                  s1_dd_user;
   logic                  s1_deref_op;
 
-  assign s1_kind     = decode(s1_cmd);
   assign s1_flow     = s1_cmd[59:48];
   assign s1_index    = dict_index(s1_cmd);
   assign s1_ctx_user = s1_valid && s1_first && s1_ctx_use;
@@ -581,28 +581,35 @@ module hwc_cmd
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_ctx_whole  <= 1'b0;
-      last_ctx        <= '0;
       dirty_ctx_valid <= 1'b0;
       dirty_ctx_whole <= 1'b0;
       dirty_ctx_flow  <= '0;
-      dirty_ctx       <= '0;
       ctx_flush_wait  <= 1'b0;
       ctx_flush       <= 1'b0;
     end else begin
       if (s1_ctx_user) begin
         last_ctx_whole <= ctx_whole && !s1_ctx_granted;
-        last_ctx       <= ctx_new;
       end
       if (s1_ctx_user && !s1_ctx_granted) begin
         dirty_ctx_valid <= 1'b1;
         dirty_ctx_whole <= ctx_whole;
         dirty_ctx_flow  <= s1_flow;
-        dirty_ctx       <= ctx_new;
       end else if (ctx_flush) begin
         dirty_ctx_valid <= 1'b0;
       end
       ctx_flush_wait <= ctx_req_grant && ctx_flush_request;
       ctx_flush      <= ctx_flush_wait;
+    end
+  end
+
+  // The words are read only under s1_ctx_last and dirty_ctx_valid, so they
+  // go without reset and keep it off the decision path.
+  always_ff @(posedge clk) begin
+    if (s1_ctx_user) begin
+      last_ctx <= ctx_new;
+    end
+    if (s1_ctx_user && !s1_ctx_granted) begin
+      dirty_ctx <= ctx_new;
     end
   end
 
@@ -773,7 +780,9 @@ module hwc_cmd
 
   // The head entry is kept in its own register, so the directory's check of
   // a notice starts from a flop. The entries at the head and behind it are
-  // found with this cycle's writes, and dir_ready picks one last.
+  // found with this cycle's writes, and dir_ready picks one last. The
+  // register needs no reset, because it is loaded from the queue in every
+  // cycle and dir_valid is low until a push.
   always_comb begin
     logic [NOTICE_W-1:0] behind;
     logic [NOTICE_W-1:0] free_slot;
@@ -801,7 +810,6 @@ module hwc_cmd
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       notice_queue <= '0;
-      notice_first <= '0;
       notice_head  <= '0;
       notice_tail  <= '0;
       notice_count <= '0;
@@ -818,7 +826,6 @@ module hwc_cmd
         notice_queue[notice_tail + NOTICE_W'(push_first)] <= free_notice;
       end
       notice_tail <= notice_tail + NOTICE_W'(push_first) + NOTICE_W'(deref_free);
-      notice_first <= notice_pop ? notice_move : notice_stay;
       if (notice_pop) begin
         notice_head <= notice_head + 1'b1;
       end
@@ -834,6 +841,10 @@ module hwc_cmd
         dict_barrier <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    notice_first <= notice_pop ? notice_move : notice_stay;
   end
 
   // ==========================================================================
@@ -903,6 +914,7 @@ module hwc_cmd
       s1_dd_granted  <= 1'b0;
       s1_dd_last     <= 1'b0;
       s1_dd_dirty    <= 1'b0;
+      s1_kind        <= '0;
       s1_ctx_use     <= 1'b0;
       s1_dd_use      <= 1'b0;
       s1_deref_held  <= '0;
@@ -913,6 +925,7 @@ module hwc_cmd
       s1_valid       <= 1'b1;
       s1_first       <= 1'b1;
       s1_cmd         <= sa_cmd;
+      s1_kind        <= sa_kind;
       s1_ctx_use     <= sa_ctx_use;
       s1_dd_use      <= sa_dd_use;
       s1_ctx_granted <= sa_ctx_granted;
