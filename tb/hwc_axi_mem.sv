@@ -85,6 +85,7 @@ module hwc_axi_mem
 
   hwc_random   random;
   longint      cycle;
+  bit          b_error_sent;
   int          reset_cycles;
 
   // Master limits: 32 writes and 16 read bursts outstanding
@@ -113,6 +114,7 @@ module hwc_axi_mem
     random           = new(64'h5EED_A11);
     cycle            = 0;
     reset_cycles     = 0;
+    b_error_sent     = 0;
     aw_taken         = 0;
     b_given          = 0;
     ar_taken         = 0;
@@ -196,6 +198,9 @@ module hwc_axi_mem
     burst_t      r_item;
     string       message;
     logic [AXI_ADDR_W-1:0] beat_addr;
+    bit          r_go;
+    bit          r_error_go;
+    bit          b_hold;
 
     cycle <= cycle + 1;
 
@@ -305,12 +310,22 @@ module hwc_axi_mem
         b_queue.push_back(b_item);
       end
 
+      // Read beat of this cycle, chosen ahead of the write response
+      r_go = (!rvalid || rready) && r_queue.size() != 0 && r_queue[0].due <= cycle &&
+             !random.chance(model.mem_config.r_gap_percent);
+      r_error_go = r_go && r_queue[0].error && r_beat == r_queue[0].beats - 1;
+
       // Write response: memory takes the data when the response is sent, so that a
-      // read that overtakes the response sees the old line.
+      // read that overtakes the response sees the old line. A failing response may wait
+      // for a failing read's last beat, and the next failing one follows it at once.
       if (bvalid && bready)
         bvalid <= 0;
-      if ((!bvalid || bready) && b_queue.size() != 0 && b_queue[0].due <= cycle) begin
+      b_hold = model.mem_config.errors_together && b_queue.size() != 0 && b_queue[0].error &&
+               !r_error_go && !b_error_sent;
+      b_error_sent = 0;
+      if ((!bvalid || bready) && b_queue.size() != 0 && b_queue[0].due <= cycle && !b_hold) begin
         b_item = b_queue.pop_front();
+        b_error_sent = b_item.error;
         for (int half = 0; half < 2; half++)
           if (b_item.strobes[half*16])
             dram.write_line({b_item.addr[AXI_ADDR_W-1:5], half[0], 4'b0000},
@@ -362,8 +377,7 @@ module hwc_axi_mem
       // poisoned data, so a line taken from it shows as a mismatch.
       if (rvalid && rready)
         rvalid <= 0;
-      if ((!rvalid || rready) && r_queue.size() != 0 && r_queue[0].due <= cycle &&
-          !random.chance(model.mem_config.r_gap_percent)) begin
+      if (r_go) begin
         bit last;
         last   = r_beat == r_queue[0].beats - 1;
         rvalid <= 1;

@@ -152,6 +152,7 @@ package hwc_model;
     int unsigned r_gap_percent     = 10;
     int unsigned fill_delay        = 0;
     bit          aw_waits_for_w    = 0;
+    bit          errors_together   = 0;
 
     // Error regions: flow window bases (address [39:23]) and dictionary bases
     bit bad_read_flow[int unsigned];

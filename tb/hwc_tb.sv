@@ -48,11 +48,13 @@ module hwc_tb;
   localparam int unsigned GUARD_CYCLES = 64;
   localparam int unsigned HIT_LATENCY = 6;
   localparam int unsigned STAGE_LINES = 128;
+  localparam int unsigned WRITE_AGE_MAX = 15;
 
   // Timing checks on directed reads
   localparam int TIMING_NONE  = 0;
   localparam int TIMING_EXACT = 1;
   localparam int TIMING_FAIR  = 2;
+  localparam int TIMING_AGED  = 3;
 
   // ==========================================================================
   // Clocks and resets
@@ -300,6 +302,11 @@ module hwc_tb;
   longint           command_wait;
   longint           timing_last[NUM_LANES];
 
+  // Appends into one bank whose writes must wait their age before a read loses
+  bit               aged_on;
+  int unsigned      aged_bank;
+  longint           aged_from;
+
   hwc_random        rng;
   longint           cycle;
   longint           release_cycle;
@@ -473,6 +480,8 @@ module hwc_tb;
           if (trace)
             $display("%0d append lane %0d flow %0d line %h", cycle, lane, append_presented[lane].flow,
                      model.flows[append_presented[lane].flow].end_line);
+          if (aged_on && model.flows[append_presented[lane].flow].end_line % NUM_BANKS == aged_bank)
+            aged_from = cycle;
           model.append(append_presented[lane].flow, append_presented[lane].data, cycle);
           model.flows[append_presented[lane].flow].lane_refs--;
           model.flows[append_presented[lane].flow].last_lane_cycle = cycle;
@@ -526,6 +535,9 @@ module hwc_tb;
       if (timing == TIMING_FAIR && cycle - timing_last[lane] > NUM_LANES + 1)
         bench_fail($sformatf("lane %0d waited %0d cycles for a shared bank", lane,
                              cycle - timing_last[lane]));
+      if (timing == TIMING_AGED && cycle - timing_last[lane] != 1 && cycle - aged_from < WRITE_AGE_MAX)
+        bench_fail($sformatf("lane %0d lost its bank to a write accepted %0d cycles before, below the write age %0d",
+                             lane, cycle - aged_from, WRITE_AGE_MAX));
     end
     timing_last[lane] = cycle;
   endfunction
@@ -1384,6 +1396,17 @@ module hwc_tb;
     final_checks();
     check_tables();
 
+    // Rates that the specification states
+    if (reads_rate < real'(NUM_LANES))
+      bench_fail($sformatf("%0.3f hit reads a cycle on eight distinct banks, expected %0d", reads_rate,
+                           NUM_LANES));
+    if (latency_max != HIT_LATENCY)
+      bench_fail($sformatf("hit latency up to %0d cycles, expected %0d", latency_max, HIT_LATENCY));
+    if (commands_rate < 1.0)
+      bench_fail($sformatf("%0.3f commands a cycle over distinct macros, expected 1", commands_rate));
+    if (one_dict_rate < 1.0)
+      bench_fail($sformatf("%0.3f attaches a cycle to one dictionary, expected 1", one_dict_rate));
+
     $display("FIGURE reads_per_cycle %0.3f", reads_rate);
     $display("FIGURE commands_per_cycle %0.3f", commands_rate);
     $display("FIGURE hit_latency_max %0d", latency_max);
@@ -1473,6 +1496,7 @@ module hwc_tb;
       command(cmd_open(first + i, new_flow_base(), 16));
     wait_commands();
     clocks(GUARD_CYCLES);
+    reg_write(REG_FILLS, 32'h0);
     for (int i = 0; i < 2 * NUM_SLOTS; i++) begin
       read_line(i % NUM_LANES, first + i, 15);
       wait_quiet(20);
@@ -1487,6 +1511,10 @@ module hwc_tb;
                                first + i - NUM_SLOTS + 1, first + i));
       end
     end
+
+    // Every slot was taken twice, and every fill must complete, whatever the allocation
+    // number it carries
+    reg_expect(REG_FILLS, 2 * NUM_SLOTS);
   endtask
 
   // Misses of different flows a few cycles apart while slots are invalid. The second miss
@@ -1604,6 +1632,19 @@ module hwc_tb;
       read_line(0, pool[i], model.flows[pool[i]].end_line - 1 - rng.below(TAIL));
     wait_lanes();
 
+    // Appends of cold flows leave every slot waiting for a short fill, so the last append
+    // finds no victim and asks again until a fill is done
+    wait_quiet(20);
+    model.mem_config.fill_delay = 600;
+    for (int i = 0; i <= NUM_SLOTS; i++)
+      command(cmd_open(1700 + i, new_flow_base(), i == NUM_SLOTS ? 30 : 8));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    for (int i = 0; i <= NUM_SLOTS; i++)
+      append(i % NUM_LANES, 1700 + i, rng.line());
+    wait_lanes();
+    model.mem_config.fill_delay = 0;
+
     // Several lanes missing on the same flows in the same and nearby cycles
     for (int round = 0; round < 24; round++) begin
       flow  = pool[rng.below(pool.size())];
@@ -1661,6 +1702,7 @@ module hwc_tb;
     int unsigned bank;
     int unsigned line;
     int unsigned fill_ends[6];
+    logic [31:0] evictions;
     cycle_limit = 160000;
 
     // Every slot warm, then each lane hits every slot on a bank of its own
@@ -1700,8 +1742,11 @@ module hwc_tb;
       wait_lanes();
     end
 
-    // Fills and evictions while one bank at a time is kept busy by hits
+    // Fills and evictions while one bank at a time is kept busy by hits. Fill lines wait
+    // for room in the busy bank's write queue, and every fill must still complete.
     reg_write(REG_CTRL, 32'h0000_0F01);
+    reg_write(REG_FILLS, 32'h0);
+    reg_write(REG_EVICTIONS, 32'h0);
     model.mem_config.fill_delay = 40;
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int k = 0; k < 120; k++)
@@ -1726,6 +1771,8 @@ module hwc_tb;
     model.mem_config.fill_delay = 0;
     reg_write(REG_CTRL, CTRL_RESET);
     wait_quiet(50);
+    reg_read(REG_EVICTIONS, evictions);
+    reg_expect(REG_FILLS, evictions);
 
     // Oldest tail line read while appends open new groups in its rows
     flow = 200;
@@ -1828,6 +1875,37 @@ module hwc_tb;
     for (int k = 0; k < 100; k++)
       read_line(1, flow, end_line + k % 2, 3);
     wait_lanes();
+
+    // The same line read every cycle from its append on, with its bank kept busy: until
+    // the bank write is done the read must see the line as pending, never the row's older
+    // line
+    for (int round = 0; round < 4; round++) begin
+      line = model.flows[flow].end_line;
+      for (int k = 0; k < 200; k++)
+        read_line(0, flow, line - 8 * (1 + k % (SLOT_ROWS - 1)));
+      clocks(20);
+      append(2, flow, rng.line());
+      for (int k = 0; k < 40; k++)
+        read_line(1 + k % 2, flow, line);
+      wait_lanes();
+    end
+
+    // Hits on one bank every cycle while appends write into it one at a time, with
+    // CTRL.WRITE_AGE at its largest: a write takes the bank from the reads only once it
+    // has waited that long, whatever its queue entry held before
+    line      = model.flows[flow].end_line;
+    aged_bank = line % NUM_BANKS;
+    aged_from = cycle;
+    aged_on   = 1;
+    foreach (timing_last[lane])
+      timing_last[lane] = -1;
+    for (int k = 0; k < 600; k++)
+      read(0, flow, own_offset(line - NUM_BANKS * (2 + k % 9)), 0, 0, TIMING_AGED);
+    clocks(30);
+    for (int k = 0; k < 32; k++)
+      append(2, flow, rng.line(), 12);
+    wait_lanes();
+    aged_on = 0;
     model.error_window = 512;
 
     // Appends queued behind fill writes in a busy bank must not read before their own write.
@@ -2311,6 +2389,14 @@ module hwc_tb;
     end
     wait_lanes();
 
+    // A malformed dictionary read right behind a hit on the same lane: its error waits
+    // until the hit has been answered
+    for (int k = 0; k < 16; k++) begin
+      read(k % NUM_LANES, 570, own_offset(63 - k));
+      read(k % NUM_LANES, 570, {1'b1, 7'(1 + k), 12'h000, 4'h0});
+    end
+    wait_lanes();
+
     // Dereferences while slow dictionary reads keep the dedupe table busy
     for (int j = 0; j < 64; j++)
       command(cmd_open(600 + j, new_flow_base(), 10));
@@ -2327,6 +2413,26 @@ module hwc_tb;
     wait_lanes();
     for (int m = 0; m < 4; m++)
       check_dedupe(held[m][9:0]);
+
+    // Dereferences right behind attaches to the same dictionary, back to back
+    for (int j = 0; j < 8; j++)
+      command(cmd_open(680 + j, new_flow_base(), 10));
+    for (int j = 0; j < 4; j++)
+      command(cmd_attach(680 + j, held[1]));
+    wait_commands();
+    for (int j = 0; j < 4; j++) begin
+      command(cmd_attach(684 + j, held[1]));
+      command(cmd_detach(680 + j));
+    end
+    for (int j = 0; j < 4; j++) begin
+      command(j % 2 ? cmd_close(684 + j) : cmd_detach(684 + j));
+      command(cmd_attach(680 + j, held[1]));
+    end
+    wait_commands();
+    check_err_code();
+    check_dedupe(held[1][9:0]);
+    for (int j = 0; j < 8; j++)
+      check_context(680 + j);
 
     // Only the first error is captured until ERR_CODE is written
     command(cmd_close(flows[7]));
@@ -2531,6 +2637,20 @@ module hwc_tb;
     read_line(0, stale_flow, stale_end + 3 - RETAIN);
     wait_lanes();
     model.error_window = 512;
+    final_checks();
+    clear_irq();
+
+    // A failed refetch and a failed spill answered in one cycle, then another failed spill
+    // in the next, while the first of the pair still waits to be reported
+    model.mem_config.errors_together = 1;
+    model.mem_config.set_speed(150, 150, 6, 24);
+    read_line(0, read_flow, 499);
+    clocks(30);
+    append(1, write_flow, rng.line());
+    append(2, write_flow, rng.line());
+    wait_quiet(100);
+    model.mem_config.errors_together = 0;
+    model.mem_config.set_speed(8, 30, 6, 24);
     final_checks();
     clear_irq();
 
@@ -3113,6 +3233,9 @@ module hwc_tb;
     release_cycle    = 0;
     in_reset         = 1;
     enable_low       = 0;
+    aged_on          = 0;
+    aged_bank        = 0;
+    aged_from        = 0;
     traffic_on       = 0;
     read_percent     = 60;
     append_percent   = 10;
