@@ -5,6 +5,11 @@
 include = "signoff/hwc.limits.toml"
 design = "designs/hwc.json"
 
+# The timing audit searches from each of the 3,311 port bits apart, about
+# 2.5 s each at 100,000 cells, so it needs some 2.5 hours a mode where the
+# stock time-out is one hour.
+patience = 4
+
 [files]
 synth = "build/hwc/1_synth.v"
 def   = "build/hwc/6_final.def"
