@@ -12,7 +12,7 @@ module hwc_reset_sync
 
   logic meta;
 
-  // These two flops are the only asynchronous-reset flops in the design.
+  // The synchronizers' flops are the only asynchronous-reset flops in the design.
   // Keep them off the scan chains, because scan shift must not depend on rst_n_in.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
