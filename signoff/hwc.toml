@@ -77,8 +77,12 @@ reason = "fabric reset, asserted at once and released through two hclk flops"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_reset.meta", "u_core_reset.rst_n_out"]
-reason = "core reset, asserted at once and released through two clk flops"
+to     = ["u_core_reset.meta", "u_core_reset.rst_n_out",
+          "u_lane_low_reset.meta", "u_lane_low_reset.rst_n_out",
+          "u_lane_high_reset.meta", "u_lane_high_reset.rst_n_out",
+          "u_aw_reset.meta", "u_aw_reset.rst_n_out",
+          "u_axi_reset.meta", "u_axi_reset.rst_n_out"]
+reason = "core reset, asserted at once and released through two clk flops, in the core and by the lane and AXI4 output pins"
 
 # Routing
 [routing]
