@@ -41,6 +41,7 @@ Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  O
 08      hwc_dict  202.72 x 324.27     routed       -300      -1,359      +0.1  0         0          17,193
 09      hwc       202.72 x 324.27     routed       -302      -452        +1.3  0         21         19,638
 09      hwc_dict  202.72 x 324.27     global rte   -380      -1,399      +0.0  3         119,980    19,914
+10      hwc       202.72 x 324.27     sign-off     -156      -71         -6.1  n/a       21         19,370
 ======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
 
 The WNS of record 01 is synthesis's own estimate of the layout. From the
@@ -64,3 +65,8 @@ hook-up of record 08. The rows of record 09 are RTL commit ccfe75b with the
 register stages and the committed pin file. The final drop there stopped at
 global route, and its timing is that of the clock tree stage and its forecast
 that of the placement probe.
+
+The row of record 10 is the whole sign-off run on the routed base of record
+09, with ``scan_en`` held low in the functional mode. Its timing is
+sign-off's own at SS (setup) and FF (hold), and its marker count that of the
+sign-off routing check.
