@@ -46,6 +46,14 @@ ASAP7 scan flip-flop has an asynchronous reset. Every ready and valid output of
 a domain is ANDed with that domain's synchronized reset after its flip-flop,
 so no handshake completes on the edge at which a reset is first seen.
 
+The lane and AXI4 outputs are gated by synchronizers of ``rst_n`` of their
+own, placed by their pins: one each for lanes 0 to 3, lanes 4 to 7, the AXI4
+write address channel and the other AXI4 channels. All of them assert with
+``rst_n`` at once. Inside the core, every unit except the register crossing
+and the register file takes the core reset through a register of its own, so
+it enters and leaves reset one cycle after the core synchronizer, and the
+clearing walk starts one cycle later.
+
 2.1 Core reset alone
 --------------------
 
@@ -202,16 +210,21 @@ register loaded at the edge named.
 Stage  Edge   Work in the cycle before
 =====  =====  ==================================================================
 L0     E0     request into the lane's input register
-L1     E1     flow, range and line-state compare against every slot, hit vector
-L2     E2     slot encode, dictionary compare (final drop), bank from line bits
-              [2:0], row, bank arbitration; non-hits leave for the slow path
+L1     E1     flow, range and line-state compare against every slot, hit
+              vector; in the final drop the own slot's dictionary reference is
+              registered
+L2     E2     dictionary compare against the registered reference (final
+              drop), slot encode, bank from line bits [2:0], row, bank
+              arbitration; non-hits leave for the slow path
 L3     E3     address carried to the bank-side register beside the macro
 L4     E4     macro read, data valid about 0.24 ns after E4 with derate
 L5     E5     data carried back and selected into the lane's response register
 =====  =====  ==================================================================
 
-The response register drives ``lane_rsp_valid``, ``lane_rsp_data`` and
-``lane_rsp_error`` from E5, and the lane samples them at E6.
+L1 compares the request held in the lane's compare register, loaded at the
+previous edge. The response register drives ``lane_rsp_valid``,
+``lane_rsp_data`` and ``lane_rsp_error`` from E5, and the lane samples them at
+E6.
 
 5.1 Hit condition
 -----------------
@@ -279,12 +292,16 @@ handler reads the flow's context and classifies the read again.
 * A read of a flow that has no slot also asks for an allocation (section 7).
 
 A refetch that ends in an AXI4 error response returns ``lane_rsp_error``.
+The lane's drained flag is registered, so a slow response is delivered one
+cycle after the lane's last hit leaves L4 at the earliest.
 
 6. Appends and spills
 =====================
 
-An append is accepted into the lane's append register. In the next cycle the
-directory compares its flow against every slot. One append in the whole block
+An accepted append is registered at the append port and enters the
+acceptance-order queue of four entries in the next cycle. The directory
+compares the head's flow against every slot in the cycle after the head
+arrives. One append in the whole block
 commits in a cycle, chosen by rotating priority over the lanes, and it commits
 when its flow has a valid slot, the slot has no pending write in the line's
 bank, the bank's write queue has room and the spill buffer has room. The
@@ -295,9 +312,8 @@ the bank write is done, and the line is readable from then on.
 
 An append whose flow has no slot asks the miss handler for an allocation and
 waits. If the flow is not open, the miss handler tells the lane to drop the
-append, and the drop is counted as an error event. ``lane_ap_ready`` is high
-when the lane's append register is empty or its append commits in that
-cycle.
+append, and the drop is counted as an error event. ``lane_ap_ready`` goes to at most one asking lane a cycle, by rotating
+priority, while the queue and the input register have room.
 
 Every spill is one AXI4 write burst of one 32-byte beat, with the strobes of
 the line's half. All writes use ID 0, so write responses return in order.
@@ -340,12 +356,18 @@ allocation of the previous cycle, so misses of one owner that arrive in any
 cycles take one slot (rule 3). The victim is the least recently used eligible
 slot, or any invalid slot first, and the eviction order marks it newest in the
 same cycle, so two misses in consecutive cycles never take the same victim
-(rule 4). When no slot is eligible the miss waits.
+(rule 4). When no slot is eligible the miss waits. The victim is chosen from the
+eligibility and order of the cycle before and registered. It is taken only if
+it is still invalid or eligible, and otherwise the miss finds no slot in that
+cycle, so a slot that becomes eligible is considered one cycle later.
 
 A slot is eligible when it is invalid, or when no fill is in flight for it, no
 read that matched it is in L1 to L4, no accepted append waits to write into it
 and it is not pinned. A victim that holds a flow has its end written back to
-its context, with the context's slot field cleared.
+its context, with the context's slot field cleared. A closing slot's
+write-back request is registered, since a closing slot gains no reads or
+appends and stays eligible once eligible. A slot counts as read in L2 in the
+cycle after any lane's L2 selected it, whether or not that lane won its bank.
 
 The new owner's context supplies its base and end. The fill covers the groups
 of the tail range that hold lines below ``end``, at most ``TAIL_LINES`` lines,
@@ -363,7 +385,8 @@ allocation number. A line is written into its bank only while it is still in
 the slot's tail range, so a fill never overwrites a line appended during the
 fill. When the last beat is written the slot's ``avail`` becomes the whole
 tail. A fill that ends with an AXI4 error response marks the slot closing, so
-later reads miss and are refetched.
+later reads miss and are refetched. The fill's first burst is requested no
+earlier than the second cycle after the allocation.
 
 7.4 Release
 -----------
@@ -396,7 +419,7 @@ line, whatever order the AXI4 slave gives to its two channels.
 
 The spill and fill unit sits at the east edge and the lanes and tail banks
 at the west, so the paths between them carry register stages. Read beats
-cross two register slices, and fill and refetch beats reach the core two
+cross two register slices of two entries each, and fill and refetch beats reach the core two
 cycles after they leave the read staging buffer. Slow responses reach the
 lanes one cycle later through a shared line register. A spill reaches the
 spill staging buffer two cycles after it is accepted, so the append commit
@@ -409,6 +432,13 @@ the row of such a line in that cycle marks the line dead, so it never writes
 the macro. The AXI4 address and write data channels leave from registers, and
 B and R are registered on entry, so W can lead or lag AW by a cycle and at
 most one read burst is issued every two cycles.
+
+A queued line is written into its bank entry one cycle after the entry's
+fields, from registers that hold the append head and the read beat. An entry
+is granted no earlier than the cycle after its push, so its line is in place
+when it moves into L3. The slot directory counts each bank's write queue from
+its own pushes and the bank's pops, as the bank counts it, and registers the
+room.
 
 9. Commands and tables
 ======================
@@ -540,9 +570,10 @@ refetch, as in the base.
 
 Each flow slot holds its owner's dictionary reference, loaded at allocation
 and updated by ATTACH and DETACH. In L1 every slot also checks the dictionary
-line of a dictionary read against its range. In L2 the flow hit selects the
-flow slot's reference, and the dictionary compare against the slots follows,
-so a hit in a dictionary slot adds no stage. A dictionary read of a flow that
+line of a dictionary read against its range. In L1 the flow match selects the
+flow slot's reference and attachment, which are registered with the hit
+vector. In L2 each dictionary slot in range compares its owner with that
+reference, so a hit in a dictionary slot adds no stage. A dictionary read of a flow that
 has no slot, or whose dictionary has no slot, is a slow read, and the miss
 handler then allocates the dictionary's slot if the cap allows. A dictionary
 read does not allocate a slot for its flow, so a flow that only reads its
@@ -612,7 +643,8 @@ seven cases is not yet tested by the bench.
 
 The registers are listed in *hwc interface*, section 5. The table window
 reads and writes one context or dedupe entry through the tables' own ports,
-at the lowest priority.
+at the lowest priority. Miss, eviction, refetch, fill and drop events reach
+the counters one cycle after the event.
 
 14. Memories
 ============
