@@ -53,19 +53,19 @@ complete, so no cover rests on them alone.
      - serious
      - ``rst_n`` resets the AXI4 interface and its slave; the integration notes say so
      - ``test=reset_core``
-     - open
+     - passed
    * - R6
      - ``hresetn`` during an access leaves a toggle handshake's phases equal; the next access ends at once with stale data
      - serious
      - four-phase crossing; each side ends a pending access when the other is reset
      - ``test=reset_fabric``
-     - open
+     - passed
    * - R7
      - A synchronous-reset ready flop stays high on the first edge of reset and a handshake completes
      - serious
      - ready and valid outputs ANDed with the synchronized reset after their flop
      - bench assertion in the reset runs
-     - open
+     - passed
    * - R8
      - Six tall macro columns and the staging column take 133.6 um; with 8 um channels the block is 190 um wide and 46% utilized
      - serious
@@ -125,7 +125,7 @@ complete, so no cover rests on them alone.
      - moderate
      - clearing walk of 256 cycles with ready held low
      - ``test=reset_core``
-     - open
+     - passed
 
 2. Second review
 ================
@@ -184,8 +184,10 @@ the test that shows it.
 3. Notes on the status
 ======================
 
-R5 and R17 stay open while ``test=reset_core`` fails on a register access
-after a core reset, and R6 and R7 while the reset runs are not both passing.
+R5, R6, R7 and R17 passed once the bench's wait for the end of the clearing
+walk was corrected. It had started a register write inside the window in
+which the specification answers every access with ERROR, and the design's
+answer was right.
 R8 is missed: three arrangements at the 66% outline did not route, and the
 outline was widened, so the final drop starts at 42.3%. R12 passed at the
 widened outline, where global routing left no overflow in the lane band.
