@@ -1642,7 +1642,7 @@ module hwc_tb;
     clocks(GUARD_CYCLES);
     for (int i = 0; i <= NUM_SLOTS; i++)
       append(i % NUM_LANES, 1700 + i, rng.line());
-    wait_lanes();
+    wait_quiet(20);
     model.mem_config.fill_delay = 0;
 
     // Several lanes missing on the same flows in the same and nearby cycles
