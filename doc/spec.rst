@@ -468,7 +468,12 @@ old word is registered beside the macro and reaches the requester in cycle
 *t* + 2, and the requester gives its new word in that cycle (the miss handler
 one cycle later, from its own register), which is registered beside the
 macro and written at the next edge. A read takes the word of any write that
-lands at its capture edge, so every read sees every earlier write. A macro is
+lands at its capture edge, so every read sees every earlier write. The old
+word is valid in cycle *t* + 2 only, and the other context of the row is kept
+beside the macro for the miss handler's later word. A macro is enabled in
+every cycle in which a request is aimed at it, granted or not, with the row
+of the request that the grant order serves first, and a read that is not
+granted is never captured. A macro is
 not granted in the cycle after a grant (two cycles after a grant to the miss
 handler), nor while a write is due at the next edge, so a stream aimed at one
 macro runs at one access per two cycles and a stream spread over the macros
