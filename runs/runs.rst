@@ -42,6 +42,10 @@ Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  O
 09      hwc       202.72 x 324.27     routed       -302      -452        +1.3  0         21         19,638
 09      hwc_dict  202.72 x 324.27     global rte   -380      -1,399      +0.0  3         119,980    19,914
 10      hwc       202.72 x 324.27     sign-off     -156      -71         -6.1  n/a       21         19,370
+11      hwc       202.72 x 324.27     global rte   +7.1      0           +3.4  20        n/a        20,535
+11      hwc_dict  202.72 x 324.27     global rte   +0.4      0           +0.7  17        n/a        21,526
+11 B    hwc       202.72 x 324.27     global rte   +0.1      0           +3.8  25        n/a        20,724
+11 B    hwc_dict  202.72 x 324.27     global rte   +0.4      0           +2.9  20        n/a        21,460
 ======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
 
 The WNS of record 01 is synthesis's own estimate of the layout. From the
@@ -70,3 +74,8 @@ The row of record 10 is the whole sign-off run on the routed base of record
 09, with ``scan_en`` held low in the functional mode. Its timing is
 sign-off's own at SS (setup) and FF (hold), and its marker count that of the
 sign-off routing check.
+
+The rows of record 11 are commit 79814be with the second round of register
+stages. Their timing is that of the clock tree stage, with estimated
+parasitics, and the rows marked B the trial with the first column's pin edge
+on a router cell boundary, which was not kept.
