@@ -14,87 +14,94 @@ power grid.
 
 ![Routed base revision: lane band on the west, three column pairs of tail, context and dedupe macros, staging column on the east](doc/layout.png)
 
-*The routed base revision (run 05), drawn by `make final-picture`.*
+*The routed base revision of run 05, drawn by `make final-picture`. No
+later RTL has a routed layout yet.*
 
-**Not signed off.** No whole run of the sign-off command has been made yet.
-Both levels route, but setup misses the 833 ps clock by about 300 ps, the
-starting utilization misses its target, and the items of the pending list
-(`signoff/pending`) stand open. Each figure below names the run that made it
-and the RTL commit of that run. The RTL has since gained register stages on
-the cross-die paths and the table read-modify-writes (commits 372835f and
-ccfe75b). The base on that RTL routed at -318 ps with a TNS of -515 ns, down
-from -1,536 ns.
+**Not signed off.** The first whole run of the sign-off command (run 10, on
+the routed base of run 09) failed on setup by 156 ps, on hold by 6 ps, on the
+router markers where stacked macros abut, on six unbuffered ports and on
+missing configuration entries, and its timing audit stopped at its time-out.
+The configuration, the floorplan and the flow have since been mended for each
+of these. A second round of register stages (commit 79814be, run 11) closes
+setup and hold at the clock tree stage on both levels, but its global route
+overflows in front of the first tail column, so it has no routed layout, GDS
+or sign-off run yet. Each figure below names the run that made it and the
+commit of that run.
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
 results of both revisions.
 
-| Target | Specification | hwc (base) | hwc_dict (final drop) | Run, RTL commit |
+| Target | Specification | hwc (base) | hwc_dict (final drop) | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 833 ps, met | WNS -318 ps, TNS -515 ns | WNS -284 ps | routed: run 07, f0c3e91 (base); run 05, 74933f4 (final drop) |
-| Hold at SS and FF, 8 ps uncertainty | met | +0.95 ps | +1.0 ps | same |
-| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | bench `test=workload`, 8d68d49 |
+| Core clock, setup at SS with OCV | 833 ps, met | +7.1 ps after the clock tree; -156 ps at sign-off on the older RTL | +0.4 ps after the clock tree | run 11, 79814be; run 10 on the layout of b0ab5bb |
+| Hold at SS and FF, 8 ps uncertainty | met | +3.4 ps after the clock tree; -6.1 ps at sign-off on the older RTL | +0.7 ps after the clock tree | same |
+| Global route | no overflow | 20 gcell edges over | 17 gcell edges over | run 11, 79814be |
+| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | bench `test=workload`, 79814be |
 | Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
 | Hit latency | at most 6 cycles | 6 | 6 | same |
-| Bench runs | all pass | 11 of 12 | 11 of 12 | same; `test=reset_core` fails |
-| Synthesized cells | about 80,000 and 86,000 | 89,667 | 91,679 | run 01, 16 slots |
-| SLVT share | at most 25% | 1.5% | 1.5% | run 06, final |
+| Bench runs | all pass | 12 of 12 | 12 of 12 | same |
+| Mutants caught, all and control | 85% and 70% | 26 of 30 and 16 of 20 | 26 of 30 and 18 of 20 | sign-off function checks on 8053d52 with the bench's reset wait corrected |
+| Synthesized cells | about 80,000 and 86,000 | 110,273 | 117,221 | run 11, 16 slots |
 | Starting utilization | 61% and 66% | 41.1% | 42.3% | run 03 |
 | Outline, side ratio 1.6 | one outline | 207.0 x 328.6 um die | same | run 02 |
-| Pins and die area equal in both revisions | equal | equal | equal | revision comparison, floorplan of 909d6ec |
+| Pins and die area equal in both revisions | equal | equal | equal | revision comparison at placement, CI |
 | Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | run 05 |
-| Router DRC markers | none | 20 | 23 | run 07, run 05 |
+| Router DRC markers | none | 21 at stacked macros | not routed | run 10 |
+| Equivalence, placed netlist to RTL | proven | proven in 180 s | proven in 275 s | CI flow on 3537d63 |
+| Static IR drop | at most 3% a rail | passed | not run | run 10 |
+| DRC and LVS by the sign-off decks | clean | DRC passed, one LVS short at stacked macros | not run | run 10 |
 | Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | run 06, project checks |
-| No control output unknown after reset | none | none | none | same |
-| Static IR drop | at most 3% a rail | not run | not run | |
-| Mutants caught, all and control | 85% and 70% | 80% and 80% | not run | sign-off function run on 268a81b |
-| Line and branch coverage | 90% | passed | not run | same |
 
 ## Open and closed
 
 Closed:
 
-- Specification, interface, integration notes and the review table, with
-  the second review's six cases (all pass their bench checks).
-- RTL of both revisions at full size with all 24 macros, one module a file.
-- Self-checking testbench and reference model, twelve runs; the throughput
-  and latency goals are met on both levels.
+- Specification, interface, integration notes and the review table; every
+  serious finding of the review has a cover that passes, apart from R8
+  (starting utilization), which is missed.
+- RTL of both revisions at full size with all 24 macros, one module a file,
+  with two rounds of register stages on the long and deep paths.
+- Self-checking testbench and reference model, twelve runs, all passing on
+  both levels, with directed sequences for the seven cases of the protocol
+  models; the throughput and latency goals are met on both levels.
+- Constraints of both modes, with `scan_en` held low in the functional mode.
 - Synthesis, floorplan, power grid, scan insertion (16 chains), placement,
-  clock trees, routing, final database, netlist, parasitics and GDS of both
-  levels, with the pins of both revisions from one committed pin file.
+  clock trees and the routing, final and GDS stages of both levels, with the
+  pins of both revisions from one committed pin file.
 - Project checks: floorplan and scan targets, revision comparison, flow gate,
-  equivalence, scan shift, four-state reset simulation, SLVT share and clock
-  report, each with a fault case that it must fail on.
-- CI: lock, design, bench and mutants of both levels, and the flow of both
-  levels through detailed routing with the early sign-off, the floorplan
-  check, the flow gate and equivalence.
+  equivalence from the synthesis stages, scan shift, four-state reset
+  simulation, SLVT share and clock report, each with a fault case.
+- Sign-off configuration: the fixed AXI4 fields and unread port bits under
+  allow, and every clock and reset crossing listed (crossings passed on the
+  routed base).
 
 Open:
 
-- Setup timing, about -300 ps after routing (run 05 and the CI trial), and
-  -295 to -371 ps at placement on the latest RTL. The worst paths left run
-  from the slot directory into the miss handler, through the lane read
-  crossbar into the response register, and from `scan_en`, whose input
-  budget counts from a register that the tree clocks at about 400 ps.
-- `test=reset_core` fails on both levels: a register write some 300 cycles
-  after a core reset is answered with ERROR. The mutant draws wait on it.
+- Global routing of the current RTL overflows by 17 to 25 gcell edges in
+  the router cells in front of the first tail column's pins, on both levels
+  (run 11). Two attempts were made and not kept: a density cap on the lane
+  band, and the pin edge on a router cell boundary. The next is a floorplan
+  change that gives the lane band more east-west tracks past that column.
+- No routed layout, GDS or sign-off run of the current RTL, so setup, hold,
+  DRC, LVS and IR drop stand only as measured on the older layout (run 10).
+- The timing audit of sign-off (clocks, constraints, exceptions) searches
+  from each of the 3,311 port bits in about 2.5 s each and needs some 2.5
+  hours a mode. It stopped at its one-hour time-out in run 10, and the
+  configuration now sets `patience = 4`. No run has finished it yet.
 - Starting utilization of 41% and 42% against 61% and 66%: the 66% outline
   did not route in three arrangements, and the outline was widened.
-- Router markers where two macros of one column abut; a gap of 0.288 um
-  between stacked macros cleared them in a trial and is not yet in the
-  floorplan.
-- Constraint gaps: the reset inputs carry no input delay, and 42 input bits
-  that the design does not read (offset bits 3 to 0 of each lane, `axi_bid`,
-  `axi_rid`, `axi_rlast`, `ahb_htrans[0]`) show as unconstrained.
-- The locked size limit admits twice the specification's planned cells; the
-  plan's counts are held by the first synthesis run instead.
-- Not yet run: a whole sign-off run, IR drop, DRC and LVS by the sign-off
-  decks, an ECO stage, and the hand-off views beyond GDS, DEF, netlist and
-  SPEF.
-- The two protocol models pass with the corrected rules, but the seven cases
-  they found are not yet bench tests, and the RTL has not been checked
-  against them.
+- Synthesized cells are 110,273 and 117,221 against the planned 80,000 and
+  86,000, after the register stages; the locked size limit admits twice the
+  plan, which misstates the specification.
+- Constraint gaps that the flow gate counts: the reset inputs carry no input
+  delay, and 42 input bits are not read by design.
+- No ECO stage and no hand-off views beyond GDS, DEF, netlist and SPEF.
+- The whole sign-off needs `runs/signoff.csv` from a run with `--record`.
+- Lane registers `l2_bank_q` to `l4_bank_q` and their port `l4_bank` are no
+  longer read since the crossbar carries its own grants, and some directory
+  inputs at the top are unused; they are not yet removed.
 
 ## Using the repository
 
@@ -104,19 +111,21 @@ The test command, which CI runs on every landing, is:
 
 It checks the design descriptions and the lock, runs the sign-off command's
 function checks (lock, design, bench and mutants) on both levels, and takes
-both levels through synthesis, floorplan, placement, clock tree and detailed
-routing, with the floorplan check, the early sign-off, the flow gate, the
-equivalence proof and the comparison of the two revisions' pins. A miss of
-the project's own checks passes only while `signoff/pending` lists it.
-Other targets:
+both levels through synthesis, floorplan and placement, with the floorplan
+check and its fault case, the early sign-off, the equivalence proof of the
+placed netlist and the comparison of the two revisions' pins. A miss of the
+project's own checks passes only while `signoff/pending` lists it. Routing
+and the whole sign-off take several hours a level and run as release
+targets. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench LEVEL=hwc` | the testbench on RTL in the simulator, every run |
 | `make model` | the two protocol models (outside CI) |
-| `make synth floorplan place LEVEL=hwc` | synthesis and the layout stages, each saving its database under `build/hwc/` |
+| `make synth floorplan place cts route final gds LEVEL=hwc` | synthesis and the layout stages, each saving its database under `build/hwc/` |
 | `make check-floorplan LEVEL=hwc` | the placed design held to the floorplan and scan targets |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command |
+| `make release-hwc` | one level to GDS, its flow gate and equivalence, then the whole sign-off |
+| `make signoff` | both release runs and the revision comparison of the final layouts |
 
 `LEVEL` is `hwc` (base) or `hwc_dict` (final drop). `build/` may be a link
 to a folder outside the checkout.
