@@ -2907,6 +2907,38 @@ module hwc_tb;
         bench_fail("ahb_irq did not return after the fabric reset");
     end
 
+    // Reset while a table read waits behind a command stream on its context macro. The
+    // front end abandons it and the core side completes it without an answer.
+    for (int i = 0; i < 100; i++)
+      command(cmd_open(1600 + NUM_BANKS * i, new_flow_base(), 10));
+    for (int i = 0; i < 100; i++)
+      command(cmd_close(1600 + NUM_BANKS * i));
+    reg_write(REG_TBL_INDEX, 32'(1600));
+    while (command_queue.size() > 150)
+      @(posedge clk);
+    id = ahb.submit(1, REG_TBL_CTRL, 32'h1, 3'd2, 1);
+    while (!ahb.data_busy)
+      @(posedge hclk);
+    repeat (8)
+      @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 0;
+    begin
+      ahb_result_t result;
+      ahb.wait_result(id, result);
+      if (result.error)
+        bench_fail("table read interrupted by the fabric reset got ERROR");
+    end
+    repeat (4)
+      @(posedge hclk);
+    #(0.6ns);
+    hresetn = 1;
+    repeat (2)
+      @(posedge hclk);
+    wait_commands();
+    reg_expect(REG_TBL_INDEX, 32'(1600));
+    reg_expect(REG_ID, {16'h4857, 8'(NUM_SLOTS), 7'h0, SHARING});
+
     // Reset while idle and during a read
     id = ahb.submit(0, REG_ID, '0, 3'd2, 1);
     @(negedge hclk);
