@@ -43,6 +43,7 @@ foreach column $macro_columns {
   lassign $column orient space roles
   set width 0.0
   foreach role $roles {
+    if {$role eq "row"} continue
     set master [[ord::get_db] findMaster [dict get $role_master $role]]
     set width [expr {max($width, [$master getWidth] / double($dbu))}]
   }
@@ -76,6 +77,10 @@ foreach column $macro_columns width $column_widths {
   }
   set y [expr {$core_ly - $macro_stack_gap}]
   foreach role $roles {
+    if {$role eq "row"} {
+      set y [expr {$y + $row_channel_height - $macro_stack_gap}]
+      continue
+    }
     set y [expr {$y + $macro_stack_gap}]
     set names [dict get $queue $role]
     if {![llength $names]} {

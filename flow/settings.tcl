@@ -45,14 +45,23 @@ set macro_roles {
 # left before it (a channel name or 0 for back to back) and its roles in order.
 # R0 has the pins on the west edge, MY on the east edge.
 set macro_columns {
-  {R0 lane    {tail tail tail}}
-  {MY 0       {tail tail tail}}
+  {R0 lane    {tail row tail tail}}
+  {MY 0       {tail row tail tail}}
   {R0 tail    {tail tail context}}
   {MY 0       {context context context}}
   {R0 context {context context context}}
   {MY 0       {context dedupe dedupe dedupe dedupe}}
   {R0 staging {spill spill read read}}
 }
+
+# A row channel (role "row") opens between the first and second macros of
+# the two west columns. Over the macros M6 is the only free east-west layer,
+# and the wires from the lane band to the tail channel overflowed the router
+# cells in front of the first column's pins (run 11), so the channel gives
+# them M2 and M4 as well. It holds rows, and its height is a multiple of
+# 2.16 um (eight rows and 45 M4 pitches), so the macros above it keep their
+# pins on the M4 tracks.
+set row_channel_height 17.28
 
 # Channel widths in um. The lane band takes the rest of the core width, and the
 # last column stands on the east edge of the core. A channel of 16.5 um keeps
