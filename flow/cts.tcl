@@ -103,15 +103,15 @@ proc tree_taps {port} {
 
 # Free tap within reach of a pin whose latency, with a buffer delay and the
 # wire from the tap to the pin, comes nearest the target
-proc pick_tap {taps x y delay} {
-  global dbu macro_clock_reach macro_wire_delay target used_taps
+proc pick_tap {taps x y delay reach} {
+  global dbu macro_wire_delay target used_taps
   set best ""
   set best_cost 1e9
   foreach tap $taps {
     lassign $tap net latency tap_x tap_y
     if {[dict exists $used_taps $net]} continue
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
-    if {$distance > $macro_clock_reach} continue
+    if {$distance > $reach} continue
     set arrival [expr {$latency + $delay + $macro_wire_delay * $distance}]
     set cost [expr {abs($arrival - $target) + 0.05 * $distance}]
     if {$cost < $best_cost} {
@@ -140,9 +140,14 @@ foreach entry $macro_clocks {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set tap [pick_tap $taps $pin_x $pin_y $macro_buffer_delay]
+  # Where the nearby taps are taken by other macros, the search goes twice
+  # as far, and the wire's delay counts against the farther taps.
+  set tap [pick_tap $taps $pin_x $pin_y $macro_buffer_delay $macro_clock_reach]
   if {$tap eq ""} {
-    error "cts: no free tree net within $macro_clock_reach um of [$inst getName]"
+    set tap [pick_tap $taps $pin_x $pin_y $macro_buffer_delay [expr {2 * $macro_clock_reach}]]
+  }
+  if {$tap eq ""} {
+    error "cts: no free tree net within [expr {2 * $macro_clock_reach}] um of [$inst getName]"
   }
   lassign $tap net tap_latency tap_x tap_y distance
   $iterm connect [$block findNet $net]
@@ -170,7 +175,7 @@ for {set pass 1} {$pass <= $macro_clock_passes} {incr pass} {
       set delay [expr {$latency - $tap_latency - $macro_wire_delay * $distance}]
       set input [$buffer findITerm A]
       dict unset used_taps [[$input getNet] getName]
-      set tap [pick_tap $taps $pin_x $pin_y $delay]
+      set tap [pick_tap $taps $pin_x $pin_y $delay [expr {max($macro_clock_reach, $distance)}]]
       if {$tap ne "" && [lindex $tap 0] ne [[$input getNet] getName]} {
         lassign $tap net tap_latency tap_x tap_y distance
         $input disconnect
