@@ -51,30 +51,31 @@ bench-all:
 model:
 	$(MAKE) -C model
 
+SIGNOFF_JOBS ?= 4
+
 signoff-function:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
 	  --out build/signoff/function_$(LEVEL)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The layout of one level through placement, then its checks. Both levels run
-# side by side at six threads each. Routing and the whole sign-off take about
+# The layout of one level through placement, then its checks. The function
+# checks and the layouts of both levels run side by side at four threads each. Routing and the whole sign-off take about
 # an hour a level and run as release runs (make release-LEVEL). A failed
 # equivalence proof stands only while signoff/pending lists it for the level.
 ci-flow-%:
-	$(MAKE) place LEVEL=$* FLOW_THREADS=6
-	$(MAKE) check-floorplan check-floorplan-fault LEVEL=$* FLOW_THREADS=6
-	signoff run signoff/$*.toml --early build/$*/3_place.def --out build/signoff/early_$*
-	$(MAKE) equiv LEVEL=$* CHECK_STAGE=3_place FLOW_THREADS=6 || grep -q "^flow-equiv-$* " signoff/pending
+	$(MAKE) place LEVEL=$* FLOW_THREADS=4
+	$(MAKE) check-floorplan check-floorplan-fault LEVEL=$* FLOW_THREADS=4
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --early build/$*/3_place.def --out build/signoff/early_$*
+	$(MAKE) equiv LEVEL=$* CHECK_STAGE=3_place FLOW_THREADS=4 || grep -q "^flow-equiv-$* " signoff/pending
 
 ci-function-%:
 	$(MAKE) signoff-function LEVEL=$*
 
 ci: check-designs lock compare-revisions-fault
-	$(MAKE) ci-function-hwc ci-function-hwc_dict
-	$(MAKE) -j2 ci-flow-hwc ci-flow-hwc_dict
+	$(MAKE) -j4 ci-function-hwc ci-function-hwc_dict ci-flow-hwc ci-flow-hwc_dict
 	$(MAKE) compare-revisions COMPARE_STAGE=3_place
 
 test: ci
