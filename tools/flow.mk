@@ -39,7 +39,8 @@ CORNER_INPUTS    = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/settings.tcl $(FLOW_
 CTS_INPUTS       = $(BUILD)/3_place.odb $(CORNER_INPUTS) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl \
                    tools/hooks/cts_report.tcl
 ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(CORNER_INPUTS) $(FLOW_DIR)/route.tcl tools/hooks/route_finish.tcl
-FINAL_INPUTS     = $(BUILD)/5_route.odb $(CORNER_INPUTS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/clocks.tcl \
+ECO_INPUTS       = $(BUILD)/5_route.odb $(CORNER_INPUTS) $(FLOW_DIR)/eco.tcl tools/hooks/route_eco.tcl
+FINAL_INPUTS     = $(BUILD)/5_eco.odb $(CORNER_INPUTS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/clocks.tcl \
                    $(FLOW_DIR)/pin_order.py
 GDS_INPUTS       = $(BUILD)/6_final.def $(FLOW_DIR)/merge_gds.py
 
@@ -58,7 +59,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route final gds check-floorplan check-floorplan-fault route-probe \
+.PHONY: synth floorplan place cts route eco final gds check-floorplan check-floorplan-fault route-probe \
         pictures final-picture flow-stamp-force
 flow-stamp-force:
 
@@ -77,7 +78,10 @@ $(STAMPS)/cts: $(BUILD)/3_place.odb flow-stamp-force
 $(STAMPS)/route: $(BUILD)/4_cts.odb flow-stamp-force
 	$(call write_stamp,$(ROUTE_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
 
-$(STAMPS)/final: $(BUILD)/5_route.odb flow-stamp-force
+$(STAMPS)/eco: $(BUILD)/5_route.odb flow-stamp-force
+	$(call write_stamp,$(ECO_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+
+$(STAMPS)/final: $(BUILD)/5_eco.odb flow-stamp-force
 	$(call write_stamp,$(FINAL_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
 
 $(STAMPS)/gds: $(BUILD)/6_final.def flow-stamp-force
@@ -152,6 +156,19 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(STAMPS)/route
 	  || { grep -h "^route:" $(LOGS)/5_route.log; tail -20 $(LOGS)/5_route.log; exit 1; }
 	@grep -h "^route:" $(LOGS)/5_route.log
 	@head -4 $(BUILD)/5_route_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ------------------------------------------------------------------------------
+
+eco: $(BUILD)/5_eco.odb
+
+$(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(STAMPS)/eco
+	@mkdir -p $(LOGS)
+	$(LAYOUT_ENV) ECO_TCL=tools/hooks/route_eco.tcl \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/eco.tcl > $(LOGS)/5_eco.log 2>&1 \
+	  || { grep -h "^eco:" $(LOGS)/5_eco.log; tail -20 $(LOGS)/5_eco.log; exit 1; }
+	@grep -h "^eco:" $(LOGS)/5_eco.log
 
 # ------------------------------------------------------------------------------
 # Final database, netlist, parasitics and pin order
