@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/load_corners.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
