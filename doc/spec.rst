@@ -731,6 +731,15 @@ The strip above the columns holds the command unit, the register slave, the
 miss handler and the context pipeline. Read and write data cross the columns
 over the macros on M5 to M7.
 
+Over a macro, M6 is the only free east-west layer, so the wires from the lane
+band to the tail channel also need a passage at M2 and M4. Columns 1 and 2
+therefore have a row channel of 17.28 um between their first and second
+macros. The channel holds rows, and its height is a multiple of 2.16 um
+(eight rows and 45 M4 pitches), so the macros above it keep their pins on
+the M4 tracks. Macros of one column stand 0.288 um apart (six M4 pitches),
+because M4 pins that reach a macro edge break the spacing rule against the
+next macro's pins when the two abut.
+
 15.3 Power grid and clocks
 --------------------------
 
