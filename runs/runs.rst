@@ -46,6 +46,10 @@ Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  O
 11      hwc_dict  202.72 x 324.27     global rte   +0.4      0           +0.7  17        n/a        21,526
 11 B    hwc       202.72 x 324.27     global rte   +0.1      0           +3.8  25        n/a        20,724
 11 B    hwc_dict  202.72 x 324.27     global rte   +0.4      0           +2.9  20        n/a        21,460
+12      hwc       202.72 x 324.27     routed       -207      -4.3        +2.8  0         0          21,289
+12      hwc_dict  202.72 x 324.27     routed       -207      -3.7        +0.8  0         0          22,377
+12 ECO  hwc       202.72 x 324.27     ECO          +3.9      0           +10.1 0         0          n/a
+12 ECO  hwc_dict  202.72 x 324.27     ECO          +0.8      0           +10.0 0         0          n/a
 ======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
 
 The WNS of record 01 is synthesis's own estimate of the layout. From the
@@ -79,3 +83,8 @@ The rows of record 11 are commit 79814be with the second round of register
 stages. Their timing is that of the clock tree stage, with estimated
 parasitics, and the rows marked B the trial with the first column's pin edge
 on a router cell boundary, which was not kept.
+
+The rows of record 12 are the same RTL with the row channel past the first
+tail column, routed, and the rows marked ECO their final databases after the
+timing ECO on the routed wires. Timing is the flow's, with extracted
+parasitics.
