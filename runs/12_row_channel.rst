@@ -94,3 +94,34 @@ the base is the picture of the README.
 
 .. image:: 12_layout_hwc_dict.png
    :width: 240
+
+5. Sign-off checks
+==================
+
+Sign-off ran its timing, electrical, structure, crossing and equivalence
+checks on both final databases after the ECO.
+
+::
+
+   hwc       PASS  slack        42 of 42 items passed
+             FAIL  electrical   11 of 13 items passed
+                   fail slew/func/SS: 53 pins over; worst g_bank[3].u_bank.g_entry[0].u_gate.u_icg/SE 0.3846 ns (at most 0.32)
+             PASS  structure, equiv, crossings
+   hwc_dict  PASS  slack        42 of 42 items passed
+             FAIL  electrical   11 of 13 items passed
+                   fail slew/func/SS: 40 pins over; worst fill_row_q[1]$_DFF_P_/SE 0.3771 ns (at most 0.32)
+             PASS  structure, equiv, crossings
+
+Every pin over the slew limit is on the ``scan_en`` tree (scan flop and clock
+gate SE pins and the buffers that drive them), in both modes. Both modes
+hold ``scan_en`` by case analysis, so the flow's electrical repair never
+treats its net. The repair needs the enable free of the case analysis in the
+layout sessions, for example under a false path, which is the next change.
+
+6. Unchecked
+============
+
+Sign-off's routing check was still running at the time of this record. The
+coverage, gate-level simulation, power, IR drop, DRC and LVS checks and the
+timing audit were not run on these layouts, and no whole sign-off run exists
+for them.
