@@ -109,6 +109,13 @@ The scan shift mode ``shift`` runs both clocks at 10 ns with ``scan_en`` high.
 Clock gates take ``scan_en`` as their test enable. Scan chains never mix
 clocks, and no chain ends on a synchronizer's first stage.
 
+``scan_en`` is a static mode input: the tester changes it only while both
+clocks are stopped, and holds it for at least one shift period before the next
+edge. No path from it is timed in either mode. The layout sessions leave it
+free of the mode constant, under a false path, so that its tree to every scan
+flip-flop and clock gate is buffered to the slew limits and the scan hops are
+timed for hold.
+
 3. Windows, lines and offsets
 =============================
 
