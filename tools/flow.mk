@@ -16,6 +16,7 @@ PNR_TOOL     := laypnr
 FLOW_DIR     := flow
 SDC_FUNC     := constraints/hwc_func.sdc
 SDC_SHIFT    := constraints/hwc_shift.sdc
+SDC_LAYOUT   := constraints/hwc_layout.sdc
 RTL_FILES    := rtl/hwc_pkg.sv $(filter-out rtl/hwc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_DEFINES = $(DEFINES) HWC_NUM_SLOTS=$(NUM_SLOTS)
 
@@ -27,7 +28,7 @@ LOGS         := $(BUILD)/logs
 # ------------------------------------------------------------------------------
 
 SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl
-LAYOUT_INPUTS    = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl
+LAYOUT_INPUTS    = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(SDC_LAYOUT) $(SDC_FUNC) /opt/signoff/sdc.tcl
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(LAYOUT_INPUTS) $(FLOW_DIR)/floorplan.tcl \
                    $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl
 PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(LAYOUT_INPUTS) $(FLOW_DIR)/place.tcl \
@@ -35,7 +36,7 @@ PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(LAYOUT_INPUTS) $(FLOW_DIR)/place.t
 
 # From the clock tree on, every stage times both corners.
 CORNER_INPUTS    = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/reports.tcl \
-                   $(SDC_FUNC) /opt/signoff/sdc.tcl
+                   $(SDC_LAYOUT) $(SDC_FUNC) /opt/signoff/sdc.tcl
 CTS_INPUTS       = $(BUILD)/3_place.odb $(CORNER_INPUTS) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl \
                    tools/hooks/cts_report.tcl
 ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(CORNER_INPUTS) $(FLOW_DIR)/route.tcl tools/hooks/route_finish.tcl
@@ -46,7 +47,7 @@ GDS_INPUTS       = $(BUILD)/6_final.def $(FLOW_DIR)/merge_gds.py
 
 # Environment of the layout scripts, in the flow's own variable names
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(FLOW_THREADS) \
-             DESIGN_NAME=hwc LEVEL=$(LEVEL) RESULTS_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC)
+             DESIGN_NAME=hwc LEVEL=$(LEVEL) RESULTS_DIR=$(BUILD) SDC_FILE=$(SDC_LAYOUT)
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -298,7 +299,7 @@ equiv-fault:
 flow-gate:
 	@test -n "$(GATE_STAGE)" || { echo "flow gate: no routed database in $(CHECK_FROM)"; exit 1; }
 	@mkdir -p $(CHECK_OUT)
-	$(LAYOUT_ENV) NUM_CORES=$(CHECK_THREADS) GATE_DB=$(CHECK_FROM)/$(GATE_STAGE).odb \
+	$(LAYOUT_ENV) SDC_FILE=$(SDC_FUNC) NUM_CORES=$(CHECK_THREADS) GATE_DB=$(CHECK_FROM)/$(GATE_STAGE).odb \
 	  $(PNR_TOOL) -exit checks/flow_gate.tcl > $(CHECK_OUT)/flow_gate.log 2>&1 \
 	  || { tail -20 $(CHECK_OUT)/flow_gate.log; exit 1; }
 	python3 checks/flow_gate.py $(CHECK_OUT)/flow_gate.log $(CHECK_FROM)/$(GATE_STAGE)_timing.rpt --level $(LEVEL)
@@ -306,7 +307,7 @@ flow-gate:
 flow-gate-fault:
 	@test -n "$(GATE_STAGE)" || { echo "flow gate: no routed database in $(CHECK_FROM)"; exit 1; }
 	@mkdir -p $(CHECK_OUT)
-	$(LAYOUT_ENV) NUM_CORES=$(CHECK_THREADS) GATE_DB=$(CHECK_FROM)/$(GATE_STAGE).odb \
+	$(LAYOUT_ENV) SDC_FILE=$(SDC_FUNC) NUM_CORES=$(CHECK_THREADS) GATE_DB=$(CHECK_FROM)/$(GATE_STAGE).odb \
 	  GATE_FAULT=tests/cases/flow_gate/fault.tcl \
 	  $(PNR_TOOL) -exit checks/flow_gate.tcl > $(CHECK_OUT)/flow_gate_fault.log 2>&1 \
 	  || { tail -20 $(CHECK_OUT)/flow_gate_fault.log; exit 1; }
