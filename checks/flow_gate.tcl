@@ -107,8 +107,13 @@ puts "gate: unrouted nets $unrouted"
 # Router markers
 # ------------------------------------------------------------------------------
 
+# The global router files its crowded edges as markers too. Those are no rule
+# violations and are left out; overflow stops the route stage instead.
 set markers 0
 foreach category [$block getMarkerCategories] {
+  if {[$category getName] eq "Global route"} {
+    continue
+  }
   incr markers [$category getMarkerCount]
 }
 puts "gate: drc markers $markers"
