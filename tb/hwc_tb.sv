@@ -2222,6 +2222,51 @@ module hwc_tb;
     wait_lanes();
   endtask
 
+  // Dictionaries on every dedupe macro, with bases that set almost every address bit. The
+  // slow path reads each entry to find the dictionary's lines.
+  task automatic check_dictionary_bases();
+    logic [23:0] hash;
+    for (int m = 0; m < 4; m++) begin
+      hash = {14'(400 + m), 8'(70 + m), 2'(m)};
+      command(cmd_dict_load(hash, 24'hFF_FFFF - 24'(m) * 24'h01_0101, 300 + m));
+      command(cmd_open(700 + m, new_flow_base(), 20));
+      command(cmd_attach(700 + m, hash));
+    end
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    for (int m = 0; m < 4; m++)
+      read_dictionary(700 + m, 300 + m);
+  endtask
+
+  // Slow reads of a flow in the upper half of a context row while commands rewrite the
+  // lower half, one command in four. A context read of the miss handler granted as such a
+  // write lands must take the other half of the row from that write.
+  task automatic check_context_row_sharing();
+    int          upper;
+    int          lower;
+    logic [23:0] hash;
+    upper = 12'h2E8;
+    lower = 12'h2E0;
+    hash  = {14'(410), 10'h1F3};
+    command(cmd_dict_load(hash, new_dict_base(), 40));
+    command(cmd_open(upper, new_flow_base(), 9000));
+    for (int i = 0; i < 4; i++)
+      command(cmd_open(lower + i, new_flow_base(), 300));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    for (int k = 0; k < 96; k++)
+      read_line(k % NUM_LANES, upper, 9000 - 1 - TAIL - 13 * k);
+    for (int k = 0; k < 48; k++)
+      for (int i = 0; i < 4; i++)
+        command(k % 2 ? cmd_detach(lower + i) : cmd_attach(lower + i, hash));
+    wait_commands();
+    wait_lanes();
+    check_context(upper);
+    for (int i = 0; i < 4; i++)
+      check_context(lower + i);
+    check_dedupe(hash[9:0]);
+  endtask
+
   task automatic test_commands();
     int          flows[8];
     logic [23:0] hash_a;
@@ -2513,6 +2558,9 @@ module hwc_tb;
     clocks(GUARD_CYCLES);
     read_dictionary(flows[6], 1);
     check_dedupe(hash_a[9:0]);
+
+    check_dictionary_bases();
+    check_context_row_sharing();
 
     // Reads of detached and closed flows
     read_dictionary(flows[1], 200);
