@@ -41,8 +41,11 @@ CTS_INPUTS       = $(BUILD)/3_place.odb $(CORNER_INPUTS) $(FLOW_DIR)/cts.tcl $(F
                    tools/hooks/cts_report.tcl
 ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(CORNER_INPUTS) $(FLOW_DIR)/route.tcl tools/hooks/route_finish.tcl
 ECO_INPUTS       = $(BUILD)/5_route.odb $(CORNER_INPUTS) $(FLOW_DIR)/eco.tcl tools/hooks/route_eco.tcl
-FINAL_INPUTS     = $(BUILD)/5_eco.odb $(CORNER_INPUTS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/clocks.tcl \
-                   $(FLOW_DIR)/pin_order.py
+ECO_RC_INPUTS    = $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef $(CORNER_INPUTS) $(FLOW_DIR)/eco_rc.tcl \
+                   tools/hooks/route_finish.tcl
+FINAL_INPUTS     = $(BUILD)/5_eco_rc.odb $(BUILD)/5_eco_rc.spef $(CORNER_INPUTS) $(FLOW_DIR)/final.tcl \
+                   $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/pin_order.py
+RC_INPUTS        = $(FLOW_DIR)/extract_rc.tcl $(FLOW_DIR)/settings.tcl
 GDS_INPUTS       = $(BUILD)/6_final.def $(FLOW_DIR)/merge_gds.py
 
 # Environment of the layout scripts, in the flow's own variable names
@@ -60,7 +63,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route eco final gds check-floorplan check-floorplan-fault route-probe \
+.PHONY: synth floorplan place cts route eco eco-rc final gds check-floorplan check-floorplan-fault route-probe \
         pictures final-picture flow-stamp-force
 flow-stamp-force:
 
@@ -82,7 +85,13 @@ $(STAMPS)/route: $(BUILD)/4_cts.odb flow-stamp-force
 $(STAMPS)/eco: $(BUILD)/5_route.odb flow-stamp-force
 	$(call write_stamp,$(ECO_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
 
-$(STAMPS)/final: $(BUILD)/5_eco.odb flow-stamp-force
+$(STAMPS)/eco_rc: $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef flow-stamp-force
+	$(call write_stamp,$(ECO_RC_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+
+$(STAMPS)/rc_%: $(BUILD)/%.def flow-stamp-force
+	$(call write_stamp,$(BUILD)/$*.def $(RC_INPUTS),level=$(LEVEL),openroad -version)
+
+$(STAMPS)/final: $(BUILD)/5_eco_rc.odb $(BUILD)/5_eco_rc.spef flow-stamp-force
 	$(call write_stamp,$(FINAL_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
 
 $(STAMPS)/gds: $(BUILD)/6_final.def flow-stamp-force
@@ -172,6 +181,31 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(STAMPS)/eco
 	@grep -h "^eco:" $(LOGS)/5_eco.log
 
 # ------------------------------------------------------------------------------
+# Parasitics by the open extractor, and a last ECO on them
+# ------------------------------------------------------------------------------
+
+# The router's own extraction parts from sign-off's by up to 17 ps on gated
+# clock subtrees, so the last repair and the final timing read the parasitics
+# of the open extractor that sign-off runs. The open tools read the DEF, since
+# they take an older schema of the database.
+$(BUILD)/%.spef: $(STAMPS)/rc_%
+	@mkdir -p $(LOGS)
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) EXTRACT_DEF=$(BUILD)/$*.def EXTRACT_SPEF=$@ \
+	  openroad -no_init -exit $(FLOW_DIR)/extract_rc.tcl > $(LOGS)/$*_extract.log 2>&1 \
+	  || { tail -20 $(LOGS)/$*_extract.log; rm -f $@; exit 1; }
+
+eco-rc: $(BUILD)/5_eco_rc.odb
+
+.PRECIOUS: $(STAMPS)/rc_% $(BUILD)/%.spef
+
+$(BUILD)/5_eco_rc.odb $(BUILD)/5_eco_rc.def &: $(STAMPS)/eco_rc
+	@mkdir -p $(LOGS)
+	$(LAYOUT_ENV) ECO_SPEF=$(BUILD)/5_eco.spef POST_DETAIL_ROUTE_TCL=tools/hooks/route_finish.tcl \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/eco_rc.tcl > $(LOGS)/5_eco_rc.log 2>&1 \
+	  || { grep -h "^eco_rc:\|^route:" $(LOGS)/5_eco_rc.log; tail -20 $(LOGS)/5_eco_rc.log; exit 1; }
+	@grep -h "^eco_rc:\|^route:" $(LOGS)/5_eco_rc.log
+
+# ------------------------------------------------------------------------------
 # Final database, netlist, parasitics and pin order
 # ------------------------------------------------------------------------------
 
@@ -179,7 +213,7 @@ final: $(BUILD)/6_final.odb
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_pins.txt &: $(STAMPS)/final
 	@mkdir -p $(LOGS)
-	$(LAYOUT_ENV) $(PNR_TOOL) -exit $(FLOW_DIR)/final.tcl > $(LOGS)/6_final.log 2>&1 \
+	$(LAYOUT_ENV) FINAL_SPEF=$(BUILD)/5_eco_rc.spef $(PNR_TOOL) -exit $(FLOW_DIR)/final.tcl > $(LOGS)/6_final.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_final.log; exit 1; }
 	python3 $(FLOW_DIR)/pin_order.py $(BUILD)/6_final.def $(BUILD)/6_final_pins.txt
 	@head -4 $(BUILD)/6_final_timing.rpt
