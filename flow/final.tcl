@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/load_corners.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
-read_db $::env(RESULTS_DIR)/5_eco.odb
+read_db $::env(RESULTS_DIR)/5_eco_rc.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
@@ -23,10 +23,11 @@ set results $::env(RESULTS_DIR)
 # Parasitics and timing
 # ------------------------------------------------------------------------------
 
-# Shorts left by the router would stop extraction. They are counted at the
-# route stage and by sign-off.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults -for_timing
-write_spef $results/6_final.spef
+# The final timing reads the open extractor's parasitics, as sign-off does.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FINAL_SPEF)
+}
+file copy -force $::env(FINAL_SPEF) $results/6_final.spef
 
 write_timing_report $results/6_final_timing.rpt
 write_clock_report  $results/6_final_clock.rpt
