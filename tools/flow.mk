@@ -41,8 +41,10 @@ CTS_INPUTS       = $(BUILD)/3_place.odb $(CORNER_INPUTS) $(FLOW_DIR)/cts.tcl $(F
                    tools/hooks/cts_report.tcl
 ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(CORNER_INPUTS) $(FLOW_DIR)/route.tcl tools/hooks/route_finish.tcl
 ECO_INPUTS       = $(BUILD)/5_route.odb $(CORNER_INPUTS) $(FLOW_DIR)/eco.tcl tools/hooks/route_eco.tcl
-ECO_RC_INPUTS    = $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef $(CORNER_INPUTS) $(FLOW_DIR)/eco_rc.tcl \
-                   tools/hooks/route_finish.tcl
+ECO_RC_COMMON    = $(FLOW_DIR)/load_corner.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/reports.tcl \
+                   $(SDC_LAYOUT) $(SDC_FUNC) /opt/signoff/sdc.tcl $(FLOW_DIR)/eco_rc.tcl tools/hooks/route_finish.tcl
+ECO_HOLD_INPUTS  = $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef $(ECO_RC_COMMON)
+ECO_RC_INPUTS    = $(BUILD)/5_eco_hold.odb $(BUILD)/5_eco_hold.spef $(ECO_RC_COMMON)
 FINAL_INPUTS     = $(BUILD)/5_eco_rc.odb $(BUILD)/5_eco_rc.spef $(CORNER_INPUTS) $(FLOW_DIR)/final.tcl \
                    $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/pin_order.py
 RC_INPUTS        = $(FLOW_DIR)/extract_rc.tcl $(FLOW_DIR)/settings.tcl
@@ -85,7 +87,10 @@ $(STAMPS)/route: $(BUILD)/4_cts.odb flow-stamp-force
 $(STAMPS)/eco: $(BUILD)/5_route.odb flow-stamp-force
 	$(call write_stamp,$(ECO_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
 
-$(STAMPS)/eco_rc: $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef flow-stamp-force
+$(STAMPS)/eco_hold: $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef flow-stamp-force
+	$(call write_stamp,$(ECO_HOLD_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+
+$(STAMPS)/eco_rc: $(BUILD)/5_eco_hold.odb $(BUILD)/5_eco_hold.spef flow-stamp-force
 	$(call write_stamp,$(ECO_RC_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
 
 $(STAMPS)/rc_%: $(BUILD)/%.def flow-stamp-force
@@ -198,9 +203,18 @@ eco-rc: $(BUILD)/5_eco_rc.odb
 
 .PRECIOUS: $(STAMPS)/rc_% $(BUILD)/%.spef
 
+# Hold with both corners loaded, then setup at the slow corner alone, each in
+# a session of its own.
+$(BUILD)/5_eco_hold.odb $(BUILD)/5_eco_hold.def &: $(STAMPS)/eco_hold
+	@mkdir -p $(LOGS)
+	$(LAYOUT_ENV) ECO_CORNER=both ECO_IN=5_eco ECO_OUT=5_eco_hold POST_DETAIL_ROUTE_TCL=tools/hooks/route_finish.tcl \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/eco_rc.tcl > $(LOGS)/5_eco_hold.log 2>&1 \
+	  || { grep -h "^eco_rc:\|^route:" $(LOGS)/5_eco_hold.log; tail -20 $(LOGS)/5_eco_hold.log; exit 1; }
+	@grep -h "^eco_rc:\|^route:" $(LOGS)/5_eco_hold.log
+
 $(BUILD)/5_eco_rc.odb $(BUILD)/5_eco_rc.def &: $(STAMPS)/eco_rc
 	@mkdir -p $(LOGS)
-	$(LAYOUT_ENV) ECO_SPEF=$(BUILD)/5_eco.spef POST_DETAIL_ROUTE_TCL=tools/hooks/route_finish.tcl \
+	$(LAYOUT_ENV) ECO_CORNER=slow ECO_IN=5_eco_hold ECO_OUT=5_eco_rc POST_DETAIL_ROUTE_TCL=tools/hooks/route_finish.tcl \
 	  $(PNR_TOOL) -exit $(FLOW_DIR)/eco_rc.tcl > $(LOGS)/5_eco_rc.log 2>&1 \
 	  || { grep -h "^eco_rc:\|^route:" $(LOGS)/5_eco_rc.log; tail -20 $(LOGS)/5_eco_rc.log; exit 1; }
 	@grep -h "^eco_rc:\|^route:" $(LOGS)/5_eco_rc.log
