@@ -2,10 +2,20 @@
 # eco_rc.tcl : timing ECO on the open extractor's parasitics
 # ==============================================================================
 
-source $::env(FLOW_DIR)/load_corners.tcl
+# Hold is repaired with both corners loaded, so that its buffers keep the
+# slow corner's setup. Setup is repaired last at the slow corner alone, since
+# the port budgets take their reference register at the mean clock arrival of
+# the corners in the session, and with one corner that is the register that
+# sign-off picks at that corner.
+if {$::env(ECO_CORNER) eq "both"} {
+  source $::env(FLOW_DIR)/load_corners.tcl
+  set corner both
+} else {
+  source $::env(FLOW_DIR)/load_corner.tcl
+}
 source $::env(FLOW_DIR)/reports.tcl
 
-read_db $::env(RESULTS_DIR)/5_eco.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_IN).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
@@ -15,19 +25,23 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $cts_routing_layers
 
 set results $::env(RESULTS_DIR)
+set out     $results/$::env(ECO_OUT)
 
 # ------------------------------------------------------------------------------
 # Repair on the open extractor's parasitics
 # ------------------------------------------------------------------------------
 
 # The router's own extraction read a gated clock subtree up to 17 ps earlier
-# and a port budget's reference register 9 ps earlier than sign-off's open
-# extractor does (run 13), so the last repair times the wires as sign-off
-# will. Both corners take the one set of extraction rules.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+# than sign-off's open extractor does (run 13), so the last repairs time the
+# wires as sign-off will. Both corners take the one set of extraction rules.
+if {$corner eq "both"} {
+  foreach scene {slow fast} {
+    read_spef -corner $scene $results/$::env(ECO_IN).spef
+  }
+} else {
+  read_spef $results/$::env(ECO_IN).spef
 }
-puts [format "eco_rc: worst setup %.2f ps, hold %.2f ps before" \
+puts [format "eco_rc: %s corner, worst setup %.2f ps, hold %.2f ps before" $corner \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 set eco_rc_setup_margin 2
@@ -35,11 +49,14 @@ set eco_rc_hold_margin  2
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_rc_setup_margin
-repair_timing -hold -hold_margin $eco_rc_hold_margin
+if {$corner eq "slow"} {
+  repair_timing -setup -setup_margin $eco_rc_setup_margin
+} else {
+  repair_timing -hold -hold_margin $eco_rc_hold_margin
+}
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $results/5_eco_rc_drc.rpt \
+detailed_route -output_drc $out.drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed $route_seed -verbose 1
 
@@ -55,9 +72,9 @@ check_placement
 # Checks and database
 # ------------------------------------------------------------------------------
 
-set antennas [check_antennas -report_file $results/5_eco_rc_antenna.rpt]
+set antennas [check_antennas -report_file $out.antenna.rpt]
 puts "eco_rc: $antennas antenna violations"
-drt::check_drc -output_file $results/5_eco_rc_drc_final.rpt
+drt::check_drc -output_file $out.drc_final.rpt
 
-write_db  $results/5_eco_rc.odb
-write_def $results/5_eco_rc.def
+write_db  $out.odb
+write_def $out.def
