@@ -344,6 +344,10 @@ module hwc_tb;
   bit               counters_loose;
   bit               irq_loose;
 
+  // Fill bursts seen on the R channel
+  int unsigned      r_beats;
+  int unsigned      fill_bursts;
+
   // AXI error expectations
   int unsigned      axi_errors_base;
   int unsigned      irq_axi_base;
@@ -655,6 +659,20 @@ module hwc_tb;
     if (cmd_valid && cycle - command_wait > 30000)
       bench_fail($sformatf("command %h not accepted for 30000 cycles", command_presented.data));
   endfunction
+
+  // Read bursts of one fill group seen to end on the R channel
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      r_beats = 0;
+    end else if (axi_rvalid && axi_rready) begin
+      r_beats++;
+      if (axi_rlast) begin
+        if (r_beats == NUM_BANKS / 2)
+          fill_bursts++;
+        r_beats = 0;
+      end
+    end
+  end
 
   // Interrupt and fabric reset rules
   always @(posedge hclk)
@@ -1695,6 +1713,128 @@ module hwc_tb;
     clocks(50);
   endtask
 
+  // Hit stream of dictionary reads on lane 7 whose line has the bank and row group of the
+  // row that an append of the same flow replaces. Only a flow's own reads hold a write
+  // back, so the append must still be written within CTRL.WRITE_AGE + 16 cycles.
+  task automatic check_dictionary_stream();
+    int          flow;
+    logic [23:0] hash;
+    flow = 748;
+    hash = {14'(411), 10'h1F7};
+    command(cmd_dict_load(hash, new_dict_base(), 2 * TAIL));
+    command(cmd_open(flow, new_flow_base(), 64));
+    command(cmd_attach(flow, hash));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, flow, 63);
+    wait_lanes();
+    read(0, flow, dict_offset(2 * TAIL - 1));
+    wait_quiet(100);
+
+    reg_write(REG_CTRL, 32'h0000_0F01);
+    model.error_window = WRITE_AGE_MAX + 16 + 16;
+    for (int k = 0; k < (SHARING ? 200 : 4); k++)
+      read(7, flow, dict_offset(TAIL + 64));
+    clocks(10);
+    append(1, flow, rng.line());
+    for (int k = 0; k < 50; k++)
+      read_line(0, flow, 64, 2);
+    wait_lanes();
+    model.error_window = 512;
+    reg_write(REG_CTRL, CTRL_RESET);
+    command(cmd_close(flow));
+    wait_quiet(50);
+  endtask
+
+  // Every slot holds a warm flow whose end lies 8 lines below a multiple of the tail, so
+  // the end's low bits are high and the lines behind it compare below them. Each flow
+  // appends one line to every bank while all lanes keep that bank busy, each lane reading
+  // the appended line and older lines of its bank in turn. The appended line must read as
+  // pending or new, never as the row's older line. Older lines must hit, never read as
+  // pending or miss, and the write must be done within CTRL.WRITE_AGE + 16 cycles.
+  task automatic check_pending_lines();
+    int          flows[NUM_SLOTS];
+    int unsigned end_line;
+    int unsigned line;
+    end_line = 2048 + TAIL - NUM_BANKS;
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      flows[i] = 430 + i;
+      command(cmd_open(flows[i], new_flow_base(), end_line));
+    end
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    foreach (flows[i])
+      read_line(i % NUM_LANES, flows[i], end_line - 1);
+    wait_quiet(100);
+    reg_write(REG_CTRL, 32'h0000_0F01);
+    clear_counters();
+
+    model.error_window = WRITE_AGE_MAX + 16 + 16;
+    foreach (flows[i])
+      for (int k = 0; k < NUM_BANKS; k++) begin
+        line = model.flows[flows[i]].end_line;
+        for (int n = 0; n < 10; n++)
+          for (int lane = 0; lane < NUM_LANES; lane++) begin
+            read_line(lane, flows[i], line);
+            read_line(lane, flows[i], line - NUM_BANKS * (1 + (lane + n + k) % (SLOT_ROWS - 1)));
+          end
+        clocks(8);
+        append((i + k) % NUM_LANES, flows[i], rng.line());
+        wait_lanes();
+      end
+    model.error_window = 512;
+    reg_write(REG_CTRL, CTRL_RESET);
+    wait_quiet(50);
+    reg_expect(REG_MISSES, 0);
+    reg_expect(REG_REFETCHES, 0);
+    reg_expect(REG_EVICTIONS, 0);
+    check_counters();
+  endtask
+
+  // A cold flow of one group is filled while lane 0 keeps bank 7 busy with hits, so the
+  // fill's last line waits there for its write age. From the end of the fill's burst on
+  // the R channel, the other lanes start reading that line a few cycles apart. Until the
+  // line is written the fill is not done, and a read must not hit. Each round adds one
+  // entry to the bank's queue, so the line waits in every entry in turn.
+  task automatic check_fill_in_busy_bank();
+    int          hot;
+    int          cold;
+    int unsigned bursts;
+    longint      start;
+    hot = 450;
+    warm_flow(hot, 4096);
+    reg_write(REG_CTRL, 32'h0000_0F01);
+    model.mem_config.set_speed(4, 8, 6, 24);
+    model.mem_config.fill_delay = 60;
+    for (int round = 0; round < 8; round++) begin
+      cold = 460 + round;
+      command(cmd_open(cold, new_flow_base(), NUM_BANKS));
+      wait_commands();
+      clocks(GUARD_CYCLES);
+      for (int k = 0; k < 160; k++)
+        read_line(0, hot, 4095 - NUM_BANKS * (k % (SLOT_ROWS - 1)));
+      clocks(4);
+      bursts = fill_bursts;
+      read_line(1, cold, NUM_BANKS - 1);
+      start = cycle;
+      while (fill_bursts == bursts && cycle - start < 1000)
+        @(posedge clk);
+      if (fill_bursts == bursts)
+        bench_fail($sformatf("no fill burst of flow %0d within 1000 cycles of its miss", cold));
+      clocks(round % 2);
+      for (int lane = 2; lane < NUM_LANES; lane++) begin
+        clocks(2);
+        for (int k = 0; k < 4; k++)
+          read_line(lane, cold, NUM_BANKS - 1);
+      end
+      wait_lanes();
+    end
+    model.mem_config.fill_delay = 0;
+    model.mem_config.set_speed(8, 30, 6, 24);
+    reg_write(REG_CTRL, CTRL_RESET);
+    wait_quiet(50);
+  endtask
+
   task automatic test_append_read();
     int          oldest;
     int          flow;
@@ -1934,6 +2074,11 @@ module hwc_tb;
     model.mem_config.fill_delay = 0;
     model.mem_config.set_speed(8, 30, 6, 24);
     reg_write(REG_CTRL, CTRL_RESET);
+    wait_quiet(50);
+
+    check_fill_in_busy_bank();
+    check_dictionary_stream();
+    check_pending_lines();
     final_checks();
   endtask
 
@@ -3328,6 +3473,8 @@ module hwc_tb;
     axi_errors_base  = 0;
     irq_axi_base     = 0;
     spills_base      = 0;
+    r_beats          = 0;
+    fill_bursts      = 0;
     counters_loose   = 0;
     irq_loose        = 0;
     last_command_codes = 0;
