@@ -22,7 +22,7 @@ help:
 	@echo "make ci                 what CI runs on every landing"
 	@echo "make bench LEVEL=L      the testbench on RTL in the simulator (L = hwc or hwc_dict)"
 	@echo "make model              the protocol models"
-	@echo "make synth|floorplan|place|cts|route|final LEVEL=L"
+	@echo "make synth|floorplan|place|cts|route|eco|eco-rc|final|gds LEVEL=L"
 	@echo "make signoff            every level from a clean checkout to GDS, then sign-off"
 
 # ----------------------------------------------------------------------------
@@ -61,22 +61,28 @@ signoff-function:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The layout of one level through placement, then its checks. The function
-# checks and the layouts of both levels run side by side at four threads each. Routing and the whole sign-off take about
-# an hour a level and run as release runs (make release-LEVEL). A failed
-# equivalence proof stands only while signoff/pending lists it for the level.
+# The layout of one level to GDS, at the release runs' eight threads so that
+# CI repeats their results, then the flow's checks on it: floorplan and early
+# sign-off on the placement, then the flow gate (unconstrained ends, unmatched
+# constraints, macros, supplies, unrouted nets, router markers and slack),
+# equivalence and the scan shift on the final netlist. The function checks of
+# both levels run beside the two layouts.
+CI_THREADS := 8
+
 ci-flow-%:
-	$(MAKE) place LEVEL=$* FLOW_THREADS=4
-	$(MAKE) check-floorplan check-floorplan-fault LEVEL=$* FLOW_THREADS=4
+	$(MAKE) gds LEVEL=$* FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-floorplan check-floorplan-fault LEVEL=$* FLOW_THREADS=$(CI_THREADS)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --early build/$*/3_place.def --out build/signoff/early_$*
-	$(MAKE) equiv LEVEL=$* CHECK_STAGE=3_place FLOW_THREADS=4 || grep -q "^flow-equiv-$* " signoff/pending
+	$(MAKE) flow-gate flow-gate-fault LEVEL=$* FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) equiv LEVEL=$* CHECK_STAGE=6_final FLOW_THREADS=$(CI_THREADS) || grep -q "^flow-equiv-$* " signoff/pending
+	$(MAKE) scan-sim scan-sim-fault LEVEL=$* CHECK_STAGE=6_final FLOW_THREADS=$(CI_THREADS)
 
 ci-function-%:
 	$(MAKE) signoff-function LEVEL=$*
 
 ci: check-designs lock compare-revisions-fault
 	$(MAKE) -j4 ci-function-hwc ci-function-hwc_dict ci-flow-hwc ci-flow-hwc_dict
-	$(MAKE) compare-revisions COMPARE_STAGE=3_place
+	$(MAKE) compare-revisions COMPARE_STAGE=6_final
 
 test: ci
 
