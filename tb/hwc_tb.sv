@@ -2383,13 +2383,14 @@ module hwc_tb;
       read_dictionary(700 + m, 300 + m);
   endtask
 
-  // Slow reads of a flow in the upper half of a context row while commands rewrite the
-  // lower half, one command in four. A context read of the miss handler granted as such a
-  // write lands must take the other half of the row from that write.
+  // Slow reads of a flow in the upper half of a context row while commands, and then the
+  // table window, rewrite the lower half. A context read of the miss handler granted as
+  // such a write lands must take the other half of the row from that write.
   task automatic check_context_row_sharing();
     int          upper;
     int          lower;
     logic [23:0] hash;
+    logic [63:0] word;
     upper = 12'h2E8;
     lower = 12'h2E0;
     hash  = {14'(410), 10'h1F3};
@@ -2405,6 +2406,15 @@ module hwc_tb;
       for (int i = 0; i < 4; i++)
         command(k % 2 ? cmd_detach(lower + i) : cmd_attach(lower + i, hash));
     wait_commands();
+    wait_lanes();
+
+    // Each TBL_CTRL write stores the same word again
+    word = {1'b1, 1'b0, 10'h0, 1'b0, 5'h0, 19'd300, 17'(new_flow_base()), 10'h0};
+    table_write(0, lower, word);
+    for (int k = 0; k < 256; k++)
+      read_line(k % NUM_LANES, upper, 9000 - 1 - TAIL - 7 * k);
+    for (int k = 0; k < 40; k++)
+      reg_write(REG_TBL_CTRL, 32'h2);
     wait_lanes();
     check_context(upper);
     for (int i = 0; i < 4; i++)
