@@ -46,7 +46,8 @@ ECO_RC_COMMON    = $(FLOW_DIR)/load_corner.tcl $(FLOW_DIR)/load_corners.tcl $(FL
 ECO_HOLD_INPUTS  = $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef $(ECO_RC_COMMON)
 ECO_RC_INPUTS    = $(BUILD)/5_eco_hold.odb $(BUILD)/5_eco_hold.spef $(ECO_RC_COMMON)
 FINAL_INPUTS     = $(BUILD)/5_eco_rc.odb $(BUILD)/5_eco_rc.spef $(CORNER_INPUTS) $(FLOW_DIR)/final.tcl \
-                   $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/pin_order.py
+                   $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/pin_order.py $(FLOW_DIR)/final_timing.tcl \
+                   $(FLOW_DIR)/load_corner.tcl
 RC_INPUTS        = $(FLOW_DIR)/extract_rc.tcl $(FLOW_DIR)/settings.tcl
 GDS_INPUTS       = $(BUILD)/6_final.def $(FLOW_DIR)/merge_gds.py
 
@@ -230,7 +231,12 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_pi
 	$(LAYOUT_ENV) FINAL_SPEF=$(BUILD)/5_eco_rc.spef $(PNR_TOOL) -exit $(FLOW_DIR)/final.tcl > $(LOGS)/6_final.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_final.log; exit 1; }
 	python3 $(FLOW_DIR)/pin_order.py $(BUILD)/6_final.def $(BUILD)/6_final_pins.txt
-	@head -4 $(BUILD)/6_final_timing.rpt
+	for corner in slow fast; do \
+	  $(LAYOUT_ENV) ECO_CORNER=$$corner $(PNR_TOOL) -exit $(FLOW_DIR)/final_timing.tcl > $(LOGS)/6_final_timing_$$corner.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_final_timing_$$corner.log; exit 1; }; \
+	done
+	cat $(BUILD)/6_final_timing_slow.rpt $(BUILD)/6_final_timing_fast.rpt > $(BUILD)/6_final_timing.rpt
+	@grep "^worst\|^total" $(BUILD)/6_final_timing.rpt
 
 # The cells' layouts are merged by KLayout. The platform has no layout of the
 # macros, which stay empty cells.
