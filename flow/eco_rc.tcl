@@ -16,9 +16,6 @@ if {$::env(ECO_CORNER) eq "both"} {
 source $::env(FLOW_DIR)/reports.tcl
 
 read_db $::env(RESULTS_DIR)/$::env(ECO_IN).odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(SET_RC_TCL)
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -41,6 +38,13 @@ if {$corner eq "both"} {
 } else {
   read_spef $results/$::env(ECO_IN).spef
 }
+
+# The port budgets take their reference register when the constraints are
+# read, so they come after the parasitics, as in sign-off. Read before them,
+# the reference of the append port was 5 ps early.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
 puts [format "eco_rc: %s corner, worst setup %.2f ps, hold %.2f ps before" $corner \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 

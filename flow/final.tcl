@@ -7,9 +7,6 @@ source $::env(FLOW_DIR)/clocks.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
 read_db $::env(RESULTS_DIR)/5_eco_rc.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(SET_RC_TCL)
 
 # The platform leaves M8 and M9 without resistance, which stops any analysis
 # of the grid, so they take the extraction rules' values.
@@ -23,13 +20,17 @@ set results $::env(RESULTS_DIR)
 # Parasitics and timing
 # ------------------------------------------------------------------------------
 
-# The final timing reads the open extractor's parasitics, as sign-off does.
+# The final timing reads the open extractor's parasitics, as sign-off does,
+# and the constraints after them, so that the port budgets take their
+# reference register at the extracted clock arrival.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FINAL_SPEF)
 }
 file copy -force $::env(FINAL_SPEF) $results/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
 
-write_timing_report $results/6_final_timing.rpt
 write_clock_report  $results/6_final_clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/6_final_electrical.rpt
 report_design_area > $results/6_final_area.rpt
