@@ -66,7 +66,8 @@ signoff-function:
 # sign-off on the placement, then the flow gate (unconstrained ends, unmatched
 # constraints, macros, supplies, unrouted nets, router markers and slack),
 # equivalence and the scan shift on the final netlist. The function checks of
-# both levels run beside the two layouts.
+# both levels run first, side by side, so that the bench's 40 s budget is not
+# shared with the layouts' threads.
 CI_THREADS := 8
 
 ci-flow-%:
@@ -81,7 +82,8 @@ ci-function-%:
 	$(MAKE) signoff-function LEVEL=$*
 
 ci: check-designs lock compare-revisions-fault
-	$(MAKE) -j4 ci-function-hwc ci-function-hwc_dict ci-flow-hwc ci-flow-hwc_dict
+	$(MAKE) -j2 ci-function-hwc ci-function-hwc_dict
+	$(MAKE) -j2 ci-flow-hwc ci-flow-hwc_dict
 	$(MAKE) compare-revisions COMPARE_STAGE=6_final
 
 test: ci
