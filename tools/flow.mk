@@ -66,7 +66,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route eco eco-rc final gds check-floorplan check-floorplan-fault route-probe \
+.PHONY: synth floorplan place cts route eco eco-rc final gds views check-floorplan check-floorplan-fault route-probe \
         pictures final-picture flow-stamp-force
 flow-stamp-force:
 
@@ -248,6 +248,20 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd top=hwc > $(LOGS)/6_gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_gds.log; rm -f $@; exit 1; }
 	@tail -1 $(LOGS)/6_gds.log
+
+# ------------------------------------------------------------------------------
+# Views for the top: LEF abstract and Liberty at each corner
+# ------------------------------------------------------------------------------
+
+views: $(BUILD)/views/hwc_slow.lib
+
+$(BUILD)/views/hwc_slow.lib: $(BUILD)/6_final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load_corner.tcl $(SDC_FUNC)
+	@mkdir -p $(LOGS)
+	for corner in slow fast; do \
+	  $(LAYOUT_ENV) SDC_FILE=$(SDC_FUNC) ECO_CORNER=$$corner $(PNR_TOOL) -exit $(FLOW_DIR)/views.tcl > $(LOGS)/7_views_$$corner.log 2>&1 \
+	  || { tail -20 $(LOGS)/7_views_$$corner.log; exit 1; }; \
+	done
+	@ls $(BUILD)/views
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
