@@ -95,7 +95,7 @@ test: ci
 # One level from RTL to GDS at eight threads, its flow checks, then the whole
 # sign-off. Run one level at a time: the sign-off takes most of the memory.
 release-%:
-	$(MAKE) gds final-picture LEVEL=$* FLOW_THREADS=8
+	$(MAKE) gds final-picture views LEVEL=$* FLOW_THREADS=8
 	$(MAKE) flow-gate LEVEL=$* FLOW_THREADS=8
 	$(MAKE) equiv LEVEL=$* FLOW_THREADS=8 || grep -q "^flow-equiv-$* " signoff/pending
 	signoff run signoff/$*.toml --out build/signoff/release_$*
