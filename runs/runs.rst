@@ -50,6 +50,12 @@ Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  O
 12      hwc_dict  202.72 x 324.27     routed       -207      -3.7        +0.8  0         0          22,377
 12 ECO  hwc       202.72 x 324.27     ECO          +3.9      0           +10.1 0         0          n/a
 12 ECO  hwc_dict  202.72 x 324.27     ECO          +0.8      0           +10.0 0         0          n/a
+13      hwc       202.72 x 324.27     routed       -37.5     -1.9        +6.7  0         0          n/a
+13      hwc_dict  202.72 x 324.27     routed       -104.8    -2.7        +1.1  0         0          n/a
+13 ECO  hwc       202.72 x 324.27     ECO          -5.2      0           +10.3 0         0          n/a
+13 ECO  hwc_dict  202.72 x 324.27     ECO          -2.2      0           +10.1 0         0          n/a
+13 RC   hwc       202.72 x 324.27     last ECO     +0.6      0           +3.9  0         0          21,603
+13 RC   hwc_dict  202.72 x 324.27     last ECO     +1.2      0           +2.1  0         0          22,544
 ======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
 
 The WNS of record 01 is synthesis's own estimate of the layout. From the
@@ -88,3 +94,8 @@ The rows of record 12 are the same RTL with the row channel past the first
 tail column, routed, and the rows marked ECO their final databases after the
 timing ECO on the routed wires. Timing is the flow's, with extracted
 parasitics.
+
+The rows of record 13 are the same RTL with ``scan_en`` free in the layout
+sessions. The rows marked ECO are the routed-wire ECO, timed on the router's
+own extraction, and the rows marked RC the final layouts after the last ECO,
+timed on OpenRCX parasitics as sign-off extracts them.
