@@ -103,9 +103,11 @@ Open:
   of the 3,311 port bits one at a time, and had not finished the functional
   mode after 240 minutes at patience 4 on the routed base of run 12. The four
   checks are pending as a limit of the tool (`tool:` in `signoff/pending`);
-  the flow gate's constraint read and `check_setup` stand in for constraints
-  that match nothing and unconstrained ends, and nothing stands in for the
-  audit of exceptions and clock definitions.
+  On the placed layout, with ideal clocks, the same audit passes in 9
+  minutes in CI's early run (sdc 23 of 23, constrained 19 of 19, exceptions
+  3 of 3); on the routed layout the flow gate's constraint read and
+  `check_setup` stand in, and nothing stands in for the audit of the clock
+  definitions.
 - Coverage, gate-level simulation and power by sign-off were not run on the
   final layouts or with the testbench of commit 597225a.
 - Starting utilization of 53.1% and 55.7% against 61% and 66%: the 66%
