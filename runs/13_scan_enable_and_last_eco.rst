@@ -143,7 +143,15 @@ mode after 240 minutes at patience 4:
 Runs of the audit on the layouts of run 13 were stopped, one after the
 kernel had killed its timing runs for want of memory and one to leave memory
 to the other sign-off runs. The four checks are pending with a reason that
-starts with ``tool:``.
+starts with ``tool:``. On the placed layout, with ideal clocks and no
+parasitics, the same audit finished in 9 minutes in sign-off's early run:
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 531 s
+   PASS  constrained  19 of 19 items passed, 532 s
+   PASS  sdc          23 of 23 items passed, 535 s
+   figures: timed_endpoints=1.0469e+05 exceptions=14 excepted_endpoints=364 max_delays_ns=0.833
 
 The CI on a clean clone of commit 52653a5 passed in 58 minutes. Its
 layouts equal those of this record (the base's final DEF is identical), its
