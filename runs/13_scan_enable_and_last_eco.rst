@@ -115,12 +115,16 @@ below are the verdicts as printed, with the notes left out.
    PASS  corners      11 of 11 items passed
    PASS  slack        42 of 42 items passed
    PASS  routing      6 of 6 items passed
-   N/A   rebuilt, frozen, antenna
+   PASS  drc          3 of 3 items passed, 7291 s
+   ERROR goals        0 of 3 items passed
+         error bench_reads_per_cycle: this run measured no figure bench_reads_per_cycle
+   N/A   rebuilt, frozen, antenna, levels, faults, record
 
 Sign-off's worst slack on the base is +1.2 ps of setup (func, SS) and +3.9 ps
-of hold (FF, both modes). Its DRC by the deck had finished 69 of its 139
-windows after 95 minutes when the session's runs were stopped, so the run
-has no DRC verdict and wrote no record.
+of hold (FF, both modes). The goals are figures of the bench, which this run
+left out, so their error says nothing of the layout; the bench's figures
+pass in CI's function checks. The run wrote the base's figures to
+``runs/signoff.csv``.
 
 The same run on the final drop was started after the base's, and was
 stopped with it. It had passed lock, size, design, placement, structure,
@@ -166,5 +170,5 @@ mutants caught.
 
 Coverage, gate-level simulation and power were not run on the final layouts
 or with the testbench of commit 597225a (coverage last passed at 500fe67).
-The DRC by the deck, the timing audit and the sign-off record
-(``runs/signoff.csv``) are open for both levels.
+The final drop's DRC by the deck and record, and the routed timing audit of
+both levels, are open.

@@ -22,9 +22,9 @@ sign-off command's layout checks pass on the base of run 13: LVS, IR drop,
 electrical limits (the `scan_en` tree is now buffered), structure, crossings,
 equivalence, the grid, the routing check, and its slack check (42 of 42,
 setup and hold at SS, FF and TT in both modes, +1.2 ps setup and +3.9 ps
-hold). DRC by the deck and the timing audit have not finished on any layout
-of this size, and coverage, gate-level simulation and power were not run on
-these layouts.
+hold) and DRC by the deck (3 of 3). The routed timing audit has not
+finished on any layout of this size, and coverage, gate-level simulation and
+power were not run on these layouts.
 On the final drop, sign-off's timing reports written so far (func at SS, FF
 and TT, shift at SS) meet setup (+4.4 ps) and hold (+2.0 ps), LVS and the checks before it pass, and
 one port buffer's slew is 5 ps over Liberty's limit (below).
@@ -44,7 +44,7 @@ results of both revisions. Run 13 is commit b4f2a41 for the layouts and
 | Router DRC markers | none | 0 (flow) | 0 (flow) | run 13 |
 | Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | one pin over: the port buffer of `lane_rsp_data[919]`, 325 ps | sign-off on run 13 |
 | LVS, IR drop | clean, at most 3% a rail | passed, passed | LVS passed, IR not finished | sign-off on run 13 |
-| DRC by the sign-off deck | clean | not finished (69 of 139 windows when stopped) | not finished | sign-off on run 13 |
+| DRC by the sign-off deck | clean | passed, 3 of 3 | not finished | sign-off on run 13 |
 | Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | sign-off bench on 597225a |
 | Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
 | Hit latency | at most 6 cycles | 6 | 6 | same |
@@ -96,9 +96,9 @@ Open:
   Liberty's 320 ps. Port buffers are dont_touch since run 10, so the flow's
   repair may not size them; the flow needs to let repair size them and keep
   them in place.
-- DRC by the sign-off deck has not finished on the layouts of run 13: the
-  base's run had finished 69 of its 139 windows when it was stopped after 95
-  minutes at two jobs. No whole run has written `runs/signoff.csv` yet.
+- DRC by the sign-off deck passed on the final base, and has not been run to
+  the end on the final drop. `runs/signoff.csv` holds the base's figures from
+  that run (`signoff run --record`); the final drop's row is missing.
 - The timing audit (sdc, exceptions, constrained, clocks) searches from each
   of the 3,311 port bits one at a time, and had not finished the functional
   mode after 240 minutes at patience 4 on the routed base of run 12. The four
