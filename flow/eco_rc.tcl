@@ -51,10 +51,53 @@ puts [format "eco_rc: %s corner, worst setup %.2f ps, hold %.2f ps before" $corn
 set eco_rc_setup_margin 2
 set eco_rc_hold_margin  2
 
+# Port buffers are dont_touch from placement on, so repair neither sizes nor
+# moves them. Some drive a long wire to their pin (lane 7's response bits sit
+# up to 248 um from their pins), and on the open extractor's parasitics one of
+# them drove its pin with 326 ps against the slow Liberty's max_transition of
+# 320 ps (final drop, run 13). Each port buffer whose output slew at the slow
+# corner lies within the margin of that limit takes the next stronger buffer of
+# its threshold voltage, and stays dont_touch.
+set port_slew_limit  320
+set port_slew_margin 10
+set port_buffer_sizes {BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f}
+
+proc size_port_buffers {} {
+  set bar [expr {$::port_slew_limit - $::port_slew_margin}]
+  set sized 0
+  foreach inst [get_cells {input* output*}] {
+    set pin [get_pins -of_objects $inst -filter "direction == output"]
+    set slew [get_property $pin slew_max]
+    while {$slew > $bar} {
+      set master [get_property $inst ref_name]
+      if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
+        puts "eco_rc: port buffer [get_full_name $inst] is $master, which has no stronger size here"
+        break
+      }
+      set next [lsearch -exact $::port_buffer_sizes $size]
+      if {$next < 0 || $next + 1 >= [llength $::port_buffer_sizes]} {
+        puts "eco_rc: port buffer [get_full_name $inst] is $master, the strongest size here"
+        break
+      }
+      set stronger [lindex $::port_buffer_sizes [expr {$next + 1}]]$flavour
+      unset_dont_touch $inst
+      replace_cell $inst $stronger
+      set_dont_touch $inst
+      set after [get_property $pin slew_max]
+      puts [format "eco_rc: port buffer %s from %s to %s, slew %.1f to %.1f ps" \
+        [get_full_name $inst] $master $stronger $slew $after]
+      set slew $after
+      incr sized
+    }
+  }
+  puts "eco_rc: $sized port buffer sizings"
+}
+
 remove_fillers
 global_route -start_incremental
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin $eco_rc_setup_margin
+  size_port_buffers
 } else {
   repair_timing -hold -hold_margin $eco_rc_hold_margin
 }

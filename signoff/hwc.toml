@@ -5,10 +5,11 @@
 include = "signoff/hwc.limits.toml"
 design = "designs/hwc.json"
 
-# The timing audit searches from each of the 3,311 port bits apart, about
-# 2.5 s each at 100,000 cells, so it needs some 2.5 hours a mode where the
-# stock time-out is one hour.
-patience = 4
+# On a routed layout the timing audit searches from each of the 3,311 port
+# bits apart, before and after the exceptions, about 2.6 s a search at
+# 110,000 cells: some 5 hours 20 minutes a mode, where the stock time-out is
+# one hour (run 13 stopped at 4 hours with half of the second pass done).
+patience = 7
 
 [files]
 synth = "build/hwc/1_synth.v"
