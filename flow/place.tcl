@@ -38,10 +38,27 @@ global_placement -incremental {*}$placement_aims -density $::env(PLACE_DENSITY)
 # Electrical repair and legal placement
 # ------------------------------------------------------------------------------
 
+# Two trial steps, off unless PORT_BUFFERS_AT_PINS and PLACE_SETUP_REPAIR are
+# set to 1 (run 14): port buffers moved next to their pins before repair, and
+# setup repair at placement.
+if {$::env(PORT_BUFFERS_AT_PINS)} {
+  source $::env(FLOW_DIR)/port_buffers.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# The placed layout missed setup by 56.9 ps (base) and 126.4 ps (final drop)
+# at the slow corner (run 13), on paths that cross the die between the lane
+# band and the directory and spill columns. Repair at placement sizes and
+# buffers them while cells can still move.
+if {$::env(PLACE_SETUP_REPAIR)} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+}
 check_placement
 
 if {[info exists ::env(POST_DETAIL_PLACE_TCL)]} {
