@@ -10,6 +10,11 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
 NUM_SLOTS    ?= 16
 
+# Trial steps of the placement, off in the committed flow (run 14): port
+# buffers moved next to their pins, and setup repair at placement.
+PORT_BUFFERS_AT_PINS ?= 0
+PLACE_SETUP_REPAIR   ?= 0
+
 SYNTH_TOOL   := gatesyn
 PNR_TOOL     := laypnr
 
@@ -32,7 +37,7 @@ LAYOUT_INPUTS    = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(SDC_LAYOUT) $
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(LAYOUT_INPUTS) $(FLOW_DIR)/floorplan.tcl \
                    $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl
 PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(LAYOUT_INPUTS) $(FLOW_DIR)/place.tcl \
-                   $(FLOW_DIR)/scan_stitch.tcl tools/hooks/place_report.tcl
+                   $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/port_buffers.tcl tools/hooks/place_report.tcl
 
 # From the clock tree on, every stage times both corners.
 CORNER_INPUTS    = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/reports.tcl \
@@ -53,7 +58,8 @@ GDS_INPUTS       = $(BUILD)/6_final.def $(FLOW_DIR)/merge_gds.py
 
 # Environment of the layout scripts, in the flow's own variable names
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(FLOW_THREADS) \
-             DESIGN_NAME=hwc LEVEL=$(LEVEL) RESULTS_DIR=$(BUILD) SDC_FILE=$(SDC_LAYOUT)
+             DESIGN_NAME=hwc LEVEL=$(LEVEL) RESULTS_DIR=$(BUILD) SDC_FILE=$(SDC_LAYOUT) \
+             PORT_BUFFERS_AT_PINS=$(PORT_BUFFERS_AT_PINS) PLACE_SETUP_REPAIR=$(PLACE_SETUP_REPAIR)
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -77,7 +83,7 @@ $(STAMPS)/floorplan: $(BUILD)/1_synth.v flow-stamp-force
 	$(call write_stamp,$(FLOORPLAN_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
 
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb flow-stamp-force
-	$(call write_stamp,$(PLACE_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+	$(call write_stamp,$(PLACE_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS) port_buffers_at_pins=$(PORT_BUFFERS_AT_PINS) place_setup_repair=$(PLACE_SETUP_REPAIR),$(PNR_TOOL) -version)
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb flow-stamp-force
 	$(call write_stamp,$(CTS_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
