@@ -56,6 +56,15 @@ Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  O
 13 ECO  hwc_dict  202.72 x 324.27     ECO          -2.2      0           +10.1 0         0          n/a
 13 RC   hwc       202.72 x 324.27     last ECO     +0.6      0           +3.9  0         0          21,603
 13 RC   hwc_dict  202.72 x 324.27     last ECO     +1.2      0           +2.1  0         0          22,544
+14 RC   hwc_dict  202.72 x 324.27     last ECO     +4.5      0           +2.0  0         0          22,542
+14 T1   hwc       202.72 x 324.27     placement    +27.8     0           n/a   n/a       n/a        n/a
+14 T1   hwc_dict  202.72 x 324.27     placement    +29.0     0           n/a   n/a       n/a        n/a
+14 T1   hwc       202.72 x 324.27     last ECO     -10.5     -0.02       +3.9  0         0          21,313
+14 T1   hwc_dict  202.72 x 324.27     last ECO     +2.3      0           +3.8  0         0          22,394
+14 T2   hwc       202.72 x 324.27     placement    +26.2     0           n/a   n/a       n/a        n/a
+14 T2   hwc_dict  202.72 x 324.27     placement    +31.5     0           n/a   n/a       n/a        n/a
+14 T2   hwc       202.72 x 324.27     last ECO     -0.5      -0.00       +3.3  0         0          21,283
+14 T2   hwc_dict  202.72 x 324.27     last ECO     +6.3      0           +7.7  0         0          22,508
 ======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
 
 The WNS of record 01 is synthesis's own estimate of the layout. From the
@@ -99,3 +108,11 @@ The rows of record 13 are the same RTL with ``scan_en`` free in the layout
 sessions. The rows marked ECO are the routed-wire ECO, timed on the router's
 own extraction, and the rows marked RC the final layouts after the last ECO,
 timed on OpenRCX parasitics as sign-off extracts them.
+
+The row of record 14 RC is the final drop after the last ECO with the port
+buffer sizing, timed as the flow's final timing (one corner a session); the
+base's final layout is unchanged from record 13. The rows marked T1 and T2
+are the placement trials, with the switches of commit fc9f6e9 on: T1 with
+setup repair at placement, T2 with the port buffers at their pins as well.
+Their placement rows carry the placed timing, and their last rows the final
+timing.
