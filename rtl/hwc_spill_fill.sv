@@ -433,8 +433,12 @@ module hwc_spill_fill
     end
   end
 
+  // The data register loads in every cycle: only a beat that r_valid_q marks
+  // enters the read buffer, so axi_rvalid need not enable all 256 bits. As an
+  // enable it sat between the input's budget and the hold buffers that the
+  // input's zero minimum delay needs at FF (run 14, trial 2, base: -0.49 ps).
   always_ff @(posedge clk) begin
-    if (axi_rvalid) r_data_q <= axi_rdata;
+    r_data_q <= axi_rdata;
   end
 
   assign r_done  = r_valid_q;
