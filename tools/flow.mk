@@ -10,10 +10,11 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
 NUM_SLOTS    ?= 16
 
-# Trial steps of the placement, off in the committed flow (run 14): port
-# buffers moved next to their pins, and setup repair at placement.
-PORT_BUFFERS_AT_PINS ?= 0
-PLACE_SETUP_REPAIR   ?= 0
+# Two steps of the placement, on since run 15: port buffers moved next to
+# their pins before electrical repair, and setup repair at placement. Set to
+# 0 they give the placement of run 13.
+PORT_BUFFERS_AT_PINS ?= 1
+PLACE_SETUP_REPAIR   ?= 1
 
 SYNTH_TOOL   := gatesyn
 PNR_TOOL     := laypnr
