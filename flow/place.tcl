@@ -38,9 +38,10 @@ global_placement -incremental {*}$placement_aims -density $::env(PLACE_DENSITY)
 # Electrical repair and legal placement
 # ------------------------------------------------------------------------------
 
-# Two trial steps, off unless PORT_BUFFERS_AT_PINS and PLACE_SETUP_REPAIR are
-# set to 1 (run 14): port buffers moved next to their pins before repair, and
-# setup repair at placement.
+# Two steps that PORT_BUFFERS_AT_PINS and PLACE_SETUP_REPAIR switch, both on
+# since run 15: port buffers moved next to their pins before repair, and
+# setup repair at placement. Run 13 had both off and placed at -56.9 ps
+# (base) and -126.4 ps (final drop); run 14 tried them.
 if {$::env(PORT_BUFFERS_AT_PINS)} {
   source $::env(FLOW_DIR)/port_buffers.tcl
 }
