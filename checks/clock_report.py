@@ -9,8 +9,11 @@ import sys
 from pathlib import Path
 
 STAGES = ("6_final", "5_route", "4_cts")
+# A clock row: clock, corner, pins, mean, min, max, spread, then the worst
+# offset of any register from the mean (all_off, written since run 08 and
+# absent from older reports), port registers and their worst offset.
 CLOCK_ROW = re.compile(r"^(clk|hclk)\s+(slow|fast)\s+(\d+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)"
-                       r"\s+(\d+)\s+([-0-9.]+)\s*$")
+                       r"(?:\s+[-0-9.]+\.[0-9]+)?\s+(\d+)\s+([-0-9.]+)\s*$")
 HOLD_LINE = re.compile(r"^hold buffers: (\d+) \(macro inputs (\d+), scan inputs (\d+), other data pins (\d+)\)")
 MACRO_ROW = re.compile(r"^(\S+\.u_macro)\s+(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s*$")
 
