@@ -65,7 +65,8 @@ signoff-function:
 # CI repeats their results, then the flow's checks on it: floorplan and early
 # sign-off on the placement, then the flow gate (unconstrained ends, unmatched
 # constraints, macros, supplies, unrouted nets, router markers and slack),
-# equivalence and the scan shift on the final netlist. The function checks of
+# equivalence and the scan shift on the final netlist, the SLVT share and the
+# clock report (insertion delay, skew, port registers and hold buffers). The function checks of
 # both levels run first, side by side, so that the bench's 40 s budget is not
 # shared with the layouts' threads.
 CI_THREADS := 8
@@ -77,6 +78,7 @@ ci-flow-%:
 	$(MAKE) flow-gate flow-gate-fault LEVEL=$* FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) equiv LEVEL=$* CHECK_STAGE=6_final FLOW_THREADS=$(CI_THREADS) || grep -q "^flow-equiv-$* " signoff/pending
 	$(MAKE) scan-sim scan-sim-fault LEVEL=$* CHECK_STAGE=6_final FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) slvt slvt-fault clock-report clock-report-fault LEVEL=$* FLOW_THREADS=$(CI_THREADS)
 
 ci-function-%:
 	$(MAKE) signoff-function LEVEL=$*
