@@ -189,13 +189,15 @@ walk was corrected. It had started a register write inside the window in
 which the specification answers every access with ERROR, and the design's
 answer was right.
 R8 is missed: three arrangements at the 66% outline did not route, and the
-outline was widened, so the final drop started at 42.3%, and at 55.7% with
-the register stages of runs 09 and 11 (run 13). R12 passed at the
+outline was widened, so the final drop started at 42.3%, and at 56.0% with
+the register stages of runs 09 and 11 (run 15). R12 passed at the
 widened outline, where global routing left no overflow in the lane band.
 R14 passed with 411 hold buffers at the macro inputs of the base after the
-clock tree, where about 7,000 were foreseen without the early offset. The
-final base of run 13 holds 527 at the macro inputs, 10,275 at scan data pins
-and 5,746 at other data pins. R15
+clock tree, where about 7,000 were foreseen without the early offset. In
+run 15 the base's tree stage adds 1,280 at the macro inputs, and its final
+layout holds 1,317 at the macro inputs, 8,755 at scan data pins and 5,727 at
+other data pins (the final drop: 575, 7,597 and 4,731), by the project's
+clock report. R15
 passed with the bench built at 24 and 32 slots.
 
 4. Checked without a fault

@@ -707,8 +707,8 @@ foresaw that none would route.
 The outline was therefore widened in the least step that routes, to a core of
 202.7 x 324.3 um (die 207.0 x 328.6 um), with rows in the lane band (19.65 um)
 and in every channel (16.5 um). The final drop then started at 42.3% and the
-base at 41.1%. With the register stages added since, they start at 55.7% and
-53.1% (run 13), against targets of 66% and 61%. Both targets are listed as
+base at 41.1%. With the register stages added since, they start at 56.0% and
+53.0% (run 15), against targets of 66% and 61%. Both targets are listed as
 missed.
 
 15.2 Columns and channels
