@@ -82,6 +82,7 @@ ci-flow-%:
 
 ci-function-%:
 	$(MAKE) signoff-function LEVEL=$*
+	$(MAKE) xcheck xcheck-fault LEVEL=$*
 
 ci: check-designs lock compare-revisions-fault
 	$(MAKE) -j2 ci-function-hwc ci-function-hwc_dict
