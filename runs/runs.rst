@@ -65,6 +65,14 @@ Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  O
 14 T2   hwc_dict  202.72 x 324.27     placement    +31.5     0           n/a   n/a       n/a        n/a
 14 T2   hwc       202.72 x 324.27     last ECO     -0.5      -0.00       +3.3  0         0          21,283
 14 T2   hwc_dict  202.72 x 324.27     last ECO     +6.3      0           +7.7  0         0          22,508
+15      hwc       202.72 x 324.27     placement    +44.5     0           n/a   n/a       n/a        n/a
+15      hwc_dict  202.72 x 324.27     placement    +34.3     0           n/a   n/a       n/a        n/a
+15      hwc       202.72 x 324.27     global rte   -10.3     -0.31       +10.2 0         n/a        n/a
+15      hwc_dict  202.72 x 324.27     global rte   +9.8      0           +10.0 0         n/a        n/a
+15      hwc       202.72 x 324.27     routed       -55.7     -0.66       +0.5  0         0          n/a
+15      hwc_dict  202.72 x 324.27     routed       -121.2    -1.30       +4.1  0         0          n/a
+15 RC   hwc       202.72 x 324.27     last ECO     +5.9      0           +0.6  0         0          21,529
+15 RC   hwc_dict  202.72 x 324.27     last ECO     +17.1     0           +8.6  0         0          22,481
 ======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
 
 The WNS of record 01 is synthesis's own estimate of the layout. From the
@@ -116,3 +124,8 @@ are the placement trials, with the switches of commit fc9f6e9 on: T1 with
 setup repair at placement, T2 with the port buffers at their pins as well.
 Their placement rows carry the placed timing, and their last rows the final
 timing.
+
+Record 15 is the flow with both placement steps on and the read data
+register of the spill and fill unit loaded in every cycle. Its global route
+rows give the timing on the global router's wires, and its RC rows the final
+timing, read one corner a session.
