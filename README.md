@@ -14,52 +14,58 @@ power grid.
 
 ![Routed base revision: lane band on the west, three column pairs of tail, context and dedupe macros, staging column on the east](doc/layout.png)
 
-*The routed base revision of run 13 after the last ECO, with its macros and
+*The routed base revision of run 15 after the last ECO, with its macros and
 clock nets, drawn by `make final-picture`.*
 
-**Not signed off.** Both levels route to GDS with no router marker, and the
-sign-off command's layout checks pass on the base of run 13: LVS, IR drop,
-electrical limits (the `scan_en` tree is now buffered), structure, crossings,
-equivalence, the grid, the routing check, and its slack check (42 of 42,
-setup and hold at SS, FF and TT in both modes, +1.2 ps setup and +3.9 ps
-hold) and DRC by the deck (3 of 3). The routed timing audit has not
-finished on any layout of this size, and coverage, gate-level simulation and
-power were not run on these layouts.
-On the final drop, sign-off's timing reports written so far (func at SS, FF
-and TT, shift at SS) meet setup (+4.4 ps) and hold (+2.0 ps), LVS and the checks before it pass, and
-one port buffer's slew is 5 ps over Liberty's limit (below).
-Each figure below names the run that made it and the commit of that run.
+**Not signed off.** Every check of the sign-off command but the timing audit
+passes on both final layouts of run 15: 24 checks each, among them setup and
+hold at SS, FF and TT in both modes (42 of 42), DRC by the deck, LVS, IR
+drop, electrical limits, equivalence, crossings, coverage, mutants,
+gate-level simulation, power and the goals (verdict SIGNOFF PARTIAL, since
+the audit was not run). The routed timing audit (clocks, sdc, constrained,
+exceptions) searches each of 3,311 port bits apart and has not finished on
+any layout of this size; its four checks are pending as a limit of the tool
+(below).
+
+Each figure below names the run that made it. The layouts of run 15 are those
+that the flow of commit d6e5955 builds: CI on a clean clone of that commit
+rebuilt both final DEFs byte for byte. The testbench is that of commit
+597225a, and the RTL that of commit 59ae96f.
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-results of both revisions. Run 13 is commit b4f2a41 for the layouts and
-597225a for the testbench.
+results of both revisions.
 
-| Target | Specification | hwc (base) | hwc_dict (final drop) | Run, commit |
+| Target | Specification | hwc (base) | hwc_dict (final drop) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | sign-off +1.2 ps (42 of 42 slack items passed) | sign-off +4.4 ps (reports of func SS, FF, TT and shift SS) | run 13 |
-| Hold at SS and FF, 8 ps uncertainty | met | sign-off +3.9 ps | sign-off +2.0 ps | run 13 |
-| Global route | no overflow | none | none | run 13 |
-| Router DRC markers | none | 0 (flow) | 0 (flow) | run 13 |
-| Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | one pin over: the port buffer of `lane_rsp_data[919]`, 325 ps | sign-off on run 13 |
-| LVS, IR drop | clean, at most 3% a rail | passed, passed | LVS passed, IR not finished | sign-off on run 13 |
-| DRC by the sign-off deck | clean | passed, 3 of 3 | not finished | sign-off on run 13 |
-| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | sign-off bench on 597225a |
+| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +12.2 ps (42 of 42 slack items passed) | +17.5 ps (42 of 42) | sign-off on run 15 |
+| Hold at SS and FF, 8 ps uncertainty | met | +1.3 ps | +8.7 ps | sign-off on run 15 |
+| Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +44.5 ps | +34.3 ps | run 15, flow |
+| Global route | no overflow | none | none | run 15, flow |
+| Router DRC markers | none | 0 (flow) | 0 (flow) | run 15, flow |
+| Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off on run 15 |
+| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.40%) | passed, passed (1.71%) | sign-off on run 15 |
+| DRC by the sign-off deck | clean | passed, 3 of 3 | passed, 3 of 3 | sign-off on run 15 |
+| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | sign-off bench, run 15 |
 | Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
+| Commands a cycle, all on one dictionary | 1 | 1.0 | 1.0 | same |
 | Hit latency | at most 6 cycles | 6 | 6 | same |
-| Bench runs | all pass | 12 of 12 | 12 of 12 | same |
+| Bench runs | all pass | 12 of 12 (bench check 16 of 16) | 12 of 12 (bench check 16 of 16) | same |
 | Mutants caught, all and control | 85% and 70% | 26 of 30 and 17 of 20 | 27 of 30 and 17 of 20 | same |
-| Line and branch coverage | 90% | 99.35% and 99.18% | 99.36% and 99.19% | sign-off coverage check on 500fe67 |
-| Equivalence, final netlist to RTL | proven | proven in 47 s | proven in 53 s | run 13, project check |
-| Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | sign-off on run 13 |
-| Synthesized cells | about 80,000 and 86,000 | 110,273 | 117,221 | run 13, 16 slots |
-| Starting utilization | 61% and 66% | 53.1% | 55.7% | run 13, floorplan check |
+| Line and branch coverage | 90% | 99.55% and 99.42% | 99.55% and 99.42% | sign-off coverage, run 15 |
+| Gate-level simulation, synthesized and final netlists | bench passes | passed, 24 of 24 | passed, 24 of 24 | sign-off on run 15 |
+| Equivalence, final netlist to RTL | proven | sign-off passed; project check in 46 s | sign-off passed; project check in 50 s | run 15 |
+| Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | sign-off on run 15 |
+| Synthesized cells | about 80,000 and 86,000 | 110,301 | 117,730 | run 15, 16 slots |
+| Starting utilization | 61% and 66% | 53.0% | 56.0% | run 15, floorplan check |
 | Outline, side ratio 1.6 | one outline | 207.0 x 328.6 um die | same | run 02 |
-| Pins and die area equal in both revisions | equal | equal | equal | revision comparison of the final DEFs |
-| Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | floorplan check |
-| Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | scan shift on the final netlists, run 13 |
-| Timing audit (clocks, constraints, exceptions) | pass | not finished after 240 minutes | not run to the end | sign-off on the routed base of run 12 |
+| Pins and die area equal in both revisions | equal | equal | equal | revision comparison of the final DEFs, run 15 |
+| Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | floorplan check, run 15 |
+| Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | scan shift on the final netlists, run 15 |
+| Clock insertion at SS, spread | recorded | 514.9 ps, 56.1 ps | 436.1 ps, 43.1 ps | clock report, run 15 |
+| SLVT share | at most 25% | 0.4% | 1.1% | run 15, final netlists |
+| Timing audit (clocks, constraints, exceptions) | pass | not finished (205 of 3,311 port bits after 17 minutes, routed base of the earlier flow) | not run | sign-off, run 15 |
 
 ## Open and closed
 
@@ -67,52 +73,56 @@ Closed:
 
 - Specification, interface, integration notes and the review table; every
   serious finding of the review has a cover that passes, apart from R8
-  (starting utilization), which is missed.
+  (starting utilization), which is missed. The six cases of the second
+  review (S1 to S6) are rules of the specification with covers that pass.
 - RTL of both revisions at full size with all 24 macros, one module a file,
   with two rounds of register stages on the long and deep paths. RTL freeze
-  is declared at commit 96d314d (below).
+  is declared at commit 96d314d (below), with one change since, from a
+  timing report.
 - Self-checking testbench and reference model, twelve runs, all passing on
   both levels, with directed sequences for the seven cases of the protocol
   models and checks for every mutant survivor that the ports can show; the
-  draw of all mutants catches 26 and 27 of 30 (bar 26).
+  draw of all mutants catches 26 and 27 of 30 (bar 26) and the control draw
+  17 of 20 on both levels (bar 14).
 - Constraints of both modes, with `scan_en` held by case analysis in each;
   the layout sessions read it free under a false path, so that its tree is
   buffered.
 - Synthesis, floorplan with a row channel past the first tail column, power
-  grid, scan insertion (16 chains), placement, clock trees, routing, an ECO on
-  the routed wires and a last ECO on the open extractor's parasitics, final
-  database, GDS, LEF abstract and Liberty of both corners for both levels,
-  with the pins of both revisions from one committed pin file.
+  grid, scan insertion (16 chains), placement with port buffers at their
+  pins and setup repair, clock trees, routing, an ECO on the routed wires and
+  a last ECO on the open extractor's parasitics (which also sizes port
+  buffers near the slew limit), final database, GDS, LEF abstract and
+  Liberty of both corners for both levels, with the pins of both revisions
+  from one committed pin file.
+- Placement WNS at SS: +44.5 ps (base) and +34.3 ps (final drop) against the
+  goal of -42 ps (run 15), where run 13 placed at -56.9 and -126.4 ps.
+- Sign-off of both final layouts of run 15: every check but the timing audit
+  passes (24 each), and `runs/signoff.csv` holds both levels' figures
+  (`signoff run --record`). The final drop's port buffer slew of run 13 is
+  gone.
 - CI takes both levels to GDS and runs the flow gate, equivalence of the final
-  netlist, the scan shift and the revision comparison on them, each with its
-  fault case where it has one.
+  netlist, the scan shift, the SLVT share, the clock report and the revision
+  comparison on them, and the four-state check of control outputs after
+  reset on the RTL, each with its fault case where it has one.
 - Sign-off configuration: the fixed AXI4 fields and unread port bits under
   allow, and every clock and reset crossing listed.
 
 Open:
 
-- Sign-off's electrical check on the final drop: the port buffer of
-  `lane_rsp_data[919]` drives its pin with 325 ps of slew at SS against
-  Liberty's 320 ps. Port buffers are dont_touch since run 10, so the flow's
-  repair may not size them; the flow needs to let repair size them and keep
-  them in place.
-- DRC by the sign-off deck passed on the final base, and has not been run to
-  the end on the final drop. `runs/signoff.csv` holds the base's figures from
-  that run (`signoff run --record`); the final drop's row is missing.
 - The timing audit (sdc, exceptions, constrained, clocks) searches from each
-  of the 3,311 port bits one at a time, and had not finished the functional
-  mode after 240 minutes at patience 4 on the routed base of run 12. The four
-  checks are pending as a limit of the tool (`tool:` in `signoff/pending`);
-  On the placed layout, with ideal clocks, the same audit passes in 9
-  minutes in CI's early run (sdc 23 of 23, constrained 19 of 19, exceptions
-  3 of 3); on the routed layout the flow gate's constraint read and
-  `check_setup` stand in, and nothing stands in for the audit of the clock
-  definitions.
-- Coverage, gate-level simulation and power by sign-off were not run on the
-  final layouts or with the testbench of commit 597225a.
-- Starting utilization of 53.1% and 55.7% against 61% and 66%: the 66%
+  of the 3,311 port bits one at a time, about 2.6 to 5.5 s a search on the
+  routed layout, so one mode needs about 5 hours 20 minutes; no run of it has
+  ended within the time in which the project's runs land (run 15 had done
+  205 port bits of the first pass after 17 minutes). The four checks are
+  pending as a limit of the tool (`tool:` in `signoff/pending`). On the
+  placed layout, with ideal clocks, the same audit passes in CI's early run
+  (sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3); on the routed
+  layout the flow gate's constraint read and `check_setup`, and the project's
+  clock report (insertion, spread and port registers at both corners), stand
+  in.
+- Starting utilization of 53.0% and 56.0% against 61% and 66%: the 66%
   outline did not route in three arrangements, and the outline was widened.
-- Synthesized cells are 110,273 and 117,221 against the planned 80,000 and
+- Synthesized cells are 110,301 and 117,730 against the planned 80,000 and
   86,000, after the register stages; the locked size limit admits twice the
   plan, which misstates the specification.
 - Constraint gaps that the flow gate counts: the reset inputs carry no input
@@ -120,24 +130,29 @@ Open:
 - Mutant survivors that no port sequence shows, as reasoned in the testbench
   history: a fill generation bit that needs two fill slots at once, the base's
   dictionary flag of lane 7, the register crossing's early error, a held
-  context grant in a cycle whose read is unused, two performance-only control
-  mutants and one equivalent one.
+  context grant in a cycle whose read is unused, and three control mutants
+  (bank 7's fill head select, a slot's short-window flag at the top of its
+  count, a dedupe read valid stuck at one).
+- The base meets hold by +1.3 ps at FF on one input path (`axi_rdata[96]`
+  into the read data register), the least margin of the design; the next
+  endpoint has +5.9 ps.
 - Lane registers `l2_bank_q` to `l4_bank_q` and their port `l4_bank` are no
   longer read since the crossbar carries its own grants, and some directory
   inputs at the top are unused; they stay, since the RTL is frozen and
   synthesis removes them.
-- Placement WNS of -56.9 ps (base) and -126.4 ps (final drop) against the goal
-  of -42 ps; the last ECO closes timing after routing.
 
 ## RTL freeze
 
 The RTL is frozen at commit 96d314d. A change now needs a reason from a
-report, a review finding or a failing test. The outline is a die of
-207.04 x 328.59 um (68,030 um2) with a core of 202.72 x 324.27 um, the same for
-both revisions. It is wider than the 66% rule gives for the final drop
-(182.4 x 291.9 um core), because three arrangements at that outline did not
-route. Starting utilization, measured by the floorplan check, is 53.1% for
-the base and 55.7% for the final drop (run 13).
+report, a review finding or a failing test. One change has been made since:
+the spill and fill unit's read data register loads in every cycle (commit
+59ae96f), because run 14's final timing report put `axi_rvalid`, as the
+enable of its 256 bits, on the base's only failing path. The outline is a
+die of 207.04 x 328.59 um (68,030 um2) with a core of 202.72 x 324.27 um, the
+same for both revisions. It is wider than the 66% rule gives for the final
+drop (182.4 x 291.9 um core), because three arrangements at that outline did
+not route. Starting utilization, measured by the floorplan check, is 53.0%
+for the base and 56.0% for the final drop (run 15).
 
 ## Using the repository
 
@@ -151,11 +166,13 @@ side, and then takes both levels from synthesis to GDS at eight threads each,
 with the floorplan check, the early sign-off on the placement, the flow gate
 (unconstrained ends, unmatched constraints, macros, supplies, unrouted nets,
 router markers and slack), the equivalence proof of the final netlist, the
-scan shift through all 16 chains and the comparison of the two revisions'
-final DEFs. Each project check also runs on its fault case. A miss of the
+scan shift through all 16 chains, the SLVT share, the clock report and the
+comparison of the two revisions' final DEFs; the four-state check of control
+outputs after reset runs on the RTL with the function checks. Each project
+check also runs on its fault case. A miss of the
 project's own checks passes only while `signoff/pending` lists it. The whole
-sign-off, whose timing audit takes over three hours a level, runs as a
-release target. Other targets:
+sign-off, about two and a half hours a level without the timing audit and
+over five hours a mode for the audit, runs as a release target. Other targets:
 
 | Target | What it does |
 |---|---|
