@@ -112,3 +112,10 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_max"
 max = 6
+
+# Outline fixed at RTL freeze: the final drop's standard cells at the start of
+# global placement (19,169 um2 with scan flops and taps) at 66% of the core
+# outside the macros (31,505 um2), 1.6:1, with the 2.16 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 62800
