@@ -395,7 +395,6 @@ module hwc
   logic [NUM_LANES-1:0]                  l1_err;
   logic [NUM_LANES-1:0]                  l2_hit;
   logic [NUM_LANES-1:0][ROW_W-1:0]       l2_row_next;
-  logic [NUM_LANES-1:0]                  l2_grant;
   logic [NUM_LANES-1:0][ROW_W-1:0]       l2_row;
   logic [NUM_LANES-1:0]                  rq_valid;
   logic [NUM_LANES-1:0][BANK_W-1:0]      rq_bank;
@@ -456,9 +455,7 @@ module hwc
       .rq_own          (rq_own[l]),
       .rq_group        (rq_group[l]),
       .rd_grant        (rd_grant[l]),
-      .l2_grant        (l2_grant[l]),
       .l2_row          (l2_row[l]),
-      .l4_bank         (),
       .bank_data       (lane_rdata[l]),
       .sl_valid        (sl_valid[l]),
       .sl_flow         (sl_flow[l]),
@@ -537,8 +534,6 @@ module hwc
   logic [ROW_W-1:0]                      wq_fl_row;
   logic [SLOT_W-1:0]                     wq_fl_slot;
   logic                                  wq_fl_kill;
-  logic [NUM_BANKS-1:0]                  wq_room_ap;
-  logic [NUM_BANKS-1:0]                  wq_room_fl;
   logic [NUM_BANKS-1:0]                  wq_pop;
   logic [NUM_BANKS-1:0]                  wq_pop_fill;
   logic [NUM_BANKS-1:0][SLOT_W-1:0]      wq_pop_slot;
@@ -610,7 +605,6 @@ module hwc
     .l1_err          (l1_err),
     .l2_hit          (l2_hit),
     .l2_row          (l2_row_next),
-    .l2_grant        (l2_grant),
     .ap_valid        (ap_valid),
     .ap_flow         (ap_head_flow),
     .ap_next_valid   (ap_next_valid),
@@ -634,8 +628,6 @@ module hwc
     .wq_fl_row       (wq_fl_row),
     .wq_fl_slot      (wq_fl_slot),
     .wq_fl_kill      (wq_fl_kill),
-    .wq_room_ap      (wq_room_ap),
-    .wq_room_fl      (wq_room_fl),
     .wq_pop          (wq_pop),
     .wq_pop_fill     (wq_pop_fill),
     .wq_pop_slot     (wq_pop_slot),
@@ -663,7 +655,6 @@ module hwc
     .peek_owner      (peek_owner),
     .peek_end        (peek_end),
     .al_valid        (al_valid),
-    .al_slot         (al_slot),
     .al_dict         (al_dict),
     .al_owner        (al_owner),
     .al_base         (al_base),
@@ -856,8 +847,6 @@ module hwc
       .fl_slot     (fill_slot_q),
       .fl_data     (fill_line_q[(b % 2)*DATA_W +: DATA_W]),
       .fl_kill     (wq_fl_kill),
-      .room_ap     (wq_room_ap[b]),
-      .room_fl     (wq_room_fl[b]),
       .head_valid  (wq_valid[b]),
       .head_aged   (wq_aged[b]),
       .head_fill   (wq_fill[b]),

@@ -38,9 +38,7 @@ module hwc_lane
   output logic                rq_own,
   output logic [4:0]          rq_group,
   input  logic                rd_grant,
-  output logic                l2_grant,
   output logic [ROW_W-1:0]    l2_row,
-  output logic [BANK_W-1:0]   l4_bank,
   input  logic [DATA_W-1:0]   bank_data,
 
   // Slow entry
@@ -236,16 +234,11 @@ module hwc_lane
 
   logic              l2_valid_q;
   logic              l2_err_q;
-  logic [BANK_W-1:0] l2_bank_q;
   logic [ROW_W-1:0]  l2_row_q;
   logic              l3_valid_q;
   logic              l3_err_q;
-  logic [BANK_W-1:0] l3_bank_q;
   logic              l4_valid_q;
   logic              l4_err_q;
-  logic [BANK_W-1:0] l4_bank_q;
-
-  assign l2_grant = rd_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -261,16 +254,12 @@ module hwc_lane
 
   always_ff @(posedge clk) begin
     l2_err_q  <= l1_err;
-    l2_bank_q <= rq_bank;
     l2_row_q  <= l2_row_in;
     l3_err_q  <= l2_err_q;
-    l3_bank_q <= l2_bank_q;
     l4_err_q  <= l3_err_q;
-    l4_bank_q <= l3_bank_q;
   end
 
   assign l2_row  = l2_row_q;
-  assign l4_bank = l4_bank_q;
 
   // Drained flag, from a register
   // It is read only while this lane waits for a slow response, and then no

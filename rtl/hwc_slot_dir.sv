@@ -26,7 +26,6 @@ module hwc_slot_dir
   output logic [NUM_LANES-1:0]                  l1_err,
   output logic [NUM_LANES-1:0]                  l2_hit,
   output logic [NUM_LANES-1:0][ROW_W-1:0]       l2_row,
-  input  logic [NUM_LANES-1:0]                  l2_grant,
 
   // Append order queue
   input  logic                                  ap_valid,
@@ -56,8 +55,6 @@ module hwc_slot_dir
   output logic                                  wq_fl_kill,
 
   // Write queues
-  input  logic [NUM_BANKS-1:0]                  wq_room_ap,
-  input  logic [NUM_BANKS-1:0]                  wq_room_fl,
   input  logic [NUM_BANKS-1:0]                  wq_pop,
   input  logic [NUM_BANKS-1:0]                  wq_pop_fill,
   input  logic [NUM_BANKS-1:0][SLOT_W-1:0]      wq_pop_slot,
@@ -89,7 +86,6 @@ module hwc_slot_dir
   output logic [FLOW_W-1:0]                     peek_owner,
   output logic [LINE_W-1:0]                     peek_end,
   input  logic                                  al_valid,
-  input  logic [SLOT_W-1:0]                     al_slot,
   input  logic                                  al_dict,
   input  logic [FLOW_W-1:0]                     al_owner,
   input  logic [DD_BASE_W-1:0]                  al_base,
@@ -200,9 +196,9 @@ module hwc_slot_dir
   logic [NUM_SLOTS-1:0]  flow_use;
   logic [NUM_SLOTS-1:0]  dict_use;
 
-  // The slot being written is always last cycle's victim, and al_slot is its
-  // number. A one-hot copy of the victim is kept here, so the allocation
-  // needs no decode of the far al_slot.
+  // The slot being written is always last cycle's victim. A one-hot copy of
+  // the victim is kept here, so the allocation needs no decode of the slot
+  // number.
   always_ff @(posedge clk) begin
     alloc_slot_q <= victim;
   end

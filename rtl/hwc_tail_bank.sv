@@ -28,8 +28,6 @@ module hwc_tail_bank
   input  logic [SLOT_W-1:0] fl_slot,
   input  logic [DATA_W-1:0] fl_data,
   input  logic              fl_kill,
-  output logic              room_ap,
-  output logic              room_fl,
 
   // Head offered to arbitration
   output logic              head_valid,
@@ -89,7 +87,6 @@ module hwc_tail_bank
   // the macro, so the append's line stays.
   logic              fl_push_q;
   logic              fl_enter;
-  logic [PTR_W:0]    pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) fl_push_q <= 1'b0;
@@ -124,10 +121,6 @@ module hwc_tail_bank
     end
   end
 
-  // Each room keeps one entry for the other kind decided in the same cycle
-  assign pending = count + (PTR_W+1)'(fl_push_q);
-  assign room_fl = pending <= (PTR_W+1)'(DEPTH - 2);
-  assign room_ap = pending <= (PTR_W+1)'(DEPTH - 2);
   assign ap_ptr  = wr_ptr + PTR_W'(fl_enter);
 
   assign pop      = grant_q;
