@@ -29,6 +29,111 @@ check_setup -verbose
 puts "gate: setup end"
 
 # ------------------------------------------------------------------------------
+# Input ports and asynchronous bounds
+# ------------------------------------------------------------------------------
+
+# The verdict needs the input ports to match the sign-off list against, one
+# line per bus with its bit indices.
+set buses [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
+    dict lappend buses $base $index
+  } else {
+    dict set buses $name {}
+  }
+}
+puts "gate: inputs begin"
+foreach base [lsort [dict keys $buses]] {
+  puts [string trimright "gate: input $base [lsort -integer [dict get $buses $base]]"]
+}
+puts "gate: inputs end"
+
+# The exceptions are taken from the timer's own copy of the constraints, so
+# that variables, loops and the fault case are seen as they were applied. The
+# copy is replayed in a child interpreter in which only the two exception
+# commands and get_ports do anything.
+set sdc_channel [file tempfile sdc_copy .sdc]
+close $sdc_channel
+write_sdc $sdc_copy
+set sdc_channel [open $sdc_copy]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+file delete $sdc_copy
+
+set replay [interp create]
+$replay eval {
+  proc unknown {args} {
+    return ""
+  }
+
+  proc get_ports {args} {
+    return [lindex $args end]
+  }
+
+  # Only an exception from whole ports, with no -to, -through or edge, counts.
+  proc exception {command arguments} {
+    set ports {}
+    set flags {}
+    set value ""
+    set whole 1
+    for {set i 0} {$i < [llength $arguments]} {incr i} {
+      set word [lindex $arguments $i]
+      switch -- $word {
+        -from {
+          foreach group [lindex $arguments [incr i]] {
+            lappend ports {*}$group
+          }
+        }
+        -to - -through - -rise_from - -fall_from - -rise_to - -fall_to - -rise_through - -fall_through {
+          incr i
+          set whole 0
+        }
+        -comment {
+          incr i
+        }
+        -rise - -fall {
+          set whole 0
+        }
+        default {
+          if {[string match -* $word]} {
+            lappend flags $word
+          } else {
+            set value $word
+          }
+        }
+      }
+    }
+    if {!$whole} {
+      return
+    }
+    foreach port $ports {
+      if {$command eq "set_max_delay" && "-ignore_clock_latency" in $flags} {
+        puts "gate: bound max $value ignoring clock latency from $port"
+      }
+      if {$command eq "set_false_path" && $flags eq "-hold"} {
+        puts "gate: bound hold false path from $port"
+      }
+    }
+  }
+
+  proc set_max_delay {args} {
+    exception set_max_delay $args
+  }
+
+  proc set_false_path {args} {
+    exception set_false_path $args
+  }
+}
+puts "gate: bounds begin"
+$replay eval $sdc_text
+puts "gate: bounds end"
+interp delete $replay
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

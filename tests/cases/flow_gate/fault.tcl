@@ -7,6 +7,10 @@ set fault_block [ord::get_db_block]
 # Constraint on a port that does not exist
 set_input_delay 0.1 -clock clk [get_ports no_such_port]
 
+# Input delay of one read offset bit removed. Bits 3 to 0 of the same bus are
+# on the sign-off list of unread inputs, and bit 4 must not pass with them.
+unset_input_delay -clock clk [get_ports {lane_rd_offset[4]}]
+
 # Macro turned upside down
 set macro [$fault_block findInst {g_bank[0].u_bank.u_sram.u_macro}]
 $macro setPlacementStatus PLACED
