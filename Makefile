@@ -14,6 +14,7 @@ DEFINES          := $(DEFINES_$(LEVEL))
 .DEFAULT_GOAL := help
 
 include tools/flow.mk
+include flow/handoff.mk
 
 .PHONY: help ci test designs check-designs lock bench bench-all model \
         signoff-function signoff
@@ -23,7 +24,7 @@ help:
 	@echo "make bench LEVEL=L      the testbench on RTL in the simulator (L = hwc or hwc_dict)"
 	@echo "make model              the protocol models"
 	@echo "make synth|floorplan|place|cts|route|eco|eco-rc|final|gds LEVEL=L"
-	@echo "make signoff            every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff            both levels from a clean checkout to GDS, then both sign-offs"
 
 # ----------------------------------------------------------------------------
 # Design descriptions
@@ -73,6 +74,7 @@ CI_THREADS := 8
 
 ci-flow-%:
 	$(MAKE) gds LEVEL=$* FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) pin-order-check LEVEL=$*
 	$(MAKE) check-floorplan check-floorplan-fault LEVEL=$* FLOW_THREADS=$(CI_THREADS)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --early build/$*/3_place.def --out build/signoff/early_$*
 	$(MAKE) flow-gate flow-gate-fault LEVEL=$* FLOW_THREADS=$(CI_THREADS)
@@ -84,7 +86,7 @@ ci-function-%:
 	$(MAKE) signoff-function LEVEL=$*
 	$(MAKE) xcheck xcheck-fault LEVEL=$*
 
-ci: check-designs lock compare-revisions-fault
+ci: check-designs lock compare-revisions-fault pin-order-check-fault
 	$(MAKE) -j2 ci-function-hwc ci-function-hwc_dict
 	$(MAKE) -j2 ci-flow-hwc ci-flow-hwc_dict
 	$(MAKE) compare-revisions COMPARE_STAGE=6_final
@@ -95,18 +97,30 @@ test: ci
 # Release runs
 # ----------------------------------------------------------------------------
 
-# One level from RTL to GDS at eight threads, its flow checks, then the whole
-# sign-off. Run one level at a time: the sign-off takes most of the memory.
-release-%:
-	$(MAKE) gds final-picture views LEVEL=$* FLOW_THREADS=8
+# Both levels from RTL to GDS side by side at eight threads each, their flow
+# checks and hand-off views, the revision comparison, then both whole
+# sign-offs side by side. Each sign-off takes seven jobs, so that the timing
+# audits of its two modes run at once.
+RELEASE_JOBS ?= 7
+
+release-flow-%:
+	@echo "release: $* flow from $$(date -u +%FT%TZ)"
+	$(MAKE) gds final-picture LEVEL=$* FLOW_THREADS=8
+	$(MAKE) handoff pin-order-check LEVEL=$* FLOW_THREADS=8
 	$(MAKE) flow-gate LEVEL=$* FLOW_THREADS=8
-	$(MAKE) equiv LEVEL=$* FLOW_THREADS=8 || grep -q "^flow-equiv-$* " signoff/pending
-	signoff run signoff/$*.toml --out build/signoff/release_$*
+	$(MAKE) equiv LEVEL=$* CHECK_STAGE=6_final FLOW_THREADS=8 || grep -q "^flow-equiv-$* " signoff/pending
+	$(MAKE) scan-sim slvt clock-report LEVEL=$* CHECK_STAGE=6_final FLOW_THREADS=8
+	@echo "release: $* flow done $$(date -u +%FT%TZ)"
+
+release-check-%:
+	@echo "release: $* sign-off from $$(date -u +%FT%TZ)"
+	signoff run signoff/$*.toml -j $(RELEASE_JOBS) --record --out build/signoff/release_$*
+	@echo "release: $* sign-off done $$(date -u +%FT%TZ)"
 
 signoff:
-	$(MAKE) release-hwc
-	$(MAKE) release-hwc_dict
+	$(MAKE) -j2 release-flow-hwc release-flow-hwc_dict
 	$(MAKE) compare-revisions COMPARE_STAGE=6_final
+	$(MAKE) -j2 release-check-hwc release-check-hwc_dict
 
 # ----------------------------------------------------------------------------
 # Project checks
