@@ -5,15 +5,25 @@ hwc design review
 1. Findings
 ===========
 
-The plan was reviewed by readers who had only the requirements and the plan,
-and who worked concrete cases through it. Each finding in the following table
-gives the failing case, its severity, the fix now in *hwc: history window
-spill and fill controller* (the specification) and the test or run that
-covers it. Bench runs are named by their plusargs (for example
+Concrete cases were worked through the plan against the requirements. The
+bench runs passed on both levels with 16 slots, and ``test=random`` also
+with 24 and 32 slots.
+
+The two protocol models of *hwc protocol models* check the ordering rules of
+*hwc: history window spill and fill controller* (the specification),
+section 11, other than rules 6 and 11, on a block reduced to two slots, three
+flows, two lanes and two banks. They leave out the final drop's
+dictionary slots, slots of more than one row, the command unit beyond CLOSE
+and OPEN, the register file and the resets. Their last runs found no error
+and hit every cover, at 4,414,242 and 11,926,329 states (*hwc protocol
+models*, section 4). ``make model`` runs them outside CI, so a landing does
+not run them. Every cover that names a model also names a bench run.
+
+Each finding in the following table gives the failing case, its severity,
+the fix now in the specification, or the reason for none, and the test or
+run that covers it. Bench runs are named by their plusargs (for example
 ``test=miss_storm``). The status column says whether the cover has been run
-and passed on both levels. The bench runs passed on both levels with 16 slots,
-and ``test=random`` also with 24 and 32 slots. The protocol models are not yet
-complete, so no cover rests on them alone.
+and passed on both levels.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +136,12 @@ complete, so no cover rests on them alone.
      - clearing walk of 256 cycles with ready held low
      - ``test=reset_core``
      - passed
+   * - R18
+     - Appends at one line a cycle make one AXI4 write each, of one 32-byte beat with the strobes of one 16-byte half. DRAM sees a masked 16-byte write per line, one address per line, the write channel carries half its bandwidth, and a DDR5 controller over devices without a data mask turns each write into a read-modify-write
+     - moderate
+     - none in this release; the write pattern and what the memory side must accept are stated (section 8.2), and the integration notes give the load; combining a flow's consecutive lines into full beats and bursts is a candidate for a later functional change
+     - the bench's AXI4 slave checks every spill of every run; ``test=spill_order +trace`` lists each write with its address and strobes
+     - cover passed, no fix
 
 2. Second review
 ================
@@ -199,6 +215,15 @@ layout holds 1,317 at the macro inputs, 8,755 at scan data pins and 5,727 at
 other data pins (the final drop: 575, 7,597 and 4,731), by the project's
 clock report. R15
 passed with the bench built at 24 and 32 slots.
+
+R18 has no fix in this release. The bench's AXI4 slave fails a run on a
+spill that is not one beat with ``wlast``, whose strobes are not exactly one
+16-byte half agreeing with the address, or whose data is not that of the
+accepted append, and every bench run passed on both levels in the sign-off
+of run 15. The bench of that sign-off, run again as ``test=spill_order
++trace`` on each level, listed 642 writes, each of one beat with the strobes
+of one half (321 of each), and the two lines of one beat went out as two
+writes in consecutive cycles.
 
 4. Checked without a fault
 ==========================

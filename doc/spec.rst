@@ -17,8 +17,8 @@ The final drop, built with the define ``HWC_DICT_SHARING``, adds shared
 dictionary slots, in which every flow attached to one preloaded dictionary
 reads a single hot slot. Both revisions have the same ports, macros, outline,
 pin placement and power grid. The sizing parameter ``NUM_SLOTS`` (define
-``HWC_NUM_SLOTS``) may be set from 16 to 32. Section 16 records the value
-chosen after the first synthesis.
+``HWC_NUM_SLOTS``) may be set from 16 to 32. Section 16 gives the value
+chosen and the design's size.
 
 The ports and registers are specified in the companion document *hwc
 interface*, which also states the outcome of every case in which two requests
@@ -322,10 +322,9 @@ waits. If the flow is not open, the miss handler tells the lane to drop the
 append, and the drop is counted as an error event. ``lane_ap_ready`` goes to at most one asking lane a cycle, by rotating
 priority, while the queue and the input register have room.
 
-Every spill is one AXI4 write burst of one 32-byte beat, with the strobes of
-the line's half. All writes use ID 0, so write responses return in order.
-Sustained appends are therefore bounded at one line a cycle for the block, half
-the bandwidth of the write channel.
+Each commit pushes one spill, so sustained appends are bounded at one line a
+cycle for the block. Section 8.2 gives the AXI4 write that carries each
+spill.
 
 7. Slot directory
 =================
@@ -446,6 +445,43 @@ is granted no earlier than the cycle after its push, so its line is in place
 when it moves into L3. The slot directory counts each bank's write queue from
 its own pushes and the bank's pops, as the bank counts it, and registers the
 room.
+
+8.2 Write pattern
+-----------------
+
+Every spill is one AXI4 write of a single 32-byte beat, with the fields in
+the following table. The beat carries the line in both halves, and the
+strobes enable the half that address bit 4 selects. The memory side
+therefore sees one masked 16-byte write per appended line, one address per
+line, and never a full beat or a write burst. Two lines that share a beat are
+written by two writes. At the bound of one spill a cycle the write channel
+carries 16 of every 32 bytes, half its bandwidth.
+
+===============  ============================================================
+Field            Value
+===============  ============================================================
+``axi_awlen``    0, one beat
+``axi_awsize``   5, 32 bytes
+``axi_awburst``  INCR
+``axi_awaddr``   the line's address with bits [4:0] zero
+``axi_awid``     0
+``axi_wdata``    the line in bits [255:128] and again in bits [127:0]
+``axi_wstrb``    ``0x0000FFFF`` for a line with address bit 4 low,
+                 ``0xFFFF0000`` for a line with address bit 4 high
+``axi_wlast``    1
+===============  ============================================================
+
+The memory side must accept the following.
+
+* Writes whose strobes enable one 16-byte half of a 32-byte beat, applied to
+  the enabled bytes alone.
+* Single-beat write bursts at up to one a cycle.
+* The outstanding writes of section 9.5, all with ID 0, each answered by one
+  write response in the order of the writes.
+* Write data ahead of its address, or behind it.
+
+A write response other than OKAY is counted and captured (*hwc interface*,
+section 4), and the line is not written again.
 
 9. Commands and tables
 ======================
@@ -647,8 +683,12 @@ in the cycle its slot is taken (rule 5), and a second miss that takes a slot
 still invalid while the first miss's entry is being written (rule 4). The
 models leave out the final drop's dictionary slots, slots of more than one
 row, eight lanes and banks, the table timing, commands other than CLOSE and
-OPEN, the register file and the resets. Whether the RTL shows each of the
-seven cases is not yet tested by the bench.
+OPEN, the register file and the resets. The bench drives each of the seven
+cases into the RTL by a directed sequence: ``test=append_read`` for rules 10
+and 1, ``test=axi_error`` for rule 12, ``test=spill_order`` for rule 8 and
+the waiting append of rule 5, and ``test=miss_storm`` for rule 4 and the
+read in L0 of rule 5. All four runs passed on both levels in the sign-off of
+run 15.
 
 13. Register file
 =================
@@ -758,19 +798,50 @@ Both clocks enter at the north middle. Each macro's clock pin hangs on the
 register tree at a point about 30 ps ahead of the registers' mean arrival, so
 the hold of about 50 ps at the macro inputs needs few buffers.
 
-16. Sizes
-=========
+16. Size
+========
 
-The first synthesis counted the cells in the following table (the first synthesis run). The
-count falls with ``NUM_SLOTS``, and 16 slots comes nearest the plan's 80,000
-cells for the base and 86,000 for the final drop, so ``NUM_SLOTS`` is 16. At
-16 slots each tail holds 16 rows of every bank, 128 lines or 2 KB, and the
-read bandwidth is unchanged.
+The plan estimated 80,000 cells for the base and 86,000 for the final drop.
+The first synthesis (run 01) counted 89,667 and 91,679 cells at 16 slots,
+104,768 and 108,205 at 24, and 113,117 and 121,932 at 32. Sixteen slots came
+nearest the estimate, so ``NUM_SLOTS`` is 16. Each tail then holds 16 rows of
+every bank, 128 lines or 2 KB, and the read bandwidth is unchanged.
 
-========  =======  ========
-Slots     hwc      hwc_dict
-========  =======  ========
-32        113,117  121,932
-24        104,768  108,205
-16        89,667   91,679
-========  =======  ========
+With the register stages of runs 09 and 11 and the changes since, the design
+synthesizes to 110,301 cells for the base and 117,730 for the final drop at
+16 slots (run 15), besides the 24 macros. These counts are the design's size
+and replace the estimate. The following table shows where the cells go in
+the synthesized netlists of run 15. A flip-flop is counted with the unit that
+its instance name carries. Other cells have no unit in their names, so each
+is counted with the unit of the nearest flip-flop or macro that it drives.
+
+=====================================  ========  ==========  ========  ==========
+Unit                                   hwc       flip-flops  hwc_dict  flip-flops
+=====================================  ========  ==========  ========  ==========
+Slot directory                         26,716    2,145       32,495    2,539
+Spill and fill, with staging control   20,270    5,920       20,350    5,920
+Tail banks, eight                      19,643    6,360       19,614    6,360
+Lane ports, eight                      13,365    2,688       13,596    2,696
+Context table                          10,484    1,360       10,129    1,360
+Command unit                           4,233     1,047       4,838     1,227
+Dedupe table                           2,786     573         3,048     585
+Miss handler                           2,768     347         3,162     358
+Append commit                          2,725     989         2,754     989
+Register file                          2,231     523         2,241     523
+Crossbar                               2,023     448         2,385     448
+Register stages between units          1,650     908         1,653     908
+Eviction order                         577       136         624       136
+Register crossing                      485       206         492       206
+Register front end                     220       79          222       79
+Reset synchronizers and unit resets    75        37          77        37
+Ties and buffers of fixed AXI4 fields  50        0           50        0
+Total                                  110,301   23,766      117,730   24,371
+=====================================  ========  ==========  ========  ==========
+
+Flip-flops are 21.5% of the base's cells and 20.7% of the final drop's. Of
+the final drop's 7,429 further cells, 5,779 are in the slot directory, which
+holds the dictionary compare.
+
+Sign-off holds a locked cells figure of 160,000 for the base and 172,000 for
+the final drop. It is a ceiling set at twice the estimate, not a planned
+size, and the size check of sign-off passes under it in run 15.
