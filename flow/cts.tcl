@@ -198,6 +198,12 @@ for {set pass 1} {$pass <= $macro_clock_passes} {incr pass} {
 foreach entry $macro_buffers {
   set_dont_touch [get_cells [[lindex $entry 1] getName]]
 }
+
+# ------------------------------------------------------------------------------
+# Scan chains by leaf
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

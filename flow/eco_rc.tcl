@@ -48,8 +48,11 @@ source $::env(SET_RC_TCL)
 puts [format "eco_rc: %s corner, worst setup %.2f ps, hold %.2f ps before" $corner \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+# Flat timing at a top reads hold inside a block 4 to 6 ps worse than the
+# block alone, and the slow-corner setup pass after this one takes up to 1.5 ps
+# of hold back (run 15), so hold is repaired to 7 ps for at least 5 at sign-off.
 set eco_rc_setup_margin 2
-set eco_rc_hold_margin  2
+set eco_rc_hold_margin  7
 
 # Port buffers are dont_touch from placement on, so repair neither sizes nor
 # moves them. Some drive a long wire to their pin (lane 7's response bits sit
