@@ -43,8 +43,8 @@ PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(LAYOUT_INPUTS) $(FLOW_DIR)/place.t
 # From the clock tree on, every stage times both corners.
 CORNER_INPUTS    = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/reports.tcl \
                    $(SDC_LAYOUT) $(SDC_FUNC) /opt/signoff/sdc.tcl
-CTS_INPUTS       = $(BUILD)/3_place.odb $(CORNER_INPUTS) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl \
-                   tools/hooks/cts_report.tcl
+CTS_INPUTS       = $(BUILD)/3_place.odb $(BUILD)/scan_chains.txt $(CORNER_INPUTS) $(FLOW_DIR)/cts.tcl \
+                   $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/scan_order.tcl tools/hooks/cts_report.tcl
 ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(CORNER_INPUTS) $(FLOW_DIR)/route.tcl tools/hooks/route_finish.tcl
 ECO_INPUTS       = $(BUILD)/5_route.odb $(CORNER_INPUTS) $(FLOW_DIR)/eco.tcl tools/hooks/route_eco.tcl
 ECO_RC_COMMON    = $(FLOW_DIR)/load_corner.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/reports.tcl \
@@ -157,7 +157,7 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/scan_chains.txt &: $(STAMPS)/
 
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(STAMPS)/cts
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def $(BUILD)/4_scan_chains.txt &: $(STAMPS)/cts
 	@mkdir -p $(LOGS)
 	$(LAYOUT_ENV) POST_CTS_TCL=tools/hooks/cts_report.tcl \
 	  $(PNR_TOOL) -exit $(FLOW_DIR)/cts.tcl > $(LOGS)/4_cts.log 2>&1 \
@@ -377,7 +377,8 @@ flow-gate:
 	$(LAYOUT_ENV) SDC_FILE=$(SDC_FUNC) NUM_CORES=$(CHECK_THREADS) GATE_DB=$(CHECK_FROM)/$(GATE_STAGE).odb \
 	  $(PNR_TOOL) -exit checks/flow_gate.tcl > $(CHECK_OUT)/flow_gate.log 2>&1 \
 	  || { tail -20 $(CHECK_OUT)/flow_gate.log; exit 1; }
-	python3 checks/flow_gate.py $(CHECK_OUT)/flow_gate.log $(CHECK_FROM)/$(GATE_STAGE)_timing.rpt --level $(LEVEL)
+	python3 checks/flow_gate.py $(CHECK_OUT)/flow_gate.log $(CHECK_FROM)/$(GATE_STAGE)_timing.rpt --level $(LEVEL) \
+	  --config signoff/$(LEVEL).toml
 
 flow-gate-fault:
 	@test -n "$(GATE_STAGE)" || { echo "flow gate: no routed database in $(CHECK_FROM)"; exit 1; }
@@ -387,7 +388,7 @@ flow-gate-fault:
 	  $(PNR_TOOL) -exit checks/flow_gate.tcl > $(CHECK_OUT)/flow_gate_fault.log 2>&1 \
 	  || { tail -20 $(CHECK_OUT)/flow_gate_fault.log; exit 1; }
 	python3 checks/flow_gate.py $(CHECK_OUT)/flow_gate_fault.log $(CHECK_FROM)/$(GATE_STAGE)_timing.rpt \
-	  --level $(LEVEL) --expect-fail sdc,macro,supply,unrouted,drc
+	  --level $(LEVEL) --config signoff/$(LEVEL).toml --expect-fail sdc,setup,macro,supply,unrouted,drc
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain of the last netlist
@@ -402,14 +403,14 @@ SCAN_SIM = $(SIM_TOOL) sim -nospecify -f files.f --top scan_tb --seed 1 --thread
 
 scan-sim:
 	$(check_netlist)
-	python3 checks/scan_sim.py $(CHECK_FROM)/scan_chains.txt $(CHECK_NETLIST) $(CHECK_OUT)/scan \
+	python3 checks/scan_sim.py $(CHECK_FROM)/4_scan_chains.txt $(CHECK_NETLIST) $(CHECK_OUT)/scan \
 	  --models $(SCAN_MODELS) --macros $(SCAN_MACROS)
 	cd $(CHECK_OUT)/scan && { $(SCAN_SIM) > sim.log 2>&1; status=$$?; grep "scan: chain" sim.log; \
 	  test $$status -eq 0 && test $$(grep -c "scan: chain.*PASS" sim.log) -eq 16; }
 
 scan-sim-fault:
 	$(check_netlist)
-	python3 checks/scan_sim.py $(CHECK_FROM)/scan_chains.txt $(CHECK_NETLIST) $(CHECK_OUT)/scan_fault \
+	python3 checks/scan_sim.py $(CHECK_FROM)/4_scan_chains.txt $(CHECK_NETLIST) $(CHECK_OUT)/scan_fault \
 	  --models $(SCAN_MODELS) --macros $(SCAN_MACROS) --fault tests/cases/scan_sim/fault.txt > /dev/null
 	cd $(CHECK_OUT)/scan_fault && { $(SCAN_SIM) > sim.log 2>&1; status=$$?; grep "scan: chain" sim.log | grep -v PASS; \
 	  test $$status -ne 0 && grep -q "scan: chain.*FAIL" sim.log; }
