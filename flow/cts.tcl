@@ -45,7 +45,7 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 # Clock trees
 # ------------------------------------------------------------------------------
 
-clock_tree_synthesis -max_skew $cts_max_skew
+clock_tree_synthesis -max_skew $cts_max_skew -buf_list $cts_buffers -root_buf $cts_root_buffer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

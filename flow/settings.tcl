@@ -153,6 +153,14 @@ set cts_wire_layer            M5
 set cts_routing_layers        M4-M7
 set cts_max_skew              30
 
+# The tree builder takes the netlist's first threshold voltage (RVT) for its
+# buffers, which gave 514 ps of insertion at SS in the base, and the 5% derate
+# on the long unshared branches then called for hold buffers at every macro
+# input and many data pins. LVT buffers gave 362 ps and a quarter of the hold
+# buffers at the tree (run 16, trial).
+set cts_buffers               {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer           BUFx16f_ASAP7_75t_L
+
 # Macros hang on the register tree at a net whose clock arrives this much (ps)
 # before the register mean, so that the 50 ps hold of their inputs needs few
 # buffers. The net is searched within the reach (um) of the clock pin, and the
