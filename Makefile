@@ -99,9 +99,11 @@ test: ci
 
 # Both levels from RTL to GDS side by side at eight threads each, their flow
 # checks and hand-off views, the revision comparison, then both whole
-# sign-offs side by side. Each sign-off takes seven jobs, so that the timing
-# audits of its two modes run at once.
-RELEASE_JOBS ?= 7
+# sign-offs side by side. At seven jobs a level the two sign-offs ran eight
+# timing sessions of about 4.3 GB at once beside their own 9 GB each, and the
+# machine's 47 GB ran out after 13 minutes (run 16). At two jobs a level they
+# fit (runs 15 and 16).
+RELEASE_JOBS ?= 2
 
 release-flow-%:
 	@echo "release: $* flow from $$(date -u +%FT%TZ)"
