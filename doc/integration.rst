@@ -65,26 +65,27 @@ edge.
 
 The following table gives the clock arrival at the registers' clock pins,
 measured from the clock pin, as the mean over all registers with the least
-and greatest in parentheses. The figures are those of the sign-off timing
-of run 15 in the functional mode. The flow's clock report of the final
-layout of run 15 agrees with them within 0.2 ps.
+and greatest in parentheses. The figures are those of the flow's clock
+report of the final layouts of run 16, each corner read in a session of its
+own, which agreed with sign-off's timing within 0.2 ps in run 15. The trees
+are built of LVT buffers.
 
 =====  ======  ==============================  ==============================
 Clock  Corner  hwc (ps)                        hwc_dict (ps)
 =====  ======  ==============================  ==============================
-clk    SS      514.9 (497.3 to 553.2)          436.1 (424.7 to 467.7)
-clk    FF      287.0 (273.9 to 319.4)          245.7 (235.5 to 264.3)
-hclk   SS      147.3 (146.8 to 147.7)          137.7 (136.5 to 138.3)
-hclk   FF      78.3 (77.5 to 78.8)             77.0 (75.0 to 77.9)
+clk    SS      360.2 (351.1 to 382.9)          365.0 (351.0 to 387.2)
+clk    FF      221.0 (210.4 to 241.0)          232.7 (221.2 to 251.6)
+hclk   SS      104.6 (104.0 to 105.4)          107.6 (107.1 to 108.1)
+hclk   FF      63.9 (63.4 to 64.7)             66.4 (65.6 to 66.9)
 =====  ======  ==============================  ==============================
 
 The top balances the clock of the neighbours' registers to the mean, because
 the port budgets of section 2 are counted from it. By the same clock report,
-the registers on the port paths lie within 23.6 ps of the mean at SS and
-12.5 ps at FF on the base, and within 18.7 ps and 12.0 ps on the final drop.
-The two revisions differ by 78.8 ps in ``clk`` insertion at SS and by 41.3 ps
-at FF, so the balance must be done again when the revision at the top is
-exchanged.
+the registers on the port paths lie within 13.7 ps of the mean at SS and
+20.0 ps at FF on the base, and within 18.7 ps and 14.1 ps on the final drop.
+The two revisions differ by 4.8 ps in ``clk`` insertion at SS and by 11.7 ps
+at FF, so the balance should be checked again when the revision at the top
+is exchanged.
 
 3.2 Hold margin for the top
 ---------------------------

@@ -73,6 +73,22 @@ Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  O
 15      hwc_dict  202.72 x 324.27     routed       -121.2    -1.30       +4.1  0         0          n/a
 15 RC   hwc       202.72 x 324.27     last ECO     +5.9      0           +0.6  0         0          21,529
 15 RC   hwc_dict  202.72 x 324.27     last ECO     +17.1     0           +8.6  0         0          22,481
+16 A    hwc       202.72 x 324.27     global rte   -11.8     -0.03       +10.5 0         n/a        n/a
+16 A    hwc_dict  202.72 x 324.27     global rte   +0.3      0           +10.0 0         n/a        n/a
+16 A    hwc       202.72 x 324.27     routed       -29.6     -0.07       +1.2  0         0          n/a
+16 A    hwc_dict  202.72 x 324.27     routed       +3.0      0           +8.8  0         0          n/a
+16 A RC hwc       202.72 x 324.27     last ECO     +2.1      0           +8.2  0         0          21,211
+16 A RC hwc_dict  202.72 x 324.27     last ECO     +13.7     0           +9.4  0         0          22,050
+16      hwc       202.72 x 324.27     global rte   +12.0     0           +11.1 0         n/a        n/a
+16      hwc_dict  202.72 x 324.27     global rte   +0.9      0           +10.0 0         n/a        n/a
+16      hwc       202.72 x 324.27     routed       -112.6    -1.97       +2.1  0         0          n/a
+16      hwc_dict  202.72 x 324.27     routed       -5.4      -0.01       +4.3  0         0          n/a
+16 RC   hwc       202.72 x 324.27     last ECO     +16.5     0           +11.2 0         0          20,654
+16 RC   hwc_dict  202.72 x 324.27     last ECO     +2.9      0           +9.7  0         0          21,819
+17 A    hwc_dict  194.51 x 311.31     placement    +21.8     0           n/a   20        289,295    n/a
+17 B    hwc_dict  194.51 x 311.31     placement    +27.4     0           n/a   36        207,967    n/a
+17 C    hwc_dict  194.51 x 311.31     placement    -17.4     -0.18       n/a   0         62,147     n/a
+17 C    hwc       194.51 x 311.31     placement    -22.0     -1.04       n/a   8         185,056    n/a
 ======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
 
 The WNS of record 01 is synthesis's own estimate of the layout. From the
@@ -129,3 +145,11 @@ Record 15 is the flow with both placement steps on and the read data
 register of the spill and fill unit loaded in every cycle. Its global route
 rows give the timing on the global router's wires, and its RC rows the final
 timing, read one corner a session.
+
+Record 16 A is the flow with each scan chain regrouped by clock leaf after
+the tree and the last ECO's hold margin at 7 ps, and record 16 adds clock
+trees of LVT buffers. Both start from the placement of record 15. Their
+global route rows give the timing on the global router's wires, and their
+RC rows the final timing, one corner a session. The rows of record 17 are
+the three arrangements at the 66% outline, placed with ideal clocks, with
+the overflow and forecast of the router's probe.
