@@ -748,8 +748,17 @@ The outline was therefore widened in the least step that routes, to a core of
 202.7 x 324.3 um (die 207.0 x 328.6 um), with rows in the lane band (19.65 um)
 and in every channel (16.5 um). The final drop then started at 42.3% and the
 base at 41.1%. With the register stages added since, they start at 56.0% and
-53.0% (run 15), against targets of 66% and 61%. Both targets are listed as
-missed.
+53.0% (runs 15 and 16), against targets of 66% and 61%.
+
+The frozen netlist's 66% outline is a core of 194.5 x 311.3 um (die 198.8 x
+315.6 um, 62,756 um2), where the seven columns leave 60.9 um for the four
+strips. Three arrangements were placed and routed globally there (run 17).
+The best, with rows in the lane band and the tail and context channels and
+a staging channel of wires only, placed both levels within the placement
+goal and routed the final drop without overflow, but the base overflowed on
+eight gcell edges at the first tail column's pin edge. The outline therefore
+stays as built above, and both utilization targets and the die area goal
+of 62,800 um2 are listed as missed.
 
 15.2 Columns and channels
 -------------------------
@@ -794,9 +803,15 @@ next macro's pins when the two abut.
 The power grid has followpin rails on M1 and M2, M5 and M6 straps over the
 whole core, the macros joined from their M4 pins to the M5 straps, and a mesh
 on M8 and M9 that carries the supply pins. Signal routing stays on M1 to M7.
-Both clocks enter at the north middle. Each macro's clock pin hangs on the
-register tree at a point about 30 ps ahead of the registers' mean arrival, so
-the hold of about 50 ps at the macro inputs needs few buffers.
+Both clocks enter at the north middle. The trees are built of LVT buffers
+(BUFx4 to BUFx16f), which give an insertion at SS of 360 ps (base) and
+365 ps (final drop) with a spread of 32 and 36 ps (run 16), where RVT
+buffers gave 514 and 436 ps. Each macro's clock pin hangs on the register
+tree at a point about 30 ps ahead of the registers' mean arrival, so the
+hold of about 50 ps at the macro inputs needs few buffers. After the tree
+each scan chain is regrouped by the tree's leaves, so that most shift hops
+join flops of one leaf and need no hold buffer. The block repairs hold to
+7 ps in its last step, so that at least 5 ps remain for timing at the top.
 
 16. Size
 ========
