@@ -36,13 +36,17 @@ if [ $# -gt 0 ]; then
 fi
 model_files=$(ls tb/models/*.sv 2>/dev/null | tr '\n' ' ')
 
+# Internal checks name signals of the RTL hierarchy, so only this script
+# binds them: the netlist benches of the sign-off have no such names.
+internal_files=tb/hwc_tb_internal.sv
+
 # Build, single-threaded model so that runs repeat
 mkdir -p "$build"
 echo "building into $build"
 # shellcheck disable=SC2086
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
       --top-module hwc_tb -Mdir "$build/obj" $define_args \
-      $rtl_files $model_files $bench_files > "$build/build.log" 2>&1; then
+      $rtl_files $model_files $bench_files $internal_files > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "BUILD FAILED"
   exit 1
