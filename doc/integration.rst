@@ -91,13 +91,12 @@ is exchanged.
 ---------------------------
 
 Flat timing at the top reads hold inside a block 4 to 6 ps worse than the
-block timed alone, so the block keeps at least +5 ps of hold at sign-off. In
-the sign-off of run 15 the worst hold is +8.7 ps on the final drop (at FF, a
-scan path in tail bank 1) and +1.3 ps on the base (at FF, from
-``axi_rdata[96]`` into the read data register of the spill and fill unit).
-The base's +1.3 ps is below the margin and is being raised. It is an input
-path whose minimum delay outside the block is taken as 0, so any delay that
-the top adds before ``axi_rdata`` counts toward its hold.
+block timed alone, so the block keeps at least +5 ps of hold at sign-off, and
+its last ECO repairs hold to 7 ps. In the sign-off of run 16 the worst hold
+is +11.2 ps on the base and +9.7 ps on the final drop, both at FF on scan
+hops between registers of the spill and fill unit (``aw_beat_q`` and
+``w_data_q``). Input paths whose minimum delay outside the block is taken as
+0 gain whatever delay the top adds before the pin.
 
 4. Resets
 =========
@@ -154,9 +153,10 @@ both clocks are stopped, and holds it for at least one shift period before
 the next edge. The twelve flip-flops of the six reset synchronizers are the
 only ones with an asynchronous reset, and they are on no chain.
 
-The chain lengths of run 15 are given in the following table, from the
-flow's scan chain list. The scan shift check passed with these lengths on
-both final netlists of run 15.
+The chain lengths of runs 15 and 16 are given in the following table, from
+the flow's scan chain list. Since run 16 each chain is regrouped by clock
+leaf after the tree, with the same flops and ends. The scan shift check
+passed with these lengths on both final netlists of run 16.
 
 ==================================  =====  ======  ========
 Chains                              Clock  hwc     hwc_dict
@@ -212,7 +212,7 @@ response latency of the NoC adds to the latency of every fill and refetch.
 ---------------
 
 ``VDD`` and ``VSS`` are pins on the M9 and M8 stripes of the block's mesh, as
-the following table lists. The final DEF and the LEF abstract of run 15 hold
+the following table lists. The final DEF and the LEF abstract of run 16 hold
 the same shapes. Every stripe is 1.6 um wide, the stripes of one net repeat
 at 21.6 um, and ``VDD`` and ``VSS`` alternate at 10.8 um. The chip grid feeds
 the block through the M9 stripes.
@@ -233,19 +233,20 @@ The specification allows a static drop of 3% on each rail. This budget is
 shared between the block and the chip grid, because the drop inside the
 block adds to the drop of the chip grid up to the block's supply pins.
 Sign-off measures the block's part with ideal supplies on its M9 stripes, at
-SS (0.63 V) with the power of the workload bench run, 165.0 mW on the base
-and 172.2 mW on the final drop. The following table gives the drop of each
-rail in the sign-off of run 15.
+SS (0.63 V) with the power of the workload bench run, 164.0 mW on the base
+and 171.2 mW on the final drop. The following table gives the drop of each
+rail in the sign-off of run 16.
 
 =======  ================  ================
 Rail     hwc               hwc_dict
 =======  ================  ================
-``VDD``  1.12% (7.1 mV)    1.61% (10.2 mV)
-``VSS``  1.40% (8.8 mV)    1.71% (10.8 mV)
+``VDD``  1.19% (7.5 mV)    1.37% (8.6 mV)
+``VSS``  1.35% (8.5 mV)    1.62% (10.2 mV)
 =======  ================  ================
 
-The worst is 1.71%, on the final drop's ``VSS``, which leaves 1.29% of the
-rail to the chip grid. An allowance of 0.29% of that is kept, because the
+The worst is 1.62%, on the final drop's ``VSS``. The share of the chip grid
+is set from the 1.71% of run 15, which leaves 1.29% of the rail to the chip
+grid. An allowance of 0.29% of that is kept, because the
 block's drop rests on estimated macro power (section 8), and it covers an
 error of about 17% in the block's power. The chip grid may therefore take at
 most 1.0% of the rail (6.3 mV at 0.63 V) on each of ``VDD`` and ``VSS``, from
@@ -260,8 +261,8 @@ only. The block's timing derates them by 10% in both directions, and their
 power is what their models state. Every figure that rests on them is an
 estimate and is marked so where it is given: the timing of paths through a
 macro, the arcs of the block's Liberty models that pass a macro, the power
-(of which the macros take 123.6 of 165.0 mW on the base and 124.3 of
-172.2 mW on the final drop, run 15) and the IR drop of section 7.2.
+(of which the macros take 123.6 of 164.0 mW on the base and 124.3 of
+171.2 mW on the final drop, run 16) and the IR drop of section 7.2.
 
 9. Hand-off views
 =================
@@ -278,8 +279,8 @@ GDS                  the final layout with the cells' and macros' layouts
 LEF abstract         outline, pins and obstructions
 Liberty, SS and FF   a timing model of the block at each corner, each written
                      in a session of its own, from the functional constraints
-                     without the driving cell of the inputs, clock ports
-                     included
+                     without the driving cell of the clock ports ``clk`` and
+                     ``hclk``
 Netlist              the final netlist with the physical cells (taps and
                      fillers) and without them
 SPEF, SS and FF      parasitics of the final layout at each corner
@@ -287,11 +288,11 @@ SDC                  constraints of the functional mode and the shift mode
 ===================  ===========================================================
 
 One set of extraction rules serves the slow and the fast corner in this
-kit, so the two SPEF files carry the same wire capacitance (382.6 pF on the
-base and 408.0 pF on the final drop, sign-off of run 15). A Liberty model
+kit, so the two SPEF files carry the same wire capacitance (380.9 pF on the
+base and 404.9 pF on the final drop, sign-off of run 16). A Liberty model
 with several corners loaded would take the slow clock-to-output into the
-fast model, which is why each corner is written alone. The driving cell is
-left out because the model would count it into every arc. The pins of both
+fast model, which is why each corner is written alone. The clock ports' driving
+cell is left out because the model would count it into every arc. The pins of both
 levels are listed in *hwc pin order*, written by ``make pin-order``.
 
 10. Revision comparison
@@ -303,7 +304,7 @@ every pin, the supply pins included, the same layers, shapes, position and
 orientation, so every pin keeps its edge. CI runs it on the final layouts of
 every landing (``make test``), and the release run (``make signoff``) runs it
 after both levels. CI also runs it on a copy with one pin moved by one track,
-where it must fail. On run 15 it passed, with die area (0 0) (207036 328590)
+where it must fail. On run 16 it passed, with die area (0 0) (207036 328590)
 and 3,350 pins equal in both revisions.
 
 The revisions differ in what the comparison does not cover: the clock

@@ -176,7 +176,48 @@ detours is not known, and no change to the router's settings was tried.
 7. Sign-off
 ===========
 
-The sign-off of both final layouts is recorded here once it has ended.
+Both final layouts of run 16 were signed off with every check but the
+timing audit, at two jobs a level, side by side, from a checkout of commit
+84a30ca, with ``--record`` (``runs/signoff.csv``). Each run took 108
+minutes (base) and 117 minutes (final drop). The following table gives the
+results.
+
+=================================  ====================  ====================
+Check or figure                    hwc                   hwc_dict
+=================================  ====================  ====================
+Checks passed                      23                    23
+Open (pending)                     goals: die area       goals: die area
+Not run                            clocks, sdc,          clocks, sdc,
+                                   constrained,          constrained,
+                                   exceptions            exceptions
+Verdict                            SIGNOFF PARTIAL       SIGNOFF PARTIAL
+Slack items                        42 of 42              42 of 42
+Setup, worst (func, SS)            +18.2 ps              +3.3 ps
+Hold, worst (FF, both modes)       +11.2 ps              +9.7 ps
+IR drop, worst rail                1.35% (8.5 mV)        1.62% (10.2 mV)
+Power on the workload              164.0 mW              171.2 mW
+Lines and branches covered         99.55%, 99.42%        99.55%, 99.42%
+Mutants caught, all and control    26 of 30, 17 of 20    27 of 30, 17 of 20
+DRC by the deck, LVS               3 of 3, 7 of 7        3 of 3, 7 of 7
+Gate-level simulation              24 of 24              24 of 24
+Electrical                         13 of 13              13 of 13
+=================================  ====================  ====================
+
+Both levels now keep more than 5 ps of hold at every corner and mode for
+timing at the top. The final drop's setup margin fell from +17.5 ps
+(run 15) to +3.3 ps, on the slow corner of the functional mode. The
+sign-off's mutant draws miss the same seven mutants as in run 15, since its
+benches run on a flat netlist; six of them are caught by the internal checks
+of the project's own bench (commit 1f0524f), and the seventh cannot change
+a value while ``fill_slot`` is one-hot.
+
+The earlier whole sign-off at seven jobs a level, on the layouts of
+run 16 A, had passed lock, design, size, placement, structure, grid, macros
+and crossings on both levels when it ran out of memory (section 1).
+
+CI on a clean clone of commit 1f0524f, with an empty home, passed
+``.ci/run`` in 35 minutes, and its final DEFs of both levels are byte for
+byte the layouts that this sign-off read.
 
 8. Not done or unchecked
 ========================

@@ -14,23 +14,27 @@ power grid.
 
 ![Routed base revision: lane band on the west, three column pairs of tail, context and dedupe macros, staging column on the east](doc/layout.png)
 
-*The routed base revision of run 15 after the last ECO, with its macros and
+*The routed base revision of run 16 after the last ECO, with its macros and
 clock nets, drawn by `make final-picture`.*
 
 **Not signed off.** Every check of the sign-off command but the timing audit
-passes on both final layouts of run 15: 24 checks each, among them setup and
-hold at SS, FF and TT in both modes (42 of 42), DRC by the deck, LVS, IR
-drop, electrical limits, equivalence, crossings, coverage, mutants,
-gate-level simulation, power and the goals (verdict SIGNOFF PARTIAL, since
-the audit was not run). The routed timing audit (clocks, sdc, constrained,
-exceptions) searches each of 3,311 port bits apart and has not finished on
-any layout of this size; its four checks are pending as a limit of the tool
-(below).
+passes on both final layouts of run 16, apart from the die area goal: 23
+checks each, among them setup and hold at SS, FF and TT in both modes
+(42 of 42), DRC by the deck, LVS, IR drop, electrical limits, equivalence,
+crossings, coverage, mutants, gate-level simulation and power. The goals
+check is open on the die area (68,030 um2 against 62,800 um2), which is
+listed in `signoff/pending`, and the verdict is SIGNOFF PARTIAL, since the
+routed timing audit (clocks, sdc, constrained, exceptions) was not run. Its
+four checks are pending as a limit of the tool (below). Release 1.0 is not
+marked.
 
-Each figure below names the run that made it. The layouts of run 15 are those
-that the flow of commit d6e5955 builds: CI on a clean clone of that commit
-rebuilt both final DEFs byte for byte. The testbench is that of commit
-597225a, and the RTL that of commit 59ae96f.
+Each figure below names the run that made it. The layouts of run 16 are
+those that the flow of commit d95cb4a builds from the RTL of commit 1f7027c
+(whose synthesized netlists are byte for byte those of run 15): CI on a
+clean clone of commit 1f0524f rebuilt both final DEFs byte for byte. The
+sign-off ran from a checkout of commit 84a30ca, whose testbench is that of
+commit 597225a; commit 1f0524f adds internal checks that only the project's
+own bench binds.
 
 ## Targets and results
 
@@ -39,33 +43,35 @@ results of both revisions.
 
 | Target | Specification | hwc (base) | hwc_dict (final drop) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +12.2 ps (42 of 42 slack items passed) | +17.5 ps (42 of 42) | sign-off on run 15 |
-| Hold at SS and FF, 8 ps uncertainty | met | +1.3 ps | +8.7 ps | sign-off on run 15 |
-| Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +44.5 ps | +34.3 ps | run 15, flow |
-| Global route | no overflow | none | none | run 15, flow |
-| Router DRC markers | none | 0 (flow) | 0 (flow) | run 15, flow |
-| Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off on run 15 |
-| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.40%) | passed, passed (1.71%) | sign-off on run 15 |
-| DRC by the sign-off deck | clean | passed, 3 of 3 | passed, 3 of 3 | sign-off on run 15 |
-| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | sign-off bench, run 15 |
+| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +18.2 ps (42 of 42 slack items passed) | +3.3 ps (42 of 42) | sign-off on run 16 |
+| Hold at SS and FF, 8 ps uncertainty, with 5 ps kept for the top | met | +11.2 ps | +9.7 ps | sign-off on run 16 |
+| Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +44.5 ps | +34.3 ps | runs 15 and 16, flow |
+| Global route | no overflow | none | none | run 16, flow |
+| Router DRC markers | none | 0 (flow), 0 (sign-off routing) | 0, 0 | run 16 |
+| Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off on run 16 |
+| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.35%) | passed, passed (1.62%) | sign-off on run 16 |
+| DRC by the sign-off deck | clean | passed, 3 of 3 | passed, 3 of 3 | sign-off on run 16 |
+| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | sign-off bench, run 16 |
 | Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
 | Commands a cycle, all on one dictionary | 1 | 1.0 | 1.0 | same |
 | Hit latency | at most 6 cycles | 6 | 6 | same |
 | Bench runs | all pass | 12 of 12 (bench check 16 of 16) | 12 of 12 (bench check 16 of 16) | same |
 | Mutants caught, all and control | 85% and 70% | 26 of 30 and 17 of 20 | 27 of 30 and 17 of 20 | same |
-| Line and branch coverage | 90% | 99.55% and 99.42% | 99.55% and 99.42% | sign-off coverage, run 15 |
-| Gate-level simulation, synthesized and final netlists | bench passes | passed, 24 of 24 | passed, 24 of 24 | sign-off on run 15 |
-| Equivalence, final netlist to RTL | proven | sign-off passed; project check in 46 s | sign-off passed; project check in 50 s | run 15 |
-| Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | sign-off on run 15 |
-| Synthesized cells | about 80,000 and 86,000 | 110,301 | 117,730 | run 15, 16 slots |
-| Starting utilization | 61% and 66% | 53.0% | 56.0% | run 15, floorplan check |
-| Outline, side ratio 1.6 | one outline | 207.0 x 328.6 um die | same | run 02 |
-| Pins and die area equal in both revisions | equal | equal | equal | revision comparison of the final DEFs, run 15 |
-| Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | floorplan check, run 15 |
-| Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | scan shift on the final netlists, run 15 |
-| Clock insertion at SS, spread | recorded | 514.9 ps, 56.1 ps | 436.1 ps, 43.1 ps | clock report, run 15 |
-| SLVT share | at most 25% | 0.4% | 1.1% | run 15, final netlists |
-| Timing audit (clocks, constraints, exceptions) | pass | not finished (205 of 3,311 port bits after 17 minutes, routed base of the earlier flow) | not run | sign-off, run 15 |
+| Line and branch coverage | 90% | 99.55% and 99.42% | 99.55% and 99.42% | sign-off on run 16 |
+| Gate-level simulation, synthesized and final netlists | bench passes | passed, 24 of 24 | passed, 24 of 24 | sign-off on run 16 |
+| Equivalence, final netlist to RTL | proven | sign-off passed; project check in 39 s | sign-off passed; project check in 37 s | run 16 |
+| Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | sign-off on run 16 |
+| Synthesized cells | as synthesized, under the locked ceiling | 110,301 | 117,730 | runs 15 and 16, 16 slots |
+| Power on the workload | recorded | 164.0 mW (macros 123.6, an estimate) | 171.2 mW (macros 124.3) | sign-off on run 16 |
+| Starting utilization | 61% and 66% | 53.0% | 56.0% | run 16, floorplan check |
+| Die area, side ratio 1.6 | at most 62,800 um2, one outline | 207.0 x 328.6 um, 68,030 um2 | same | run 16; run 17 for the 66% outline |
+| Pins and die area equal in both revisions | equal | equal | equal | revision comparison of the final DEFs, run 16 |
+| Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | floorplan check, run 16 |
+| Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | scan shift on the final netlists, run 16 |
+| Clock insertion at SS, spread | recorded (aim about 350 ps) | 360.2 ps, 31.8 ps | 365.0 ps, 36.2 ps | clock report, run 16 |
+| Hold buffers, final layout | recorded (aim half of run 15's) | 5,881 (15,799 in run 15) | 6,705 (12,903) | clock report, run 16 |
+| SLVT share | at most 25% | 0.4% | 1.1% | run 16, final netlists |
+| Timing audit (clocks, constraints, exceptions) | pass | not run on the routed layouts (about 4 to 5 hours a mode) | not run | run 16 |
 
 ## Open and closed
 
@@ -75,84 +81,98 @@ Closed:
   serious finding of the review has a cover that passes, apart from R8
   (starting utilization), which is missed. The six cases of the second
   review (S1 to S6) are rules of the specification with covers that pass.
+  The specification gives the design's size as synthesized and the spill
+  write pattern that the memory side must accept, and the review table
+  lists the masked 16-byte spill writes (R18, no change in this release).
 - RTL of both revisions at full size with all 24 macros, one module a file,
-  with two rounds of register stages on the long and deep paths. RTL freeze
-  is declared at commit 96d314d (below), with one change since, from a
-  timing report.
+  with two rounds of register stages on the long and deep paths, and without
+  the unused lane registers, lane ports and directory inputs (commit
+  1f7027c, equivalent to the previous netlists).
 - Self-checking testbench and reference model, twelve runs, all passing on
-  both levels, with directed sequences for the seven cases of the protocol
-  models and checks for every mutant survivor that the ports can show; the
-  draw of all mutants catches 26 and 27 of 30 (bar 26) and the control draw
-  17 of 20 on both levels (bar 14).
+  both levels, with internal checks for six mutant survivors that the
+  project's own bench binds into the RTL bench, each seen to fire on its
+  mutant.
 - Constraints of both modes, with `scan_en` held by case analysis in each;
   the layout sessions read it free under a false path, so that its tree is
   buffered.
-- Synthesis, floorplan with a row channel past the first tail column, power
-  grid, scan insertion (16 chains), placement with port buffers at their
-  pins and setup repair, clock trees, routing, an ECO on the routed wires and
-  a last ECO on the open extractor's parasitics (which also sizes port
-  buffers near the slew limit), final database, GDS, LEF abstract and
-  Liberty of both corners for both levels, with the pins of both revisions
-  from one committed pin file.
-- Placement WNS at SS: +44.5 ps (base) and +34.3 ps (final drop) against the
-  goal of -42 ps (run 15), where run 13 placed at -56.9 and -126.4 ps.
-- Sign-off of both final layouts of run 15: every check but the timing audit
-  passes (24 each), and `runs/signoff.csv` holds both levels' figures
-  (`signoff run --record`). The final drop's port buffer slew of run 13 is
-  gone.
-- CI takes both levels to GDS and runs the flow gate, equivalence of the final
+- Synthesis, floorplan, power grid, scan insertion (16 chains, regrouped by
+  clock leaf after the tree), placement, clock trees of LVT buffers,
+  routing, an ECO on the routed wires and a last ECO on the open extractor's
+  parasitics with a hold margin of 7 ps, final database and GDS for both
+  levels, with the pins of both revisions from one committed pin file.
+- Hold buffers of the final layouts: 5,881 (base) and 6,705 (final drop),
+  against 15,799 and 12,903 in run 15; clock insertion at SS 360 and 365 ps,
+  against 515 and 436 ps.
+- The flow gate judges the constraint gaps from the sign-off configuration's
+  list of unread inputs and the constraints' asynchronous bounds, so the
+  reset inputs and the 42 unread input bits no longer stand as gaps.
+- Hand-off: `make handoff` gathers the routed database, DEF, GDS, LEF,
+  Liberty at SS and FF (each corner in a session of its own, without the
+  clock ports' driving cell), the netlists with and without physical cells,
+  SPEF and SDC in `build/handoff/<level>/`; `make pin-order` writes the pin
+  order of the west, east and north edges, which CI checks against both
+  levels' final DEFs.
+- CI takes both levels to GDS and runs the pin order check, the floorplan
+  check, the early sign-off, the flow gate, equivalence of the final
   netlist, the scan shift, the SLVT share, the clock report and the revision
   comparison on them, and the four-state check of control outputs after
   reset on the RTL, each with its fault case where it has one.
-- Sign-off configuration: the fixed AXI4 fields and unread port bits under
-  allow, and every clock and reset crossing listed.
 
 Open:
 
-- The timing audit (sdc, exceptions, constrained, clocks) searches from each
-  of the 3,311 port bits one at a time, about 2.6 to 5.5 s a search on the
-  routed layout, so one mode needs about 5 hours 20 minutes; no run of it has
-  ended within the time in which the project's runs land (run 15 had done
-  205 port bits of the first pass after 17 minutes). The four checks are
-  pending as a limit of the tool (`tool:` in `signoff/pending`). On the
-  placed layout, with ideal clocks, the same audit passes in CI's early run
-  (sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3); on the routed
-  layout the flow gate's constraint read and `check_setup`, and the project's
-  clock report (insertion, spread and port registers at both corners), stand
-  in.
-- Starting utilization of 53.0% and 56.0% against 61% and 66%: the 66%
-  outline did not route in three arrangements, and the outline was widened.
-- Synthesized cells are 110,301 and 117,730 against the planned 80,000 and
-  86,000, after the register stages; the locked size limit admits twice the
-  plan, which misstates the specification.
-- Constraint gaps that the flow gate counts: the reset inputs carry no input
-  delay, and 42 input bits are not read by design.
-- Mutant survivors that no port sequence shows, as reasoned in the testbench
-  history: a fill generation bit that needs two fill slots at once, the base's
-  dictionary flag of lane 7, the register crossing's early error, a held
-  context grant in a cycle whose read is unused, and three control mutants
-  (bank 7's fill head select, a slot's short-window flag at the top of its
-  count, a dedupe read valid stuck at one).
-- The base meets hold by +1.3 ps at FF on one input path (`axi_rdata[96]`
-  into the read data register), the least margin of the design; the next
-  endpoint has +5.9 ps.
-- Lane registers `l2_bank_q` to `l4_bank_q` and their port `l4_bank` are no
-  longer read since the crossbar carries its own grants, and some directory
-  inputs at the top are unused; they stay, since the RTL is frozen and
-  synthesis removes them.
+- The routed timing audit (sdc, exceptions, constrained, clocks). The timer
+  takes 2.2 to 3.9 s for any search from a start point on these layouts,
+  whatever the constraints, and the audit makes 6,622 such searches a mode,
+  so it needs 4 to 5 hours a mode (run 16). A whole sign-off of both levels
+  at seven jobs each ran out of the machine's memory after 13 minutes, and
+  at two jobs a level a whole run with the audit does not end within the
+  time in which the project's runs land. The four checks are pending as a
+  limit of the tool (`tool:` in `signoff/pending`) and were not run on the
+  layouts of run 16. On the placed layout, with ideal clocks, the same audit
+  passes in CI's early run (sdc 23 of 23, constrained 19 of 19, exceptions
+  3 of 3); on the routed layout the flow gate's constraint read,
+  `check_setup` and asynchronous bounds, and the project's clock report,
+  stand in.
+- Starting utilization of 53.0% and 56.0% against 61% and 66%, and the die
+  of 68,030 um2 against the goal of 62,800 um2. Of three arrangements at the
+  66% outline (run 17), the best places both levels within the placement
+  goal and routes the final drop globally without overflow, but the base
+  overflows on eight gcell edges at the first tail column's pin edge.
+- Release 1.0 is not marked: `make signoff` has not run from an empty
+  `build/`, since its whole sign-off includes the audit. Run 16's layouts
+  were built by the flow's stages from the placement of run 15 (the same
+  bytes as a clean run gives), and its sign-off ran every check but the
+  audit.
+- Mutant survivors: the sign-off's draws still miss the same seven mutants
+  (the sign-off's benches run on a flat netlist and cannot name internal
+  signals). Six of them are caught by internal checks that the project's
+  own bench (`make bench`) binds into the RTL bench; the seventh, a fill
+  generation bit, cannot change any value while `fill_slot` is one-hot,
+  which its decode from a 4-bit tag keeps it.
+- Clock insertion at SS is 360 and 365 ps, 10 to 15 ps above the aim of
+  about 350 ps; the final drop's hold buffers fell by 48%, short of half.
+- Detailed routing loses 125 ps against global routing in the base on the
+  context table's read data (about 356 um of wire from the macros to their
+  registers), which the routed-wire ECO mends; the cause was not traced.
+- The final drop meets setup at sign-off by +3.3 ps, the least margin of
+  the two levels.
 
 ## RTL freeze
 
 The RTL is frozen at commit 96d314d. A change now needs a reason from a
-report, a review finding or a failing test. One change has been made since:
-the spill and fill unit's read data register loads in every cycle (commit
-59ae96f), because run 14's final timing report put `axi_rvalid`, as the
-enable of its 256 bits, on the base's only failing path. The outline is a
-die of 207.04 x 328.59 um (68,030 um2) with a core of 202.72 x 324.27 um, the
-same for both revisions. It is wider than the 66% rule gives for the final
-drop (182.4 x 291.9 um core), because three arrangements at that outline did
-not route. Starting utilization, measured by the floorplan check, is 53.0%
-for the base and 56.0% for the final drop (run 15).
+report, a review finding or a failing test. Two changes have been made
+since: the spill and fill unit's read data register loads in every cycle
+(commit 59ae96f), because run 14's final timing report put `axi_rvalid`, as
+the enable of its 256 bits, on the base's only failing path; and the unused
+lane registers `l2_bank_q` to `l4_bank_q`, the lane ports `l2_grant` and
+`l4_bank`, the directory inputs `l2_grant`, `wq_room_ap`, `wq_room_fl` and
+`al_slot` and the tail banks' room outputs were removed (commit 1f7027c).
+Synthesis gives byte-identical netlists before and after the second change,
+and the previous netlists prove equivalent to the new RTL. The outline is a
+die of 207.04 x 328.59 um (68,030 um2) with a core of 202.72 x 324.27 um,
+the same for both revisions. Starting utilization, measured by the
+floorplan check, is 53.0% for the base and 56.0% for the final drop
+(run 16).
 
 ## Using the repository
 
@@ -163,26 +183,33 @@ The test command, which CI runs on every landing, is:
 It checks the design descriptions and the lock, runs the sign-off command's
 function checks (lock, design, bench and mutants) on both levels side by
 side, and then takes both levels from synthesis to GDS at eight threads each,
-with the floorplan check, the early sign-off on the placement, the flow gate
-(unconstrained ends, unmatched constraints, macros, supplies, unrouted nets,
-router markers and slack), the equivalence proof of the final netlist, the
-scan shift through all 16 chains, the SLVT share, the clock report and the
-comparison of the two revisions' final DEFs; the four-state check of control
-outputs after reset runs on the RTL with the function checks. Each project
-check also runs on its fault case. A miss of the
-project's own checks passes only while `signoff/pending` lists it. The whole
-sign-off, about two and a half hours a level without the timing audit and
-over five hours a mode for the audit, runs as a release target. Other targets:
+with the pin order check, the floorplan check, the early sign-off on the
+placement, the flow gate (unconstrained ends, unmatched constraints, macros,
+supplies, unrouted nets, router markers and slack), the equivalence proof of
+the final netlist, the scan shift through all 16 chains, the SLVT share, the
+clock report and the comparison of the two revisions' final DEFs; the
+four-state check of control outputs after reset runs on the RTL with the
+function checks. Each project check also runs on its fault case. A miss of
+the project's own checks passes only while `signoff/pending` lists it.
+
+The whole sign-off is the release target `make signoff`. It builds both
+levels side by side with their flow checks and hand-off views, compares the
+two revisions, and then runs both whole sign-offs side by side at two jobs
+each. Without the timing audit a level takes about two and a half hours;
+the audit needs about four to five hours a mode on the routed layouts
+(run 16), so a whole run does not end within a working session. Other
+targets:
 
 | Target | What it does |
 |---|---|
 | `make bench LEVEL=hwc` | the testbench on RTL in the simulator, every run |
 | `make model` | the two protocol models (outside CI) |
 | `make synth floorplan place cts route eco eco-rc final gds LEVEL=hwc` | synthesis and the layout stages, each saving its database under `build/hwc/` |
-| `make views LEVEL=hwc` | LEF abstract and Liberty at the slow and fast corners, in `build/hwc/views/` |
+| `make handoff LEVEL=hwc` | the hand-off views of a level in `build/handoff/hwc/` |
+| `make pin-order LEVEL=hwc` | the pin order document from the base's final DEF |
 | `make check-floorplan LEVEL=hwc` | the placed design held to the floorplan and scan targets |
-| `make release-hwc` | one level to GDS and views, its flow gate and equivalence, then the whole sign-off |
-| `make signoff` | both release runs and the revision comparison of the final layouts |
+| `make flow-gate equiv scan-sim clock-report LEVEL=hwc` | the project's checks on the final layout |
+| `make signoff` | both levels from a clean checkout to GDS, their checks and hand-off, then both whole sign-offs |
 
 `LEVEL` is `hwc` (base) or `hwc_dict` (final drop). `build/` may be a link
 to a folder outside the checkout.
@@ -201,7 +228,8 @@ The following documents describe the design and its state.
 |---|---|
 | [hwc: history window spill and fill controller](doc/spec.rst) | the specification, with the floorplan and the clocking |
 | [hwc interface](doc/interface.rst) | ports, registers and the outcome where requests meet |
-| [hwc integration notes](doc/integration.rst) | pins, clocks, resets and power for chip integration |
+| [hwc integration notes](doc/integration.rst) | pins, clocks, resets, scan, power, DRAM traffic and views for chip integration |
+| [hwc pin order](doc/pin_order.rst) | every signal pin of the west, east and north edges, generated from the final DEF |
 | [hwc design review](doc/design_review.rst) | review findings and their covers |
 | [hwc runs](runs/runs.rst) | the table of runs, with a record of each |
 | [hwc project checks](checks/README.rst) | the project's own checks and their fault cases |
