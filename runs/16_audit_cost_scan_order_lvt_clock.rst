@@ -167,11 +167,22 @@ the context table's read data lead: ``u_ctx_table.data_word[117]`` at
 ``[53]`` at -101 to -92 ps, none of them among the ten worst at global
 route. In run 16 A the same class led after detailed routing
 (``data_word[82]`` at -29.6 ps). These are the wires from the context
-macros' read data to their registers, about 356 um long, which earlier runs
-also found, and the routed-wire ECO, which moves late nets to faster layers
-and resizes, mends them (+11.1 ps). The wires were not examined segment by
-segment, so whether the loss is the detailed router's layer choice or its
-detours is not known, and no change to the router's settings was tried.
+macros' read data to their registers, which earlier runs also found, and
+the routed-wire ECO, which moves late nets to faster layers and resizes,
+mends them (+11.1 ps).
+
+The three worst endpoints share one path: context macro 7's read data bit,
+a net of 128.6 um to a port buffer of repair, a net of 113.4 um with seven
+pins, then an AO332 and two OR4 gates. The detailed router's wires are
+close to the pins' half-perimeter (128.6 against 124.2 um, and 113.4
+against 96.3 um), so the loss is not in detours. By layer the macro's net
+runs 72.1 um on M3, 38.9 um on M6 and 17.5 um on M2, M4, M5 and M7, and the
+buffered net 45.7 um on M3, 30.6 um on M5, 18.0 um on M7 and 19.0 um on M2,
+M4 and M6 (summed from the routed DEF), so most of their north-south run
+lies on M3, the most resistive of the vertical layers that signals use
+here. The cause is therefore the layer the long nets end on, which the
+global route's estimate does not foresee. Promoting such nets to M5 and M7
+before detailed routing was not tried.
 
 7. Sign-off
 ===========
@@ -202,6 +213,20 @@ DRC by the deck, LVS               3 of 3, 7 of 7        3 of 3, 7 of 7
 Gate-level simulation              24 of 24              24 of 24
 Electrical                         13 of 13              13 of 13
 =================================  ====================  ====================
+
+The last lines of the base's sign-off, shortened:
+
+::
+
+   PASS  lvs          7 of 7 items passed, 315 s
+   PASS  ir           2 of 2 items passed, 3227 s
+   PASS  slack        42 of 42 items passed, 3230 s
+   PASS  drc          3 of 3 items passed, 5748 s
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 68030 (at most 62800) [open: ...]
+   SIGNOFF PARTIAL hwc (not signed off): 23 passed; open: goals; not applicable:
+     frozen, antenna, rebuilt, levels, faults, record; not run: clocks, sdc,
+     constrained, exceptions
 
 Both levels now keep more than 5 ps of hold at every corner and mode for
 timing at the top. The final drop's setup margin fell from +17.5 ps
