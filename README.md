@@ -140,9 +140,10 @@ Open:
   overflows on eight gcell edges at the first tail column's pin edge.
 - Release 1.0 is not marked: `make signoff` has not run from an empty
   `build/`, since its whole sign-off includes the audit. Run 16's layouts
-  were built by the flow's stages from the placement of run 15 (the same
-  bytes as a clean run gives), and its sign-off ran every check but the
-  audit.
+  were built by the flow's stages from the placement of run 15, and CI on a
+  clean clone rebuilt the same bytes; their sign-off ran every check but the
+  audit. Hand-off views, pin order, revision comparison and integration
+  notes are in place for the release.
 - Mutant survivors: the sign-off's draws still miss the same seven mutants
   (the sign-off's benches run on a flat netlist and cannot name internal
   signals). Six of them are caught by internal checks that the project's
@@ -152,8 +153,9 @@ Open:
 - Clock insertion at SS is 360 and 365 ps, 10 to 15 ps above the aim of
   about 350 ps; the final drop's hold buffers fell by 48%, short of half.
 - Detailed routing loses 125 ps against global routing in the base on the
-  context table's read data (about 356 um of wire from the macros to their
-  registers), which the routed-wire ECO mends; the cause was not traced.
+  context table's read data, whose long nets end mostly on M3 (72 of 129 um
+  on the macro's output net), and the routed-wire ECO mends it; promoting
+  those nets to M5 and M7 before detailed routing was not tried.
 - The final drop meets setup at sign-off by +3.3 ps, the least margin of
   the two levels.
 
@@ -195,7 +197,7 @@ the project's own checks passes only while `signoff/pending` lists it.
 The whole sign-off is the release target `make signoff`. It builds both
 levels side by side with their flow checks and hand-off views, compares the
 two revisions, and then runs both whole sign-offs side by side at two jobs
-each. Without the timing audit a level takes about two and a half hours;
+each. Without the timing audit a level takes about two hours (run 16);
 the audit needs about four to five hours a mode on the routed layouts
 (run 16), so a whole run does not end within a working session. Other
 targets:
