@@ -17,9 +17,9 @@ recovery, removal and gating checks on), and single searches were timed on
 one thread.
 
 The following table gives the times of one search with each set of
-constraints. The session with the constraints as written ran alone; the two
-variants ran while synthesis of both levels shared the machine, which is why
-their times are somewhat longer.
+constraints. Every session shared the machine with other runs (synthesis,
+equivalence proofs and the other sessions), so the times vary by about a
+second.
 
 =========================================  ==========================  ==========  ==============
 Constraints                                Start of the search         Paths       Time (s)
@@ -44,18 +44,16 @@ selects a clock ahead of its reference pin here (the functional mode holds
 constraints was found to change the cost, so the constraints were left as
 they are.
 
-At 2.2 to 2.7 s a search, one mode needs 4 to 5 hours. A whole sign-off of
+At 2.2 to 2.7 s a search, one mode would need 4 to 5 hours. A whole sign-off of
 both levels side by side at seven jobs each, so that the two modes of each
 level would be audited at once, was started on the first layouts of this
-run (section 4). It ran both levels' six timing sessions of about 4.3 GB
-each beside the two sign-off processes of about 9 GB each, and after 13
-minutes the machine's 47 GB ran out and the kernel stopped one sign-off
-process. Lock, design, size, placement, structure, grid, macros and
+run (run 16 A, section 5). It ran both levels' six timing sessions of about
+4.3 GB each beside the two sign-off processes of about 9 GB each, and after
+13 minutes the machine's 47 GB ran out, the kernel stopped a sign-off
+process, and both runs ended. Lock, design, size, placement, structure, grid, macros and
 crossings had passed on both levels by then. The release run now takes two
-jobs a level (commit 5947462). With the audit's measured rate, a whole run
-that includes it needs about five hours after the layouts exist, so it was
-not started again within this session, and the four checks of the audit
-stay pending as a limit of the tool.
+jobs a level (commit 5947462). The sign-off of section 7 therefore left the
+audit out, and an audit of its own followed on the final base (section 7).
 
 2. Scan chains by clock leaf
 ============================
@@ -240,6 +238,16 @@ The earlier whole sign-off at seven jobs a level, on the layouts of
 run 16 A, had passed lock, design, size, placement, structure, grid, macros
 and crossings on both levels when it ran out of memory (section 1).
 
+An audit-only sign-off of the final base (the checks sdc, exceptions,
+constrained and clocks, two jobs) followed. Its functional mode's first
+pass, 3,311 port bits without the exceptions, took 49 minutes, about 0.9 s
+a search with the machine otherwise lightly loaded, and its second pass had
+reached 831 of 3,311 port bits 16 minutes later, with the shift mode not
+yet begun, when the run was stopped so that this run's results could land.
+At that rate a mode needs about 1.7 hours, so a whole run that starts the
+two modes side by side can end within a working period; the four checks
+stay pending until one does.
+
 CI on a clean clone of commit 1f0524f, with an empty home, passed
 ``.ci/run`` in 35 minutes, and its final DEFs of both levels are byte for
 byte the layouts that this sign-off read.
@@ -247,7 +255,8 @@ byte the layouts that this sign-off read.
 8. Not done or unchecked
 ========================
 
-- The timing audit was not run on the routed layouts (section 1).
+- The timing audit was not run to its end on the routed layouts (sections 1
+  and 7).
 - Insertion is 10 to 15 ps above the aim of about 350 ps, and no trunk to
   the die's centre or spine was tried.
 - The routed timing of the context table's read paths was read but not

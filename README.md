@@ -24,7 +24,7 @@ checks each, among them setup and hold at SS, FF and TT in both modes
 crossings, coverage, mutants, gate-level simulation and power. The goals
 check is open on the die area (68,030 um2 against 62,800 um2), which is
 listed in `signoff/pending`, and the verdict is SIGNOFF PARTIAL, since the
-routed timing audit (clocks, sdc, constrained, exceptions) was not run. Its
+routed timing audit (clocks, sdc, constrained, exceptions) was not run to its end. Its
 four checks are pending as a limit of the tool (below). Release 1.0 is not
 marked.
 
@@ -71,7 +71,7 @@ results of both revisions.
 | Clock insertion at SS, spread | recorded (aim about 350 ps) | 360.2 ps, 31.8 ps | 365.0 ps, 36.2 ps | clock report, run 16 |
 | Hold buffers, final layout | recorded (aim half of run 15's) | 5,881 (15,799 in run 15) | 6,705 (12,903) | clock report, run 16 |
 | SLVT share | at most 25% | 0.4% | 1.1% | run 16, final netlists |
-| Timing audit (clocks, constraints, exceptions) | pass | not run on the routed layouts (about 4 to 5 hours a mode) | not run | run 16 |
+| Timing audit (clocks, constraints, exceptions) | pass | not run to its end (functional mode's first pass done in 49 minutes, stopped in the second) | not run | run 16 |
 
 ## Open and closed
 
@@ -120,19 +120,20 @@ Closed:
 
 Open:
 
-- The routed timing audit (sdc, exceptions, constrained, clocks). The timer
-  takes 2.2 to 3.9 s for any search from a start point on these layouts,
-  whatever the constraints, and the audit makes 6,622 such searches a mode,
-  so it needs 4 to 5 hours a mode (run 16). A whole sign-off of both levels
-  at seven jobs each ran out of the machine's memory after 13 minutes, and
-  at two jobs a level a whole run with the audit does not end within the
-  time in which the project's runs land. The four checks are pending as a
-  limit of the tool (`tool:` in `signoff/pending`) and were not run on the
-  layouts of run 16. On the placed layout, with ideal clocks, the same audit
-  passes in CI's early run (sdc 23 of 23, constrained 19 of 19, exceptions
-  3 of 3); on the routed layout the flow gate's constraint read,
-  `check_setup` and asynchronous bounds, and the project's clock report,
-  stand in.
+- The routed timing audit (sdc, exceptions, constrained, clocks) was not
+  run to its end on the layouts of run 16. It makes 6,622 searches a mode,
+  and the timer takes 0.9 to 3.9 s for a search from a start point on these
+  layouts, whatever the constraints. A whole sign-off of both levels at
+  seven jobs each ran out of the machine's memory after 13 minutes. An
+  audit-only run on the final base finished the functional mode's first
+  pass in 49 minutes and was stopped a quarter into the second pass, so a
+  mode needs about 1.7 hours and a whole run that starts both modes side
+  by side can end within a working period. The four checks are pending as
+  a limit of the tool (`tool:` in `signoff/pending`). On the placed layout,
+  with ideal clocks, the same audit passes in CI's early run (sdc 23 of 23,
+  constrained 19 of 19, exceptions 3 of 3); on the routed layout the flow
+  gate's constraint read, `check_setup` and asynchronous bounds, and the
+  project's clock report, stand in.
 - Starting utilization of 53.0% and 56.0% against 61% and 66%, and the die
   of 68,030 um2 against the goal of 62,800 um2. Of three arrangements at the
   66% outline (run 17), the best places both levels within the placement
@@ -198,8 +199,8 @@ The whole sign-off is the release target `make signoff`. It builds both
 levels side by side with their flow checks and hand-off views, compares the
 two revisions, and then runs both whole sign-offs side by side at two jobs
 each. Without the timing audit a level takes about two hours (run 16);
-the audit needs about four to five hours a mode on the routed layouts
-(run 16), so a whole run does not end within a working session. Other
+the audit needs about 1.7 hours a mode on the routed layouts when the
+machine is otherwise lightly loaded (run 16). Other
 targets:
 
 | Target | What it does |
