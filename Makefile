@@ -108,6 +108,7 @@ RELEASE_JOBS ?= 2
 release-flow-%:
 	@echo "release: $* flow from $$(date -u +%FT%TZ)"
 	$(MAKE) gds final-picture LEVEL=$* FLOW_THREADS=8
+	$(MAKE) check-floorplan LEVEL=$* FLOW_THREADS=8
 	$(MAKE) handoff pin-order-check LEVEL=$* FLOW_THREADS=8
 	$(MAKE) flow-gate LEVEL=$* FLOW_THREADS=8
 	$(MAKE) equiv LEVEL=$* CHECK_STAGE=6_final FLOW_THREADS=8 || grep -q "^flow-equiv-$* " signoff/pending
