@@ -16,13 +16,14 @@ DEFINES          := $(DEFINES_$(LEVEL))
 include tools/flow.mk
 include flow/handoff.mk
 
-.PHONY: help ci test designs check-designs lock bench bench-all model \
+.PHONY: help ci test designs check-designs lock bench bench-all model model-fault \
         signoff-function signoff
 
 help:
 	@echo "make ci                 what CI runs on every landing"
 	@echo "make bench LEVEL=L      the testbench on RTL in the simulator (L = hwc or hwc_dict)"
 	@echo "make model              the protocol models"
+	@echo "make model-fault        the message model must fail with a read let past a spill"
 	@echo "make synth|floorplan|place|cts|route|eco|eco-rc|final|gds LEVEL=L"
 	@echo "make signoff            both levels from a clean checkout to GDS, then both sign-offs"
 
@@ -51,6 +52,10 @@ bench-all:
 
 model:
 	$(MAKE) -C model
+
+# The message model with its DRAM reads let past earlier spills must fail.
+model-fault:
+	$(MAKE) -C model fault
 
 SIGNOFF_JOBS ?= 4
 
@@ -90,6 +95,7 @@ ci: check-designs lock compare-revisions-fault pin-order-check-fault
 	$(MAKE) -j2 ci-function-hwc ci-function-hwc_dict
 	$(MAKE) -j2 ci-flow-hwc ci-flow-hwc_dict
 	$(MAKE) compare-revisions COMPARE_STAGE=6_final
+	$(MAKE) model model-fault
 
 test: ci
 
