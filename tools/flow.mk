@@ -16,6 +16,15 @@ NUM_SLOTS    ?= 16
 PORT_BUFFERS_AT_PINS ?= 1
 PLACE_SETUP_REPAIR   ?= 1
 
+# Settings of the route and ECO stages that run 19 tried, at the released
+# flow's values: no net held to a layer range (LONG_NET_LENGTH 0; trial E2
+# used 100 with LONG_NET_DRIVERS macro, E1 100 with all), and the setup aims
+# of the routed-wire ECO and of the last ECO in ps.
+LONG_NET_LENGTH     ?= 0
+LONG_NET_DRIVERS    ?= macro
+ECO_SETUP_MARGIN    ?= 5
+ECO_RC_SETUP_MARGIN ?= 2
+
 SYNTH_TOOL   := gatesyn
 PNR_TOOL     := laypnr
 
@@ -45,7 +54,8 @@ CORNER_INPUTS    = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/settings.tcl $(FLOW_
                    $(SDC_LAYOUT) $(SDC_FUNC) /opt/signoff/sdc.tcl
 CTS_INPUTS       = $(BUILD)/3_place.odb $(BUILD)/scan_chains.txt $(CORNER_INPUTS) $(FLOW_DIR)/cts.tcl \
                    $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/scan_order.tcl tools/hooks/cts_report.tcl
-ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(CORNER_INPUTS) $(FLOW_DIR)/route.tcl tools/hooks/route_finish.tcl
+ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(CORNER_INPUTS) $(FLOW_DIR)/route.tcl tools/hooks/route_finish.tcl \
+                   tools/hooks/route_layers.tcl
 ECO_INPUTS       = $(BUILD)/5_route.odb $(CORNER_INPUTS) $(FLOW_DIR)/eco.tcl tools/hooks/route_eco.tcl
 ECO_RC_COMMON    = $(FLOW_DIR)/load_corner.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/reports.tcl \
                    $(SDC_LAYOUT) $(SDC_FUNC) /opt/signoff/sdc.tcl $(FLOW_DIR)/eco_rc.tcl tools/hooks/route_finish.tcl
@@ -60,7 +70,9 @@ GDS_INPUTS       = $(BUILD)/6_final.def $(FLOW_DIR)/merge_gds.py
 # Environment of the layout scripts, in the flow's own variable names
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(FLOW_THREADS) \
              DESIGN_NAME=hwc LEVEL=$(LEVEL) RESULTS_DIR=$(BUILD) SDC_FILE=$(SDC_LAYOUT) \
-             PORT_BUFFERS_AT_PINS=$(PORT_BUFFERS_AT_PINS) PLACE_SETUP_REPAIR=$(PLACE_SETUP_REPAIR)
+             PORT_BUFFERS_AT_PINS=$(PORT_BUFFERS_AT_PINS) PLACE_SETUP_REPAIR=$(PLACE_SETUP_REPAIR) \
+             LONG_NET_LENGTH=$(LONG_NET_LENGTH) LONG_NET_DRIVERS=$(LONG_NET_DRIVERS) \
+             ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_RC_SETUP_MARGIN=$(ECO_RC_SETUP_MARGIN)
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -90,16 +102,16 @@ $(STAMPS)/cts: $(BUILD)/3_place.odb flow-stamp-force
 	$(call write_stamp,$(CTS_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
 
 $(STAMPS)/route: $(BUILD)/4_cts.odb flow-stamp-force
-	$(call write_stamp,$(ROUTE_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+	$(call write_stamp,$(ROUTE_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS) long_net_length=$(LONG_NET_LENGTH) long_net_drivers=$(LONG_NET_DRIVERS),$(PNR_TOOL) -version)
 
 $(STAMPS)/eco: $(BUILD)/5_route.odb flow-stamp-force
-	$(call write_stamp,$(ECO_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+	$(call write_stamp,$(ECO_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS) eco_setup_margin=$(ECO_SETUP_MARGIN),$(PNR_TOOL) -version)
 
 $(STAMPS)/eco_hold: $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef flow-stamp-force
-	$(call write_stamp,$(ECO_HOLD_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+	$(call write_stamp,$(ECO_HOLD_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS) eco_rc_setup_margin=$(ECO_RC_SETUP_MARGIN),$(PNR_TOOL) -version)
 
 $(STAMPS)/eco_rc: $(BUILD)/5_eco_hold.odb $(BUILD)/5_eco_hold.spef flow-stamp-force
-	$(call write_stamp,$(ECO_RC_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS),$(PNR_TOOL) -version)
+	$(call write_stamp,$(ECO_RC_INPUTS),level=$(LEVEL) threads=$(FLOW_THREADS) eco_rc_setup_margin=$(ECO_RC_SETUP_MARGIN),$(PNR_TOOL) -version)
 
 $(STAMPS)/rc_%: $(BUILD)/%.def flow-stamp-force
 	$(call write_stamp,$(BUILD)/$*.def $(RC_INPUTS),level=$(LEVEL),openroad -version)
@@ -174,7 +186,7 @@ route: $(BUILD)/5_route.odb
 
 $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(STAMPS)/route
 	@mkdir -p $(LOGS)
-	$(LAYOUT_ENV) POST_DETAIL_ROUTE_TCL=tools/hooks/route_finish.tcl \
+	$(LAYOUT_ENV) PRE_GLOBAL_ROUTE_TCL=tools/hooks/route_layers.tcl POST_DETAIL_ROUTE_TCL=tools/hooks/route_finish.tcl \
 	  $(PNR_TOOL) -exit $(FLOW_DIR)/route.tcl > $(LOGS)/5_route.log 2>&1 \
 	  || { grep -h "^route:" $(LOGS)/5_route.log; tail -20 $(LOGS)/5_route.log; exit 1; }
 	@grep -h "^route:" $(LOGS)/5_route.log
