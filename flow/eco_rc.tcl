@@ -51,7 +51,9 @@ puts [format "eco_rc: %s corner, worst setup %.2f ps, hold %.2f ps before" $corn
 # Flat timing at a top reads hold inside a block 4 to 6 ps worse than the
 # block alone, and the slow-corner setup pass after this one takes up to 1.5 ps
 # of hold back (run 15), so hold is repaired to 7 ps for at least 5 at sign-off.
-set eco_rc_setup_margin 2
+# Setup aims at ECO_RC_SETUP_MARGIN (2 ps in the released flow; 10 ps gave the
+# final drop +9.0 ps in run 19).
+set eco_rc_setup_margin $::env(ECO_RC_SETUP_MARGIN)
 set eco_rc_hold_margin  7
 
 # Port buffers are dont_touch from placement on, so repair neither sizes nor

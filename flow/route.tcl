@@ -24,6 +24,9 @@ set block   [ord::get_db_block]
 # Detailed routing starts only from a global route without overflow. On
 # overflow the run stops here and leaves the congestion report.
 file delete -force $results/5_route_congestion.rpt
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 if {[catch {global_route -congestion_report_file $results/5_route_congestion.rpt} message]} {
   puts "route: global route overflows, detailed routing not started"
   puts "route: $message"

@@ -189,6 +189,18 @@ set route_hold_margin         10
 set antenna_ratio_margin      10
 set route_seed                0
 
+# Long macro nets on the upper layers (run 19). Nets that a macro drives
+# (long_net_drivers macro; all takes every signal net) and whose pins span
+# at least long_net_length um (half-perimeter) are routed on long_net_layers
+# only. A length of 0, the released flow's, leaves every net free; run 19's
+# trial E2 used 100.
+foreach {name value} {LONG_NET_LENGTH 0 LONG_NET_DRIVERS macro} {
+  if {![info exists ::env($name)]} { set ::env($name) $value }
+}
+set long_net_length           $::env(LONG_NET_LENGTH)
+set long_net_drivers          $::env(LONG_NET_DRIVERS)
+set long_net_layers           M4-M7
+
 # Every row gap is filled, with decaps where they fit. The filler must match
 # the threshold implant of its neighbours, so each flavour has its own set.
 set fill_cells {}
