@@ -89,6 +89,16 @@ Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  O
 17 B    hwc_dict  194.51 x 311.31     placement    +27.4     0           n/a   36        207,967    n/a
 17 C    hwc_dict  194.51 x 311.31     placement    -17.4     -0.18       n/a   0         62,147     n/a
 17 C    hwc       194.51 x 311.31     placement    -22.0     -1.04       n/a   8         185,056    n/a
+19 E1   hwc       202.72 x 324.27     routed       +8.5      0           +6.1  0         0          n/a
+19 E1   hwc       202.72 x 324.27     last ECO     +2.4      0           +11.2 0         0          n/a
+19 E1b  hwc       202.72 x 324.27     last ECO     +12.5     0           +11.2 0         0          n/a
+19 E2   hwc       202.72 x 324.27     routed       +23.2     0           +9.5  0         0          n/a
+19 E2   hwc       202.72 x 324.27     last ECO     +24.6     0           +11.1 0         0          n/a
+19 E1   hwc_dict  202.72 x 324.27     routed       -41.6     n/a         +7.4  0         0          n/a
+19 E1   hwc_dict  202.72 x 324.27     last ECO     +3.2      0           +9.7  0         0          n/a
+19 E2   hwc_dict  202.72 x 324.27     routed       -39.6     n/a         +5.4  0         0          n/a
+19 E2   hwc_dict  202.72 x 324.27     last ECO     +2.3      0           +9.7  0         0          n/a
+19 E4   hwc_dict  202.72 x 324.27     last ECO     +9.0      0           +9.7  0         0          n/a
 ======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
 
 The WNS of record 01 is synthesis's own estimate of the layout. From the
@@ -153,3 +163,10 @@ global route rows give the timing on the global router's wires, and their
 RC rows the final timing, one corner a session. The rows of record 17 are
 the three arrangements at the 66% outline, placed with ideal clocks, with
 the overflow and forecast of the router's probe.
+
+The rows of record 19 are trials on the flow of run 16 with one setting
+changed each (long macro nets held to M4 to M7, the ECOs' setup aims). Their
+routed rows give the timing on the router's own extraction after detailed
+routing, where hold is the router's reading on the routed wires before the
+route stage's own hold repair, and their last ECO rows the final timing,
+one corner a session. TNS was not read where it shows n/a.
