@@ -94,9 +94,9 @@ Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  O
 19 E1b  hwc       202.72 x 324.27     last ECO     +12.5     0           +11.2 0         0          n/a
 19 E2   hwc       202.72 x 324.27     routed       +23.2     0           +9.5  0         0          n/a
 19 E2   hwc       202.72 x 324.27     last ECO     +24.6     0           +11.1 0         0          n/a
-19 E1   hwc_dict  202.72 x 324.27     routed       -41.6     -0.59        +7.4  0         0          n/a
+19 E1   hwc_dict  202.72 x 324.27     routed       -41.6     -0.59       +7.4  0         0          n/a
 19 E1   hwc_dict  202.72 x 324.27     last ECO     +3.2      0           +9.7  0         0          n/a
-19 E2   hwc_dict  202.72 x 324.27     routed       -39.6     -0.70        +5.4  0         0          n/a
+19 E2   hwc_dict  202.72 x 324.27     routed       -39.6     -0.70       +5.4  0         0          n/a
 19 E2   hwc_dict  202.72 x 324.27     last ECO     +2.3      0           +9.7  0         0          n/a
 19 E4   hwc_dict  202.72 x 324.27     last ECO     +9.0      0           +9.7  0         0          n/a
 ======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
