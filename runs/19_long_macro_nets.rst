@@ -77,7 +77,9 @@ are the released flow's (``LONG_NET_LENGTH`` 0, ``LONG_NET_DRIVERS`` macro,
 from the committed files, for example E2 as
 ``make final LEVEL=hwc LONG_NET_LENGTH=100`` in a build folder of its own,
 E1b as ``LONG_NET_LENGTH=100 LONG_NET_DRIVERS=all ECO_SETUP_MARGIN=15`` and
-E4 as ``ECO_RC_SETUP_MARGIN=10``.
+E4 as ``ECO_RC_SETUP_MARGIN=10``. E5 combines E2 and E4
+(``LONG_NET_LENGTH=100 ECO_RC_SETUP_MARGIN=10``) and was run from the
+committed files of commit 6510cd4, from synthesis, on both levels.
 
 4. Results
 ==========
@@ -102,12 +104,19 @@ hwc_dict  E1        -101.0    -41.6     +5.2      +3.0      +3.23     +9.66   7,
 hwc_dict  E2        -135.2    -39.6     +6.1      -16.7     +2.26     +9.65   6,948
 hwc_dict  E3        stopped   n/a       n/a       n/a       n/a       n/a     n/a
 hwc_dict  E4        +0.9      -5.4      +5.6      +0.8      +8.99     +9.67   6,705
+hwc       E5        +13.8     +23.2     +23.2     +23.0     +24.56    +11.13  5,895
+hwc_dict  E5        -135.2    -39.6     +6.1      -16.7     +9.91     +9.65   6,948
 ========  ========  ========  ========  ========  ========  ========  ======  =======
 
 E3 of the base was stopped in its last ECO, and E3 of
 the final drop in its detailed route, when the machine ran out of memory
 (section 6). Detailed routing took 117 s (run 16), 92 s (E1) and 63 s (E2)
 in the base, and 206 s, 496 s and 371 s in the final drop.
+
+E5 rebuilt E2's route of both levels byte for byte from the committed
+step, and the base's final DEF equals E2's, since its last ECO finds
+nothing under the 10 ps aim. The final drop's last ECO then lifts E2's
++0.18 ps at SS to +9.91 ps.
 
 In E2 the base's net ``_024843_`` is drawn 162 um on M5, 36 um on M7 and
 0.1 um on M3 (guides: 109 um M5, 94 um M7), and detailed routing gains
@@ -146,11 +155,12 @@ In E2 the base's net ``_024843_`` is drawn 162 um on M5, 36 um on M7 and
 None of the trials is adopted in this release, whose layouts (run 18) are
 those of run 16; the flow's defaults keep it so. E2 mends the cause in the
 base and gains 8 ps there, and is neutral within 0.6 ps in the final drop.
-E4 gives the final drop 6 ps more setup margin at no cost in hold. Both are
-the candidates for the next layout run, together (``LONG_NET_LENGTH=100
-ECO_RC_SETUP_MARGIN=10``), which was not run: it needs a trial of both
-levels and then a whole sign-off of both, which did not fit beside the
-release run.
+E4 gives the final drop 6 ps more setup margin at no cost in hold. E5, both
+together, ends at +24.56 and +9.91 ps of setup and +11.13 and +9.65 ps of
+hold at the flow's final timing, against +16.47 and +2.87 ps, +11.16 and
++9.67 ps in run 16, with 14 and 243 more hold buffers. It is the candidate
+for the next release; it has not been signed off, since a whole sign-off of
+both levels did not fit beside the release run.
 
 While E3 ran on both levels beside the two release sign-offs, the machine's
 47 GB ran out and the kernel stopped the final drop's sign-off process

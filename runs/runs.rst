@@ -99,6 +99,8 @@ Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  O
 19 E2   hwc_dict  202.72 x 324.27     routed       -39.6     -0.70       +5.4  0         0          n/a
 19 E2   hwc_dict  202.72 x 324.27     last ECO     +2.3      0           +9.7  0         0          n/a
 19 E4   hwc_dict  202.72 x 324.27     last ECO     +9.0      0           +9.7  0         0          n/a
+19 E5   hwc       202.72 x 324.27     last ECO     +24.6     0           +11.1 0         0          20,644
+19 E5   hwc_dict  202.72 x 324.27     last ECO     +9.9      0           +9.7  0         0          21,732
 ======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
 
 The WNS of record 01 is synthesis's own estimate of the layout. From the
