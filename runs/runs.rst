@@ -11,97 +11,97 @@ judged before the clock tree, and no run reached detailed routing, so the
 router's forecast of violations stands in place of a DRC count. Area is the
 standard-cell area with taps after placement.
 
-======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
-Record  Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  Overflow  Foreseen   Area (um2)
-======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
-01      both      none                synthesis    -167      n/a         n/a   n/a       n/a        n/a
-02 A    hwc_dict  182.36 x 291.87     global rte   -3,971    -7,704      n/a   7,375     no count   16,111
-02 B    hwc_dict  182.36 x 291.87     global rte   -922      -4,456      n/a   556       611,594    16,040
-02 C    hwc_dict  182.36 x 291.87     global rte   -481      -2,074      n/a   2,461     685,140    16,116
-02 D    hwc_dict  198.40 x 317.52     global rte   -404      -1,141      n/a   9         42,544     16,489
-02 D    hwc       198.40 x 317.52     global rte   -473      -3,233      n/a   12        105,859    16,169
-02 G    hwc       198.40 x 317.52     global rte   -445      -2,148      n/a   32        139,276    n/a
-02 H    hwc       207.04 x 331.29     global rte   -456      -3,389      n/a   0         4,867      n/a
-02 I    hwc       202.72 x 324.27     global rte   -458      -3,690      n/a   0         6,851      16,193
-03      hwc_dict  198.40 x 317.52     global rte   -358      -1,270      n/a   12        12,640     16,519
-03      hwc_dict  198.40 x 317.52     global rte   -496      -2,790      n/a   5         11,252     16,762
-03      hwc       202.72 x 324.27     global rte   -458      -3,690      n/a   0         6,851      16,193
-03      hwc_dict  202.72 x 324.27     global rte   -437      -3,111      n/a   0         6,026      16,828
-04      hwc       202.72 x 324.27     clock tree   -317      -1,811      +1.2  n/a       n/a        16,299
-04      hwc_dict  202.72 x 324.27     clock tree   -296      -1,839      +1.3  n/a       n/a        16,806
-05      hwc       202.72 x 324.27     routed       -302      -1,536      +1.5  0         23         16,784
-05      hwc_dict  202.72 x 324.27     routed       -284      -1,458      +1.0  0         23         17,350
-05 gap  hwc       202.72 x 324.27     routed       n/a       n/a         n/a   0         0          16,778
-05      hwc       202.72 x 324.27     global rte   -321      -1,778      +0.6  25        108,241    15,939
-05      hwc_dict  202.72 x 324.27     global rte   -297      -2,096      +0.5  16        n/a        16,812
-06      hwc       202.72 x 324.27     placement    -335      -3,491      n/a   0         9,257      16,084
-07      hwc       202.72 x 324.27     routed       -298      n/a         +1.3  0         25         n/a
-07      hwc       202.72 x 324.27     routed       -318      -515        +1.0  0         20         n/a
-08      hwc       202.72 x 324.27     routed       -288      -1,181      +6.9  0         0          16,697
-08      hwc_dict  202.72 x 324.27     routed       -300      -1,359      +0.1  0         0          17,193
-09      hwc       202.72 x 324.27     routed       -302      -452        +1.3  0         21         19,638
-09      hwc_dict  202.72 x 324.27     global rte   -380      -1,399      +0.0  3         119,980    19,914
-10      hwc       202.72 x 324.27     sign-off     -156      -71         -6.1  n/a       21         19,370
-11      hwc       202.72 x 324.27     global rte   +7.1      0           +3.4  20        n/a        20,535
-11      hwc_dict  202.72 x 324.27     global rte   +0.4      0           +0.7  17        n/a        21,526
-11 B    hwc       202.72 x 324.27     global rte   +0.1      0           +3.8  25        n/a        20,724
-11 B    hwc_dict  202.72 x 324.27     global rte   +0.4      0           +2.9  20        n/a        21,460
-12      hwc       202.72 x 324.27     routed       -207      -4.3        +2.8  0         0          21,289
-12      hwc_dict  202.72 x 324.27     routed       -207      -3.7        +0.8  0         0          22,377
-12 ECO  hwc       202.72 x 324.27     ECO          +3.9      0           +10.1 0         0          n/a
-12 ECO  hwc_dict  202.72 x 324.27     ECO          +0.8      0           +10.0 0         0          n/a
-13      hwc       202.72 x 324.27     routed       -37.5     -1.9        +6.7  0         0          n/a
-13      hwc_dict  202.72 x 324.27     routed       -104.8    -2.7        +1.1  0         0          n/a
-13 ECO  hwc       202.72 x 324.27     ECO          -5.2      0           +10.3 0         0          n/a
-13 ECO  hwc_dict  202.72 x 324.27     ECO          -2.2      0           +10.1 0         0          n/a
-13 RC   hwc       202.72 x 324.27     last ECO     +0.6      0           +3.9  0         0          21,603
-13 RC   hwc_dict  202.72 x 324.27     last ECO     +1.2      0           +2.1  0         0          22,544
-14 RC   hwc_dict  202.72 x 324.27     last ECO     +4.5      0           +2.0  0         0          22,542
-14 T1   hwc       202.72 x 324.27     placement    +27.8     0           n/a   n/a       n/a        n/a
-14 T1   hwc_dict  202.72 x 324.27     placement    +29.0     0           n/a   n/a       n/a        n/a
-14 T1   hwc       202.72 x 324.27     last ECO     -10.5     -0.02       +3.9  0         0          21,313
-14 T1   hwc_dict  202.72 x 324.27     last ECO     +2.3      0           +3.8  0         0          22,394
-14 T2   hwc       202.72 x 324.27     placement    +26.2     0           n/a   n/a       n/a        n/a
-14 T2   hwc_dict  202.72 x 324.27     placement    +31.5     0           n/a   n/a       n/a        n/a
-14 T2   hwc       202.72 x 324.27     last ECO     -0.5      -0.00       +3.3  0         0          21,283
-14 T2   hwc_dict  202.72 x 324.27     last ECO     +6.3      0           +7.7  0         0          22,508
-15      hwc       202.72 x 324.27     placement    +44.5     0           n/a   n/a       n/a        n/a
-15      hwc_dict  202.72 x 324.27     placement    +34.3     0           n/a   n/a       n/a        n/a
-15      hwc       202.72 x 324.27     global rte   -10.3     -0.31       +10.2 0         n/a        n/a
-15      hwc_dict  202.72 x 324.27     global rte   +9.8      0           +10.0 0         n/a        n/a
-15      hwc       202.72 x 324.27     routed       -55.7     -0.66       +0.5  0         0          n/a
-15      hwc_dict  202.72 x 324.27     routed       -121.2    -1.30       +4.1  0         0          n/a
-15 RC   hwc       202.72 x 324.27     last ECO     +5.9      0           +0.6  0         0          21,529
-15 RC   hwc_dict  202.72 x 324.27     last ECO     +17.1     0           +8.6  0         0          22,481
-16 A    hwc       202.72 x 324.27     global rte   -11.8     -0.03       +10.5 0         n/a        n/a
-16 A    hwc_dict  202.72 x 324.27     global rte   +0.3      0           +10.0 0         n/a        n/a
-16 A    hwc       202.72 x 324.27     routed       -29.6     -0.07       +1.2  0         0          n/a
-16 A    hwc_dict  202.72 x 324.27     routed       +3.0      0           +8.8  0         0          n/a
-16 A RC hwc       202.72 x 324.27     last ECO     +2.1      0           +8.2  0         0          21,211
-16 A RC hwc_dict  202.72 x 324.27     last ECO     +13.7     0           +9.4  0         0          22,050
-16      hwc       202.72 x 324.27     global rte   +12.0     0           +11.1 0         n/a        n/a
-16      hwc_dict  202.72 x 324.27     global rte   +0.9      0           +10.0 0         n/a        n/a
-16      hwc       202.72 x 324.27     routed       -112.6    -1.97       +2.1  0         0          n/a
-16      hwc_dict  202.72 x 324.27     routed       -5.4      -0.01       +4.3  0         0          n/a
-16 RC   hwc       202.72 x 324.27     last ECO     +16.5     0           +11.2 0         0          20,654
-16 RC   hwc_dict  202.72 x 324.27     last ECO     +2.9      0           +9.7  0         0          21,819
-17 A    hwc_dict  194.51 x 311.31     placement    +21.8     0           n/a   20        289,295    n/a
-17 B    hwc_dict  194.51 x 311.31     placement    +27.4     0           n/a   36        207,967    n/a
-17 C    hwc_dict  194.51 x 311.31     placement    -17.4     -0.18       n/a   0         62,147     n/a
-17 C    hwc       194.51 x 311.31     placement    -22.0     -1.04       n/a   8         185,056    n/a
-19 E1   hwc       202.72 x 324.27     routed       +8.5      0           +6.1  0         0          n/a
-19 E1   hwc       202.72 x 324.27     last ECO     +2.4      0           +11.2 0         0          n/a
-19 E1b  hwc       202.72 x 324.27     last ECO     +12.5     0           +11.2 0         0          n/a
-19 E2   hwc       202.72 x 324.27     routed       +23.2     0           +9.5  0         0          n/a
-19 E2   hwc       202.72 x 324.27     last ECO     +24.6     0           +11.1 0         0          n/a
-19 E1   hwc_dict  202.72 x 324.27     routed       -41.6     -0.59       +7.4  0         0          n/a
-19 E1   hwc_dict  202.72 x 324.27     last ECO     +3.2      0           +9.7  0         0          n/a
-19 E2   hwc_dict  202.72 x 324.27     routed       -39.6     -0.70       +5.4  0         0          n/a
-19 E2   hwc_dict  202.72 x 324.27     last ECO     +2.3      0           +9.7  0         0          n/a
-19 E4   hwc_dict  202.72 x 324.27     last ECO     +9.0      0           +9.7  0         0          n/a
-19 E5   hwc       202.72 x 324.27     last ECO     +24.6     0           +11.1 0         0          20,644
-19 E5   hwc_dict  202.72 x 324.27     last ECO     +9.9      0           +9.7  0         0          21,732
-======  ========  ==================  ===========  ========  ==========  ====  ========  =========  ==========
+=======  ========  ==================  ===========  ========  ==========  =====  ========  =========  ==========
+Record   Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold   Overflow  Foreseen   Area (um2)
+=======  ========  ==================  ===========  ========  ==========  =====  ========  =========  ==========
+01       both      none                synthesis    -167      n/a         n/a    n/a       n/a        n/a
+02 A     hwc_dict  182.36 x 291.87     global rte   -3,971    -7,704      n/a    7,375     no count   16,111
+02 B     hwc_dict  182.36 x 291.87     global rte   -922      -4,456      n/a    556       611,594    16,040
+02 C     hwc_dict  182.36 x 291.87     global rte   -481      -2,074      n/a    2,461     685,140    16,116
+02 D     hwc_dict  198.40 x 317.52     global rte   -404      -1,141      n/a    9         42,544     16,489
+02 D     hwc       198.40 x 317.52     global rte   -473      -3,233      n/a    12        105,859    16,169
+02 G     hwc       198.40 x 317.52     global rte   -445      -2,148      n/a    32        139,276    n/a
+02 H     hwc       207.04 x 331.29     global rte   -456      -3,389      n/a    0         4,867      n/a
+02 I     hwc       202.72 x 324.27     global rte   -458      -3,690      n/a    0         6,851      16,193
+03       hwc_dict  198.40 x 317.52     global rte   -358      -1,270      n/a    12        12,640     16,519
+03       hwc_dict  198.40 x 317.52     global rte   -496      -2,790      n/a    5         11,252     16,762
+03       hwc       202.72 x 324.27     global rte   -458      -3,690      n/a    0         6,851      16,193
+03       hwc_dict  202.72 x 324.27     global rte   -437      -3,111      n/a    0         6,026      16,828
+04       hwc       202.72 x 324.27     clock tree   -317      -1,811      +1.2   n/a       n/a        16,299
+04       hwc_dict  202.72 x 324.27     clock tree   -296      -1,839      +1.3   n/a       n/a        16,806
+05       hwc       202.72 x 324.27     routed       -302      -1,536      +1.5   0         23         16,784
+05       hwc_dict  202.72 x 324.27     routed       -284      -1,458      +1.0   0         23         17,350
+05 gap   hwc       202.72 x 324.27     routed       n/a       n/a         n/a    0         0          16,778
+05       hwc       202.72 x 324.27     global rte   -321      -1,778      +0.6   25        108,241    15,939
+05       hwc_dict  202.72 x 324.27     global rte   -297      -2,096      +0.5   16        n/a        16,812
+06       hwc       202.72 x 324.27     placement    -335      -3,491      n/a    0         9,257      16,084
+07       hwc       202.72 x 324.27     routed       -298      n/a         +1.3   0         25         n/a
+07       hwc       202.72 x 324.27     routed       -318      -515        +1.0   0         20         n/a
+08       hwc       202.72 x 324.27     routed       -288      -1,181      +6.9   0         0          16,697
+08       hwc_dict  202.72 x 324.27     routed       -300      -1,359      +0.1   0         0          17,193
+09       hwc       202.72 x 324.27     routed       -302      -452        +1.3   0         21         19,638
+09       hwc_dict  202.72 x 324.27     global rte   -380      -1,399      +0.0   3         119,980    19,914
+10       hwc       202.72 x 324.27     sign-off     -156      -71         -6.1   n/a       21         19,370
+11       hwc       202.72 x 324.27     global rte   +7.1      0           +3.4   20        n/a        20,535
+11       hwc_dict  202.72 x 324.27     global rte   +0.4      0           +0.7   17        n/a        21,526
+11 B     hwc       202.72 x 324.27     global rte   +0.1      0           +3.8   25        n/a        20,724
+11 B     hwc_dict  202.72 x 324.27     global rte   +0.4      0           +2.9   20        n/a        21,460
+12       hwc       202.72 x 324.27     routed       -207      -4.3        +2.8   0         0          21,289
+12       hwc_dict  202.72 x 324.27     routed       -207      -3.7        +0.8   0         0          22,377
+12 ECO   hwc       202.72 x 324.27     ECO          +3.9      0           +10.1  0         0          n/a
+12 ECO   hwc_dict  202.72 x 324.27     ECO          +0.8      0           +10.0  0         0          n/a
+13       hwc       202.72 x 324.27     routed       -37.5     -1.9        +6.7   0         0          n/a
+13       hwc_dict  202.72 x 324.27     routed       -104.8    -2.7        +1.1   0         0          n/a
+13 ECO   hwc       202.72 x 324.27     ECO          -5.2      0           +10.3  0         0          n/a
+13 ECO   hwc_dict  202.72 x 324.27     ECO          -2.2      0           +10.1  0         0          n/a
+13 RC    hwc       202.72 x 324.27     last ECO     +0.6      0           +3.9   0         0          21,603
+13 RC    hwc_dict  202.72 x 324.27     last ECO     +1.2      0           +2.1   0         0          22,544
+14 RC    hwc_dict  202.72 x 324.27     last ECO     +4.5      0           +2.0   0         0          22,542
+14 T1    hwc       202.72 x 324.27     placement    +27.8     0           n/a    n/a       n/a        n/a
+14 T1    hwc_dict  202.72 x 324.27     placement    +29.0     0           n/a    n/a       n/a        n/a
+14 T1    hwc       202.72 x 324.27     last ECO     -10.5     -0.02       +3.9   0         0          21,313
+14 T1    hwc_dict  202.72 x 324.27     last ECO     +2.3      0           +3.8   0         0          22,394
+14 T2    hwc       202.72 x 324.27     placement    +26.2     0           n/a    n/a       n/a        n/a
+14 T2    hwc_dict  202.72 x 324.27     placement    +31.5     0           n/a    n/a       n/a        n/a
+14 T2    hwc       202.72 x 324.27     last ECO     -0.5      -0.00       +3.3   0         0          21,283
+14 T2    hwc_dict  202.72 x 324.27     last ECO     +6.3      0           +7.7   0         0          22,508
+15       hwc       202.72 x 324.27     placement    +44.5     0           n/a    n/a       n/a        n/a
+15       hwc_dict  202.72 x 324.27     placement    +34.3     0           n/a    n/a       n/a        n/a
+15       hwc       202.72 x 324.27     global rte   -10.3     -0.31       +10.2  0         n/a        n/a
+15       hwc_dict  202.72 x 324.27     global rte   +9.8      0           +10.0  0         n/a        n/a
+15       hwc       202.72 x 324.27     routed       -55.7     -0.66       +0.5   0         0          n/a
+15       hwc_dict  202.72 x 324.27     routed       -121.2    -1.30       +4.1   0         0          n/a
+15 RC    hwc       202.72 x 324.27     last ECO     +5.9      0           +0.6   0         0          21,529
+15 RC    hwc_dict  202.72 x 324.27     last ECO     +17.1     0           +8.6   0         0          22,481
+16 A     hwc       202.72 x 324.27     global rte   -11.8     -0.03       +10.5  0         n/a        n/a
+16 A     hwc_dict  202.72 x 324.27     global rte   +0.3      0           +10.0  0         n/a        n/a
+16 A     hwc       202.72 x 324.27     routed       -29.6     -0.07       +1.2   0         0          n/a
+16 A     hwc_dict  202.72 x 324.27     routed       +3.0      0           +8.8   0         0          n/a
+16 A RC  hwc       202.72 x 324.27     last ECO     +2.1      0           +8.2   0         0          21,211
+16 A RC  hwc_dict  202.72 x 324.27     last ECO     +13.7     0           +9.4   0         0          22,050
+16       hwc       202.72 x 324.27     global rte   +12.0     0           +11.1  0         n/a        n/a
+16       hwc_dict  202.72 x 324.27     global rte   +0.9      0           +10.0  0         n/a        n/a
+16       hwc       202.72 x 324.27     routed       -112.6    -1.97       +2.1   0         0          n/a
+16       hwc_dict  202.72 x 324.27     routed       -5.4      -0.01       +4.3   0         0          n/a
+16 RC    hwc       202.72 x 324.27     last ECO     +16.5     0           +11.2  0         0          20,654
+16 RC    hwc_dict  202.72 x 324.27     last ECO     +2.9      0           +9.7   0         0          21,819
+17 A     hwc_dict  194.51 x 311.31     placement    +21.8     0           n/a    20        289,295    n/a
+17 B     hwc_dict  194.51 x 311.31     placement    +27.4     0           n/a    36        207,967    n/a
+17 C     hwc_dict  194.51 x 311.31     placement    -17.4     -0.18       n/a    0         62,147     n/a
+17 C     hwc       194.51 x 311.31     placement    -22.0     -1.04       n/a    8         185,056    n/a
+19 E1    hwc       202.72 x 324.27     routed       +8.5      0           +6.1   0         0          n/a
+19 E1    hwc       202.72 x 324.27     last ECO     +2.4      0           +11.2  0         0          n/a
+19 E1b   hwc       202.72 x 324.27     last ECO     +12.5     0           +11.2  0         0          n/a
+19 E2    hwc       202.72 x 324.27     routed       +23.2     0           +9.5   0         0          n/a
+19 E2    hwc       202.72 x 324.27     last ECO     +24.6     0           +11.1  0         0          n/a
+19 E1    hwc_dict  202.72 x 324.27     routed       -41.6     -0.59       +7.4   0         0          n/a
+19 E1    hwc_dict  202.72 x 324.27     last ECO     +3.2      0           +9.7   0         0          n/a
+19 E2    hwc_dict  202.72 x 324.27     routed       -39.6     -0.70       +5.4   0         0          n/a
+19 E2    hwc_dict  202.72 x 324.27     last ECO     +2.3      0           +9.7   0         0          n/a
+19 E4    hwc_dict  202.72 x 324.27     last ECO     +9.0      0           +9.7   0         0          n/a
+19 E5    hwc       202.72 x 324.27     last ECO     +24.6     0           +11.1  0         0          20,644
+19 E5    hwc_dict  202.72 x 324.27     last ECO     +9.9      0           +9.7   0         0          21,732
+=======  ========  ==================  ===========  ========  ==========  =====  ========  =========  ==========
 
 The WNS of record 01 is synthesis's own estimate of the layout. From the
 clock tree on, WNS and TNS are taken at the slow corner with propagated
