@@ -16,14 +16,15 @@ NUM_SLOTS    ?= 16
 PORT_BUFFERS_AT_PINS ?= 1
 PLACE_SETUP_REPAIR   ?= 1
 
-# Settings of the route and ECO stages that run 19 tried, at the released
-# flow's values: no net held to a layer range (LONG_NET_LENGTH 0; trial E2
-# used 100 with LONG_NET_DRIVERS macro, E1 100 with all), and the setup aims
-# of the routed-wire ECO and of the last ECO in ps.
-LONG_NET_LENGTH     ?= 0
+# Settings of the route and ECO stages that run 19 tried. Since run 19 (its
+# trial E5) macro nets of 100 um or more are held to M4-M7 and the last ECO
+# aims at 10 ps of setup; the layouts of runs 16 and 18 came from
+# LONG_NET_LENGTH=0 and ECO_RC_SETUP_MARGIN=2. Trial E1 took every signal
+# net (LONG_NET_DRIVERS=all).
+LONG_NET_LENGTH     ?= 100
 LONG_NET_DRIVERS    ?= macro
 ECO_SETUP_MARGIN    ?= 5
-ECO_RC_SETUP_MARGIN ?= 2
+ECO_RC_SETUP_MARGIN ?= 10
 
 SYNTH_TOOL   := gatesyn
 PNR_TOOL     := laypnr
