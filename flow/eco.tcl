@@ -28,7 +28,7 @@ extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 puts [format "eco: worst setup %.2f ps before" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 
 # The repair aims a little past zero, since sign-off extracts the wires anew
-# (ECO_SETUP_MARGIN, 5 ps in the released flow).
+# (ECO_SETUP_MARGIN, 5 ps).
 set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 source $::env(ECO_TCL)
 

@@ -51,8 +51,8 @@ puts [format "eco_rc: %s corner, worst setup %.2f ps, hold %.2f ps before" $corn
 # Flat timing at a top reads hold inside a block 4 to 6 ps worse than the
 # block alone, and the slow-corner setup pass after this one takes up to 1.5 ps
 # of hold back (run 15), so hold is repaired to 7 ps for at least 5 at sign-off.
-# Setup aims at ECO_RC_SETUP_MARGIN (2 ps in the released flow; 10 ps gave the
-# final drop +9.0 ps in run 19).
+# Setup aims at ECO_RC_SETUP_MARGIN: at 2 ps (runs 16 and 18) the final drop
+# ended at +2.9 ps, at 10 ps at +9.9 ps (run 19).
 set eco_rc_setup_margin $::env(ECO_RC_SETUP_MARGIN)
 set eco_rc_hold_margin  7
 

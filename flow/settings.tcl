@@ -189,12 +189,14 @@ set route_hold_margin         10
 set antenna_ratio_margin      10
 set route_seed                0
 
-# Long macro nets on the upper layers (run 19). Nets that a macro drives
-# (long_net_drivers macro; all takes every signal net) and whose pins span
-# at least long_net_length um (half-perimeter) are routed on long_net_layers
-# only. A length of 0, the released flow's, leaves every net free; run 19's
-# trial E2 used 100.
-foreach {name value} {LONG_NET_LENGTH 0 LONG_NET_DRIVERS macro} {
+# Long macro nets on the upper layers (run 19). The detailed router drew a
+# context macro's long read-data net mostly on M2 and M3 where its guides were
+# on M5 and M7, and the base lost 125 ps of setup against global routing (run
+# 16). Nets that a macro drives (long_net_drivers macro; all takes every
+# signal net) and whose pins span at least long_net_length um (half-perimeter)
+# are routed on long_net_layers only; 0 leaves every net free, as in runs 16
+# and 18.
+foreach {name value} {LONG_NET_LENGTH 100 LONG_NET_DRIVERS macro} {
   if {![info exists ::env($name)]} { set ::env($name) $value }
 }
 set long_net_length           $::env(LONG_NET_LENGTH)
