@@ -71,13 +71,13 @@ nothing). E4 ran the last ECO at four threads, from run 16's
 ``5_eco_hold`` database, and then the final stage and its timing at each
 corner alone.
 
-The step and the settings are in the flow as make variables whose defaults
-are the released flow's (``LONG_NET_LENGTH`` 0, ``LONG_NET_DRIVERS`` macro,
-``ECO_SETUP_MARGIN`` 5, ``ECO_RC_SETUP_MARGIN`` 2), so each trial rebuilds
-from the committed files, for example E2 as
-``make final LEVEL=hwc LONG_NET_LENGTH=100`` in a build folder of its own,
-E1b as ``LONG_NET_LENGTH=100 LONG_NET_DRIVERS=all ECO_SETUP_MARGIN=15`` and
-E4 as ``ECO_RC_SETUP_MARGIN=10``. E5 combines E2 and E4
+The step and the settings are in the flow as make variables
+(``LONG_NET_LENGTH``, ``LONG_NET_DRIVERS``, ``ECO_SETUP_MARGIN``,
+``ECO_RC_SETUP_MARGIN``), so each trial rebuilds from the committed files in
+a build folder of its own. Run 16's flow is ``LONG_NET_LENGTH=0
+ECO_RC_SETUP_MARGIN=2``; E1 adds ``LONG_NET_LENGTH=100 LONG_NET_DRIVERS=all``
+to it, E1b also ``ECO_SETUP_MARGIN=15``, E2 ``LONG_NET_LENGTH=100``, E3
+``LONG_NET_LENGTH=150`` and E4 ``ECO_RC_SETUP_MARGIN=10``. E5 combines E2 and E4
 (``LONG_NET_LENGTH=100 ECO_RC_SETUP_MARGIN=10``) and was run from the
 committed files of commit 6510cd4, from synthesis, on both levels.
 
@@ -152,15 +152,19 @@ In E2 the base's net ``_024843_`` is drawn 162 um on M5, 36 um on M7 and
 6. Decision
 ===========
 
-None of the trials is adopted in this release, whose layouts (run 18) are
-those of run 16; the flow's defaults keep it so. E2 mends the cause in the
+E2 mends the cause in the
 base and gains 8 ps there, and is neutral within 0.6 ps in the final drop.
 E4 gives the final drop 6 ps more setup margin at no cost in hold. E5, both
 together, ends at +24.56 and +9.91 ps of setup and +11.13 and +9.65 ps of
 hold at the flow's final timing, against +16.47 and +2.87 ps, +11.16 and
-+9.67 ps in run 16, with 14 and 243 more hold buffers. It is the candidate
-for the next release; it has not been signed off, since a whole sign-off of
-both levels did not fit beside the release run.
++9.67 ps in run 16, with 14 and 243 more hold buffers. Its settings are the
+flow's defaults since commit ebaf6f1 (``LONG_NET_LENGTH`` 100,
+``ECO_RC_SETUP_MARGIN`` 10), and its layouts pass the project's flow checks
+(flow gate, equivalence of the final netlist, the scan shift of all 16
+chains, the SLVT share, the clock report, the pin order check and the
+revision comparison, each run on E5's layouts). They have not been through
+sign-off: a whole sign-off of both levels did not fit beside the release
+run (run 18), whose layouts are run 16's.
 
 While E3 ran on both levels beside the two release sign-offs, the machine's
 47 GB ran out and the kernel stopped the final drop's sign-off process

@@ -172,3 +172,6 @@ routed rows give the timing on the router's own extraction after detailed
 routing, where hold is the router's reading on the routed wires before the
 route stage's own hold repair, and their last ECO rows the final timing,
 one corner a session. TNS was not read where it shows n/a.
+
+Record 18, the release run, rebuilt record 16's layouts byte for byte and
+adds no row. The flow's defaults since record 19 are those of its trial E5.
