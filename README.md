@@ -24,17 +24,30 @@ checks each, among them setup and hold at SS, FF and TT in both modes
 crossings, coverage, mutants, gate-level simulation and power. The goals
 check is open on the die area (68,030 um2 against 62,800 um2), which is
 listed in `signoff/pending`, and the verdict is SIGNOFF PARTIAL, since the
-routed timing audit (clocks, sdc, constrained, exceptions) was not run to its end. Its
-four checks are pending as a limit of the tool (below). Release 1.0 is not
-marked.
+routed timing audit (clocks, sdc, constrained, exceptions) has not run to
+its end for both modes. The release run `make signoff` (run 18) rebuilt
+these layouts from an empty `build/` byte for byte and passed the same 23
+checks on each level again, and the base's functional-mode audit ran to its
+end for the first time (140 minutes); the shift mode's audit waited for it,
+and the run was stopped without verdicts. The audit's four checks are
+pending as a limit of the tool (below). Release 1.0 is not marked.
+
+**The flow has changed since those layouts.** Since commit ebaf6f1 the flow
+holds macro nets of 100 um or more to M4-M7 and its last ECO aims at 10 ps
+of setup (run 19, trial E5). Its layouts reach +24.6 ps (base) and +9.9 ps
+(final drop) of setup and +11.1 and +9.7 ps of hold at the flow's final
+timing, against +16.5 and +2.9 ps, +11.2 and +9.7 ps for run 16's, and they
+pass the project's flow checks, but they have not been through sign-off.
+`LONG_NET_LENGTH=0 ECO_RC_SETUP_MARGIN=2` builds run 16's layouts again.
 
 Each figure below names the run that made it. The layouts of run 16 are
 those that the flow of commit d95cb4a builds from the RTL of commit 1f7027c
-(whose synthesized netlists are byte for byte those of run 15): CI on a
-clean clone of commit 1f0524f rebuilt both final DEFs byte for byte. The
-sign-off ran from a checkout of commit 84a30ca, whose testbench is that of
-commit 597225a; commit 1f0524f adds internal checks that only the project's
-own bench binds.
+(whose synthesized netlists are byte for byte those of run 15); the release
+run of commit c8f7ccb rebuilt both final DEFs byte for byte, and so did the
+flow of commit 0275562, whose two settings then stood at 0 and 2. Run 16's sign-off ran
+from a checkout of commit 84a30ca, whose testbench is that of commit
+597225a; commit 1f0524f adds internal checks that only the project's own
+bench binds.
 
 ## Targets and results
 
@@ -45,6 +58,7 @@ results of both revisions.
 |---|---|---|---|---|
 | Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +18.2 ps (42 of 42 slack items passed) | +3.3 ps (42 of 42) | sign-off on run 16 |
 | Hold at SS and FF, 8 ps uncertainty, with 5 ps kept for the top | met | +11.2 ps | +9.7 ps | sign-off on run 16 |
+| Setup and hold at the flow's final timing, present flow (not signed off) | met | +24.6 ps, +11.1 ps | +9.9 ps, +9.7 ps | run 19, trial E5, flow |
 | Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +44.5 ps | +34.3 ps | runs 15 and 16, flow |
 | Global route | no overflow | none | none | run 16, flow |
 | Router DRC markers | none | 0 (flow), 0 (sign-off routing) | 0, 0 | run 16 |
@@ -69,9 +83,9 @@ results of both revisions.
 | Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | floorplan check, run 16 |
 | Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | scan shift on the final netlists, run 16 |
 | Clock insertion at SS, spread | recorded (aim about 350 ps) | 360.2 ps, 31.8 ps | 365.0 ps, 36.2 ps | clock report, run 16 |
-| Hold buffers, final layout | recorded (aim half of run 15's) | 5,881 (15,799 in run 15) | 6,705 (12,903) | clock report, run 16 |
+| Hold buffers, final layout | recorded (aim half of run 15's) | 5,881 (15,799 in run 15); 5,895 with the present flow | 6,705 (12,903); 6,948 with the present flow | clock report, runs 16 and 19 |
 | SLVT share | at most 25% | 0.4% | 1.1% | run 16, final netlists |
-| Timing audit (clocks, constraints, exceptions) | pass | not run to its end (functional mode's first pass done in 49 minutes, stopped in the second) | not run | run 16 |
+| Timing audit (clocks, constraints, exceptions) | pass | not run to its end: the functional mode's audit ended in 140 minutes, the shift mode's was stopped after 14 | not run to its end: stopped 92 minutes into the functional mode's first pass | run 18 |
 
 ## Open and closed
 
@@ -112,6 +126,14 @@ Closed:
   SPEF and SDC in `build/handoff/<level>/`; `make pin-order` writes the pin
   order of the west, east and north edges, which CI checks against both
   levels' final DEFs.
+- Detailed routing no longer loses setup on the context table's long read
+  nets in the base: the detailed router had drawn one of them 188 of 264 um
+  on M2 and M3, where its guides were on M5 and M7 (run 19); macro nets of
+  100 um or more are now held to M4-M7, and the base's detailed route gains
+  9 ps on its global route where it lost 125 ps. The last ECO aims at 10 ps
+  of setup, which takes the final drop's final setup from +2.9 to +9.9 ps.
+- The protocol models run in CI with a fault case (a DRAM read let past
+  earlier spills must fail), and their results name their run.
 - CI takes both levels to GDS and runs the pin order check, the floorplan
   check, the early sign-off, the flow gate, equivalence of the final
   netlist, the scan shift, the SLVT share, the clock report and the revision
@@ -120,31 +142,35 @@ Closed:
 
 Open:
 
-- The routed timing audit (sdc, exceptions, constrained, clocks) was not
-  run to its end on the layouts of run 16. It makes 6,622 searches a mode,
-  and the timer takes 0.9 to 3.9 s for a search from a start point on these
-  layouts, whatever the constraints. A whole sign-off of both levels at
-  seven jobs each ran out of the machine's memory after 13 minutes. An
-  audit-only run on the final base finished the functional mode's first
-  pass in 49 minutes and was stopped a quarter into the second pass, so a
-  mode needs about 1.7 hours and a whole run that starts both modes side
-  by side can end within a working period. The four checks are pending as
-  a limit of the tool (`tool:` in `signoff/pending`). On the placed layout,
+- The routed timing audit (sdc, exceptions, constrained, clocks) has not
+  run to its end for both modes of a level. It makes about 6,540 searches
+  a mode, and the timer takes 0.9 to 3.9 s for a search from a start point
+  on these layouts, whatever the constraints (run 16). In the release run
+  (run 18) the base's functional-mode audit ended in 140 minutes, and on
+  both levels the shift mode's audit began only when the functional
+  mode's had ended (at two and three jobs), so a level's whole sign-off
+  needs about five hours at these job counts; the run was stopped before
+  either level's shift audit could end. The four checks are pending as a
+  limit of the tool (`tool:` in `signoff/pending`). On the placed layout,
   with ideal clocks, the same audit passes in CI's early run (sdc 23 of 23,
   constrained 19 of 19, exceptions 3 of 3); on the routed layout the flow
   gate's constraint read, `check_setup` and asynchronous bounds, and the
   project's clock report, stand in.
+- Release 1.0 is not marked: the release run `make signoff` from an empty
+  `build/` (run 18) built both levels, their flow checks and hand-off views
+  and passed 23 sign-off checks on each, but ended without a verdict (the
+  final drop's first sign-off was stopped by the machine running out of
+  memory while trial layouts ran beside it, and both were stopped before
+  their shift audits could end). The next release run signs off the
+  layouts of the present flow (run 19's E5), with nothing else on the
+  machine and enough jobs for both modes' audits at once.
+- The present flow's layouts (run 19, E5) have passed the project's flow
+  checks and CI, not sign-off.
 - Starting utilization of 53.0% and 56.0% against 61% and 66%, and the die
   of 68,030 um2 against the goal of 62,800 um2. Of three arrangements at the
   66% outline (run 17), the best places both levels within the placement
   goal and routes the final drop globally without overflow, but the base
   overflows on eight gcell edges at the first tail column's pin edge.
-- Release 1.0 is not marked: `make signoff` has not run from an empty
-  `build/`, since its whole sign-off includes the audit. Run 16's layouts
-  were built by the flow's stages from the placement of run 15, and CI on a
-  clean clone rebuilt the same bytes; their sign-off ran every check but the
-  audit. Hand-off views, pin order, revision comparison and integration
-  notes are in place for the release.
 - Mutant survivors: the sign-off's draws still miss the same seven mutants
   (the sign-off's benches run on a flat netlist and cannot name internal
   signals). Six of them are caught by internal checks that the project's
@@ -152,13 +178,12 @@ Open:
   generation bit, cannot change any value while `fill_slot` is one-hot,
   which its decode from a 4-bit tag keeps it.
 - Clock insertion at SS is 360 and 365 ps, 10 to 15 ps above the aim of
-  about 350 ps; the final drop's hold buffers fell by 48%, short of half.
-- Detailed routing loses 125 ps against global routing in the base on the
-  context table's read data, whose long nets end mostly on M3 (72 of 129 um
-  on the macro's output net), and the routed-wire ECO mends it; promoting
-  those nets to M5 and M7 before detailed routing was not tried.
-- The final drop meets setup at sign-off by +3.3 ps, the least margin of
-  the two levels.
+  about 350 ps; the final drop's hold buffers fell by 48%, short of half
+  (run 16; 6,948 with the present flow, run 19).
+- In the final drop, holding the long macro nets to M4-M7 makes the global
+  route's setup repair be taken back whole ("it cost hold slack"), so its
+  detailed route starts at -39.6 ps and the routed-wire ECO mends it (run
+  19); the final setup is set by the last ECO's 10 ps aim.
 
 ## RTL freeze
 
@@ -192,21 +217,25 @@ supplies, unrouted nets, router markers and slack), the equivalence proof of
 the final netlist, the scan shift through all 16 chains, the SLVT share, the
 clock report and the comparison of the two revisions' final DEFs; the
 four-state check of control outputs after reset runs on the RTL with the
-function checks. Each project check also runs on its fault case. A miss of
+function checks, and the two protocol models and their fault case run last.
+Each project check also runs on its fault case. A miss of
 the project's own checks passes only while `signoff/pending` lists it.
 
 The whole sign-off is the release target `make signoff`. It builds both
 levels side by side with their flow checks and hand-off views, compares the
 two revisions, and then runs both whole sign-offs side by side at two jobs
-each. Without the timing audit a level takes about two hours (run 16);
-the audit needs about 1.7 hours a mode on the routed layouts when the
-machine is otherwise lightly loaded (run 16). Other
+each. The layouts take about 15 minutes, and without the timing audit a
+sign-off takes about two hours a level (runs 16 and 18). The audit's two
+modes ran one after the other at two and three jobs, the functional mode in
+140 minutes on the base (run 18), so a whole sign-off takes about five
+hours a level at these job counts. Other
 targets:
 
 | Target | What it does |
 |---|---|
 | `make bench LEVEL=hwc` | the testbench on RTL in the simulator, every run |
-| `make model` | the two protocol models (outside CI) |
+| `make model` | the two protocol models (also in CI) |
+| `make model-fault` | the message model with a DRAM read let past an earlier spill, which must fail |
 | `make synth floorplan place cts route eco eco-rc final gds LEVEL=hwc` | synthesis and the layout stages, each saving its database under `build/hwc/` |
 | `make handoff LEVEL=hwc` | the hand-off views of a level in `build/handoff/hwc/` |
 | `make pin-order LEVEL=hwc` | the pin order document from the base's final DEF |
