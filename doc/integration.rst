@@ -79,6 +79,12 @@ hclk   SS      104.6 (104.0 to 105.4)          107.6 (107.1 to 108.1)
 hclk   FF      63.9 (63.4 to 64.7)             66.4 (65.6 to 66.9)
 =====  ======  ==============================  ==============================
 
+The flow since run 19 (long macro nets held to M4-M7, a 10 ps setup aim in
+the last ECO) builds the same clock trees; its final layouts read 360.9 and
+364.6 ps of ``clk`` insertion at SS, 221.1 and 232.0 ps at FF, with a spread
+of 40.0 and 42.8 ps at SS, by the same report. They have not yet been
+through sign-off, so the other figures of these notes stay those of run 16.
+
 The top balances the clock of the neighbours' registers to the mean, because
 the port budgets of section 2 are counted from it. By the same clock report,
 the registers on the port paths lie within 13.7 ps of the mean at SS and
