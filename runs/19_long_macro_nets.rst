@@ -149,6 +149,12 @@ In E2 the base's net ``_024843_`` is drawn 162 um on M5, 36 um on M7 and
   the same +9.67 ps of hold at FF as run 16. The hold buffers are those of
   run 16, since the setup pass adds none.
 
+* The clock trees are those of the tree stage, but E5's routed clock nets
+  spread more: ``clk`` at SS 40.0 ps (base) and 42.8 ps (final drop), with
+  insertion 360.9 and 364.6 ps, against 31.8 and 36.2 ps, 360.2 and
+  365.0 ps in run 16 (flow's clock report). The long macro nets on M4 to M7
+  share those layers with the clock nets; the cause was not read further.
+
 6. Decision
 ===========
 

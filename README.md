@@ -180,6 +180,9 @@ Open:
 - Clock insertion at SS is 360 and 365 ps, 10 to 15 ps above the aim of
   about 350 ps; the final drop's hold buffers fell by 48%, short of half
   (run 16; 6,948 with the present flow, run 19).
+- With the present flow the routed `clk` trees spread 40.0 and 42.8 ps at
+  SS, against 31.8 and 36.2 ps in run 16 (run 19); the long macro nets now
+  share M4-M7 with the clock nets, and the cause was not read further.
 - In the final drop, holding the long macro nets to M4-M7 makes the global
   route's setup repair be taken back whole ("it cost hold slack"), so its
   detailed route starts at -39.6 ps and the routed-wire ECO mends it (run
