@@ -172,8 +172,20 @@ revision comparison, each run on E5's layouts). They have not been through
 sign-off: a whole sign-off of both levels did not fit beside the release
 run (run 18), whose layouts are run 16's.
 
+A sign-off of E5's final drop with the layout, logic and timing checks
+(``--only``, without the function benches, whose RTL and testbench are
+unchanged, and without the timing audit), at three jobs from a worktree of
+commit 1f94933, passed lock, size, placement, structure, grid, design,
+crossings, lvs and equiv (9 of 9 reported) in its first 12 minutes. It was
+held while the machine's disk was full and while a CI trial ran, and then
+stopped before its slack, electrical, power, IR, DRC, routing and gate-level
+checks reported, so that the work could land; it gave no verdict.
+
 While E3 ran on both levels beside the two release sign-offs, the machine's
 47 GB ran out and the kernel stopped the final drop's sign-off process
 (run 18). Since then trials are run beside a sign-off only one at a time
 and only while the memory allows, and a 16 GB swap file (outside the
 repository) was added.
+Later the machine's disk filled with the trials' build folders beside the
+release and CI builds, which stopped one CI trial (its final drop could not
+write a database); the trial folders were removed and CI was run again.
