@@ -165,7 +165,11 @@ Open:
   layouts of the present flow (run 19's E5), with nothing else on the
   machine and enough jobs for both modes' audits at once.
 - The present flow's layouts (run 19, E5) have passed the project's flow
-  checks and CI, not sign-off.
+  checks, and CI on a clean clone of commit 1f94933 rebuilt both final DEFs
+  byte for byte; they have not been signed off. A sign-off of the final
+  drop's layout, logic and timing checks passed its first 9 checks (lock,
+  size, placement, structure, grid, design, crossings, lvs, equiv) before it
+  was stopped without a verdict (run 19).
 - Starting utilization of 53.0% and 56.0% against 61% and 66%, and the die
   of 68,030 um2 against the goal of 62,800 um2. Of three arrangements at the
   66% outline (run 17), the best places both levels within the placement
