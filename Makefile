@@ -107,9 +107,12 @@ test: ci
 # checks and hand-off views, the revision comparison, then both whole
 # sign-offs side by side. At seven jobs a level the two sign-offs ran eight
 # timing sessions of about 4.3 GB at once beside their own 9 GB each, and the
-# machine's 47 GB ran out after 13 minutes (run 16). At two jobs a level they
-# fit (runs 15 and 16).
-RELEASE_JOBS ?= 2
+# machine's 47 GB ran out after 13 minutes (run 16). At two and three jobs a
+# level they fit, but each level's shift-mode timing audit began only when the
+# functional mode's had ended, about 140 minutes later (run 18). At four jobs
+# a level both audits can run at once; the peak (eight timing sessions and
+# two sign-off processes, about 53 GB) needs swap beside the 47 GB.
+RELEASE_JOBS ?= 4
 
 release-flow-%:
 	@echo "release: $* flow from $$(date -u +%FT%TZ)"
