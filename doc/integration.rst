@@ -66,31 +66,30 @@ edge.
 The following table gives the clock arrival at the registers' clock pins,
 measured from the clock pin, as the mean over all registers with the least
 and greatest in parentheses. The figures are those of the flow's clock
-report of the final layouts of run 16, each corner read in a session of its
-own, which agreed with sign-off's timing within 0.2 ps in run 15. The trees
-are built of LVT buffers.
+report of the final layouts of the release run (run 21), each corner read in
+a session of its own; the sign-off of run 21 gives the same means within
+0.1 ps. The trees are built of LVT buffers.
 
 =====  ======  ==============================  ==============================
 Clock  Corner  hwc (ps)                        hwc_dict (ps)
 =====  ======  ==============================  ==============================
-clk    SS      360.2 (351.1 to 382.9)          365.0 (351.0 to 387.2)
-clk    FF      221.0 (210.4 to 241.0)          232.7 (221.2 to 251.6)
-hclk   SS      104.6 (104.0 to 105.4)          107.6 (107.1 to 108.1)
-hclk   FF      63.9 (63.4 to 64.7)             66.4 (65.6 to 66.9)
+clk    SS      360.9 (350.0 to 389.9)          364.6 (349.6 to 392.4)
+clk    FF      221.1 (212.6 to 242.1)          232.0 (220.2 to 254.7)
+hclk   SS      104.7 (104.1 to 105.5)          107.8 (107.4 to 108.3)
+hclk   FF      64.0 (63.5 to 64.7)             66.7 (65.9 to 67.1)
 =====  ======  ==============================  ==============================
 
-The flow since run 19 (long macro nets held to M4-M7, a 10 ps setup aim in
-the last ECO) builds the same clock trees; its final layouts read 360.9 and
-364.6 ps of ``clk`` insertion at SS, 221.1 and 232.0 ps at FF, with a spread
-of 40.0 and 42.8 ps at SS, by the same report. They have not yet been
-through sign-off, so the other figures of these notes stay those of run 16.
+The spread of ``clk`` at SS is 40.0 ps on the base and 42.8 ps on the final
+drop. At TT the sign-off of run 21 reads a mean ``clk`` insertion of 271.6 and
+279.7 ps.
 
 The top balances the clock of the neighbours' registers to the mean, because
 the port budgets of section 2 are counted from it. By the same clock report,
-the registers on the port paths lie within 13.7 ps of the mean at SS and
-20.0 ps at FF on the base, and within 18.7 ps and 14.1 ps on the final drop.
-The two revisions differ by 4.8 ps in ``clk`` insertion at SS and by 11.7 ps
-at FF, so the balance should be checked again when the revision at the top
+the registers on the port paths lie within 13.2 ps of the mean at SS and
+18.7 ps at FF on the base, and within 22.4 ps and 15.7 ps on the final drop
+(run 21; the sign-off's port skew check, which allows 41.7 ps, reads the
+same). The two revisions differ by 3.7 ps in ``clk`` insertion at SS and by
+10.9 ps at FF, so the balance should be checked again when the revision at the top
 is exchanged.
 
 3.2 Hold margin for the top
@@ -98,10 +97,10 @@ is exchanged.
 
 Flat timing at the top reads hold inside a block 4 to 6 ps worse than the
 block timed alone, so the block keeps at least +5 ps of hold at sign-off, and
-its last ECO repairs hold to 7 ps. In the sign-off of run 16 the worst hold
-is +11.2 ps on the base and +9.7 ps on the final drop, both at FF on scan
-hops between registers of the spill and fill unit (``aw_beat_q`` and
-``w_data_q``). Input paths whose minimum delay outside the block is taken as
+its last ECO repairs hold to 7 ps. In the sign-off of the release run (run 21) the
+worst hold is +11.1 ps on the base and +9.7 ps on the final drop, both at FF
+on scan hops between registers of the spill and fill unit (``aw_beat_q`` and
+``w_data_q``), in both modes. Input paths whose minimum delay outside the block is taken as
 0 gain whatever delay the top adds before the pin.
 
 4. Resets
@@ -159,10 +158,11 @@ both clocks are stopped, and holds it for at least one shift period before
 the next edge. The twelve flip-flops of the six reset synchronizers are the
 only ones with an asynchronous reset, and they are on no chain.
 
-The chain lengths of runs 15 and 16 are given in the following table, from
+The chain lengths of runs 15 to 21 are given in the following table, from
 the flow's scan chain list. Since run 16 each chain is regrouped by clock
 leaf after the tree, with the same flops and ends. The scan shift check
-passed with these lengths on both final netlists of run 16.
+passed with these lengths on both final netlists of run 21, and the sign-off
+of run 21 counted the same lengths.
 
 ==================================  =====  ======  ========
 Chains                              Clock  hwc     hwc_dict
@@ -218,7 +218,7 @@ response latency of the NoC adds to the latency of every fill and refetch.
 ---------------
 
 ``VDD`` and ``VSS`` are pins on the M9 and M8 stripes of the block's mesh, as
-the following table lists. The final DEF and the LEF abstract of run 16 hold
+the following table lists. The final DEF and the LEF abstract of run 21 hold
 the same shapes. Every stripe is 1.6 um wide, the stripes of one net repeat
 at 21.6 um, and ``VDD`` and ``VSS`` alternate at 10.8 um. The chip grid feeds
 the block through the M9 stripes.
@@ -240,13 +240,13 @@ shared between the block and the chip grid, because the drop inside the
 block adds to the drop of the chip grid up to the block's supply pins.
 Sign-off measures the block's part with ideal supplies on its M9 stripes, at
 SS (0.63 V) with the power of the workload bench run, 164.0 mW on the base
-and 171.2 mW on the final drop. The following table gives the drop of each
-rail in the sign-off of run 16.
+and 171.3 mW on the final drop. The following table gives the drop of each
+rail in the sign-off of the release run (run 21).
 
 =======  ================  ================
 Rail     hwc               hwc_dict
 =======  ================  ================
-``VDD``  1.19% (7.5 mV)    1.37% (8.6 mV)
+``VDD``  1.20% (7.6 mV)    1.34% (8.5 mV)
 ``VSS``  1.35% (8.5 mV)    1.62% (10.2 mV)
 =======  ================  ================
 
@@ -267,8 +267,8 @@ only. The block's timing derates them by 10% in both directions, and their
 power is what their models state. Every figure that rests on them is an
 estimate and is marked so where it is given: the timing of paths through a
 macro, the arcs of the block's Liberty models that pass a macro, the power
-(of which the macros take 123.6 of 164.0 mW on the base and 124.3 of
-171.2 mW on the final drop, run 16) and the IR drop of section 7.2.
+(of which the macros take 123.6 of 164.0 mW on the base and 124.4 of
+171.3 mW on the final drop, run 21) and the IR drop of section 7.2.
 
 9. Hand-off views
 =================
@@ -294,8 +294,8 @@ SDC                  constraints of the functional mode and the shift mode
 ===================  ===========================================================
 
 One set of extraction rules serves the slow and the fast corner in this
-kit, so the two SPEF files carry the same wire capacitance (380.9 pF on the
-base and 404.9 pF on the final drop, sign-off of run 16). A Liberty model
+kit, so the two SPEF files carry the same wire capacitance (378.2 pF on the
+base and 407.8 pF on the final drop, sign-off of run 21). A Liberty model
 with several corners loaded would take the slow clock-to-output into the
 fast model, which is why each corner is written alone. The clock ports' driving
 cell is left out because the model would count it into every arc. The pins of both
@@ -310,7 +310,7 @@ every pin, the supply pins included, the same layers, shapes, position and
 orientation, so every pin keeps its edge. CI runs it on the final layouts of
 every landing (``make test``), and the release run (``make signoff``) runs it
 after both levels. CI also runs it on a copy with one pin moved by one track,
-where it must fail. On run 16 it passed, with die area (0 0) (207036 328590)
+where it must fail. In the release run (run 21) it passed, with die area (0 0) (207036 328590)
 and 3,350 pins equal in both revisions.
 
 The revisions differ in what the comparison does not cover: the clock

@@ -175,3 +175,6 @@ one corner a session. TNS was not read where it shows n/a.
 
 Record 18, the release run, rebuilt record 16's layouts byte for byte and
 adds no row. The flow's defaults since record 19 are those of its trial E5.
+Records 20 and 21, the release runs of commit 253b215, rebuilt E5's
+layouts byte for byte and add no row; run 21 signed both levels off with
+SIGNOFF OPEN on the die area goal alone.

@@ -14,40 +14,20 @@ power grid.
 
 ![Routed base revision: lane band on the west, three column pairs of tail, context and dedupe macros, staging column on the east](doc/layout.png)
 
-*The routed base revision of run 16 after the last ECO, with its macros and
-clock nets, drawn by `make final-picture`.*
+*The routed base revision of the release run (run 21, commit 253b215), with
+its macros and clock nets, drawn by `make final-picture`.*
 
-**Not signed off.** Every check of the sign-off command but the timing audit
-passes on both final layouts of run 16, apart from the die area goal: 23
-checks each, among them setup and hold at SS, FF and TT in both modes
-(42 of 42), DRC by the deck, LVS, IR drop, electrical limits, equivalence,
-crossings, coverage, mutants, gate-level simulation and power. The goals
-check is open on the die area (68,030 um2 against 62,800 um2), which is
-listed in `signoff/pending`, and the verdict is SIGNOFF PARTIAL, since the
-routed timing audit (clocks, sdc, constrained, exceptions) has not run to
-its end for both modes. The release run `make signoff` (run 18) rebuilt
-these layouts from an empty `build/` byte for byte and passed the same 23
-checks on each level again, and the base's functional-mode audit ran to its
-end for the first time (140 minutes); the shift mode's audit waited for it,
-and the run was stopped without verdicts. The audit's four checks are
-pending as a limit of the tool (below). Release 1.0 is not marked.
-
-**The flow has changed since those layouts.** Since commit ebaf6f1 the flow
-holds macro nets of 100 um or more to M4-M7 and its last ECO aims at 10 ps
-of setup (run 19, trial E5). Its layouts reach +24.6 ps (base) and +9.9 ps
-(final drop) of setup and +11.1 and +9.7 ps of hold at the flow's final
-timing, against +16.5 and +2.9 ps, +11.2 and +9.7 ps for run 16's, and they
-pass the project's flow checks, but they have not been through sign-off.
-`LONG_NET_LENGTH=0 ECO_RC_SETUP_MARGIN=2` builds run 16's layouts again.
-
-Each figure below names the run that made it. The layouts of run 16 are
-those that the flow of commit d95cb4a builds from the RTL of commit 1f7027c
-(whose synthesized netlists are byte for byte those of run 15); the release
-run of commit c8f7ccb rebuilt both final DEFs byte for byte, and so did the
-flow of commit 0275562, whose two settings then stood at 0 and 2. Run 16's sign-off ran
-from a checkout of commit 84a30ca, whose testbench is that of commit
-597225a; commit 1f0524f adds internal checks that only the project's own
-bench binds.
+**Release 1.0, not signed off: SIGNOFF OPEN on the die area goal alone.**
+The release run `make signoff` of commit 253b215 (run 21, from an empty
+`build/`, 2 hours 17 minutes) rebuilt the present flow's layouts (run 19,
+trial E5) byte for byte and gave on both levels `SIGNOFF OPEN ... 27 passed;
+open: goals`. Every check passed, the routed timing audit (sdc, constrained,
+exceptions, clocks) included, for the first time, with both modes' audits
+at once at four jobs a level. The one open item is the die area goal
+(68,030 um2 against 62,800 um2), with the starting utilization (53.0% and
+56.0% against 61% and 66%), both listed in `signoff/pending` after three
+arrangements at the 66% outline (run 17). The figures below come from run
+21 (commit 253b215) unless a row names another run.
 
 ## Targets and results
 
@@ -56,14 +36,14 @@ results of both revisions.
 
 | Target | Specification | hwc (base) | hwc_dict (final drop) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +18.2 ps (42 of 42 slack items passed) | +3.3 ps (42 of 42) | sign-off on run 16 |
-| Hold at SS and FF, 8 ps uncertainty, with 5 ps kept for the top | met | +11.2 ps | +9.7 ps | sign-off on run 16 |
-| Setup and hold at the flow's final timing, present flow (not signed off) | met | +24.6 ps, +11.1 ps | +9.9 ps, +9.7 ps | run 19, trial E5, flow |
+| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +22.9 ps (42 of 42 slack items passed) | +11.6 ps (42 of 42) | sign-off, run 21 |
+| Hold at SS and FF, 8 ps uncertainty, with 5 ps kept for the top | met | +11.1 ps | +9.7 ps | sign-off, run 21 |
+| Setup and hold at the flow's final timing | met | +24.6 ps, +11.1 ps | +9.9 ps, +9.7 ps | run 21, flow gate |
 | Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +44.5 ps | +34.3 ps | runs 15 and 16, flow |
 | Global route | no overflow | none | none | run 16, flow |
 | Router DRC markers | none | 0 (flow), 0 (sign-off routing) | 0, 0 | run 16 |
 | Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off on run 16 |
-| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.35%) | passed, passed (1.62%) | sign-off on run 16 |
+| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.35%) | passed, passed (1.62%) | sign-off, run 21 |
 | DRC by the sign-off deck | clean | passed, 3 of 3 | passed, 3 of 3 | sign-off on run 16 |
 | Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | sign-off bench, run 16 |
 | Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
@@ -76,7 +56,7 @@ results of both revisions.
 | Equivalence, final netlist to RTL | proven | sign-off passed; project check in 39 s | sign-off passed; project check in 37 s | run 16 |
 | Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | sign-off on run 16 |
 | Synthesized cells | as synthesized, under the locked ceiling | 110,301 | 117,730 | runs 15 and 16, 16 slots |
-| Power on the workload | recorded | 164.0 mW (macros 123.6, an estimate) | 171.2 mW (macros 124.3) | sign-off on run 16 |
+| Power on the workload | recorded | 164.0 mW (macros 123.6, an estimate) | 171.3 mW (macros 124.4) | sign-off, run 21 |
 | Starting utilization | 61% and 66% | 53.0% | 56.0% | run 16, floorplan check |
 | Die area, side ratio 1.6 | at most 62,800 um2, one outline | 207.0 x 328.6 um, 68,030 um2 | same | run 16; run 17 for the 66% outline |
 | Pins and die area equal in both revisions | equal | equal | equal | revision comparison of the final DEFs, run 16 |
@@ -85,7 +65,7 @@ results of both revisions.
 | Clock insertion at SS, spread | recorded (aim about 350 ps) | 360.2 ps, 31.8 ps | 365.0 ps, 36.2 ps | clock report, run 16 |
 | Hold buffers, final layout | recorded (aim half of run 15's) | 5,881 (15,799 in run 15); 5,895 with the present flow | 6,705 (12,903); 6,948 with the present flow | clock report, runs 16 and 19 |
 | SLVT share | at most 25% | 0.4% | 1.1% | run 16, final netlists |
-| Timing audit (clocks, constraints, exceptions) | pass | not run to its end: the functional mode's audit ended in 140 minutes, the shift mode's was stopped after 14 | not run to its end: stopped 92 minutes into the functional mode's first pass | run 18 |
+| Timing audit (clocks, constraints, exceptions) | pass | passed (sdc 23, constrained 19, exceptions 3, clocks 16), both modes in 61 minutes | passed, both modes in 108 minutes | sign-off, run 21 |
 
 ## Open and closed
 
@@ -142,34 +122,10 @@ Closed:
 
 Open:
 
-- The routed timing audit (sdc, exceptions, constrained, clocks) has not
-  run to its end for both modes of a level. It makes about 6,540 searches
-  a mode, and the timer takes 0.9 to 3.9 s for a search from a start point
-  on these layouts, whatever the constraints (run 16). In the release run
-  (run 18) the base's functional-mode audit ended in 140 minutes, and on
-  both levels the shift mode's audit began only when the functional
-  mode's had ended (at two and three jobs), so a level's whole sign-off
-  needs about five hours at these job counts; the run was stopped before
-  either level's shift audit could end. The four checks are pending as a
-  limit of the tool (`tool:` in `signoff/pending`). On the placed layout,
-  with ideal clocks, the same audit passes in CI's early run (sdc 23 of 23,
-  constrained 19 of 19, exceptions 3 of 3); on the routed layout the flow
-  gate's constraint read, `check_setup` and asynchronous bounds, and the
-  project's clock report, stand in.
-- Release 1.0 is not marked: the release run `make signoff` from an empty
-  `build/` (run 18) built both levels, their flow checks and hand-off views
-  and passed 23 sign-off checks on each, but ended without a verdict (the
-  final drop's first sign-off was stopped by the machine running out of
-  memory while trial layouts ran beside it, and both were stopped before
-  their shift audits could end). The next release run signs off the
-  layouts of the present flow (run 19's E5), with nothing else on the
-  machine and enough jobs for both modes' audits at once.
-- The present flow's layouts (run 19, E5) have passed the project's flow
-  checks, and CI on a clean clone of commit 1f94933 rebuilt both final DEFs
-  byte for byte; they have not been signed off. A sign-off of the final
-  drop's layout, logic and timing checks passed its first 9 checks (lock,
-  size, placement, structure, grid, design, crossings, lvs, equiv) before it
-  was stopped without a verdict (run 19).
+- Sign-off: SIGNOFF OPEN on both levels in the release run (run 21), with
+  the die area goal as the one open check. Release 1.0 is handed off on
+  these layouts, not signed off. Run 16's sign-off figures and the stopped
+  runs 18 to 20 are kept in their run records.
 - Starting utilization of 53.0% and 56.0% against 61% and 66%, and the die
   of 68,030 um2 against the goal of 62,800 um2. Of three arrangements at the
   66% outline (run 17), the best places both levels within the placement
@@ -230,8 +186,10 @@ the project's own checks passes only while `signoff/pending` lists it.
 
 The whole sign-off is the release target `make signoff`. It builds both
 levels side by side with their flow checks and hand-off views, compares the
-two revisions, and then runs both whole sign-offs side by side at two jobs
-each. The layouts take about 15 minutes, and without the timing audit a
+two revisions, and then runs both whole sign-offs side by side at four jobs
+each (`RELEASE_JOBS`); run 21 took 2 hours 17 minutes, with both timing
+audits of a level at once, and used up to 40.5 GB of memory and 2.6 GB of
+swap. The layouts take about 15 minutes, and without the timing audit a
 sign-off takes about two hours a level (runs 16 and 18). The audit's two
 modes ran one after the other at two and three jobs, the functional mode in
 140 minutes on the base (run 18), so a whole sign-off takes about five
