@@ -189,11 +189,8 @@ levels side by side with their flow checks and hand-off views, compares the
 two revisions, and then runs both whole sign-offs side by side at four jobs
 each (`RELEASE_JOBS`); run 21 took 2 hours 17 minutes, with both timing
 audits of a level at once, and used up to 40.5 GB of memory and 2.6 GB of
-swap. The layouts take about 15 minutes, and without the timing audit a
-sign-off takes about two hours a level (runs 16 and 18). The audit's two
-modes ran one after the other at two and three jobs, the functional mode in
-140 minutes on the base (run 18), so a whole sign-off takes about five
-hours a level at these job counts. Other
+swap. At two and three jobs (run 18) the audit's two modes ran one after
+the other and a level needed about five hours. Other
 targets:
 
 | Target | What it does |
