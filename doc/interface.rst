@@ -211,9 +211,10 @@ width *W*. The following table lists the ports.
 
 A read is accepted at an edge where ``lane_rd_valid`` and ``lane_rd_ready``
 of its lane are both high. Its request fields must be stable while valid is
-high. Every accepted read gets exactly one response on its lane, in request
-order, as a one-cycle pulse on ``lane_rsp_valid``. ``lane_rsp_error`` high
-means the response has no data, and ``lane_rsp_data`` is then zero.
+high, and a request may be withdrawn before it is accepted. Every accepted
+read gets exactly one response on its lane, in request order, as a one-cycle
+pulse on ``lane_rsp_valid``. ``lane_rsp_error`` high means the response has no
+data, and ``lane_rsp_data`` is then zero.
 
 A read of the flow's own history (offset bit 23 low) of line
 ``m = offset[22:4]`` returns the data of the append that wrote line *m*, or of
@@ -228,6 +229,9 @@ flow not open                                  error
 append of line *m* accepted, not yet written   error
 any other                                      the line
 =============================================  =========================================
+
+A read that is in flight while an append of its flow waits to be committed
+may take ``d`` from the end before or after that append.
 
 A read of a dictionary line (offset bit 23 high) returns line
 ``offset[15:4]`` of the dictionary that the flow is attached to. It returns an
@@ -253,6 +257,7 @@ of its lane are both high. It writes line ``end`` of the flow and advances the
 end by one. At most one append is accepted in a cycle over all lanes. Two
 appends to one flow on different lanes are ordered by their acceptance. An
 append to a flow that is not open is dropped and counted as an error event.
+An append may be withdrawn before it is accepted.
 
 2.3 Throughput
 --------------
@@ -265,11 +270,12 @@ cycle for each loss, with rotating priority between lanes.
 ===============
 
 A command is accepted at an edge where ``cmd_valid`` and ``cmd_ready`` are
-both high, and it takes effect in the order of acceptance. Commands are listed
-in *hwc: history window spill and fill controller*, section 9.3. A command
-that breaks its rule has no effect, increments CMD_ERRORS and, if
-ERR_CODE.VALID is low, is captured in ERR_CODE, ERR_CMD_LO and ERR_CMD_HI
-with one of the codes in the following table.
+both high, and it takes effect in the order of acceptance. A command may be
+withdrawn before it is accepted. Commands are listed in *hwc: history window
+spill and fill controller*, section 9.3. A command that breaks its rule has no
+effect, increments CMD_ERRORS, sets IRQ_STATUS.CMD and, if ERR_CODE.VALID is
+low, is captured in ERR_CODE, ERR_CMD_LO and ERR_CMD_HI with one of the codes
+in the following table.
 
 ====  ==============  ===================================================
 Code  Name            Cause
@@ -284,6 +290,9 @@ Code  Name            Cause
 7     REFS_FULL       ATTACH to an entry with 4,095 references
 8     OPENED          OPEN of a flow that is open
 ====  ==============  ===================================================
+
+Where several causes apply, the code is the first of OPCODE, OPENED, CLOSED,
+DETACHED, ATTACHED, NO_DICT, REFS_FULL and DICT_BUSY that applies.
 
 Commands sustain one a cycle when consecutive commands use different context
 macros (``flow[2:0]``) and different dedupe macros (``hash[1:0]``). A stream
@@ -316,7 +325,9 @@ The registers are 32 bits wide and are reached over AHB-Lite with word
 transfers. A transfer with ``ahb_hsize`` other than 2, or to an address not in
 the following table, gets an ERROR response. Every register lies on the core
 side of the clock crossing, and an access while the core is in reset gets an
-ERROR response. A read of a write-only field returns 0.
+ERROR response. A read of a write-only field returns 0. A write to an RO
+register is ignored and answered OKAY. Bits that the table does not list read
+as 0 and ignore writes.
 
 =======  =================  ======  ========  =============================================
 Offset   Name               Access  Reset     Fields
@@ -327,11 +338,14 @@ Offset   Name               Access  Reset     Fields
                                               [17] IRQ_CMD_EN
 0x08     STATUS             RO      0         [0] CLEARING
 0x0C     IRQ_STATUS         W1C     0         [0] AXI, [1] CMD
-0x10     HITS               RC      0         reads served from the tail cache
+0x10     HITS               RC      0         reads answered with data from the tail cache
 0x14     MISSES             RC      0         reads and appends that found no slot
-0x18     REFETCHES          RC      0         reads served from DRAM
+0x18     REFETCHES          RC      0         refetches, including those answered with an
+                                              error
 0x1C     EVICTIONS          RC      0         slots taken from a valid owner
-0x20     FILLS              RC      0         fills completed
+0x20     FILLS              RC      0         allocations whose fill completed, without
+                                              an error response and before any CLOSE of
+                                              its flow or release of its dictionary
 0x24     SPILLS             RC      0         lines written to DRAM
 0x28     COMMANDS           RC      0         commands accepted
 0x2C     CMD_ERRORS         RC      0         commands rejected and appends dropped
@@ -339,9 +353,13 @@ Offset   Name               Access  Reset     Fields
 0x34     ERR_CODE           RW      0         [31] VALID, [3:0] code; a write clears VALID
 0x38     ERR_CMD_LO         RO      0         captured command [31:0]
 0x3C     ERR_CMD_HI         RO      0         captured command [63:32]
-0x40     AXI_ERR_ADDR_LO    RO      0         address [31:0] of the first AXI4 error
+0x40     AXI_ERR_ADDR_LO    RO      0         address [31:0] of the first AXI4 error since
+                                              IRQ_STATUS.AXI was last clear (the AW
+                                              address of a write, the AR address of a
+                                              read burst)
 0x44     AXI_ERR_ADDR_HI    RO      0         [7:0] address [39:32], [31] write
-0x50     TBL_INDEX          RW      0         [11:0] index, [16] table: 0 context, 1 dedupe
+0x50     TBL_INDEX          RW      0         [11:0] index, [16] table: 0 context, 1 dedupe,
+                                              which ignores index bits [11:10]
 0x54     TBL_DATA_LO        RW      0         entry [31:0]
 0x58     TBL_DATA_HI        RW      0         entry [63:32]
 0x5C     TBL_CTRL           WO      0         [0] read the entry into TBL_DATA, [1] write
@@ -350,11 +368,13 @@ Offset   Name               Access  Reset     Fields
 
 RC counters count up and wrap at 2^32, and a write of any value clears them.
 A read does not clear them, and an event in the cycle of the clearing write
-is kept. Dropped appends count in CMD_ERRORS but are not captured in
-ERR_CODE. TBL_CTRL with both bits set exchanges the entry and TBL_DATA in one
-access, and with neither bit set the write completes at once. A new event
-wins over a write that clears IRQ_STATUS in the same cycle.
-A write to TBL_CTRL completes when the table access is done. With
+is kept. Dropped appends count in CMD_ERRORS, but they are not captured in
+ERR_CODE and do not set IRQ_STATUS.CMD. TBL_CTRL with both bits set exchanges
+the entry and TBL_DATA in one access, and with neither bit set the write
+completes at once. A new event wins over a write that clears IRQ_STATUS in the
+same cycle.
+A write to TBL_CTRL completes when the table access is done. A window write
+to the context of an open flow or to a valid dedupe entry is not allowed. With
 CTRL.ENABLE low, ``lane_rd_ready``, ``lane_ap_ready`` and ``cmd_ready`` stay
 low, and work already accepted completes. ``ahb_irq`` is high while
 ``IRQ_STATUS & {IRQ_CMD_EN, IRQ_AXI_EN}`` is not zero. It follows the core
@@ -387,7 +407,9 @@ A DRAM read and a spill of one line                    the read returns the spil
 Dictionary reference count reaching zero               the dictionary's slot is released before the
                                                        entry can be loaded again
 Register access while ``rst_n`` is asserted            ERROR response, no effect
-Register access in flight when ``rst_n`` asserts       ERROR response, no effect on later accesses
+Register access in flight when ``rst_n`` asserts       ERROR response, or the core's answer if it
+                                                       reached the front end before the reset did;
+                                                       no effect on later accesses
 Register access in flight when ``hresetn`` asserts     abandoned; the core may complete a write
 Register access right after ``rst_n`` ends             ERROR until the front end has seen the core
                                                        leave reset, about six ``clk`` and four
