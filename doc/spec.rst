@@ -566,13 +566,13 @@ DETACH       5       flow [59:48]                                          detac
 DICT_DROP    6       hash [59:36]                                          empty an entry with no references
 ===========  ======  ====================================================  ===================================
 
-A command reads and writes at most one context macro and one dedupe macro.
-Commands sustain one a cycle when consecutive commands use different context
-macros and different dedupe macros. A command that uses the same context or
-dedupe entry as the command before it takes that command's new word in place
-of a macro read, so a stream of flows attaching to one dictionary also runs at
-one a cycle. A stream aimed at different entries of one macro runs at one
-command per two cycles.
+Bits that a command does not use are ignored. A command reads and writes at
+most one context macro and one dedupe macro. Commands sustain one a cycle when
+consecutive commands use different context macros and different dedupe macros.
+A command that uses the same context or dedupe entry as the command before it
+takes that command's new word in place of a macro read, so a stream of flows
+attaching to one dictionary also runs at one a cycle. A stream aimed at
+different entries of one macro runs at one command per two cycles.
 
 9.4 Command pipeline
 --------------------
@@ -695,8 +695,11 @@ run 15.
 
 The registers are listed in *hwc interface*, section 5. The table window
 reads and writes one context or dedupe entry through the tables' own ports,
-at the lowest priority. Miss, eviction, refetch, fill and drop events reach
-the counters one cycle after the event.
+at the lowest priority. It bypasses the words that the command unit holds in
+flight and the copies of table fields in the slot directory, which is why
+*hwc interface*, section 5, allows no window write to the context of an open
+flow or to a valid dedupe entry. Miss, eviction, refetch, fill and drop events
+reach the counters one cycle after the event.
 
 14. Memories
 ============
