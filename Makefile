@@ -60,7 +60,7 @@ model-fault:
 SIGNOFF_JOBS ?= 4
 
 signoff-function:
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/function_$(LEVEL)
 
 # ----------------------------------------------------------------------------

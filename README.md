@@ -172,7 +172,7 @@ The test command, which CI runs on every landing, is:
     make test
 
 It checks the design descriptions and the lock, runs the sign-off command's
-function checks (lock, design, bench and mutants) on both levels side by
+function checks (lock, design, bench, mutants and coverage) on both levels side by
 side, and then takes both levels from synthesis to GDS at eight threads each,
 with the pin order check, the floorplan check, the early sign-off on the
 placement, the flow gate (unconstrained ends, unmatched constraints, macros,
