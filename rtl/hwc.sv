@@ -306,6 +306,12 @@ module hwc
   logic                  ev_axi_error;
   logic [AXI_ADDR_W-1:0] axi_err_addr;
   logic                  axi_err_write;
+  logic                  order_mark;
+  logic [FLOW_W-1:0]     order_flow;
+  logic                  ap_older;
+  logic                  ap_older_same;
+  logic                  rd_older;
+  logic                  rd_older_same;
 
   hwc_cmd u_cmd (
     .clk           (clk),
@@ -330,6 +336,12 @@ module hwc
     .dir_valid     (dir_valid),
     .dir_ready     (dir_ready),
     .dir_cmd       (dir_cmd),
+    .order_mark    (order_mark),
+    .order_flow    (order_flow),
+    .ap_older      (ap_older),
+    .ap_older_same (ap_older_same),
+    .rd_older      (rd_older),
+    .rd_older_same (rd_older_same),
     .ev_cmd        (ev_cmd),
     .ev_cmd_error  (ev_cmd_error),
     .err_code      (err_code),
@@ -512,7 +524,11 @@ module hwc
     .head_data  (ap_head_data),
     .next_valid (ap_next_valid),
     .next_flow  (ap_next_flow),
-    .pop        (ap_pop)
+    .pop        (ap_pop),
+    .order_mark (order_mark),
+    .order_flow (order_flow),
+    .older      (ap_older),
+    .older_same (ap_older_same)
   );
 
   assign lane_ap_ready = ap_ready_raw & lane_pins_n;
@@ -711,6 +727,10 @@ module hwc
     .sr_valid       (sr_valid),
     .sr_error       (sr_error),
     .sr_data        (sr_data),
+    .order_mark     (order_mark),
+    .order_flow     (order_flow),
+    .older          (rd_older),
+    .older_same     (rd_older_same),
     .am_valid       (ap_miss),
     .am_flow        (ap_head_flow),
     .am_drop        (ap_drop),

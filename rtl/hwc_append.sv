@@ -23,7 +23,13 @@ module hwc_append
   output logic [DATA_W-1:0]                  head_data,
   output logic                               next_valid,
   output logic [FLOW_W-1:0]                  next_flow,
-  input  logic                               pop
+  input  logic                               pop,
+
+  // Appends older than the command in the request stage
+  input  logic                               order_mark,
+  input  logic [FLOW_W-1:0]                  order_flow,
+  output logic                               older,
+  output logic                               older_same
 );
 
   // Four entries keep one append a cycle flowing behind a registered ready
@@ -50,6 +56,7 @@ module hwc_append
   logic [PTR_W-1:0]     wr_ptr;
   logic [CNT_W-1:0]     count;
   logic [CNT_W-1:0]     count_next;
+  logic [DEPTH-1:0]     e_older;
 
   // ==========================================================================
   // Lane selection
@@ -186,7 +193,39 @@ module hwc_append
     end
 
     assign e_data[i] = data_q;
+
+    // Older than the command
+    // order_mark is high while the command unit's request stage takes a new
+    // command or is empty. Every append held at that edge is marked, the one
+    // leaving the input register included, and later ones are not, so a
+    // stream of appends cannot hold a command.
+    logic occupied;
+
+    assign occupied = CNT_W'(PTR_W'(i) - rd_ptr) < count;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)                          e_older[i] <= 1'b0;
+      else if (pop && rd_ptr == PTR_W'(i)) e_older[i] <= 1'b0;
+      else if (load)                       e_older[i] <= push && order_mark;
+      else if (order_mark && occupied)     e_older[i] <= 1'b1;
+    end
   end
+
+  // Marked flows against the command
+  logic [DEPTH-1:0] e_same;
+  logic             older_same_q;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_older
+    assign e_same[i] = e_older[i] && e_flow[i] == order_flow;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) older_same_q <= 1'b0;
+    else        older_same_q <= |e_same;
+  end
+
+  assign older      = |e_older;
+  assign older_same = older_same_q;
 
   // Head line registers
   // The head line drives every bank's write queue and the spill path across

@@ -36,6 +36,14 @@ module hwc_cmd
   input  logic                  dir_ready,
   output dir_cmd_t              dir_cmd,
 
+  // Lane requests accepted before the command in the request stage
+  output logic                  order_mark,
+  output logic [FLOW_W-1:0]     order_flow,
+  input  logic                  ap_older,
+  input  logic                  ap_older_same,
+  input  logic                  rd_older,
+  input  logic                  rd_older_same,
+
   // Events
   output logic                  ev_cmd,
   output logic                  ev_cmd_error,
@@ -291,6 +299,7 @@ module hwc_cmd
   // macro for the next cycle, and an ATTACH would otherwise take the context
   // and dedupe macros in turn for ever.
   logic s0_asks;
+  logic order_wait;
   logic backoff;
   logic notice_room;
   logic dict_barrier;
@@ -302,7 +311,36 @@ module hwc_cmd
                    && !retry_valid
                    && !(s1_valid && !s1_first)
                    && notice_room
-                   && !(s0_kind.attach_op && (dict_barrier || load_ahead));
+                   && !(s0_kind.attach_op && (dict_barrier || load_ahead))
+                   && !order_wait;
+
+  // ==========================================================================
+  // Order against lane requests
+  // ==========================================================================
+
+  // An append or slow read can wait for the miss handler for any time and is
+  // only then checked against its context. OPEN and CLOSE therefore wait here
+  // while an append of their flow accepted before them is queued, and every
+  // flow command waits while a slow read of its flow does. The requests held
+  // as a command enters this stage are marked, and their flows are compared
+  // with it in the next cycle, so a command waits at least one cycle when
+  // anything is marked.
+  logic s0_checked;
+  logic append_clear;
+  logic read_clear;
+
+  assign order_mark   = !s0_valid || s0_advance;
+  assign order_flow   = s0_flow;
+  assign append_clear = !ap_older || (s0_checked && !ap_older_same);
+  assign read_clear   = !rd_older || (s0_checked && !rd_older_same);
+  assign order_wait   = s0_valid
+                     && (((s0_kind.open_op || s0_kind.close_op) && !append_clear)
+                         || (uses_ctx(s0_kind) && !read_clear));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) s0_checked <= 1'b0;
+    else        s0_checked <= s0_valid && !s0_advance;
+  end
 
   // ==========================================================================
   // Words in flight
@@ -861,7 +899,8 @@ module hwc_cmd
   assign attach_blocked = s0_kind.attach_op
                        && (dict_barrier || load_ahead || (s1_valid && s1_first && load_free));
   assign s0_advance     = s0_valid && s0_ctx_ready && s0_dd_ready && !(s1_valid && s1_hold)
-                       && !retry_valid && !deref_missed && notice_room && !attach_blocked;
+                       && !retry_valid && !deref_missed && notice_room && !attach_blocked
+                       && !order_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
