@@ -476,9 +476,9 @@ module hwc_miss
     ctx_wb_word[CTX_END_LSB +: LINE_W] = wb_end_q;
   end
 
-  // The end goes back only to the context that still names this slot
-  assign wb_match = ctx_open && ctx_rd_data[CTX_SVALID]
-                    && ctx_rd_data[CTX_SLOT_LSB +: 5] == 5'(wb_slot_q);
+  // The end goes back only to the context that still names this slot, open
+  // or closed. OPEN writes svalid low, so a reopened window keeps its own end.
+  assign wb_match = ctx_rd_data[CTX_SVALID] && ctx_rd_data[CTX_SLOT_LSB +: 5] == 5'(wb_slot_q);
 
   // The new word goes to the table a cycle after the old one came, from a
   // register, because the slot and victim choice reach it late.

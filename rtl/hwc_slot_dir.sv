@@ -174,6 +174,7 @@ module hwc_slot_dir
   logic [NUM_SLOTS-1:0]  s_fill;
   logic [NUM_SLOTS-1:0]  s_closing;
   logic [NUM_SLOTS-1:0]  s_wb;
+  logic [NUM_SLOTS-1:0]  s_closed;
   logic [NUM_SLOTS-1:0]  s_att;
   logic [FLOW_W-1:0]     s_owner  [NUM_SLOTS];
   logic [DD_BASE_W-1:0]  s_base   [NUM_SLOTS];
@@ -781,6 +782,7 @@ module hwc_slot_dir
     logic                  fill_q;
     logic                  closing_q;
     logic                  wb_q;
+    logic                  closed_q;
     logic                  att_q;
     logic [FLOW_W-1:0]     owner_q;
     logic [DD_BASE_W-1:0]  base_q;
@@ -865,6 +867,7 @@ module hwc_slot_dir
         fill_q    <= 1'b0;
         closing_q <= 1'b0;
         wb_q      <= 1'b0;
+        closed_q  <= 1'b0;
         att_q     <= 1'b0;
         pend_q    <= '0;
         gen_q     <= '0;
@@ -883,6 +886,7 @@ module hwc_slot_dir
         pend_q    <= '0;
         closing_q <= 1'b0;
         wb_q      <= 1'b0;
+        closed_q  <= 1'b0;
         att_q     <= al_attached;
         dref_q    <= al_dref;
         hrow_q    <= ROWS_POW2 ? al_group[RIN_W-1:0] : '0;
@@ -925,7 +929,8 @@ module hwc_slot_dir
         if (dir_take && dir_flow_hit[s]) begin
           if (dir_cmd.op == DIR_CLOSE) begin
             closing_q <= 1'b1;
-            wb_q      <= 1'b0;
+            wb_q      <= 1'b1;
+            closed_q  <= 1'b1;
           end else if (DICT_SHARING && dir_cmd.op == DIR_ATTACH) begin
             att_q  <= 1'b1;
             dref_q <= dir_cmd.dict_ref;
@@ -946,6 +951,7 @@ module hwc_slot_dir
     assign s_fill[s]    = fill_q;
     assign s_closing[s] = closing_q;
     assign s_wb[s]      = wb_q;
+    assign s_closed[s]  = closed_q;
     assign s_att[s]     = att_q;
     assign s_owner[s]   = owner_q;
     assign s_base[s]    = base_q;
@@ -973,9 +979,13 @@ module hwc_slot_dir
   logic [SLOT_W:0]      dict_count;
   logic [SLOT_W:0]      dict_count_q;
 
+  // A closing slot keeps matching its flow until the write-back only after a
+  // fill error. A slot closed by CLOSE is left out, so a flow reopened before
+  // that write-back is classified against its new context and gets a slot of
+  // its own.
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_ms
     assign ms_match[s]      = s_valid[s] && !s_dict[s] && s_owner[s] == ms_flow
-                              && (!s_closing[s] || s_wb[s]);
+                              && (!s_closing[s] || (s_wb[s] && !s_closed[s]));
     assign ms_dict_match[s] = DICT_SHARING && s_valid[s] && s_dict[s]
                               && s_owner[s][DICT_REF_W-1:0] == ms_dref;
   end
