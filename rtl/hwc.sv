@@ -308,6 +308,7 @@ module hwc
   logic                  axi_err_write;
   logic                  order_mark;
   logic [FLOW_W-1:0]     order_flow;
+  logic                  append_hold;
   logic                  ap_older;
   logic                  ap_older_same;
   logic                  rd_older;
@@ -338,6 +339,7 @@ module hwc
     .dir_cmd       (dir_cmd),
     .order_mark    (order_mark),
     .order_flow    (order_flow),
+    .append_hold   (append_hold),
     .ap_older      (ap_older),
     .ap_older_same (ap_older_same),
     .rd_older      (rd_older),
@@ -515,6 +517,7 @@ module hwc
     .scan_en    (scan_en),
     .enable     (enable),
     .clearing   (clearing),
+    .hold       (append_hold),
     .ap_valid   (lane_ap_valid),
     .ap_ready   (ap_ready_raw),
     .ap_flow    (ap_flow),

@@ -10,6 +10,7 @@ module hwc_append
   input  logic                               scan_en,
   input  logic                               enable,
   input  logic                               clearing,
+  input  logic                               hold,
 
   // Append ports
   input  logic [NUM_LANES-1:0]               ap_valid,
@@ -106,7 +107,7 @@ module hwc_append
   assign count_offered = count + CNT_W'(push) + CNT_W'(|ready_q) - CNT_W'(pop);
 
   // Ready has two copies, one by the pins and one by the line select
-  assign ready_next = (enable && !clearing && count_offered < CNT_W'(DEPTH)) ? pick : '0;
+  assign ready_next = (enable && !clearing && !hold && count_offered < CNT_W'(DEPTH)) ? pick : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

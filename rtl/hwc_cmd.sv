@@ -39,6 +39,7 @@ module hwc_cmd
   // Lane requests accepted before the command in the request stage
   output logic                  order_mark,
   output logic [FLOW_W-1:0]     order_flow,
+  output logic                  append_hold,
   input  logic                  ap_older,
   input  logic                  ap_older_same,
   input  logic                  rd_older,
@@ -328,18 +329,36 @@ module hwc_cmd
   logic s0_checked;
   logic append_clear;
   logic read_clear;
+  logic append_wait;
+  logic gate_wait;
+  logic gate_drain;
+  logic pipe_busy;
 
   assign order_mark   = !s0_valid || s0_advance;
   assign order_flow   = s0_flow;
   assign append_clear = !ap_older || (s0_checked && !ap_older_same);
   assign read_clear   = !rd_older || (s0_checked && !rd_older_same);
-  assign order_wait   = s0_valid
-                     && (((s0_kind.open_op || s0_kind.close_op) && !append_clear)
-                         || (uses_ctx(s0_kind) && !read_clear));
+  assign append_wait  = s0_valid && (s0_kind.open_op || s0_kind.close_op) && !append_clear;
+  assign order_wait   = append_wait || (s0_valid && uses_ctx(s0_kind) && !read_clear) || gate_drain;
+
+  // Append gate
+  // Appends accepted while an OPEN or CLOSE waits for older ones would reach
+  // a slot before the command takes effect. The append port is therefore
+  // held from the cycle after the wait begins until the command has left the
+  // pipeline and the directory has taken its notice, and the request stage
+  // takes no command in that time.
+  assign append_hold = gate_wait || gate_drain;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) s0_checked <= 1'b0;
-    else        s0_checked <= s0_valid && !s0_advance;
+    if (!rst_n) begin
+      s0_checked <= 1'b0;
+      gate_wait  <= 1'b0;
+      gate_drain <= 1'b0;
+    end else begin
+      s0_checked <= s0_valid && !s0_advance;
+      gate_wait  <= append_wait || (gate_wait && !s0_advance);
+      gate_drain <= (gate_wait && s0_advance) || (gate_drain && pipe_busy);
+    end
   end
 
   // ==========================================================================
@@ -895,6 +914,7 @@ module hwc_cmd
   logic attach_blocked;
   logic deref_missed;
 
+  assign pipe_busy      = sa_valid || s1_valid || s2_valid || notice_count != '0;
   assign deref_missed   = s1_valid && deref_active && !deref_done;
   assign attach_blocked = s0_kind.attach_op
                        && (dict_barrier || load_ahead || (s1_valid && s1_first && load_free));
