@@ -51,6 +51,8 @@ module hwc_ahb_regs
   assign bad_transfer  = ahb_hsize != SIZE_WORD || h_core_reset;
 
   // Transfer control
+  // h_req has no reset. A fabric reset that drops the request must leave its
+  // data alone, because the core may still take the request whole.
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       state <= IDLE;
@@ -58,7 +60,6 @@ module hwc_ahb_regs
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
       h_req_valid <= 1'b0;
-      h_req <= '0;
     end else begin
       case (state)
         IDLE, ERROR_LAST: begin

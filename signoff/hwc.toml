@@ -67,7 +67,7 @@ reason = "reads return whole 16-byte lines, so offset bits 3 to 0 are not used; 
 scheme = "synchroniser"
 from   = ["u_ahb_regs.h_req", "u_csr_cdc.c_ack", "u_csr_cdc.c_blocked", "u_csr_cdc.c_rsp_held",
           "u_csr_cdc.h_request", "u_csr_cdc.u_sync_core_reset.q", "u_csr_file.irq"]
-reason = "request and acknowledge levels of the register crossing, the core reset state and the interrupt, each through two flops"
+reason = "request, acknowledge and core reset levels of the register crossing and the interrupt pass two flops each. The request and response data (h_req, c_rsp_held) have no reset and stay stable from before their handshake level rises until it is answered, or for two hclk edges after a fabric reset drops it, and are read a clock after that level"
 
 [[crossing]]
 scheme = "reset"
