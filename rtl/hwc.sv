@@ -304,6 +304,7 @@ module hwc
   logic                  ev_drop;
   logic                  ev_spill;
   logic                  ev_axi_error;
+  logic                  ev_axi_both;
   logic [AXI_ADDR_W-1:0] axi_err_addr;
   logic                  axi_err_write;
 
@@ -364,6 +365,7 @@ module hwc
     .err_code_in      (err_code),
     .err_cmd_in       (err_cmd),
     .ev_axi_error_in  (ev_axi_error),
+    .ev_axi_both_in   (ev_axi_both),
     .axi_err_addr_in  (axi_err_addr),
     .axi_err_write_in (axi_err_write),
     .enable           (enable),
@@ -919,6 +921,7 @@ module hwc
     .axi_rlast     (axi_rlast),
     .ev_spill      (ev_spill),
     .ev_axi_error  (ev_axi_error),
+    .ev_axi_both   (ev_axi_both),
     .axi_err_addr  (axi_err_addr),
     .axi_err_write (axi_err_write)
   );

@@ -40,6 +40,7 @@ module hwc_csr_file
   input  cmd_err_e              err_code_in,
   input  logic [CMD_W-1:0]      err_cmd_in,
   input  logic                  ev_axi_error_in,
+  input  logic                  ev_axi_both_in,
   input  logic [AXI_ADDR_W-1:0] axi_err_addr_in,
   input  logic                  axi_err_write_in,
 
@@ -176,7 +177,7 @@ module hwc_csr_file
   assign increment[CNT_SPILLS]     = {3'b000, ev.spill};
   assign increment[CNT_COMMANDS]   = {3'b000, ev.cmd};
   assign increment[CNT_CMD_ERRORS] = {3'b000, ev.cmd_error} + {3'b000, ev_drop};
-  assign increment[CNT_AXI_ERRORS] = {3'b000, ev.axi_error};
+  assign increment[CNT_AXI_ERRORS] = {3'b000, ev.axi_error} + {3'b000, ev_axi_both_in};
 
   // A write clears the counter but keeps the events of that cycle
   always_ff @(posedge clk) begin

@@ -64,6 +64,7 @@ module hwc_spill_fill
   // Events
   output logic                  ev_spill,
   output logic                  ev_axi_error,
+  output logic                  ev_axi_both,
   output logic [AXI_ADDR_W-1:0] axi_err_addr,
   output logic                  axi_err_write
 );
@@ -656,13 +657,9 @@ module hwc_spill_fill
   // Events
   // ==========================================================================
 
-  // A write and a read error in one cycle are reported in turn, the second
-  // from a hold register. An error is lost only when both channels fail in
-  // a cycle in which the hold register is still full.
+  // A write error and a read error in one cycle are counted together, and
+  // the write error's address is the one reported.
   logic                  b_error;
-  logic                  held_valid;
-  logic [AXI_ADDR_W-1:0] held_addr;
-  logic                  held_write;
   logic [AXI_ADDR_W-1:0] b_addr;
   logic [AXI_ADDR_W-1:0] r_addr;
 
@@ -674,36 +671,22 @@ module hwc_spill_fill
     if (!rst_n) begin
       ev_spill      <= 1'b0;
       ev_axi_error  <= 1'b0;
+      ev_axi_both   <= 1'b0;
       axi_err_addr  <= '0;
       axi_err_write <= 1'b0;
-      held_valid    <= 1'b0;
-      held_addr     <= '0;
-      held_write    <= 1'b0;
     end else begin
       ev_spill     <= b_done;
-      ev_axi_error <= held_valid || b_error || r_error;
+      ev_axi_error <= b_error || r_error;
+      ev_axi_both  <= b_error && r_error;
 
-      // Oldest first: held, write, read
-      if (held_valid) begin
-        axi_err_addr  <= held_addr;
-        axi_err_write <= held_write;
-      end else if (b_error) begin
+      // Write first
+      if (b_error) begin
         axi_err_addr  <= b_addr;
         axi_err_write <= 1'b1;
       end else if (r_error) begin
         axi_err_addr  <= r_addr;
         axi_err_write <= 1'b0;
       end
-
-      // Second in line
-      if (held_valid && b_error) begin
-        held_addr  <= b_addr;
-        held_write <= 1'b1;
-      end else if ((held_valid || b_error) && r_error) begin
-        held_addr  <= r_addr;
-        held_write <= 1'b0;
-      end
-      held_valid <= (held_valid && (b_error || r_error)) || (b_error && r_error);
     end
   end
 
