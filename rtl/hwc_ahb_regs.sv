@@ -30,6 +30,7 @@ module hwc_ahb_regs
 
   typedef enum logic [2:0] {
     IDLE,
+    HELD,
     START,
     WAIT,
     ERROR_FIRST,
@@ -40,26 +41,37 @@ module hwc_ahb_regs
   localparam logic [1:0] TRANS_SEQ    = 2'b11;
   localparam logic [2:0] SIZE_WORD    = 3'd2;
 
-  state_e state;
-  logic   address_phase;
-  logic   transfer;
-  logic   bad_transfer;
+  state_e                state;
+  logic                  bus_transfer;
+  logic                  address_phase;
+  logic                  transfer;
+  logic                  bad_transfer;
+  logic                  held_write;
+  logic [CSR_ADDR_W-1:0] held_addr;
+  logic                  held_bad_size;
 
   // Address phase
   assign transfer      = ahb_htrans == TRANS_NONSEQ || ahb_htrans == TRANS_SEQ;
-  assign address_phase = (state == IDLE || state == ERROR_LAST) && ahb_hsel && ahb_hready && transfer;
+  assign bus_transfer  = ahb_hsel && ahb_hready && transfer;
+  assign address_phase = (state == IDLE || state == ERROR_LAST) && bus_transfer;
   assign bad_transfer  = ahb_hsize != SIZE_WORD || h_core_reset;
 
   // Transfer control
-  // h_req has no reset. A fabric reset that drops the request must leave its
-  // data alone, because the core may still take the request whole.
+  // A master that leaves reset at the edge after hresetn rises has its first
+  // address phase sampled at the last edge of the synchronized reset. The
+  // reset branch records the bus at every reset edge, and a transfer seen at
+  // the last one waits in HELD until the front end is out of reset.
+  // h_req has no reset, so a fabric reset leaves an abandoned request whole.
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      state <= IDLE;
-      ahb_hreadyout <= 1'b1;
+      state <= bus_transfer ? HELD : IDLE;
+      ahb_hreadyout <= !bus_transfer;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
       h_req_valid <= 1'b0;
+      held_write <= ahb_hwrite;
+      held_addr <= ahb_haddr;
+      held_bad_size <= ahb_hsize != SIZE_WORD;
     end else begin
       case (state)
         IDLE, ERROR_LAST: begin
@@ -75,6 +87,18 @@ module hwc_ahb_regs
             end else begin
               state <= START;
             end
+          end
+        end
+
+        // Transfer recorded in the last reset cycle
+        HELD: begin
+          h_req.write <= held_write;
+          h_req.addr <= held_addr;
+          if (held_bad_size || h_core_reset) begin
+            ahb_hresp <= 1'b1;
+            state <= ERROR_FIRST;
+          end else begin
+            state <= START;
           end
         end
 
