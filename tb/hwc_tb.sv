@@ -3059,7 +3059,7 @@ module hwc_tb;
     if (!ahb_irq)
       bench_fail("ahb_irq low after a command error with IRQ_CMD_EN set");
 
-    // Reset with no access in flight, then an access at the second edge
+    // Reset with no access in flight, then an access at the first edge
     reg_write(REG_TBL_DATA_LO, 32'h0BAD_CAFE);
     @(negedge hclk);
     hresetn = 0;
@@ -3067,8 +3067,7 @@ module hwc_tb;
       @(posedge hclk);
     #(0.7ns);
     hresetn = 1;
-    repeat (2)
-      @(posedge hclk);
+    @(posedge hclk);
     reg_expect(REG_ID, {16'h4857, 8'(NUM_SLOTS), 7'h0, SHARING});
     reg_expect(REG_TBL_DATA_LO, 32'h0BAD_CAFE);
 
@@ -3094,9 +3093,8 @@ module hwc_tb;
       #(0.9ns);
       hresetn = 1;
 
-      // Access whose address phase starts at the second edge after the release
-      repeat (2)
-        @(posedge hclk);
+      // Access whose address phase starts at the first edge after the release
+      @(posedge hclk);
       ahb.access(0, REG_TBL_DATA_LO, '0, 3'd2, data, error, abandoned);
       if (error || abandoned || (data != written && data != previous))
         bench_fail($sformatf("TBL_DATA_LO after fabric reset: %h error %0d, expected %h or %h",
@@ -3150,8 +3148,7 @@ module hwc_tb;
       @(posedge hclk);
     #(0.3ns);
     hresetn = 1;
-    repeat (2)
-      @(posedge hclk);
+    @(posedge hclk);
     begin
       ahb_result_t result;
       ahb.wait_result(id, result);
