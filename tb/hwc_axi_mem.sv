@@ -73,6 +73,7 @@ module hwc_axi_mem
     logic [AXI_ADDR_W-1:0] addr;
     int                    beats;
     bit                    error;
+    bit                    every_beat;
     longint                due;
     logic [AXI_DATA_W-1:0] data[4];
   } burst_t;
@@ -354,7 +355,8 @@ module hwc_axi_mem
           bench_fail($sformatf("read burst of %0d beats, expected 1 or 4", arlen + 1));
         r_item.addr  = araddr;
         r_item.beats = (arlen == 3) ? 4 : 1;
-        r_item.error = 0;
+        r_item.error      = 0;
+        r_item.every_beat = model != null && model.mem_config.fail_all;
         for (int beat = 0; beat < r_item.beats; beat++) begin
           beat_addr = araddr + 40'(beat * 32);
           r_item.data[beat] = dram.read_beat(beat_addr);
@@ -373,8 +375,9 @@ module hwc_axi_mem
                    r_item.error, r_item.due);
       end
 
-      // Read data, in order. An error is reported on the last beat only, with
-      // poisoned data, so a line taken from it shows as a mismatch.
+      // Read data, in order. An error is reported on the last beat only, or on every
+      // beat while every access fails, with poisoned data, so a line taken from it shows
+      // as a mismatch. Each beat answered SLVERR counts as one read error.
       if (rvalid && rready)
         rvalid <= 0;
       if (r_go) begin
@@ -383,7 +386,7 @@ module hwc_axi_mem
         rvalid <= 1;
         rid    <= '0;
         rlast  <= last;
-        if (last && r_queue[0].error) begin
+        if (r_queue[0].error && (last || r_queue[0].every_beat)) begin
           rresp <= RESP_SLVERR;
           rdata <= {8{32'hDEAD_BEEF}};
           read_errors++;

@@ -153,6 +153,7 @@ package hwc_model;
     int unsigned fill_delay        = 0;
     bit          aw_waits_for_w    = 0;
     bit          errors_together   = 0;
+    bit          fail_all          = 0;
 
     // Error regions: flow window bases (address [39:23]) and dictionary bases
     bit bad_read_flow[int unsigned];
@@ -171,6 +172,8 @@ package hwc_model;
     endfunction
 
     function bit read_fails(addr_t addr);
+      if (fail_all)
+        return 1;
       if (bad_read_flow.exists(int'(addr[39:23])))
         return 1;
       if (bad_read_dict.exists(int'(addr[39:16])))
@@ -179,7 +182,7 @@ package hwc_model;
     endfunction
 
     function bit write_fails(addr_t addr);
-      return bad_write_flow.exists(int'(addr[39:23]));
+      return fail_all || bad_write_flow.exists(int'(addr[39:23]));
     endfunction
 
     function bit fill_fails(addr_t addr);
@@ -492,8 +495,8 @@ package hwc_model;
       spills_pending++;
     endfunction
 
-    // An append accepted before a command that closed its flow may be served after
-    // it and dropped. Its line is then taken back and counted as a drop.
+    // Takes back an accepted append that the design dropped, once the bench has failed
+    // on it, so that later checks start from the design's state.
     function void withdraw_append(int flow_number, int unsigned line);
       hwc_flow flow;
       addr_t   addr;
@@ -681,8 +684,16 @@ package hwc_model;
                          flow.attached);
       if (word[9:0] != 0)
         return $sformatf("context %0d reserved bits %h", flow_number, word[9:0]);
-      if (!flow.open)
+
+      // A closed flow holds no slot, and its context keeps the end it had at CLOSE
+      if (!flow.open) begin
+        if (word[CTX_SVALID])
+          return $sformatf("closed context %0d holds slot %0d", flow_number, word[50:46]);
+        if (word[45:27] != flow.end_line[18:0])
+          return $sformatf("closed context %0d end %h, expected %h", flow_number, word[45:27],
+                           flow.end_line);
         return "";
+      end
       if (flow.attached && word[61:52] != flow.dict_index[9:0])
         return $sformatf("context %0d dictionary %h, expected %h", flow_number, word[61:52],
                          flow.dict_index);
