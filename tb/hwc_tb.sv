@@ -75,11 +75,15 @@ module hwc_tb;
   end
 
   // The fabric clock starts at an odd offset so that its edges walk across the core's.
+  // A test may change its half period between edges to try other clock ratios.
+  real hclk_half_ns;
+
   initial begin
-    hclk = 0;
+    hclk         = 0;
+    hclk_half_ns = 1.25;
     #(0.377ns);
     forever
-      #(1.25ns) hclk = ~hclk;
+      #(hclk_half_ns * 1ns) hclk = ~hclk;
   end
 
   // ==========================================================================
@@ -2142,6 +2146,15 @@ module hwc_tb;
     check_reopen_during_writeback();
     check_close_with_waiting_append();
 
+    // Commands meeting appends accepted before them, and the context after CLOSE
+    model.mem_config.set_speed(8, 30, 6, 24);
+    for (int trial = 0; trial < 3; trial++) begin
+      check_append_before_close(96 + trial, 3000 + 32 * trial, trial == 0 ? 60 : 200 * trial);
+      check_append_before_open(90 + 2 * trial, 91 + 2 * trial, 3016 + 32 * trial,
+                               trial == 0 ? 60 : 200 * trial);
+    end
+    check_close_write_back();
+
     // Spill buffer back-pressure
     for (int k = 0; k < 300; k++)
       append(k % NUM_LANES, flow, rng.line());
@@ -2227,12 +2240,12 @@ module hwc_tb;
       clocks(50);
     end while (appends_waiting() != waiting);
     command(cmd_close(held));
-    wait_commands();
     clocks(100);
     model.mem_config.aw_ready_percent = 100;
     model.mem_config.w_ready_percent  = 100;
+    wait_commands();
 
-    // Appends accepted before the CLOSE and served after it are dropped
+    // Appends accepted before the CLOSE are written and spilled
     start = cycle;
     while (!(lanes_idle() && mem.idle()) && cycle - start < 20000)
       @(posedge clk);
@@ -2242,6 +2255,8 @@ module hwc_tb;
       line = (line - 1) & LINE_MASK;
       if (!model.spill_waiting(held, line))
         break;
+      bench_fail($sformatf("append of line %0d to flow %0d accepted before its CLOSE was not spilled",
+                           line, held));
       model.withdraw_append(held, line);
     end
     wait_quiet();
@@ -2252,6 +2267,139 @@ module hwc_tb;
     wait_quiet(20);
     reg_expect(REG_MISSES, 1);
     reg_expect(REG_EVICTIONS, 0);
+  endtask
+
+  // Every slot is taken by a cold flow whose fill is held back for 900 cycles, so that
+  // no slot is eligible and an append of a flow without a slot waits in the queue.
+  task automatic hold_every_slot(int first);
+    int unsigned bursts;
+    longint      start;
+    for (int i = 0; i < NUM_SLOTS; i++)
+      command(cmd_open(first + i, new_flow_base(), NUM_BANKS));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    bursts = mem.fills;
+    model.mem_config.fill_delay = 900;
+    for (int i = 0; i < NUM_SLOTS; i++)
+      append(i % NUM_LANES, first + i, rng.line());
+    start = cycle;
+    while (mem.fills - bursts < NUM_SLOTS && cycle - start < 2000)
+      @(posedge clk);
+    if (mem.fills - bursts < NUM_SLOTS)
+      bench_fail($sformatf("%0d fills of %0d cold flows issued within 2000 cycles", mem.fills - bursts,
+                           NUM_SLOTS));
+    model.mem_config.fill_delay = 0;
+  endtask
+
+  task automatic wait_spilled(int flow, int limit);
+    longint start;
+    start = cycle;
+    while ((model.flows[flow].spills != 0 || !lanes_idle()) && cycle - start < limit)
+      @(posedge clk);
+  endtask
+
+  // An append accepted long before a CLOSE of its flow must be written and spilled
+  task automatic check_append_before_close(int flow, int first, int gap);
+    int unsigned line;
+    command(cmd_open(flow, new_flow_base(), 777));
+    wait_commands();
+    hold_every_slot(first);
+    line = model.flows[flow].end_line;
+    append(0, flow, rng.line());
+    wait_lanes();
+    clocks(gap);
+    command(cmd_close(flow));
+    wait_commands();
+    wait_spilled(flow, 3000);
+    if (model.spill_waiting(flow, line)) begin
+      bench_fail($sformatf("append of line %0d to flow %0d accepted %0d cycles before its CLOSE was not spilled",
+                           line, flow, gap));
+      model.withdraw_append(flow, line);
+    end else begin
+      check_context(flow);
+    end
+    wait_quiet(50);
+    check_counters();
+  endtask
+
+  // An append accepted while its flow is closed must be dropped, even when an OPEN of
+  // that flow is accepted before the append reaches the miss handler
+  task automatic check_append_before_open(int open_flow, int closed_flow, int first, int gap);
+    logic [31:0] errors;
+    command(cmd_open(open_flow, new_flow_base(), 300));
+    wait_commands();
+    hold_every_slot(first);
+    append(0, open_flow, rng.line());
+    wait_lanes();
+    clocks(2);
+    append(1, closed_flow, rng.line());
+    wait_lanes();
+    clocks(gap);
+    command(cmd_open(closed_flow, new_flow_base(), 1000));
+    wait_commands();
+    wait_spilled(open_flow, 3000);
+    wait_quiet(50);
+    reg_read(REG_CMD_ERRORS, errors);
+    if (errors != model.cmd_errors)
+      bench_fail($sformatf("append to closed flow %0d accepted %0d cycles before its OPEN: CMD_ERRORS %0d, expected %0d",
+                           closed_flow, gap, errors, model.cmd_errors));
+    clear_counters();
+    read_line(2, closed_flow, 1000);
+    read_line(3, closed_flow, 999);
+    wait_lanes();
+  endtask
+
+  // A closed context holds no slot and keeps the end that the slot reached. A CLOSE
+  // right before an OPEN of the same flow must not carry the old slot into the new window.
+  task automatic check_close_write_back();
+    logic [63:0] word;
+    int          flow;
+    int unsigned base;
+    flow = 77;
+    base = new_flow_base();
+    command(cmd_open(flow, base, 1000));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, flow, 999);
+    wait_quiet(20);
+    for (int k = 0; k < 5; k++)
+      append(k % NUM_LANES, flow, rng.line());
+    wait_quiet(50);
+    command(cmd_close(flow));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    table_read(0, flow, word);
+    if (word[CTX_OPEN] || word[CTX_SVALID] || word[CTX_END_LSB +: LINE_W] != 19'd1005)
+      bench_fail($sformatf("context of flow %0d after CLOSE: open %0d svalid %0d slot %0d end %0d, expected svalid 0 and end 1005",
+                           flow, word[CTX_OPEN], word[CTX_SVALID], word[CTX_SLOT_LSB +: SLOT_W],
+                           word[CTX_END_LSB +: LINE_W]));
+
+    // Reopened from the context's end, in the next cycle and later
+    for (int round = 0; round < 2; round++) begin
+      command(cmd_open(flow, base, model.flows[flow].end_line));
+      wait_commands();
+      clocks(GUARD_CYCLES);
+      read_line(0, flow, model.flows[flow].end_line - 1);
+      wait_quiet(20);
+      for (int k = 0; k < 5; k++)
+        append(k % NUM_LANES, flow, rng.line());
+      wait_quiet(50);
+      command(cmd_close(flow));
+      if (round == 0)
+        command(cmd_open(flow, base, model.flows[flow].end_line + 5));
+      wait_commands();
+      clocks(GUARD_CYCLES);
+      for (int k = 0; k < 16; k++)
+        read_line(k % NUM_LANES, flow, model.flows[flow].end_line - 1 - k);
+      wait_lanes();
+      check_context(flow);
+      if (round == 0) begin
+        command(cmd_close(flow));
+        wait_commands();
+      end
+    end
+    wait_quiet(50);
+    check_context(flow);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2735,6 +2883,51 @@ module hwc_tb;
   // AXI4 error responses
   // --------------------------------------------------------------------------
 
+  // Every write and every read beat fails while a flow with a slot spills at one line a
+  // cycle and sixteen cold flows fetch their fills, so write and read errors arrive in the
+  // same cycles several cycles running. Each one must count in AXI_ERRORS.
+  task automatic check_error_count();
+    int          spill_flow;
+    int          first;
+    int unsigned write_errors;
+    int unsigned read_errors;
+    logic [31:0] counted;
+    spill_flow = 840;
+    first      = 850;
+    command(cmd_open(spill_flow, new_flow_base(), 64));
+    for (int i = 0; i < 16; i++)
+      command(cmd_open(first + i, new_flow_base(), 300));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, spill_flow, 63);
+    wait_quiet(20);
+    clear_counters();
+    clear_irq();
+    write_errors = mem.write_errors;
+    read_errors  = mem.read_errors;
+
+    model.mem_config.fail_all      = 1;
+    model.mem_config.r_gap_percent = 0;
+    for (int i = 0; i < 16; i++)
+      read_line(i % NUM_LANES, first + i, 299);
+    clocks(20);
+    for (int k = 0; k < 96; k++)
+      append(k % NUM_LANES, spill_flow, rng.line());
+    wait_quiet(100);
+    model.mem_config.fail_all      = 0;
+    model.mem_config.r_gap_percent = 10;
+
+    write_errors = mem.write_errors - write_errors;
+    read_errors  = mem.read_errors - read_errors;
+    reg_read(REG_AXI_ERRORS, counted);
+    if (counted != write_errors + read_errors)
+      bench_fail($sformatf("AXI_ERRORS %0d after %0d write errors and %0d read error beats, expected %0d",
+                           counted, write_errors, read_errors, write_errors + read_errors));
+    check_axi_error_addr();
+    clear_counters();
+    clear_irq();
+  endtask
+
   task automatic test_axi_error();
     int          write_flow;
     int          read_flow;
@@ -2856,6 +3049,8 @@ module hwc_tb;
     model.mem_config.set_speed(8, 30, 6, 24);
     final_checks();
     clear_irq();
+
+    check_error_count();
 
     // Mixed traffic with the failing windows in the pool
     load_hashes(3);
@@ -3033,6 +3228,150 @@ module hwc_tb;
   // Fabric reset during register accesses
   // --------------------------------------------------------------------------
 
+  // Transfers whose address phase is driven at the first edge after a fabric reset ends:
+  // a write and a read after a long reset, then a write after a pulse shorter than an
+  // hclk cycle that abandons a read in flight.
+  task automatic check_first_edge_access();
+    ahb_result_t result;
+    logic [31:0] data;
+    logic [31:0] expected;
+    int          id;
+    int          abandoned_id;
+    string       access;
+    string       reset;
+    abandoned_id = -1;
+    for (int round = 0; round < 3; round++) begin
+      reg_write(REG_TBL_DATA_HI, 32'h1111_0000);
+      if (round < 2) begin
+        @(negedge hclk);
+        hresetn = 0;
+        repeat (4)
+          @(posedge hclk);
+      end else begin
+        abandoned_id = ahb.submit(0, REG_ID, '0, 3'd2, 1);
+        while (!ahb.data_busy)
+          @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 0;
+        @(posedge hclk);
+      end
+      #(0.4ns);
+      hresetn = 1;
+      if (abandoned_id >= 0)
+        ahb.wait_result(abandoned_id, result);
+
+      // Queued before the next edge, so that the master drives its address phase there
+      if (round == 1)
+        id = ahb.submit(0, REG_ID, '0, 3'd2, 1);
+      else
+        id = ahb.submit(1, REG_TBL_DATA_HI, 32'h5A5A_0000 + round, 3'd2, 1);
+      ahb.wait_result(id, result);
+      expected = round == 1 ? {16'h4857, 8'(NUM_SLOTS), 7'h0, SHARING} : 32'h5A5A_0000 + round;
+      if (round != 1)
+        reg_read(REG_TBL_DATA_HI, data);
+      else
+        data = result.rdata;
+      access = round == 1 ? "read of ID" : "write of TBL_DATA_HI";
+      reset  = round == 2 ? "a fabric reset pulse" : "a fabric reset";
+      if (result.error || result.abandoned || data != expected)
+        bench_fail($sformatf("%s at the first edge after %s: error %0d abandoned %0d, reads %h, expected %h",
+                             access, reset, result.error, result.abandoned, data, expected));
+    end
+  endtask
+
+  // Fabric resets swept across a write of IRQ_STATUS, with hclk faster and then slower than
+  // clk. The core must take the whole write or none of it, and no other register may
+  // change. Both status bits are set before each write, so a partial write shows.
+  task automatic check_reset_during_write();
+    real         halves[2];
+    real         steps[2];
+    int          bad_flow;
+    int unsigned bad_base;
+    int          id;
+    int          tries;
+    ahb_result_t result;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] held_values[4];
+    logic [7:0]  held_regs[4];
+    halves    = '{0.15, 0.55};
+    steps     = '{0.083, 0.17};
+    held_regs = '{REG_CTRL, REG_TBL_INDEX, REG_TBL_DATA_LO, REG_TBL_DATA_HI};
+    held_values = '{32'h0000_0A01, 32'h0001_0123, 32'hCAFE_F00D, 32'h1234_5678};
+    bad_flow = 1290;
+    bad_base = new_flow_base();
+    model.mem_config.bad_write_flow[bad_base] = 1;
+    command(cmd_open(bad_flow, bad_base, 0));
+    wait_commands();
+    foreach (held_regs[i])
+      reg_write(held_regs[i], held_values[i]);
+
+    foreach (halves[ratio]) begin
+      @(posedge hclk);
+      hclk_half_ns = halves[ratio];
+      for (int offset = 0; offset < 40; offset++) begin
+        // Both status bits set: a rejected command and a failed spill
+        reg_read(REG_IRQ_STATUS, status);
+        if (!status[1])
+          command({4'd9, 60'h0});
+        if (!status[0])
+          append(offset % NUM_LANES, bad_flow, rng.line());
+        tries = 0;
+        while (status != 32'h3 && tries < 50) begin
+          clocks(20);
+          reg_read(REG_IRQ_STATUS, status);
+          tries++;
+        end
+        if (status != 32'h3)
+          bench_fail($sformatf("IRQ_STATUS %h after a rejected command and a failed spill, expected 3",
+                               status));
+
+        // Reset asserted a swept time after the data phase starts
+        id = ahb.submit(1, REG_IRQ_STATUS, 32'h3, 3'd2, 1);
+        while (!ahb.data_busy)
+          @(posedge hclk);
+        #(steps[ratio] * offset * 1ns);
+        hresetn = 0;
+        repeat (3)
+          @(posedge hclk);
+        #(hclk_half_ns * 0.5 * 1ns);
+        hresetn = 1;
+        ahb.wait_result(id, result);
+        repeat (4)
+          @(posedge hclk);
+        clocks(10);
+
+        reg_read(REG_IRQ_STATUS, status);
+        if (status == 32'h0) begin
+          irq_axi_base  = mem.read_errors + mem.write_errors;
+          model.irq_cmd = 0;
+        end
+        if (status != 32'h3 && status != 32'h0)
+          bench_fail($sformatf("IRQ_STATUS %h after a fabric reset %0.2f ns into its write at hclk period %0.2f ns, expected 3 or 0",
+                               status, steps[ratio] * offset, 2 * hclk_half_ns));
+        foreach (held_regs[i]) begin
+          reg_read(held_regs[i], data);
+          if (data != held_values[i]) begin
+            bench_fail($sformatf("register %h reads %h after a fabric reset %0.2f ns into a write of IRQ_STATUS at hclk period %0.2f ns, expected %h",
+                                 held_regs[i], data, steps[ratio] * offset, 2 * hclk_half_ns,
+                                 held_values[i]));
+            reg_write(held_regs[i], held_values[i]);
+          end
+        end
+      end
+    end
+
+    // A last failed spill after the clear, so that AXI_ERR_ADDR holds a known error
+    @(posedge hclk);
+    hclk_half_ns = 1.25;
+    wait_quiet(50);
+    reg_write(REG_CTRL, CTRL_RESET);
+    reg_write(REG_TBL_INDEX, 32'h0);
+    clear_irq();
+    append(0, bad_flow, rng.line());
+    wait_quiet(50);
+  endtask
+
   task automatic test_reset_fabric();
     int          id;
     logic [31:0] data;
@@ -3160,6 +3499,10 @@ module hwc_tb;
     traffic_on = 0;
     final_checks();
     check_tables();
+
+    check_first_edge_access();
+    check_reset_during_write();
+    final_checks();
   endtask
 
   // --------------------------------------------------------------------------
