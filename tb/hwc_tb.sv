@@ -352,6 +352,10 @@ module hwc_tb;
   int unsigned      r_beats;
   int unsigned      fill_bursts;
 
+  // Write and read errors answered in one cycle, and in two cycles running
+  bit               error_pair;
+  int unsigned      error_pairs_running;
+
   // AXI error expectations
   int unsigned      axi_errors_base;
   int unsigned      irq_axi_base;
@@ -676,6 +680,15 @@ module hwc_tb;
         r_beats = 0;
       end
     end
+  end
+
+  always @(posedge clk) begin
+    bit pair;
+    pair = rst_n && axi_bvalid && axi_bready && axi_bresp != 2'b00 &&
+           axi_rvalid && axi_rready && axi_rresp != 2'b00;
+    if (pair && error_pair)
+      error_pairs_running++;
+    error_pair = pair;
   end
 
   // Interrupt and fabric reset rules
@@ -2891,6 +2904,7 @@ module hwc_tb;
     int          first;
     int unsigned write_errors;
     int unsigned read_errors;
+    int unsigned pairs;
     logic [31:0] counted;
     spill_flow = 840;
     first      = 850;
@@ -2905,6 +2919,7 @@ module hwc_tb;
     clear_irq();
     write_errors = mem.write_errors;
     read_errors  = mem.read_errors;
+    pairs        = error_pairs_running;
 
     model.mem_config.fail_all      = 1;
     model.mem_config.r_gap_percent = 0;
@@ -2919,6 +2934,8 @@ module hwc_tb;
 
     write_errors = mem.write_errors - write_errors;
     read_errors  = mem.read_errors - read_errors;
+    if (error_pairs_running == pairs)
+      bench_fail("no write and read errors answered together in two cycles running");
     reg_read(REG_AXI_ERRORS, counted);
     if (counted != write_errors + read_errors)
       bench_fail($sformatf("AXI_ERRORS %0d after %0d write errors and %0d read error beats, expected %0d",
@@ -3294,6 +3311,7 @@ module hwc_tb;
     logic [31:0] data;
     logic [31:0] held_values[4];
     logic [7:0]  held_regs[4];
+    int          taken;
     halves    = '{0.15, 0.55};
     steps     = '{0.083, 0.17};
     held_regs = '{REG_CTRL, REG_TBL_INDEX, REG_TBL_DATA_LO, REG_TBL_DATA_HI};
@@ -3309,6 +3327,7 @@ module hwc_tb;
     foreach (halves[ratio]) begin
       @(posedge hclk);
       hclk_half_ns = halves[ratio];
+      taken = 0;
       for (int offset = 0; offset < 40; offset++) begin
         // Both status bits set: a rejected command and a failed spill
         reg_read(REG_IRQ_STATUS, status);
@@ -3345,6 +3364,7 @@ module hwc_tb;
         if (status == 32'h0) begin
           irq_axi_base  = mem.read_errors + mem.write_errors;
           model.irq_cmd = 0;
+          taken++;
         end
         if (status != 32'h3 && status != 32'h0)
           bench_fail($sformatf("IRQ_STATUS %h after a fabric reset %0.2f ns into its write at hclk period %0.2f ns, expected 3 or 0",
@@ -3359,6 +3379,11 @@ module hwc_tb;
           end
         end
       end
+
+      // The sweep must reach both sides of the point at which the core takes the write
+      if (taken == 0 || taken == 40)
+        bench_fail($sformatf("fabric resets at hclk period %0.2f ns: %0d of 40 writes taken, so the sweep missed the crossing",
+                             2 * hclk_half_ns, taken));
     end
 
     // A last failed spill after the clear, so that AXI_ERR_ADDR holds a known error
@@ -3825,6 +3850,8 @@ module hwc_tb;
     spills_base      = 0;
     r_beats          = 0;
     fill_bursts      = 0;
+    error_pair       = 0;
+    error_pairs_running = 0;
     counters_loose   = 0;
     irq_loose        = 0;
     last_command_codes = 0;
