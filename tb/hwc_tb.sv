@@ -2328,10 +2328,11 @@ module hwc_tb;
       bench_fail($sformatf("append of line %0d to flow %0d accepted %0d cycles before its CLOSE was not spilled",
                            line, flow, gap));
       model.withdraw_append(flow, line);
+      wait_quiet(50);
     end else begin
+      wait_quiet(50);
       check_context(flow);
     end
-    wait_quiet(50);
     check_counters();
   endtask
 
