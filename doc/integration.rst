@@ -142,9 +142,10 @@ released (*hwc: history window spill and fill controller*, section 2.3).
 
 ``hresetn`` can be asserted alone at any time. The core keeps running on the
 control values it holds. A register access in flight is abandoned by the
-front end, and a write may still take effect. The front end leaves reset at
-the second rising edge of ``hclk`` after ``hresetn`` rises, and a transfer
-whose address phase starts at that edge or later is served.
+front end, and a write may still take effect as itself. A transfer whose
+address phase starts at the first rising edge of ``hclk`` after ``hresetn``
+rises, or later, is served, the first with wait states until the front end
+is out of reset.
 
 5. Scan
 =======

@@ -410,12 +410,13 @@ Register access while ``rst_n`` is asserted            ERROR response, no effect
 Register access in flight when ``rst_n`` asserts       ERROR response, or the core's answer if it
                                                        reached the front end before the reset did;
                                                        no effect on later accesses
-Register access in flight when ``hresetn`` asserts     abandoned; the core may complete a write
+Register access in flight when ``hresetn`` asserts     abandoned; the core completes the whole
+                                                       access or none of it
 Register access right after ``rst_n`` ends             ERROR until the front end has seen the core
                                                        leave reset, about six ``clk`` and four
                                                        ``hclk`` cycles; served normally after that
-Register access at the second ``hclk`` edge after      served normally
-``hresetn`` rises
+Register access at or after the first ``hclk``         served, the first with wait states until the
+edge after ``hresetn`` rises                           front end is out of reset
 Lane or command request in the first cycle after       held by ready low until the clearing walk
 ``rst_n`` ends                                         ends; then served against closed flows
 =====================================================  ==============================================

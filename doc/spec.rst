@@ -75,12 +75,14 @@ While ``hresetn`` is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is
 OKAY and ``ahb_irq`` is low. The core keeps running on the control values it
 holds. A register access in flight when ``hresetn`` asserts is abandoned by
 the front end, and the core side completes it without an answer, so a write
-may take effect. The front end leaves reset at the second rising edge of
-``hclk`` after ``hresetn`` rises, through its synchronizer, and a transfer
-whose address phase starts at that edge or later (its address sampled at the
-third edge or later) is served normally. A master
-that starts a transfer earlier is itself still in reset by the AMBA rules,
-because HRESETn is synchronous to HCLK.
+may take effect. A master may drive its first address phase from the first
+rising edge of ``hclk`` after ``hresetn`` rises, and it is sampled at the
+second edge, where the front end's synchronized reset still holds. The front
+end records the transfer at that edge, drives ``ahb_hreadyout`` low and
+serves it with wait states once it is out of reset. Transfers on the bus at
+earlier reset edges are ignored, because a master in reset drives IDLE. A
+pulse of ``hresetn`` shorter than an ``hclk`` period resets the front end
+and its half of the crossing in the same way, through the synchronizer.
 
 2.3 Register crossing
 ---------------------
@@ -88,7 +90,11 @@ because HRESETn is synchronous to HCLK.
 A register access crosses from ``hclk`` to ``clk`` by a four-phase request and
 acknowledge. Every crossing signal, request and response data included, passes
 a two-stage synchronizer, and data is read one cycle after its handshake line,
-so the crossing holds for any ratio of the two clocks.
+so the crossing holds for any ratio of the two clocks. The request data and
+the response data have no reset. The front end changes its request data only
+when it starts a new transfer, at least two ``hclk`` edges after its request
+has fallen, so a fabric reset that drops a request leaves the data whole and
+the core takes the whole access or none of it.
 
 After its own reset the core side accepts no request until the front end has
 seen the core's reset and answered its waiting access. The core holds a block
@@ -604,8 +610,8 @@ sent before it (rule 11).
 At most 32 writes and 16 read bursts are outstanding. A spill accepted in the
 same cycle as a read counts as before it. W may lead AW, beats are counted
 from the request's length, and ``axi_rlast``, ``axi_rid`` and ``axi_bid`` are
-not read. A write error and a read error in the same cycle are reported in
-turn.
+not read. A write error and a read error in the same cycle both count in
+that cycle, and AXI_ERR_ADDR then takes the write's address.
 
 10. Dictionary sharing
 ======================
