@@ -400,8 +400,14 @@ replaces its row                                       or from DRAM, never the n
 A fill and an append of one row                        the append's data stands
 Two misses to one flow, any cycles, any lanes          one slot is allocated; both reads are served
 Two appends to one flow in one cycle                   one is accepted; the other waits a cycle
-A command and a lane request on one flow               the order is free: the request is served as
-                                                       before or after the command
+An append accepted before an OPEN or CLOSE of its      served as the flow stood before the command,
+flow enters the command unit's request stage           which waits for it
+A read waiting in its lane's slow entry when a         answered as the flow stood before the command,
+command of its flow enters the request stage           which waits for its response
+Any other command and lane request on one flow         the order is free: the request is served as
+                                                       before or after the command; after an OPEN
+                                                       or CLOSE that waited, ``lane_ap_ready`` stays
+                                                       low until the command has taken effect
 Two commands on one context or dedupe macro            served in order, the second a cycle later
 A DRAM read and a spill of one line                    the read returns the spilled data
 Dictionary reference count reaching zero               the dictionary's slot is released before the

@@ -325,8 +325,12 @@ the bank write is done, and the line is readable from then on.
 
 An append whose flow has no slot asks the miss handler for an allocation and
 waits. If the flow is not open, the miss handler tells the lane to drop the
-append, and the drop is counted as an error event. ``lane_ap_ready`` goes to at most one asking lane a cycle, by rotating
-priority, while the queue and the input register have room.
+append, and the drop is counted as an error event. OPEN and CLOSE of a flow
+wait in the command unit's request stage while an append of that flow
+accepted before them is queued, so the miss handler finds the flow as it
+stood at the append's acceptance. ``lane_ap_ready`` goes to at most one
+asking lane a cycle, by rotating priority, while the queue and the input
+register have room.
 
 Each commit pushes one spill, so sustained appends are bounded at one line a
 cycle for the block. Section 8.2 gives the AXI4 write that carries each
@@ -404,7 +408,8 @@ earlier than the second cycle after the allocation.
 -----------
 
 ``CLOSE`` marks the flow's slot closing. A closing slot no longer matches
-requests and becomes invalid when it is eligible. In the final drop a
+requests and becomes invalid when it is eligible, and the miss handler then
+writes its end back to the closed context with the slot field cleared. In the final drop a
 dictionary slot whose reference count reaches zero, or whose dedupe entry is
 dropped or reloaded, is released the same way, and the command that caused
 it waits until the slot is invalid.
