@@ -211,6 +211,22 @@ package hwc_model;
     int          spills;
     longint      last_lane_cycle;
     longint      busy_until;
+
+    function hwc_flow copy();
+      hwc_flow twin;
+      twin = new();
+      twin.open           = open;
+      twin.attached       = attached;
+      twin.dict_index     = dict_index;
+      twin.base           = base;
+      twin.end_line       = end_line;
+      twin.epoch          = epoch;
+      twin.touched        = touched;
+      twin.written        = written;
+      twin.appended       = appended;
+      twin.appended_cycle = appended_cycle;
+      return twin;
+    endfunction
   endclass
 
   class hwc_dict;
@@ -252,6 +268,9 @@ package hwc_model;
     hwc_flow       flows[NUM_FLOWS];
     hwc_dict       dicts[1 << DICT_REF_W];
     hwc_mem_config mem_config;
+
+    // Flows as they stood before an OPEN or CLOSE, by flow and epoch
+    hwc_flow       retired[longint];
 
     // Expected DRAM: every accepted append, by line address
     line_t         shadow[logic [35:0]];
@@ -304,6 +323,7 @@ package hwc_model;
         dicts[i].length = 0;
         dicts[i].refs   = 0;
       end
+      retired.delete();
       foreach (spill_queue[key])
         unknown[key] = 1;
       spill_queue.delete();
@@ -314,6 +334,10 @@ package hwc_model;
       err_cmd           = 0;
       irq_cmd           = 0;
       irq_cmd_uncertain = 0;
+    endfunction
+
+    function longint window_key(int flow_number, int unsigned epoch);
+      return (longint'(flow_number) << 32) | longint'(epoch);
     endfunction
 
     function void clear_counters();
@@ -418,6 +442,12 @@ package hwc_model;
         dicts[cmd[33:24]].written = 1;
       if (cmd[63:60] inside {CMD_CLOSE, CMD_DETACH} && flow.attached)
         dicts[flow.dict_index].written = 1;
+
+      // A read accepted before the command is answered from the flow as it stood, so the
+      // old state is kept while any lane request of the flow is in flight.
+      if (cmd[63:60] inside {CMD_OPEN, CMD_CLOSE} && flow.lane_refs != 0)
+        retired[window_key(cmd[59:48], flow.epoch)] = flow.copy();
+
       case (cmd[63:60])
         CMD_OPEN: begin
           flow.open     = 1;
@@ -603,8 +633,11 @@ package hwc_model;
       if (!error)
         data_responses++;
 
-      if (flow.epoch != item.epoch)
-        return $sformatf("flow %0d changed state while its read was in flight", item.flow);
+      if (flow.epoch != item.epoch) begin
+        if (!retired.exists(window_key(item.flow, item.epoch)))
+          return $sformatf("flow %0d changed state while its read was in flight", item.flow);
+        flow = retired[window_key(item.flow, item.epoch)];
+      end
 
       if (!item.open) begin
         error_ok = 1;
