@@ -253,6 +253,8 @@ package hwc_model;
     int unsigned dict_length;
     bit          measured;
     int          timing;
+    longint      answer_cycle = -1;
+    bit          answer_error;
   endclass
 
   class hwc_spill;

@@ -421,6 +421,8 @@ module hwc_tb;
       return;
     end
     item = outstanding[lane].pop_front();
+    item.answer_cycle = cycle;
+    item.answer_error = lane_rsp_error[lane];
     if (trace)
       $display("%0d response lane %0d flow %0d offset %h error %0d data %h", cycle, lane, item.flow,
                item.offset, lane_rsp_error[lane], lane_rsp_data[lane*DATA_W +: DATA_W]);
@@ -2168,6 +2170,12 @@ module hwc_tb;
     end
     check_close_write_back();
 
+    // Reads held behind a slow read while a CLOSE or OPEN of their flow arrives
+    for (int trial = 0; trial < 3; trial++) begin
+      check_read_before_close(520 + trial, 530 + trial, 2 + trial, trial == 0 ? 60 : 200 * trial);
+      check_read_before_open(540 + trial, 550 + trial, 5 + trial, trial == 0 ? 60 : 200 * trial);
+    end
+
     // Spill buffer back-pressure
     for (int k = 0; k < 300; k++)
       append(k % NUM_LANES, flow, rng.line());
@@ -2413,6 +2421,125 @@ module hwc_tb;
       end
     end
     wait_quiet(50);
+    check_context(flow);
+  endtask
+
+  // A read of a cold flow waits on one lane for its refetch, so the two reads of the flow
+  // under test behind it are accepted and held in L1 and L0. The memory answers reads
+  // about 300 cycles after a command presented gap cycles after the held read.
+  task automatic hold_lane(int lane, int cold, int flow, int unsigned line, int gap,
+                           output hwc_read slow, output hwc_read held, output hwc_read behind);
+    slow   = null;
+    held   = null;
+    behind = null;
+    model.mem_config.set_speed(gap + 300, gap + 360, 6, 24);
+    read_line(lane, cold, model.flows[cold].end_line - 1);
+    read_line(lane, flow, line);
+    read_line(lane, flow, line - NUM_BANKS - 1);
+    while (read_queue[lane].size() != 0 || lane_rd_valid[lane])
+      @(posedge clk);
+    if (outstanding[lane].size() != 3) begin
+      bench_fail($sformatf("lane %0d holds %0d reads after the slow read of flow %0d, expected 3",
+                           lane, outstanding[lane].size(), cold));
+      model.mem_config.set_speed(8, 30, 6, 24);
+      return;
+    end
+    slow   = outstanding[lane][0];
+    held   = outstanding[lane][1];
+    behind = outstanding[lane][2];
+  endtask
+
+  task automatic command_after(hwc_read held, int gap, logic [63:0] data, output longint presented);
+    while (cycle < held.accept_cycle + gap)
+      @(posedge clk);
+    command(data);
+    while (command_queue.size() != 0)
+      @(posedge clk);
+    presented = command_wait;
+    model.mem_config.set_speed(8, 30, 6, 24);
+  endtask
+
+  // The case is reached only if the held reads were accepted while the slow read was
+  // outstanding and were still waiting when the command was presented.
+  function automatic bit held_across(string name, hwc_read slow, hwc_read held, longint presented);
+    if (held.accept_cycle < slow.answer_cycle && presented < slow.answer_cycle)
+      return 1;
+    bench_fail($sformatf("%s of flow %0d presented at %0d: slow read answered at %0d, held read accepted at %0d, so no read was held across the command",
+                         name, held.flow, presented, slow.answer_cycle, held.accept_cycle));
+    return 0;
+  endfunction
+
+  // Reads of an open flow's cached lines, accepted behind another flow's slow read, must
+  // return data although a CLOSE of the flow is presented while they wait.
+  task automatic check_read_before_close(int flow, int cold, int lane, int gap);
+    hwc_read slow;
+    hwc_read held;
+    hwc_read behind;
+    longint  presented;
+    command(cmd_open(flow, new_flow_base(), 1000));
+    command(cmd_open(cold, new_flow_base(), NUM_BANKS));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, flow, 999);
+    wait_quiet(20);
+
+    hold_lane(lane, cold, flow, 999, gap, slow, held, behind);
+    if (held == null) begin
+      wait_quiet(20);
+      return;
+    end
+    command_after(held, gap, cmd_close(flow), presented);
+    wait_commands();
+    wait_lanes();
+    if (held_across("CLOSE", slow, held, presented) && (held.answer_error || behind.answer_error))
+      bench_fail($sformatf("reads of open flow %0d accepted %0d and %0d cycles before its CLOSE: error %0d and %0d, expected data",
+                           flow, presented - held.accept_cycle, presented - behind.accept_cycle,
+                           held.answer_error, behind.answer_error));
+
+    // The CLOSE has taken effect once the held reads are answered
+    clocks(GUARD_CYCLES);
+    read_line(lane, flow, 999);
+    wait_quiet(20);
+    check_context(flow);
+  endtask
+
+  // Reads of a closed flow, accepted behind another flow's slow read, must return an error
+  // although an OPEN whose window holds their lines is presented while they wait. Reads
+  // after the OPEN are served from the new window.
+  task automatic check_read_before_open(int flow, int cold, int lane, int gap);
+    hwc_read slow;
+    hwc_read held;
+    hwc_read behind;
+    longint  presented;
+    command(cmd_open(flow, new_flow_base(), 800));
+    command(cmd_open(cold, new_flow_base(), NUM_BANKS));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, flow, 799);
+    wait_quiet(20);
+    command(cmd_close(flow));
+    wait_commands();
+    wait_quiet(20);
+
+    hold_lane(lane, cold, flow, 790, gap, slow, held, behind);
+    if (held == null) begin
+      wait_quiet(20);
+      return;
+    end
+    command_after(held, gap, cmd_open(flow, new_flow_base(), 800), presented);
+    wait_commands();
+    wait_lanes();
+    if (held_across("OPEN", slow, held, presented) && !(held.answer_error && behind.answer_error))
+      bench_fail($sformatf("reads of closed flow %0d accepted %0d and %0d cycles before its OPEN: error %0d and %0d, expected errors",
+                           flow, presented - held.accept_cycle, presented - behind.accept_cycle,
+                           held.answer_error, behind.answer_error));
+
+    // New window
+    clocks(GUARD_CYCLES);
+    read_line(lane, flow, 790);
+    read_line(lane, flow, 790 - NUM_BANKS - 1);
+    read_line(lane, flow, 799);
+    wait_quiet(20);
     check_context(flow);
   endtask
 
