@@ -392,6 +392,8 @@ module hwc
   // ==========================================================================
 
   logic [NUM_LANES-1:0]                  rd_ready_raw;
+  logic [NUM_LANES-1:0]                  lane_older;
+  logic [NUM_LANES-1:0]                  lane_older_same;
   logic [NUM_LANES-1:0]                  lane_pins_n;
   logic [NUM_LANES-1:0]                  rsp_valid_raw;
   logic [NUM_LANES-1:0]                  rsp_hit;
@@ -482,6 +484,10 @@ module hwc
       .sr_error        (sr_error[l]),
       .sr_data         (sr_data_q[l / 4]),
       .drained         (drained[l]),
+      .order_mark      (order_mark),
+      .order_flow      (order_flow),
+      .older           (lane_older[l]),
+      .older_same      (lane_older_same[l]),
       .rsp_valid       (rsp_valid_raw[l]),
       .rsp_data        (lane_rsp_data[l*DATA_W +: DATA_W]),
       .rsp_error       (lane_rsp_error[l]),
@@ -490,6 +496,8 @@ module hwc
   end
 
   assign lane_rd_ready  = rd_ready_raw & lane_pins_n;
+  assign rd_older       = |lane_older;
+  assign rd_older_same  = |lane_older_same;
   assign lane_rsp_valid = rsp_valid_raw & lane_pins_n;
 
   // ==========================================================================
@@ -732,10 +740,6 @@ module hwc
     .sr_valid       (sr_valid),
     .sr_error       (sr_error),
     .sr_data        (sr_data),
-    .order_mark     (order_mark),
-    .order_flow     (order_flow),
-    .older          (rd_older),
-    .older_same     (rd_older_same),
     .am_valid       (ap_miss),
     .am_flow        (ap_head_flow),
     .am_drop        (ap_drop),

@@ -52,6 +52,12 @@ module hwc_lane
   input  logic [DATA_W-1:0]   sr_data,
   output logic                drained,
 
+  // Reads older than the command in the request stage
+  input  logic                order_mark,
+  input  logic [FLOW_W-1:0]   order_flow,
+  output logic                older,
+  output logic                older_same,
+
   // Response port
   output logic                rsp_valid,
   output logic [DATA_W-1:0]   rsp_data,
@@ -227,6 +233,71 @@ module hwc_lane
   assign sl_line    = sl_q.line;
   assign sl_dict    = sl_q.dict;
   assign sl_dict_ok = sl_q.dict_ok;
+
+  // ==========================================================================
+  // Reads older than the command
+  // ==========================================================================
+
+  // A read held behind a slow one waits for any time and is only checked
+  // against its flow when it leaves L1. While the lane is slow, every read it
+  // holds as the command unit's request stage takes a new command is marked,
+  // the mark moves with the read, and a flow command waits for the marked
+  // reads of its flow. A marked read that becomes slow stays marked until its
+  // response leaves.
+  logic       mark0_q;
+  logic       mark1_q;
+  logic       mark_l1_q;
+  logic       mark_slow_q;
+  logic       mark0_next;
+  logic       mark1_next;
+  logic       mark_l1_next;
+  logic       mark_slow_next;
+  logic       slow_next;
+  logic [3:0] same;
+  logic       older_q;
+  logic       older_same_q;
+
+  assign slow_next = (moves && slow) || (slow_q && !sr_valid);
+
+  always_comb begin
+    if (order_mark) begin
+      mark0_next     = slow_next && count_next != 2'd0;
+      mark1_next     = slow_next && count_next == 2'd2;
+      mark_l1_next   = slow_next && (pop || stays);
+      mark_slow_next = slow_next;
+    end else begin
+      mark0_next     = pop ? (count == 2'd2 && mark1_q) : (count != 2'd0 && mark0_q);
+      mark1_next     = count == 2'd2 && !pop && mark1_q;
+      mark_l1_next   = pop ? mark0_q : (stays && mark_l1_q);
+      mark_slow_next = (moves && slow) ? mark_l1_q : (mark_slow_q && !sr_valid);
+    end
+  end
+
+  assign same[0] = mark0_q && q0.flow == order_flow;
+  assign same[1] = mark1_q && q1.flow == order_flow;
+  assign same[2] = mark_l1_q && l1_q.flow == order_flow;
+  assign same[3] = mark_slow_q && sl_q.flow == order_flow;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark0_q      <= 1'b0;
+      mark1_q      <= 1'b0;
+      mark_l1_q    <= 1'b0;
+      mark_slow_q  <= 1'b0;
+      older_q      <= 1'b0;
+      older_same_q <= 1'b0;
+    end else begin
+      mark0_q      <= mark0_next;
+      mark1_q      <= mark1_next;
+      mark_l1_q    <= mark_l1_next;
+      mark_slow_q  <= mark_slow_next;
+      older_q      <= mark0_next || mark1_next || mark_l1_next || mark_slow_next;
+      older_same_q <= |same;
+    end
+  end
+
+  assign older      = older_q;
+  assign older_same = older_same_q;
 
   // ==========================================================================
   // L2 to L4

@@ -19,12 +19,6 @@ module hwc_miss
   output logic [NUM_LANES-1:0]              sr_error,
   output logic [DATA_W-1:0]                 sr_data,
 
-  // Slow reads older than the command in the request stage
-  input  logic                              order_mark,
-  input  logic [FLOW_W-1:0]                 order_flow,
-  output logic                              older,
-  output logic                              older_same,
-
   // Append without a slot
   input  logic                              am_valid,
   input  logic [FLOW_W-1:0]                 am_flow,
@@ -547,34 +541,6 @@ module hwc_miss
       sr_error[lane_q] = 1'b1;
     end
   end
-
-  // ==========================================================================
-  // Slow reads older than the command
-  // ==========================================================================
-
-  // A slow entry held as the command unit's request stage takes a new
-  // command is marked until its response leaves. A flow command waits for
-  // the marked reads of its flow and for no later ones.
-  logic [NUM_LANES-1:0] older_q;
-  logic [NUM_LANES-1:0] sl_same;
-  logic                 older_same_q;
-
-  for (genvar l = 0; l < NUM_LANES; l++) begin : g_older
-    assign sl_same[l] = older_q[l] && sl_flow[l] == order_flow;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      older_q      <= '0;
-      older_same_q <= 1'b0;
-    end else begin
-      older_q      <= (order_mark ? sl_valid : older_q) & ~sr_valid;
-      older_same_q <= |sl_same;
-    end
-  end
-
-  assign older      = |older_q;
-  assign older_same = older_same_q;
 
   // Miss, eviction and refetch events are counted a cycle late, from
   // registers, because they rest on the victim, the context word and the
