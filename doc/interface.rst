@@ -402,8 +402,8 @@ Two misses to one flow, any cycles, any lanes          one slot is allocated; bo
 Two appends to one flow in one cycle                   one is accepted; the other waits a cycle
 An append accepted before an OPEN or CLOSE of its      served as the flow stood before the command,
 flow enters the command unit's request stage           which waits for it
-A read waiting in its lane's slow entry when a         answered as the flow stood before the command,
-command of its flow enters the request stage           which waits for its response
+A read held in its lane's slow entry, or behind it,    answered as the flow stood before the command,
+as a command of its flow enters the request stage      which waits for it
 Any other command and lane request on one flow         the order is free: the request is served as
                                                        before or after the command; after an OPEN
                                                        or CLOSE that waited, ``lane_ap_ready`` stays

@@ -295,7 +295,11 @@ A read that does not hit leaves L2 for the miss handler and takes the lane's
 single slow entry. The lane then holds L2 and the requests behind it until the
 slow response has been delivered, so responses on one lane always return in
 request order. Reads already in L3 and L4 are delivered first. The miss
-handler reads the flow's context and classifies the read again.
+handler reads the flow's context and classifies the read again. A command
+that uses a flow's context waits in the command unit's request stage for the
+reads of that flow that a lane held in its slow entry or behind it as the
+command entered the stage, so each is classified as its flow stood before the
+command.
 
 * A flow that is not open, a line with ``d`` of 2^18 or more against the
   context's end, a dictionary read of a flow that is not attached, and a
@@ -579,7 +583,9 @@ DICT_DROP    6       hash [59:36]                                          empty
 
 Bits that a command does not use are ignored. A command reads and writes at
 most one context macro and one dedupe macro. Commands sustain one a cycle when
-consecutive commands use different context macros and different dedupe macros.
+consecutive commands use different context macros and different dedupe macros
+and no lane waits for a slow read. While a lane does, a command that uses a
+context spends at least two cycles in the request stage (section 5.4).
 A command that uses the same context or dedupe entry as the command before it
 takes that command's new word in place of a macro read, so a stream of flows
 attaching to one dictionary also runs at one a cycle. A stream aimed at
