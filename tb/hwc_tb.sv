@@ -2424,33 +2424,32 @@ module hwc_tb;
     check_context(flow);
   endtask
 
-  // A read of a cold flow waits on one lane for its refetch, so the two reads of the flow
-  // under test behind it are accepted and held in L1 and L0. The memory answers reads
-  // about 300 cycles after a command presented gap cycles after the held read.
+  // A read of a cold flow waits on one lane for its refetch, so the three reads of the flow
+  // under test behind it are accepted and held in L1 and both L0 entries. The memory
+  // answers reads about 300 cycles after a command presented gap cycles after the first
+  // held read.
   task automatic hold_lane(int lane, int cold, int flow, int unsigned line, int gap,
-                           output hwc_read slow, output hwc_read held, output hwc_read behind);
-    slow   = null;
-    held   = null;
-    behind = null;
+                           output hwc_read slow, output hwc_read held[3]);
+    slow = null;
     model.mem_config.set_speed(gap + 300, gap + 360, 6, 24);
     read_line(lane, cold, model.flows[cold].end_line - 1);
-    read_line(lane, flow, line);
-    read_line(lane, flow, line - NUM_BANKS - 1);
+    for (int k = 0; k < 3; k++)
+      read_line(lane, flow, line - k * (NUM_BANKS + 1));
     while (read_queue[lane].size() != 0 || lane_rd_valid[lane])
       @(posedge clk);
-    if (outstanding[lane].size() != 3) begin
-      bench_fail($sformatf("lane %0d holds %0d reads after the slow read of flow %0d, expected 3",
+    if (outstanding[lane].size() != 4) begin
+      bench_fail($sformatf("lane %0d holds %0d reads after the slow read of flow %0d, expected 4",
                            lane, outstanding[lane].size(), cold));
       model.mem_config.set_speed(8, 30, 6, 24);
       return;
     end
-    slow   = outstanding[lane][0];
-    held   = outstanding[lane][1];
-    behind = outstanding[lane][2];
+    slow = outstanding[lane][0];
+    foreach (held[k])
+      held[k] = outstanding[lane][k + 1];
   endtask
 
-  task automatic command_after(hwc_read held, int gap, logic [63:0] data, output longint presented);
-    while (cycle < held.accept_cycle + gap)
+  task automatic command_after(hwc_read first, int gap, logic [63:0] data, output longint presented);
+    while (cycle < first.accept_cycle + gap)
       @(posedge clk);
     command(data);
     while (command_queue.size() != 0)
@@ -2461,20 +2460,27 @@ module hwc_tb;
 
   // The case is reached only if the held reads were accepted while the slow read was
   // outstanding and were still waiting when the command was presented.
-  function automatic bit held_across(string name, hwc_read slow, hwc_read held, longint presented);
-    if (held.accept_cycle < slow.answer_cycle && presented < slow.answer_cycle)
+  function automatic bit held_across(string name, hwc_read slow, hwc_read held[3], longint presented);
+    if (held[2].accept_cycle < slow.answer_cycle && presented < slow.answer_cycle)
       return 1;
-    bench_fail($sformatf("%s of flow %0d presented at %0d: slow read answered at %0d, held read accepted at %0d, so no read was held across the command",
-                         name, held.flow, presented, slow.answer_cycle, held.accept_cycle));
+    bench_fail($sformatf("%s of flow %0d presented at %0d: slow read answered at %0d, last held read accepted at %0d, so no read was held across the command",
+                         name, held[0].flow, presented, slow.answer_cycle, held[2].accept_cycle));
     return 0;
+  endfunction
+
+  function automatic int held_errors(hwc_read held[3]);
+    int count;
+    count = 0;
+    foreach (held[k])
+      count += int'(held[k].answer_error);
+    return count;
   endfunction
 
   // Reads of an open flow's cached lines, accepted behind another flow's slow read, must
   // return data although a CLOSE of the flow is presented while they wait.
   task automatic check_read_before_close(int flow, int cold, int lane, int gap);
     hwc_read slow;
-    hwc_read held;
-    hwc_read behind;
+    hwc_read held[3];
     longint  presented;
     command(cmd_open(flow, new_flow_base(), 1000));
     command(cmd_open(cold, new_flow_base(), NUM_BANKS));
@@ -2483,18 +2489,18 @@ module hwc_tb;
     read_line(0, flow, 999);
     wait_quiet(20);
 
-    hold_lane(lane, cold, flow, 999, gap, slow, held, behind);
-    if (held == null) begin
+    hold_lane(lane, cold, flow, 999, gap, slow, held);
+    if (slow == null) begin
       wait_quiet(20);
       return;
     end
-    command_after(held, gap, cmd_close(flow), presented);
+    command_after(held[0], gap, cmd_close(flow), presented);
     wait_commands();
     wait_lanes();
-    if (held_across("CLOSE", slow, held, presented) && (held.answer_error || behind.answer_error))
-      bench_fail($sformatf("reads of open flow %0d accepted %0d and %0d cycles before its CLOSE: error %0d and %0d, expected data",
-                           flow, presented - held.accept_cycle, presented - behind.accept_cycle,
-                           held.answer_error, behind.answer_error));
+    if (held_across("CLOSE", slow, held, presented) && held_errors(held) != 0)
+      bench_fail($sformatf("%0d of 3 reads of open flow %0d accepted %0d to %0d cycles before its CLOSE answered with an error",
+                           held_errors(held), flow, presented - held[2].accept_cycle,
+                           presented - held[0].accept_cycle));
 
     // The CLOSE has taken effect once the held reads are answered
     clocks(GUARD_CYCLES);
@@ -2508,8 +2514,7 @@ module hwc_tb;
   // after the OPEN are served from the new window.
   task automatic check_read_before_open(int flow, int cold, int lane, int gap);
     hwc_read slow;
-    hwc_read held;
-    hwc_read behind;
+    hwc_read held[3];
     longint  presented;
     command(cmd_open(flow, new_flow_base(), 800));
     command(cmd_open(cold, new_flow_base(), NUM_BANKS));
@@ -2521,23 +2526,23 @@ module hwc_tb;
     wait_commands();
     wait_quiet(20);
 
-    hold_lane(lane, cold, flow, 790, gap, slow, held, behind);
-    if (held == null) begin
+    hold_lane(lane, cold, flow, 790, gap, slow, held);
+    if (slow == null) begin
       wait_quiet(20);
       return;
     end
-    command_after(held, gap, cmd_open(flow, new_flow_base(), 800), presented);
+    command_after(held[0], gap, cmd_open(flow, new_flow_base(), 800), presented);
     wait_commands();
     wait_lanes();
-    if (held_across("OPEN", slow, held, presented) && !(held.answer_error && behind.answer_error))
-      bench_fail($sformatf("reads of closed flow %0d accepted %0d and %0d cycles before its OPEN: error %0d and %0d, expected errors",
-                           flow, presented - held.accept_cycle, presented - behind.accept_cycle,
-                           held.answer_error, behind.answer_error));
+    if (held_across("OPEN", slow, held, presented) && held_errors(held) != 3)
+      bench_fail($sformatf("%0d of 3 reads of closed flow %0d accepted %0d to %0d cycles before its OPEN answered with data",
+                           3 - held_errors(held), flow, presented - held[2].accept_cycle,
+                           presented - held[0].accept_cycle));
 
     // New window
     clocks(GUARD_CYCLES);
-    read_line(lane, flow, 790);
-    read_line(lane, flow, 790 - NUM_BANKS - 1);
+    for (int k = 0; k < 3; k++)
+      read_line(lane, flow, 790 - k * (NUM_BANKS + 1));
     read_line(lane, flow, 799);
     wait_quiet(20);
     check_context(flow);
