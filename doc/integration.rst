@@ -66,31 +66,28 @@ edge.
 The following table gives the clock arrival at the registers' clock pins,
 measured from the clock pin, as the mean over all registers with the least
 and greatest in parentheses. The figures are those of the flow's clock
-report of the final layouts of the release run (run 21), each corner read in
-a session of its own; the sign-off of run 21 gives the same means within
-0.1 ps. The trees are built of LVT buffers.
+report of the final layouts of the release run (run 22), each corner read in
+a session of its own. The trees are built of LVT buffers.
 
 =====  ======  ==============================  ==============================
 Clock  Corner  hwc (ps)                        hwc_dict (ps)
 =====  ======  ==============================  ==============================
-clk    SS      360.9 (350.0 to 389.9)          364.6 (349.6 to 392.4)
-clk    FF      221.1 (212.6 to 242.1)          232.0 (220.2 to 254.7)
-hclk   SS      104.7 (104.1 to 105.5)          107.8 (107.4 to 108.3)
-hclk   FF      64.0 (63.5 to 64.7)             66.7 (65.9 to 67.1)
+clk    SS      363.2 (349.3 to 393.7)          390.6 (375.1 to 421.2)
+clk    FF      226.8 (214.1 to 246.8)          247.3 (234.4 to 266.6)
+hclk   SS      125.5 (122.7 to 126.1)          124.7 (124.1 to 125.4)
+hclk   FF      76.8 (75.2 to 77.3)             73.8 (73.3 to 74.4)
 =====  ======  ==============================  ==============================
 
-The spread of ``clk`` at SS is 40.0 ps on the base and 42.8 ps on the final
-drop. At TT the sign-off of run 21 reads a mean ``clk`` insertion of 271.6 and
-279.7 ps.
+The spread of ``clk`` at SS is 44.5 ps on the base and 46.1 ps on the final
+drop.
 
 The top balances the clock of the neighbours' registers to the mean, because
 the port budgets of section 2 are counted from it. By the same clock report,
-the registers on the port paths lie within 13.2 ps of the mean at SS and
-18.7 ps at FF on the base, and within 22.4 ps and 15.7 ps on the final drop
-(run 21; the sign-off's port skew check, which allows 41.7 ps, reads the
-same). The two revisions differ by 3.7 ps in ``clk`` insertion at SS and by
-10.9 ps at FF, so the balance should be checked again when the revision at the top
-is exchanged.
+the registers on the port paths lie within 14.3 ps of the mean at SS and
+15.5 ps at FF on the base, and within 22.2 ps and 19.0 ps on the final drop
+(run 22; the sign-off's port skew check allows 41.7 ps). The two revisions
+differ by 27.4 ps in ``clk`` insertion at SS and by 20.5 ps at FF, so the
+balance must be set again when the revision at the top is exchanged.
 
 3.2 Hold margin for the top
 ---------------------------
@@ -159,20 +156,20 @@ both clocks are stopped, and holds it for at least one shift period before
 the next edge. The twelve flip-flops of the six reset synchronizers are the
 only ones with an asynchronous reset, and they are on no chain.
 
-The chain lengths of runs 15 to 21 are given in the following table, from
+The chain lengths of run 22 are given in the following table, from
 the flow's scan chain list. Since run 16 each chain is regrouped by clock
 leaf after the tree, with the same flops and ends. The scan shift check
-passed with these lengths on both final netlists of run 21, and the sign-off
-of run 21 counted the same lengths.
+passed with these lengths on both final netlists of run 22.
 
 ==================================  =====  ======  ========
 Chains                              Clock  hwc     hwc_dict
 ==================================  =====  ======  ========
-0, 1, 3, 5, 6, 8, 10, 11, 13        clk    1,573   1,613
-2, 4, 7, 9, 12                      clk    1,573   1,614
-14                                  clk    1,574   1,614
-15                                  hclk   158     158
-All 16                                     23,754  24,359
+0, 1, 3, 5, 9, 11, 13               clk    1,575   1,615
+2, 4, 6, 8, 10, 12                  clk    1,575   1,616
+7                                   clk    1,576   1,615
+14                                  clk    1,576   1,616
+15                                  hclk   168     168
+All 16                                     23,795  24,400
 ==================================  =====  ======  ========
 
 Every stage shifts through an inverting output, so a chain of odd length
@@ -219,7 +216,7 @@ response latency of the NoC adds to the latency of every fill and refetch.
 ---------------
 
 ``VDD`` and ``VSS`` are pins on the M9 and M8 stripes of the block's mesh, as
-the following table lists. The final DEF and the LEF abstract of run 21 hold
+the following table lists. The final DEF and the LEF abstract of run 22 hold
 the same shapes. Every stripe is 1.6 um wide, the stripes of one net repeat
 at 21.6 um, and ``VDD`` and ``VSS`` alternate at 10.8 um. The chip grid feeds
 the block through the M9 stripes.
@@ -311,7 +308,7 @@ every pin, the supply pins included, the same layers, shapes, position and
 orientation, so every pin keeps its edge. CI runs it on the final layouts of
 every landing (``make test``), and the release run (``make signoff``) runs it
 after both levels. CI also runs it on a copy with one pin moved by one track,
-where it must fail. In the release run (run 21) it passed, with die area (0 0) (207036 328590)
+where it must fail. In the release run (run 22) it passed, with die area (0 0) (207036 328590)
 and 3,350 pins equal in both revisions.
 
 The revisions differ in what the comparison does not cover: the clock

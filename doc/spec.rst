@@ -824,8 +824,8 @@ The power grid has followpin rails on M1 and M2, M5 and M6 straps over the
 whole core, the macros joined from their M4 pins to the M5 straps, and a mesh
 on M8 and M9 that carries the supply pins. Signal routing stays on M1 to M7.
 Both clocks enter at the north middle. The trees are built of LVT buffers
-(BUFx4 to BUFx16f), which give an insertion at SS of 361 ps (base) and
-365 ps (final drop) with a spread of 40 and 43 ps (run 21; 32 and 36 ps in
+(BUFx4 to BUFx16f), which give an insertion at SS of 363 ps (base) and
+391 ps (final drop) with a spread of 45 and 46 ps (run 22; 32 and 36 ps in
 run 16, before the long macro nets were held to M4 to M7), where RVT
 buffers gave 514 and 436 ps. Each macro's clock pin hangs on the register
 tree at a point about 30 ps ahead of the registers' mean arrival, so the

@@ -101,6 +101,14 @@ Record   Level     Outline (um)        Stage        WNS (ps)  TNS (ns)    Hold  
 19 E4    hwc_dict  202.72 x 324.27     last ECO     +9.0      0           +9.7   0         0          n/a
 19 E5    hwc       202.72 x 324.27     last ECO     +24.6     0           +11.1  0         0          20,644
 19 E5    hwc_dict  202.72 x 324.27     last ECO     +9.9      0           +9.7   0         0          21,732
+22       hwc       202.72 x 324.27     placement    +39.9     0           n/a    n/a       n/a        n/a
+22       hwc_dict  202.72 x 324.27     placement    +29.0     0           n/a    n/a       n/a        n/a
+22       hwc       202.72 x 324.27     global rte   +5.3      0           +10.0  0         n/a        n/a
+22       hwc_dict  202.72 x 324.27     global rte   +6.7      0           +10.1  0         n/a        n/a
+22       hwc       202.72 x 324.27     routed       +17.1     0           +2.9   0         0          n/a
+22       hwc_dict  202.72 x 324.27     routed       +9.3      0           +10.7  0         0          n/a
+22       hwc       202.72 x 324.27     last ECO     +22.0     0           +9.6   0         0          n/a
+22       hwc_dict  202.72 x 324.27     last ECO     +13.1     0           +8.7   0         0          n/a
 =======  ========  ==================  ===========  ========  ==========  =====  ========  =========  ==========
 
 The WNS of record 01 is synthesis's own estimate of the layout. From the
@@ -178,3 +186,10 @@ adds no row. The flow's defaults since record 19 are those of its trial E5.
 Records 20 and 21, the release runs of commit 253b215, rebuilt E5's
 layouts byte for byte and add no row; run 21 signed both levels off with
 SIGNOFF OPEN on the die area goal alone.
+
+The rows of record 22 are the release run of commit 587d5b3, with the
+repaired RTL on the flow of record 19's E5, whose final DEFs equal those of
+the trial of the same RTL byte for byte. Placement and global route rows
+give the flow's timing at those stages, routed rows the timing on the
+router's own extraction, and last ECO rows the final timing, one corner a
+session.

@@ -14,20 +14,21 @@ power grid.
 
 ![Routed base revision: lane band on the west, three column pairs of tail, context and dedupe macros, staging column on the east](doc/layout.png)
 
-*The routed base revision of the release run (run 21, commit 253b215), with
+*The routed base revision of the release run (run 22, commit 587d5b3), with
 its macros and clock nets, drawn by `make final-picture`.*
 
-**Release 1.0, not signed off: SIGNOFF OPEN on the die area goal alone.**
-The release run `make signoff` of commit 253b215 (run 21, from an empty
-`build/`, 2 hours 17 minutes) rebuilt the present flow's layouts (run 19,
-trial E5) byte for byte and gave on both levels `SIGNOFF OPEN ... 27 passed;
-open: goals`. Every check passed, the routed timing audit (sdc, constrained,
-exceptions, clocks) included, for the first time, with both modes' audits
-at once at four jobs a level. The one open item is the die area goal
-(68,030 um2 against 62,800 um2), with the starting utilization (53.0% and
-56.0% against 61% and 66%), both listed in `signoff/pending` after three
-arrangements at the 66% outline (run 17). The figures below come from run
-21 (commit 253b215) unless a row names another run.
+**Release 1.1, not signed off.** The release run `make signoff` of commit
+587d5b3 (run 22, from an empty `build/`) laid out the repaired RTL of both
+revisions. The base gave `SIGNOFF OPEN hwc (not signed off): 26 passed;
+open: goals`, with the die area goal (68,030 um2 against 62,800 um2) as the
+one open item, listed in `signoff/pending`. On the final drop every check of
+the sign-off passed except the four timing audit checks (sdc, constrained,
+exceptions, clocks), which were still running (about 2.5 s a port search,
+against 1.2 s on the base) when the run was stopped at 14:45 UTC, so the
+final drop has no verdict for this RTL. Run 21 passed the same audit on the
+previous RTL. The figures below come from run 22 (commit 587d5b3) where a
+row names it, and from run 21 (commit 253b215, the previous RTL) where a
+row names that run.
 
 ## Targets and results
 
@@ -36,14 +37,14 @@ results of both revisions.
 
 | Target | Specification | hwc (base) | hwc_dict (final drop) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +22.9 ps (42 of 42 slack items passed) | +11.6 ps (42 of 42) | sign-off, run 21 |
-| Hold at SS and FF, 8 ps uncertainty, with 5 ps kept for the top | met | +11.1 ps | +9.7 ps | sign-off, run 21 |
-| Setup and hold at the flow's final timing | met | +24.6 ps, +11.1 ps | +9.9 ps, +9.7 ps | run 21, flow gate |
+| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +22.2 ps (42 of 42 slack items passed) | +13.1 ps (42 of 42) | sign-off, run 22 |
+| Hold at SS and FF, 8 ps uncertainty, with 5 ps kept for the top | met | +9.6 ps | +8.8 ps | sign-off, run 22 |
+| Setup and hold at the flow's final timing | met | +22.0 ps, +9.6 ps | +13.1 ps, +8.7 ps | run 22, flow gate |
 | Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +44.5 ps | +34.3 ps | runs 15 and 16, flow |
 | Global route | no overflow | none | none | run 16, flow |
 | Router DRC markers | none | 0 (flow), 0 (sign-off routing) | 0, 0 | run 16 |
 | Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off on run 16 |
-| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.35%) | passed, passed (1.62%) | sign-off, run 21 |
+| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.34%) | passed, passed (1.62%, from the IR log) | sign-off, run 22 |
 | DRC by the sign-off deck | clean | passed, 3 of 3 | passed, 3 of 3 | sign-off on run 16 |
 | Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | sign-off bench, run 16 |
 | Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
@@ -56,7 +57,7 @@ results of both revisions.
 | Equivalence, final netlist to RTL | proven | sign-off passed; project check in 39 s | sign-off passed; project check in 37 s | run 16 |
 | Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | sign-off on run 16 |
 | Synthesized cells | as synthesized, under the locked ceiling | 110,301 | 117,730 | runs 15 and 16, 16 slots |
-| Power on the workload | recorded | 164.0 mW (macros 123.6, an estimate) | 171.3 mW (macros 124.4) | sign-off, run 21 |
+| Power on the workload | recorded | 165.2 mW (macros 123.8, an estimate) | not read (report not written) | sign-off, run 22 |
 | Starting utilization | 61% and 66% | 53.0% | 56.0% | run 16, floorplan check |
 | Die area, side ratio 1.6 | at most 62,800 um2, one outline | 207.0 x 328.6 um, 68,030 um2 | same | run 16; run 17 for the 66% outline |
 | Pins and die area equal in both revisions | equal | equal | equal | revision comparison of the final DEFs, run 16 |
@@ -119,12 +120,38 @@ Closed:
   netlist, the scan shift, the SLVT share, the clock report and the revision
   comparison on them, and the four-state check of control outputs after
   reset on the RTL, each with its fault case where it has one.
+- RTL repairs of both revisions (run 22), each with a bench test that fails
+  on the RTL of run 21: OPEN and CLOSE wait for the appends of their flow
+  accepted before them, and every context command for the reads of its flow
+  held in a lane's slow entry or behind it; CLOSE writes the slot's end back
+  into the closed context; the first AHB-Lite transfer at the first `hclk`
+  edge after `hresetn` rises is served; a fabric reset no longer clears the
+  register crossing's request data; a write error and a read error of one
+  cycle both count in AXI_ERRORS.
+- CI's function checks run coverage on both levels, and the bench's first
+  access after a fabric reset is at the first `hclk` edge after `hresetn`
+  rises, in all three places.
+- The interface and the specification settle the fourteen points where a
+  reader could not tell the outcome (code order of a rejected command, what
+  sets IRQ_STATUS.CMD, what FILLS, REFETCHES, HITS and AXI_ERR_ADDR count,
+  writes to RO registers and unlisted bits, withdrawn requests, unused
+  command bits, window writes to live entries, and a read of the oldest
+  line while an append waits), and the row on a register access in flight
+  when `rst_n` asserts is corrected.
 
 Open:
 
-- Sign-off: SIGNOFF OPEN on both levels in the release run (run 21), with
-  the die area goal as the one open check. Release 1.0 is handed off on
-  these layouts, not signed off. Run 16's sign-off figures and the stopped
+- Sign-off: SIGNOFF OPEN on the base in the release run of the repaired RTL
+  (run 22), with the die area goal as the one open check. The final drop's
+  timing audit (sdc, constrained, exceptions, clocks) had not finished when
+  the run was stopped, so the final drop of this RTL has no verdict; every
+  other check passed. Release 1.1 is handed off on these layouts, not signed
+  off.
+- Mutant survivors of run 22 on the final drop: 28 (lane 7's `rq_own`) and
+  91 (the command unit's `gate_wait`), besides survivors 1, 16, 25, 101,
+  102, 104 and 109; on the base 1, 16, 25, 103 and 106. The bars are met
+  (26 of 30 and 15 of 20 on the final drop, 26 of 30 and 18 of 20 on the
+  base); the new survivors have no better test in this release. Run 16's sign-off figures and the stopped
   runs 18 to 20 are kept in their run records.
 - Starting utilization of 53.0% and 56.0% against 61% and 66%, and the die
   of 68,030 um2 against the goal of 62,800 um2. Of three arrangements at the
@@ -147,6 +174,31 @@ Open:
   route's setup repair be taken back whole ("it cost hold slack"), so its
   detailed route starts at -39.6 ps and the routed-wire ECO mends it (run
   19); the final setup is set by the last ECO's 10 ps aim.
+- The bench's model accepts only the older of the two outcomes that the
+  interface allows for a read of line `end - 2^18` accepted while an append
+  of its flow waits to be committed, so the random run fails on the final
+  drop at seeds 6 and 10 (seeds 1 and 2, which the bench runs, pass). The
+  model also expects the older outcome for every read accepted before an
+  OPEN or CLOSE, which the interface promises only for reads held in or
+  behind a slow entry; no test makes the other case.
+- A read that a lane holds behind a read turning slow in the very cycle a
+  command enters the request stage is not marked, so it may be answered as
+  its flow stands after the command. Its wait before that cycle is bounded
+  by bank arbitration, and the interface leaves such a meeting free. Found
+  by reading the RTL, not by a test.
+- Tests not made: the crossing's request-data test cannot fail before its
+  mend in a zero-delay simulation; only a fabric reset pulse that spans one
+  `hclk` edge is tested; the bench runs at 16 slots only, not 24 or 32; the
+  held-read tests cover OPEN and CLOSE, not ATTACH, DETACH or dictionary
+  reads.
+- Found by reading and not checked: the rule that CLOSE completes when the
+  flow's slot is invalid may not hold as written; a DIR_CLOSE still queued
+  could mark a reopened flow's new slot closing; a slot closed by CLOSE and
+  waiting for its write-back can be taken as a victim and count in
+  EVICTIONS.
+- A command that uses a context spends at least two cycles in the request
+  stage while any lane waits for a slow read, as the specification states;
+  the bench's command rate of one a cycle is measured without slow reads.
 
 ## RTL freeze
 
@@ -159,7 +211,13 @@ lane registers `l2_bank_q` to `l4_bank_q`, the lane ports `l2_grant` and
 `l4_bank`, the directory inputs `l2_grant`, `wq_room_ap`, `wq_room_fl` and
 `al_slot` and the tail banks' room outputs were removed (commit 1f7027c).
 Synthesis gives byte-identical netlists before and after the second change,
-and the previous netlists prove equivalent to the new RTL. The outline is a
+and the previous netlists prove equivalent to the new RTL. Seven repairs
+followed, each for a bench test that fails on the RTL before it (run 22):
+the command order against older appends (commits 1003fdd and f5f8ee1) and
+against reads held in the lanes (04f9499), the closed context's write-back
+(ed89b99), the first AHB-Lite transfer after a fabric reset (d49342a), the
+crossing's request data (c8cdba5, whose test cannot fail in a zero-delay
+simulation) and the AXI4 error count (a4f19c4). The outline is a
 die of 207.04 x 328.59 um (68,030 um2) with a core of 202.72 x 324.27 um,
 the same for both revisions. Starting utilization, measured by the
 floorplan check, is 53.0% for the base and 56.0% for the final drop
