@@ -105,7 +105,7 @@ The base's sign-off ended at 13:44:04 with::
 
 Setup +22.2 ps at SS, hold +9.6 ps at FF, IR drop 1.34%, power 165.2 mW
 (macros 123.8), coverage 99.12% of lines and 99.20% of branches, mutants
-26 of 30 and 18 of 20. Its timing audit took 9,379 s.
+26 of 30 and 15 of 20. Its timing audit took 9,379 s.
 
 On the final drop every check passed (lock to mutants, 27 checks) except
 sdc, constrained, exceptions and clocks, whose audit ran at about 2.5 s a

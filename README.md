@@ -147,11 +147,12 @@ Open:
   the run was stopped, so the final drop of this RTL has no verdict; every
   other check passed. Release 1.1 is handed off on these layouts, not signed
   off.
-- Mutant survivors of run 22 on the final drop: 28 (lane 7's `rq_own`) and
-  91 (the command unit's `gate_wait`), besides survivors 1, 16, 25, 101,
-  102, 104 and 109; on the base 1, 16, 25, 103 and 106. The bars are met
-  (26 of 30 and 15 of 20 on the final drop, 26 of 30 and 18 of 20 on the
-  base); the new survivors have no better test in this release. Run 16's sign-off figures and the stopped
+- Mutant survivors of run 22 on the base: 28 (lane 7's `rq_own`, which
+  only dictionary reads use, so it may change nothing on the base) and 91
+  (the command unit's `gate_wait`), besides survivors 1, 16, 25, 101, 102,
+  104 and 109; on the final drop 1, 16, 25, 103 and 106. The bars are met
+  (26 of 30 and 15 of 20 on the base, 27 of 30 and 18 of 20 on the final
+  drop); the new survivors have no better test in this release. Run 16's sign-off figures and the stopped
   runs 18 to 20 are kept in their run records.
 - Starting utilization of 53.0% and 56.0% against 61% and 66%, and the die
   of 68,030 um2 against the goal of 62,800 um2. Of three arrangements at the
