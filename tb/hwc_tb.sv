@@ -2176,6 +2176,10 @@ module hwc_tb;
       check_read_before_open(540 + trial, 550 + trial, 5 + trial, trial == 0 ? 60 : 200 * trial);
     end
 
+    // Appends on the lanes while a CLOSE waits for older appends and then for held reads
+    for (int trial = 0; trial < 2; trial++)
+      check_append_gate_held(560 + trial, 570 + trial, 4 + 3 * trial);
+
     // Spill buffer back-pressure
     for (int k = 0; k < 300; k++)
       append(k % NUM_LANES, flow, rng.line());
@@ -2545,6 +2549,72 @@ module hwc_tb;
       read_line(lane, flow, 790 - k * (NUM_BANKS + 1));
     read_line(lane, flow, 799);
     wait_quiet(20);
+    check_context(flow);
+  endtask
+
+  // With the write channel stalled, appends of a flow fill the spill buffer and the append
+  // queue, and more wait on the lanes. Reads of the flow are held behind another flow's
+  // miss, whose fill waits for the spills. A CLOSE of the flow waits first for the queued
+  // appends, which clear soon after the channel is released, and then for the held reads.
+  // The appends still on the lanes must wait until the CLOSE has taken effect, and every
+  // one of them is then dropped.
+  task automatic check_append_gate_held(int flow, int cold, int lane);
+    hwc_read     slow;
+    hwc_read     held[3];
+    int          waiting;
+    longint      released;
+    logic [31:0] errors;
+    command(cmd_open(flow, new_flow_base(), 1000));
+    command(cmd_open(cold, new_flow_base(), NUM_BANKS));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, flow, 999);
+    wait_quiet(20);
+    clear_counters();
+
+    // Appends backed up behind the stalled write channel
+    model.mem_config.aw_ready_percent = 0;
+    model.mem_config.w_ready_percent  = 0;
+    for (int k = 0; k < STAGE_LINES + 12; k++)
+      append(k % 4, flow, rng.line());
+    do begin
+      waiting = appends_waiting();
+      clocks(50);
+    end while (appends_waiting() != waiting);
+
+    hold_lane(lane, cold, flow, 1063, 0, slow, held);
+    waiting = appends_waiting();
+    if (slow == null || waiting == 0) begin
+      if (slow != null)
+        bench_fail($sformatf("no append of flow %0d left on the lanes with the write channel stalled", flow));
+      model.mem_config.aw_ready_percent = 100;
+      model.mem_config.w_ready_percent  = 100;
+      model.mem_config.set_speed(8, 30, 6, 24);
+      wait_quiet(20);
+      return;
+    end
+
+    // CLOSE waiting for the queued appends, then the channel released
+    command(cmd_close(flow));
+    while (command_queue.size() != 0 || cmd_valid)
+      @(posedge clk);
+    clocks(30);
+    model.mem_config.aw_ready_percent = 100;
+    model.mem_config.w_ready_percent  = 100;
+    released = cycle;
+    wait_commands();
+    wait_lanes();
+    model.mem_config.set_speed(8, 30, 6, 24);
+    wait_quiet(20);
+
+    if (slow.answer_cycle < released + 20)
+      bench_fail($sformatf("slow read of flow %0d answered %0d cycles after the write channel was released, too early to hold the CLOSE of flow %0d after its appends cleared",
+                           cold, slow.answer_cycle - released, flow));
+    reg_read(REG_CMD_ERRORS, errors);
+    if (errors != model.cmd_errors)
+      bench_fail($sformatf("%0d appends to flow %0d waited on the lanes while its CLOSE waited: CMD_ERRORS %0d, expected %0d",
+                           waiting, flow, errors, model.cmd_errors));
+    clear_counters();
     check_context(flow);
   endtask
 
