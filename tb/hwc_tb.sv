@@ -1765,6 +1765,47 @@ module hwc_tb;
     wait_quiet(50);
   endtask
 
+  // On each lane in turn, a dictionary read waits in L1 behind a refetch of its own flow.
+  // Its line has the bank and row group of the row that the flow's next append replaces.
+  // The append must still be written within CTRL.WRITE_AGE + 16 cycles, long before the
+  // refetch returns, and the appended line is read from its acceptance on.
+  task automatic check_dictionary_behind_slow();
+    int          flow;
+    logic [23:0] hash;
+    int unsigned line;
+    flow = 752;
+    hash = {14'(412), 10'h1F6};
+    command(cmd_dict_load(hash, new_dict_base(), 2 * TAIL));
+    wait_commands();
+    warm_flow(flow, 4096);
+    command(cmd_attach(flow, hash));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read(0, flow, dict_offset(2 * TAIL - 1));
+    wait_lanes();
+    read_line(0, flow, 4095);
+    wait_quiet(100);
+
+    reg_write(REG_CTRL, 32'h0000_0F01);
+    model.error_window = WRITE_AGE_MAX + 16 + 16;
+    model.mem_config.set_speed(300, 360, 6, 24);
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      line = model.flows[flow].end_line;
+      read_line(lane, flow, line - TAIL - 8);
+      read(lane, flow, dict_offset((line + TAIL) % (2 * TAIL)));
+      clocks(20);
+      append((lane + 1) % NUM_LANES, flow, rng.line());
+      for (int k = 0; k < 60; k++)
+        read_line((lane + 2 + k % 2) % NUM_LANES, flow, line, 2);
+      wait_lanes();
+    end
+    model.mem_config.set_speed(8, 30, 6, 24);
+    model.error_window = 512;
+    reg_write(REG_CTRL, CTRL_RESET);
+    command(cmd_close(flow));
+    wait_quiet(50);
+  endtask
+
   // Every slot holds a warm flow whose end lies 8 lines below a multiple of the tail, so
   // the end's low bits are high and the lines behind it compare below them. Each flow
   // appends one line to every bank while all lanes keep that bank busy, each lane reading
@@ -2096,6 +2137,7 @@ module hwc_tb;
     wait_quiet(50);
 
     check_fill_in_busy_bank();
+    check_dictionary_behind_slow();
     check_dictionary_stream();
     check_pending_lines();
     final_checks();
