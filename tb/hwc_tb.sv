@@ -1765,6 +1765,47 @@ module hwc_tb;
     wait_quiet(50);
   endtask
 
+  // On each lane in turn, a dictionary read waits in L1 behind a refetch of its own flow.
+  // Its line has the bank and row group of the row that the flow's next append replaces.
+  // The append must still be written within CTRL.WRITE_AGE + 16 cycles, long before the
+  // refetch returns, and the appended line is read from its acceptance on.
+  task automatic check_dictionary_behind_slow();
+    int          flow;
+    logic [23:0] hash;
+    int unsigned line;
+    flow = 752;
+    hash = {14'(412), 10'h1F6};
+    command(cmd_dict_load(hash, new_dict_base(), 2 * TAIL));
+    wait_commands();
+    warm_flow(flow, 4096);
+    command(cmd_attach(flow, hash));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read(0, flow, dict_offset(2 * TAIL - 1));
+    wait_lanes();
+    read_line(0, flow, 4095);
+    wait_quiet(100);
+
+    reg_write(REG_CTRL, 32'h0000_0F01);
+    model.error_window = WRITE_AGE_MAX + 16 + 16;
+    model.mem_config.set_speed(300, 360, 6, 24);
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      line = model.flows[flow].end_line;
+      read_line(lane, flow, line - TAIL - 8);
+      read(lane, flow, dict_offset((line + TAIL) % (2 * TAIL)));
+      clocks(20);
+      append((lane + 1) % NUM_LANES, flow, rng.line());
+      for (int k = 0; k < 60; k++)
+        read_line((lane + 2 + k % 2) % NUM_LANES, flow, line, 2);
+      wait_lanes();
+    end
+    model.mem_config.set_speed(8, 30, 6, 24);
+    model.error_window = 512;
+    reg_write(REG_CTRL, CTRL_RESET);
+    command(cmd_close(flow));
+    wait_quiet(50);
+  endtask
+
   // Every slot holds a warm flow whose end lies 8 lines below a multiple of the tail, so
   // the end's low bits are high and the lines behind it compare below them. Each flow
   // appends one line to every bank while all lanes keep that bank busy, each lane reading
@@ -2096,6 +2137,7 @@ module hwc_tb;
     wait_quiet(50);
 
     check_fill_in_busy_bank();
+    check_dictionary_behind_slow();
     check_dictionary_stream();
     check_pending_lines();
     final_checks();
@@ -2175,6 +2217,10 @@ module hwc_tb;
       check_read_before_close(520 + trial, 530 + trial, 2 + trial, trial == 0 ? 60 : 200 * trial);
       check_read_before_open(540 + trial, 550 + trial, 5 + trial, trial == 0 ? 60 : 200 * trial);
     end
+
+    // Appends on the lanes while a CLOSE waits for older appends and then for held reads
+    for (int trial = 0; trial < 2; trial++)
+      check_append_gate_held(560 + trial, 570 + trial, 4 + 3 * trial);
 
     // Spill buffer back-pressure
     for (int k = 0; k < 300; k++)
@@ -2545,6 +2591,72 @@ module hwc_tb;
       read_line(lane, flow, 790 - k * (NUM_BANKS + 1));
     read_line(lane, flow, 799);
     wait_quiet(20);
+    check_context(flow);
+  endtask
+
+  // With the write channel stalled, appends of a flow fill the spill buffer and the append
+  // queue, and more wait on the lanes. Reads of the flow are held behind another flow's
+  // miss, whose fill waits for the spills. A CLOSE of the flow waits first for the queued
+  // appends, which clear soon after the channel is released, and then for the held reads.
+  // The appends still on the lanes must wait until the CLOSE has taken effect, and every
+  // one of them is then dropped.
+  task automatic check_append_gate_held(int flow, int cold, int lane);
+    hwc_read     slow;
+    hwc_read     held[3];
+    int          waiting;
+    longint      released;
+    logic [31:0] errors;
+    command(cmd_open(flow, new_flow_base(), 1000));
+    command(cmd_open(cold, new_flow_base(), NUM_BANKS));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, flow, 999);
+    wait_quiet(20);
+    clear_counters();
+
+    // Appends backed up behind the stalled write channel
+    model.mem_config.aw_ready_percent = 0;
+    model.mem_config.w_ready_percent  = 0;
+    for (int k = 0; k < STAGE_LINES + 12; k++)
+      append(k % 4, flow, rng.line());
+    do begin
+      waiting = appends_waiting();
+      clocks(50);
+    end while (appends_waiting() != waiting);
+
+    hold_lane(lane, cold, flow, 1063, 0, slow, held);
+    waiting = appends_waiting();
+    if (slow == null || waiting == 0) begin
+      if (slow != null)
+        bench_fail($sformatf("no append of flow %0d left on the lanes with the write channel stalled", flow));
+      model.mem_config.aw_ready_percent = 100;
+      model.mem_config.w_ready_percent  = 100;
+      model.mem_config.set_speed(8, 30, 6, 24);
+      wait_quiet(20);
+      return;
+    end
+
+    // CLOSE waiting for the queued appends, then the channel released
+    command(cmd_close(flow));
+    while (command_queue.size() != 0 || cmd_valid)
+      @(posedge clk);
+    clocks(30);
+    model.mem_config.aw_ready_percent = 100;
+    model.mem_config.w_ready_percent  = 100;
+    released = cycle;
+    wait_commands();
+    wait_lanes();
+    model.mem_config.set_speed(8, 30, 6, 24);
+    wait_quiet(20);
+
+    if (slow.answer_cycle < released + 20)
+      bench_fail($sformatf("slow read of flow %0d answered %0d cycles after the write channel was released, too early to hold the CLOSE of flow %0d after its appends cleared",
+                           cold, slow.answer_cycle - released, flow));
+    reg_read(REG_CMD_ERRORS, errors);
+    if (errors != model.cmd_errors)
+      bench_fail($sformatf("%0d appends to flow %0d waited on the lanes while its CLOSE waited: CMD_ERRORS %0d, expected %0d",
+                           waiting, flow, errors, model.cmd_errors));
+    clear_counters();
     check_context(flow);
   endtask
 
