@@ -94,11 +94,13 @@ balance must be set again when the revision at the top is exchanged.
 
 Flat timing at the top reads hold inside a block 4 to 6 ps worse than the
 block timed alone, so the block keeps at least +5 ps of hold at sign-off, and
-its last ECO repairs hold to 7 ps. In the sign-off of the release run (run 21) the
-worst hold is +11.1 ps on the base and +9.7 ps on the final drop, both at FF
-on scan hops between registers of the spill and fill unit (``aw_beat_q`` and
-``w_data_q``), in both modes. Input paths whose minimum delay outside the block is taken as
-0 gain whatever delay the top adds before the pin.
+its last ECO repairs hold to 7 ps. In the sign-off of run 23, on the
+layouts of run 22, the worst hold is +9.6 ps on the base and +8.8 ps on the
+final drop, both at FF on scan hops in both modes, between registers of the
+spill and fill unit (``w_data_q`` to ``w_skid_data``) on the base and
+between two staging entries of a tail bank (``data_q``) on the final drop.
+Input paths whose minimum delay outside the block is taken as 0 gain
+whatever delay the top adds before the pin.
 
 4. Resets
 =========
@@ -237,18 +239,19 @@ The specification allows a static drop of 3% on each rail. This budget is
 shared between the block and the chip grid, because the drop inside the
 block adds to the drop of the chip grid up to the block's supply pins.
 Sign-off measures the block's part with ideal supplies on its M9 stripes, at
-SS (0.63 V) with the power of the workload bench run, 164.0 mW on the base
-and 171.3 mW on the final drop. The following table gives the drop of each
-rail in the sign-off of the release run (run 21).
+SS (0.63 V) with the power of its own workload bench run, 165.2 mW on the
+base in run 23. The final drop's power of run 23 was not yet read, and run
+21 gave 171.3 mW on the previous RTL. The following table gives the drop of
+each rail in the sign-off of run 23.
 
 =======  ================  ================
 Rail     hwc               hwc_dict
 =======  ================  ================
-``VDD``  1.20% (7.6 mV)    1.34% (8.5 mV)
-``VSS``  1.35% (8.5 mV)    1.62% (10.2 mV)
+``VDD``  1.19% (7.5 mV)    1.62% (10.2 mV)
+``VSS``  1.34% (8.5 mV)    1.59% (10.0 mV)
 =======  ================  ================
 
-The worst is 1.62%, on the final drop's ``VSS``. The share of the chip grid
+The worst is 1.62%, on the final drop's ``VDD``. The share of the chip grid
 is set from the 1.71% of run 15, which leaves 1.29% of the rail to the chip
 grid. An allowance of 0.29% of that is kept, because the
 block's drop rests on estimated macro power (section 8), and it covers an
@@ -265,8 +268,8 @@ only. The block's timing derates them by 10% in both directions, and their
 power is what their models state. Every figure that rests on them is an
 estimate and is marked so where it is given: the timing of paths through a
 macro, the arcs of the block's Liberty models that pass a macro, the power
-(of which the macros take 123.6 of 164.0 mW on the base and 124.4 of
-171.3 mW on the final drop, run 21) and the IR drop of section 7.2.
+(of which the macros take 123.8 of 165.2 mW on the base, run 23, and 124.4
+of 171.3 mW on the final drop, run 21) and the IR drop of section 7.2.
 
 9. Hand-off views
 =================
@@ -292,8 +295,9 @@ SDC                  constraints of the functional mode and the shift mode
 ===================  ===========================================================
 
 One set of extraction rules serves the slow and the fast corner in this
-kit, so the two SPEF files carry the same wire capacitance (378.2 pF on the
-base and 407.8 pF on the final drop, sign-off of run 21). A Liberty model
+kit, so the two SPEF files carry the same wire capacitance (393.9 pF on the
+base, sign-off of run 22, and 407.8 pF on the final drop, sign-off of
+run 21 on the previous RTL). A Liberty model
 with several corners loaded would take the slow clock-to-output into the
 fast model, which is why each corner is written alone. The clock ports' driving
 cell is left out because the model would count it into every arc. The pins of both

@@ -193,3 +193,7 @@ the trial of the same RTL byte for byte. Placement and global route rows
 give the flow's timing at those stages, routed rows the timing on the
 router's own extraction, and last ECO rows the final timing, one corner a
 session.
+
+Record 23, the sign-off of the final drop from a fresh clone of commit
+e0f0611, rebuilt run 22's layouts of both levels byte for byte and adds no
+row.

@@ -21,14 +21,19 @@ its macros and clock nets, drawn by `make final-picture`.*
 587d5b3 (run 22, from an empty `build/`) laid out the repaired RTL of both
 revisions. The base gave `SIGNOFF OPEN hwc (not signed off): 26 passed;
 open: goals`, with the die area goal (68,030 um2 against 62,800 um2) as the
-one open item, listed in `signoff/pending`. On the final drop every check of
-the sign-off passed except the four timing audit checks (sdc, constrained,
-exceptions, clocks), which were still running (about 2.5 s a port search,
-against 1.2 s on the base) when the run was stopped at 14:45 UTC, so the
-final drop has no verdict for this RTL. Run 21 passed the same audit on the
-previous RTL. The figures below come from run 22 (commit 587d5b3) where a
-row names it, and from run 21 (commit 253b215, the previous RTL) where a
-row names that run.
+one open item, listed in `signoff/pending`. Run 23 rebuilt both layouts
+byte for byte from a fresh clone of commit e0f0611 and ran the final drop's
+whole sign-off again. Every check of it passed but the four timing audit
+checks (sdc, constrained, exceptions, clocks). Their audit searches each of
+3,269 ports twice in each mode, at about 3.3 to 5 s a search from an input
+on this machine against about 0.85 s in run 21, and its second pass had
+reached 426 and 515 of 3,269 ports in the two modes at 19:35 UTC, with
+about two hours to go, when these results were committed. The final drop of
+this RTL therefore still has no verdict. Run 21 passed the same audit on
+the previous RTL. The figures below come from runs 22 and 23 (commits
+587d5b3 and e0f0611, whose layouts are equal) where a row names them, from
+commit 42afd92 for the function checks with the bench's latest checks, and
+from earlier runs where a row names them.
 
 ## Targets and results
 
@@ -40,33 +45,33 @@ results of both revisions.
 | Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +22.2 ps (42 of 42 slack items passed) | +13.1 ps (42 of 42) | sign-off, run 22 |
 | Hold at SS and FF, 8 ps uncertainty, with 5 ps kept for the top | met | +9.6 ps | +8.8 ps | sign-off, run 22 |
 | Setup and hold at the flow's final timing | met | +22.0 ps, +9.6 ps | +13.1 ps, +8.7 ps | run 22, flow gate |
-| Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +44.5 ps | +34.3 ps | runs 15 and 16, flow |
-| Global route | no overflow | none | none | run 16, flow |
-| Router DRC markers | none | 0 (flow), 0 (sign-off routing) | 0, 0 | run 16 |
-| Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off on run 16 |
-| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.34%) | passed, passed (1.62%, from the IR log) | sign-off, run 22 |
-| DRC by the sign-off deck | clean | passed, 3 of 3 | passed, 3 of 3 | sign-off on run 16 |
-| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | sign-off bench, run 16 |
+| Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +39.9 ps | +29.0 ps | run 22, flow |
+| Global route | no overflow | none | none | run 22, flow |
+| Router DRC markers | none | 0 (flow gate), sign-off routing passed | 0, passed | runs 22 (base) and 23 (final drop) |
+| Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off, runs 22 and 23 |
+| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.34%, VSS) | passed, passed (1.62%, VDD) | sign-off, runs 22 and 23 |
+| DRC by the sign-off deck | clean | passed, 3 of 3 | passed, 3 of 3 | sign-off, runs 22 and 23 |
+| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | sign-off bench, commit 42afd92 |
 | Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
 | Commands a cycle, all on one dictionary | 1 | 1.0 | 1.0 | same |
 | Hit latency | at most 6 cycles | 6 | 6 | same |
 | Bench runs | all pass | 12 of 12 (bench check 16 of 16) | 12 of 12 (bench check 16 of 16) | same |
-| Mutants caught, all and control | 85% and 70% | 26 of 30 and 17 of 20 | 27 of 30 and 17 of 20 | same |
-| Line and branch coverage | 90% | 99.55% and 99.42% | 99.55% and 99.42% | sign-off on run 16 |
-| Gate-level simulation, synthesized and final netlists | bench passes | passed, 24 of 24 | passed, 24 of 24 | sign-off on run 16 |
-| Equivalence, final netlist to RTL | proven | sign-off passed; project check in 39 s | sign-off passed; project check in 37 s | run 16 |
+| Mutants caught, all and control | 85% and 70% | 26 of 30 and 16 of 20 | 27 of 30 and 18 of 20 | same |
+| Line and branch coverage | 90% | 99.12% and 99.20% | 99.13% and 99.21% | same |
+| Gate-level simulation, synthesized and final netlists | bench passes | passed, 24 of 24 | passed, 24 of 24 | sign-off, runs 22 and 23 |
+| Equivalence, final netlist to RTL | proven | sign-off passed; project check in 28 s | sign-off passed; project check in 41 s | runs 22 and 23 |
 | Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | sign-off on run 16 |
-| Synthesized cells | as synthesized, under the locked ceiling | 110,301 | 117,730 | runs 15 and 16, 16 slots |
-| Power on the workload | recorded | 165.2 mW (macros 123.8, an estimate) | not read (report not written) | sign-off, run 22 |
-| Starting utilization | 61% and 66% | 53.0% | 56.0% | run 16, floorplan check |
+| Synthesized cells | as synthesized, under the locked ceiling | 111,739 | 117,474 | run 22, 16 slots |
+| Power on the workload | recorded | 165.2 mW (macros 123.8, an estimate) | not read (report not yet written) | sign-off, runs 22 and 23 |
+| Starting utilization | 61% and 66% | 53.8% | 55.7% | runs 22 and 23, floorplan check |
 | Die area, side ratio 1.6 | at most 62,800 um2, one outline | 207.0 x 328.6 um, 68,030 um2 | same | run 16; run 17 for the 66% outline |
-| Pins and die area equal in both revisions | equal | equal | equal | revision comparison of the final DEFs, run 16 |
-| Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | floorplan check, run 16 |
-| Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | scan shift on the final netlists, run 16 |
-| Clock insertion at SS, spread | recorded (aim about 350 ps) | 360.2 ps, 31.8 ps | 365.0 ps, 36.2 ps | clock report, run 16 |
-| Hold buffers, final layout | recorded (aim half of run 15's) | 5,881 (15,799 in run 15); 5,895 with the present flow | 6,705 (12,903); 6,948 with the present flow | clock report, runs 16 and 19 |
-| SLVT share | at most 25% | 0.4% | 1.1% | run 16, final netlists |
-| Timing audit (clocks, constraints, exceptions) | pass | passed (sdc 23, constrained 19, exceptions 3, clocks 16), both modes in 61 minutes | passed, both modes in 108 minutes | sign-off, run 21 |
+| Pins and die area equal in both revisions | equal | equal | equal | revision comparison of the final DEFs, run 22 |
+| Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | floorplan check, run 23 |
+| Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | scan shift on the final netlists, runs 22 and 23 |
+| Clock insertion at SS, spread | recorded (aim about 350 ps) | 363.2 ps, 44.5 ps | 390.6 ps, 46.1 ps | clock report, runs 22 and 23 |
+| Hold buffers, final layout | recorded (aim half of run 15's) | 5,244 (15,799 in run 15) | 7,326 (12,903) | clock report, runs 22 and 23 |
+| SLVT share | at most 25% | 0.7% | 0.7% | run 23, final netlists |
+| Timing audit (clocks, constraints, exceptions) | pass | passed, both modes at once in 9,379 s | not finished (second pass at 426 and 515 of 3,269 ports at 19:35 UTC) | sign-off, runs 22 and 23 |
 
 ## Open and closed
 
@@ -95,9 +100,9 @@ Closed:
   routing, an ECO on the routed wires and a last ECO on the open extractor's
   parasitics with a hold margin of 7 ps, final database and GDS for both
   levels, with the pins of both revisions from one committed pin file.
-- Hold buffers of the final layouts: 5,881 (base) and 6,705 (final drop),
-  against 15,799 and 12,903 in run 15; clock insertion at SS 360 and 365 ps,
-  against 515 and 436 ps.
+- Hold buffers of the final layouts: 5,244 (base) and 7,326 (final drop),
+  against 15,799 and 12,903 in run 15; clock insertion at SS 363 and 391 ps,
+  against 515 and 436 ps (run 22).
 - The flow gate judges the constraint gaps from the sign-off configuration's
   list of unread inputs and the constraints' asynchronous bounds, so the
   reset inputs and the 42 unread input bits no longer stand as gaps.
@@ -131,6 +136,13 @@ Closed:
 - CI's function checks run coverage on both levels, and the bench's first
   access after a fabric reset is at the first `hclk` edge after `hresetn`
   rises, in all three places.
+- Bench checks for two mutant survivors of run 22 (commits e07bcfe and
+  7b92a60): appends presented while a CLOSE waits, first for queued appends
+  of its flow and then for reads held behind a slow read, are held until
+  the CLOSE has taken effect and dropped, which now catches survivor 91 (the
+  command unit's append gate); and an append is written within
+  `CTRL.WRITE_AGE` + 16 cycles while a dictionary read of the row it
+  replaces waits in L1 behind a refetch, on every lane.
 - The interface and the specification settle the fourteen points where a
   reader could not tell the outcome (code order of a rejected command, what
   sets IRQ_STATUS.CMD, what FILLS, REFETCHES, HITS and AXI_ERR_ADDR count,
@@ -142,19 +154,24 @@ Closed:
 Open:
 
 - Sign-off: SIGNOFF OPEN on the base in the release run of the repaired RTL
-  (run 22), with the die area goal as the one open check. The final drop's
-  timing audit (sdc, constrained, exceptions, clocks) had not finished when
-  the run was stopped, so the final drop of this RTL has no verdict; every
-  other check passed. Release 1.1 is handed off on these layouts, not signed
+  (run 22), with the die area goal as the one open check. On the final drop
+  (run 23) every check passed but the timing audit (sdc, constrained,
+  exceptions, clocks), whose second pass had not ended when these results
+  were committed, so the final drop of this RTL has no verdict. At the
+  audit's rate on this machine a whole sign-off of the final drop takes
+  about six hours. Release 1.1 is handed off on these layouts, not signed
   off.
-- Mutant survivors of run 22 on the base: 28 (lane 7's `rq_own`, which
-  only dictionary reads use, so it may change nothing on the base) and 91
-  (the command unit's `gate_wait`), besides survivors 1, 16, 25, 101, 102,
-  104 and 109; on the final drop 1, 16, 25, 103 and 106. The bars are met
-  (26 of 30 and 15 of 20 on the base, 27 of 30 and 18 of 20 on the final
-  drop); the new survivors have no better test in this release. Run 16's sign-off figures and the stopped
-  runs 18 to 20 are kept in their run records.
-- Starting utilization of 53.0% and 56.0% against 61% and 66%, and the die
+- Mutant survivors on the base at commit 42afd92: 28 (lane 7's `rq_own`,
+  which only dictionary reads use; at the base a dictionary read never has
+  an L1 hit, so by reading and by a simulation assertion it changes no
+  output there, which the sign-off's proof did not decide), 1, 16, 25, 101,
+  102, 104 and 109; on the final drop 1, 16, 25, 103 and 106. The bars are
+  met (26 of 30 and 16 of 20 on the base, 27 of 30 and 18 of 20 on the
+  final drop, run 23). The check that the bench adds for survivor 28 fails
+  at the final drop on an emulation of the mutant in a copy of the RTL, not
+  on a mutant that the sign-off drew. Run 16's sign-off figures and the
+  stopped runs 18 to 20 are kept in their run records.
+- Starting utilization of 53.8% and 55.7% against 61% and 66%, and the die
   of 68,030 um2 against the goal of 62,800 um2. Of three arrangements at the
   66% outline (run 17), the best places both levels within the placement
   goal and routes the final drop globally without overflow, but the base
@@ -165,12 +182,12 @@ Open:
   own bench (`make bench`) binds into the RTL bench; the seventh, a fill
   generation bit, cannot change any value while `fill_slot` is one-hot,
   which its decode from a 4-bit tag keeps it.
-- Clock insertion at SS is 360 and 365 ps, 10 to 15 ps above the aim of
-  about 350 ps; the final drop's hold buffers fell by 48%, short of half
-  (run 16; 6,948 with the present flow, run 19).
-- With the present flow the routed `clk` trees spread 40.0 and 42.8 ps at
-  SS, against 31.8 and 36.2 ps in run 16 (run 19); the long macro nets now
-  share M4-M7 with the clock nets, and the cause was not read further.
+- Clock insertion at SS is 363.2 ps on the base and 390.6 ps on the final
+  drop, 13 and 41 ps above the aim of about 350 ps, and the final drop's
+  hold buffers fell by 43% from run 15, short of half (run 22).
+- The routed `clk` trees spread 44.5 and 46.1 ps at SS (run 22), against
+  31.8 and 36.2 ps in run 16; the long macro nets share M4-M7 with the
+  clock nets since run 19, and the cause was not read further.
 - In the final drop, holding the long macro nets to M4-M7 makes the global
   route's setup repair be taken back whole ("it cost hold slack"), so its
   detailed route starts at -39.6 ps and the routed-wire ECO mends it (run
@@ -221,8 +238,8 @@ crossing's request data (c8cdba5, whose test cannot fail in a zero-delay
 simulation) and the AXI4 error count (a4f19c4). The outline is a
 die of 207.04 x 328.59 um (68,030 um2) with a core of 202.72 x 324.27 um,
 the same for both revisions. Starting utilization, measured by the
-floorplan check, is 53.0% for the base and 56.0% for the final drop
-(run 16).
+floorplan check, is 53.8% for the base and 55.7% for the final drop
+(run 22).
 
 ## Using the repository
 
