@@ -159,8 +159,11 @@ Open:
   exceptions, clocks), whose second pass had not ended when these results
   were committed, so the final drop of this RTL has no verdict. At the
   audit's rate on this machine a whole sign-off of the final drop takes
-  about six hours. Release 1.1 is handed off on these layouts, not signed
-  off.
+  about six hours, longer than a working period, so its four audit checks
+  stand in `signoff/pending` as 'tool:' rows. The flow gate's constraint
+  read, setup check and asynchronous bounds on the routed layout, CI's
+  early audit on the placed layout and the clock report stand in for them.
+  Release 1.1 is handed off on these layouts, not signed off.
 - Mutant survivors on the base at commit 42afd92: 28 (lane 7's `rq_own`,
   which only dictionary reads use; at the base a dictionary read never has
   an L1 hit, so by reading and by a simulation assertion it changes no
