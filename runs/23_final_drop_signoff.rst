@@ -71,13 +71,15 @@ committed, so the run has no verdict, and its report with the figures
 The audit searches the paths from each of 3,269 ports, once with the path
 exceptions held back and once with them applied, in each mode. Both modes
 ran at once, on one thread each, from about 16:48. A search from an input
-took about 3.3 s in the functional mode, against about 0.85 s in run 21 on
-another machine, while a search to an output took about 0.2 s. The first
-pass ended at about 18:50 in both modes. The second pass had reached 426 (functional) and
-515 (shift) of the 3,269 ports at 19:35, at about 4.6 and 5 s a search from
-an input, and was forecast to end after 21:15, too late for its results to
-be written up in this working period. The machine ran only the audit then,
-with the load at about two, so the cost is the timer's own search, which
+took 4 to 5 s, against about 0.85 s in run 21 on another machine, while a
+search to an output took about 0.2 s. The first pass, 1,785 inputs and
+1,484 outputs, ended at about 18:50 in both modes. The second pass had
+reached 1,482 (functional) and 1,692 (shift) of the 3,269 ports at 20:26,
+at about 5.1 and 3.8 s a search from an input over the ten minutes before.
+The functional mode was forecast to end after 21:30, too late for its
+results to be written up in this working period, and the run was stopped
+when these results landed. The machine ran only the audit then, with the
+load at about two, so the cost is the timer's own search, which
 visits the whole design for each start point (run 16).
 
 4. Base, checks run again

@@ -25,11 +25,12 @@ one open item, listed in `signoff/pending`. Run 23 rebuilt both layouts
 byte for byte from a fresh clone of commit e0f0611 and ran the final drop's
 whole sign-off again. Every check of it passed but the four timing audit
 checks (sdc, constrained, exceptions, clocks). Their audit searches each of
-3,269 ports twice in each mode, at about 3.3 to 5 s a search from an input
-on this machine against about 0.85 s in run 21, and its second pass had
-reached 426 and 515 of 3,269 ports in the two modes at 19:35 UTC, with
-about two hours to go, when these results were committed. The final drop of
-this RTL therefore still has no verdict. Run 21 passed the same audit on
+3,269 ports twice in each mode, at about 4 to 5 s a search from an input
+on this machine against about 0.85 s in run 21. Its second pass had
+reached 1,482 and 1,692 of the 3,269 ports in the two modes at 20:26 UTC.
+The functional mode was forecast to end after 21:30, and the run was
+stopped when these results landed, so the final drop of this RTL still has
+no verdict. Run 21 passed the same audit on
 the previous RTL. The figures below come from runs 22 and 23 (commits
 587d5b3 and e0f0611, whose layouts are equal) where a row names them, from
 commit 42afd92 for the function checks with the bench's latest checks, and
@@ -71,7 +72,7 @@ results of both revisions.
 | Clock insertion at SS, spread | recorded (aim about 350 ps) | 363.2 ps, 44.5 ps | 390.6 ps, 46.1 ps | clock report, runs 22 and 23 |
 | Hold buffers, final layout | recorded (aim half of run 15's) | 5,244 (15,799 in run 15) | 7,326 (12,903) | clock report, runs 22 and 23 |
 | SLVT share | at most 25% | 0.7% | 0.7% | run 23, final netlists |
-| Timing audit (clocks, constraints, exceptions) | pass | passed, both modes at once in 9,379 s | not finished (second pass at 426 and 515 of 3,269 ports at 19:35 UTC) | sign-off, runs 22 and 23 |
+| Timing audit (clocks, constraints, exceptions) | pass | passed, both modes at once in 9,379 s | not finished (second pass at 1,482 and 1,692 of 3,269 ports at 20:26 UTC) | sign-off, runs 22 and 23 |
 
 ## Open and closed
 
