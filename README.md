@@ -23,8 +23,8 @@ revisions. The base gave `SIGNOFF OPEN hwc (not signed off): 26 passed;
 open: goals`, with the die area goal (68,030 um2 against 62,800 um2) as the
 one open item, listed in `signoff/pending`. Run 23 rebuilt both layouts
 byte for byte from a fresh clone of commit e0f0611 and ran the final drop's
-whole sign-off again. Every check of it passed but the four timing audit
-checks (sdc, constrained, exceptions, clocks). Their audit searches each of
+whole sign-off again. Every check of it passed except the four timing
+audit checks (sdc, constrained, exceptions, clocks), which had not ended. Their audit searches each of
 3,269 ports twice in each mode, at about 4 to 5 s a search from an input
 on this machine against about 0.85 s in run 21. Its second pass had
 reached 1,482 and 1,692 of the 3,269 ports in the two modes at 20:26 UTC.
