@@ -2504,10 +2504,10 @@ module hwc_tb;
     model.mem_config.set_speed(8, 30, 6, 24);
   endtask
 
-  // The case is reached only if the held reads were accepted while the slow read was
-  // outstanding and were still waiting when the command was presented.
+  // The case is reached only if the held reads were accepted before the command was
+  // presented, and the slow read ahead of them was still outstanding then.
   function automatic bit held_across(string name, hwc_read slow, hwc_read held[3], longint presented);
-    if (held[2].accept_cycle < slow.answer_cycle && presented < slow.answer_cycle)
+    if (held[2].accept_cycle < presented && presented < slow.answer_cycle)
       return 1;
     bench_fail($sformatf("%s of flow %0d presented at %0d: slow read answered at %0d, last held read accepted at %0d, so no read was held across the command",
                          name, held[0].flow, presented, slow.answer_cycle, held[2].accept_cycle));
