@@ -2218,6 +2218,12 @@ module hwc_tb;
       check_read_before_open(540 + trial, 550 + trial, 5 + trial, trial == 0 ? 60 : 200 * trial);
     end
 
+    // Dictionary reads held behind a slow read while an ATTACH or DETACH of their flow arrives
+    for (int trial = 0; trial < 3; trial++) begin
+      check_read_before_attach(580 + trial, 590 + trial, trial, trial == 0 ? 60 : 200 * trial);
+      check_read_before_detach(600 + trial, 610 + trial, 7 - trial, trial == 0 ? 60 : 200 * trial);
+    end
+
     // Appends on the lanes while a CLOSE waits for older appends and then for held reads
     for (int trial = 0; trial < 2; trial++)
       check_append_gate_held(560 + trial, 570 + trial, 4 + 3 * trial);
@@ -2471,16 +2477,19 @@ module hwc_tb;
   endtask
 
   // A read of a cold flow waits on one lane for its refetch, so the three reads of the flow
-  // under test behind it are accepted and held in L1 and both L0 entries. The memory
-  // answers reads about 300 cycles after a command presented gap cycles after the first
-  // held read.
+  // under test behind it are accepted and held in L1 and both L0 entries. The held reads
+  // take lines of the flow's own history, or of its dictionary. The memory answers reads
+  // about 300 cycles after a command presented gap cycles after the first held read.
   task automatic hold_lane(int lane, int cold, int flow, int unsigned line, int gap,
-                           output hwc_read slow, output hwc_read held[3]);
+                           output hwc_read slow, output hwc_read held[3], input bit dictionary = 0);
     slow = null;
     model.mem_config.set_speed(gap + 300, gap + 360, 6, 24);
     read_line(lane, cold, model.flows[cold].end_line - 1);
     for (int k = 0; k < 3; k++)
-      read_line(lane, flow, line - k * (NUM_BANKS + 1));
+      if (dictionary)
+        read(lane, flow, dict_offset(line - k * (NUM_BANKS + 1)));
+      else
+        read_line(lane, flow, line - k * (NUM_BANKS + 1));
     while (read_queue[lane].size() != 0 || lane_rd_valid[lane])
       @(posedge clk);
     if (outstanding[lane].size() != 4) begin
@@ -2592,6 +2601,97 @@ module hwc_tb;
     read_line(lane, flow, 799);
     wait_quiet(20);
     check_context(flow);
+  endtask
+
+  // Dictionary reads of an open, detached flow, accepted behind another flow's slow read,
+  // must return an error although an ATTACH of the flow is presented while they wait.
+  // The cold flow is attached to the same dictionary and reads it first, so that in the
+  // final drop the dictionary holds a slot that the held reads could hit. Reads after the
+  // ATTACH return the dictionary's lines.
+  task automatic check_read_before_attach(int flow, int cold, int lane, int gap);
+    hwc_read     slow;
+    hwc_read     held[3];
+    longint      presented;
+    logic [23:0] hash;
+    hash = {14'(flow), 10'(flow)};
+    command(cmd_dict_load(hash, new_dict_base(), 64));
+    command(cmd_open(flow, new_flow_base(), 1000));
+    command(cmd_open(cold, new_flow_base(), NUM_BANKS));
+    command(cmd_attach(cold, hash));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, flow, 999);
+    read(1, cold, dict_offset(63));
+    wait_quiet(20);
+
+    hold_lane(lane, cold, flow, 40, gap, slow, held, 1);
+    if (slow == null) begin
+      wait_quiet(20);
+      return;
+    end
+    command_after(held[0], gap, cmd_attach(flow, hash), presented);
+    wait_commands();
+    wait_lanes();
+    if (held_across("ATTACH", slow, held, presented) && held_errors(held) != 3)
+      bench_fail($sformatf("%0d of 3 dictionary reads of detached flow %0d accepted %0d to %0d cycles before its ATTACH answered with data",
+                           3 - held_errors(held), flow, presented - held[2].accept_cycle,
+                           presented - held[0].accept_cycle));
+
+    // Attached once the held reads are answered
+    clocks(GUARD_CYCLES);
+    for (int k = 0; k < 3; k++)
+      read(lane, flow, dict_offset(40 - k * (NUM_BANKS + 1)));
+    wait_quiet(20);
+    check_context(flow);
+    check_dedupe(hash[9:0]);
+
+    // Both references dropped, so that a dictionary slot is released
+    command(cmd_close(flow));
+    command(cmd_close(cold));
+    wait_commands();
+    wait_quiet(20);
+  endtask
+
+  // Dictionary reads of an attached flow, accepted behind another flow's slow read, must
+  // return the dictionary's lines although a DETACH of the flow is presented while they
+  // wait. The flow reads its dictionary first, so that in the final drop the held reads
+  // can hit in the dictionary's slot. Reads after the DETACH return an error.
+  task automatic check_read_before_detach(int flow, int cold, int lane, int gap);
+    hwc_read     slow;
+    hwc_read     held[3];
+    longint      presented;
+    logic [23:0] hash;
+    hash = {14'(flow), 10'(flow)};
+    command(cmd_dict_load(hash, new_dict_base(), 64));
+    command(cmd_open(flow, new_flow_base(), 1000));
+    command(cmd_open(cold, new_flow_base(), NUM_BANKS));
+    command(cmd_attach(flow, hash));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, flow, 999);
+    read(1, flow, dict_offset(63));
+    wait_quiet(20);
+
+    hold_lane(lane, cold, flow, 40, gap, slow, held, 1);
+    if (slow == null) begin
+      wait_quiet(20);
+      return;
+    end
+    command_after(held[0], gap, cmd_detach(flow), presented);
+    wait_commands();
+    wait_lanes();
+    if (held_across("DETACH", slow, held, presented) && held_errors(held) != 0)
+      bench_fail($sformatf("%0d of 3 dictionary reads of attached flow %0d accepted %0d to %0d cycles before its DETACH answered with an error",
+                           held_errors(held), flow, presented - held[2].accept_cycle,
+                           presented - held[0].accept_cycle));
+
+    // Detached once the held reads are answered
+    clocks(GUARD_CYCLES);
+    for (int k = 0; k < 3; k++)
+      read(lane, flow, dict_offset(40 - k * (NUM_BANKS + 1)));
+    wait_quiet(20);
+    check_context(flow);
+    check_dedupe(hash[9:0]);
   endtask
 
   // With the write channel stalled, appends of a flow fill the spill buffer and the append
