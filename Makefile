@@ -44,8 +44,14 @@ check-designs:
 lock:
 	signoff lock
 
+# A slot count other than the default of 16 (NUM_SLOTS, shared with synthesis)
+# is passed to the build as a define and builds in a folder of its own.
+BENCH_SLOTS := $(filter-out 16,$(NUM_SLOTS))
+BENCH_BUILD := build/bench/$(LEVEL)$(if $(BENCH_SLOTS),_$(BENCH_SLOTS))
+BENCH_ARGS  := $(strip $(if $(BENCH_SLOTS),-D HWC_NUM_SLOTS=$(BENCH_SLOTS)) $(BENCH_BUILD) designs/$(LEVEL).json)
+
 bench:
-	tb/run_bench.sh build/bench/$(LEVEL) designs/$(LEVEL).json
+	tb/run_bench.sh $(BENCH_ARGS)
 
 bench-all:
 	for level in $(LEVELS); do $(MAKE) bench LEVEL=$$level || exit 1; done

@@ -4,8 +4,15 @@
 # ============================================================================
 set -uo pipefail
 
-if [ $# -lt 1 ]; then
-  echo "usage: tb/run_bench.sh BUILD_DIR [DESIGN_JSON] [RUN...]" >&2
+# Defines beyond the design description, such as another slot count
+extra_defines=()
+while [ $# -ge 2 ] && [ "$1" = -D ]; do
+  extra_defines+=("+define+$2")
+  shift 2
+done
+
+if [ $# -lt 1 ] || [ "$1" = -D ]; then
+  echo "usage: tb/run_bench.sh [-D NAME=VALUE]... BUILD_DIR [DESIGN_JSON] [RUN...]" >&2
   exit 2
 fi
 build=$(realpath -m "$1")
@@ -30,6 +37,9 @@ EOF
 rtl_files=$(sed -n 1p <<<"$listing")
 bench_files=$(sed -n 2p <<<"$listing")
 define_args=$(sed -n 3p <<<"$listing")
+if [ ${#extra_defines[@]} -gt 0 ]; then
+  define_args="$define_args ${extra_defines[*]}"
+fi
 mapfile -t runs < <(sed -n '4,$p' <<<"$listing")
 if [ $# -gt 0 ]; then
   runs=("$@")
