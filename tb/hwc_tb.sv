@@ -1256,6 +1256,27 @@ module hwc_tb;
   // Flow set-up
   // ==========================================================================
 
+  // First of count flows in a row, at or above first, none of them open. The directed
+  // tests number their flows from fixed bases, and a block sized by NUM_SLOTS can reach
+  // flows that an earlier step left open once there are more than 16 slots.
+  function automatic int free_flows(int first, int count);
+    int flow;
+    int span;
+    flow = first;
+    span = 0;
+    while (span < count && flow + span < NUM_FLOWS) begin
+      if (model.flows[flow + span].open) begin
+        flow = flow + span + 1;
+        span = 0;
+      end else begin
+        span++;
+      end
+    end
+    if (span < count)
+      bench_fail($sformatf("no %0d closed flows in a row from flow %0d", count, first));
+    return flow;
+  endfunction
+
   task automatic open_pool(int count, int first);
     pool.delete();
     for (int i = 0; i < count; i++) begin
@@ -1814,11 +1835,13 @@ module hwc_tb;
   // pending or miss, and the write must be done within CTRL.WRITE_AGE + 16 cycles.
   task automatic check_pending_lines();
     int          flows[NUM_SLOTS];
+    int          first;
     int unsigned end_line;
     int unsigned line;
     end_line = 2048 + TAIL - NUM_BANKS;
+    first = free_flows(430, NUM_SLOTS);
     for (int i = 0; i < NUM_SLOTS; i++) begin
-      flows[i] = 430 + i;
+      flows[i] = first + i;
       command(cmd_open(flows[i], new_flow_base(), end_line));
     end
     wait_commands();
@@ -1858,16 +1881,18 @@ module hwc_tb;
   // entry to the bank's queue, so the line waits in every entry in turn.
   task automatic check_fill_in_busy_bank();
     int          hot;
+    int          first;
     int          cold;
     int unsigned bursts;
     longint      start;
-    hot = 450;
+    hot = free_flows(450, 1);
     warm_flow(hot, 4096);
+    first = free_flows(460, 8);
     reg_write(REG_CTRL, 32'h0000_0F01);
     model.mem_config.set_speed(4, 8, 6, 24);
     model.mem_config.fill_delay = 60;
     for (int round = 0; round < 8; round++) begin
-      cold = 460 + round;
+      cold = first + round;
       command(cmd_open(cold, new_flow_base(), NUM_BANKS));
       wait_commands();
       clocks(GUARD_CYCLES);
@@ -1897,6 +1922,7 @@ module hwc_tb;
 
   task automatic test_append_read();
     int          oldest;
+    int          first;
     int          flow;
     int unsigned end_line;
     int unsigned bank;
@@ -2043,10 +2069,11 @@ module hwc_tb;
     flow = 202;
     end_line = 2048;
     warm_flow(flow, end_line);
+    first = free_flows(220, 2 * NUM_SLOTS);
     pool.delete();
     for (int i = 0; i < 2 * NUM_SLOTS; i++) begin
-      pool.push_back(220 + i);
-      command(cmd_open(220 + i, new_flow_base(), rng.range(100, 5000)));
+      pool.push_back(first + i);
+      command(cmd_open(first + i, new_flow_base(), rng.range(100, 5000)));
     end
     wait_commands();
     bank = end_line % NUM_BANKS;
@@ -2092,7 +2119,9 @@ module hwc_tb;
 
     // Hits on one bank every cycle while appends write into it one at a time, with
     // CTRL.WRITE_AGE at its largest: a write takes the bank from the reads only once it
-    // has waited that long, whatever its queue entry held before
+    // has waited that long, whatever its queue entry held before. The reads start two
+    // groups below the next append and the appends open up to four more groups, so the
+    // reads span SLOT_ROWS - 7 groups to stay inside the tail range.
     line      = model.flows[flow].end_line;
     aged_bank = line % NUM_BANKS;
     aged_from = cycle;
@@ -2100,7 +2129,7 @@ module hwc_tb;
     foreach (timing_last[lane])
       timing_last[lane] = -1;
     for (int k = 0; k < 600; k++)
-      read(0, flow, own_offset(line - NUM_BANKS * (2 + k % 9)), 0, 0, TIMING_AGED);
+      read(0, flow, own_offset(line - NUM_BANKS * (2 + k % (SLOT_ROWS - 7))), 0, 0, TIMING_AGED);
     clocks(30);
     for (int k = 0; k < 32; k++)
       append(2, flow, rng.line(), 12);
@@ -2248,7 +2277,7 @@ module hwc_tb;
     int unsigned base;
     first = 340;
     for (int round = 0; round < 2; round++) begin
-      victim = first + round * (NUM_SLOTS + 1);
+      victim = free_flows(first + round * (NUM_SLOTS + 1), NUM_SLOTS + 1);
       cold   = victim + NUM_SLOTS;
       for (int i = 0; i <= NUM_SLOTS; i++)
         command(cmd_open(victim + i, new_flow_base(), 200));
@@ -2289,8 +2318,8 @@ module hwc_tb;
     int unsigned line;
     int          waiting;
     longint      start;
-    held = 380;
-    cold = 381;
+    held = free_flows(380, 2);
+    cold = held + 1;
     command(cmd_open(held, new_flow_base(), 64));
     command(cmd_open(cold, new_flow_base(), 64));
     wait_commands();
@@ -2341,6 +2370,7 @@ module hwc_tb;
   task automatic hold_every_slot(int first);
     int unsigned bursts;
     longint      start;
+    first = free_flows(first, NUM_SLOTS);
     for (int i = 0; i < NUM_SLOTS; i++)
       command(cmd_open(first + i, new_flow_base(), NUM_BANKS));
     wait_commands();
@@ -3316,7 +3346,7 @@ module hwc_tb;
 
     // Mixed traffic with the failing windows in the pool
     load_hashes(3);
-    open_pool(NUM_SLOTS, 820);
+    open_pool(NUM_SLOTS, free_flows(820, NUM_SLOTS));
     pool.push_back(write_flow);
     pool.push_back(read_flow);
     pool.push_back(dict_flow);
