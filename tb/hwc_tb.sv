@@ -3346,7 +3346,7 @@ module hwc_tb;
 
     // Mixed traffic with the failing windows in the pool
     load_hashes(3);
-    open_pool(NUM_SLOTS, free_flows(820, NUM_SLOTS));
+    open_pool(NUM_SLOTS, 820);
     pool.push_back(write_flow);
     pool.push_back(read_flow);
     pool.push_back(dict_flow);
