@@ -240,9 +240,9 @@ shared between the block and the chip grid, because the drop inside the
 block adds to the drop of the chip grid up to the block's supply pins.
 Sign-off measures the block's part with ideal supplies on its M9 stripes, at
 SS (0.63 V) with the power of its own workload bench run, 165.2 mW on the
-base in run 23. The final drop's power of run 23 was not yet read, and run
-21 gave 171.3 mW on the previous RTL. The following table gives the drop of
-each rail in the sign-off of run 23.
+base in run 23 and 172.0 mW on the final drop in run 24. The following table
+gives the drop of each rail in the sign-offs of runs 23 and 24, which read
+the same layouts.
 
 =======  ================  ================
 Rail     hwc               hwc_dict
@@ -268,8 +268,8 @@ only. The block's timing derates them by 10% in both directions, and their
 power is what their models state. Every figure that rests on them is an
 estimate and is marked so where it is given: the timing of paths through a
 macro, the arcs of the block's Liberty models that pass a macro, the power
-(of which the macros take 123.8 of 165.2 mW on the base, run 23, and 124.4
-of 171.3 mW on the final drop, run 21) and the IR drop of section 7.2.
+(of which the macros take 123.8 of 165.2 mW on the base, run 23, and 123.9
+of 172.0 mW on the final drop, run 24) and the IR drop of section 7.2.
 
 9. Hand-off views
 =================
@@ -296,8 +296,8 @@ SDC                  constraints of the functional mode and the shift mode
 
 One set of extraction rules serves the slow and the fast corner in this
 kit, so the two SPEF files carry the same wire capacitance (393.9 pF on the
-base, sign-off of run 22, and 407.8 pF on the final drop, sign-off of
-run 21 on the previous RTL). A Liberty model
+base, sign-off of run 22, and 407.0 pF on the final drop, sign-off of
+run 24). A Liberty model
 with several corners loaded would take the slow clock-to-output into the
 fast model, which is why each corner is written alone. The clock ports' driving
 cell is left out because the model would count it into every arc. The pins of both

@@ -197,3 +197,6 @@ session.
 Record 23, the sign-off of the final drop from a fresh clone of commit
 e0f0611, rebuilt run 22's layouts of both levels byte for byte and adds no
 row.
+
+Record 24, the whole sign-off of the final drop at commit c2a57ec on the
+layout of run 23, adds no row.

@@ -22,18 +22,13 @@ its macros and clock nets, drawn by `make final-picture`.*
 revisions. The base gave `SIGNOFF OPEN hwc (not signed off): 26 passed;
 open: goals`, with the die area goal (68,030 um2 against 62,800 um2) as the
 one open item, listed in `signoff/pending`. Run 23 rebuilt both layouts
-byte for byte from a fresh clone of commit e0f0611 and ran the final drop's
-whole sign-off again. Every check of it passed except the four timing
-audit checks (sdc, constrained, exceptions, clocks), which had not ended. Their audit searches each of
-3,269 ports twice in each mode, at about 4 to 5 s a search from an input
-on this machine against about 0.85 s in run 21. Its second pass had
-reached 1,482 and 1,692 of the 3,269 ports in the two modes at 20:26 UTC.
-The functional mode was forecast to end after 21:30, and the run was
-stopped when these results landed, so the final drop of this RTL still has
-no verdict. Run 21 passed the same audit on
-the previous RTL. The figures below come from runs 22 and 23 (commits
-587d5b3 and e0f0611, whose layouts are equal) where a row names them, from
-commit 42afd92 for the function checks with the bench's latest checks, and
+byte for byte from a fresh clone of commit e0f0611. Run 24 ran the final
+drop's whole sign-off at commit c2a57ec on that layout, its timing audit
+included, in 5 hours 7 minutes, and gave `SIGNOFF OPEN hwc_dict (not signed
+off): 27 passed; open: goals`, with the same die area goal as the one open
+item. The figures below come from runs 22, 23 and 24 (commits 587d5b3,
+e0f0611 and c2a57ec, whose layouts are equal) where a row names them, from
+commit f3210f8 for the function checks with the bench's latest checks, and
 from earlier runs where a row names them.
 
 ## Targets and results
@@ -43,27 +38,27 @@ results of both revisions.
 
 | Target | Specification | hwc (base) | hwc_dict (final drop) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +22.2 ps (42 of 42 slack items passed) | +13.1 ps (42 of 42) | sign-off, run 22 |
-| Hold at SS and FF, 8 ps uncertainty, with 5 ps kept for the top | met | +9.6 ps | +8.8 ps | sign-off, run 22 |
+| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +22.2 ps (42 of 42 slack items passed) | +13.1 ps (42 of 42) | sign-off, runs 22 and 24 |
+| Hold at SS and FF, 8 ps uncertainty, with 5 ps kept for the top | met | +9.6 ps | +8.8 ps | sign-off, runs 22 and 24 |
 | Setup and hold at the flow's final timing | met | +22.0 ps, +9.6 ps | +13.1 ps, +8.7 ps | run 22, flow gate |
 | Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +39.9 ps | +29.0 ps | run 22, flow |
 | Global route | no overflow | none | none | run 22, flow |
-| Router DRC markers | none | 0 (flow gate), sign-off routing passed | 0, passed | runs 22 (base) and 23 (final drop) |
-| Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off, runs 22 and 23 |
-| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.34%, VSS) | passed, passed (1.62%, VDD) | sign-off, runs 22 and 23 |
-| DRC by the sign-off deck | clean | passed, 3 of 3 | passed, 3 of 3 | sign-off, runs 22 and 23 |
-| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | sign-off bench, commit 42afd92 |
+| Router DRC markers | none | 0 (flow gate), sign-off routing passed | 0, passed | runs 22 (base) and 24 (final drop) |
+| Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off, runs 22 and 24 |
+| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.34%, VSS) | passed, passed (1.62%, VDD) | sign-off, runs 22 and 24 |
+| DRC by the sign-off deck | clean | passed, 3 of 3 | passed, 3 of 3 | sign-off, runs 22 and 24 |
+| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | sign-off bench, commit f3210f8 |
 | Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
 | Commands a cycle, all on one dictionary | 1 | 1.0 | 1.0 | same |
 | Hit latency | at most 6 cycles | 6 | 6 | same |
 | Bench runs | all pass | 12 of 12 (bench check 16 of 16) | 12 of 12 (bench check 16 of 16) | same |
 | Mutants caught, all and control | 85% and 70% | 26 of 30 and 16 of 20 | 27 of 30 and 18 of 20 | same |
 | Line and branch coverage | 90% | 99.12% and 99.20% | 99.13% and 99.21% | same |
-| Gate-level simulation, synthesized and final netlists | bench passes | passed, 24 of 24 | passed, 24 of 24 | sign-off, runs 22 and 23 |
-| Equivalence, final netlist to RTL | proven | sign-off passed; project check in 28 s | sign-off passed; project check in 41 s | runs 22 and 23 |
-| Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | sign-off on run 16 |
+| Gate-level simulation, synthesized and final netlists | bench passes | passed, 24 of 24 | passed, 24 of 24 | sign-off, runs 22 and 24 |
+| Equivalence, final netlist to RTL | proven | sign-off passed; project check in 28 s | sign-off passed; project check in 41 s | runs 22 and 23; sign-off of run 24 |
+| Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | sign-off, runs 22 and 24 |
 | Synthesized cells | as synthesized, under the locked ceiling | 111,739 | 117,474 | run 22, 16 slots |
-| Power on the workload | recorded | 165.2 mW (macros 123.8, an estimate) | not read (report not yet written) | sign-off, runs 22 and 23 |
+| Power on the workload | recorded | 165.2 mW (macros 123.8, an estimate) | 172.0 mW (macros 123.9, an estimate) | sign-off, runs 23 and 24 |
 | Starting utilization | 61% and 66% | 53.8% | 55.7% | runs 22 and 23, floorplan check |
 | Die area, side ratio 1.6 | at most 62,800 um2, one outline | 207.0 x 328.6 um, 68,030 um2 | same | run 16; run 17 for the 66% outline |
 | Pins and die area equal in both revisions | equal | equal | equal | revision comparison of the final DEFs, run 22 |
@@ -72,7 +67,7 @@ results of both revisions.
 | Clock insertion at SS, spread | recorded (aim about 350 ps) | 363.2 ps, 44.5 ps | 390.6 ps, 46.1 ps | clock report, runs 22 and 23 |
 | Hold buffers, final layout | recorded (aim half of run 15's) | 5,244 (15,799 in run 15) | 7,326 (12,903) | clock report, runs 22 and 23 |
 | SLVT share | at most 25% | 0.7% | 0.7% | run 23, final netlists |
-| Timing audit (clocks, constraints, exceptions) | pass | passed, both modes at once in 9,379 s | not finished (second pass at 1,482 and 1,692 of 3,269 ports at 20:26 UTC) | sign-off, runs 22 and 23 |
+| Timing audit (clocks, constraints, exceptions) | pass | passed, both modes at once in 9,379 s | passed (sdc 23, constrained 19, exceptions 3, clocks 16), ended at 18,447 s | sign-off, runs 22 and 24 |
 
 ## Open and closed
 
@@ -137,6 +132,11 @@ Closed:
 - CI's function checks run coverage on both levels, and the bench's first
   access after a fabric reset is at the first `hclk` edge after `hresetn`
   rises, in all three places.
+- The final drop's timing audit on the repaired RTL (run 24): sdc,
+  constrained, exceptions and clocks passed on the routed layout, so their
+  four 'tool:' rows left `signoff/pending`. The whole sign-off took 5 hours
+  7 minutes on this machine, of which the audit's second pass took about
+  2 hours 40 minutes.
 - Bench checks for two mutant survivors of run 22 (commits e07bcfe and
   7b92a60): appends presented while a CLOSE waits, first for queued appends
   of its flow and then for reads held behind a slow read, are held until
@@ -144,6 +144,25 @@ Closed:
   command unit's append gate); and an append is written within
   `CTRL.WRITE_AGE` + 16 cycles while a dictionary read of the row it
   replaces waits in L1 behind a refetch, on every lane.
+- Held dictionary reads across ATTACH and DETACH (commits 0d35cea and
+  19c1d76): dictionary reads held behind a slow read while an ATTACH of
+  their flow is presented return errors, and across a DETACH return the
+  dictionary's lines, at 60, 200 and 400 cycles; each check fails on an
+  inverted expectation, on a command presented before the reads, and on a
+  copy of the RTL that lets ATTACH and DETACH past the held reads. The
+  check that the held reads met the command now also requires them to be
+  accepted before it.
+- The bench runs at other slot counts with `make bench LEVEL=L
+  NUM_SLOTS=N` (commit 8da3104). At 24 and 32 slots, append_read and
+  spill_order failed on flows that the directed tests numbered from fixed
+  bases and that an earlier step had left open, which the tests now avoid
+  (commits 5fc50f8 and 6886622); the base then passed all twelve runs at 24 and 32
+  slots and the final drop at 32 (commit 5fc50f8). At 24 slots in the
+  final drop, axi_error's pool, moved by the new numbering to flows 866 to
+  889, met the bench model's listed gap for a read of line `end - 2^18`
+  while an append waits, so the pool stays at flow 820 as before, and all
+  twelve runs then passed (commit 6886622). The held dictionary read checks
+  were not run at 24 or 32 slots.
 - The interface and the specification settle the fourteen points where a
   reader could not tell the outcome (code order of a rejected command, what
   sets IRQ_STATUS.CMD, what FILLS, REFETCHES, HITS and AXI_ERR_ADDR count,
@@ -154,24 +173,17 @@ Closed:
 
 Open:
 
-- Sign-off: SIGNOFF OPEN on the base in the release run of the repaired RTL
-  (run 22), with the die area goal as the one open check. On the final drop
-  (run 23) every check passed but the timing audit (sdc, constrained,
-  exceptions, clocks), whose second pass had not ended when these results
-  were committed, so the final drop of this RTL has no verdict. At the
-  audit's rate on this machine a whole sign-off of the final drop takes
-  about six hours, longer than a working period, so its four audit checks
-  stand in `signoff/pending` as 'tool:' rows. The flow gate's constraint
-  read, setup check and asynchronous bounds on the routed layout, CI's
-  early audit on the placed layout and the clock report stand in for them.
-  Release 1.1 is handed off on these layouts, not signed off.
-- Mutant survivors on the base at commit 42afd92: 28 (lane 7's `rq_own`,
+- Sign-off: SIGNOFF OPEN on both revisions of the repaired RTL (run 22 on
+  the base, run 24 on the final drop), with the die area goal as the one
+  open check. Release 1.1 is handed off on these layouts, not signed off.
+- Mutant survivors on the base at commit f3210f8: 28 (lane 7's `rq_own`,
   which only dictionary reads use; at the base a dictionary read never has
   an L1 hit, so by reading and by a simulation assertion it changes no
   output there, which the sign-off's proof did not decide), 1, 16, 25, 101,
   102, 104 and 109; on the final drop 1, 16, 25, 103 and 106. The bars are
   met (26 of 30 and 16 of 20 on the base, 27 of 30 and 18 of 20 on the
-  final drop, run 23). The check that the bench adds for survivor 28 fails
+  final drop, runs 23 and 24 and the function checks of commit f3210f8).
+  The check that the bench adds for survivor 28 fails
   at the final drop on an emulation of the mutant in a copy of the RTL, not
   on a mutant that the sign-off drew. Run 16's sign-off figures and the
   stopped runs 18 to 20 are kept in their run records.
@@ -199,7 +211,9 @@ Open:
 - The bench's model accepts only the older of the two outcomes that the
   interface allows for a read of line `end - 2^18` accepted while an append
   of its flow waits to be committed, so the random run fails on the final
-  drop at seeds 6 and 10 (seeds 1 and 2, which the bench runs, pass). The
+  drop at seeds 6 and 10 (seeds 1 and 2, which the bench runs, pass), and
+  axi_error fails the same way at 24 slots when its pool is placed from
+  flow 866. The
   model also expects the older outcome for every read accepted before an
   OPEN or CLOSE, which the interface promises only for reads held in or
   behind a slow entry; no test makes the other case.
@@ -210,9 +224,11 @@ Open:
   by reading the RTL, not by a test.
 - Tests not made: the crossing's request-data test cannot fail before its
   mend in a zero-delay simulation; only a fabric reset pulse that spans one
-  `hclk` edge is tested; the bench runs at 16 slots only, not 24 or 32; the
-  held-read tests cover OPEN and CLOSE, not ATTACH, DETACH or dictionary
-  reads.
+  `hclk` edge is tested; the sign-off and CI run the bench at 16 slots only,
+  and the runs at 24 and 32 slots are made by hand (`NUM_SLOTS`); the
+  held-read tests judge a command by the cycle it is presented, not the
+  cycle it is accepted, and hold no dictionary read of a flow without its
+  own slot at the final drop.
 - Found by reading and not checked: the rule that CLOSE completes when the
   flow's slot is invalid may not hold as written; a DIR_CLOSE still queued
   could mark a reopened flow's new slot closing; a slot closed by CLOSE and
@@ -270,8 +286,11 @@ two revisions, and then runs both whole sign-offs side by side at four jobs
 each (`RELEASE_JOBS`); run 21 took 2 hours 17 minutes, with both timing
 audits of a level at once, and used up to 40.5 GB of memory and 2.6 GB of
 swap. At two and three jobs (run 18) the audit's two modes ran one after
-the other and a level needed about five hours. Other
-targets:
+the other and a level needed about five hours. On the current machine the
+final drop's whole sign-off alone took 5 hours 7 minutes at four jobs (run
+24), most of it in the timing audit, while the machine, with bench builds
+beside it, used up to 35.6 GB of memory and no swap.
+Other targets:
 
 | Target | What it does |
 |---|---|
