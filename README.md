@@ -156,8 +156,9 @@ Closed:
   NUM_SLOTS=N` (commit 8da3104). At 24 and 32 slots, append_read and
   spill_order failed on flows that the directed tests numbered from fixed
   bases and that an earlier step had left open, which the tests now avoid
-  (commits 5fc50f8 and 6886622); the base then passed all twelve runs at 24 and 32
-  slots and the final drop at 32 (commit 5fc50f8). At 24 slots in the
+  (commits 5fc50f8 and 6886622). With that change the base passed all
+  twelve runs at 24 and 32 slots and the final drop at 32, in runs made
+  before commit 6886622 and not repeated on it. At 24 slots in the
   final drop, axi_error's pool, moved by the new numbering to flows 866 to
   889, met the bench model's listed gap for a read of line `end - 2^18`
   while an append waits, so the pool stays at flow 820 as before, and all
