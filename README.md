@@ -226,7 +226,9 @@ Open:
 - Tests not made: the crossing's request-data test cannot fail before its
   mend in a zero-delay simulation; only a fabric reset pulse that spans one
   `hclk` edge is tested; the sign-off and CI run the bench at 16 slots only,
-  and the runs at 24 and 32 slots are made by hand (`NUM_SLOTS`); the
+  and the runs at 24 and 32 slots are made by hand (`NUM_SLOTS`), take 45
+  to 61 s against the design description's 40 s, and may still meet flows
+  left open by fixed flow numbers at slot counts not tried; the
   held-read tests judge a command by the cycle it is presented, not the
   cycle it is accepted, and hold no dictionary read of a flow without its
   own slot at the final drop.
