@@ -307,13 +307,18 @@ module hwc
   logic                  ev_axi_both;
   logic [AXI_ADDR_W-1:0] axi_err_addr;
   logic                  axi_err_write;
-  logic                  order_mark;
+  logic [SEQ_W-1:0]      cmd_seq;
+  cmd_flow_t [IN_FLIGHT-1:0] in_flight;
+  cmd_flow_t [2:0]       ctx_unwritten;
+  cmd_done_t             cmd_done;
   logic [FLOW_W-1:0]     order_flow;
-  logic                  append_hold;
-  logic                  ap_older;
-  logic                  ap_older_same;
-  logic                  rd_older;
-  logic                  rd_older_same;
+  logic [FLOW_W-1:0]     next_flow;
+  logic                  ap_same_hold;
+  logic                  ap_same_next;
+  logic                  late_any;
+  logic                  late_dict_any;
+  logic                  late_open_same;
+  logic                  late_dict_same;
 
   hwc_cmd u_cmd (
     .clk           (clk),
@@ -338,13 +343,18 @@ module hwc
     .dir_valid     (dir_valid),
     .dir_ready     (dir_ready),
     .dir_cmd       (dir_cmd),
-    .order_mark    (order_mark),
-    .order_flow    (order_flow),
-    .append_hold   (append_hold),
-    .ap_older      (ap_older),
-    .ap_older_same (ap_older_same),
-    .rd_older      (rd_older),
-    .rd_older_same (rd_older_same),
+    .cmd_seq        (cmd_seq),
+    .in_flight      (in_flight),
+    .ctx_unwritten  (ctx_unwritten),
+    .done           (cmd_done),
+    .order_flow     (order_flow),
+    .next_flow      (next_flow),
+    .ap_same_hold   (ap_same_hold),
+    .ap_same_next   (ap_same_next),
+    .late_any       (late_any),
+    .late_dict_any  (late_dict_any),
+    .late_open_same (late_open_same),
+    .late_dict_same (late_dict_same),
     .ev_cmd        (ev_cmd),
     .ev_cmd_error  (ev_cmd_error),
     .err_code      (err_code),
@@ -392,8 +402,10 @@ module hwc
   // ==========================================================================
 
   logic [NUM_LANES-1:0]                  rd_ready_raw;
-  logic [NUM_LANES-1:0]                  lane_older;
-  logic [NUM_LANES-1:0]                  lane_older_same;
+  logic [NUM_LANES-1:0]                  lane_late_any;
+  logic [NUM_LANES-1:0]                  lane_late_dict_any;
+  logic [NUM_LANES-1:0]                  lane_late_open_same;
+  logic [NUM_LANES-1:0]                  lane_late_dict_same;
   logic [NUM_LANES-1:0]                  lane_pins_n;
   logic [NUM_LANES-1:0]                  rsp_valid_raw;
   logic [NUM_LANES-1:0]                  rsp_hit;
@@ -426,6 +438,9 @@ module hwc
   logic [NUM_LANES-1:0][LINE_W-1:0]      sl_line;
   logic [NUM_LANES-1:0]                  sl_dict;
   logic [NUM_LANES-1:0]                  sl_dict_ok;
+  logic [NUM_LANES-1:0]                  sl_marked;
+  logic [NUM_LANES-1:0]                  sl_was_open;
+  logic [NUM_LANES-1:0]                  sl_was_attached;
   logic [NUM_LANES-1:0]                  sr_valid;
   logic [NUM_LANES-1:0]                  sr_error;
   logic [DATA_W-1:0]                     sr_data;
@@ -480,14 +495,21 @@ module hwc
       .sl_line         (sl_line[l]),
       .sl_dict         (sl_dict[l]),
       .sl_dict_ok      (sl_dict_ok[l]),
+      .sl_marked       (sl_marked[l]),
+      .sl_was_open     (sl_was_open[l]),
+      .sl_was_attached (sl_was_attached[l]),
       .sr_valid        (sr_valid[l]),
       .sr_error        (sr_error[l]),
       .sr_data         (sr_data_q[l / 4]),
       .drained         (drained[l]),
-      .order_mark      (order_mark),
+      .cmd_seq         (cmd_seq),
+      .in_flight       (in_flight),
+      .done            (cmd_done),
       .order_flow      (order_flow),
-      .older           (lane_older[l]),
-      .older_same      (lane_older_same[l]),
+      .late_any        (lane_late_any[l]),
+      .late_dict_any   (lane_late_dict_any[l]),
+      .late_open_same  (lane_late_open_same[l]),
+      .late_dict_same  (lane_late_dict_same[l]),
       .rsp_valid       (rsp_valid_raw[l]),
       .rsp_data        (lane_rsp_data[l*DATA_W +: DATA_W]),
       .rsp_error       (lane_rsp_error[l]),
@@ -496,8 +518,10 @@ module hwc
   end
 
   assign lane_rd_ready  = rd_ready_raw & lane_pins_n;
-  assign rd_older       = |lane_older;
-  assign rd_older_same  = |lane_older_same;
+  assign late_any       = |lane_late_any;
+  assign late_dict_any  = |lane_late_dict_any;
+  assign late_open_same = |lane_late_open_same;
+  assign late_dict_same = |lane_late_dict_same;
   assign lane_rsp_valid = rsp_valid_raw & lane_pins_n;
 
   // ==========================================================================
@@ -515,6 +539,7 @@ module hwc
   logic                                  ap_pop;
   logic                                  ap_miss;
   logic                                  ap_drop;
+  logic                                  ap_drop_mark;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_ap
     assign ap_flow[l] = lane_ap_flow[l*FLOW_W +: FLOW_W];
@@ -527,21 +552,23 @@ module hwc
     .scan_en    (scan_en),
     .enable     (enable),
     .clearing   (clearing),
-    .hold       (append_hold),
     .ap_valid   (lane_ap_valid),
     .ap_ready   (ap_ready_raw),
     .ap_flow    (ap_flow),
     .ap_data    (ap_data),
     .head_valid (ap_valid),
     .head_flow  (ap_head_flow),
+    .head_drop  (ap_drop_mark),
     .head_data  (ap_head_data),
     .next_valid (ap_next_valid),
     .next_flow  (ap_next_flow),
     .pop        (ap_pop),
-    .order_mark (order_mark),
-    .order_flow (order_flow),
-    .older      (ap_older),
-    .older_same (ap_older_same)
+    .in_flight  (in_flight),
+    .done       (cmd_done),
+    .order_flow    (order_flow),
+    .cmd_next_flow (next_flow),
+    .same_hold  (ap_same_hold),
+    .same_next  (ap_same_next)
   );
 
   assign lane_ap_ready = ap_ready_raw & lane_pins_n;
@@ -611,8 +638,6 @@ module hwc
   logic [1:0]                            al_gen;
   logic                                  rel_valid;
   logic [SLOT_W-1:0]                     rel_slot;
-  logic                                  ms_busy;
-  logic [FLOW_W-1:0]                     ms_busy_flow;
   logic                                  ms_dict_busy;
   logic                                  ev_fill;
 
@@ -639,6 +664,7 @@ module hwc
     .ap_next_valid   (ap_next_valid),
     .ap_next_flow    (ap_next_flow),
     .ap_drop         (ap_drop),
+    .ap_drop_mark    (ap_drop_mark),
     .ap_pop          (ap_pop),
     .ap_miss         (ap_miss),
     .ev_drop         (ev_drop),
@@ -693,10 +719,9 @@ module hwc
     .al_gen          (al_gen),
     .rel_valid       (rel_valid),
     .rel_slot        (rel_slot),
-    .ms_busy         (ms_busy),
-    .ms_busy_flow    (ms_busy_flow),
     .ms_dict_busy    (ms_dict_busy),
     .ms_busy_dref    (ms_dref),
+    .done            (cmd_done),
     .dir_valid       (dir_valid),
     .dir_ready       (dir_ready),
     .dir_cmd         (dir_cmd),
@@ -736,12 +761,17 @@ module hwc
     .sl_line        (sl_line),
     .sl_dict        (sl_dict),
     .sl_dict_ok     (sl_dict_ok),
+    .sl_marked      (sl_marked),
+    .sl_was_open    (sl_was_open),
+    .sl_was_attached(sl_was_attached),
     .drained        (drained),
     .sr_valid       (sr_valid),
     .sr_error       (sr_error),
     .sr_data        (sr_data),
     .am_valid       (ap_miss),
     .am_flow        (ap_head_flow),
+    .am_drop_mark   (ap_drop_mark),
+    .ctx_unwritten  (ctx_unwritten),
     .am_drop        (ap_drop),
     .ms_flow        (ms_flow),
     .ms_dref        (ms_dref),
@@ -772,8 +802,6 @@ module hwc
     .al_gen         (al_gen),
     .rel_valid      (rel_valid),
     .rel_slot       (rel_slot),
-    .busy           (ms_busy),
-    .busy_flow      (ms_busy_flow),
     .dict_busy      (ms_dict_busy),
     .ctx_req_valid  (ctx_req_valid[TBL_MISS]),
     .ctx_req_flow   (ctx_req_flow[TBL_MISS]),

@@ -10,7 +10,6 @@ module hwc_append
   input  logic                               scan_en,
   input  logic                               enable,
   input  logic                               clearing,
-  input  logic                               hold,
 
   // Append ports
   input  logic [NUM_LANES-1:0]               ap_valid,
@@ -21,16 +20,19 @@ module hwc_append
   // Oldest two appends
   output logic                               head_valid,
   output logic [FLOW_W-1:0]                  head_flow,
+  output logic                               head_drop,
   output logic [DATA_W-1:0]                  head_data,
   output logic                               next_valid,
   output logic [FLOW_W-1:0]                  next_flow,
   input  logic                               pop,
 
-  // Appends older than the command in the request stage
-  input  logic                               order_mark,
+  // Commands in flight and decided
+  input  cmd_flow_t [IN_FLIGHT-1:0]          in_flight,
+  input  cmd_done_t                          done,
   input  logic [FLOW_W-1:0]                  order_flow,
-  output logic                               older,
-  output logic                               older_same
+  input  logic [FLOW_W-1:0]                  cmd_next_flow,
+  output logic                               same_hold,
+  output logic                               same_next
 );
 
   // Four entries keep one append a cycle flowing behind a registered ready
@@ -57,15 +59,31 @@ module hwc_append
   logic [PTR_W-1:0]     wr_ptr;
   logic [CNT_W-1:0]     count;
   logic [CNT_W-1:0]     count_next;
-  logic [DEPTH-1:0]     e_older;
+  logic [DEPTH-1:0]     e_drop;
 
   // ==========================================================================
   // Lane selection
   // ==========================================================================
 
   // Ready goes to at most one lane a cycle, chosen among the lanes that were
-  // asking, so no two appends are accepted in one cycle
+  // asking, so no two appends are accepted in one cycle. A lane whose flow
+  // has a command in flight is not chosen, so that every append accepted
+  // after a command is served after it.
   logic [NUM_LANES-1:0] pick;
+  logic [NUM_LANES-1:0] asking;
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_asking
+    logic held;
+
+    always_comb begin
+      held = 1'b0;
+      for (int i = 0; i < IN_FLIGHT; i++) begin
+        if (in_flight[i].valid && in_flight[i].flow == ap_flow[l]) held = 1'b1;
+      end
+    end
+
+    assign asking[l] = ap_valid[l] && !held;
+  end
 
   assign accept = |(ap_valid & ready_q);
 
@@ -96,7 +114,7 @@ module hwc_append
       end
     end
 
-    assign pick[i] = ap_valid[i] && !(|(ap_valid & ahead));
+    assign pick[i] = asking[i] && !(|(asking & ahead));
   end
 
   // Room is judged as if the lane holding ready pushes, which keeps the
@@ -107,7 +125,7 @@ module hwc_append
   assign count_offered = count + CNT_W'(push) + CNT_W'(|ready_q) - CNT_W'(pop);
 
   // Ready has two copies, one by the pins and one by the line select
-  assign ready_next = (enable && !clearing && !hold && count_offered < CNT_W'(DEPTH)) ? pick : '0;
+  assign ready_next = (enable && !clearing && count_offered < CNT_W'(DEPTH)) ? pick : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,6 +156,25 @@ module hwc_append
 
   always_ff @(posedge clk) begin
     if (|ready_q) push_flow <= offer_flow;
+  end
+
+  // Drop marks
+  // An append still queued when a command of its flow finds the flow closed,
+  // or closes it, is dropped. A CLOSE waits for the appends of its flow that
+  // are queued, so only one accepted next to it can meet its mark.
+  function automatic logic dropped_by(input logic [FLOW_W-1:0] flow);
+    return done.valid && done.flow_op && done.flow == flow && (!done.was_open || done.closed);
+  endfunction
+
+  logic push_drop_q;
+  logic push_drop;
+
+  assign push_drop = push_drop_q || dropped_by(push_flow);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)         push_drop_q <= 1'b0;
+    else if (|ready_q)  push_drop_q <= 1'b0;
+    else                push_drop_q <= push_drop;
   end
 
   hwc_clock_gate u_in_gate (
@@ -195,38 +232,25 @@ module hwc_append
 
     assign e_data[i] = data_q;
 
-    // Older than the command
-    // order_mark is high while the command unit's request stage takes a new
-    // command or is empty. Every append held at that edge is marked, the one
-    // leaving the input register included, and later ones are not, so a
-    // stream of appends cannot hold a command.
-    logic occupied;
-
-    assign occupied = CNT_W'(PTR_W'(i) - rd_ptr) < count;
-
     always_ff @(posedge clk) begin
-      if (!rst_n)                          e_older[i] <= 1'b0;
-      else if (pop && rd_ptr == PTR_W'(i)) e_older[i] <= 1'b0;
-      else if (load)                       e_older[i] <= push && order_mark;
-      else if (order_mark && occupied)     e_older[i] <= 1'b1;
+      if (!rst_n)    e_drop[i] <= 1'b0;
+      else if (load) e_drop[i] <= push_drop;
+      else           e_drop[i] <= e_drop[i] || dropped_by(e_flow[i]);
     end
   end
 
-  // Marked flows against the command
-  logic [DEPTH-1:0] e_same;
-  logic             older_same_q;
+  // Appends of a flow, queued or on their way in
+  function automatic logic present(input logic [FLOW_W-1:0] flow);
+    logic found;
+    found = (push && push_flow == flow) || (accept && offer_flow == flow);
+    for (int i = 0; i < DEPTH; i++) begin
+      if (CNT_W'(PTR_W'(i) - rd_ptr) < count && e_flow[i] == flow) found = 1'b1;
+    end
+    return found;
+  endfunction
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_older
-    assign e_same[i] = e_older[i] && e_flow[i] == order_flow;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) older_same_q <= 1'b0;
-    else        older_same_q <= |e_same;
-  end
-
-  assign older      = |e_older;
-  assign older_same = older_same_q;
+  assign same_hold = present(order_flow);
+  assign same_next = present(cmd_next_flow);
 
   // Head line registers
   // The head line drives every bank's write queue and the spill path across
@@ -249,6 +273,7 @@ module hwc_append
 
   assign head_valid = count != CNT_W'(0);
   assign head_flow  = e_flow[rd_ptr];
+  assign head_drop  = e_drop[rd_ptr];
   assign head_data  = popped_q ? head_move_q : head_stay_q;
   assign next_valid = count >= CNT_W'(2);
   assign next_flow  = e_flow[rd_ptr + 1'b1];

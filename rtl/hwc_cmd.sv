@@ -36,14 +36,19 @@ module hwc_cmd
   input  logic                  dir_ready,
   output dir_cmd_t              dir_cmd,
 
-  // Lane requests accepted before the command in the request stage
-  output logic                  order_mark,
+  // Order against lane requests
+  output logic [SEQ_W-1:0]      cmd_seq,
+  output cmd_flow_t [IN_FLIGHT-1:0] in_flight,
+  output cmd_flow_t [2:0]       ctx_unwritten,
+  output cmd_done_t             done,
   output logic [FLOW_W-1:0]     order_flow,
-  output logic                  append_hold,
-  input  logic                  ap_older,
-  input  logic                  ap_older_same,
-  input  logic                  rd_older,
-  input  logic                  rd_older_same,
+  output logic [FLOW_W-1:0]     next_flow,
+  input  logic                  ap_same_hold,
+  input  logic                  ap_same_next,
+  input  logic                  late_any,
+  input  logic                  late_dict_any,
+  input  logic                  late_open_same,
+  input  logic                  late_dict_same,
 
   // Events
   output logic                  ev_cmd,
@@ -112,8 +117,11 @@ module hwc_cmd
   // command a cycle.
   logic             s0_valid;
   logic [CMD_W-1:0] s0_cmd;
+  logic [SEQ_W-1:0] s0_seq;
   logic             skid_valid;
   logic [CMD_W-1:0] skid_cmd;
+  logic [SEQ_W-1:0] skid_seq;
+  logic [SEQ_W-1:0] seq_q;
   logic             room;
   logic             take;
   logic             s0_advance;
@@ -125,8 +133,11 @@ module hwc_cmd
     if (!rst_n) begin
       s0_valid   <= 1'b0;
       s0_cmd     <= '0;
+      s0_seq     <= '0;
       skid_valid <= 1'b0;
       skid_cmd   <= '0;
+      skid_seq   <= '0;
+      seq_q      <= '0;
       room       <= 1'b0;
     end else begin
       logic s0_valid_next;
@@ -137,25 +148,31 @@ module hwc_cmd
       if (s0_advance) begin
         if (skid_valid) begin
           s0_cmd          <= skid_cmd;
+          s0_seq          <= skid_seq;
           skid_valid_next = take;
           if (take) begin
             skid_cmd <= cmd_data;
+            skid_seq <= seq_q;
           end
         end else begin
           s0_valid_next = take;
           if (take) begin
             s0_cmd <= cmd_data;
+            s0_seq <= seq_q;
           end
         end
       end else if (take) begin
         if (s0_valid) begin
           skid_valid_next = 1'b1;
           skid_cmd        <= cmd_data;
+          skid_seq        <= seq_q;
         end else begin
           s0_valid_next = 1'b1;
           s0_cmd        <= cmd_data;
+          s0_seq        <= seq_q;
         end
       end
+      if (take) seq_q <= seq_q + 1'b1;
 
       s0_valid   <= s0_valid_next;
       skid_valid <= skid_valid_next;
@@ -204,6 +221,7 @@ module hwc_cmd
   logic [DICT_REF_W-1:0] sa_index;
   logic                  sa_ctx_user;
   logic                  sa_dd_user;
+  logic [SEQ_W-1:0]      sa_seq;
 
   assign sa_flow     = sa_cmd[59:48];
   assign sa_index    = dict_index(sa_cmd);
@@ -225,13 +243,13 @@ module hwc_cmd
   logic [DICT_REF_W-1:0] s1_deref_held;
   logic                  s1_need_held;
   cmd_err_e              s1_error_held;
-  logic                  s1_notice_held;
   kind_t                 s1_kind;
   logic [FLOW_W-1:0]     s1_flow;
   logic [DICT_REF_W-1:0] s1_index;
   logic                  s1_ctx_user;
   logic                  s1_dd_user;
   logic                  s1_deref_op;
+  logic [SEQ_W-1:0]      s1_seq;
 
   assign s1_flow     = s1_cmd[59:48];
   assign s1_index    = dict_index(s1_cmd);
@@ -319,47 +337,71 @@ module hwc_cmd
   // Order against lane requests
   // ==========================================================================
 
-  // An append or slow read can wait for the miss handler for any time and is
-  // only then checked against its context. OPEN and CLOSE therefore wait here
-  // while an append of their flow accepted before them is queued, and every
-  // flow command waits while a slow read of its flow does. The requests held
-  // as a command enters this stage are marked, and their flows are compared
-  // with it in the next cycle, so a command waits at least one cycle when
-  // anything is marked.
+  // Lane requests are never waited for in general. The lanes hold a request
+  // while an older command of its flow is in flight, and take the state
+  // before a younger one from its decision. A CLOSE waits only for the
+  // queued appends of its flow, and the commands below wait for reads that
+  // still need a window or dictionary that a CLOSE or DETACH has left.
+  logic ap_same_q;
   logic s0_checked;
-  logic append_clear;
-  logic read_clear;
+  logic close_ahead;
+  logic detach_ahead;
+  logic deref_done_ahead;
   logic append_wait;
-  logic gate_wait;
-  logic gate_drain;
-  logic pipe_busy;
+  logic open_wait;
+  logic attach_wait;
+  logic dict_wait;
 
-  assign order_mark   = !s0_valid || s0_advance;
-  assign order_flow   = s0_flow;
-  assign append_clear = !ap_older || (s0_checked && !ap_older_same);
-  assign read_clear   = !rd_older || (s0_checked && !rd_older_same);
-  assign append_wait  = s0_valid && (s0_kind.open_op || s0_kind.close_op) && !append_clear;
-  assign order_wait   = append_wait || (s0_valid && uses_ctx(s0_kind) && !read_clear) || gate_drain;
-
-  // Append gate
-  // Appends accepted while an OPEN or CLOSE waits for older ones would reach
-  // a slot before the command takes effect. The append port is therefore
-  // held from the cycle after the wait begins until the command has left the
-  // pipeline and the directory has taken its notice, and the request stage
-  // takes no command in that time.
-  assign append_hold = gate_wait || gate_drain;
+  assign next_flow  = skid_valid ? skid_cmd[59:48] : cmd_data[59:48];
+  assign order_flow = s0_flow;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ap_same_q  <= 1'b0;
       s0_checked <= 1'b0;
-      gate_wait  <= 1'b0;
-      gate_drain <= 1'b0;
     end else begin
+      ap_same_q  <= (!s0_valid || s0_advance) ? ap_same_next : ap_same_hold;
       s0_checked <= s0_valid && !s0_advance;
-      gate_wait  <= append_wait || (gate_wait && !s0_advance);
-      gate_drain <= (gate_wait && s0_advance) || (gate_drain && pipe_busy);
     end
   end
+
+  // CLOSE and DETACH of the same flow between the request stage and the
+  // lanes, whose marks the lanes do not show yet
+  assign close_ahead  = (sa_valid && sa_kind.close_op && sa_flow == s0_flow)
+                     || (s1_valid && s1_first && s1_kind.close_op && s1_flow == s0_flow)
+                     || (done.valid && done.closed && done.flow == s0_flow);
+  assign detach_ahead = close_ahead
+                     || (sa_valid && sa_kind.detach_op && sa_flow == s0_flow)
+                     || (s1_valid && s1_first && s1_kind.detach_op && s1_flow == s0_flow)
+                     || (done.valid && done.detached && done.flow == s0_flow);
+  assign deref_done_ahead = done.valid && (done.closed || done.detached);
+
+  assign append_wait = s0_kind.close_op && ap_same_q;
+  assign open_wait   = s0_kind.open_op
+                    && (close_ahead || (late_any && (!s0_checked || late_open_same)));
+  assign attach_wait = s0_kind.attach_op
+                    && (detach_ahead || (late_dict_any && (!s0_checked || late_dict_same)));
+  assign dict_wait   = (s0_kind.load_op || s0_kind.drop_op) && (late_dict_any || deref_done_ahead);
+  assign order_wait  = s0_valid && (append_wait || open_wait || attach_wait || dict_wait);
+
+  // Flow commands not yet decided, or decided in the last cycle
+  assign cmd_seq = seq_q;
+
+  assign in_flight[0].valid = skid_valid && uses_ctx(decode(skid_cmd));
+  assign in_flight[0].seq   = skid_seq;
+  assign in_flight[0].flow  = skid_cmd[59:48];
+  assign in_flight[1].valid = s0_ctx_user;
+  assign in_flight[1].seq   = s0_seq;
+  assign in_flight[1].flow  = s0_flow;
+  assign in_flight[2].valid = sa_ctx_user;
+  assign in_flight[2].seq   = sa_seq;
+  assign in_flight[2].flow  = sa_flow;
+  assign in_flight[3].valid = s1_valid && s1_first && s1_ctx_use;
+  assign in_flight[3].seq   = s1_seq;
+  assign in_flight[3].flow  = s1_flow;
+  assign in_flight[4].valid = done.valid && done.flow_op;
+  assign in_flight[4].seq   = done.seq;
+  assign in_flight[4].flow  = done.flow;
 
   // ==========================================================================
   // Words in flight
@@ -589,7 +631,7 @@ module hwc_cmd
   logic     s1_notice;
 
   assign s1_error  = s1_first ? error : s1_error_held;
-  assign s1_notice = s1_first ? (attach_ok || close_ok || detach_ok || load_free) : s1_notice_held;
+  assign s1_notice = s1_first && load_free;
 
   // ==========================================================================
   // Context port
@@ -914,7 +956,6 @@ module hwc_cmd
   logic attach_blocked;
   logic deref_missed;
 
-  assign pipe_busy      = sa_valid || s1_valid || s2_valid || notice_count != '0;
   assign deref_missed   = s1_valid && deref_active && !deref_done;
   assign attach_blocked = s0_kind.attach_op
                        && (dict_barrier || load_ahead || (s1_valid && s1_first && load_free));
@@ -944,11 +985,13 @@ module hwc_cmd
       sa_ctx_use     <= 1'b0;
       sa_dd_use      <= 1'b0;
       sa_kind        <= '0;
+      sa_seq         <= '0;
     end else begin
       sa_valid <= s0_advance;
       if (s0_advance) begin
         sa_cmd         <= s0_cmd;
         sa_kind        <= s0_kind;
+        sa_seq         <= s0_seq;
         sa_ctx_use     <= uses_ctx(s0_kind);
         sa_dd_use      <= uses_dd(s0_kind);
         sa_ctx_granted <= s0_ctx_granted;
@@ -974,17 +1017,18 @@ module hwc_cmd
       s1_dd_last     <= 1'b0;
       s1_dd_dirty    <= 1'b0;
       s1_kind        <= '0;
+      s1_seq         <= '0;
       s1_ctx_use     <= 1'b0;
       s1_dd_use      <= 1'b0;
       s1_deref_held  <= '0;
       s1_need_held   <= 1'b0;
       s1_error_held  <= CERR_NONE;
-      s1_notice_held <= 1'b0;
     end else if (sa_valid) begin
       s1_valid       <= 1'b1;
       s1_first       <= 1'b1;
       s1_cmd         <= sa_cmd;
       s1_kind        <= sa_kind;
+      s1_seq         <= sa_seq;
       s1_ctx_use     <= sa_ctx_use;
       s1_dd_use      <= sa_dd_use;
       s1_ctx_granted <= sa_ctx_granted;
@@ -998,7 +1042,6 @@ module hwc_cmd
       s1_deref_held  <= deref_index;
       s1_need_held   <= deref_needed;
       s1_error_held  <= s1_error;
-      s1_notice_held <= s1_notice;
     end else begin
       s1_valid <= 1'b0;
     end
@@ -1023,10 +1066,7 @@ module hwc_cmd
       s2_cmd             <= s1_cmd;
       s2_error           <= s1_error;
       s2_notice_valid    <= s1_notice;
-      s2_notice.op       <= s1_kind.attach_op ? DIR_ATTACH
-                          : s1_kind.close_op  ? DIR_CLOSE
-                          : s1_kind.detach_op ? DIR_DETACH
-                          :                     DIR_DICT_FREE;
+      s2_notice.op       <= DIR_DICT_FREE;
       s2_notice.flow     <= s1_flow;
       s2_notice.dict_ref <= s1_deref_op ? deref_index : s1_index;
       s2_deref_needed    <= deref_active && deref_done;
@@ -1107,6 +1147,45 @@ module hwc_cmd
       end
     end
   end
+
+  // ==========================================================================
+  // Decisions for the lane requests
+  // ==========================================================================
+
+  // Every command reports its number as it leaves the decision stage, and a
+  // flow command also the state it found and what it changed, so that lane
+  // requests accepted before it can be served as their flow stood.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= '0;
+    end else begin
+      done.valid <= s1_valid && s1_first;
+      if (s1_valid && s1_first) begin
+        done.seq          <= s1_seq;
+        done.flow_op      <= s1_ctx_use;
+        done.flow         <= s1_flow;
+        done.was_open     <= ctx_open;
+        done.was_attached <= ctx_attached;
+        done.closed       <= close_ok;
+        done.attached     <= attach_ok;
+        done.detached     <= detach_ok;
+        done.dict_ref     <= s1_index;
+      end
+    end
+  end
+
+  // Context words read or decided but not yet in the table. The miss handler
+  // reads no context of these flows, so that a slot it allocates never
+  // misses a decision.
+  assign ctx_unwritten[0].valid = sa_ctx_user;
+  assign ctx_unwritten[0].seq   = sa_seq;
+  assign ctx_unwritten[0].flow  = sa_flow;
+  assign ctx_unwritten[1].valid = s1_ctx_user;
+  assign ctx_unwritten[1].seq   = s1_seq;
+  assign ctx_unwritten[1].flow  = s1_flow;
+  assign ctx_unwritten[2].valid = dirty_ctx_valid;
+  assign ctx_unwritten[2].seq   = '0;
+  assign ctx_unwritten[2].flow  = dirty_ctx_flow;
 
   // ==========================================================================
   // Events

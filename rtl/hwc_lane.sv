@@ -47,16 +47,23 @@ module hwc_lane
   output logic [LINE_W-1:0]   sl_line,
   output logic                sl_dict,
   output logic                sl_dict_ok,
+  output logic                sl_marked,
+  output logic                sl_was_open,
+  output logic                sl_was_attached,
   input  logic                sr_valid,
   input  logic                sr_error,
   input  logic [DATA_W-1:0]   sr_data,
   output logic                drained,
 
-  // Reads older than the command in the request stage
-  input  logic                order_mark,
+  // Commands in flight and decided
+  input  logic [SEQ_W-1:0]    cmd_seq,
+  input  cmd_flow_t [IN_FLIGHT-1:0] in_flight,
+  input  cmd_done_t           done,
   input  logic [FLOW_W-1:0]   order_flow,
-  output logic                older,
-  output logic                older_same,
+  output logic                late_any,
+  output logic                late_dict_any,
+  output logic                late_open_same,
+  output logic                late_dict_same,
 
   // Response port
   output logic                rsp_valid,
@@ -71,6 +78,53 @@ module hwc_lane
     logic              dict_ok;
     logic [LINE_W-1:0] line;
   } request_t;
+
+  // Order marks of a request
+  // seq is the number of the oldest command that may be younger than the
+  // request. The first younger command of the request's flow records the
+  // state it found, and later ones mark a CLOSE or DETACH.
+  typedef struct packed {
+    logic [SEQ_W-1:0]  seq;
+    logic              marked;
+    logic              was_open;
+    logic              was_attached;
+    logic              closed;
+    logic              detached;
+  } mark_t;
+
+  function automatic logic younger(input logic [SEQ_W-1:0] command, input logic [SEQ_W-1:0] request);
+    logic [SEQ_W-1:0] ahead;
+    ahead = command - request;
+    return !ahead[SEQ_W-1];
+  endfunction
+
+  function automatic mark_t seen(input mark_t mark, input logic [FLOW_W-1:0] flow, input cmd_done_t decided);
+    mark_t next;
+    next = mark;
+    if (decided.valid && younger(decided.seq, mark.seq)) begin
+      next.seq = decided.seq + 1'b1;
+      if (decided.flow_op && decided.flow == flow) begin
+        if (!mark.marked) begin
+          next.marked       = 1'b1;
+          next.was_open     = decided.was_open;
+          next.was_attached = decided.was_attached;
+        end
+        next.closed   = mark.closed || decided.closed;
+        next.detached = mark.detached || decided.detached || decided.closed;
+      end
+    end
+    return next;
+  endfunction
+
+  // A read whose window a CLOSE has left, or whose dictionary a DETACH or
+  // CLOSE has left, still to be answered from them
+  function automatic logic late_own(input mark_t mark);
+    return mark.marked && mark.was_open && mark.closed;
+  endfunction
+
+  function automatic logic late_dict(input mark_t mark, input logic dict);
+    return dict && mark.marked && mark.was_attached && mark.detached;
+  endfunction
 
   // ==========================================================================
   // L0, two entries so that ready can come from a flop
@@ -143,6 +197,9 @@ module hwc_lane
   logic     stays_wait;
   logic     pop_go;
   logic     pop_wait;
+  logic     l1_wait_q;
+  logic     refused;
+  logic     error;
 
   // A request held in L1 is compared again in place of the next one. hold_q
   // is only set while L1 is valid.
@@ -169,17 +226,18 @@ module hwc_lane
   assign cmp_dict    = cmp_q.dict;
   assign cmp_dict_ok = cmp_q.dict_ok;
 
-  assign rq_valid = l1_valid_q && !slow_q && l2_hit;
+  assign rq_valid = l1_valid_q && !slow_q && !l1_wait_q && !refused && l2_hit;
   assign rq_bank  = l1_q.line[BANK_W-1:0];
   assign rq_own   = !l1_q.dict;
   assign rq_group = l1_q.line[7:3];
-  assign slow     = !l2_hit && !l1_err;
+  assign error    = l1_err || refused;
+  assign slow     = !l2_hit && !error;
 
   // Bank grant last
   // A grant is only given to a valid hit in L1. The pop and the hold are
   // formed for a grant and without one from the earlier terms, and the grant,
   // which comes last out of the bank arbitration, only selects.
-  assign moves      = l1_valid_q && !slow_q && (l1_err || !l2_hit);
+  assign moves      = l1_valid_q && !slow_q && !l1_wait_q && (error || !l2_hit);
   assign advance    = rd_grant || moves;
   assign stays_wait = l1_valid_q && !moves;
   assign pop_go     = !recompare && count != 2'd0;
@@ -235,69 +293,123 @@ module hwc_lane
   assign sl_dict_ok = sl_q.dict_ok;
 
   // ==========================================================================
-  // Reads older than the command
+  // Order against commands
   // ==========================================================================
 
-  // A read held behind a slow one waits for any time and is only checked
-  // against its flow when it leaves L1. While the lane is slow, every read it
-  // holds as the command unit's request stage takes a new command is marked,
-  // the mark moves with the read, and a flow command waits for the marked
-  // reads of its flow. A marked read that becomes slow stays marked until its
-  // response leaves.
-  logic       mark0_q;
-  logic       mark1_q;
-  logic       mark_l1_q;
-  logic       mark_slow_q;
-  logic       mark0_next;
-  logic       mark1_next;
-  logic       mark_l1_next;
-  logic       mark_slow_next;
+  mark_t      fresh;
+  mark_t      q0_mark;
+  mark_t      q1_mark;
+  mark_t      l1_mark;
+  mark_t      sl_mark;
+  mark_t      q0_seen;
+  mark_t      q1_seen;
+  mark_t      l1_seen;
+  mark_t      sl_seen;
+  mark_t      q0_mark_next;
+  mark_t      q1_mark_next;
+  mark_t      l1_mark_next;
+  mark_t      sl_mark_next;
+  request_t   q0_next;
+  request_t   q1_next;
+  request_t   l1_next;
+  request_t   sl_next;
+  logic [SEQ_W-1:0] cmp_seq_q;
+  logic [SEQ_W-1:0] cmp_seq_next;
   logic       slow_next;
-  logic [3:0] same;
-  logic       older_q;
-  logic       older_same_q;
 
-  assign slow_next = (moves && slow) || (slow_q && !sr_valid);
+  assign fresh   = '{seq: cmd_seq, default: '0};
+  assign q0_seen = seen(q0_mark, q0.flow, done);
+  assign q1_seen = seen(q1_mark, q1.flow, done);
+  assign l1_seen = seen(l1_mark, l1_q.flow, done);
+  assign sl_seen = seen(sl_mark, sl_q.flow, done);
 
-  always_comb begin
-    if (order_mark) begin
-      mark0_next     = slow_next && count_next != 2'd0;
-      mark1_next     = slow_next && count_next == 2'd2;
-      mark_l1_next   = slow_next && (pop || stays);
-      mark_slow_next = slow_next;
-    end else begin
-      mark0_next     = pop ? (count == 2'd2 && mark1_q) : (count != 2'd0 && mark0_q);
-      mark1_next     = count == 2'd2 && !pop && mark1_q;
-      mark_l1_next   = pop ? mark0_q : (stays && mark_l1_q);
-      mark_slow_next = (moves && slow) ? mark_l1_q : (mark_slow_q && !sr_valid);
-    end
-  end
-
-  assign same[0] = mark0_q && q0.flow == order_flow;
-  assign same[1] = mark1_q && q1.flow == order_flow;
-  assign same[2] = mark_l1_q && l1_q.flow == order_flow;
-  assign same[3] = mark_slow_q && sl_q.flow == order_flow;
+  // The marks follow their requests through L0, L1 and the slow entry
+  assign q0_mark_next = pop ? ((count == 2'd2) ? q1_seen : fresh) : ((count == 2'd0) ? fresh : q0_seen);
+  assign q1_mark_next = (count != 2'd2) ? fresh : q1_seen;
+  assign l1_mark_next = pop ? q0_seen : l1_seen;
+  assign sl_mark_next = (moves && slow) ? l1_seen : sl_seen;
+  assign cmp_seq_next = stays ? l1_seen.seq
+                      : (hold_q && count != 2'd0) ? q0_seen.seq
+                      : (count == 2'd2) ? q1_seen.seq
+                      : cmd_seq;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mark0_q      <= 1'b0;
-      mark1_q      <= 1'b0;
-      mark_l1_q    <= 1'b0;
-      mark_slow_q  <= 1'b0;
-      older_q      <= 1'b0;
-      older_same_q <= 1'b0;
+      q0_mark   <= '0;
+      q1_mark   <= '0;
+      l1_mark   <= '0;
+      sl_mark   <= '0;
+      cmp_seq_q <= '0;
     end else begin
-      mark0_q      <= mark0_next;
-      mark1_q      <= mark1_next;
-      mark_l1_q    <= mark_l1_next;
-      mark_slow_q  <= mark_slow_next;
-      older_q      <= mark0_next || mark1_next || mark_l1_next || mark_slow_next;
-      older_same_q <= |same;
+      q0_mark   <= q0_mark_next;
+      q1_mark   <= q1_mark_next;
+      l1_mark   <= l1_mark_next;
+      sl_mark   <= sl_mark_next;
+      cmp_seq_q <= cmp_seq_next;
     end
   end
 
-  assign older      = older_q;
-  assign older_same = older_same_q;
+  // A read waits in L1 while a command of its flow accepted before it is in
+  // flight, and takes the state after it. The compare register's request is
+  // checked a cycle ahead, like its slot compare.
+  logic older_command;
+
+  always_comb begin
+    older_command = 1'b0;
+    for (int i = 0; i < IN_FLIGHT; i++) begin
+      if (in_flight[i].valid && in_flight[i].flow == cmp_q.flow && !younger(in_flight[i].seq, cmp_seq_q))
+        older_command = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) l1_wait_q <= 1'b0;
+    else        l1_wait_q <= cmp_valid_q && older_command;
+  end
+
+  // A read accepted while its flow was closed, or a dictionary read accepted
+  // while its flow was not attached, is answered with an error in L1
+  assign refused = l1_mark.marked && (!l1_mark.was_open || (l1_q.dict && !l1_mark.was_attached));
+
+  assign sl_marked       = sl_mark.marked;
+  assign sl_was_open     = sl_mark.was_open;
+  assign sl_was_attached = sl_mark.was_attached;
+
+  // Reads still to be answered from a window or dictionary that a CLOSE or
+  // DETACH has left, reported from the next state so that the command unit
+  // sees a decision's marks two cycles after it
+  logic [3:0] late_valid;
+  logic [3:0] late_open;
+  logic [3:0] late_dict_read;
+  logic [3:0] late_flow_same;
+
+  assign slow_next = (moves && slow) || (slow_q && !sr_valid);
+  assign q0_next   = pop ? ((count == 2'd2) ? q1 : incoming) : ((count == 2'd0) ? incoming : q0);
+  assign q1_next   = (count != 2'd2) ? incoming : q1;
+  assign l1_next   = pop ? q0 : l1_q;
+  assign sl_next   = (moves && slow) ? l1_q : sl_q;
+
+  assign late_valid     = {slow_next, pop || stays, count_next == 2'd2, count_next != 2'd0};
+  assign late_open      = {late_own(sl_mark_next), late_own(l1_mark_next),
+                           late_own(q1_mark_next), late_own(q0_mark_next)};
+  assign late_dict_read = {late_dict(sl_mark_next, sl_next.dict), late_dict(l1_mark_next, l1_next.dict),
+                           late_dict(q1_mark_next, q1_next.dict), late_dict(q0_mark_next, q0_next.dict)};
+  assign late_flow_same = {sl_next.flow == order_flow, l1_next.flow == order_flow,
+                           q1_next.flow == order_flow, q0_next.flow == order_flow};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_any       <= 1'b0;
+      late_dict_any  <= 1'b0;
+      late_open_same <= 1'b0;
+      late_dict_same <= 1'b0;
+    end else begin
+      late_any       <= |(late_valid & (late_open | late_dict_read));
+      late_dict_any  <= |(late_valid & late_dict_read);
+      late_open_same <= |(late_valid & late_open & late_flow_same);
+      late_dict_same <= |(late_valid & late_dict_read & late_flow_same);
+    end
+  end
 
   // ==========================================================================
   // L2 to L4
@@ -324,7 +436,7 @@ module hwc_lane
   end
 
   always_ff @(posedge clk) begin
-    l2_err_q  <= l1_err;
+    l2_err_q  <= error;
     l2_row_q  <= l2_row_in;
     l3_err_q  <= l2_err_q;
     l4_err_q  <= l3_err_q;

@@ -14,6 +14,9 @@ module hwc_miss
   input  logic [NUM_LANES-1:0][LINE_W-1:0]  sl_line,
   input  logic [NUM_LANES-1:0]              sl_dict,
   input  logic [NUM_LANES-1:0]              sl_dict_ok,
+  input  logic [NUM_LANES-1:0]              sl_marked,
+  input  logic [NUM_LANES-1:0]              sl_was_open,
+  input  logic [NUM_LANES-1:0]              sl_was_attached,
   input  logic [NUM_LANES-1:0]              drained,
   output logic [NUM_LANES-1:0]              sr_valid,
   output logic [NUM_LANES-1:0]              sr_error,
@@ -22,7 +25,11 @@ module hwc_miss
   // Append without a slot
   input  logic                              am_valid,
   input  logic [FLOW_W-1:0]                 am_flow,
+  input  logic                              am_drop_mark,
   output logic                              am_drop,
+
+  // Context words that commands have not yet written
+  input  cmd_flow_t [2:0]                   ctx_unwritten,
 
   // Directory lookups
   output logic [FLOW_W-1:0]                 ms_flow,
@@ -56,8 +63,6 @@ module hwc_miss
   output logic [1:0]                        al_gen,
   output logic                              rel_valid,
   output logic [SLOT_W-1:0]                 rel_slot,
-  output logic                              busy,
-  output logic [FLOW_W-1:0]                 busy_flow,
   output logic                              dict_busy,
 
   // Context table port
@@ -182,6 +187,9 @@ module hwc_miss
   logic [NUM_LANES-1:0]     served_q;
   logic [SOURCES-1:0]       first_q;
   logic [2:0]               backoff_q;
+  logic [NUM_LANES-1:0]     again_q;
+  logic [2:0]               again_wait_q;
+  logic [NUM_LANES-1:0]     served_kept;
 
   // ==========================================================================
   // Choice of the next item
@@ -235,6 +243,10 @@ module hwc_miss
   logic [CTX_BASE_W-1:0]    ctx_base;
   logic                     own_old;
   logic                     read_error;
+  logic                     was_open;
+  logic                     was_attached;
+  logic                     stale_end;
+  logic                     append_open;
 
   assign ctx_open     = ctx_rd_data[CTX_OPEN];
   assign ctx_attached = ctx_rd_data[CTX_ATTACHED];
@@ -242,10 +254,21 @@ module hwc_miss
   assign ctx_end      = ctx_rd_data[CTX_END_LSB +: LINE_W];
   assign ctx_base     = ctx_rd_data[CTX_BASE_LSB +: CTX_BASE_W];
 
+  // A read that a command met in its lane is classified as its flow stood
+  // before that command. A window left by CLOSE is read from DRAM with the
+  // base and end that the closed context keeps, once its slot has written the
+  // end back, and a dictionary left by DETACH or CLOSE through the reference
+  // that the context keeps. Commands that would change these wait for such
+  // reads.
+  assign was_open     = sl_marked[lane_q] ? sl_was_open[lane_q] : ctx_open;
+  assign was_attached = sl_marked[lane_q] ? sl_was_attached[lane_q] : ctx_attached;
+  assign stale_end    = !ctx_open && ctx_rd_data[CTX_SVALID];
+  assign append_open  = ctx_open && !am_drop_mark;
+
   // A flow with a slot keeps its current end in the slot, not in its context.
   // Both ends are tested, and the slot lookup only selects.
   assign own_old    = ms_has_slot ? too_old(ms_end, line_q) : too_old(ctx_end, line_q);
-  assign read_error = !ctx_open || (dict_q ? !ctx_attached : own_old);
+  assign read_error = !was_open || (dict_q ? !was_attached : own_old);
 
   logic                     dd_valid;
   logic [DD_BASE_W-1:0]     dd_base;
@@ -264,7 +287,7 @@ module hwc_miss
   logic                     take_dict;
 
   assign take_flow = state_q == ST_CTX_DATA && ctx_open && !ms_has_slot && vic_found
-                     && (is_append_q || (!dict_q && !read_error));
+                     && (is_append_q ? !am_drop_mark : (!dict_q && !read_error));
   assign take_dict = DICT_SHARING && state_q == ST_DD_DATA && !dict_error && !ms_has_dict
                      && dd_refs != '0 && ms_dict_room && vic_found;
   assign vic_take  = take_flow || take_dict;
@@ -279,6 +302,10 @@ module hwc_miss
   // Sequencer
   // ==========================================================================
 
+  // A read whose closed slot has not yet written its end back is picked
+  // again a few cycles later, to spare the context macros
+  assign served_kept = served_q & ~sr_valid & ~((again_wait_q == 3'd1) ? again_q : '0);
+
   logic [LINE_W-1:0]        rf_line;
 
   assign rf_line = dict_q ? LINE_W'(line_q[DICT_LINE_W-1:0]) : line_q;
@@ -287,6 +314,8 @@ module hwc_miss
     if (!rst_n) begin
       state_q      <= ST_IDLE;
       served_q     <= '0;
+      again_q      <= '0;
+      again_wait_q <= '0;
       first_q      <= '1;
       backoff_q    <= '0;
       fill_q       <= 1'b0;
@@ -296,8 +325,10 @@ module hwc_miss
       fill_init_q  <= 1'b0;
     end else begin
       al_valid  <= vic_take;
-      served_q  <= served_q & ~sr_valid;
+      served_q  <= served_kept;
       if (backoff_q != '0) backoff_q <= backoff_q - 1'b1;
+      if (again_wait_q != '0) again_wait_q <= again_wait_q - 1'b1;
+      if (again_wait_q == 3'd1) again_q <= '0;
 
       // The fill's first group and count are formed in the cycle after the
       // take, from the registered end, and its first request waits for them
@@ -326,7 +357,7 @@ module hwc_miss
               dict_q  <= 1'b0;
               state_q <= ST_CTX;
             end else begin
-              served_q <= (served_q & ~sr_valid) | pick[NUM_LANES-1:0];
+              served_q <= served_kept | pick[NUM_LANES-1:0];
               flow_q  <= pick_flow;
               line_q  <= pick_line;
               dict_q  <= pick_dict;
@@ -349,7 +380,11 @@ module hwc_miss
           dref_q    <= ctx_dref;
           if (is_append_q) begin
             state_q <= ST_IDLE;
-            if (ctx_open && !ms_has_slot && !take_flow) backoff_q <= '1;
+            if (append_open && !ms_has_slot && !take_flow) backoff_q <= '1;
+          end else if (was_open && !dict_q && stale_end) begin
+            state_q      <= ST_IDLE;
+            again_q      <= again_q | (NUM_LANES'(1) << lane_q);
+            again_wait_q <= '1;
           end else if (read_error) begin
             state_q <= ST_ERROR;
           end else if (dict_q) begin
@@ -445,12 +480,10 @@ module hwc_miss
 
   assign rel_valid = state_q == ST_WB_DATA && wb_release_q;
   assign rel_slot  = wb_slot_q;
-  assign busy      = state_q != ST_IDLE;
-  assign busy_flow = flow_q;
   assign dict_busy = state_q == ST_DD || state_q == ST_DD_WAIT || state_q == ST_DD_DATA;
   assign ms_flow   = flow_q;
   assign ms_dref   = dref_q;
-  assign am_drop   = state_q == ST_CTX_DATA && is_append_q && !ctx_open
+  assign am_drop   = state_q == ST_CTX_DATA && is_append_q && !append_open
                      && am_valid && am_flow == flow_q;
 
   // ==========================================================================
@@ -489,7 +522,18 @@ module hwc_miss
     end
   end
 
-  assign ctx_req_valid = state_q == ST_CTX || state_q == ST_WB;
+  // No context is read while a command's word for it is on its way to the
+  // table
+  logic unwritten;
+
+  always_comb begin
+    unwritten = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      if (ctx_unwritten[i].valid && ctx_unwritten[i].flow == ctx_req_flow) unwritten = 1'b1;
+    end
+  end
+
+  assign ctx_req_valid = (state_q == ST_CTX || state_q == ST_WB) && !unwritten;
   assign ctx_req_flow  = (state_q == ST_WB) ? wb_flow_q : flow_q;
   assign ctx_wr_en     = ctx_write_q;
   assign ctx_wr_data   = ctx_word_q;
@@ -558,7 +602,7 @@ module hwc_miss
       ev_refetch_q <= rf_valid && rf_ready;
       ev_evict_q   <= vic_take && vic_valid;
       ev_miss_q    <= (state_q == ST_CTX_DATA && !ms_has_slot
-                       && (is_append_q ? (take_flow || !ctx_open) : (ctx_open && !dict_q)))
+                       && (is_append_q ? (take_flow || !append_open) : (ctx_open && !dict_q)))
                       || (state_q == ST_DD_DATA && !dict_error && !ms_has_dict);
     end
   end

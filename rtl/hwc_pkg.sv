@@ -107,6 +107,31 @@ package hwc_pkg;
     logic [DICT_REF_W-1:0] dict_ref;
   } dir_cmd_t;
 
+  // Commands in flight and decided, as the lanes see them. Commands are
+  // numbered in acceptance order, and a lane request keeps the number of the
+  // next command at its acceptance.
+  localparam int SEQ_W     = 4;
+  localparam int IN_FLIGHT = 5;
+
+  typedef struct packed {
+    logic                  valid;
+    logic [SEQ_W-1:0]      seq;
+    logic [FLOW_W-1:0]     flow;
+  } cmd_flow_t;
+
+  typedef struct packed {
+    logic                  valid;
+    logic [SEQ_W-1:0]      seq;
+    logic                  flow_op;
+    logic [FLOW_W-1:0]     flow;
+    logic                  was_open;
+    logic                  was_attached;
+    logic                  closed;
+    logic                  attached;
+    logic                  detached;
+    logic [DICT_REF_W-1:0] dict_ref;
+  } cmd_done_t;
+
   // DRAM reads from the miss handler
   typedef enum logic {
     RD_FILL    = 1'b0,

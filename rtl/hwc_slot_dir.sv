@@ -33,6 +33,7 @@ module hwc_slot_dir
   input  logic                                  ap_next_valid,
   input  logic [FLOW_W-1:0]                     ap_next_flow,
   input  logic                                  ap_drop,
+  input  logic                                  ap_drop_mark,
   output logic                                  ap_pop,
   output logic                                  ap_miss,
   output logic                                  ev_drop,
@@ -95,10 +96,11 @@ module hwc_slot_dir
   input  logic [1:0]                            al_gen,
   input  logic                                  rel_valid,
   input  logic [SLOT_W-1:0]                     rel_slot,
-  input  logic                                  ms_busy,
-  input  logic [FLOW_W-1:0]                     ms_busy_flow,
   input  logic                                  ms_dict_busy,
   input  logic [DICT_REF_W-1:0]                 ms_busy_dref,
+
+  // Flow commands as decided
+  input  cmd_done_t                             done,
 
   // Directory notices
   input  logic                                  dir_valid,
@@ -488,9 +490,10 @@ module hwc_slot_dir
   end
 
   assign head_room = |(head_bank & room_q);
-  assign commit    = ap_valid && head_match_valid_q && |(head_match_q & can_commit) && head_room
-                     && spill_ready;
-  assign ap_miss = ap_valid && head_match_valid_q && !head_has_slot;
+  // An append marked to drop goes to the miss handler, which drops it
+  assign commit    = ap_valid && head_match_valid_q && !ap_drop_mark && |(head_match_q & can_commit)
+                     && head_room && spill_ready;
+  assign ap_miss = ap_valid && head_match_valid_q && (!head_has_slot || ap_drop_mark);
   assign drop    = ap_drop && ap_miss;
   assign ap_pop  = commit || drop;
 
@@ -691,30 +694,20 @@ module hwc_slot_dir
   // Directory notices
   // ==========================================================================
 
-  logic [NUM_SLOTS-1:0] dir_flow_hit;
+  // Only dictionary frees come as notices. A free waits while the miss
+  // handler works on the same dictionary.
   logic [NUM_SLOTS-1:0] dir_dict_hit;
-  logic                 dir_flow_held;
   logic                 dir_dict_held;
-  logic                 dir_take;
 
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_dir
-    assign dir_flow_hit[s] = s_valid[s] && !s_dict[s] && s_owner[s] == dir_cmd.flow;
     assign dir_dict_hit[s] = DICT_SHARING && s_valid[s] && s_dict[s]
                              && s_owner[s][DICT_REF_W-1:0] == dir_cmd.dict_ref;
   end
 
-  // A notice waits while the miss handler works on the same owner
-  assign dir_flow_held = (ms_busy && ms_busy_flow == dir_cmd.flow) || al_valid;
   assign dir_dict_held = |dir_dict_hit
                          || (ms_dict_busy && ms_busy_dref == dir_cmd.dict_ref)
                          || (al_valid && al_dict && al_owner[DICT_REF_W-1:0] == dir_cmd.dict_ref);
-
-  always_comb begin
-    if (dir_cmd.op == DIR_DICT_FREE) dir_ready = !(DICT_SHARING && dir_dict_held);
-    else                             dir_ready = !dir_flow_held;
-  end
-
-  assign dir_take = dir_valid && dir_ready;
+  assign dir_ready     = !(DICT_SHARING && dir_dict_held);
 
   // ==========================================================================
   // Eligibility and release
@@ -925,20 +918,24 @@ module hwc_slot_dir
           first_q <= first_done;
         end
 
-        // Notices
-        if (dir_take && dir_flow_hit[s]) begin
-          if (dir_cmd.op == DIR_CLOSE) begin
+        // Flow commands, in the cycle after their decision
+        if (done.valid && done.flow_op && valid_q && !dict_q && owner_q == done.flow) begin
+          if (done.closed) begin
             closing_q <= 1'b1;
             wb_q      <= 1'b1;
             closed_q  <= 1'b1;
-          end else if (DICT_SHARING && dir_cmd.op == DIR_ATTACH) begin
+          end
+          if (DICT_SHARING && done.attached) begin
             att_q  <= 1'b1;
-            dref_q <= dir_cmd.dict_ref;
-          end else if (DICT_SHARING && dir_cmd.op == DIR_DETACH) begin
+            dref_q <= done.dict_ref;
+          end
+          if (DICT_SHARING && done.detached) begin
             att_q  <= 1'b0;
           end
         end
-        if (dir_valid && dir_cmd.op == DIR_DICT_FREE && dir_dict_hit[s]) begin
+
+        // Dictionary frees
+        if (dir_valid && dir_dict_hit[s]) begin
           closing_q <= 1'b1;
         end
 
