@@ -295,8 +295,14 @@ Where several causes apply, the code is the first of OPCODE, OPENED, CLOSED,
 DETACHED, ATTACHED, NO_DICT, REFS_FULL and DICT_BUSY that applies.
 
 Commands sustain one a cycle when consecutive commands use different context
-macros (``flow[2:0]``) and different dedupe macros (``hash[1:0]``). A stream
-aimed at one macro runs at one command per two cycles.
+macros (``flow[2:0]``) and different dedupe macros (``hash[1:0]``), also while
+lanes wait for DRAM and appends flow. A stream aimed at one macro runs at one
+command per two cycles. Each context access of the block's miss handler can
+cost a command stream up to three cycles. A CLOSE waits until the appends of
+its flow accepted before it are written. An OPEN, ATTACH, DICT_LOAD or
+DICT_DROP waits while a read that must still be answered from a window or
+dictionary that an earlier CLOSE or DETACH has left has no response, as
+*hwc: history window spill and fill controller*, section 9.3, lists.
 
 4. AXI4 master
 ==============
@@ -400,14 +406,13 @@ replaces its row                                       or from DRAM, never the n
 A fill and an append of one row                        the append's data stands
 Two misses to one flow, any cycles, any lanes          one slot is allocated; both reads are served
 Two appends to one flow in one cycle                   one is accepted; the other waits a cycle
-An append accepted before an OPEN or CLOSE of its      served as the flow stood before the command,
-flow enters the command unit's request stage           which waits for it
-A read held in its lane's slow entry, or behind it,    answered as the flow stood before the command,
-as a command of its flow enters the request stage      which waits for it
-Any other command and lane request on one flow         the order is free: the request is served as
-                                                       before or after the command; after an OPEN
-                                                       or CLOSE that waited, ``lane_ap_ready`` stays
-                                                       low until the command has taken effect
+A lane request and a command of its flow accepted      served as the flow stood before or after the
+at one edge, or the request at the next edge           command
+Any other lane request and command of its flow         served in acceptance order: a request accepted
+                                                       earlier as its flow stood at its acceptance,
+                                                       one accepted later as after the command, for
+                                                       any wait for DRAM; ``lane_ap_ready`` and
+                                                       ``lane_rd_ready`` may stay low meanwhile
 Two commands on one context or dedupe macro            served in order, the second a cycle later
 A DRAM read and a spill of one line                    the read returns the spilled data
 Dictionary reference count reaching zero               the dictionary's slot is released before the

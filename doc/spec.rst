@@ -198,8 +198,14 @@ Context access             miss handler,        context table          flow; the
 Dedupe access              miss handler,        dedupe table           index; the old entry two cycles
                            command unit,                               after the grant, with the write
                            register file                               enable and new entry then
-Directory notice           command unit         slot directory         ``dir_cmd_t``: close, attach, detach,
-                                                                       dictionary free
+Directory notice           command unit         slot directory         ``dir_cmd_t``: dictionary free
+Commands in flight         command unit         lanes, append unit     ``cmd_flow_t``: number and flow of
+                                                                       each flow command not yet decided
+                                                                       or decided in the last cycle; level
+Command decision           command unit         lanes, append unit,    ``cmd_done_t``: number, flow, open
+                                                slot directory         and attached as found, change; pulse
+Unwritten context words    command unit         miss handler           ``cmd_flow_t``: flows whose command
+                                                                       word is not yet in the table; level
 DRAM read                  miss handler         spill and fill         ``rd_req_t``: kind, address, beats,
                                                                        tag
 DRAM read data             spill and fill       miss handler, lanes    ``rd_beat_t``, in request order
@@ -295,11 +301,23 @@ A read that does not hit leaves L2 for the miss handler and takes the lane's
 single slow entry. The lane then holds L2 and the requests behind it until the
 slow response has been delivered, so responses on one lane always return in
 request order. Reads already in L3 and L4 are delivered first. The miss
-handler reads the flow's context and classifies the read again. A command
-that uses a flow's context waits in the command unit's request stage for the
-reads of that flow that a lane held in its slow entry or behind it as the
-command entered the stage, so each is classified as its flow stood before the
-command.
+handler reads the flow's context and classifies the read again.
+
+A read is classified as its flow stood at its acceptance, however long it
+waits behind a slow read. Commands are numbered in acceptance order, and each
+read carries the number of the next command at its acceptance. A read waits in
+L1 while a flow command of its flow accepted before it is in flight, from its
+acceptance to the cycle after its decision, and is then classified after it.
+The decision of the first flow command of its flow accepted after the read
+marks the read with whether the flow was open and attached, and the read is
+classified with these marks in L1 and in the miss handler. A marked read of a
+flow that was closed, and a marked dictionary read of a flow that was not
+attached, return an error from L1. A read of a window that a CLOSE has since
+left is refetched with the base and end that the closed context keeps, once
+the slot has written its end back. A dictionary read of a dictionary that a
+DETACH or CLOSE has since left is refetched through the reference that the
+context keeps. The commands that would change these wait for such reads
+(section 9.3).
 
 * A flow that is not open, a line with ``d`` of 2^18 or more against the
   context's end, a dictionary read of a flow that is not attached, and a
@@ -329,12 +347,17 @@ the bank write is done, and the line is readable from then on.
 
 An append whose flow has no slot asks the miss handler for an allocation and
 waits. If the flow is not open, the miss handler tells the lane to drop the
-append, and the drop is counted as an error event. OPEN and CLOSE of a flow
-wait in the command unit's request stage while an append of that flow
-accepted before them is queued, so the miss handler finds the flow as it
-stood at the append's acceptance. ``lane_ap_ready`` goes to at most one
-asking lane a cycle, by rotating priority, while the queue and the input
-register have room.
+append, and the drop is counted as an error event. ``lane_ap_ready`` goes to
+at most one asking lane a cycle, by rotating priority, while the queue and the
+input register have room. A lane whose flow has a flow command in flight, from
+the command's acceptance to the cycle after its decision, is not chosen, so
+every append accepted later is served after the command.
+
+An append accepted before a command of its flow is served as the flow stood at
+its acceptance. A queued append of a flow that a command's decision finds
+closed is marked, and the miss handler drops it. A CLOSE waits in the request
+stage while the append unit holds an append of its flow, so every append
+accepted while the flow is open is written before the slot can be released.
 
 Each commit pushes one spill, so sustained appends are bounded at one line a
 cycle for the block. Section 8.2 gives the AXI4 write that carries each
@@ -583,9 +606,28 @@ DICT_DROP    6       hash [59:36]                                          empty
 
 Bits that a command does not use are ignored. A command reads and writes at
 most one context macro and one dedupe macro. Commands sustain one a cycle when
-consecutive commands use different context macros and different dedupe macros
-and no lane waits for a slow read. While a lane does, a command that uses a
-context spends at least two cycles in the request stage (section 5.4).
+consecutive commands use different context macros and different dedupe
+macros, also while lanes wait for DRAM and appends flow. The miss handler has
+priority on the context macros, and each of its context accesses can cost a
+command stream up to three cycles. A command waits in the request stage for
+lane requests only in the cases of the following table.
+
+=======================  ========================================================
+Command                  Waits while
+=======================  ========================================================
+CLOSE                    the append unit holds an append of its flow
+OPEN                     a read of its flow that a CLOSE has left has no response
+ATTACH                   a dictionary read of its flow that a DETACH or CLOSE has
+                         left has no response
+DICT_LOAD, DICT_DROP     any dictionary read that a DETACH or CLOSE has left has
+                         no response
+=======================  ========================================================
+
+The lanes report such reads two cycles after the decision that leaves them.
+An OPEN or ATTACH right behind a CLOSE or DETACH of its flow therefore waits
+up to three cycles, and so does a DICT_LOAD or DICT_DROP right behind any
+CLOSE or DETACH. While such a read is held, an OPEN or ATTACH also waits one
+cycle for the compare of its flow.
 A command that uses the same context or dedupe entry as the command before it
 takes that command's new word in place of a macro read, so a stream of flows
 attaching to one dictionary also runs at one a cycle. A stream aimed at
@@ -611,9 +653,17 @@ DICT_LOAD reads it. A command on another flow right behind such a pair can wait
 one cycle for that write. CLOSE and DETACH read the dictionary reference from
 the context one cycle before the dedupe entry, so a dedupe command right
 behind them waits one cycle. Every accepted command, rejected or not, counts
-in COMMANDS. Directory notices keep command order, and an ATTACH waits until
-the directory has taken any dictionary free that a DICT_LOAD or DICT_DROP
-sent before it (rule 11).
+in COMMANDS.
+
+A flow command's decision is registered and goes to the lanes, the append
+unit and the slot directory in the next cycle, with the command's number, the
+open and attached state it found and what it changed. The directory marks the
+flow's slot closing on a CLOSE and updates its attachment on ATTACH and
+DETACH in that cycle. The miss handler reads no context whose command word is
+between the access stage and the table, so a slot it allocates always starts
+from the newest decision. Dictionary frees go to the directory as notices in
+command order, and an ATTACH waits until the directory has taken any
+dictionary free that a DICT_LOAD or DICT_DROP sent before it (rule 11).
 
 9.5 AXI4 master limits
 ----------------------
