@@ -248,6 +248,7 @@ package hwc_model;
     bit          dict;
     int unsigned line;
     int unsigned end_line;
+    int unsigned unspilled;
     bit          attached;
     int unsigned dict_base;
     int unsigned dict_length;
@@ -602,6 +603,7 @@ package hwc_model;
       item.dict         = offset[23];
       item.line         = offset[22:4];
       item.end_line     = flow.end_line;
+      item.unspilled    = flow.spills;
       item.attached     = flow.attached;
       if (flow.open)
         flow.touched = 1;
@@ -661,6 +663,14 @@ package hwc_model;
           distance = (item.end_line - 1 - item.line) & LINE_MASK;
           if (distance >= RETAIN) begin
             error_ok = 1;
+            // The read may take its distance from the end before appends of
+            // its flow still waiting to be committed. Commits are not seen
+            // here, so every append not yet spilled counts.
+            if (distance < RETAIN + item.unspilled && !mem_config.read_fails(addr)) begin
+              data_ok  = 1;
+              expected = expected_dram(addr);
+              data_any = unknown.exists(line_key(addr));
+            end
           end else begin
             // Appends after the read may push the line out of the retained history.
             error_ok = ((flow.end_line - 1 - item.line) & LINE_MASK) >= RETAIN;
