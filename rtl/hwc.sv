@@ -312,9 +312,8 @@ module hwc
   cmd_flow_t [2:0]       ctx_unwritten;
   cmd_done_t             cmd_done;
   logic [FLOW_W-1:0]     order_flow;
-  logic [FLOW_W-1:0]     next_flow;
-  logic                  ap_same_hold;
-  logic                  ap_same_next;
+  logic [SEQ_W-1:0]      order_seq;
+  logic                  ap_older_same;
   logic                  late_any;
   logic                  late_dict_any;
   logic                  late_open_same;
@@ -348,9 +347,8 @@ module hwc
     .ctx_unwritten  (ctx_unwritten),
     .done           (cmd_done),
     .order_flow     (order_flow),
-    .next_flow      (next_flow),
-    .ap_same_hold   (ap_same_hold),
-    .ap_same_next   (ap_same_next),
+    .order_seq      (order_seq),
+    .ap_older_same  (ap_older_same),
     .late_any       (late_any),
     .late_dict_any  (late_dict_any),
     .late_open_same (late_open_same),
@@ -540,6 +538,7 @@ module hwc
   logic                                  ap_miss;
   logic                                  ap_drop;
   logic                                  ap_drop_mark;
+  logic                                  ap_hold;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_ap
     assign ap_flow[l] = lane_ap_flow[l*FLOW_W +: FLOW_W];
@@ -563,12 +562,13 @@ module hwc
     .next_valid (ap_next_valid),
     .next_flow  (ap_next_flow),
     .pop        (ap_pop),
+    .cmd_seq    (cmd_seq),
     .in_flight  (in_flight),
     .done       (cmd_done),
-    .order_flow    (order_flow),
-    .cmd_next_flow (next_flow),
-    .same_hold  (ap_same_hold),
-    .same_next  (ap_same_next)
+    .order_flow (order_flow),
+    .order_seq  (order_seq),
+    .older_same (ap_older_same),
+    .head_hold  (ap_hold)
   );
 
   assign lane_ap_ready = ap_ready_raw & lane_pins_n;
@@ -665,6 +665,7 @@ module hwc
     .ap_next_flow    (ap_next_flow),
     .ap_drop         (ap_drop),
     .ap_drop_mark    (ap_drop_mark),
+    .ap_hold         (ap_hold),
     .ap_pop          (ap_pop),
     .ap_miss         (ap_miss),
     .ev_drop         (ev_drop),

@@ -27,12 +27,13 @@ module hwc_append
   input  logic                               pop,
 
   // Commands in flight and decided
+  input  logic [SEQ_W-1:0]                   cmd_seq,
   input  cmd_flow_t [IN_FLIGHT-1:0]          in_flight,
   input  cmd_done_t                          done,
   input  logic [FLOW_W-1:0]                  order_flow,
-  input  logic [FLOW_W-1:0]                  cmd_next_flow,
-  output logic                               same_hold,
-  output logic                               same_next
+  input  logic [SEQ_W-1:0]                   order_seq,
+  output logic                               older_same,
+  output logic                               head_hold
 );
 
   // Four entries keep one append a cycle flowing behind a registered ready
@@ -66,24 +67,8 @@ module hwc_append
   // ==========================================================================
 
   // Ready goes to at most one lane a cycle, chosen among the lanes that were
-  // asking, so no two appends are accepted in one cycle. A lane whose flow
-  // has a command in flight is not chosen, so that every append accepted
-  // after a command is served after it.
+  // asking, so no two appends are accepted in one cycle
   logic [NUM_LANES-1:0] pick;
-  logic [NUM_LANES-1:0] asking;
-
-  for (genvar l = 0; l < NUM_LANES; l++) begin : g_asking
-    logic held;
-
-    always_comb begin
-      held = 1'b0;
-      for (int i = 0; i < IN_FLIGHT; i++) begin
-        if (in_flight[i].valid && in_flight[i].flow == ap_flow[l]) held = 1'b1;
-      end
-    end
-
-    assign asking[l] = ap_valid[l] && !held;
-  end
 
   assign accept = |(ap_valid & ready_q);
 
@@ -114,7 +99,7 @@ module hwc_append
       end
     end
 
-    assign pick[i] = asking[i] && !(|(asking & ahead));
+    assign pick[i] = ap_valid[i] && !(|(ap_valid & ahead));
   end
 
   // Room is judged as if the lane holding ready pushes, which keeps the
@@ -158,23 +143,47 @@ module hwc_append
     if (|ready_q) push_flow <= offer_flow;
   end
 
-  // Drop marks
-  // An append still queued when a command of its flow finds the flow closed,
-  // or closes it, is dropped. A CLOSE waits for the appends of its flow that
-  // are queued, so only one accepted next to it can meet its mark.
-  function automatic logic dropped_by(input logic [FLOW_W-1:0] flow);
-    return done.valid && done.flow_op && done.flow == flow && (!done.was_open || done.closed);
+  // Order marks
+  // seq is the number of the oldest command that may be younger than the
+  // append. The first younger command of the append's flow tells whether the
+  // flow was open at its acceptance, and an append of a closed flow is
+  // dropped. A CLOSE waits for the older appends of its flow, so it never
+  // marks one.
+  typedef struct packed {
+    logic [SEQ_W-1:0] seq;
+    logic             marked;
+    logic             drop;
+  } mark_t;
+
+  function automatic logic younger(input logic [SEQ_W-1:0] command, input logic [SEQ_W-1:0] append);
+    logic [SEQ_W-1:0] ahead;
+    ahead = command - append;
+    return !ahead[SEQ_W-1];
   endfunction
 
-  logic push_drop_q;
-  logic push_drop;
+  function automatic mark_t seen(input mark_t mark, input logic [FLOW_W-1:0] flow);
+    mark_t next;
+    next = mark;
+    if (done.valid && younger(done.seq, mark.seq)) begin
+      next.seq = done.seq + 1'b1;
+      if (done.flow_op && done.flow == flow && !mark.marked) begin
+        next.marked = 1'b1;
+        next.drop   = !done.was_open;
+      end
+    end
+    return next;
+  endfunction
 
-  assign push_drop = push_drop_q || dropped_by(push_flow);
+  mark_t push_mark;
+  mark_t push_seen;
+  mark_t e_mark [DEPTH];
+
+  assign push_seen = seen(push_mark, push_flow);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)         push_drop_q <= 1'b0;
-    else if (|ready_q)  push_drop_q <= 1'b0;
-    else                push_drop_q <= push_drop;
+    if (!rst_n)         push_mark <= '0;
+    else if (|ready_q)  push_mark <= '{seq: cmd_seq, default: '0};
+    else                push_mark <= push_seen;
   end
 
   hwc_clock_gate u_in_gate (
@@ -233,24 +242,32 @@ module hwc_append
     assign e_data[i] = data_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n)    e_drop[i] <= 1'b0;
-      else if (load) e_drop[i] <= push_drop;
-      else           e_drop[i] <= e_drop[i] || dropped_by(e_flow[i]);
+      if (!rst_n)    e_mark[i] <= '0;
+      else if (load) e_mark[i] <= push_seen;
+      else           e_mark[i] <= seen(e_mark[i], e_flow[i]);
+    end
+
+    assign e_drop[i] = e_mark[i].drop;
+  end
+
+  // Appends of the request stage's flow accepted before its command
+  always_comb begin
+    older_same = push && push_flow == order_flow && younger(order_seq, push_mark.seq);
+    for (int i = 0; i < DEPTH; i++) begin
+      if (CNT_W'(PTR_W'(i) - rd_ptr) < count && e_flow[i] == order_flow && younger(order_seq, e_mark[i].seq))
+        older_same = 1'b1;
     end
   end
 
-  // Appends of a flow, queued or on their way in
-  function automatic logic present(input logic [FLOW_W-1:0] flow);
-    logic found;
-    found = (push && push_flow == flow) || (accept && offer_flow == flow);
-    for (int i = 0; i < DEPTH; i++) begin
-      if (CNT_W'(PTR_W'(i) - rd_ptr) < count && e_flow[i] == flow) found = 1'b1;
+  // The head waits while a command of its flow accepted before it is in
+  // flight, and is then served after it
+  always_comb begin
+    head_hold = 1'b0;
+    for (int i = 0; i < IN_FLIGHT; i++) begin
+      if (in_flight[i].valid && in_flight[i].flow == e_flow[rd_ptr] && !younger(in_flight[i].seq, e_mark[rd_ptr].seq))
+        head_hold = 1'b1;
     end
-    return found;
-  endfunction
-
-  assign same_hold = present(order_flow);
-  assign same_next = present(cmd_next_flow);
+  end
 
   // Head line registers
   // The head line drives every bank's write queue and the spill path across

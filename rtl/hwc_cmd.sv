@@ -42,9 +42,8 @@ module hwc_cmd
   output cmd_flow_t [2:0]       ctx_unwritten,
   output cmd_done_t             done,
   output logic [FLOW_W-1:0]     order_flow,
-  output logic [FLOW_W-1:0]     next_flow,
-  input  logic                  ap_same_hold,
-  input  logic                  ap_same_next,
+  output logic [SEQ_W-1:0]      order_seq,
+  input  logic                  ap_older_same,
   input  logic                  late_any,
   input  logic                  late_dict_any,
   input  logic                  late_open_same,
@@ -340,9 +339,10 @@ module hwc_cmd
   // Lane requests are never waited for in general. The lanes hold a request
   // while an older command of its flow is in flight, and take the state
   // before a younger one from its decision. A CLOSE waits only for the
-  // queued appends of its flow, and the commands below wait for reads that
-  // still need a window or dictionary that a CLOSE or DETACH has left.
-  logic ap_same_q;
+  // older appends of its flow, and the commands below wait for reads that
+  // still need a window or dictionary that a CLOSE or DETACH has left. The
+  // append compare is not registered, so it only holds the advance and the
+  // CLOSE still asks for its macro.
   logic s0_checked;
   logic close_ahead;
   logic detach_ahead;
@@ -352,17 +352,12 @@ module hwc_cmd
   logic attach_wait;
   logic dict_wait;
 
-  assign next_flow  = skid_valid ? skid_cmd[59:48] : cmd_data[59:48];
   assign order_flow = s0_flow;
+  assign order_seq  = s0_seq;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ap_same_q  <= 1'b0;
-      s0_checked <= 1'b0;
-    end else begin
-      ap_same_q  <= (!s0_valid || s0_advance) ? ap_same_next : ap_same_hold;
-      s0_checked <= s0_valid && !s0_advance;
-    end
+    if (!rst_n) s0_checked <= 1'b0;
+    else        s0_checked <= s0_valid && !s0_advance;
   end
 
   // CLOSE and DETACH of the same flow between the request stage and the
@@ -376,13 +371,13 @@ module hwc_cmd
                      || (done.valid && done.detached && done.flow == s0_flow);
   assign deref_done_ahead = done.valid && (done.closed || done.detached);
 
-  assign append_wait = s0_kind.close_op && ap_same_q;
+  assign append_wait = s0_valid && s0_kind.close_op && ap_older_same;
   assign open_wait   = s0_kind.open_op
                     && (close_ahead || (late_any && (!s0_checked || late_open_same)));
   assign attach_wait = s0_kind.attach_op
                     && (detach_ahead || (late_dict_any && (!s0_checked || late_dict_same)));
   assign dict_wait   = (s0_kind.load_op || s0_kind.drop_op) && (late_dict_any || deref_done_ahead);
-  assign order_wait  = s0_valid && (append_wait || open_wait || attach_wait || dict_wait);
+  assign order_wait  = s0_valid && (open_wait || attach_wait || dict_wait);
 
   // Flow commands not yet decided, or decided in the last cycle
   assign cmd_seq = seq_q;
@@ -961,7 +956,7 @@ module hwc_cmd
                        && (dict_barrier || load_ahead || (s1_valid && s1_first && load_free));
   assign s0_advance     = s0_valid && s0_ctx_ready && s0_dd_ready && !(s1_valid && s1_hold)
                        && !retry_valid && !deref_missed && notice_room && !attach_blocked
-                       && !order_wait;
+                       && !order_wait && !append_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

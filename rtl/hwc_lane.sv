@@ -309,13 +309,8 @@ module hwc_lane
   mark_t      q1_mark_next;
   mark_t      l1_mark_next;
   mark_t      sl_mark_next;
-  request_t   q0_next;
-  request_t   q1_next;
-  request_t   l1_next;
-  request_t   sl_next;
   logic [SEQ_W-1:0] cmp_seq_q;
   logic [SEQ_W-1:0] cmp_seq_next;
-  logic       slow_next;
 
   assign fresh   = '{seq: cmd_seq, default: '0};
   assign q0_seen = seen(q0_mark, q0.flow, done);
@@ -376,26 +371,20 @@ module hwc_lane
   assign sl_was_attached = sl_mark.was_attached;
 
   // Reads still to be answered from a window or dictionary that a CLOSE or
-  // DETACH has left, reported from the next state so that the command unit
-  // sees a decision's marks two cycles after it
+  // DETACH has left, with this cycle's decision applied, so that the command
+  // unit sees a decision's marks two cycles after it. A read that leaves in
+  // this cycle is still counted, which keeps the late bank grant out.
   logic [3:0] late_valid;
   logic [3:0] late_open;
   logic [3:0] late_dict_read;
   logic [3:0] late_flow_same;
 
-  assign slow_next = (moves && slow) || (slow_q && !sr_valid);
-  assign q0_next   = pop ? ((count == 2'd2) ? q1 : incoming) : ((count == 2'd0) ? incoming : q0);
-  assign q1_next   = (count != 2'd2) ? incoming : q1;
-  assign l1_next   = pop ? q0 : l1_q;
-  assign sl_next   = (moves && slow) ? l1_q : sl_q;
-
-  assign late_valid     = {slow_next, pop || stays, count_next == 2'd2, count_next != 2'd0};
-  assign late_open      = {late_own(sl_mark_next), late_own(l1_mark_next),
-                           late_own(q1_mark_next), late_own(q0_mark_next)};
-  assign late_dict_read = {late_dict(sl_mark_next, sl_next.dict), late_dict(l1_mark_next, l1_next.dict),
-                           late_dict(q1_mark_next, q1_next.dict), late_dict(q0_mark_next, q0_next.dict)};
-  assign late_flow_same = {sl_next.flow == order_flow, l1_next.flow == order_flow,
-                           q1_next.flow == order_flow, q0_next.flow == order_flow};
+  assign late_valid     = {slow_q, l1_valid_q, count == 2'd2, count != 2'd0};
+  assign late_open      = {late_own(sl_seen), late_own(l1_seen), late_own(q1_seen), late_own(q0_seen)};
+  assign late_dict_read = {late_dict(sl_seen, sl_q.dict), late_dict(l1_seen, l1_q.dict),
+                           late_dict(q1_seen, q1.dict), late_dict(q0_seen, q0.dict)};
+  assign late_flow_same = {sl_q.flow == order_flow, l1_q.flow == order_flow,
+                           q1.flow == order_flow, q0.flow == order_flow};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

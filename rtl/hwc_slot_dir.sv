@@ -34,6 +34,7 @@ module hwc_slot_dir
   input  logic [FLOW_W-1:0]                     ap_next_flow,
   input  logic                                  ap_drop,
   input  logic                                  ap_drop_mark,
+  input  logic                                  ap_hold,
   output logic                                  ap_pop,
   output logic                                  ap_miss,
   output logic                                  ev_drop,
@@ -490,10 +491,11 @@ module hwc_slot_dir
   end
 
   assign head_room = |(head_bank & room_q);
-  // An append marked to drop goes to the miss handler, which drops it
-  assign commit    = ap_valid && head_match_valid_q && !ap_drop_mark && |(head_match_q & can_commit)
-                     && head_room && spill_ready;
-  assign ap_miss = ap_valid && head_match_valid_q && (!head_has_slot || ap_drop_mark);
+  // An append marked to drop goes to the miss handler, which drops it. A
+  // held head waits for an older command of its flow.
+  assign commit    = ap_valid && head_match_valid_q && !ap_hold && !ap_drop_mark
+                     && |(head_match_q & can_commit) && head_room && spill_ready;
+  assign ap_miss = ap_valid && head_match_valid_q && !ap_hold && (!head_has_slot || ap_drop_mark);
   assign drop    = ap_drop && ap_miss;
   assign ap_pop  = commit || drop;
 
