@@ -349,15 +349,17 @@ An append whose flow has no slot asks the miss handler for an allocation and
 waits. If the flow is not open, the miss handler tells the lane to drop the
 append, and the drop is counted as an error event. ``lane_ap_ready`` goes to
 at most one asking lane a cycle, by rotating priority, while the queue and the
-input register have room. A lane whose flow has a flow command in flight, from
-the command's acceptance to the cycle after its decision, is not chosen, so
-every append accepted later is served after the command.
+input register have room.
 
-An append accepted before a command of its flow is served as the flow stood at
-its acceptance. A queued append of a flow that a command's decision finds
-closed is marked, and the miss handler drops it. A CLOSE waits in the request
-stage while the append unit holds an append of its flow, so every append
-accepted while the flow is open is written before the slot can be released.
+Every append is served as its flow stood at its acceptance. Like a read, an
+append carries the number of the next command at its acceptance. The head of
+the queue waits while a flow command of its flow accepted before it is in
+flight, from acceptance to the cycle after the decision, and is then served
+after it. The first flow command of its flow accepted after the append marks
+it with whether the flow was open, and the miss handler drops a marked append
+of a closed flow. A CLOSE waits in the request stage while the append unit
+holds an append of its flow accepted before it, so every append accepted
+while the flow is open is written before the slot can be released.
 
 Each commit pushes one spill, so sustained appends are bounded at one line a
 cycle for the block. Section 8.2 gives the AXI4 write that carries each
