@@ -212,6 +212,10 @@ package hwc_model;
     longint      last_lane_cycle;
     longint      busy_until;
 
+    // The flow before each of its commands of the last two edges
+    hwc_flow     prior[$];
+    longint      prior_cycle[$];
+
     function hwc_flow copy();
       hwc_flow twin;
       twin = new();
@@ -255,11 +259,16 @@ package hwc_model;
     int          timing;
     longint      answer_cycle = -1;
     bit          answer_error;
+
+    // The read as served before a command accepted at its edge or the one before
+    hwc_read     either[$];
   endclass
 
   class hwc_spill;
-    int    flow;
-    line_t data;
+    int          flow;
+    line_t       data;
+    bit          optional;
+    int unsigned line;
   endclass
 
   // ==========================================================================
@@ -279,6 +288,9 @@ package hwc_model;
     bit            unknown[logic [35:0]];
     hwc_spill      spill_queue[logic [35:0]][$];
     int            spills_pending;
+
+    // Appends accepted at a CLOSE's edge or the next, written or dropped as the design chose
+    hwc_spill      undecided[$];
 
     int unsigned   error_window = 512;
 
@@ -316,6 +328,8 @@ package hwc_model;
         flows[i].appended_cycle.delete();
         flows[i].lane_refs = 0;
         flows[i].spills    = 0;
+        flows[i].prior.delete();
+        flows[i].prior_cycle.delete();
       end
       foreach (dicts[i]) begin
         dicts[i].written = 0;
@@ -329,6 +343,7 @@ package hwc_model;
       foreach (spill_queue[key])
         unknown[key] = 1;
       spill_queue.delete();
+      undecided.delete();
       spills_pending    = 0;
       clear_counters();
       err_valid         = 0;
@@ -450,6 +465,16 @@ package hwc_model;
       if (cmd[63:60] inside {CMD_OPEN, CMD_CLOSE} && flow.lane_refs != 0)
         retired[window_key(cmd[59:48], flow.epoch)] = flow.copy();
 
+      // A request accepted at this edge or the next may still be served as before it
+      if (cmd[63:60] inside {CMD_OPEN, CMD_CLOSE, CMD_ATTACH, CMD_DETACH}) begin
+        while (flow.prior_cycle.size() != 0 && flow.prior_cycle[0] < now_cycle - 1) begin
+          void'(flow.prior.pop_front());
+          void'(flow.prior_cycle.pop_front());
+        end
+        flow.prior.push_back(flow.copy());
+        flow.prior_cycle.push_back(now_cycle);
+      end
+
       case (cmd[63:60])
         CMD_OPEN: begin
           flow.open     = 1;
@@ -505,6 +530,10 @@ package hwc_model;
       addr_t    addr;
       hwc_spill spill;
       flow = flows[flow_number];
+      if (!flow.open && closed_at_edge(flow, cycle)) begin
+        append_undecided(flow_number, data);
+        return;
+      end
       if (!flow.open) begin
         cmd_errors++;
         if (!irq_cmd)
@@ -525,6 +554,55 @@ package hwc_model;
       spill.data = data;
       spill_queue[line_key(addr)].push_back(spill);
       spills_pending++;
+    endfunction
+
+    function bit closed_at_edge(hwc_flow flow, longint cycle);
+      foreach (flow.prior[i])
+        if (flow.prior_cycle[i] >= cycle - 1 && flow.prior[i].open)
+          return 1;
+      return 0;
+    endfunction
+
+    // The closed flow keeps its base and end, so a written append takes the line after
+    // those of earlier undecided appends. A later append of the two is written only if
+    // the earlier one is.
+    function void append_undecided(int flow_number, line_t data);
+      hwc_spill spill;
+      addr_t    addr;
+      int       earlier;
+      earlier = 0;
+      foreach (undecided[i])
+        earlier += int'(undecided[i].flow == flow_number);
+      spill = new();
+      spill.flow     = flow_number;
+      spill.data     = data;
+      spill.optional = 1;
+      spill.line     = (flows[flow_number].end_line + earlier) & LINE_MASK;
+      addr = flow_line_addr(flows[flow_number].base, spill.line);
+      spill_queue[line_key(addr)].push_back(spill);
+      unknown[line_key(addr)] = 1;
+      undecided.push_back(spill);
+    endfunction
+
+    // At a quiet point, an undecided append that has not been spilled was dropped.
+    function void settle_appends();
+      addr_t addr;
+      foreach (undecided[i]) begin
+        addr = flow_line_addr(flows[undecided[i].flow].base, undecided[i].line);
+        if (spill_queue.exists(line_key(addr))) begin
+          foreach (spill_queue[line_key(addr)][k])
+            if (spill_queue[line_key(addr)][k] == undecided[i]) begin
+              spill_queue[line_key(addr)].delete(k);
+              break;
+            end
+          if (spill_queue[line_key(addr)].size() == 0)
+            spill_queue.delete(line_key(addr));
+        end
+        cmd_errors++;
+        if (!irq_cmd)
+          irq_cmd_uncertain = 1;
+      end
+      undecided.delete();
     endfunction
 
     // Takes back an accepted append that the design dropped, once the bench has failed
@@ -576,8 +654,20 @@ package hwc_model;
       spill = spill_queue[line_key(addr)].pop_front();
       if (spill_queue[line_key(addr)].size() == 0)
         spill_queue.delete(line_key(addr));
-      flows[spill.flow].spills--;
-      spills_pending--;
+      if (spill.optional) begin
+        foreach (undecided[i])
+          if (undecided[i] == spill) begin
+            undecided.delete(i);
+            break;
+          end
+        shadow[line_key(addr)] = spill.data;
+        unknown.delete(line_key(addr));
+        if (!flows[spill.flow].open && flows[spill.flow].end_line == spill.line)
+          flows[spill.flow].end_line = (spill.line + 1) & LINE_MASK;
+      end else begin
+        flows[spill.flow].spills--;
+        spills_pending--;
+      end
       if (spill.data != data)
         return $sformatf("spill of line %h carries %h, expected %h", addr, data, spill.data);
       return "";
@@ -590,8 +680,24 @@ package hwc_model;
     function hwc_read accept_read(int lane, int flow_number, logic [23:0] offset, longint cycle);
       hwc_read item;
       hwc_flow flow;
-      hwc_dict dict;
       flow = flows[flow_number];
+      item = read_as(lane, flow_number, flow, offset, cycle);
+      if (flow.open)
+        flow.touched = 1;
+      foreach (flow.prior[i])
+        if (flow.prior_cycle[i] >= cycle - 1) begin
+          if (flow.prior[i].epoch != flow.epoch &&
+              !retired.exists(window_key(flow_number, flow.prior[i].epoch)))
+            retired[window_key(flow_number, flow.prior[i].epoch)] = flow.prior[i];
+          item.either.push_back(read_as(lane, flow_number, flow.prior[i], offset, cycle));
+        end
+      return item;
+    endfunction
+
+    function hwc_read read_as(int lane, int flow_number, hwc_flow flow, logic [23:0] offset,
+                              longint cycle);
+      hwc_read item;
+      hwc_dict dict;
       item = new();
       item.lane         = lane;
       item.flow         = flow_number;
@@ -603,8 +709,6 @@ package hwc_model;
       item.line         = offset[22:4];
       item.end_line     = flow.end_line;
       item.attached     = flow.attached;
-      if (flow.open)
-        flow.touched = 1;
       if (flow.attached) begin
         dict = dicts[flow.dict_index];
         item.dict_base   = dict.base;
@@ -615,6 +719,20 @@ package hwc_model;
 
     // Returns an empty string when the response is one that the read may get.
     function string check_read(hwc_read item, bit error, line_t data, longint cycle);
+      string message;
+      responses++;
+      if (!error)
+        data_responses++;
+      message = check_read_as(item, error, data);
+      if (message == "")
+        return "";
+      foreach (item.either[i])
+        if (check_read_as(item.either[i], error, data) == "")
+          return "";
+      return message;
+    endfunction
+
+    function string check_read_as(hwc_read item, bit error, line_t data);
       bit          error_ok;
       bit          data_ok;
       bit          data_any;
@@ -631,9 +749,6 @@ package hwc_model;
       data_ok  = 0;
       data_any = 0;
       expected = '0;
-      responses++;
-      if (!error)
-        data_responses++;
 
       if (flow.epoch != item.epoch) begin
         if (!retired.exists(window_key(item.flow, item.epoch)))

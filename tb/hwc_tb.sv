@@ -304,6 +304,7 @@ module hwc_tb;
   longint           read_wait[NUM_LANES];
   longint           append_wait[NUM_LANES];
   longint           command_wait;
+  longint           command_accepted;
   longint           timing_last[NUM_LANES];
 
   // Appends into one bank whose writes must wait their age before a read loses
@@ -474,6 +475,7 @@ module hwc_tb;
       // Commands
       if (cmd_valid && cmd_ready) begin
         last_command_codes = int'(model.apply_command(command_presented.data));
+        command_accepted   = cycle;
         if (trace)
           $display("%0d command %h codes %b", cycle, command_presented.data, last_command_codes);
         if (command_presented.data[63:60] inside {CMD_OPEN, CMD_CLOSE, CMD_ATTACH, CMD_DETACH})
@@ -984,6 +986,7 @@ module hwc_tb;
       if (lanes_idle() && model.spills_pending == 0 && mem.idle())
         break;
     end
+    model.settle_appends();
   endtask
 
   // ==========================================================================
@@ -2509,7 +2512,7 @@ module hwc_tb;
   // A read of a cold flow waits on one lane for its refetch, so the three reads of the flow
   // under test behind it are accepted and held in L1 and both L0 entries. The held reads
   // take lines of the flow's own history, or of its dictionary. The memory answers reads
-  // about 300 cycles after a command presented gap cycles after the first held read.
+  // about 300 cycles after a command accepted gap cycles after the first held read.
   task automatic hold_lane(int lane, int cold, int flow, int unsigned line, int gap,
                            output hwc_read slow, output hwc_read held[3], input bit dictionary = 0);
     slow = null;
@@ -2533,23 +2536,23 @@ module hwc_tb;
       held[k] = outstanding[lane][k + 1];
   endtask
 
-  task automatic command_after(hwc_read first, int gap, logic [63:0] data, output longint presented);
+  task automatic command_after(hwc_read first, int gap, logic [63:0] data, output longint accepted);
     while (cycle < first.accept_cycle + gap)
       @(posedge clk);
     command(data);
-    while (command_queue.size() != 0)
+    while (command_queue.size() != 0 || cmd_valid)
       @(posedge clk);
-    presented = command_wait;
+    accepted = command_accepted;
     model.mem_config.set_speed(8, 30, 6, 24);
   endtask
 
-  // The case is reached only if the held reads were accepted before the command was
-  // presented, and the slow read ahead of them was still outstanding then.
-  function automatic bit held_across(string name, hwc_read slow, hwc_read held[3], longint presented);
-    if (held[2].accept_cycle < presented && presented < slow.answer_cycle)
+  // The case is reached only if the held reads were accepted before the command's
+  // acceptance edge, and the slow read ahead of them was still outstanding then.
+  function automatic bit held_across(string name, hwc_read slow, hwc_read held[3], longint accepted);
+    if (held[2].accept_cycle < accepted && accepted < slow.answer_cycle)
       return 1;
-    bench_fail($sformatf("%s of flow %0d presented at %0d: slow read answered at %0d, last held read accepted at %0d, so no read was held across the command",
-                         name, held[0].flow, presented, slow.answer_cycle, held[2].accept_cycle));
+    bench_fail($sformatf("%s of flow %0d accepted at %0d: slow read answered at %0d, last held read accepted at %0d, so no read was held across the command",
+                         name, held[0].flow, accepted, slow.answer_cycle, held[2].accept_cycle));
     return 0;
   endfunction
 
@@ -2562,11 +2565,11 @@ module hwc_tb;
   endfunction
 
   // Reads of an open flow's cached lines, accepted behind another flow's slow read, must
-  // return data although a CLOSE of the flow is presented while they wait.
+  // return data although a CLOSE of the flow is accepted while they wait.
   task automatic check_read_before_close(int flow, int cold, int lane, int gap);
     hwc_read slow;
     hwc_read held[3];
-    longint  presented;
+    longint  accepted;
     command(cmd_open(flow, new_flow_base(), 1000));
     command(cmd_open(cold, new_flow_base(), NUM_BANKS));
     wait_commands();
@@ -2579,13 +2582,13 @@ module hwc_tb;
       wait_quiet(20);
       return;
     end
-    command_after(held[0], gap, cmd_close(flow), presented);
+    command_after(held[0], gap, cmd_close(flow), accepted);
     wait_commands();
     wait_lanes();
-    if (held_across("CLOSE", slow, held, presented) && held_errors(held) != 0)
+    if (held_across("CLOSE", slow, held, accepted) && held_errors(held) != 0)
       bench_fail($sformatf("%0d of 3 reads of open flow %0d accepted %0d to %0d cycles before its CLOSE answered with an error",
-                           held_errors(held), flow, presented - held[2].accept_cycle,
-                           presented - held[0].accept_cycle));
+                           held_errors(held), flow, accepted - held[2].accept_cycle,
+                           accepted - held[0].accept_cycle));
 
     // The CLOSE has taken effect once the held reads are answered
     clocks(GUARD_CYCLES);
@@ -2595,12 +2598,12 @@ module hwc_tb;
   endtask
 
   // Reads of a closed flow, accepted behind another flow's slow read, must return an error
-  // although an OPEN whose window holds their lines is presented while they wait. Reads
+  // although an OPEN whose window holds their lines is accepted while they wait. Reads
   // after the OPEN are served from the new window.
   task automatic check_read_before_open(int flow, int cold, int lane, int gap);
     hwc_read slow;
     hwc_read held[3];
-    longint  presented;
+    longint  accepted;
     command(cmd_open(flow, new_flow_base(), 800));
     command(cmd_open(cold, new_flow_base(), NUM_BANKS));
     wait_commands();
@@ -2616,13 +2619,13 @@ module hwc_tb;
       wait_quiet(20);
       return;
     end
-    command_after(held[0], gap, cmd_open(flow, new_flow_base(), 800), presented);
+    command_after(held[0], gap, cmd_open(flow, new_flow_base(), 800), accepted);
     wait_commands();
     wait_lanes();
-    if (held_across("OPEN", slow, held, presented) && held_errors(held) != 3)
+    if (held_across("OPEN", slow, held, accepted) && held_errors(held) != 3)
       bench_fail($sformatf("%0d of 3 reads of closed flow %0d accepted %0d to %0d cycles before its OPEN answered with data",
-                           3 - held_errors(held), flow, presented - held[2].accept_cycle,
-                           presented - held[0].accept_cycle));
+                           3 - held_errors(held), flow, accepted - held[2].accept_cycle,
+                           accepted - held[0].accept_cycle));
 
     // New window
     clocks(GUARD_CYCLES);
@@ -2634,14 +2637,14 @@ module hwc_tb;
   endtask
 
   // Dictionary reads of an open, detached flow, accepted behind another flow's slow read,
-  // must return an error although an ATTACH of the flow is presented while they wait.
+  // must return an error although an ATTACH of the flow is accepted while they wait.
   // The cold flow is attached to the same dictionary and reads it first, so that in the
   // final drop the dictionary holds a slot that the held reads could hit. Reads after the
   // ATTACH return the dictionary's lines.
   task automatic check_read_before_attach(int flow, int cold, int lane, int gap);
     hwc_read     slow;
     hwc_read     held[3];
-    longint      presented;
+    longint      accepted;
     logic [23:0] hash;
     hash = {14'(flow), 10'(flow)};
     command(cmd_dict_load(hash, new_dict_base(), 64));
@@ -2659,13 +2662,13 @@ module hwc_tb;
       wait_quiet(20);
       return;
     end
-    command_after(held[0], gap, cmd_attach(flow, hash), presented);
+    command_after(held[0], gap, cmd_attach(flow, hash), accepted);
     wait_commands();
     wait_lanes();
-    if (held_across("ATTACH", slow, held, presented) && held_errors(held) != 3)
+    if (held_across("ATTACH", slow, held, accepted) && held_errors(held) != 3)
       bench_fail($sformatf("%0d of 3 dictionary reads of detached flow %0d accepted %0d to %0d cycles before its ATTACH answered with data",
-                           3 - held_errors(held), flow, presented - held[2].accept_cycle,
-                           presented - held[0].accept_cycle));
+                           3 - held_errors(held), flow, accepted - held[2].accept_cycle,
+                           accepted - held[0].accept_cycle));
 
     // Attached once the held reads are answered
     clocks(GUARD_CYCLES);
@@ -2683,13 +2686,13 @@ module hwc_tb;
   endtask
 
   // Dictionary reads of an attached flow, accepted behind another flow's slow read, must
-  // return the dictionary's lines although a DETACH of the flow is presented while they
+  // return the dictionary's lines although a DETACH of the flow is accepted while they
   // wait. The flow reads its dictionary first, so that in the final drop the held reads
   // can hit in the dictionary's slot. Reads after the DETACH return an error.
   task automatic check_read_before_detach(int flow, int cold, int lane, int gap);
     hwc_read     slow;
     hwc_read     held[3];
-    longint      presented;
+    longint      accepted;
     logic [23:0] hash;
     hash = {14'(flow), 10'(flow)};
     command(cmd_dict_load(hash, new_dict_base(), 64));
@@ -2707,13 +2710,13 @@ module hwc_tb;
       wait_quiet(20);
       return;
     end
-    command_after(held[0], gap, cmd_detach(flow), presented);
+    command_after(held[0], gap, cmd_detach(flow), accepted);
     wait_commands();
     wait_lanes();
-    if (held_across("DETACH", slow, held, presented) && held_errors(held) != 0)
+    if (held_across("DETACH", slow, held, accepted) && held_errors(held) != 0)
       bench_fail($sformatf("%0d of 3 dictionary reads of attached flow %0d accepted %0d to %0d cycles before its DETACH answered with an error",
-                           held_errors(held), flow, presented - held[2].accept_cycle,
-                           presented - held[0].accept_cycle));
+                           held_errors(held), flow, accepted - held[2].accept_cycle,
+                           accepted - held[0].accept_cycle));
 
     // Detached once the held reads are answered
     clocks(GUARD_CYCLES);
@@ -4239,6 +4242,7 @@ module hwc_tb;
     cmd_valid        = 0;
     cmd_data         = '0;
     command_wait     = 0;
+    command_accepted = -1;
     command_presented = '{default: 0};
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       read_gap[lane]   = 0;
