@@ -78,7 +78,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=registers",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=cmd_order"
     ]
   },
   "spec": "doc/spec.rst",

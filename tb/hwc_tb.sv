@@ -2794,6 +2794,226 @@ module hwc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Command order: lane requests against commands accepted well before them
+  // --------------------------------------------------------------------------
+
+  task automatic read_now(int lane, int flow, logic [23:0] offset, output hwc_read item);
+    read(lane, flow, offset);
+    while (read_queue[lane].size() != 0 || lane_rd_valid[lane])
+      @(posedge clk);
+    item = outstanding[lane][$];
+  endtask
+
+  task automatic wait_answer(hwc_read item, int limit);
+    longint start;
+    start = cycle;
+    while (item.answer_cycle < 0 && cycle - start < limit)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_appends();
+    while (appends_waiting() != 0)
+      @(posedge clk);
+  endtask
+
+  // Appends accepted gap cycles after an OPEN must be written and spilled, although the
+  // command unit may still hold the OPEN behind an ATTACH of another flow whose two
+  // 700-cycle refetches were accepted before it.
+  task automatic check_append_after_open(int held, int flow, logic [23:0] hash, int gap);
+    logic [31:0] errors;
+    int unsigned expected_errors;
+    int          lost;
+    longint      opened;
+    addr_t       addr;
+    command(cmd_open(held, new_flow_base(), 4000));
+    command(cmd_dict_load(hash, new_dict_base(), 64));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, held, 3999);
+    wait_quiet(20);
+    clear_counters();
+
+    // Refetches, then the ATTACH and the OPEN
+    model.mem_config.set_speed(700, 700, 6, 24);
+    read_line(0, held, 2600);
+    read_line(0, held, 3071);
+    while (read_queue[0].size() != 0 || lane_rd_valid[0])
+      @(posedge clk);
+    clocks(50);
+    command(cmd_attach(held, hash));
+    command(cmd_open(flow, new_flow_base(), 500));
+    wait_commands();
+    opened = command_accepted;
+
+    // Four appends on lanes 1 to 3
+    while (cycle < opened + gap)
+      @(posedge clk);
+    for (int k = 0; k < 4; k++)
+      append(1 + k % 3, flow, rng.line());
+    wait_appends();
+    model.mem_config.set_speed(8, 30, 6, 24);
+    wait_spilled(flow, 3000);
+
+    lost = 0;
+    for (int k = 0; k < 4; k++)
+      lost += int'(model.spill_waiting(flow, 500 + k));
+    expected_errors = model.cmd_errors;
+    reg_read(REG_CMD_ERRORS, errors);
+    if (lost != 0)
+      bench_fail($sformatf("%0d of 4 appends to flow %0d accepted %0d cycles after its OPEN were not written and spilled",
+                           lost, flow, gap));
+    if (errors != expected_errors)
+      bench_fail($sformatf("appends to flow %0d accepted %0d cycles after its OPEN: CMD_ERRORS %0d, expected %0d",
+                           flow, gap, errors, expected_errors));
+    for (int k = 3; k >= 0; k--)
+      if (model.spill_waiting(flow, 500 + k))
+        model.withdraw_append(flow, 500 + k);
+
+    // Read back from the tail, then compare DRAM
+    for (int k = 0; k < 4; k++)
+      read_line(k, flow, 500 + k);
+    wait_quiet(50);
+    for (int k = 0; k < 4; k++) begin
+      if (!model.flows[flow].appended.exists(500 + k))
+        continue;
+      addr = flow_line_addr(model.flows[flow].base, 500 + k);
+      if (dram.read_line(addr) != model.flows[flow].appended[500 + k])
+        bench_fail($sformatf("line %0d of flow %0d reads %h in DRAM, expected the appended %h", 500 + k,
+                             flow, dram.read_line(addr), model.flows[flow].appended[500 + k]));
+    end
+    check_counters();
+
+    command(cmd_close(held));
+    command(cmd_close(flow));
+    wait_commands();
+    wait_quiet(20);
+  endtask
+
+  // OPEN of flow A waits in the command unit for an older append of A, which waits in the
+  // append queue behind another flow's append while every slot waits for its fill. OPEN
+  // of flow B is accepted right behind it, and a read of B accepted 300 cycles later must
+  // be served from B's new window.
+  task automatic check_read_behind_open(int flow_a, int flow_b, int other, int first);
+    hwc_read item;
+    longint  opened;
+    command(cmd_open(other, new_flow_base(), 300));
+    wait_commands();
+    hold_every_slot(first);
+    model.mem_config.set_speed(600, 600, 6, 24);
+    append(0, other, rng.line());
+    wait_appends();
+    append(1, flow_a, rng.line());
+    wait_appends();
+    clocks(2);
+    command(cmd_open(flow_a, new_flow_base(), 1000));
+    command(cmd_open(flow_b, new_flow_base(), 2000));
+    wait_commands();
+    opened = command_accepted;
+    while (cycle < opened + 300)
+      @(posedge clk);
+    read_now(2, flow_b, own_offset(1500), item);
+    model.mem_config.set_speed(8, 30, 6, 24);
+    wait_answer(item, 5000);
+    if (item.answer_cycle >= 0 && item.answer_error)
+      bench_fail($sformatf("read of line 1500 of flow %0d accepted %0d cycles after its OPEN answered with an error",
+                           flow_b, item.accept_cycle - opened));
+    wait_quiet(50);
+    check_counters();
+  endtask
+
+  // CLOSE of flow C, an append to the closed flow, then an OPEN of C over the same window.
+  // The append waits in the queue behind another flow's append while every slot waits for
+  // its fill. A read of C accepted 30 cycles after the OPEN must be served as open.
+  task automatic check_read_after_reopen(int flow, int other, int first);
+    hwc_read     item;
+    longint      opened;
+    int unsigned base;
+    base = new_flow_base();
+    command(cmd_open(flow, base, 800));
+    command(cmd_open(other, new_flow_base(), 300));
+    wait_commands();
+    hold_every_slot(first);
+    append(0, other, rng.line());
+    wait_appends();
+    command(cmd_close(flow));
+    wait_commands();
+    append(1, flow, rng.line());
+    wait_appends();
+    clocks(2);
+    command(cmd_open(flow, base, 800));
+    wait_commands();
+    opened = command_accepted;
+    while (cycle < opened + 30)
+      @(posedge clk);
+    read_now(2, flow, own_offset(790), item);
+    wait_answer(item, 5000);
+    if (item.answer_cycle >= 0 && item.answer_error)
+      bench_fail($sformatf("read of line 790 of reopened flow %0d accepted %0d cycles after its OPEN answered with an error",
+                           flow, item.accept_cycle - opened));
+    wait_quiet(50);
+    check_counters();
+  endtask
+
+  // DETACH of flow D while a 700-cycle refetch of D is in flight on lane 0, and DETACH of
+  // flow E right behind it. A dictionary read of E accepted 60 cycles later must return
+  // an error.
+  task automatic check_dict_read_after_detach(int flow_d, int flow_e, logic [23:0] hash);
+    hwc_read item;
+    longint  detached;
+    command(cmd_dict_load(hash, new_dict_base(), 64));
+    command(cmd_open(flow_d, new_flow_base(), 4000));
+    command(cmd_open(flow_e, new_flow_base(), 1000));
+    command(cmd_attach(flow_d, hash));
+    command(cmd_attach(flow_e, hash));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, flow_d, 3999);
+    read(1, flow_e, dict_offset(40));
+    wait_quiet(20);
+
+    model.mem_config.set_speed(700, 700, 6, 24);
+    read_line(0, flow_d, 2600);
+    while (read_queue[0].size() != 0 || lane_rd_valid[0])
+      @(posedge clk);
+    clocks(20);
+    command(cmd_detach(flow_d));
+    command(cmd_detach(flow_e));
+    wait_commands();
+    detached = command_accepted;
+    while (cycle < detached + 60)
+      @(posedge clk);
+    read_now(1, flow_e, dict_offset(40), item);
+    model.mem_config.set_speed(8, 30, 6, 24);
+    wait_answer(item, 3000);
+    if (item.answer_cycle >= 0 && !item.answer_error)
+      bench_fail($sformatf("dictionary read of flow %0d accepted %0d cycles after its DETACH answered with data",
+                           flow_e, item.accept_cycle - detached));
+    wait_quiet(20);
+    command(cmd_close(flow_d));
+    command(cmd_close(flow_e));
+    wait_commands();
+    wait_quiet(20);
+  endtask
+
+  task automatic test_cmd_order();
+    cycle_limit = 60000;
+    model.mem_config.set_speed(8, 30, 6, 24);
+    model.mem_config.aw_ready_percent = 100;
+    model.mem_config.w_ready_percent  = 100;
+
+    // Appends behind an OPEN held behind a slow ATTACH
+    check_append_after_open(3000, 3101, 24'h000155, 60);
+    check_append_after_open(3000, 3101, 24'h000155, 150);
+    check_append_after_open(3000, 3101, 24'h000155, 400);
+
+    // Reads behind commands that the command unit may still hold
+    check_read_behind_open(3110, 3111, 3112, 3200);
+    check_read_after_reopen(3120, 3121, 3240);
+    check_dict_read_after_detach(3130, 3131, 24'h000266);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Window wrap at 2^19 lines
   // --------------------------------------------------------------------------
 
@@ -4280,6 +4500,7 @@ module hwc_tb;
       "reset_fabric": test_reset_fabric();
       "registers":    test_registers();
       "wrap":         test_wrap();
+      "cmd_order":    test_cmd_order();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
