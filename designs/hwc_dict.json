@@ -79,7 +79,8 @@
       "+test=reset_fabric",
       "+test=registers",
       "+test=wrap",
-      "+test=cmd_order"
+      "+test=cmd_order",
+      "+test=cmd_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -344,6 +344,13 @@ module hwc_tb;
   longint           commands_measured;
   longint           commands_first;
   longint           commands_last;
+  int unsigned      refetches_first;
+  int unsigned      refetches_last;
+
+  // Refetches kept in flight on every lane
+  int               refetch_depth;
+  int               refetch_flow[NUM_LANES];
+  int unsigned      refetch_count[NUM_LANES];
 
   // Counters or interrupt status cleared in mid-traffic, known only as bounds
   bit               counters_loose;
@@ -482,9 +489,12 @@ module hwc_tb;
           model.flows[command_presented.data[59:48]].busy_until = cycle + GUARD_CYCLES;
         if (command_presented.measured) begin
           commands_measured++;
-          if (commands_first < 0)
-            commands_first = cycle;
-          commands_last = cycle;
+          if (commands_first < 0) begin
+            commands_first  = cycle;
+            refetches_first = mem.refetches;
+          end
+          commands_last  = cycle;
+          refetches_last = mem.refetches;
         end
       end
 
@@ -577,6 +587,8 @@ module hwc_tb;
         end else if (read_queue[lane].size() != 0) begin
           request = read_queue[lane].pop_front();
           have = 1;
+        end else if (refetch_depth != 0 && outstanding[lane].size() < refetch_depth) begin
+          have = refetch_read(lane, request);
         end else if (traffic_on && rng.chance(read_percent)) begin
           have = random_read(request);
         end
@@ -760,6 +772,19 @@ module hwc_tb;
     request.flow     = flow;
     request.offset   = random_offset(flow);
     request.gap      = rng.chance(70) ? 0 : rng.below(4);
+    request.measured = 0;
+    request.timing   = TIMING_NONE;
+    return 1;
+  endfunction
+
+  // Lines from 1,024 to 2,047 below the end, well out of the tail and inside the history
+  function automatic bit refetch_read(int lane, output read_request_t request);
+    int unsigned line;
+    line = model.flows[refetch_flow[lane]].end_line - 1024 - refetch_count[lane] % 1024;
+    refetch_count[lane]++;
+    request.flow     = refetch_flow[lane];
+    request.offset   = own_offset(line & LINE_MASK);
+    request.gap      = 0;
     request.measured = 0;
     request.timing   = TIMING_NONE;
     return 1;
@@ -956,7 +981,7 @@ module hwc_tb;
           outstanding[lane].size() != 0 || lane_rd_valid[lane] || lane_ap_valid[lane] ||
           read_gap[lane] != 0 || append_gap[lane] != 0)
         return 0;
-    return command_queue.size() == 0 && !cmd_valid;
+    return command_queue.size() == 0 && !cmd_valid && refetch_depth == 0;
   endfunction
 
   task automatic wait_commands();
@@ -3014,6 +3039,118 @@ module hwc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Command rate beside refetches and appends
+  // --------------------------------------------------------------------------
+
+  // The miss handler has priority on the context macros and classifies each refetch with
+  // one context access, which can cost a command stream three cycles. A stream may take
+  // 1.05 cycles a command, for its start and the one-cycle waits of the command pipeline,
+  // plus three cycles for each refetch issued while it ran, but never more than 1.32. Each
+  // lane holds one refetch at a time, so with 300-cycle refetches a stream of up to 132
+  // cycles meets at most eight of them, 1.29 cycles a command over 100 commands. The cap
+  // keeps a stream that waits, and so meets more refetches, from loosening its own limit.
+  task automatic check_stream(string name);
+    int unsigned met;
+    real         cycles;
+    real         limit;
+    met    = refetches_last - refetches_first;
+    cycles = real'(commands_last - commands_first + 1) / real'(commands_measured);
+    limit  = 1.05 + 3.0 * real'(met) / real'(commands_measured);
+    if (limit > 1.32)
+      limit = 1.32;
+    $display("FIGURE cycles_per_command_%s %0.3f", name, cycles);
+    $display("FIGURE cycles_per_command_%s_limit %0.3f", name, limit);
+    if (cycles > limit)
+      bench_fail($sformatf("%0d commands of the %s stream took %0.3f cycles a command beside %0d refetches, limit %0.3f",
+                           commands_measured, name, cycles, met, limit));
+  endtask
+
+  task automatic test_cmd_rate();
+    int          flows[NUM_LANES];
+    logic [23:0] hashes[4];
+    cycle_limit = 30000;
+    model.mem_config.aw_ready_percent = 100;
+    model.mem_config.w_ready_percent  = 100;
+    model.mem_config.ar_ready_percent = 100;
+    model.mem_config.r_gap_percent    = 0;
+
+    // Flows 3000 to 3007 holding slots, four dictionaries on four dedupe macros
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      flows[lane] = 3000 + lane;
+      command(cmd_open(flows[lane], new_flow_base(), 4000));
+    end
+    for (int i = 0; i < 4; i++) begin
+      hashes[i] = {14'(200 + i), 10'(72 + i)};
+      command(cmd_dict_load(hashes[i], new_dict_base(), 256));
+    end
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      read_line(lane, flows[lane], 3999);
+    wait_quiet(20);
+
+    // Six refetches in flight on every lane
+    model.mem_config.set_speed(300, 300, 6, 24);
+    foreach (flows[lane])
+      refetch_flow[lane] = flows[lane];
+    refetch_depth = 6;
+    clocks(700);
+
+    start_measure();
+    for (int i = 0; i < 200; i++)
+      command(cmd_open(i, new_flow_base(), 1000), 1);
+    wait_commands();
+    check_stream("open");
+
+    start_measure();
+    for (int i = 0; i < 100; i++)
+      command(cmd_attach(i, hashes[i % 4]), 1);
+    wait_commands();
+    check_stream("attach");
+
+    start_measure();
+    for (int i = 0; i < 100; i++)
+      command(cmd_attach(100 + i, hashes[0]), 1);
+    wait_commands();
+    check_stream("attach_one_dict");
+
+    start_measure();
+    for (int i = 0; i < 200; i++)
+      command(cmd_close(i), 1);
+    wait_commands();
+    check_stream("close");
+
+    // Flow 3000 keeps a refetch in flight on lane 0 while it is attached
+    start_measure();
+    for (int i = 0; i < 100; i++) begin
+      if (i == 50)
+        command(cmd_attach(flows[0], hashes[1]), 1);
+      command(cmd_open(200 + i, new_flow_base(), 1000), 1);
+    end
+    wait_commands();
+    check_stream("open_attach");
+
+    // Appends at one line a cycle, with no read in DRAM
+    refetch_depth = 0;
+    wait_lanes();
+    model.mem_config.set_speed(8, 30, 6, 24);
+    for (int k = 0; k < 80; k++)
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        append(lane, flows[lane], rng.line());
+    clocks(20);
+    start_measure();
+    for (int i = 0; i < 100; i++)
+      command(cmd_close(200 + i), 1);
+    for (int i = 0; i < 100; i++)
+      command(cmd_open(300 + i, new_flow_base(), 1000), 1);
+    wait_commands();
+    if (appends_waiting() == 0)
+      bench_fail("appends ended before the command stream beside them");
+    check_stream("close_open_appends");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Window wrap at 2^19 lines
   // --------------------------------------------------------------------------
 
@@ -4463,6 +4600,7 @@ module hwc_tb;
     cmd_data         = '0;
     command_wait     = 0;
     command_accepted = -1;
+    refetch_depth    = 0;
     command_presented = '{default: 0};
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       read_gap[lane]   = 0;
@@ -4470,6 +4608,8 @@ module hwc_tb;
       read_wait[lane]  = 0;
       append_wait[lane] = 0;
       timing_last[lane] = -1;
+      refetch_flow[lane]  = 0;
+      refetch_count[lane] = 0;
       read_presented[lane]   = '{default: 0};
       append_presented[lane] = '{default: 0};
     end
@@ -4501,6 +4641,7 @@ module hwc_tb;
       "registers":    test_registers();
       "wrap":         test_wrap();
       "cmd_order":    test_cmd_order();
+      "cmd_rate":     test_cmd_rate();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
