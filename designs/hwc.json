@@ -74,7 +74,9 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=registers",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=cmd_order",
+      "+test=cmd_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -304,6 +304,7 @@ module hwc_tb;
   longint           read_wait[NUM_LANES];
   longint           append_wait[NUM_LANES];
   longint           command_wait;
+  longint           command_accepted;
   longint           timing_last[NUM_LANES];
 
   // Appends into one bank whose writes must wait their age before a read loses
@@ -343,6 +344,13 @@ module hwc_tb;
   longint           commands_measured;
   longint           commands_first;
   longint           commands_last;
+  int unsigned      refetches_first;
+  int unsigned      refetches_last;
+
+  // Refetches kept in flight on every lane
+  int               refetch_depth;
+  int               refetch_flow[NUM_LANES];
+  int unsigned      refetch_count[NUM_LANES];
 
   // Counters or interrupt status cleared in mid-traffic, known only as bounds
   bit               counters_loose;
@@ -474,15 +482,19 @@ module hwc_tb;
       // Commands
       if (cmd_valid && cmd_ready) begin
         last_command_codes = int'(model.apply_command(command_presented.data));
+        command_accepted   = cycle;
         if (trace)
           $display("%0d command %h codes %b", cycle, command_presented.data, last_command_codes);
         if (command_presented.data[63:60] inside {CMD_OPEN, CMD_CLOSE, CMD_ATTACH, CMD_DETACH})
           model.flows[command_presented.data[59:48]].busy_until = cycle + GUARD_CYCLES;
         if (command_presented.measured) begin
           commands_measured++;
-          if (commands_first < 0)
-            commands_first = cycle;
-          commands_last = cycle;
+          if (commands_first < 0) begin
+            commands_first  = cycle;
+            refetches_first = mem.refetches;
+          end
+          commands_last  = cycle;
+          refetches_last = mem.refetches;
         end
       end
 
@@ -575,6 +587,8 @@ module hwc_tb;
         end else if (read_queue[lane].size() != 0) begin
           request = read_queue[lane].pop_front();
           have = 1;
+        end else if (refetch_depth != 0 && outstanding[lane].size() < refetch_depth) begin
+          have = refetch_read(lane, request);
         end else if (traffic_on && rng.chance(read_percent)) begin
           have = random_read(request);
         end
@@ -758,6 +772,19 @@ module hwc_tb;
     request.flow     = flow;
     request.offset   = random_offset(flow);
     request.gap      = rng.chance(70) ? 0 : rng.below(4);
+    request.measured = 0;
+    request.timing   = TIMING_NONE;
+    return 1;
+  endfunction
+
+  // Lines from 1,024 to 2,047 below the end, well out of the tail and inside the history
+  function automatic bit refetch_read(int lane, output read_request_t request);
+    int unsigned line;
+    line = model.flows[refetch_flow[lane]].end_line - 1024 - refetch_count[lane] % 1024;
+    refetch_count[lane]++;
+    request.flow     = refetch_flow[lane];
+    request.offset   = own_offset(line & LINE_MASK);
+    request.gap      = 0;
     request.measured = 0;
     request.timing   = TIMING_NONE;
     return 1;
@@ -954,7 +981,7 @@ module hwc_tb;
           outstanding[lane].size() != 0 || lane_rd_valid[lane] || lane_ap_valid[lane] ||
           read_gap[lane] != 0 || append_gap[lane] != 0)
         return 0;
-    return command_queue.size() == 0 && !cmd_valid;
+    return command_queue.size() == 0 && !cmd_valid && refetch_depth == 0;
   endfunction
 
   task automatic wait_commands();
@@ -984,6 +1011,7 @@ module hwc_tb;
       if (lanes_idle() && model.spills_pending == 0 && mem.idle())
         break;
     end
+    model.settle_appends();
   endtask
 
   // ==========================================================================
@@ -2509,7 +2537,7 @@ module hwc_tb;
   // A read of a cold flow waits on one lane for its refetch, so the three reads of the flow
   // under test behind it are accepted and held in L1 and both L0 entries. The held reads
   // take lines of the flow's own history, or of its dictionary. The memory answers reads
-  // about 300 cycles after a command presented gap cycles after the first held read.
+  // about 300 cycles after a command accepted gap cycles after the first held read.
   task automatic hold_lane(int lane, int cold, int flow, int unsigned line, int gap,
                            output hwc_read slow, output hwc_read held[3], input bit dictionary = 0);
     slow = null;
@@ -2533,23 +2561,23 @@ module hwc_tb;
       held[k] = outstanding[lane][k + 1];
   endtask
 
-  task automatic command_after(hwc_read first, int gap, logic [63:0] data, output longint presented);
+  task automatic command_after(hwc_read first, int gap, logic [63:0] data, output longint accepted);
     while (cycle < first.accept_cycle + gap)
       @(posedge clk);
     command(data);
-    while (command_queue.size() != 0)
+    while (command_queue.size() != 0 || cmd_valid)
       @(posedge clk);
-    presented = command_wait;
+    accepted = command_accepted;
     model.mem_config.set_speed(8, 30, 6, 24);
   endtask
 
-  // The case is reached only if the held reads were accepted before the command was
-  // presented, and the slow read ahead of them was still outstanding then.
-  function automatic bit held_across(string name, hwc_read slow, hwc_read held[3], longint presented);
-    if (held[2].accept_cycle < presented && presented < slow.answer_cycle)
+  // The case is reached only if the held reads were accepted before the command's
+  // acceptance edge, and the slow read ahead of them was still outstanding then.
+  function automatic bit held_across(string name, hwc_read slow, hwc_read held[3], longint accepted);
+    if (held[2].accept_cycle < accepted && accepted < slow.answer_cycle)
       return 1;
-    bench_fail($sformatf("%s of flow %0d presented at %0d: slow read answered at %0d, last held read accepted at %0d, so no read was held across the command",
-                         name, held[0].flow, presented, slow.answer_cycle, held[2].accept_cycle));
+    bench_fail($sformatf("%s of flow %0d accepted at %0d: slow read answered at %0d, last held read accepted at %0d, so no read was held across the command",
+                         name, held[0].flow, accepted, slow.answer_cycle, held[2].accept_cycle));
     return 0;
   endfunction
 
@@ -2562,11 +2590,11 @@ module hwc_tb;
   endfunction
 
   // Reads of an open flow's cached lines, accepted behind another flow's slow read, must
-  // return data although a CLOSE of the flow is presented while they wait.
+  // return data although a CLOSE of the flow is accepted while they wait.
   task automatic check_read_before_close(int flow, int cold, int lane, int gap);
     hwc_read slow;
     hwc_read held[3];
-    longint  presented;
+    longint  accepted;
     command(cmd_open(flow, new_flow_base(), 1000));
     command(cmd_open(cold, new_flow_base(), NUM_BANKS));
     wait_commands();
@@ -2579,13 +2607,13 @@ module hwc_tb;
       wait_quiet(20);
       return;
     end
-    command_after(held[0], gap, cmd_close(flow), presented);
+    command_after(held[0], gap, cmd_close(flow), accepted);
     wait_commands();
     wait_lanes();
-    if (held_across("CLOSE", slow, held, presented) && held_errors(held) != 0)
+    if (held_across("CLOSE", slow, held, accepted) && held_errors(held) != 0)
       bench_fail($sformatf("%0d of 3 reads of open flow %0d accepted %0d to %0d cycles before its CLOSE answered with an error",
-                           held_errors(held), flow, presented - held[2].accept_cycle,
-                           presented - held[0].accept_cycle));
+                           held_errors(held), flow, accepted - held[2].accept_cycle,
+                           accepted - held[0].accept_cycle));
 
     // The CLOSE has taken effect once the held reads are answered
     clocks(GUARD_CYCLES);
@@ -2595,12 +2623,12 @@ module hwc_tb;
   endtask
 
   // Reads of a closed flow, accepted behind another flow's slow read, must return an error
-  // although an OPEN whose window holds their lines is presented while they wait. Reads
+  // although an OPEN whose window holds their lines is accepted while they wait. Reads
   // after the OPEN are served from the new window.
   task automatic check_read_before_open(int flow, int cold, int lane, int gap);
     hwc_read slow;
     hwc_read held[3];
-    longint  presented;
+    longint  accepted;
     command(cmd_open(flow, new_flow_base(), 800));
     command(cmd_open(cold, new_flow_base(), NUM_BANKS));
     wait_commands();
@@ -2616,13 +2644,13 @@ module hwc_tb;
       wait_quiet(20);
       return;
     end
-    command_after(held[0], gap, cmd_open(flow, new_flow_base(), 800), presented);
+    command_after(held[0], gap, cmd_open(flow, new_flow_base(), 800), accepted);
     wait_commands();
     wait_lanes();
-    if (held_across("OPEN", slow, held, presented) && held_errors(held) != 3)
+    if (held_across("OPEN", slow, held, accepted) && held_errors(held) != 3)
       bench_fail($sformatf("%0d of 3 reads of closed flow %0d accepted %0d to %0d cycles before its OPEN answered with data",
-                           3 - held_errors(held), flow, presented - held[2].accept_cycle,
-                           presented - held[0].accept_cycle));
+                           3 - held_errors(held), flow, accepted - held[2].accept_cycle,
+                           accepted - held[0].accept_cycle));
 
     // New window
     clocks(GUARD_CYCLES);
@@ -2634,14 +2662,14 @@ module hwc_tb;
   endtask
 
   // Dictionary reads of an open, detached flow, accepted behind another flow's slow read,
-  // must return an error although an ATTACH of the flow is presented while they wait.
+  // must return an error although an ATTACH of the flow is accepted while they wait.
   // The cold flow is attached to the same dictionary and reads it first, so that in the
   // final drop the dictionary holds a slot that the held reads could hit. Reads after the
   // ATTACH return the dictionary's lines.
   task automatic check_read_before_attach(int flow, int cold, int lane, int gap);
     hwc_read     slow;
     hwc_read     held[3];
-    longint      presented;
+    longint      accepted;
     logic [23:0] hash;
     hash = {14'(flow), 10'(flow)};
     command(cmd_dict_load(hash, new_dict_base(), 64));
@@ -2659,13 +2687,13 @@ module hwc_tb;
       wait_quiet(20);
       return;
     end
-    command_after(held[0], gap, cmd_attach(flow, hash), presented);
+    command_after(held[0], gap, cmd_attach(flow, hash), accepted);
     wait_commands();
     wait_lanes();
-    if (held_across("ATTACH", slow, held, presented) && held_errors(held) != 3)
+    if (held_across("ATTACH", slow, held, accepted) && held_errors(held) != 3)
       bench_fail($sformatf("%0d of 3 dictionary reads of detached flow %0d accepted %0d to %0d cycles before its ATTACH answered with data",
-                           3 - held_errors(held), flow, presented - held[2].accept_cycle,
-                           presented - held[0].accept_cycle));
+                           3 - held_errors(held), flow, accepted - held[2].accept_cycle,
+                           accepted - held[0].accept_cycle));
 
     // Attached once the held reads are answered
     clocks(GUARD_CYCLES);
@@ -2683,13 +2711,13 @@ module hwc_tb;
   endtask
 
   // Dictionary reads of an attached flow, accepted behind another flow's slow read, must
-  // return the dictionary's lines although a DETACH of the flow is presented while they
+  // return the dictionary's lines although a DETACH of the flow is accepted while they
   // wait. The flow reads its dictionary first, so that in the final drop the held reads
   // can hit in the dictionary's slot. Reads after the DETACH return an error.
   task automatic check_read_before_detach(int flow, int cold, int lane, int gap);
     hwc_read     slow;
     hwc_read     held[3];
-    longint      presented;
+    longint      accepted;
     logic [23:0] hash;
     hash = {14'(flow), 10'(flow)};
     command(cmd_dict_load(hash, new_dict_base(), 64));
@@ -2707,13 +2735,13 @@ module hwc_tb;
       wait_quiet(20);
       return;
     end
-    command_after(held[0], gap, cmd_detach(flow), presented);
+    command_after(held[0], gap, cmd_detach(flow), accepted);
     wait_commands();
     wait_lanes();
-    if (held_across("DETACH", slow, held, presented) && held_errors(held) != 0)
+    if (held_across("DETACH", slow, held, accepted) && held_errors(held) != 0)
       bench_fail($sformatf("%0d of 3 dictionary reads of attached flow %0d accepted %0d to %0d cycles before its DETACH answered with an error",
-                           held_errors(held), flow, presented - held[2].accept_cycle,
-                           presented - held[0].accept_cycle));
+                           held_errors(held), flow, accepted - held[2].accept_cycle,
+                           accepted - held[0].accept_cycle));
 
     // Detached once the held reads are answered
     clocks(GUARD_CYCLES);
@@ -2788,6 +2816,338 @@ module hwc_tb;
                            waiting, flow, errors, model.cmd_errors));
     clear_counters();
     check_context(flow);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Command order: lane requests against commands accepted well before them
+  // --------------------------------------------------------------------------
+
+  task automatic read_now(int lane, int flow, logic [23:0] offset, output hwc_read item);
+    read(lane, flow, offset);
+    while (read_queue[lane].size() != 0 || lane_rd_valid[lane])
+      @(posedge clk);
+    item = outstanding[lane][$];
+  endtask
+
+  task automatic wait_answer(hwc_read item, int limit);
+    longint start;
+    start = cycle;
+    while (item.answer_cycle < 0 && cycle - start < limit)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_appends();
+    while (appends_waiting() != 0)
+      @(posedge clk);
+  endtask
+
+  // Appends accepted gap cycles after an OPEN must be written and spilled, although the
+  // command unit may still hold the OPEN behind an ATTACH of another flow whose two
+  // 700-cycle refetches were accepted before it.
+  task automatic check_append_after_open(int held, int flow, logic [23:0] hash, int gap);
+    logic [31:0] errors;
+    int unsigned expected_errors;
+    int          lost;
+    longint      opened;
+    addr_t       addr;
+    command(cmd_open(held, new_flow_base(), 4000));
+    command(cmd_dict_load(hash, new_dict_base(), 64));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, held, 3999);
+    wait_quiet(20);
+    clear_counters();
+
+    // Refetches, then the ATTACH and the OPEN
+    model.mem_config.set_speed(700, 700, 6, 24);
+    read_line(0, held, 2600);
+    read_line(0, held, 3071);
+    while (read_queue[0].size() != 0 || lane_rd_valid[0])
+      @(posedge clk);
+    clocks(50);
+    command(cmd_attach(held, hash));
+    command(cmd_open(flow, new_flow_base(), 500));
+    wait_commands();
+    opened = command_accepted;
+
+    // Four appends on lanes 1 to 3
+    while (cycle < opened + gap)
+      @(posedge clk);
+    for (int k = 0; k < 4; k++)
+      append(1 + k % 3, flow, rng.line());
+    wait_appends();
+    model.mem_config.set_speed(8, 30, 6, 24);
+    wait_spilled(flow, 3000);
+
+    lost = 0;
+    for (int k = 0; k < 4; k++)
+      lost += int'(model.spill_waiting(flow, 500 + k));
+    expected_errors = model.cmd_errors;
+    reg_read(REG_CMD_ERRORS, errors);
+    if (lost != 0)
+      bench_fail($sformatf("%0d of 4 appends to flow %0d accepted %0d cycles after its OPEN were not written and spilled",
+                           lost, flow, gap));
+    if (errors != expected_errors)
+      bench_fail($sformatf("appends to flow %0d accepted %0d cycles after its OPEN: CMD_ERRORS %0d, expected %0d",
+                           flow, gap, errors, expected_errors));
+    for (int k = 3; k >= 0; k--)
+      if (model.spill_waiting(flow, 500 + k))
+        model.withdraw_append(flow, 500 + k);
+
+    // Read back from the tail, then compare DRAM
+    for (int k = 0; k < 4; k++)
+      read_line(k, flow, 500 + k);
+    wait_quiet(50);
+    for (int k = 0; k < 4; k++) begin
+      if (!model.flows[flow].appended.exists(500 + k))
+        continue;
+      addr = flow_line_addr(model.flows[flow].base, 500 + k);
+      if (dram.read_line(addr) != model.flows[flow].appended[500 + k])
+        bench_fail($sformatf("line %0d of flow %0d reads %h in DRAM, expected the appended %h", 500 + k,
+                             flow, dram.read_line(addr), model.flows[flow].appended[500 + k]));
+    end
+    check_counters();
+
+    command(cmd_close(held));
+    command(cmd_close(flow));
+    wait_commands();
+    wait_quiet(20);
+  endtask
+
+  // OPEN of flow A waits in the command unit for an older append of A, which waits in the
+  // append queue behind another flow's append while every slot waits for its fill. OPEN
+  // of flow B is accepted right behind it, and a read of B accepted 300 cycles later must
+  // be served from B's new window.
+  task automatic check_read_behind_open(int flow_a, int flow_b, int other, int first);
+    hwc_read item;
+    longint  opened;
+    command(cmd_open(other, new_flow_base(), 300));
+    wait_commands();
+    hold_every_slot(first);
+    model.mem_config.set_speed(600, 600, 6, 24);
+    append(0, other, rng.line());
+    wait_appends();
+    append(1, flow_a, rng.line());
+    wait_appends();
+    clocks(2);
+    command(cmd_open(flow_a, new_flow_base(), 1000));
+    command(cmd_open(flow_b, new_flow_base(), 2000));
+    wait_commands();
+    opened = command_accepted;
+    while (cycle < opened + 300)
+      @(posedge clk);
+    read_now(2, flow_b, own_offset(1500), item);
+    model.mem_config.set_speed(8, 30, 6, 24);
+    wait_answer(item, 5000);
+    if (item.answer_cycle >= 0 && item.answer_error)
+      bench_fail($sformatf("read of line 1500 of flow %0d accepted %0d cycles after its OPEN answered with an error",
+                           flow_b, item.accept_cycle - opened));
+    wait_quiet(50);
+    check_counters();
+  endtask
+
+  // CLOSE of flow C, an append to the closed flow, then an OPEN of C over the same window.
+  // The append waits in the queue behind another flow's append while every slot waits for
+  // its fill. A read of C accepted 30 cycles after the OPEN must be served as open.
+  task automatic check_read_after_reopen(int flow, int other, int first);
+    hwc_read     item;
+    longint      opened;
+    int unsigned base;
+    base = new_flow_base();
+    command(cmd_open(flow, base, 800));
+    command(cmd_open(other, new_flow_base(), 300));
+    wait_commands();
+    hold_every_slot(first);
+    append(0, other, rng.line());
+    wait_appends();
+    command(cmd_close(flow));
+    wait_commands();
+    append(1, flow, rng.line());
+    wait_appends();
+    clocks(2);
+    command(cmd_open(flow, base, 800));
+    wait_commands();
+    opened = command_accepted;
+    while (cycle < opened + 30)
+      @(posedge clk);
+    read_now(2, flow, own_offset(790), item);
+    wait_answer(item, 5000);
+    if (item.answer_cycle >= 0 && item.answer_error)
+      bench_fail($sformatf("read of line 790 of reopened flow %0d accepted %0d cycles after its OPEN answered with an error",
+                           flow, item.accept_cycle - opened));
+    wait_quiet(50);
+    check_counters();
+  endtask
+
+  // DETACH of flow D while a 700-cycle refetch of D is in flight on lane 0, and DETACH of
+  // flow E right behind it. A dictionary read of E accepted 60 cycles later must return
+  // an error.
+  task automatic check_dict_read_after_detach(int flow_d, int flow_e, logic [23:0] hash);
+    hwc_read item;
+    longint  detached;
+    command(cmd_dict_load(hash, new_dict_base(), 64));
+    command(cmd_open(flow_d, new_flow_base(), 4000));
+    command(cmd_open(flow_e, new_flow_base(), 1000));
+    command(cmd_attach(flow_d, hash));
+    command(cmd_attach(flow_e, hash));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, flow_d, 3999);
+    read(1, flow_e, dict_offset(40));
+    wait_quiet(20);
+
+    model.mem_config.set_speed(700, 700, 6, 24);
+    read_line(0, flow_d, 2600);
+    while (read_queue[0].size() != 0 || lane_rd_valid[0])
+      @(posedge clk);
+    clocks(20);
+    command(cmd_detach(flow_d));
+    command(cmd_detach(flow_e));
+    wait_commands();
+    detached = command_accepted;
+    while (cycle < detached + 60)
+      @(posedge clk);
+    read_now(1, flow_e, dict_offset(40), item);
+    model.mem_config.set_speed(8, 30, 6, 24);
+    wait_answer(item, 3000);
+    if (item.answer_cycle >= 0 && !item.answer_error)
+      bench_fail($sformatf("dictionary read of flow %0d accepted %0d cycles after its DETACH answered with data",
+                           flow_e, item.accept_cycle - detached));
+    wait_quiet(20);
+    command(cmd_close(flow_d));
+    command(cmd_close(flow_e));
+    wait_commands();
+    wait_quiet(20);
+  endtask
+
+  task automatic test_cmd_order();
+    cycle_limit = 60000;
+    model.mem_config.set_speed(8, 30, 6, 24);
+    model.mem_config.aw_ready_percent = 100;
+    model.mem_config.w_ready_percent  = 100;
+
+    // Appends behind an OPEN held behind a slow ATTACH
+    check_append_after_open(3000, 3101, 24'h000155, 60);
+    check_append_after_open(3000, 3101, 24'h000155, 150);
+    check_append_after_open(3000, 3101, 24'h000155, 400);
+
+    // Reads behind commands that the command unit may still hold
+    check_read_behind_open(3110, 3111, 3112, 3200);
+    check_read_after_reopen(3120, 3121, 3240);
+    check_dict_read_after_detach(3130, 3131, 24'h000266);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Command rate beside refetches and appends
+  // --------------------------------------------------------------------------
+
+  // The miss handler has priority on the context macros and classifies each refetch with
+  // one context access, which can cost a command stream three cycles. A stream may take
+  // 1.05 cycles a command, for its start and the one-cycle waits of the command pipeline,
+  // plus three cycles for each refetch issued while it ran, but never more than 1.32. Each
+  // lane holds one refetch at a time, so with 300-cycle refetches a stream of up to 132
+  // cycles meets at most eight of them, 1.29 cycles a command over 100 commands. The cap
+  // keeps a stream that waits, and so meets more refetches, from loosening its own limit.
+  task automatic check_stream(string name);
+    int unsigned met;
+    real         cycles;
+    real         limit;
+    met    = refetches_last - refetches_first;
+    cycles = real'(commands_last - commands_first + 1) / real'(commands_measured);
+    limit  = 1.05 + 3.0 * real'(met) / real'(commands_measured);
+    if (limit > 1.32)
+      limit = 1.32;
+    $display("FIGURE cycles_per_command_%s %0.3f", name, cycles);
+    $display("FIGURE cycles_per_command_%s_limit %0.3f", name, limit);
+    if (cycles > limit)
+      bench_fail($sformatf("%0d commands of the %s stream took %0.3f cycles a command beside %0d refetches, limit %0.3f",
+                           commands_measured, name, cycles, met, limit));
+  endtask
+
+  task automatic test_cmd_rate();
+    int          flows[NUM_LANES];
+    logic [23:0] hashes[4];
+    cycle_limit = 30000;
+    model.mem_config.aw_ready_percent = 100;
+    model.mem_config.w_ready_percent  = 100;
+    model.mem_config.ar_ready_percent = 100;
+    model.mem_config.r_gap_percent    = 0;
+
+    // Flows 3000 to 3007 holding slots, four dictionaries on four dedupe macros
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      flows[lane] = 3000 + lane;
+      command(cmd_open(flows[lane], new_flow_base(), 4000));
+    end
+    for (int i = 0; i < 4; i++) begin
+      hashes[i] = {14'(200 + i), 10'(72 + i)};
+      command(cmd_dict_load(hashes[i], new_dict_base(), 256));
+    end
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      read_line(lane, flows[lane], 3999);
+    wait_quiet(20);
+
+    // Six refetches in flight on every lane
+    model.mem_config.set_speed(300, 300, 6, 24);
+    foreach (flows[lane])
+      refetch_flow[lane] = flows[lane];
+    refetch_depth = 6;
+    clocks(700);
+
+    start_measure();
+    for (int i = 0; i < 200; i++)
+      command(cmd_open(i, new_flow_base(), 1000), 1);
+    wait_commands();
+    check_stream("open");
+
+    start_measure();
+    for (int i = 0; i < 100; i++)
+      command(cmd_attach(i, hashes[i % 4]), 1);
+    wait_commands();
+    check_stream("attach");
+
+    start_measure();
+    for (int i = 0; i < 100; i++)
+      command(cmd_attach(100 + i, hashes[0]), 1);
+    wait_commands();
+    check_stream("attach_one_dict");
+
+    start_measure();
+    for (int i = 0; i < 200; i++)
+      command(cmd_close(i), 1);
+    wait_commands();
+    check_stream("close");
+
+    // Flow 3000 keeps a refetch in flight on lane 0 while it is attached
+    start_measure();
+    for (int i = 0; i < 100; i++) begin
+      if (i == 50)
+        command(cmd_attach(flows[0], hashes[1]), 1);
+      command(cmd_open(200 + i, new_flow_base(), 1000), 1);
+    end
+    wait_commands();
+    check_stream("open_attach");
+
+    // Appends at one line a cycle, with no read in DRAM
+    refetch_depth = 0;
+    wait_lanes();
+    model.mem_config.set_speed(8, 30, 6, 24);
+    for (int k = 0; k < 80; k++)
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        append(lane, flows[lane], rng.line());
+    clocks(20);
+    start_measure();
+    for (int i = 0; i < 100; i++)
+      command(cmd_close(200 + i), 1);
+    for (int i = 0; i < 100; i++)
+      command(cmd_open(300 + i, new_flow_base(), 1000), 1);
+    wait_commands();
+    if (appends_waiting() == 0)
+      bench_fail("appends ended before the command stream beside them");
+    check_stream("close_open_appends");
+    final_checks();
   endtask
 
   // --------------------------------------------------------------------------
@@ -4239,6 +4599,8 @@ module hwc_tb;
     cmd_valid        = 0;
     cmd_data         = '0;
     command_wait     = 0;
+    command_accepted = -1;
+    refetch_depth    = 0;
     command_presented = '{default: 0};
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       read_gap[lane]   = 0;
@@ -4246,6 +4608,8 @@ module hwc_tb;
       read_wait[lane]  = 0;
       append_wait[lane] = 0;
       timing_last[lane] = -1;
+      refetch_flow[lane]  = 0;
+      refetch_count[lane] = 0;
       read_presented[lane]   = '{default: 0};
       append_presented[lane] = '{default: 0};
     end
@@ -4276,6 +4640,8 @@ module hwc_tb;
       "reset_fabric": test_reset_fabric();
       "registers":    test_registers();
       "wrap":         test_wrap();
+      "cmd_order":    test_cmd_order();
+      "cmd_rate":     test_cmd_rate();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
