@@ -309,6 +309,8 @@ module hwc
   logic                  axi_err_write;
   logic [SEQ_W-1:0]      cmd_seq;
   cmd_flow_t [IN_FLIGHT-1:0] in_flight;
+  cmd_tag_t [IN_FLIGHT-1:0] in_flight_tag;
+  logic [FLOW_TAG_W-1:0] order_tag;
   cmd_flow_t [2:0]       ctx_unwritten;
   cmd_done_t             cmd_done;
   logic [FLOW_W-1:0]     order_flow;
@@ -344,9 +346,11 @@ module hwc
     .dir_cmd       (dir_cmd),
     .cmd_seq        (cmd_seq),
     .in_flight      (in_flight),
+    .in_flight_tag  (in_flight_tag),
     .ctx_unwritten  (ctx_unwritten),
     .done           (cmd_done),
     .order_flow     (order_flow),
+    .order_tag      (order_tag),
     .order_seq      (order_seq),
     .ap_older_same  (ap_older_same),
     .late_any       (late_any),
@@ -501,9 +505,9 @@ module hwc
       .sr_data         (sr_data_q[l / 4]),
       .drained         (drained[l]),
       .cmd_seq         (cmd_seq),
-      .in_flight       (in_flight),
+      .in_flight       (in_flight_tag),
       .done            (cmd_done),
-      .order_flow      (order_flow),
+      .order_tag       (order_tag),
       .late_any        (lane_late_any[l]),
       .late_dict_any   (lane_late_dict_any[l]),
       .late_open_same  (lane_late_open_same[l]),

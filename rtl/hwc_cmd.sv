@@ -39,9 +39,11 @@ module hwc_cmd
   // Order against lane requests
   output logic [SEQ_W-1:0]      cmd_seq,
   output cmd_flow_t [IN_FLIGHT-1:0] in_flight,
+  output cmd_tag_t [IN_FLIGHT-1:0] in_flight_tag,
   output cmd_flow_t [2:0]       ctx_unwritten,
   output cmd_done_t             done,
   output logic [FLOW_W-1:0]     order_flow,
+  output logic [FLOW_TAG_W-1:0] order_tag,
   output logic [SEQ_W-1:0]      order_seq,
   input  logic                  ap_older_same,
   input  logic                  late_any,
@@ -353,6 +355,7 @@ module hwc_cmd
   logic dict_wait;
 
   assign order_flow = s0_flow;
+  assign order_tag  = flow_tag(s0_flow);
   assign order_seq  = s0_seq;
 
   always_ff @(posedge clk) begin
@@ -397,6 +400,12 @@ module hwc_cmd
   assign in_flight[4].valid = done.valid && done.flow_op;
   assign in_flight[4].seq   = done.seq;
   assign in_flight[4].flow  = done.flow;
+
+  for (genvar i = 0; i < IN_FLIGHT; i++) begin : g_tag
+    assign in_flight_tag[i].valid = in_flight[i].valid;
+    assign in_flight_tag[i].seq   = in_flight[i].seq;
+    assign in_flight_tag[i].tag   = flow_tag(in_flight[i].flow);
+  end
 
   // ==========================================================================
   // Words in flight

@@ -57,9 +57,9 @@ module hwc_lane
 
   // Commands in flight and decided
   input  logic [SEQ_W-1:0]    cmd_seq,
-  input  cmd_flow_t [IN_FLIGHT-1:0] in_flight,
+  input  cmd_tag_t [IN_FLIGHT-1:0] in_flight,
   input  cmd_done_t           done,
-  input  logic [FLOW_W-1:0]   order_flow,
+  input  logic [FLOW_TAG_W-1:0] order_tag,
   output logic                late_any,
   output logic                late_dict_any,
   output logic                late_open_same,
@@ -346,13 +346,14 @@ module hwc_lane
 
   // A read waits in L1 while a command of its flow accepted before it is in
   // flight, and takes the state after it. The compare register's request is
-  // checked a cycle ahead, like its slot compare.
+  // checked a cycle ahead, like its slot compare. Flows are compared by their
+  // tags, so a command of another flow can hold a read a few cycles too.
   logic older_command;
 
   always_comb begin
     older_command = 1'b0;
     for (int i = 0; i < IN_FLIGHT; i++) begin
-      if (in_flight[i].valid && in_flight[i].flow == cmp_q.flow && !younger(in_flight[i].seq, cmp_seq_q))
+      if (in_flight[i].valid && in_flight[i].tag == flow_tag(cmp_q.flow) && !younger(in_flight[i].seq, cmp_seq_q))
         older_command = 1'b1;
     end
   end
@@ -383,8 +384,8 @@ module hwc_lane
   assign late_open      = {late_own(sl_seen), late_own(l1_seen), late_own(q1_seen), late_own(q0_seen)};
   assign late_dict_read = {late_dict(sl_seen, sl_q.dict), late_dict(l1_seen, l1_q.dict),
                            late_dict(q1_seen, q1.dict), late_dict(q0_seen, q0.dict)};
-  assign late_flow_same = {sl_q.flow == order_flow, l1_q.flow == order_flow,
-                           q1.flow == order_flow, q0.flow == order_flow};
+  assign late_flow_same = {flow_tag(sl_q.flow) == order_tag, flow_tag(l1_q.flow) == order_tag,
+                           flow_tag(q1.flow) == order_tag, flow_tag(q0.flow) == order_tag};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
