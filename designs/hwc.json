@@ -74,9 +74,7 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=registers",
-      "+test=wrap",
-      "+test=cmd_order",
-      "+test=cmd_rate"
+      "+test=wrap"
     ]
   },
   "spec": "doc/spec.rst",

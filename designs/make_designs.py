@@ -27,8 +27,6 @@ RUNS = [
     "+test=reset_fabric",
     "+test=registers",
     "+test=wrap",
-    "+test=cmd_order",
-    "+test=cmd_rate",
 ]
 
 MACROS = ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"]

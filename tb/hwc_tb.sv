@@ -3020,21 +3020,163 @@ module hwc_tb;
     wait_quiet(20);
   endtask
 
+  function automatic logic [5:0] tag_of(int flow);
+    return 6'(flow) ^ 6'(flow >> 6);
+  endfunction
+
+  // Reads of flows whose OPEN waits in the command unit behind a CLOSE, which waits for an
+  // older append of its own flow while every slot waits for its fill. Each lane reads two
+  // flows whose tags differ in every bit, accepted 20 cycles after both OPENs, and every
+  // read must be served as open. The append must still be unspilled as the reads go in, so
+  // that the CLOSE, and the OPENs behind it, had not taken effect.
+  task automatic check_read_behind_close(int flow_g, int flow_f, int first);
+    hwc_read     items[2*NUM_LANES];
+    int          flows[2];
+    longint      opened;
+    logic [5:0]  tag;
+    flows[0] = free_flows(flow_f, 1);
+    tag      = tag_of(flows[0]);
+    flows[1] = {flows[0][11:6], ~tag ^ flows[0][11:6]};
+    command(cmd_open(flow_g, new_flow_base(), 300));
+    wait_commands();
+    hold_every_slot(first);
+    model.mem_config.set_speed(600, 600, 6, 24);
+    append(0, flow_g, rng.line());
+    wait_appends();
+    clocks(2);
+    command(cmd_close(flow_g));
+    command(cmd_open(flows[0], new_flow_base(), 2000));
+    command(cmd_open(flows[1], new_flow_base(), 2000));
+    wait_commands();
+    opened = command_accepted;
+    while (cycle < opened + 20)
+      @(posedge clk);
+    if (model.flows[flow_g].spills == 0)
+      bench_fail($sformatf("the append of flow %0d was written before the reads behind its CLOSE went in",
+                           flow_g));
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int k = 0; k < 2; k++) begin
+        read(lane, flows[k], own_offset(1500 - lane));
+      end
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      while (read_queue[lane].size() != 0 || lane_rd_valid[lane])
+        @(posedge clk);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int k = 0; k < 2; k++)
+        items[2 * lane + k] = outstanding[lane][outstanding[lane].size() - 2 + k];
+    model.mem_config.set_speed(8, 30, 6, 24);
+    foreach (items[i]) begin
+      wait_answer(items[i], 5000);
+      if (items[i].answer_cycle >= 0 && items[i].answer_error)
+        bench_fail($sformatf("lane %0d read of flow %0d accepted %0d cycles after its OPEN, behind a waiting CLOSE, answered with an error",
+                             items[i].lane, items[i].flow, items[i].accept_cycle - opened));
+    end
+    wait_quiet(50);
+    check_counters();
+  endtask
+
+  // A CLOSE or DETACH whose held reads of its flow wait for DRAM holds only the OPEN or
+  // ATTACH of that flow. On each lane, reads of one flow are held behind a slow read across
+  // its CLOSE, and dictionary reads of another across its DETACH. An ATTACH of a third flow
+  // and a stream of OPENs of other flows must then run at the command rate, while the held
+  // reads still have no response.
+  task automatic check_other_flow_commands(int lane, int first);
+    hwc_read     slow;
+    hwc_read     held[3];
+    longint      accepted;
+    int          flows[5];
+    int          stream[64];
+    int          next;
+    logic [23:0] hashes[2];
+    first = free_flows(first, 80);
+    foreach (flows[i])
+      flows[i] = first + i;
+
+    // The lanes compare flows by tag, so the other flows take tags of their own
+    next = first + 5;
+    while (tag_of(flows[2]) == tag_of(flows[1]))
+      flows[2]++;
+    foreach (stream[i]) begin
+      while (tag_of(next) == tag_of(flows[0]) || tag_of(next) == tag_of(flows[1]) || next == flows[2])
+        next++;
+      stream[i] = next++;
+    end
+    hashes[0] = {14'(first), 10'(first)};
+    hashes[1] = {14'(first + 1), 10'(first + 1)};
+    command(cmd_dict_load(hashes[0], new_dict_base(), 64));
+    command(cmd_dict_load(hashes[1], new_dict_base(), 64));
+    command(cmd_open(flows[0], new_flow_base(), 1000));
+    command(cmd_open(flows[1], new_flow_base(), 1000));
+    command(cmd_open(flows[2], new_flow_base(), 1000));
+    command(cmd_open(flows[3], new_flow_base(), NUM_BANKS));
+    command(cmd_open(flows[4], new_flow_base(), NUM_BANKS));
+    command(cmd_attach(flows[1], hashes[0]));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, flows[0], 999);
+    read(1, flows[1], dict_offset(63));
+    wait_quiet(20);
+
+    // Reads of the window that CLOSE leaves, then OPENs of other flows
+    hold_lane(lane, flows[3], flows[0], 900, 400, slow, held);
+    if (slow == null) begin
+      wait_quiet(20);
+      return;
+    end
+    command_after(held[0], 20, cmd_close(flows[0]), accepted);
+    wait_commands();
+    start_measure();
+    for (int i = 0; i < 32; i++)
+      command(cmd_open(stream[i], new_flow_base(), 100), 1);
+    wait_commands();
+    if (held[2].answer_cycle >= 0)
+      bench_fail($sformatf("lane %0d reads held across the CLOSE of flow %0d were answered before the stream ended",
+                           lane, flows[0]));
+    check_stream($sformatf("open_beside_close_lane%0d", lane), 2.0, 0);
+    wait_lanes();
+
+    // Dictionary reads that DETACH leaves, then an ATTACH of another flow and more OPENs
+    hold_lane(lane, flows[4], flows[1], 40, 400, slow, held, 1);
+    if (slow == null) begin
+      wait_quiet(20);
+      return;
+    end
+    command_after(held[0], 20, cmd_detach(flows[1]), accepted);
+    wait_commands();
+    start_measure();
+    command(cmd_attach(flows[2], hashes[1]), 1);
+    for (int i = 0; i < 32; i++)
+      command(cmd_open(stream[32 + i], new_flow_base(), 100), 1);
+    wait_commands();
+    if (held[2].answer_cycle >= 0)
+      bench_fail($sformatf("lane %0d dictionary reads held across the DETACH of flow %0d were answered before the stream ended",
+                           lane, flows[1]));
+    check_stream($sformatf("attach_beside_detach_lane%0d", lane), 2.0, 0);
+    wait_lanes();
+    model.mem_config.set_speed(8, 30, 6, 24);
+    wait_quiet(20);
+  endtask
+
   task automatic test_cmd_order();
-    cycle_limit = 60000;
+    cycle_limit = cycle + 150000;
     model.mem_config.set_speed(8, 30, 6, 24);
     model.mem_config.aw_ready_percent = 100;
     model.mem_config.w_ready_percent  = 100;
 
     // Appends behind an OPEN held behind a slow ATTACH
-    check_append_after_open(3000, 3101, 24'h000155, 60);
-    check_append_after_open(3000, 3101, 24'h000155, 150);
-    check_append_after_open(3000, 3101, 24'h000155, 400);
+    check_append_after_open(3000, 3101, 24'h0001A7, 60);
+    check_append_after_open(3000, 3101, 24'h0001A7, 150);
+    check_append_after_open(3000, 3101, 24'h0001A7, 400);
 
     // Reads behind commands that the command unit may still hold
     check_read_behind_open(3110, 3111, 3112, 3200);
     check_read_after_reopen(3120, 3121, 3240);
-    check_dict_read_after_detach(3130, 3131, 24'h000266);
+    check_dict_read_after_detach(3130, 3131, 24'h0002B9);
+
+    // Reads behind a waiting CLOSE, and commands of other flows beside held reads
+    check_read_behind_close(3140, 3400, 3260);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      check_other_flow_commands(lane, 2000 + 80 * lane);
     final_checks();
   endtask
 
@@ -3049,17 +3191,21 @@ module hwc_tb;
   // lane holds one refetch at a time, so with 300-cycle refetches a stream of up to 132
   // cycles meets at most eight of them, 1.29 cycles a command over 100 commands. The cap
   // keeps a stream that waits, and so meets more refetches, from loosening its own limit.
-  task automatic check_stream(string name);
+  // A stream beside reads that a CLOSE or DETACH has left starts from two cycles a command
+  // (base 2.0), because each OPEN and ATTACH then waits a cycle for its flow compare.
+  task automatic check_stream(string name, real base = 1.05, bit figure = 1);
     int unsigned met;
     real         cycles;
     real         limit;
     met    = refetches_last - refetches_first;
     cycles = real'(commands_last - commands_first + 1) / real'(commands_measured);
-    limit  = 1.05 + 3.0 * real'(met) / real'(commands_measured);
-    if (limit > 1.32)
-      limit = 1.32;
-    $display("FIGURE cycles_per_command_%s %0.3f", name, cycles);
-    $display("FIGURE cycles_per_command_%s_limit %0.3f", name, limit);
+    limit  = base + 3.0 * real'(met) / real'(commands_measured);
+    if (limit > base + 0.27)
+      limit = base + 0.27;
+    if (figure) begin
+      $display("FIGURE cycles_per_command_%s %0.3f", name, cycles);
+      $display("FIGURE cycles_per_command_%s_limit %0.3f", name, limit);
+    end
     if (cycles > limit)
       bench_fail($sformatf("%0d commands of the %s stream took %0.3f cycles a command beside %0d refetches, limit %0.3f",
                            commands_measured, name, cycles, met, limit));
@@ -3067,16 +3213,18 @@ module hwc_tb;
 
   task automatic test_cmd_rate();
     int          flows[NUM_LANES];
+    int          first;
     logic [23:0] hashes[4];
-    cycle_limit = 30000;
+    cycle_limit = cycle + 30000;
     model.mem_config.aw_ready_percent = 100;
     model.mem_config.w_ready_percent  = 100;
     model.mem_config.ar_ready_percent = 100;
     model.mem_config.r_gap_percent    = 0;
 
-    // Flows 3000 to 3007 holding slots, four dictionaries on four dedupe macros
+    // Eight flows holding slots, four dictionaries on four dedupe macros
+    first = free_flows(1000, 400);
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      flows[lane] = 3000 + lane;
+      flows[lane] = free_flows(3600, NUM_LANES) + lane;
       command(cmd_open(flows[lane], new_flow_base(), 4000));
     end
     for (int i = 0; i < 4; i++) begin
@@ -3098,25 +3246,25 @@ module hwc_tb;
 
     start_measure();
     for (int i = 0; i < 200; i++)
-      command(cmd_open(i, new_flow_base(), 1000), 1);
+      command(cmd_open(first + i, new_flow_base(), 1000), 1);
     wait_commands();
     check_stream("open");
 
     start_measure();
     for (int i = 0; i < 100; i++)
-      command(cmd_attach(i, hashes[i % 4]), 1);
+      command(cmd_attach(first + i, hashes[i % 4]), 1);
     wait_commands();
     check_stream("attach");
 
     start_measure();
     for (int i = 0; i < 100; i++)
-      command(cmd_attach(100 + i, hashes[0]), 1);
+      command(cmd_attach(first + 100 + i, hashes[0]), 1);
     wait_commands();
     check_stream("attach_one_dict");
 
     start_measure();
     for (int i = 0; i < 200; i++)
-      command(cmd_close(i), 1);
+      command(cmd_close(first + i), 1);
     wait_commands();
     check_stream("close");
 
@@ -3125,7 +3273,7 @@ module hwc_tb;
     for (int i = 0; i < 100; i++) begin
       if (i == 50)
         command(cmd_attach(flows[0], hashes[1]), 1);
-      command(cmd_open(200 + i, new_flow_base(), 1000), 1);
+      command(cmd_open(first + 200 + i, new_flow_base(), 1000), 1);
     end
     wait_commands();
     check_stream("open_attach");
@@ -3140,9 +3288,9 @@ module hwc_tb;
     clocks(20);
     start_measure();
     for (int i = 0; i < 100; i++)
-      command(cmd_close(200 + i), 1);
+      command(cmd_close(first + 200 + i), 1);
     for (int i = 0; i < 100; i++)
-      command(cmd_open(300 + i, new_flow_base(), 1000), 1);
+      command(cmd_open(first + 300 + i, new_flow_base(), 1000), 1);
     wait_commands();
     if (appends_waiting() == 0)
       bench_fail("appends ended before the command stream beside them");
@@ -4634,7 +4782,11 @@ module hwc_tb;
       "miss_storm":   test_miss_storm();
       "append_read":  test_append_read();
       "spill_order":  test_spill_order();
-      "commands":     test_commands();
+      "commands":     begin
+                        test_commands();
+                        test_cmd_order();
+                        test_cmd_rate();
+                      end
       "axi_error":    test_axi_error();
       "reset_core":   test_reset_core();
       "reset_fabric": test_reset_fabric();
