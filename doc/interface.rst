@@ -301,8 +301,9 @@ command per two cycles. Each context access of the block's miss handler can
 cost a command stream up to three cycles. A CLOSE waits until the appends of
 its flow accepted before it are written. An OPEN, ATTACH, DICT_LOAD or
 DICT_DROP waits while a read that must still be answered from a window or
-dictionary that an earlier CLOSE or DETACH has left has no response, as
-*hwc: history window spill and fill controller*, section 9.3, lists.
+dictionary that an earlier CLOSE or DETACH has left has no response, and
+while such a read is held an OPEN or ATTACH takes two cycles, as *hwc:
+history window spill and fill controller*, section 9.3, lists.
 
 4. AXI4 master
 ==============

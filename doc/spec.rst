@@ -308,6 +308,8 @@ waits behind a slow read. Commands are numbered in acceptance order, and each
 read carries the number of the next command at its acceptance. A read waits in
 L1 while a flow command of its flow accepted before it is in flight, from its
 acceptance to the cycle after its decision, and is then classified after it.
+The lanes compare these flows by their six-bit tags (section 9.3), so a
+command of another flow can hold a read a few cycles as well.
 The decision of the first flow command of its flow accepted after the read
 marks the read with whether the flow was open and attached, and the read is
 classified with these marks in L1 and in the miss handler. A marked read of a
@@ -625,11 +627,14 @@ DICT_LOAD, DICT_DROP     any dictionary read that a DETACH or CLOSE has left has
                          no response
 =======================  ========================================================
 
+The lanes compare flows by a six-bit tag (``flow[5:0] ^ flow[11:6]``), so an
+OPEN or ATTACH also waits for such reads of another flow with the same tag.
 The lanes report such reads two cycles after the decision that leaves them.
 An OPEN or ATTACH right behind a CLOSE or DETACH of its flow therefore waits
 up to three cycles, and so does a DICT_LOAD or DICT_DROP right behind any
-CLOSE or DETACH. While such a read is held, an OPEN or ATTACH also waits one
-cycle for the compare of its flow.
+CLOSE or DETACH. While such a read is held anywhere, every OPEN and ATTACH
+waits one cycle for the compare of its flow, so a stream of them runs at one
+command per two cycles.
 A command that uses the same context or dedupe entry as the command before it
 takes that command's new word in place of a macro read, so a stream of flows
 attaching to one dictionary also runs at one a cycle. A stream aimed at

@@ -200,3 +200,6 @@ row.
 
 Record 24, the whole sign-off of the final drop at commit c2a57ec on the
 layout of run 23, adds no row.
+
+Record 25, the layout of the command order mend at commit 0962530, gives
+its flow figures in its run record and adds no row.

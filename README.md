@@ -14,22 +14,23 @@ power grid.
 
 ![Routed base revision: lane band on the west, three column pairs of tail, context and dedupe macros, staging column on the east](doc/layout.png)
 
-*The routed base revision of the release run (run 22, commit 587d5b3), with
-its macros and clock nets, drawn by `make final-picture`.*
+*The routed base revision of run 25 (commit 0962530), with its macros and
+clock nets, drawn by `make final-picture`.*
 
-**Release 1.1, not signed off.** The release run `make signoff` of commit
-587d5b3 (run 22, from an empty `build/`) laid out the repaired RTL of both
-revisions. The base gave `SIGNOFF OPEN hwc (not signed off): 26 passed;
-open: goals`, with the die area goal (68,030 um2 against 62,800 um2) as the
-one open item, listed in `signoff/pending`. Run 23 rebuilt both layouts
-byte for byte from a fresh clone of commit e0f0611. Run 24 ran the final
-drop's whole sign-off at commit c2a57ec on that layout, its timing audit
-included, in 5 hours 7 minutes, and gave `SIGNOFF OPEN hwc_dict (not signed
-off): 27 passed; open: goals`, with the same die area goal as the one open
-item. The figures below come from runs 22, 23 and 24 (commits 587d5b3,
-e0f0611 and c2a57ec, whose layouts are equal) where a row names them, from
-commit f3210f8 for the function checks with the bench's latest checks, and
-from earlier runs where a row names them.
+**Release 1.1 with the command order mend, not signed off.** Run 25 laid
+out both revisions of the mended command order (commit 0962530) in one flow
+run from synthesis, and both pass the flow's own checks: the flow gate with
+no router markers, equivalence of the final netlist, the scan shift, the
+SLVT share and the clock report. The function checks of the sign-off
+command (lock, design, bench, mutants, coverage) were started at commit 42f6f03 and had not ended when this README was written; at commit 0962530 they passed the bench (14 runs, over the limit of 12) but caught only 24 and 25 of 30 mutants.
+The whole sign-off of run 25's layouts has not been run yet, so neither
+revision of the present RTL has a verdict. The last verdicts, `SIGNOFF OPEN`
+on the die area goal alone, belong to the RTL before the mend (run 22 on the
+base at commit 587d5b3, run 24 on the final drop at commit c2a57ec), and
+the rows of the following table that only the sign-off measures come from
+those runs, marked "previous RTL". The other rows come from run 25 (commit
+0962530) and from the bench at commit 0962530, as each row
+names.
 
 ## Targets and results
 
@@ -38,36 +39,38 @@ results of both revisions.
 
 | Target | Specification | hwc (base) | hwc_dict (final drop) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +22.2 ps (42 of 42 slack items passed) | +13.1 ps (42 of 42) | sign-off, runs 22 and 24 |
-| Hold at SS and FF, 8 ps uncertainty, with 5 ps kept for the top | met | +9.6 ps | +8.8 ps | sign-off, runs 22 and 24 |
-| Setup and hold at the flow's final timing | met | +22.0 ps, +9.6 ps | +13.1 ps, +8.7 ps | run 22, flow gate |
-| Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +39.9 ps | +29.0 ps | run 22, flow |
-| Global route | no overflow | none | none | run 22, flow |
-| Router DRC markers | none | 0 (flow gate), sign-off routing passed | 0, passed | runs 22 (base) and 24 (final drop) |
-| Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off, runs 22 and 24 |
-| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.34%, VSS) | passed, passed (1.62%, VDD) | sign-off, runs 22 and 24 |
-| DRC by the sign-off deck | clean | passed, 3 of 3 | passed, 3 of 3 | sign-off, runs 22 and 24 |
-| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | sign-off bench, commit f3210f8 |
+| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +22.2 ps (42 of 42 slack items passed) | +13.1 ps (42 of 42) | sign-off, runs 22 and 24, previous RTL |
+| Hold at SS and FF, 8 ps uncertainty, with 5 ps kept for the top | met | +9.6 ps | +8.8 ps | sign-off, runs 22 and 24, previous RTL |
+| Setup and hold at the flow's final timing | met | +20.3 ps, +10.7 ps | +11.6 ps, +10.0 ps | run 25, flow gate |
+| Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +30.6 ps | +25.9 ps | run 25, flow |
+| Global route | no overflow | none | none | run 25, flow |
+| Router DRC markers | none | 0 (flow gate) | 0 (flow gate) | run 25; sign-off routing passed in runs 22 and 24, previous RTL |
+| Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off, runs 22 and 24, previous RTL |
+| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.34%, VSS) | passed, passed (1.62%, VDD) | sign-off, runs 22 and 24, previous RTL |
+| DRC by the sign-off deck | clean | passed, 3 of 3 | passed, 3 of 3 | sign-off, runs 22 and 24, previous RTL |
+| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | bench, commit 0962530 |
 | Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
 | Commands a cycle, all on one dictionary | 1 | 1.0 | 1.0 | same |
+| Cycles a command while every lane keeps six 300-cycle refetches in flight: OPEN, ATTACH over four and one dictionary, CLOSE, OPEN with an ATTACH of a refetching flow | 1, plus at most three cycles for each refetch met (bench limit) | 1.00, 1.06, 1.00, 1.02, 1.00 | same | same |
+| Cycles a command, CLOSE and OPEN, while the lanes append a line a cycle | 1 (bench limit 1.05) | 1.00 | 1.00 | same |
 | Hit latency | at most 6 cycles | 6 | 6 | same |
-| Bench runs | all pass | 12 of 12 (bench check 16 of 16) | 12 of 12 (bench check 16 of 16) | same |
-| Mutants caught, all and control | 85% and 70% | 26 of 30 and 16 of 20 | 27 of 30 and 18 of 20 | same |
-| Line and branch coverage | 90% | 99.12% and 99.20% | 99.13% and 99.21% | same |
-| Gate-level simulation, synthesized and final netlists | bench passes | passed, 24 of 24 | passed, 24 of 24 | sign-off, runs 22 and 24 |
-| Equivalence, final netlist to RTL | proven | sign-off passed; project check in 28 s | sign-off passed; project check in 41 s | runs 22 and 23; sign-off of run 24 |
-| Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | sign-off, runs 22 and 24 |
-| Synthesized cells | as synthesized, under the locked ceiling | 111,739 | 117,474 | run 22, 16 slots |
-| Power on the workload | recorded | 165.2 mW (macros 123.8, an estimate) | 172.0 mW (macros 123.9, an estimate) | sign-off, runs 23 and 24 |
-| Starting utilization | 61% and 66% | 53.8% | 55.7% | runs 22 and 23, floorplan check |
+| Bench runs | all pass | 14 of 14 at 0962530; not yet read at 42f6f03 | same | same |
+| Mutants caught, all and control | 85% and 70% | 24 of 30 at 0962530, below the bar | 25 of 30, below the bar | same |
+| Line and branch coverage | 90% | passed at 0962530 | passed at 0962530 | same |
+| Gate-level simulation, synthesized and final netlists | bench passes | passed, 24 of 24 | passed, 24 of 24 | sign-off, runs 22 and 24, previous RTL |
+| Equivalence, final netlist to RTL | proven | project check in 38 s | project check in 41 s | run 25; sign-off passed in runs 22 and 24, previous RTL |
+| Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | sign-off, runs 22 and 24, previous RTL |
+| Synthesized cells | as synthesized, under the locked ceiling | 112,810 | 118,936 | run 25, 16 slots |
+| Power on the workload | recorded | 165.2 mW (macros 123.8, an estimate) | 172.0 mW (macros 123.9, an estimate) | sign-off, runs 23 and 24, previous RTL |
+| Starting utilization | 61% and 66% | 54.0% | 56.4% | run 25, floorplan check |
 | Die area, side ratio 1.6 | at most 62,800 um2, one outline | 207.0 x 328.6 um, 68,030 um2 | same | run 16; run 17 for the 66% outline |
-| Pins and die area equal in both revisions | equal | equal | equal | revision comparison of the final DEFs, run 22 |
-| Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | floorplan check, run 23 |
-| Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | scan shift on the final netlists, runs 22 and 23 |
-| Clock insertion at SS, spread | recorded (aim about 350 ps) | 363.2 ps, 44.5 ps | 390.6 ps, 46.1 ps | clock report, runs 22 and 23 |
-| Hold buffers, final layout | recorded (aim half of run 15's) | 5,244 (15,799 in run 15) | 7,326 (12,903) | clock report, runs 22 and 23 |
-| SLVT share | at most 25% | 0.7% | 0.7% | run 23, final netlists |
-| Timing audit (clocks, constraints, exceptions) | pass | passed, both modes at once in 9,379 s | passed (sdc 23, constrained 19, exceptions 3, clocks 16), ended at 18,447 s | sign-off, runs 22 and 24 |
+| Pins and die area equal in both revisions | equal | equal (3,350 pins) | equal | revision comparison of the final DEFs, run 25 |
+| Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | floorplan check, run 25 |
+| Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | scan shift on the final netlists, run 25 |
+| Clock insertion at SS, spread | recorded (aim about 350 ps) | 328.3 ps, 33.1 ps | 342.7 ps, 52.9 ps | clock report, run 25 |
+| Hold buffers, final layout | recorded (aim half of run 15's) | 4,460 (15,799 in run 15) | 5,628 (12,903) | clock report, run 25 |
+| SLVT share | at most 25% | 0.5% | 1.0% | run 25, final netlists |
+| Timing audit (clocks, constraints, exceptions) | pass | passed, both modes at once in 9,379 s | passed (sdc 23, constrained 19, exceptions 3, clocks 16), ended at 18,447 s | sign-off, runs 22 and 24, previous RTL |
 
 ## Open and closed
 
@@ -121,10 +124,26 @@ Closed:
   netlist, the scan shift, the SLVT share, the clock report and the revision
   comparison on them, and the four-state check of control outputs after
   reset on the RTL, each with its fault case where it has one.
+- The command order mend (run 25, commits 9ccd85a, e679e41 and 0962530):
+  every lane request is served as its flow stood at its acceptance, and a
+  request accepted two or more edges after a command of its flow as after
+  it, without holding the command port. Commands carry numbers, reads and
+  appends carry the number of the next command at acceptance, a request
+  waits for an older command of its flow and takes the state found by the
+  first younger one, and CLOSE, ATTACH and DETACH reach the slot directory
+  in the cycle after their decision. The bench's `commands` run now also
+  runs the order checks (appends after an OPEN behind a slow ATTACH, reads
+  after an OPEN behind an older append, after a reopen, after a DETACH
+  behind a refetch, and on every lane behind a waiting CLOSE) and the
+  command rate beside refetches and appends, all of which fail on the RTL
+  before the mend (commit 2db8e8a), and checks on every lane that an OPEN
+  or ATTACH of another flow is not held by reads that a CLOSE or DETACH
+  left. Section 6 of the interface states the bound: only a request
+  accepted at the edge of the command or the next edge may take either
+  outcome.
 - RTL repairs of both revisions (run 22), each with a bench test that fails
-  on the RTL of run 21: OPEN and CLOSE wait for the appends of their flow
-  accepted before them, and every context command for the reads of its flow
-  held in a lane's slow entry or behind it; CLOSE writes the slot's end back
+  on the RTL of run 21: the command order (since replaced by the mend of
+  run 25); CLOSE writes the slot's end back
   into the closed context; the first AHB-Lite transfer at the first `hclk`
   edge after `hresetn` rises is served; a fabric reset no longer clears the
   register crossing's request data; a write error and a read error of one
@@ -174,9 +193,10 @@ Closed:
 
 Open:
 
-- Sign-off: SIGNOFF OPEN on both revisions of the repaired RTL (run 22 on
-  the base, run 24 on the final drop), with the die area goal as the one
-  open check. Release 1.1 is handed off on these layouts, not signed off.
+- Sign-off of the mended RTL: the whole sign-off of run 25's layouts has
+  not been run (about five hours a level on this machine). The last
+  verdicts, SIGNOFF OPEN on the die area goal alone, are those of the RTL
+  before the mend (run 22 on the base, run 24 on the final drop).
 - Mutant survivors on the base at commit f3210f8: 28 (lane 7's `rq_own`,
   which only dictionary reads use; at the base a dictionary read never has
   an L1 hit, so by reading and by a simulation assertion it changes no
@@ -199,47 +219,53 @@ Open:
   own bench (`make bench`) binds into the RTL bench; the seventh, a fill
   generation bit, cannot change any value while `fill_slot` is one-hot,
   which its decode from a 4-bit tag keeps it.
-- Clock insertion at SS is 363.2 ps on the base and 390.6 ps on the final
-  drop, 13 and 41 ps above the aim of about 350 ps, and the final drop's
-  hold buffers fell by 43% from run 15, short of half (run 22).
-- The routed `clk` trees spread 44.5 and 46.1 ps at SS (run 22), against
+- The routed `clk` trees spread 33.1 and 52.9 ps at SS (run 25), against
   31.8 and 36.2 ps in run 16; the long macro nets share M4-M7 with the
-  clock nets since run 19, and the cause was not read further.
+  clock nets since run 19, and the cause was not read further. Clock
+  insertion (328.3 and 342.7 ps) and hold buffers (4,460 and 5,628) are
+  within their aims by the project's clock report of run 25, not yet by a
+  sign-off.
 - In the final drop, holding the long macro nets to M4-M7 makes the global
   route's setup repair be taken back whole ("it cost hold slack"), so its
   detailed route starts at -39.6 ps and the routed-wire ECO mends it (run
   19); the final setup is set by the last ECO's 10 ps aim.
-- The bench's model accepts only the older of the two outcomes that the
-  interface allows for a read of line `end - 2^18` accepted while an append
-  of its flow waits to be committed, so the random run fails on the final
-  drop at seeds 6 and 10 (seeds 1 and 2, which the bench runs, pass), and
-  axi_error fails the same way at 24 slots when its pool is placed from
-  flow 866. The
-  model also expects the older outcome for every read accepted before an
-  OPEN or CLOSE, which the interface promises only for reads held in or
-  behind a slow entry; no test makes the other case.
-- A read that a lane holds behind a read turning slow in the very cycle a
-  command enters the request stage is not marked, so it may be answered as
-  its flow stands after the command. Its wait before that cycle is bounded
-  by bank arbitration, and the interface leaves such a meeting free. Found
-  by reading the RTL, not by a test.
+- The bench's model lets a read of line `end - 2^18` or a few lines more
+  take its distance from the end before every append of its flow not yet
+  spilled, where the interface allows it only for appends not yet
+  committed, because the model sees no commit (commit 8fee817). Random
+  seeds 3 to 12 passed on both levels with it; axi_error's pool at 24 slots
+  was not tried again.
+- Remaining waits of the command port, as specification section 9.3 lists
+  them: a CLOSE waits for the appends of its flow accepted before it, which
+  may wait for a slot whose victim waits for a fill; an OPEN, ATTACH,
+  DICT_LOAD or DICT_DROP waits for reads that a CLOSE or DETACH has left
+  and that wait for DRAM; and while such a read is held every OPEN and
+  ATTACH takes two cycles. Commands behind a waiting one wait too; lane
+  requests of their flows are then held, not served out of order. The
+  lanes compare flows by a six-bit tag, so these waits can also fall on a
+  flow with the same tag. A read left by a CLOSE whose slot has not yet
+  written its end back is picked again by the miss handler every seven
+  cycles, each time with a context access.
 - Tests not made: the crossing's request-data test cannot fail before its
   mend in a zero-delay simulation; only a fabric reset pulse that spans one
   `hclk` edge is tested; the sign-off and CI run the bench at 16 slots only,
   and the runs at 24 and 32 slots are made by hand (`NUM_SLOTS`), take 45
   to 61 s against the design description's 40 s, and may still meet flows
-  left open by fixed flow numbers at slot counts not tried; the
-  held-read tests judge a command by the cycle it is presented, not the
-  cycle it is accepted, and hold no dictionary read of a flow without its
-  own slot at the final drop.
+  left open by fixed flow numbers at slot counts not tried, and the order
+  and rate checks of run 25 were not run there; the held-read tests hold
+  no dictionary read of a flow without its own slot at the final drop; the
+  random run keeps lane requests 64 cycles away from commands of their
+  flow, so only directed checks meet the order rule; the model takes an
+  append at an OPEN's edge or the next only as after the OPEN, and does not
+  handle a CLOSE and an OPEN of one flow at consecutive edges with an
+  append between them.
 - Found by reading and not checked: the rule that CLOSE completes when the
-  flow's slot is invalid may not hold as written; a DIR_CLOSE still queued
-  could mark a reopened flow's new slot closing; a slot closed by CLOSE and
+  flow's slot is invalid may not hold as written; a slot closed by CLOSE and
   waiting for its write-back can be taken as a victim and count in
   EVICTIONS.
-- A command that uses a context spends at least two cycles in the request
-  stage while any lane waits for a slow read, as the specification states;
-  the bench's command rate of one a cycle is measured without slow reads.
+- The protocol models of *hwc protocol models* abstract the command unit
+  to CLOSE and OPEN and were not changed for the mend; they do not model
+  the command numbers or the decision register.
 
 ## RTL freeze
 
