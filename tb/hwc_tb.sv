@@ -3024,64 +3024,65 @@ module hwc_tb;
     return 6'(flow) ^ 6'(flow >> 6);
   endfunction
 
-  // Reads of flows whose OPEN waits in the command unit behind the OPEN of a flow X, which
-  // waits for reads of X that lane 0 holds behind a slow read across X's CLOSE. Lanes 1 to
-  // 7 each read two flows whose tags differ in every bit, accepted 20 cycles after their
-  // OPENs, and every read must be served as open. The held reads of X must still have no
-  // response as the reads go in, so that the OPENs had not taken effect.
+  // Reads of a flow whose OPEN waits in the command unit behind the OPEN of a flow X, which
+  // waits for reads of X that lane 0 holds behind a slow read across X's CLOSE. The command
+  // unit takes one command behind a waiting one, so each of two flows F, whose tags differ
+  // in every bit, has a round of its own. Lanes 1 to 7 read F 20 cycles after its OPEN is
+  // accepted, and every read must be served as open. The held reads of X must still have no
+  // response as the reads go in, so that the OPEN of F had not taken effect.
   task automatic check_read_behind_close(int flow_x, int flow_f, int cold);
     hwc_read     slow;
     hwc_read     held[3];
-    hwc_read     items[2*NUM_LANES];
+    hwc_read     items[NUM_LANES];
     int          flows[2];
     longint      accepted;
     longint      opened;
     logic [5:0]  tag;
     flow_x   = free_flows(flow_x, 1);
-    cold     = free_flows(cold, 1);
+    cold     = free_flows(cold, 2);
     flows[0] = free_flows(flow_f, 1);
     tag      = tag_of(flows[0]);
     flows[1] = {flows[0][11:6], ~tag ^ flows[0][11:6]};
     command(cmd_open(flow_x, new_flow_base(), 1000));
     command(cmd_open(cold, new_flow_base(), NUM_BANKS));
+    command(cmd_open(cold + 1, new_flow_base(), NUM_BANKS));
     wait_commands();
     clocks(GUARD_CYCLES);
     read_line(0, flow_x, 999);
     wait_quiet(20);
 
-    hold_lane(0, cold, flow_x, 900, 400, slow, held);
-    if (slow == null) begin
-      wait_quiet(20);
-      return;
-    end
-    command_after(held[0], 20, cmd_close(flow_x), accepted);
-    command(cmd_open(flow_x, new_flow_base(), 1000));
-    command(cmd_open(flows[0], new_flow_base(), 2000));
-    command(cmd_open(flows[1], new_flow_base(), 2000));
-    wait_commands();
-    opened = command_accepted;
-    while (cycle < opened + 20)
-      @(posedge clk);
-    for (int lane = 1; lane < NUM_LANES; lane++)
-      for (int k = 0; k < 2; k++)
-        read(lane, flows[k], own_offset(1500 - lane));
-    for (int lane = 1; lane < NUM_LANES; lane++)
-      while (read_queue[lane].size() != 0 || lane_rd_valid[lane])
+    for (int k = 0; k < 2; k++) begin
+      hold_lane(0, cold + k, flow_x, 900, 400, slow, held);
+      if (slow == null) begin
+        wait_quiet(20);
+        return;
+      end
+      command_after(held[0], 20, cmd_close(flow_x), accepted);
+      command(cmd_open(flow_x, new_flow_base(), 1000));
+      command(cmd_open(flows[k], new_flow_base(), 2000));
+      wait_commands();
+      opened = command_accepted;
+      while (cycle < opened + 20)
         @(posedge clk);
-    for (int lane = 1; lane < NUM_LANES; lane++)
-      for (int k = 0; k < 2; k++)
-        items[2 * lane + k] = outstanding[lane][outstanding[lane].size() - 2 + k];
-    if (held[2].answer_cycle >= 0 && held[2].answer_cycle <= items[2 * NUM_LANES - 1].accept_cycle)
-      bench_fail($sformatf("reads of flow %0d held across its CLOSE were answered before the reads behind its OPEN went in",
-                           flow_x));
-    for (int i = 2; i < 2 * NUM_LANES; i++) begin
-      wait_answer(items[i], 5000);
-      if (items[i].answer_cycle >= 0 && items[i].answer_error)
-        bench_fail($sformatf("lane %0d read of flow %0d accepted %0d cycles after its OPEN, behind a waiting OPEN, answered with an error",
-                             items[i].lane, items[i].flow, items[i].accept_cycle - opened));
+      for (int lane = 1; lane < NUM_LANES; lane++)
+        read(lane, flows[k], own_offset(1500 - lane));
+      for (int lane = 1; lane < NUM_LANES; lane++)
+        while (read_queue[lane].size() != 0 || lane_rd_valid[lane])
+          @(posedge clk);
+      for (int lane = 1; lane < NUM_LANES; lane++)
+        items[lane] = outstanding[lane][outstanding[lane].size() - 1];
+      if (held[2].answer_cycle >= 0 && held[2].answer_cycle <= items[NUM_LANES - 1].accept_cycle)
+        bench_fail($sformatf("reads of flow %0d held across its CLOSE were answered before the reads of flow %0d behind its OPEN went in",
+                             flow_x, flows[k]));
+      for (int lane = 1; lane < NUM_LANES; lane++) begin
+        wait_answer(items[lane], 5000);
+        if (items[lane].answer_cycle >= 0 && items[lane].answer_error)
+          bench_fail($sformatf("lane %0d read of flow %0d accepted %0d cycles after its OPEN, behind a waiting OPEN, answered with an error",
+                               lane, flows[k], items[lane].accept_cycle - opened));
+      end
+      model.mem_config.set_speed(8, 30, 6, 24);
+      wait_quiet(50);
     end
-    model.mem_config.set_speed(8, 30, 6, 24);
-    wait_quiet(50);
     check_counters();
   endtask
 
