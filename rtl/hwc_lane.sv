@@ -358,9 +358,14 @@ module hwc_lane
     end
   end
 
+  // Loaded like the slot directory's L1 results: from the compare when L1
+  // takes a request or the compare holds L1's own request again, and kept
+  // in the cycles between, when the compare register holds the next one
   always_ff @(posedge clk) begin
-    if (!rst_n) l1_wait_q <= 1'b0;
-    else        l1_wait_q <= cmp_valid_q && older_command;
+    if (!rst_n)                l1_wait_q <= 1'b0;
+    else if (advance)          l1_wait_q <= l1_take_moving && older_command;
+    else if (l1_take_waiting)  l1_wait_q <= older_command;
+    else if (!l1_keep_waiting) l1_wait_q <= 1'b0;
   end
 
   // A read accepted while its flow was closed, or a dictionary read accepted
