@@ -3042,7 +3042,19 @@ module hwc_tb;
     cold     = free_flows(cold, 2);
     flows[0] = free_flows(flow_f, 1);
     tag      = tag_of(flows[0]);
-    flows[1] = {flows[0][11:6], ~tag ^ flows[0][11:6]};
+    // A closed flow whose tag is the complement of the first's
+    flows[1] = -1;
+    for (int high = 63; high >= 0 && flows[1] < 0; high--) begin
+      int candidate;
+      candidate = {6'(high), ~tag ^ 6'(high)};
+      if (candidate != flow_x && candidate != cold && candidate != cold + 1
+          && !model.flows[candidate].open)
+        flows[1] = candidate;
+    end
+    if (flows[1] < 0) begin
+      bench_fail($sformatf("no closed flow with tag %0d", ~tag));
+      return;
+    end
     command(cmd_open(flow_x, new_flow_base(), 1000));
     command(cmd_open(cold, new_flow_base(), NUM_BANKS));
     command(cmd_open(cold + 1, new_flow_base(), NUM_BANKS));
