@@ -3039,7 +3039,7 @@ module hwc_tb;
     longint      opened;
     logic [5:0]  tag;
     flow_x   = free_flows(flow_x, 1);
-    cold     = free_flows(cold, 2);
+    cold     = free_flows(cold, 3);
     flows[0] = free_flows(flow_f, 1);
     tag      = tag_of(flows[0]);
     // A closed flow whose tag is the complement of the first's
@@ -3047,7 +3047,7 @@ module hwc_tb;
     for (int high = 63; high >= 0 && flows[1] < 0; high--) begin
       int candidate;
       candidate = {6'(high), ~tag ^ 6'(high)};
-      if (candidate != flow_x && candidate != cold && candidate != cold + 1
+      if (candidate != flow_x && (candidate < cold || candidate > cold + 2)
           && !model.flows[candidate].open)
         flows[1] = candidate;
     end
@@ -3058,6 +3058,7 @@ module hwc_tb;
     command(cmd_open(flow_x, new_flow_base(), 1000));
     command(cmd_open(cold, new_flow_base(), NUM_BANKS));
     command(cmd_open(cold + 1, new_flow_base(), NUM_BANKS));
+    command(cmd_open(cold + 2, new_flow_base(), NUM_BANKS));
     wait_commands();
     clocks(GUARD_CYCLES);
     read_line(0, flow_x, 999);
@@ -3095,6 +3096,45 @@ module hwc_tb;
       model.mem_config.set_speed(8, 30, 6, 24);
       wait_quiet(50);
     end
+
+    // A CLOSE of the first flow waits behind the OPEN of X in the same way. The flow's
+    // newest lines are in the tail, and the CLOSE reaches the slot directory only in the
+    // cycle after its decision, so a read of them that stopped waiting while the CLOSE is
+    // in its decision register would be answered from the tail. Every read must return an
+    // error.
+    for (int k = 0; k < 4; k++)
+      append(1 + k, flows[0], rng.line());
+    wait_quiet(50);
+    hold_lane(0, cold + 2, flow_x, 900, 400, slow, held);
+    if (slow == null) begin
+      wait_quiet(20);
+      return;
+    end
+    command_after(held[0], 20, cmd_close(flow_x), accepted);
+    command(cmd_open(flow_x, new_flow_base(), 1000));
+    command(cmd_close(flows[0]));
+    wait_commands();
+    opened = command_accepted;
+    while (cycle < opened + 20)
+      @(posedge clk);
+    for (int lane = 1; lane < NUM_LANES; lane++)
+      read_line(lane, flows[0], model.flows[flows[0]].end_line - 1 - (lane % 4));
+    for (int lane = 1; lane < NUM_LANES; lane++)
+      while (read_queue[lane].size() != 0 || lane_rd_valid[lane])
+        @(posedge clk);
+    for (int lane = 1; lane < NUM_LANES; lane++)
+      items[lane] = outstanding[lane][outstanding[lane].size() - 1];
+    if (held[2].answer_cycle >= 0 && held[2].answer_cycle <= items[NUM_LANES - 1].accept_cycle)
+      bench_fail($sformatf("reads of flow %0d held across its CLOSE were answered before the reads of flow %0d behind its CLOSE went in",
+                           flow_x, flows[0]));
+    for (int lane = 1; lane < NUM_LANES; lane++) begin
+      wait_answer(items[lane], 5000);
+      if (items[lane].answer_cycle >= 0 && !items[lane].answer_error)
+        bench_fail($sformatf("lane %0d read of flow %0d accepted %0d cycles after its CLOSE, behind a waiting OPEN, answered with data",
+                             lane, flows[0], items[lane].accept_cycle - opened));
+    end
+    model.mem_config.set_speed(8, 30, 6, 24);
+    wait_quiet(50);
     check_counters();
   endtask
 
