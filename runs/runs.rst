@@ -203,3 +203,6 @@ layout of run 23, adds no row.
 
 Record 25, the layout of the command order mend at commit 0962530, gives
 its flow figures in its run record and adds no row.
+
+Record 26, the layout of the lanes' wait repair at commit 2f31031, gives its
+flow figures in its run record and adds no row.

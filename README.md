@@ -14,22 +14,28 @@ power grid.
 
 ![Routed base revision: lane band on the west, three column pairs of tail, context and dedupe macros, staging column on the east](doc/layout.png)
 
-*The routed base revision of run 25 (commit 0962530), with its macros and
+*The routed base revision of run 26 (commit 2f31031), with its macros and
 clock nets, drawn by `make final-picture`.*
 
-**Release 1.1 with the command order mend, not signed off.** Run 25 laid
-out both revisions of the mended command order (commit 0962530) in one flow
-run from synthesis, and both pass the flow's own checks: the flow gate with
-no router markers, equivalence of the final netlist, the scan shift, the
-SLVT share and the clock report. The function checks of the sign-off
-command (lock, design, bench, mutants, coverage) were started at commit 42f6f03 and had not ended when this README was written; at commit 0962530 they passed the bench (14 runs, over the limit of 12) but caught only 24 and 25 of 30 mutants.
-The whole sign-off of run 25's layouts has not been run yet, so neither
+**Release 1.1 with the command order mend, not signed off.** Run 26 laid
+out both revisions of the mended command order, with the lanes' wait for
+older commands repaired (commit 2f31031), in one flow run from synthesis.
+The base passes the flow's own checks: the flow gate with no router markers,
+equivalence of the final netlist, the scan shift, the SLVT share and the
+clock report. The final drop passes them too, except that its route keeps
+61 router markers in the lane band at the pins of lanes 2 and 3, a miss
+listed in `signoff/pending` (`flow-drc-hwc_dict`). The function checks of
+the sign-off command (lock, design, bench, mutants, coverage) at commit
+cb6d7e6 pass on the final drop (26 of 30 mutants); on the base the bench
+and coverage pass and 25 of 30 mutants are caught (83.3%) against the bar
+of 85%, a miss listed in `signoff/pending` (`hwc:mutants:all`).
+The whole sign-off of run 26's layouts has not been run, so neither
 revision of the present RTL has a verdict. The last verdicts, `SIGNOFF OPEN`
 on the die area goal alone, belong to the RTL before the mend (run 22 on the
 base at commit 587d5b3, run 24 on the final drop at commit c2a57ec), and
 the rows of the following table that only the sign-off measures come from
-those runs, marked "previous RTL". The other rows come from run 25 (commit
-0962530) and from the bench at commit 0962530, as each row
+those runs, marked "previous RTL". The other rows come from run 26 (commit
+2f31031) and from the function checks at commit cb6d7e6, as each row
 names.
 
 ## Targets and results
@@ -41,35 +47,35 @@ results of both revisions.
 |---|---|---|---|---|
 | Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +22.2 ps (42 of 42 slack items passed) | +13.1 ps (42 of 42) | sign-off, runs 22 and 24, previous RTL |
 | Hold at SS and FF, 8 ps uncertainty, with 5 ps kept for the top | met | +9.6 ps | +8.8 ps | sign-off, runs 22 and 24, previous RTL |
-| Setup and hold at the flow's final timing | met | +20.3 ps, +10.7 ps | +11.6 ps, +10.0 ps | run 25, flow gate |
-| Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +30.6 ps | +25.9 ps | run 25, flow |
-| Global route | no overflow | none | none | run 25, flow |
-| Router DRC markers | none | 0 (flow gate) | 0 (flow gate) | run 25; sign-off routing passed in runs 22 and 24, previous RTL |
+| Setup and hold at the flow's final timing | met | +11.1 ps, +10.0 ps | +11.3 ps, +10.1 ps | run 26, flow gate |
+| Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +43.5 ps | +19.5 ps | run 26, flow |
+| Global route | no overflow | none | none | run 26, flow |
+| Router DRC markers | none | 0 (flow gate) | 61 (flow gate), missed, listed pending | run 26; sign-off routing passed in runs 22 and 24, previous RTL |
 | Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off, runs 22 and 24, previous RTL |
 | LVS, IR drop | clean, at most 3% a rail | passed, passed (1.34%, VSS) | passed, passed (1.62%, VDD) | sign-off, runs 22 and 24, previous RTL |
 | DRC by the sign-off deck | clean | passed, 3 of 3 | passed, 3 of 3 | sign-off, runs 22 and 24, previous RTL |
-| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | bench, commit 0962530 |
+| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | bench, commit cb6d7e6 |
 | Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
 | Commands a cycle, all on one dictionary | 1 | 1.0 | 1.0 | same |
 | Cycles a command while every lane keeps six 300-cycle refetches in flight: OPEN, ATTACH over four and one dictionary, CLOSE, OPEN with an ATTACH of a refetching flow | 1, plus at most three cycles for each refetch met (bench limit) | 1.00, 1.06, 1.00, 1.02, 1.00 | same | same |
 | Cycles a command, CLOSE and OPEN, while the lanes append a line a cycle | 1 (bench limit 1.05) | 1.00 | 1.00 | same |
 | Hit latency | at most 6 cycles | 6 | 6 | same |
-| Bench runs | all pass | 14 of 14 at 0962530; not yet read at 42f6f03 | same | same |
-| Mutants caught, all and control | 85% and 70% | 24 of 30 at 0962530, below the bar | 25 of 30, below the bar | same |
-| Line and branch coverage | 90% | passed at 0962530 | passed at 0962530 | same |
+| Bench runs | all pass | 12 of 12 | 12 of 12 | same |
+| Mutants caught, all and control | 85% and 70% | 25 of 30 (83.3%), below the bar, listed pending; control passed | 26 of 30; control passed | same |
+| Line and branch coverage | 90% | passed | passed | same |
 | Gate-level simulation, synthesized and final netlists | bench passes | passed, 24 of 24 | passed, 24 of 24 | sign-off, runs 22 and 24, previous RTL |
-| Equivalence, final netlist to RTL | proven | project check in 38 s | project check in 41 s | run 25; sign-off passed in runs 22 and 24, previous RTL |
+| Equivalence, final netlist to RTL | proven | project check in 52 s | project check in 57 s | run 26; sign-off passed in runs 22 and 24, previous RTL |
 | Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | sign-off, runs 22 and 24, previous RTL |
-| Synthesized cells | as synthesized, under the locked ceiling | 112,810 | 118,936 | run 25, 16 slots |
+| Synthesized cells | as synthesized, under the locked ceiling | 112,803 | 119,322 | run 26, 16 slots |
 | Power on the workload | recorded | 165.2 mW (macros 123.8, an estimate) | 172.0 mW (macros 123.9, an estimate) | sign-off, runs 23 and 24, previous RTL |
-| Starting utilization | 61% and 66% | 54.0% | 56.4% | run 25, floorplan check |
+| Starting utilization | 61% and 66% | 54.0% | 56.5% | run 26, floorplan check |
 | Die area, side ratio 1.6 | at most 62,800 um2, one outline | 207.0 x 328.6 um, 68,030 um2 | same | run 16; run 17 for the 66% outline |
-| Pins and die area equal in both revisions | equal | equal (3,350 pins) | equal | revision comparison of the final DEFs, run 25 |
-| Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | floorplan check, run 25 |
-| Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | scan shift on the final netlists, run 25 |
-| Clock insertion at SS, spread | recorded (aim about 350 ps) | 328.3 ps, 33.1 ps | 342.7 ps, 52.9 ps | clock report, run 25 |
-| Hold buffers, final layout | recorded (aim half of run 15's) | 4,460 (15,799 in run 15) | 5,628 (12,903) | clock report, run 25 |
-| SLVT share | at most 25% | 0.5% | 1.0% | run 25, final netlists |
+| Pins and die area equal in both revisions | equal | equal (3,350 pins) | equal | revision comparison of the final DEFs, run 26 |
+| Signal routing | M1 to M7 | M1 to M7 | M1 to M7 | floorplan check, run 26 |
+| Scan chains shift | 16 chains | 16 of 16 | 16 of 16 | scan shift on the final netlists, run 26 |
+| Clock insertion at SS, spread | recorded (aim about 350 ps) | 393.7 ps, 38.4 ps (over the aim) | 361.7 ps, 36.9 ps | clock report, run 26 |
+| Hold buffers, final layout | recorded (aim half of run 15's) | 5,780 (15,799 in run 15) | 5,564 (12,903) | clock report, run 26 |
+| SLVT share | at most 25% | 0.4% | 0.9% | run 26, final netlists |
 | Timing audit (clocks, constraints, exceptions) | pass | passed, both modes at once in 9,379 s | passed (sdc 23, constrained 19, exceptions 3, clocks 16), ended at 18,447 s | sign-off, runs 22 and 24, previous RTL |
 
 ## Open and closed
@@ -124,23 +130,27 @@ Closed:
   netlist, the scan shift, the SLVT share, the clock report and the revision
   comparison on them, and the four-state check of control outputs after
   reset on the RTL, each with its fault case where it has one.
-- The command order mend (run 25, commits 9ccd85a, e679e41 and 0962530):
-  every lane request is served as its flow stood at its acceptance, and a
-  request accepted two or more edges after a command of its flow as after
-  it, without holding the command port. Commands carry numbers, reads and
-  appends carry the number of the next command at acceptance, a request
-  waits for an older command of its flow and takes the state found by the
-  first younger one, and CLOSE, ATTACH and DETACH reach the slot directory
-  in the cycle after their decision. The bench's `commands` run now also
-  runs the order checks (appends after an OPEN behind a slow ATTACH, reads
-  after an OPEN behind an older append, after a reopen, after a DETACH
-  behind a refetch, and on every lane behind a waiting CLOSE) and the
-  command rate beside refetches and appends, all of which fail on the RTL
-  before the mend (commit 2db8e8a), and checks on every lane that an OPEN
-  or ATTACH of another flow is not held by reads that a CLOSE or DETACH
-  left. Section 6 of the interface states the bound: only a request
-  accepted at the edge of the command or the next edge may take either
-  outcome.
+- The command order mend (runs 25 and 26, commits 9ccd85a, e679e41,
+  0962530 and 2f31031): every lane request is served as its flow stood at
+  its acceptance, and a request accepted two or more edges after a command
+  of its flow as after it, without holding the command port. Commands carry
+  numbers, reads and appends carry the number of the next command at
+  acceptance, a request waits for an older command of its flow and takes
+  the state found by the first younger one, and CLOSE, ATTACH and DETACH
+  reach the slot directory in the cycle after their decision. A read keeps
+  its wait in L1 in every cycle until the older command has left the
+  decision register (commit 2f31031; before it, a read with no request
+  behind it lost its wait after one cycle). The bench's `commands` run now
+  also runs the issue's order checks (appends after an OPEN behind a slow
+  ATTACH, reads after an OPEN behind an older append, after a reopen, after
+  a DETACH behind a refetch) and the command rate beside refetches and
+  appends, which fail on the RTL before the mend (commit 2db8e8a). Further
+  checks, not run on that RTL, read behind an OPEN or CLOSE that waits
+  behind another OPEN (which found the lost wait at commit c807098), and
+  check on every lane that an OPEN or ATTACH of another flow is not held
+  by reads that a CLOSE or DETACH left. Section 6 of the interface states
+  the bound: only a request accepted at the edge of the command or the next
+  edge may take either outcome.
 - RTL repairs of both revisions (run 22), each with a bench test that fails
   on the RTL of run 21: the command order (since replaced by the mend of
   run 25); CLOSE writes the slot's end back
@@ -193,38 +203,44 @@ Closed:
 
 Open:
 
-- Sign-off of the mended RTL: the whole sign-off of run 25's layouts has
+- Sign-off of the mended RTL: the whole sign-off of run 26's layouts has
   not been run (about five hours a level on this machine). The last
   verdicts, SIGNOFF OPEN on the die area goal alone, are those of the RTL
   before the mend (run 22 on the base, run 24 on the final drop).
-- Mutant survivors on the base at commit f3210f8: 28 (lane 7's `rq_own`,
-  which only dictionary reads use; at the base a dictionary read never has
-  an L1 hit, so by reading and by a simulation assertion it changes no
-  output there, which the sign-off's proof did not decide), 1, 16, 25, 101,
-  102, 104 and 109; on the final drop 1, 16, 25, 103 and 106. The bars are
-  met (26 of 30 and 16 of 20 on the base, 27 of 30 and 18 of 20 on the
-  final drop, runs 23 and 24 and the function checks of commit f3210f8).
-  The check that the bench adds for survivor 28 fails
-  at the final drop on an emulation of the mutant in a copy of the RTL, not
-  on a mutant that the sign-off drew. Run 16's sign-off figures and the
-  stopped runs 18 to 20 are kept in their run records.
+- Router markers of the final drop: run 26 leaves 61 in the lane band
+  between the west pins and the first tail column (x 0 to 22 um, y 120 to
+  150 um, lanes 2 and 3, M3 to M7, mostly on the lanes' pin nets). The
+  flow's mending, routing again off the tracks and a cut of the global
+  router's capacity there (which overflowed at the tail column's edge) did
+  not remove them; the band is at its routing capacity, and the item is
+  listed in `signoff/pending`. The base routes without a marker.
+- Mutant survivors at commit cb6d7e6: on the base 1, 11, 17, 26 and 30
+  (25 of 30, under the bar of 85%, listed in `signoff/pending`), on the
+  final drop 1, 11, 17 and 26 (26 of 30). Survivor 11 is a stuck tag bit
+  in lane 4's compare with the command decision register alone; the checks
+  of reads behind a waiting OPEN and CLOSE (commits c807098, 6c5222c and
+  cb6d7e6) do not catch it, and whether that compare can change an output
+  was not decided. Survivor 30 (lane 7's `rq_own`) changes no output at
+  the base by reading, since a dictionary read never has an L1 hit there,
+  and 1 (a fill generation bit) cannot while `fill_slot` is one-hot; 17
+  (the register crossing's early error) and 26 (the context table's held
+  request) have survived earlier draws too. The project's own bench binds
+  internal checks for earlier survivors into the RTL bench, which the
+  sign-off's netlist benches cannot name. Control survivors: 102 and 105
+  on the base; 103, 104, 106 and 111 (lane 2's L1 keep, new with the wait
+  repair) on the final drop.
 - Starting utilization of 53.8% and 55.7% against 61% and 66%, and the die
   of 68,030 um2 against the goal of 62,800 um2. Of three arrangements at the
   66% outline (run 17), the best places both levels within the placement
   goal and routes the final drop globally without overflow, but the base
   overflows on eight gcell edges at the first tail column's pin edge.
-- Mutant survivors: the sign-off's draws still miss the same seven mutants
-  (the sign-off's benches run on a flat netlist and cannot name internal
-  signals). Six of them are caught by internal checks that the project's
-  own bench (`make bench`) binds into the RTL bench; the seventh, a fill
-  generation bit, cannot change any value while `fill_slot` is one-hot,
-  which its decode from a 4-bit tag keeps it.
-- The routed `clk` trees spread 33.1 and 52.9 ps at SS (run 25), against
+- The routed `clk` trees spread 38.4 and 36.9 ps at SS (run 26), against
   31.8 and 36.2 ps in run 16; the long macro nets share M4-M7 with the
-  clock nets since run 19, and the cause was not read further. Clock
-  insertion (328.3 and 342.7 ps) and hold buffers (4,460 and 5,628) are
-  within their aims by the project's clock report of run 25, not yet by a
-  sign-off.
+  clock nets since run 19, and the cause was not read further. The base's
+  clock insertion at SS is 393.7 ps, over the aim of about 350 ps (328.3 ps
+  in run 25), and the cause was not read; the final drop's is 361.7 ps.
+  Hold buffers (5,780 and 5,564) are within their aim. These are the
+  project's clock report of run 26, not a sign-off.
 - In the final drop, holding the long macro nets to M4-M7 makes the global
   route's setup repair be taken back whole ("it cost hold slack"), so its
   detailed route starts at -39.6 ps and the routed-wire ECO mends it (run
@@ -252,7 +268,8 @@ Open:
   and the runs at 24 and 32 slots are made by hand (`NUM_SLOTS`), take 45
   to 61 s against the design description's 40 s, and may still meet flows
   left open by fixed flow numbers at slot counts not tried, and the order
-  and rate checks of run 25 were not run there; the held-read tests hold
+  and rate checks of runs 25 and 26 were not run there, nor on the RTL
+  before the mend; the held-read tests hold
   no dictionary read of a flow without its own slot at the final drop; the
   random run keeps lane requests 64 cycles away from commands of their
   flow, so only directed checks meet the order rule; the model takes an
