@@ -250,11 +250,13 @@ module hwc_append
     assign e_drop[i] = e_mark[i].drop;
   end
 
-  // Appends of the request stage's flow accepted before its command
+  // Appends of the request stage's flow accepted before its command. An
+  // entry's place behind the read pointer wraps at the depth, so the
+  // subtraction is sized before it widens to the count.
   always_comb begin
     older_same = push && push_flow == order_flow && younger(order_seq, push_mark.seq);
     for (int i = 0; i < DEPTH; i++) begin
-      if (CNT_W'(PTR_W'(i) - rd_ptr) < count && e_flow[i] == order_flow && younger(order_seq, e_mark[i].seq))
+      if (CNT_W'(PTR_W'(PTR_W'(i) - rd_ptr)) < count && e_flow[i] == order_flow && younger(order_seq, e_mark[i].seq))
         older_same = 1'b1;
     end
   end
