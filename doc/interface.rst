@@ -299,11 +299,12 @@ macros (``flow[2:0]``) and different dedupe macros (``hash[1:0]``), also while
 lanes wait for DRAM and appends flow. A stream aimed at one macro runs at one
 command per two cycles. Each context access of the block's miss handler can
 cost a command stream up to three cycles. A CLOSE waits until the appends of
-its flow accepted before it are written. An OPEN, ATTACH, DICT_LOAD or
-DICT_DROP waits while a read that must still be answered from a window or
-dictionary that an earlier CLOSE or DETACH has left has no response, and
-while such a read is held an OPEN or ATTACH takes two cycles, as *hwc:
-history window spill and fill controller*, section 9.3, lists.
+its flow accepted before it are written. An OPEN or ATTACH of a flow waits
+while a read of that flow that must still be answered from the window or
+dictionary that an earlier CLOSE or DETACH left has no response, and a
+DICT_LOAD or DICT_DROP waits while such a dictionary read through its entry
+has no response, as *hwc: history window spill and fill controller*,
+section 9.3, lists.
 
 4. AXI4 master
 ==============

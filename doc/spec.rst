@@ -308,8 +308,6 @@ waits behind a slow read. Commands are numbered in acceptance order, and each
 read carries the number of the next command at its acceptance. A read waits in
 L1 while a flow command of its flow accepted before it is in flight, from its
 acceptance to the cycle after its decision, and is then classified after it.
-The lanes compare these flows by their six-bit tags (section 9.3), so a
-command of another flow can hold a read a few cycles as well.
 The decision of the first flow command of its flow accepted after the read
 marks the read with whether the flow was open and attached, and the read is
 classified with these marks in L1 and in the miss handler. A marked read of a
@@ -619,22 +617,27 @@ lane requests only in the cases of the following table.
 =======================  ========================================================
 Command                  Waits while
 =======================  ========================================================
-CLOSE                    the append unit holds an append of its flow
+CLOSE                    the append unit holds an append of its flow accepted
+                         before it
 OPEN                     a read of its flow that a CLOSE has left has no response
 ATTACH                   a dictionary read of its flow that a DETACH or CLOSE has
                          left has no response
-DICT_LOAD, DICT_DROP     any dictionary read that a DETACH or CLOSE has left has
-                         no response
+DICT_LOAD, DICT_DROP     a dictionary read through the entry it names, left by a
+                         DETACH or CLOSE, has no response
 =======================  ========================================================
 
-The lanes compare flows by a six-bit tag (``flow[5:0] ^ flow[11:6]``), so an
-OPEN or ATTACH also waits for such reads of another flow with the same tag.
-The lanes report such reads two cycles after the decision that leaves them.
-An OPEN or ATTACH right behind a CLOSE or DETACH of its flow therefore waits
-up to three cycles, and so does a DICT_LOAD or DICT_DROP right behind any
-CLOSE or DETACH. While such a read is held anywhere, every OPEN and ATTACH
-waits one cycle for the compare of its flow, so a stream of them runs at one
-command per two cycles.
+The lanes report a read that a decision leaves two cycles after the
+decision, and the command unit then lists the decision's flow and dedupe
+entry until the lanes hold no left read at all. An OPEN or ATTACH of a
+listed flow spends one more cycle in the request stage, where the lanes'
+compare with its flow tells whether a read of that flow is still held. A
+DICT_LOAD or DICT_DROP of a listed entry waits until the list is empty. The
+list has four places. While more decisions than that leave reads, every OPEN
+and ATTACH spends the extra cycle and every DICT_LOAD and DICT_DROP waits
+for the list to empty. An OPEN or ATTACH right behind a CLOSE or DETACH of
+its flow waits up to three cycles, and a DICT_LOAD or DICT_DROP waits one
+cycle right behind any CLOSE or DETACH. Other commands do not wait for lane
+requests.
 A command that uses the same context or dedupe entry as the command before it
 takes that command's new word in place of a macro read, so a stream of flows
 attaching to one dictionary also runs at one a cycle. A stream aimed at

@@ -309,17 +309,16 @@ module hwc
   logic                  axi_err_write;
   logic [SEQ_W-1:0]      cmd_seq;
   cmd_flow_t [IN_FLIGHT-1:0] in_flight;
-  cmd_tag_t [IN_FLIGHT-1:0] in_flight_tag;
-  logic [FLOW_TAG_W-1:0] order_tag;
   cmd_flow_t [2:0]       ctx_unwritten;
   cmd_done_t             cmd_done;
   logic [FLOW_W-1:0]     order_flow;
   logic [SEQ_W-1:0]      order_seq;
   logic                  ap_older_same;
   logic                  late_any;
-  logic                  late_dict_any;
   logic                  late_open_same;
   logic                  late_dict_same;
+  logic                  late_new_open;
+  logic                  late_new_dict;
 
   hwc_cmd u_cmd (
     .clk           (clk),
@@ -346,17 +345,16 @@ module hwc
     .dir_cmd       (dir_cmd),
     .cmd_seq        (cmd_seq),
     .in_flight      (in_flight),
-    .in_flight_tag  (in_flight_tag),
     .ctx_unwritten  (ctx_unwritten),
     .done           (cmd_done),
     .order_flow     (order_flow),
-    .order_tag      (order_tag),
     .order_seq      (order_seq),
     .ap_older_same  (ap_older_same),
     .late_any       (late_any),
-    .late_dict_any  (late_dict_any),
     .late_open_same (late_open_same),
     .late_dict_same (late_dict_same),
+    .late_new_open  (late_new_open),
+    .late_new_dict  (late_new_dict),
     .ev_cmd        (ev_cmd),
     .ev_cmd_error  (ev_cmd_error),
     .err_code      (err_code),
@@ -405,9 +403,10 @@ module hwc
 
   logic [NUM_LANES-1:0]                  rd_ready_raw;
   logic [NUM_LANES-1:0]                  lane_late_any;
-  logic [NUM_LANES-1:0]                  lane_late_dict_any;
   logic [NUM_LANES-1:0]                  lane_late_open_same;
   logic [NUM_LANES-1:0]                  lane_late_dict_same;
+  logic [NUM_LANES-1:0]                  lane_late_new_open;
+  logic [NUM_LANES-1:0]                  lane_late_new_dict;
   logic [NUM_LANES-1:0]                  lane_pins_n;
   logic [NUM_LANES-1:0]                  rsp_valid_raw;
   logic [NUM_LANES-1:0]                  rsp_hit;
@@ -505,13 +504,14 @@ module hwc
       .sr_data         (sr_data_q[l / 4]),
       .drained         (drained[l]),
       .cmd_seq         (cmd_seq),
-      .in_flight       (in_flight_tag),
+      .in_flight       (in_flight),
       .done            (cmd_done),
-      .order_tag       (order_tag),
+      .order_flow      (order_flow),
       .late_any        (lane_late_any[l]),
-      .late_dict_any   (lane_late_dict_any[l]),
       .late_open_same  (lane_late_open_same[l]),
       .late_dict_same  (lane_late_dict_same[l]),
+      .late_new_open   (lane_late_new_open[l]),
+      .late_new_dict   (lane_late_new_dict[l]),
       .rsp_valid       (rsp_valid_raw[l]),
       .rsp_data        (lane_rsp_data[l*DATA_W +: DATA_W]),
       .rsp_error       (lane_rsp_error[l]),
@@ -521,9 +521,10 @@ module hwc
 
   assign lane_rd_ready  = rd_ready_raw & lane_pins_n;
   assign late_any       = |lane_late_any;
-  assign late_dict_any  = |lane_late_dict_any;
   assign late_open_same = |lane_late_open_same;
   assign late_dict_same = |lane_late_dict_same;
+  assign late_new_open  = |lane_late_new_open;
+  assign late_new_dict  = |lane_late_new_dict;
   assign lane_rsp_valid = rsp_valid_raw & lane_pins_n;
 
   // ==========================================================================

@@ -39,17 +39,16 @@ module hwc_cmd
   // Order against lane requests
   output logic [SEQ_W-1:0]      cmd_seq,
   output cmd_flow_t [IN_FLIGHT-1:0] in_flight,
-  output cmd_tag_t [IN_FLIGHT-1:0] in_flight_tag,
   output cmd_flow_t [2:0]       ctx_unwritten,
   output cmd_done_t             done,
   output logic [FLOW_W-1:0]     order_flow,
-  output logic [FLOW_TAG_W-1:0] order_tag,
   output logic [SEQ_W-1:0]      order_seq,
   input  logic                  ap_older_same,
   input  logic                  late_any,
-  input  logic                  late_dict_any,
   input  logic                  late_open_same,
   input  logic                  late_dict_same,
+  input  logic                  late_new_open,
+  input  logic                  late_new_dict,
 
   // Events
   output logic                  ev_cmd,
@@ -342,9 +341,9 @@ module hwc_cmd
   // while an older command of its flow is in flight, and take the state
   // before a younger one from its decision. A CLOSE waits only for the
   // older appends of its flow, and the commands below wait for reads that
-  // still need a window or dictionary that a CLOSE or DETACH has left. The
-  // append compare is not registered, so it only holds the advance and the
-  // CLOSE still asks for its macro.
+  // still need a window or dictionary that a CLOSE or DETACH of their flow
+  // or dictionary has left. The append compare is not registered, so it
+  // only holds the advance and the CLOSE still asks for its macro.
   logic s0_checked;
   logic close_ahead;
   logic detach_ahead;
@@ -355,7 +354,6 @@ module hwc_cmd
   logic dict_wait;
 
   assign order_flow = s0_flow;
-  assign order_tag  = flow_tag(s0_flow);
   assign order_seq  = s0_seq;
 
   always_ff @(posedge clk) begin
@@ -374,12 +372,76 @@ module hwc_cmd
                      || (done.valid && done.detached && done.flow == s0_flow);
   assign deref_done_ahead = done.valid && (done.closed || done.detached);
 
+  // Left reads
+  // The lanes show a read that a decision leaves two cycles after it, and
+  // the flow and dictionary reference of that decision are kept for them.
+  // The list is emptied once the lanes hold no left read at all. The lanes'
+  // compare with the request stage's flow is a cycle old, so a listed flow
+  // spends one cycle in the request stage before that compare clears it.
+  localparam int LEFT_N = 4;
+
+  typedef struct packed {
+    logic                  valid;
+    logic                  own;
+    logic                  dict;
+    logic [FLOW_W-1:0]     flow;
+    logic [DICT_REF_W-1:0] dref;
+  } left_t;
+
+  logic [DICT_REF_W-1:0] done_dref;
+  logic [FLOW_W-1:0]     new_flow;
+  logic [DICT_REF_W-1:0] new_dref;
+  left_t [LEFT_N-1:0]    left_q;
+  logic                  left_over_q;
+  logic                  left_open;
+  logic                  left_attach;
+  logic                  left_index;
+  logic                  left_free;
+
+  always_comb begin
+    left_open   = left_over_q || (late_new_open && new_flow == s0_flow);
+    left_attach = left_over_q || (late_new_dict && new_flow == s0_flow);
+    left_index  = left_over_q || (late_new_dict && new_dref == s0_index);
+    left_free   = 1'b0;
+    for (int i = 0; i < LEFT_N; i++) begin
+      if (left_q[i].valid && left_q[i].own && left_q[i].flow == s0_flow)
+        left_open = 1'b1;
+      if (left_q[i].valid && left_q[i].dict && left_q[i].flow == s0_flow)
+        left_attach = 1'b1;
+      if (left_q[i].valid && left_q[i].dict && left_q[i].dref == s0_index)
+        left_index = 1'b1;
+      if (!left_q[i].valid)
+        left_free = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic left_taken;
+    if (!rst_n || !late_any) begin
+      left_q      <= '0;
+      left_over_q <= 1'b0;
+    end else if (late_new_open || late_new_dict) begin
+      if (!left_free) left_over_q <= 1'b1;
+      left_taken = 1'b0;
+      for (int i = 0; i < LEFT_N; i++) begin
+        if (!left_q[i].valid && !left_taken) begin
+          left_taken      = 1'b1;
+          left_q[i].valid <= 1'b1;
+          left_q[i].own   <= late_new_open;
+          left_q[i].dict  <= late_new_dict;
+          left_q[i].flow  <= new_flow;
+          left_q[i].dref  <= new_dref;
+        end
+      end
+    end
+  end
+
   assign append_wait = s0_valid && s0_kind.close_op && ap_older_same;
   assign open_wait   = s0_kind.open_op
-                    && (close_ahead || (late_any && (!s0_checked || late_open_same)));
+                    && (close_ahead || (left_open && (!s0_checked || late_open_same)));
   assign attach_wait = s0_kind.attach_op
-                    && (detach_ahead || (late_dict_any && (!s0_checked || late_dict_same)));
-  assign dict_wait   = (s0_kind.load_op || s0_kind.drop_op) && (late_dict_any || deref_done_ahead);
+                    && (detach_ahead || (left_attach && (!s0_checked || late_dict_same)));
+  assign dict_wait   = (s0_kind.load_op || s0_kind.drop_op) && (deref_done_ahead || left_index);
   assign order_wait  = s0_valid && (open_wait || attach_wait || dict_wait);
 
   // Flow commands not yet decided, or decided in the last cycle
@@ -400,12 +462,6 @@ module hwc_cmd
   assign in_flight[4].valid = done.valid && done.flow_op;
   assign in_flight[4].seq   = done.seq;
   assign in_flight[4].flow  = done.flow;
-
-  for (genvar i = 0; i < IN_FLIGHT; i++) begin : g_tag
-    assign in_flight_tag[i].valid = in_flight[i].valid;
-    assign in_flight_tag[i].seq   = in_flight[i].seq;
-    assign in_flight_tag[i].tag   = flow_tag(in_flight[i].flow);
-  end
 
   // ==========================================================================
   // Words in flight
@@ -1176,6 +1232,13 @@ module hwc_cmd
         done.dict_ref     <= s1_index;
       end
     end
+  end
+
+  // The reference a CLOSE or DETACH leaves, for the reads it leaves
+  always_ff @(posedge clk) begin
+    if (s1_valid && s1_first) done_dref <= ctx_dref;
+    new_flow <= done.flow;
+    new_dref <= done_dref;
   end
 
   // Context words read or decided but not yet in the table. The miss handler

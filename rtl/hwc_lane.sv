@@ -57,13 +57,14 @@ module hwc_lane
 
   // Commands in flight and decided
   input  logic [SEQ_W-1:0]    cmd_seq,
-  input  cmd_tag_t [IN_FLIGHT-1:0] in_flight,
+  input  cmd_flow_t [IN_FLIGHT-1:0] in_flight,
   input  cmd_done_t           done,
-  input  logic [FLOW_TAG_W-1:0] order_tag,
+  input  logic [FLOW_W-1:0]   order_flow,
   output logic                late_any,
-  output logic                late_dict_any,
   output logic                late_open_same,
   output logic                late_dict_same,
+  output logic                late_new_open,
+  output logic                late_new_dict,
 
   // Response port
   output logic                rsp_valid,
@@ -346,14 +347,13 @@ module hwc_lane
 
   // A read waits in L1 while a command of its flow accepted before it is in
   // flight, and takes the state after it. The compare register's request is
-  // checked a cycle ahead, like its slot compare. Flows are compared by their
-  // tags, so a command of another flow can hold a read a few cycles too.
+  // checked a cycle ahead, like its slot compare.
   logic older_command;
 
   always_comb begin
     older_command = 1'b0;
     for (int i = 0; i < IN_FLIGHT; i++) begin
-      if (in_flight[i].valid && in_flight[i].tag == flow_tag(cmp_q.flow) && !younger(in_flight[i].seq, cmp_seq_q))
+      if (in_flight[i].valid && in_flight[i].flow == cmp_q.flow && !younger(in_flight[i].seq, cmp_seq_q))
         older_command = 1'b1;
     end
   end
@@ -389,20 +389,34 @@ module hwc_lane
   assign late_open      = {late_own(sl_seen), late_own(l1_seen), late_own(q1_seen), late_own(q0_seen)};
   assign late_dict_read = {late_dict(sl_seen, sl_q.dict), late_dict(l1_seen, l1_q.dict),
                            late_dict(q1_seen, q1.dict), late_dict(q0_seen, q0.dict)};
-  assign late_flow_same = {flow_tag(sl_q.flow) == order_tag, flow_tag(l1_q.flow) == order_tag,
-                           flow_tag(q1.flow) == order_tag, flow_tag(q0.flow) == order_tag};
+  assign late_flow_same = {sl_q.flow == order_flow, l1_q.flow == order_flow,
+                           q1.flow == order_flow, q0.flow == order_flow};
+
+  // Reads that this cycle's decision leaves, which the command unit records
+  // by the decided flow
+  logic [3:0] new_open;
+  logic [3:0] new_dict;
+
+  assign new_open = {late_own(sl_seen) && !late_own(sl_mark), late_own(l1_seen) && !late_own(l1_mark),
+                     late_own(q1_seen) && !late_own(q1_mark), late_own(q0_seen) && !late_own(q0_mark)};
+  assign new_dict = {late_dict(sl_seen, sl_q.dict) && !late_dict(sl_mark, sl_q.dict),
+                     late_dict(l1_seen, l1_q.dict) && !late_dict(l1_mark, l1_q.dict),
+                     late_dict(q1_seen, q1.dict) && !late_dict(q1_mark, q1.dict),
+                     late_dict(q0_seen, q0.dict) && !late_dict(q0_mark, q0.dict)};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       late_any       <= 1'b0;
-      late_dict_any  <= 1'b0;
       late_open_same <= 1'b0;
       late_dict_same <= 1'b0;
+      late_new_open  <= 1'b0;
+      late_new_dict  <= 1'b0;
     end else begin
       late_any       <= |(late_valid & (late_open | late_dict_read));
-      late_dict_any  <= |(late_valid & late_dict_read);
       late_open_same <= |(late_valid & late_open & late_flow_same);
       late_dict_same <= |(late_valid & late_dict_read & late_flow_same);
+      late_new_open  <= |(late_valid & new_open);
+      late_new_dict  <= |(late_valid & new_dict);
     end
   end
 

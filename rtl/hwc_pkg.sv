@@ -119,20 +119,6 @@ package hwc_pkg;
     logic [FLOW_W-1:0]     flow;
   } cmd_flow_t;
 
-  // The lanes see the flows in flight folded to a tag, which can only make a
-  // read wait longer, to keep the bus along the lane band narrow
-  localparam int FLOW_TAG_W = 6;
-
-  typedef struct packed {
-    logic                  valid;
-    logic [SEQ_W-1:0]      seq;
-    logic [FLOW_TAG_W-1:0] tag;
-  } cmd_tag_t;
-
-  function automatic logic [FLOW_TAG_W-1:0] flow_tag(input logic [FLOW_W-1:0] flow);
-    return flow[FLOW_TAG_W-1:0] ^ flow[FLOW_W-1:FLOW_TAG_W];
-  endfunction
-
   typedef struct packed {
     logic                  valid;
     logic [SEQ_W-1:0]      seq;
