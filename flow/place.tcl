@@ -46,6 +46,12 @@ if {$::env(PORT_BUFFERS_AT_PINS)} {
   source $::env(FLOW_DIR)/port_buffers.tcl
 }
 
+# The west pins stand on every M4 and M6 track, and their buffers, legalized
+# edge to edge next to them, left the router no room between the pins' wires
+# and the buffers' own: the final drop kept 61 markers at the pins of lanes 2
+# and 3 in run 26. Two free sites each side spread the port buffers.
+set_placement_padding -instances [get_cells {input* output*}] -left 2 -right 2
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
