@@ -206,3 +206,6 @@ its flow figures in its run record and adds no row.
 
 Record 26, the layout of the lanes' wait repair at commit 2f31031, gives its
 flow figures in its run record and adds no row.
+
+Record 27, the layout of the command order mend's three repairs at commit
+fee2d48, gives its flow figures in its run record and adds no row.
