@@ -3223,6 +3223,158 @@ module hwc_tb;
     wait_quiet(20);
   endtask
 
+  // --------------------------------------------------------------------------
+  // OPEN and ATTACH beside reads left by other flows
+  // --------------------------------------------------------------------------
+
+  task automatic command_accept(logic [63:0] data, output longint accepted);
+    command(data);
+    while (command_queue.size() != 0 || cmd_valid)
+      @(posedge clk);
+    accepted = command_accepted;
+  endtask
+
+  // A CLOSE of another flow leaves two of its refetches on one lane, one behind the
+  // other, so the second is answered only after two DRAM reads. A DETACH of the flow
+  // under test (a CLOSE in the OPEN rounds) leaves one of its refetches on another lane,
+  // answered after one. The command unit lists both flows until the last left read is
+  // answered, but the ATTACH (or OPEN) of the flow under test must wait for its own read
+  // only. The two rounds of each command swap lanes, so that lane 2 holds the other
+  // flow's reads in one and the flow's own read in the other. Reads of the flow after the
+  // command must return the new dictionary or window.
+  task automatic check_own_left_wait();
+    localparam int DRAM_CYCLES = 400;
+    localparam int LIMIT       = 16;
+    int          lanes[4][2] = '{'{2, 5}, '{6, 2}, '{2, 5}, '{6, 2}};
+    hwc_read     other_reads[2];
+    hwc_read     own_read;
+    int          first;
+    int          other;
+    int          own;
+    int          keep;
+    int          spare;
+    int          index[2];
+    logic [23:0] hashes[2];
+    bit          dictionary;
+    string       name;
+    longint      left;
+    longint      accepted;
+    first = 3600;
+    for (int round = 0; round < 4; round++) begin
+      int slow_lane;
+      int own_lane;
+      slow_lane  = lanes[round][0];
+      own_lane   = lanes[round][1];
+      dictionary = round < 2;
+      name       = dictionary ? "ATTACH" : "OPEN";
+      first      = free_flows(first, 6);
+      other      = first;
+      own        = first + 1;
+      keep       = first + 2;
+      spare      = 0;
+      while (spare == slow_lane || spare == own_lane)
+        spare++;
+
+      // Two dedupe entries without references
+      index[0] = own % 1024;
+      for (int k = 0; k < 2; k++) begin
+        if (k == 1)
+          index[1] = (index[0] + 1) % 1024;
+        while (model.dicts[index[k]].refs != 0)
+          index[k] = (index[k] + 1) % 1024;
+        hashes[k] = {14'(own + k), 10'(index[k])};
+      end
+
+      // Slots for both flows, and in the final drop one for the dictionary
+      command(cmd_open(other, new_flow_base(), 1000));
+      command(cmd_open(own, new_flow_base(), 1000));
+      if (dictionary) begin
+        command(cmd_dict_load(hashes[0], new_dict_base(), 1024));
+        command(cmd_dict_load(hashes[1], new_dict_base(), 1024));
+        command(cmd_open(keep, new_flow_base(), 100));
+        command(cmd_attach(own, hashes[0]));
+        command(cmd_attach(keep, hashes[0]));
+      end
+      wait_commands();
+      clocks(GUARD_CYCLES);
+      read_line(0, other, 999);
+      read_line(1, own, 999);
+      if (dictionary)
+        read(2, own, dict_offset(1023));
+      wait_quiet(20);
+
+      // Refetches that the CLOSE and DETACH leave
+      model.mem_config.set_speed(DRAM_CYCLES, DRAM_CYCLES, 6, 24);
+      read_line(slow_lane, other, 400);
+      read_line(slow_lane, other, 300);
+      if (dictionary)
+        read(own_lane, own, dict_offset(10));
+      else
+        read_line(own_lane, own, 500);
+      while (read_queue[slow_lane].size() != 0 || lane_rd_valid[slow_lane] ||
+             read_queue[own_lane].size() != 0 || lane_rd_valid[own_lane])
+        @(posedge clk);
+      if (outstanding[slow_lane].size() != 2 || outstanding[own_lane].size() != 1) begin
+        bench_fail($sformatf("lanes %0d and %0d hold %0d and %0d refetches, expected 2 and 1",
+                             slow_lane, own_lane, outstanding[slow_lane].size(),
+                             outstanding[own_lane].size()));
+        model.mem_config.set_speed(8, 30, 6, 24);
+        wait_quiet(20);
+        return;
+      end
+      other_reads[0] = outstanding[slow_lane][0];
+      other_reads[1] = outstanding[slow_lane][1];
+      own_read       = outstanding[own_lane][0];
+      command_accept(cmd_close(other), left);
+      command_accept(dictionary ? cmd_detach(own) : cmd_close(own), left);
+
+      // The command, a read of the flow and three commands of other flows
+      command_accept(dictionary ? cmd_attach(own, hashes[1]) : cmd_open(own, new_flow_base(), 1000),
+                     accepted);
+      if (dictionary)
+        read(spare, own, dict_offset(20));
+      else
+        read_line(spare, own, 500);
+      command_accept(cmd_open(first + 3, new_flow_base(), 100), accepted);
+      command_accept(cmd_open(first + 4, new_flow_base(), 100), accepted);
+      command(cmd_open(first + 5, new_flow_base(), 100));
+      wait_commands();
+      wait_lanes();
+      model.mem_config.set_speed(8, 30, 6, 24);
+
+      // The lane frees its slow entry two cycles before the response reaches the port, and
+      // the second command behind is accepted a cycle after the ATTACH or OPEN leaves the
+      // request stage, so it may come at most a cycle before the response (it comes a
+      // cycle after it). The limit adds room for the miss handler's context accesses for
+      // the other flow's second refetch, made meanwhile, which have priority and can cost
+      // the command three cycles each.
+      if (own_read.answer_cycle <= left || other_reads[1].answer_cycle <= own_read.answer_cycle + LIMIT)
+        bench_fail($sformatf("left read of flow %0d on lane %0d answered at %0d, its %s accepted at %0d, second left read of flow %0d on lane %0d at %0d, so the case was not reached",
+                             own, own_lane, own_read.answer_cycle, dictionary ? "DETACH" : "CLOSE",
+                             left, other, slow_lane, other_reads[1].answer_cycle));
+      else if (accepted < own_read.answer_cycle - 1)
+        bench_fail($sformatf("%s of flow %0d took effect before its left read on lane %0d was answered: second command behind it accepted at %0d, read answered at %0d",
+                             name, own, own_lane, accepted, own_read.answer_cycle));
+      else if (accepted > own_read.answer_cycle + LIMIT)
+        bench_fail($sformatf("%s of flow %0d waited for left reads of flow %0d on lane %0d: second command behind it accepted %0d cycles after the flow's own left read on lane %0d was answered (limit %0d), %0d after flow %0d's last",
+                             name, own, other, slow_lane, accepted - own_read.answer_cycle, own_lane,
+                             LIMIT, accepted - other_reads[1].answer_cycle, other));
+      wait_quiet(20);
+      check_context(own);
+      if (dictionary)
+        check_dedupe(index[1]);
+
+      command(cmd_close(own));
+      if (dictionary)
+        command(cmd_close(keep));
+      for (int k = 3; k < 6; k++)
+        command(cmd_close(first + k));
+      wait_commands();
+      wait_quiet(20);
+      first += 8;
+    end
+  endtask
+
   task automatic test_cmd_order();
     cycle_limit = cycle + 150000;
     model.mem_config.set_speed(8, 30, 6, 24);
@@ -3243,6 +3395,9 @@ module hwc_tb;
     check_read_behind_close(3140, 3400, 3260);
     for (int lane = 0; lane < NUM_LANES; lane++)
       check_other_flow_commands(lane, 2000 + 80 * lane);
+
+    // OPEN and ATTACH beside reads that other flows' commands left
+    check_own_left_wait();
     final_checks();
   endtask
 
