@@ -128,7 +128,21 @@ others at its flow's CLOSE, the command rate after a CLOSE or DETACH that
 leaves reads waiting for DRAM, and eight lanes' reads beside a random
 command stream), and a check that times an ATTACH against the left reads of
 its own flow for survivor 26, were being written when this run was
-recorded and are not in it.
+recorded and are not in it, apart from the last: commit 8d72000 adds
+``check_own_left_wait``, four rounds in which an OPEN or ATTACH of a flow
+whose own left read is answered after one DRAM read must let the second
+command behind it in within 16 cycles of that response, while another
+flow's left reads on lane 2 or another lane wait a second DRAM read. On
+the repaired RTL the command follows one cycle after the response on both
+levels. With lane 2's ``late_dict_same`` or ``late_open_same`` forced to 1
+in a scratch bench (not committed) it fails::
+
+  ATTACH of flow 3601 waited for left reads of flow 3600 on lane 2: second command behind it accepted 430 cycles after the flow's own left read on lane 5 was answered (limit 16), 2 after flow 3600's last
+
+The function checks at commit 8d72000 (six and four jobs) passed design,
+the twelve bench runs, coverage and mutants on both levels: 26 of 30 on the
+base (survivors 1, 16, 25 and 29) and 27 of 30 on the final drop (1, 16
+and 25), so the base's mutant miss left ``signoff/pending``.
 
 The sign-off command also ran on this run's layouts with ``--only``, leaving
 out the function checks and gate-level simulation. On the base, size,
@@ -150,11 +164,11 @@ routing and drc had not ended when the run was recorded.
 
 - The whole sign-off of this run's layouts was not run, so neither level
   has a verdict; the parts named in section 4 ran.
-- The bench checks for the three failures, and one for survivor 26, are not
-  in this run (section 4), and the OPEN and ATTACH streams beside left
+- The bench checks for the three failures are not in this run (section
+  4), and the OPEN and ATTACH streams beside left
   reads keep their limit of 2.10 cycles a command.
 - The final drop keeps 63 router markers, 25 of them shorts (section 3),
-  and the base misses the mutant bar by one mutant; all are listed pending.
+  and are listed pending.
 - The final drop's register clock spread at SS rose to 57.4 ps; the cause
   was not read.
 - The list of four decisions that left reads is never filled by a test, so

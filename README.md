@@ -30,9 +30,8 @@ clock report. The final drop passes them too, except that its route keeps
 `signoff/pending` (`flow-drc-hwc_dict` and `hwc_dict:routing`); 25 of them
 are shorts that the sign-off's LVS finds (`hwc_dict:lvs:shorts`). The function
 checks of the sign-off command (design, bench, mutants, coverage) at commit
-fee2d48 pass on the final drop (26 of 30 mutants); on the base the bench and
-coverage pass and 25 of 30 mutants are caught (83.3%) against the bar of
-85%, a miss listed in `signoff/pending` (`hwc:mutants:all`). The bench
+8d72000 pass on both levels (26 and 27 of 30 mutants), with a new check that
+an OPEN or ATTACH waits only for the left reads of its own flow. The bench
 checks written from the three failures are not in this release (see Open).
 The whole sign-off of run 27 has not been run, so neither revision of the
 present RTL has a verdict. Parts of it ran on run 27's layouts (the layout, timing and power checks, run with `--only`),
@@ -58,7 +57,7 @@ results of both revisions.
 | Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off, run 27 (part) |
 | LVS, IR drop | clean, at most 3% a rail | passed, passed (1.37%, VDD) | passed, LVS failed on 25 shorts at the west pins of lanes 2 and 3 (listed pending); IR drop not yet run | same |
 | DRC by the sign-off deck | clean | passed, 3 of 3 | not yet run on run 27 | same |
-| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | bench, commit fee2d48 |
+| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | bench, commit 8d72000 |
 | Reads a cycle, eight lanes beside 400 OPENs and 400 CLOSEs of random closed flows | 8 | not measured (bench check not in this release) | same | same |
 | Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
 | Commands a cycle, all on one dictionary | 1 | 1.0 | 1.0 | same |
@@ -67,7 +66,7 @@ results of both revisions.
 | Cycles a command, CLOSE and OPEN, while the lanes append a line a cycle | 1 (bench limit 1.05) | 1.00 | 1.00 | same |
 | Hit latency | at most 6 cycles | 6 | 6 | same |
 | Bench runs | all pass | 12 of 12 | 12 of 12 | same |
-| Mutants caught, all and control | 85% and 70% | 25 of 30 (83.3%), below the bar, listed pending; control passed | 26 of 30; control passed | same |
+| Mutants caught, all and control | 85% and 70% | 26 of 30; control passed | 27 of 30; control passed | same |
 | Line and branch coverage | 90% | passed | passed | same |
 | Gate-level simulation, synthesized and final netlists | bench passes | passed, 24 of 24 | passed, 24 of 24 | sign-off, runs 22 and 24, previous RTL |
 | Equivalence, final netlist to RTL | proven | passed, 6 of 6; project check in 52 s | passed, 6 of 6; project check in 66 s | sign-off, run 27 (part); run 27 |
@@ -238,20 +237,19 @@ Open:
   fix likely needs the lane pins at that height spread over more of the
   west edge, in the pin file of both revisions. Listed in `signoff/pending`
   as `flow-drc-hwc_dict` and `hwc_dict:routing`.
-- Mutant survivors at commit fee2d48: on the base 1, 16, 25, 26 and 29
-  (25 of 30, under the bar of 85%, listed in `signoff/pending`), on the
-  final drop 1, 16, 25 and 26 (26 of 30). Survivor 26 holds lane 2's
-  compare of left dictionary reads with the request stage's flow at 1, so an
-  ATTACH of a flow that a DETACH left reads of waits until no left read of
-  any flow remains; no check times that wait yet. Survivor 29 (lane 7's
+- Mutant survivors at commit 8d72000: on the base 1, 16, 25 and 29 (26 of
+  30), on the final drop 1, 16 and 25 (27 of 30). Survivor 26 (lane 2's
+  compare of left dictionary reads held at 1), which survived both levels
+  at commit fee2d48, is caught by the check of commit 8d72000, which times
+  an OPEN or ATTACH against the left reads of its own flow. Survivor 29 (lane 7's
   `rq_own`) changes no output at the base by reading, since a dictionary
   read never has an L1 hit there, and 1 (a fill generation bit) cannot while
   `fill_slot` is one-hot; 16 (the register crossing's early error) and 25
   (the context table's held request) have survived earlier draws too.
-  Control survivors: 102, 105 and 109 on the base; 103, 104, 106 and 110 on
-  the final drop.
+  Control survivors: 102, 105 and 109 on the base, and four on the final
+  drop.
 - Bench checks for the three failures repaired in run 27 are not in this
-  release: an append queued behind others at its flow's CLOSE, at each
+  release (the check of commit 8d72000 covers only the own-flow wait): an append queued behind others at its flow's CLOSE, at each
   count of earlier appends modulo four; the command rate after a CLOSE or
   DETACH that leaves reads waiting for DRAM (OPENs, OPENs with one of
   another flow of the same tag, ATTACHes, DICT_LOADs); and eight lanes'
