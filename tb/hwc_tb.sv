@@ -3141,11 +3141,8 @@ module hwc_tb;
   // A CLOSE or DETACH whose held reads of its flow wait for DRAM holds only the OPEN or
   // ATTACH of that flow. On each lane, reads of one flow are held behind a slow read across
   // its CLOSE, and dictionary reads of another across its DETACH. An ATTACH of a third flow
-  // and a stream of OPENs of other flows must then run at the command rate, while the held
-  // reads still have no response. While a read is held, specification section 9.3 gives
-  // every OPEN and ATTACH two cycles, so the limit is 2.10 cycles a command: two, and
-  // 0.10 for the start of the stream (its first command spends one more cycle in the
-  // request stage), where a wait for the held reads would cost hundreds of cycles.
+  // and a stream of OPENs of other flows must then run at the command rate of check_stream,
+  // while the held reads still have no response.
   task automatic check_other_flow_commands(int lane, int first);
     hwc_read     slow;
     hwc_read     held[3];
@@ -3198,7 +3195,7 @@ module hwc_tb;
     if (held[2].answer_cycle >= 0)
       bench_fail($sformatf("lane %0d reads held across the CLOSE of flow %0d were answered before the stream ended",
                            lane, flows[0]));
-    check_stream($sformatf("open_beside_close_lane%0d", lane), 2.10, 0);
+    check_stream($sformatf("open_beside_close_lane%0d", lane), 1.05, 0);
     wait_lanes();
 
     // Dictionary reads that DETACH leaves, then an ATTACH of another flow and more OPENs
@@ -3217,7 +3214,7 @@ module hwc_tb;
     if (held[2].answer_cycle >= 0)
       bench_fail($sformatf("lane %0d dictionary reads held across the DETACH of flow %0d were answered before the stream ended",
                            lane, flows[1]));
-    check_stream($sformatf("attach_beside_detach_lane%0d", lane), 2.10, 0);
+    check_stream($sformatf("attach_beside_detach_lane%0d", lane), 1.05, 0);
     wait_lanes();
     model.mem_config.set_speed(8, 30, 6, 24);
     wait_quiet(20);
@@ -3412,8 +3409,6 @@ module hwc_tb;
   // lane holds one refetch at a time, so with 300-cycle refetches a stream of up to 132
   // cycles meets at most eight of them, 1.29 cycles a command over 100 commands. The cap
   // keeps a stream that waits, and so meets more refetches, from loosening its own limit.
-  // A stream beside reads that a CLOSE or DETACH has left starts from two cycles a command
-  // (base 2.0), because each OPEN and ATTACH then waits a cycle for its flow compare.
   task automatic check_stream(string name, real base = 1.05, bit figure = 1);
     int unsigned met;
     real         cycles;
