@@ -337,6 +337,7 @@ module hwc_tb;
   longint           reads_measured;
   longint           reads_first;
   longint           reads_last;
+  longint           reads_answered;
   int               hit_latency_max;
   longint           appends_measured;
   longint           appends_first;
@@ -346,6 +347,9 @@ module hwc_tb;
   longint           commands_last;
   int unsigned      refetches_first;
   int unsigned      refetches_last;
+
+  // Appends accepted since the last core reset, which set the append queue's pointers
+  int unsigned      appends_since_reset;
 
   // Refetches kept in flight on every lane
   int               refetch_depth;
@@ -381,6 +385,7 @@ module hwc_tb;
     reads_measured    = 0;
     reads_first       = -1;
     reads_last        = 0;
+    reads_answered    = 0;
     hit_latency_max   = 0;
     appends_measured  = 0;
     appends_first     = -1;
@@ -409,6 +414,7 @@ module hwc_tb;
     axi_errors_base = 0;
     irq_axi_base    = 0;
     spills_base     = 0;
+    appends_since_reset = 0;
   endfunction
 
   function automatic void check_reset_outputs();
@@ -441,6 +447,8 @@ module hwc_tb;
     latency = cycle - item.accept_cycle;
     if (item.measured && latency > hit_latency_max)
       hit_latency_max = int'(latency);
+    if (item.measured)
+      reads_answered = cycle;
     if (item.timing == TIMING_EXACT && latency != HIT_LATENCY)
       bench_fail($sformatf("lane %0d hit on a free bank answered after %0d cycles, expected %0d",
                            lane, latency, HIT_LATENCY));
@@ -503,6 +511,7 @@ module hwc_tb;
       for (int lane = 0; lane < NUM_LANES; lane++)
         if (lane_ap_valid[lane] && lane_ap_ready[lane]) begin
           accepted_appends++;
+          appends_since_reset++;
           if (trace)
             $display("%0d append lane %0d flow %0d line %h", cycle, lane, append_presented[lane].flow,
                      model.flows[append_presented[lane].flow].end_line);
@@ -3515,6 +3524,451 @@ module hwc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Commands and lane requests that meet on the lanes and the append queue
+  // --------------------------------------------------------------------------
+
+  // Flows X and H hold no slot, and every slot that no dictionary pins waits for its fill.
+  // Two appends of H wait for a slot, an append of X queues behind them, and a CLOSE of X
+  // follows 60 cycles later. The CLOSE must wait until that append is written and spilled,
+  // so no append is dropped and the closed context ends one line on. The append queue has
+  // four entries and its read pointer counts the appends since reset, so appends of a
+  // third flow bring that count to the residue asked before the slots are taken. The
+  // slots are taken by appends, because a lane holds one slow read at a time, and held
+  // counts the slots that no dictionary pins.
+  task automatic check_append_queued_before_close(int residue, int first, int held);
+    int          flow_x;
+    int          flow_h;
+    int          pad;
+    int          cold;
+    int unsigned line;
+    int unsigned h_line;
+    line_t       data;
+    logic [31:0] errors;
+    bit          lost;
+    addr_t       addr;
+    longint      start;
+    cycle_limit = cycle + 4000;
+    flow_x = free_flows(first, 3);
+    flow_h = flow_x + 1;
+    pad    = flow_x + 2;
+    command(cmd_open(flow_x, new_flow_base(), 777));
+    command(cmd_open(flow_h, new_flow_base(), 777));
+    command(cmd_open(pad, new_flow_base(), 64));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+
+    // Queue position, counting the appends that take the slots
+    while ((appends_since_reset + held) % 4 != residue) begin
+      append(0, pad, rng.line());
+      wait_appends();
+    end
+    wait_quiet(20);
+    check_counters();
+
+    // Every slot taken by a cold flow whose fill the memory holds back for 900 cycles
+    cold = free_flows(pad + 1, held);
+    for (int i = 0; i < held; i++)
+      command(cmd_open(cold + i, new_flow_base(), NUM_BANKS));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    model.mem_config.fill_delay = 900;
+    for (int i = 0; i < held; i++)
+      append(i % NUM_LANES, cold + i, rng.line());
+    for (int i = 0; i < held; i++)
+      wait_spilled(cold + i, 300);
+    model.mem_config.fill_delay = 0;
+    if (appends_since_reset % 4 != residue || model.spills_pending != 0)
+      bench_fail($sformatf("%0d appends since reset before the appends of flows %0d and %0d, %0d of them not spilled, expected %0d modulo 4 and all spilled",
+                           appends_since_reset, flow_h, flow_x, model.spills_pending, residue));
+
+    // H twice, then X
+    h_line = model.flows[flow_h].end_line;
+    append(1, flow_h, rng.line());
+    wait_appends();
+    append(2, flow_h, rng.line());
+    wait_appends();
+    line = model.flows[flow_x].end_line;
+    data = rng.line();
+    append(3, flow_x, data);
+    wait_appends();
+    clocks(60);
+    if (!model.spill_waiting(flow_x, line))
+      bench_fail($sformatf("append of flow %0d spilled before its CLOSE while every slot waits for its fill",
+                           flow_x));
+    command(cmd_close(flow_x));
+    wait_commands();
+    wait_spilled(flow_h, 2000);
+
+    // The append of X spilled, or dropped and counted
+    start = cycle;
+    do begin
+      wait_spilled(flow_x, 50);
+      reg_read(REG_CMD_ERRORS, errors);
+    end while (model.spill_waiting(flow_x, line) && errors == model.cmd_errors && cycle - start < 1500);
+
+    // Every append written and spilled, none counted as an error
+    reg_read(REG_CMD_ERRORS, errors);
+    if (errors != model.cmd_errors)
+      bench_fail($sformatf("append of flow %0d queued behind two appends of flow %0d at %0d appends since reset modulo 4, then CLOSE: CMD_ERRORS %0d, expected %0d",
+                           flow_x, flow_h, residue, errors, model.cmd_errors));
+    for (int k = 1; k >= 0; k--)
+      if (model.spill_waiting(flow_h, h_line + k)) begin
+        bench_fail($sformatf("append of line %0d to flow %0d was not spilled", h_line + k, flow_h));
+        model.withdraw_append(flow_h, h_line + k);
+      end
+    lost = model.spill_waiting(flow_x, line);
+    if (lost) begin
+      bench_fail($sformatf("append of line %0d to flow %0d, queued behind two appends of flow %0d that wait for a slot, was not spilled before its CLOSE took effect (%0d appends since reset modulo 4)",
+                           line, flow_x, flow_h, residue));
+      model.withdraw_append(flow_x, line);
+    end
+    wait_quiet(50);
+    check_context(flow_x);
+    if (lost) begin
+      model.flows[flow_x].end_line = line;
+    end else begin
+      addr = flow_line_addr(model.flows[flow_x].base, line);
+      if (dram.read_line(addr) != data)
+        bench_fail($sformatf("line %0d of closed flow %0d reads %h in DRAM, expected the appended %h",
+                             line, flow_x, dram.read_line(addr), data));
+    end
+    check_counters();
+
+    command(cmd_close(flow_h));
+    command(cmd_close(pad));
+    for (int i = 0; i < held; i++)
+      command(cmd_close(cold + i));
+    wait_commands();
+    wait_quiet(20);
+  endtask
+
+  // First entry at or after the hash's own, on the same dedupe macro, that holds no
+  // dictionary
+  function automatic logic [23:0] free_hash(logic [23:0] hash);
+    for (int step = 0; step < 256 && model.dicts[hash[9:0]].valid; step++)
+      hash[9:0] = hash[9:0] + 10'd4;
+    if (model.dicts[hash[9:0]].valid)
+      bench_fail($sformatf("no free dedupe entry on macro %0d", hash[1:0]));
+    return hash;
+  endfunction
+
+  // Next closed flow at or after next whose tag differs from both given tags and whose
+  // context macro differs from the previous flow's
+  function automatic int stream_flow(inout int next, input int previous, input logic [5:0] tag_a,
+                                     input logic [5:0] tag_b);
+    while (next < NUM_FLOWS && (model.flows[next].open || tag_of(next) == tag_a ||
+           tag_of(next) == tag_b || (previous >= 0 && next[2:0] == previous[2:0])))
+      next++;
+    if (next >= NUM_FLOWS)
+      bench_fail("no closed flow left for the command stream");
+    next++;
+    return next - 1;
+  endfunction
+
+  // Two reads on one lane of lines that are not in a slot. The second waits behind the
+  // first, so both reach DRAM one after the other.
+  task automatic read_two_slow(int lane, int flow, logic [23:0] first, logic [23:0] second,
+                               output hwc_read items[2]);
+    read(lane, flow, first);
+    read(lane, flow, second);
+    while (read_queue[lane].size() != 0 || lane_rd_valid[lane])
+      @(posedge clk);
+    items[0] = outstanding[lane][outstanding[lane].size() - 2];
+    items[1] = outstanding[lane][outstanding[lane].size() - 1];
+  endtask
+
+  // The command that leaves the reads goes in 30 cycles after the first of them, and the
+  // stream right behind it. The reads must still be waiting as the stream starts, and
+  // must then return data.
+  task automatic stream_after_held(string name, hwc_read items[2], logic [63:0] leave,
+                                   logic [63:0] stream[$]);
+    while (cycle < items[0].accept_cycle + 30)
+      @(posedge clk);
+    command(leave);
+    start_measure();
+    foreach (stream[i])
+      command(stream[i], 1);
+    wait_commands();
+    if (items[0].answer_cycle >= 0 && items[0].answer_cycle <= commands_first)
+      bench_fail($sformatf("read of flow %0d answered at %0d, before the %s stream began at %0d, so none was held",
+                           items[0].flow, items[0].answer_cycle, name, commands_first));
+    check_stream(name);
+    foreach (items[k]) begin
+      wait_answer(items[k], 2000);
+      if (items[k].answer_cycle < 0)
+        bench_fail($sformatf("read of flow %0d offset %h held across the %s stream has no response",
+                             items[k].flow, items[k].offset, name));
+      else if (items[k].answer_error)
+        bench_fail($sformatf("read of flow %0d offset %h accepted before the command ahead of the %s stream answered with an error",
+                             items[k].flow, items[k].offset, name));
+    end
+    model.mem_config.set_speed(8, 30, 6, 24);
+    wait_quiet(20);
+  endtask
+
+  // Reads that a CLOSE or DETACH leaves waiting for DRAM hold only an OPEN of that flow,
+  // an ATTACH of that flow, or a DICT_LOAD of that dictionary's entry. Streams of OPENs,
+  // ATTACHes and DICT_LOADs of other flows and entries right behind the CLOSE or DETACH
+  // must keep the rate of check_stream, an OPEN of a flow that shares the closed flow's
+  // tag included.
+  task automatic check_commands_after_held_reads();
+    int          flow_x;
+    int          flow_y;
+    int          flow_z;
+    logic [23:0] shared;
+    logic [23:0] hashes[4];
+    logic [23:0] starts[4];
+    logic [5:0]  tag_x;
+    logic [5:0]  tag_y;
+    int          next;
+    int          previous;
+    int          opened[$];
+    int          twin;
+    int          index;
+    logic [63:0] stream[$];
+    hwc_read     items[2];
+    cycle_limit = cycle + 5000;
+    flow_x = free_flows(3000, 3);
+    flow_y = flow_x + 1;
+    flow_z = flow_x + 2;
+    tag_x  = tag_of(flow_x);
+    tag_y  = tag_of(flow_y);
+
+    // A dictionary of 4,096 lines shared by Y and Z, and one dictionary on each dedupe macro
+    shared = free_hash(24'h0000F4);
+    command(cmd_dict_load(shared, new_dict_base(), 4096));
+    wait_commands();
+    starts = '{24'h000201, 24'h000302, 24'h000403, 24'h000100};
+    foreach (hashes[i]) begin
+      hashes[i] = free_hash(starts[i]);
+      command(cmd_dict_load(hashes[i], new_dict_base(), 64));
+      wait_commands();
+    end
+    command(cmd_open(flow_x, new_flow_base(), 4000));
+    command(cmd_open(flow_y, new_flow_base(), 4000));
+    command(cmd_open(flow_z, new_flow_base(), 4000));
+    command(cmd_attach(flow_y, shared));
+    command(cmd_attach(flow_z, shared));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, flow_x, 3999);
+    read_line(1, flow_y, 3999);
+    read_line(2, flow_z, 3999);
+    read(3, flow_z, dict_offset(4095));
+    wait_quiet(20);
+    model.mem_config.r_gap_percent    = 0;
+    model.mem_config.ar_ready_percent = 100;
+
+    // a: OPENs of closed flows behind a CLOSE of X
+    next     = 600;
+    previous = -1;
+    stream.delete();
+    for (int i = 0; i < 100; i++) begin
+      previous = stream_flow(next, previous, tag_x, tag_y);
+      opened.push_back(previous);
+      stream.push_back(cmd_open(previous, new_flow_base(), 100));
+    end
+    model.mem_config.set_speed(300, 300, 6, 24);
+    read_two_slow(0, flow_x, own_offset(3999 - 1024), own_offset(3999 - 1033), items);
+    stream_after_held("open_after_close", items, cmd_close(flow_x), stream);
+
+    // b: the same with an OPEN of a flow of X's tag in the middle
+    command(cmd_open(flow_x, model.flows[flow_x].base, model.flows[flow_x].end_line));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    read_line(0, flow_x, 3999);
+    wait_quiet(20);
+    stream.delete();
+    for (int i = 0; i < 100; i++) begin
+      previous = stream_flow(next, previous, tag_x, tag_y);
+      stream.push_back(cmd_open(previous, new_flow_base(), 100));
+    end
+    twin = -1;
+    for (int high = 63; high >= 0 && twin < 0; high--) begin
+      int candidate;
+      candidate = {6'(high), tag_x ^ 6'(high)};
+      if (candidate != flow_x && !model.flows[candidate].open &&
+          candidate[2:0] != stream[49][50:48] && candidate[2:0] != stream[50][50:48])
+        twin = candidate;
+    end
+    if (twin < 0)
+      bench_fail($sformatf("no closed flow with tag %0d", tag_x));
+    else
+      stream.insert(50, cmd_open(twin, new_flow_base(), 100));
+    model.mem_config.set_speed(300, 300, 6, 24);
+    read_two_slow(0, flow_x, own_offset(3999 - 1024), own_offset(3999 - 1033), items);
+    stream_after_held("open_tag_after_close", items, cmd_close(flow_x), stream);
+
+    // c: ATTACHes of the flows opened in a, to four dictionaries in turn, behind a DETACH of Y
+    stream.delete();
+    foreach (opened[i])
+      stream.push_back(cmd_attach(opened[i], hashes[i % 4]));
+    model.mem_config.set_speed(300, 300, 6, 24);
+    read_two_slow(1, flow_y, dict_offset(100), dict_offset(109), items);
+    stream_after_held("attach_after_detach", items, cmd_detach(flow_y), stream);
+
+    // d: DICT_LOADs of new entries behind a DETACH of Y
+    command(cmd_attach(flow_y, shared));
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    stream.delete();
+    index    = 'h010;
+    previous = -1;
+    while (stream.size() < 100 && index < 1024) begin
+      if (!model.dicts[index].valid && (previous < 0 || index[1:0] != previous[1:0])) begin
+        stream.push_back(cmd_dict_load({14'h0, 10'(index)}, new_dict_base(), 64));
+        previous = index;
+      end
+      index++;
+    end
+    model.mem_config.set_speed(300, 300, 6, 24);
+    read_two_slow(1, flow_y, dict_offset(100), dict_offset(109), items);
+    stream_after_held("dict_load_after_detach", items, cmd_detach(flow_y), stream);
+    check_counters();
+  endtask
+
+  // Each lane reads the tail of its own flow, one line a cycle on a bank of its own, while
+  // the command port takes OPENs and then CLOSEs of other flows at one a cycle. The command
+  // flows are closed flows chosen at random on the context macros in turn, and one pick in
+  // five is made among the flows that share a reading flow's tag. A lane takes one read a
+  // cycle, so its reads go in over as many cycles and the last is answered HIT_LATENCY
+  // cycles later. The reads may take no longer than that, and the commands no more than
+  // check_stream allows.
+  task automatic check_reads_beside_commands();
+    int          flows[NUM_LANES];
+    int          others[$];
+    bit          chosen[int];
+    int          shared;
+    int          reads_per_lane;
+    int unsigned line;
+    longint      cycles;
+    longint      limit;
+    logic [31:0] hits;
+    cycle_limit    = cycle + 4500;
+    reads_per_lane = 400;
+    limit          = reads_per_lane + HIT_LATENCY;
+
+    // Eight flows holding slots, their tails filled
+    flows[0] = free_flows(3800, NUM_LANES);
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      flows[lane] = flows[0] + lane;
+      command(cmd_open(flows[lane], new_flow_base(), 4096));
+    end
+    wait_commands();
+    clocks(GUARD_CYCLES);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int k = 0; k < TAIL; k++)
+        read_line(lane, flows[lane], 4095 - k);
+    wait_quiet(20);
+    check_counters();
+
+    // Command flows, one context macro after another
+    shared = 0;
+    while (others.size() < reads_per_lane) begin
+      int          candidate;
+      logic [2:0]  macro;
+      logic [5:0]  tag;
+      logic [5:0]  high;
+      macro = 3'(others.size());
+      if (rng.chance(20)) begin
+        tag       = tag_of(flows[rng.below(NUM_LANES)]);
+        high      = {3'(rng.next()), tag[2:0] ^ macro};
+        candidate = {high, tag ^ high};
+      end else begin
+        candidate = {9'(rng.next()), macro};
+      end
+      if (model.flows[candidate].open || chosen.exists(candidate))
+        continue;
+      chosen[candidate] = 1;
+      others.push_back(candidate);
+      foreach (flows[lane])
+        if (tag_of(candidate) == tag_of(flows[lane])) begin
+          shared++;
+          break;
+        end
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      string name;
+      name = round == 0 ? "opens" : "closes";
+      start_measure();
+      for (int k = 0; k < reads_per_lane; k++)
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+          line = 4096 - TAIL + ((k / NUM_BANKS) % SLOT_ROWS) * NUM_BANKS + (lane + k) % NUM_BANKS;
+          read(lane, flows[lane], own_offset(line), 0, 1);
+        end
+      foreach (others[i])
+        command(round == 0 ? cmd_open(others[i], new_flow_base(), 100) : cmd_close(others[i]), 1);
+      wait_lanes();
+      wait_commands();
+      cycles = reads_answered - reads_first + 1;
+      $display("FIGURE reads_per_cycle_beside_%s %0.3f", name, rate(reads_measured, reads_first, reads_last));
+      $display("FIGURE commands_per_cycle_beside_reads_%s %0.3f", name,
+               rate(commands_measured, commands_first, commands_last));
+      if (cycles > limit)
+        bench_fail($sformatf("%0d reads of %0d flows holding slots took %0d cycles beside %0d %s of other flows, %0d of them with a reading flow's tag, limit %0d",
+                             reads_measured, NUM_LANES, cycles, others.size(), name, shared, limit));
+      check_stream($sformatf("%s_beside_reads", name), 1.05, 0);
+      wait_quiet(20);
+      reg_read(REG_HITS, hits);
+      if (hits != NUM_LANES * reads_per_lane)
+        bench_fail($sformatf("HITS %0d after %0d reads of the tails", hits, NUM_LANES * reads_per_lane));
+      check_counters();
+    end
+  endtask
+
+  task automatic test_cmd_lanes();
+    int          pinned;
+    int          pin_flow;
+    logic [23:0] hash;
+    model.mem_config.set_speed(8, 30, 6, 24);
+    model.mem_config.aw_ready_percent = 100;
+    model.mem_config.w_ready_percent  = 100;
+    model.mem_config.ar_ready_percent = 100;
+    model.mem_config.r_gap_percent    = 0;
+
+    // Every flow detached, so that no dictionary slot is pinned and every slot can be held
+    for (int flow = 0; flow < NUM_FLOWS; flow++)
+      if (model.flows[flow].attached)
+        command(cmd_detach(flow));
+    wait_commands();
+    wait_quiet(20);
+
+    // The master keeps at most 16 fills in flight, so above 16 slots the final drop pins
+    // dictionary slots and the appends hold the other 16
+    pinned   = 0;
+    pin_flow = 0;
+    if (SHARING && NUM_SLOTS > 16) begin
+      pinned   = NUM_SLOTS - 16;
+      pin_flow = free_flows(1180, pinned);
+      for (int i = 0; i < pinned; i++) begin
+        hash = free_hash({14'(i + 1), 10'('h140 + i)});
+        command(cmd_dict_load(hash, new_dict_base(), 64));
+        command(cmd_open(pin_flow + i, new_flow_base(), 100));
+        command(cmd_attach(pin_flow + i, hash));
+        wait_commands();
+      end
+      clocks(GUARD_CYCLES);
+      for (int i = 0; i < pinned; i++)
+        read(i % NUM_LANES, pin_flow + i, dict_offset(63));
+      wait_quiet(20);
+    end
+
+    // An append queued behind others at each position of the queue's read pointer
+    for (int residue = 0; residue < 4; residue++)
+      check_append_queued_before_close(residue, 1238 + 48 * residue, NUM_SLOTS - pinned);
+    for (int i = 0; i < pinned; i++)
+      command(cmd_close(pin_flow + i));
+    wait_commands();
+    wait_quiet(20);
+
+    check_commands_after_held_reads();
+    check_reads_beside_commands();
+    cycle_limit = cycle + 4000;
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Window wrap at 2^19 lines
   // --------------------------------------------------------------------------
 
@@ -4965,6 +5419,7 @@ module hwc_tb;
     command_wait     = 0;
     command_accepted = -1;
     refetch_depth    = 0;
+    appends_since_reset = 0;
     command_presented = '{default: 0};
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       read_gap[lane]   = 0;
@@ -5002,6 +5457,7 @@ module hwc_tb;
                         test_commands();
                         test_cmd_order();
                         test_cmd_rate();
+                        test_cmd_lanes();
                       end
       "axi_error":    test_axi_error();
       "reset_core":   test_reset_core();
@@ -5010,6 +5466,7 @@ module hwc_tb;
       "wrap":         test_wrap();
       "cmd_order":    test_cmd_order();
       "cmd_rate":     test_cmd_rate();
+      "cmd_lanes":    test_cmd_lanes();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
