@@ -3164,7 +3164,9 @@ module hwc_tb;
     foreach (flows[i])
       flows[i] = first + i;
 
-    // The lanes compare flows by tag, so the other flows take tags of their own
+    // The other flows take tags apart from the held flows' tags, so this check judges the
+    // command unit's waits alone; check_commands_after_held_reads (case b) puts an OPEN of
+    // a held flow's tag in a stream
     next = first + 5;
     while (tag_of(flows[2]) == tag_of(flows[1]))
       flows[2]++;
