@@ -46,7 +46,8 @@ LOGS         := $(BUILD)/logs
 SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl
 LAYOUT_INPUTS    = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(SDC_LAYOUT) $(SDC_FUNC) /opt/signoff/sdc.tcl
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(LAYOUT_INPUTS) $(FLOW_DIR)/floorplan.tcl \
-                   $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl
+                   $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pin_placement.tcl $(FLOW_DIR)/pdn.tcl \
+                   $(FLOW_DIR)/scan_swap.tcl
 PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(LAYOUT_INPUTS) $(FLOW_DIR)/place.tcl \
                    $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/port_buffers.tcl tools/hooks/place_report.tcl
 
