@@ -1,22 +1,46 @@
 name,figure,value
 hwc,bench_append_lines_per_cycle,1
 hwc,bench_commands_per_cycle,1
+hwc,bench_commands_per_cycle_beside_reads_closes,1
+hwc,bench_commands_per_cycle_beside_reads_opens,1
 hwc,bench_commands_per_cycle_one_dict,1
+hwc,bench_cycles_per_command_attach,1.06
+hwc,bench_cycles_per_command_attach_after_detach,1.04
+hwc,bench_cycles_per_command_attach_after_detach_limit,1.05
+hwc,bench_cycles_per_command_attach_limit,1.29
+hwc,bench_cycles_per_command_attach_one_dict,1
+hwc,bench_cycles_per_command_attach_one_dict_limit,1.05
+hwc,bench_cycles_per_command_close,1.04
+hwc,bench_cycles_per_command_close_limit,1.155
+hwc,bench_cycles_per_command_close_open_appends,1
+hwc,bench_cycles_per_command_close_open_appends_limit,1.05
+hwc,bench_cycles_per_command_dict_load_after_detach,1.03
+hwc,bench_cycles_per_command_dict_load_after_detach_limit,1.05
+hwc,bench_cycles_per_command_open,1
+hwc,bench_cycles_per_command_open_after_close,1.04
+hwc,bench_cycles_per_command_open_after_close_limit,1.05
+hwc,bench_cycles_per_command_open_attach,1
+hwc,bench_cycles_per_command_open_attach_limit,1.05
+hwc,bench_cycles_per_command_open_limit,1.05
+hwc,bench_cycles_per_command_open_tag_after_close,1.03
+hwc,bench_cycles_per_command_open_tag_after_close_limit,1.05
 hwc,bench_hit_latency_max,6
 hwc,bench_reads_per_cycle,8
-hwc,cell_area_um2,20644.5
+hwc,bench_reads_per_cycle_beside_closes,8
+hwc,bench_reads_per_cycle_beside_opens,8
+hwc,cell_area_um2,21181.6
 hwc,core_area_um2,65734.7
 hwc,die_area_um2,68030
 hwc,excepted_endpoints,364
 hwc,exceptions,14
-hwc,hold_slack_ns,0.011128
+hwc,hold_slack_ns,0.009576
 hwc,max_delays_ns,0.833
 hwc,period_ns,0.8333
-hwc,power_mw,164.019
-hwc,setup_slack_ns,0.02291
-hwc,synth_cells,110301
-hwc,timed_endpoints,104686
-hwc,wire_length_um,1.94413e+06
+hwc,power_mw,164.746
+hwc,setup_slack_ns,0.027572
+hwc,synth_cells,113481
+hwc,timed_endpoints,105730
+hwc,wire_length_um,2.02175e+06
 hwc_dict,bench_append_lines_per_cycle,1
 hwc_dict,bench_commands_per_cycle,1
 hwc_dict,bench_commands_per_cycle_one_dict,1
