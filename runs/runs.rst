@@ -209,3 +209,10 @@ flow figures in its run record and adds no row.
 
 Record 27, the layout of the command order mend's three repairs at commit
 fee2d48, gives its flow figures in its run record and adds no row.
+
+Record 28, the whole sign-off of run 27's layouts with the RTL and bench of
+commit d5f9cf4, adds no row.
+
+Record 29, the trials of pin files that spread the lane pins, at commit
+fee2d48's netlists, gives its figures in its run record and adds no row;
+no pin file of it was kept.

@@ -23,23 +23,23 @@ three repairs of the command order mend: an append queued behind other
 appends is no longer lost at its flow's CLOSE, commands wait only for reads
 that a CLOSE or DETACH of their own flow or dedupe entry left, and the
 lanes compare the flows of commands in flight whole, not by a six-bit tag.
-The base passes the flow's own checks: the flow gate with no router markers,
-equivalence of the final netlist, the scan shift, the SLVT share and the
-clock report. The final drop passes them too, except that its route keeps
-63 router markers at the west pins of lanes 2 and 3, a miss listed in
-`signoff/pending` (`flow-drc-hwc_dict` and `hwc_dict:routing`); 25 of them
-are shorts that the sign-off's LVS finds (`hwc_dict:lvs:shorts`). The function
-checks of the sign-off command (design, bench, mutants, coverage) at commit
-8d72000 pass on both levels (26 and 27 of 30 mutants), with a new check that
-an OPEN or ATTACH waits only for the left reads of its own flow. The bench
-checks written from the three failures are not in this release (see Open).
-The whole sign-off of run 27 has not been run, so neither revision of the
-present RTL has a verdict. Parts of it ran on run 27's layouts (the layout, timing and power checks, run with `--only`),
-as the rows of the following table name. The last whole verdicts, `SIGNOFF
-OPEN` on the die area goal alone, belong to the RTL before the mend (run 22
-on the base at commit 587d5b3, run 24 on the final drop at commit c2a57ec),
-and the rows that only the whole sign-off measures come from those runs,
-marked "previous RTL".
+The bench checks written from those three failures are in this release
+(commits b589b6a and 4bd8b8e) and pass on both levels at 16 slots; at 24
+and 32 slots of the final drop one of them fails (see Open). Run 28 is the whole
+sign-off of run 27's layouts with the RTL and bench of commit d5f9cf4:
+the base ended SIGNOFF OPEN on the die area goal alone, with every
+function, layout and timing check passing (setup +27.6 ps at SS, hold
++9.6 ps at FF). The final drop's whole sign-off had passed every function
+check, equivalence, the slack, power and IR checks and the mutants when
+this release was made, but its timing audit had not ended after more than
+five hours of the run, so it has no verdict; its LVS, routing and DRC checks fail on the
+router markers below. The final drop's route keeps
+63 router markers at the west pins of lanes 2 and 3, listed in
+`signoff/pending` as the flow gate's `flow-drc-hwc_dict` and the sign-off's
+`hwc_dict:routing`, `hwc_dict:lvs:shorts` and `hwc_dict:drc`. Run 29 tried
+pin files that spread the lane pins: an even spread routes the final drop
+without a marker, but the base then overflows in global routing, so the
+committed pin file is unchanged (see Open).
 
 ## Targets and results
 
@@ -48,31 +48,31 @@ results of both revisions.
 
 | Target | Specification | hwc (base) | hwc_dict (final drop) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +27.6 ps (42 of 42 slack items passed) | +8.1 ps (42 of 42) | sign-off slack check, run 27 (part of a sign-off) |
+| Core clock, setup at SS, FF and TT with OCV | 833 ps, met | +27.6 ps (42 of 42 slack items passed) | +8.1 ps (42 of 42) | whole sign-off, run 28 (final drop: its timing reports, the run not ended) |
 | Hold at SS and FF, 8 ps uncertainty, with 5 ps kept for the top | met | +9.6 ps | +9.4 ps | same |
 | Setup and hold at the flow's final timing | met | +26.8 ps, +9.6 ps | +10.7 ps, +9.4 ps | run 27, flow gate |
 | Placement WNS at SS, scan flops, 5% OCV, 25 ps uncertainty | better than -42 ps | +33.3 ps | +26.1 ps | run 27, flow |
 | Global route | no overflow | none | none | run 27, flow |
-| Router DRC markers | none | 0 (flow gate) | 63 (flow gate), missed, listed pending | run 27; sign-off routing passed on the base (6 of 6); not yet run on the final drop of run 27, listed pending |
-| Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | sign-off, run 27 (part) |
-| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.37%, VDD) | passed, LVS failed on 25 shorts at the west pins of lanes 2 and 3 (listed pending); IR drop not yet run | same |
-| DRC by the sign-off deck | clean | passed, 3 of 3 | not yet run on run 27 | same |
-| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | bench, commit 8d72000 |
-| Reads a cycle, eight lanes beside 400 OPENs and 400 CLOSEs of random closed flows | 8 | not measured (bench check not in this release) | same | same |
+| Router DRC markers | none | 0 (flow gate); sign-off routing passed, 6 of 6 | 63 (flow gate); sign-off routing open, 4 of 14 items passed; missed, listed pending | run 27; run 28 |
+| Electrical limits (Liberty slew 320 ps) | met | passed, 13 of 13 | passed, 13 of 13 | whole sign-off, run 28 |
+| LVS, IR drop | clean, at most 3% a rail | passed, passed (1.37%, VDD) | LVS open on 25 shorts at the west pins of lanes 2 and 3 (listed pending); IR drop passed (1.47%, VDD) | same |
+| DRC by the sign-off deck | clean | passed, 3 of 3 | failed, 3 of 5: 10 M5.S.2 and 1 V5.S.1-2-3 markers at the west pins of lanes 2 and 3 (listed pending) | same |
+| Reads a cycle, eight lanes on distinct banks | 8 | 8.0 | 8.0 | bench in the whole sign-off, run 28 (commit d5f9cf4) |
+| Reads a cycle, eight lanes beside 400 OPENs and 400 CLOSEs of random closed flows | 8 | 8.0 (1.0 command a cycle) | 8.0 (1.0) | same |
 | Commands a cycle, spread over the macros | 1 | 1.0 | 1.0 | same |
 | Commands a cycle, all on one dictionary | 1 | 1.0 | 1.0 | same |
 | Cycles a command while every lane keeps six 300-cycle refetches in flight: OPEN, ATTACH over four and one dictionary, CLOSE, OPEN with an ATTACH of a refetching flow | 1, plus at most three cycles for each refetch met (bench limit) | 1.00, 1.06, 1.00, 1.02, 1.00 | same | same |
-| Cycles a command after a CLOSE or DETACH that leaves reads waiting for DRAM: OPENs, OPENs with one of another flow of the same tag, ATTACHes, DICT_LOADs | 1, plus at most three cycles for each refetch met (bench limit) | not measured (bench check not in this release) | same | same |
+| Cycles a command after a CLOSE or DETACH that leaves reads waiting for DRAM: OPENs, OPENs with one of another flow of the same tag, ATTACHes, DICT_LOADs | 1 (bench limit 1.05) | 1.04, 1.03, 1.04, 1.03 | same | same |
 | Cycles a command, CLOSE and OPEN, while the lanes append a line a cycle | 1 (bench limit 1.05) | 1.00 | 1.00 | same |
 | Hit latency | at most 6 cycles | 6 | 6 | same |
 | Bench runs | all pass | 12 of 12 | 12 of 12 | same |
-| Mutants caught, all and control | 85% and 70% | 26 of 30; control passed | 27 of 30; control passed | same |
+| Mutants caught, all and control | 85% and 70% | 86.7% (26 of 30); control 85% | passed, 2 of 2 (run 27's function check: 27 of 30) | same |
 | Line and branch coverage | 90% | passed | passed | same |
-| Gate-level simulation, synthesized and final netlists | bench passes | passed, 24 of 24 | passed, 24 of 24 | sign-off, runs 22 and 24, previous RTL |
-| Equivalence, final netlist to RTL | proven | passed, 6 of 6; project check in 52 s | passed, 6 of 6; project check in 66 s | sign-off, run 27 (part); run 27 |
-| Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | sign-off, run 27 (part) |
+| Gate-level simulation, synthesized and final netlists | bench passes | passed, 24 of 24 | passed, 24 of 24 | same |
+| Equivalence, final netlist to RTL | proven | passed, 6 of 6; project check in 52 s | passed, 6 of 6; project check in 66 s | whole sign-off, run 28; run 27 |
+| Clock and reset crossings | listed, with their structure | passed, 5 of 5 | passed, 5 of 5 | whole sign-off, run 28 |
 | Synthesized cells | as synthesized, under the locked ceiling | 113,505 | 121,280 | run 27, 16 slots |
-| Power on the workload | recorded | 165.2 mW (macros 123.8, an estimate) | 172.0 mW (macros 123.9, an estimate) | sign-off, runs 23 and 24, previous RTL |
+| Power on the workload | recorded | 164.7 mW (macros 123.6, an estimate) | power check passed, 4 of 4; the figure was not read, since the run was stopped before its report | whole sign-off, run 28 |
 | Starting utilization | 61% and 66% | 54.3% | 57.1% | run 27, floorplan check |
 | Die area, side ratio 1.6 | at most 62,800 um2, one outline | 207.0 x 328.6 um, 68,030 um2 | same | run 16; run 17 for the 66% outline |
 | Pins and die area equal in both revisions | equal | equal (3,350 pins) | equal | revision comparison of the final DEFs, run 27 |
@@ -81,7 +81,7 @@ results of both revisions.
 | Clock insertion at SS, spread | recorded (aim about 350 ps) | 341.3 ps, 42.5 ps | 350.9 ps, 57.4 ps | clock report, run 27 |
 | Hold buffers, final layout | recorded (aim half of run 15's) | 6,243 (15,799 in run 15) | 4,594 (12,903) | clock report, run 27 |
 | SLVT share | at most 25% | 0.5% | 0.9% | run 27, final netlists |
-| Timing audit (clocks, constraints, exceptions) | pass | passed, both modes at once in 9,379 s | passed (sdc 23, constrained 19, exceptions 3, clocks 16), ended at 18,447 s | sign-off, runs 22 and 24, previous RTL; on run 27 started, not ended |
+| Timing audit (clocks, constraints, exceptions) | pass | passed (sdc 23, constrained 19, exceptions 3, clocks 16), ended at 14,055 s | not ended after five hours; the release stopped it | same |
 
 ## Open and closed
 
@@ -166,6 +166,22 @@ Closed:
   read no longer waits for a command of another flow. The
   twelve bench runs, coverage and the final drop's mutants pass on the
   repaired RTL at both levels with the bench of commit cb6d7e6.
+- Bench checks for the three failures repaired in run 27 (commits b589b6a
+  and 4bd8b8e), in the `commands` run: an append queued behind others at
+  its flow's CLOSE, for each count of earlier appends modulo four; the
+  command rate after a CLOSE or DETACH that leaves reads waiting for DRAM
+  (OPENs, OPENs with one of another flow of the same tag, ATTACHes,
+  DICT_LOADs: 1.04, 1.03, 1.04 and 1.03 cycles a command against the bench
+  limit of 1.05); and eight lanes' reads beside 400 OPENs and 400 CLOSEs of
+  random flows (8.0 reads and 1.0 command a cycle). The OPEN and ATTACH
+  streams beside left reads are held to the same 1.05 cycles a command as
+  every other stream, in place of the former 2.10. On the RTL before the
+  repairs these checks failed as the reported failures describe, at 16
+  slots on both levels and at 24 and 32 slots of the final drop (the
+  append dropped at two and three earlier appends modulo four; 1.97, 6.48,
+  1.99 and 7.11 cycles a command; the reads 575 to 606 cycles against a
+  limit of 406). On the repaired RTL they pass on both levels at 16 slots
+  (sign-off bench check with `--only`, commit 4bd8b8e, and run 28).
 - RTL repairs of both revisions (run 22), each with a bench test that fails
   on the RTL of run 21: the command order (since replaced by the mend of
   run 25); CLOSE writes the slot's end back
@@ -218,25 +234,32 @@ Closed:
 
 Open:
 
-- Sign-off of the present RTL: the whole sign-off of run 27's layouts has
-  not been run (about five hours a level on this machine). Parts of it ran on run 27 with
-  `--only` (size, placement, structure, grid, crossings, macros, equiv, lvs,
-  rtl, electrical, parasitics, slack, corners, power, ir, routing and drc
-  on the base, all passed; the same up to corners on the final drop, where
-  LVS failed on the router's shorts and the rest passed). The timing audit
-  and the final drop's power, IR drop, routing and DRC were still running
-  when this release was made and have no result. The
-  last whole verdicts, SIGNOFF OPEN on the die area goal alone, are those of
-  the RTL before the mend (run 22 on the base, run 24 on the final drop).
+- Sign-off: the base's whole sign-off (run 28) is SIGNOFF OPEN on the die
+  area goal alone. The final drop's whole sign-off of the same commit was
+  still in its timing audit (clocks, sdc, constrained, exceptions) more
+  than five hours into the run when this release was made, and the release stopped it, so the
+  final drop has no whole verdict; of its checks that ended, LVS (25
+  shorts), routing (4 of 14 items) and DRC (10 M5.S.2 and 1 V5.S.1-2-3
+  markers) fail on the router markers at the west pins of lanes 2 and 3,
+  which `signoff/pending` lists, and all others passed. The run 24 audit of
+  the final drop took about five hours as well.
 - Router markers of the final drop: run 27 leaves 63 at the west pins of
   lanes 2 and 3 (x 0.1 to 10.5 um, y 122.3 to 126.4 um, M3 to M7), where
-  the pins stand on every M4 and M6 track, and run 26 left 61 at the same
-  place. The flow's mending, routing again off the tracks, a cut of the
-  global router's capacity there and two free sites each side of every port
-  buffer did not remove them. The base routes clean with the same pins. A
-  fix likely needs the lane pins at that height spread over more of the
-  west edge, in the pin file of both revisions. Listed in `signoff/pending`
-  as `flow-drc-hwc_dict` and `hwc_dict:routing`.
+  the placer's pin file packs the pins on every M4 and M6 track, and run 26
+  left 61 at the same place. The flow's mending, routing again off the
+  tracks, a cut of the global router's capacity there and two free sites
+  each side of every port buffer did not remove them. In run 29 a pin file
+  with each lane's pins spread evenly over its stretch, four tracks apart
+  (`PIN_SPREAD=even make pin-placement`), routed the final drop with no
+  marker, but the base's global route then overflowed on 13 gcell edges at
+  the first tail column's pin edge (x 21.7 um, y 124 to 208 um), and a
+  halfway spread left 22 markers on the final drop and 17 overflowing edges
+  on the base; confining each lane's append data to the middle of its
+  stretch gave 443 markers. So the committed pin file is unchanged. A fix
+  for both levels likely needs the even spread together with more room for
+  the base's wires at the tail banks' pin edge. Listed in `signoff/pending`
+  as `flow-drc-hwc_dict`, `hwc_dict:routing`, `hwc_dict:lvs:shorts` and
+  `hwc_dict:drc`.
 - Mutant survivors at commit 8d72000: on the base 1, 16, 25 and 29 (26 of
   30), on the final drop 1, 16 and 25 (27 of 30). Survivor 26 (lane 2's
   compare of left dictionary reads held at 1), which survived both levels
@@ -248,17 +271,6 @@ Open:
   (the context table's held request) have survived earlier draws too.
   Control survivors: 102, 105 and 109 on the base, and four on the final
   drop.
-- Bench checks for the three failures repaired in run 27 are not in this
-  release (the check of commit 8d72000 covers only the own-flow wait): an append queued behind others at its flow's CLOSE, at each
-  count of earlier appends modulo four; the command rate after a CLOSE or
-  DETACH that leaves reads waiting for DRAM (OPENs, OPENs with one of
-  another flow of the same tag, ATTACHes, DICT_LOADs); and eight lanes'
-  reads beside 400 OPENs and 400 CLOSEs of random flows. They were being
-  written and were not finished, so the repairs stand on the unchanged
-  bench, which passes, and on the reasoning of run 27's record. The limit of
-  2.10 cycles a command for OPEN and ATTACH streams beside left reads
-  (commit c4c1880) also stays until those checks land, though the repair
-  removes the cause for it.
 - Starting utilization of 54.3% and 57.1% (run 27) against 61% and 66%, and the die
   of 68,030 um2 against the goal of 62,800 um2. Of three arrangements at the
   66% outline (run 17), the best places both levels within the placement
@@ -292,14 +304,28 @@ Open:
   too, and lane requests of their flows are then held. A read left by a
   CLOSE whose slot has not yet written its end back is picked again by the
   miss handler every seven cycles, each time with a context access.
+- Bench miss at 24 and 32 slots of the final drop: the twelve runs by hand
+  (`make bench LEVEL=hwc_dict NUM_SLOTS=24`, commit d5f9cf4, run 28) pass but for
+  `commands`, where the stream of 32 OPENs of other flows beside reads that
+  a CLOSE on lane 0 left took 1.094 cycles a command, against the limit of
+  1.05 with no refetch met, and the run stops there, so its later checks
+  did not run. At 16 slots the same stream passes the limit on every lane
+  of both levels. The cause was not read. A
+  likely one, from reading only: a read left by a CLOSE whose slot has not
+  yet written its end back is picked again by the miss handler every seven
+  cycles, each time with a context access that has priority over the
+  command (specification section 9.1) and that the bench does not count as
+  a refetch. At 32 slots the same stream fails with the same 1.094 cycles a
+  command, and the other eleven runs pass. The base was not run at 24 or
+  32 slots in this release.
 - Tests not made: the crossing's request-data test cannot fail before its
   mend in a zero-delay simulation; only a fabric reset pulse that spans one
   `hclk` edge is tested; the sign-off and CI run the bench at 16 slots only,
   and the runs at 24 and 32 slots are made by hand (`NUM_SLOTS`), take 45
   to 61 s against the design description's 40 s, and may still meet flows
   left open by fixed flow numbers at slot counts not tried; the order
-  and rate checks of runs 25 to 27 were not run there, nor on the RTL
-  before the mend; the held-read tests hold
+  and rate checks of runs 25 to 27 were run there only as the bench miss
+  above says, and not on the RTL before the mend; the held-read tests hold
   no dictionary read of a flow without its own slot at the final drop; the
   random run keeps lane requests 64 cycles away from commands of their
   flow, so only directed checks meet the order rule; the model takes an
