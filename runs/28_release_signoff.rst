@@ -18,8 +18,8 @@ final drop at 24 and 32 slots.
 
 The base ended ``SIGNOFF OPEN hwc (not signed off): 27 passed; open:
 goals``, the die area goal being on the pending list; it ended at 10:52
-UTC, after 3 hours 55 minutes. The final drop's run had not ended at 12:16
-UTC, after 5 hours 18 minutes, when the release stopped it: its timing
+UTC, after 3 hours 55 minutes. The final drop's run had not ended at 12:34
+UTC, after 5 hours 36 minutes, when the release stopped it: its timing
 audit (clocks, sdc, constrained, exceptions) was still running in both
 modes, so it has no verdict. Its checks that ended are in sections 3 and
 4.
